@@ -1,0 +1,241 @@
+Ouray-MER plan
+==============
+
+Ouray-MER is the MER analyzer of a DOCSIS 3.1 handheld field meter. It takes one
+OFDM symbol of a 512-subcarrier zoom window, decides every subcarrier, rebuilds the
+ideal symbol, splits the error into a smoothed phase-noise term and an additive
+residue, and accumulates the power spectrum of both per subcarrier. It is one flat
+level, ``ouray_mer``, in sky130hd at 75 MHz with nine OpenRAM macros. The ports,
+packets, registers and reports are in the interface page; this page is the
+specification of how the block computes and how it is laid out.
+
+``W`` is ``DATA_WIDTH``. ``>>>`` is an arithmetic shift right, which rounds toward
+minus infinity, and ``sat_W(x)`` clips x to the range of a W-bit two's complement
+number. Every operation below is exact unless it says otherwise.
+
+Passes
+------
+
+A symbol runs six passes, all started by the sequencer. One radix-2 butterfly does
+one butterfly a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - operation
+     - reads
+     - writes
+     - cycles
+   * - FWD1
+     - forward FFT of r(n), decimation in time (DIT)
+     - rx in stage 1 (both ports), banks
+     - banks, Y(k) at k
+     - 9 x (256 + 9) = 2,385
+   * - EQS
+     - equalize, slice, re-apply the channel
+     - banks, chan, recip, decision (class)
+     - banks in place, decision
+     - 512 + 16 = 528
+   * - INV
+     - inverse FFT, decimation in frequency (DIF)
+     - banks
+     - banks, s(n) at bitrev(n)
+     - 2,385
+   * - SEP
+     - error split
+     - rx, banks
+     - e_add to rx at n, e_pn to banks at bitrev(n)
+     - 64 + 512 + 24 = 600
+   * - FWD2
+     - FFT of e_pn, DIT, last stage into the accumulator
+     - banks
+     - banks, spectra
+     - 2,385
+   * - FWD3
+     - FFT of e_add, DIT, stage 1 from rx, last stage into the accumulator
+     - rx, banks
+     - banks, spectra
+     - 2,385
+
+The sum is 10,668 cycles, plus a few cycles of hand-over between passes, against
+the specification's 12,000. Each stage drains the pipeline before the next starts,
+since stage s+1 reads what stage s wrote. The mixed order (DIT forward, DIF inverse)
+keeps every pass in place and lets the separator walk the time samples in order,
+which its smoothing needs.
+
+Working store and addressing
+----------------------------
+
+The 512-word working store is split over ``bank0`` and ``bank1``: word a lies in
+bank parity(a), the exclusive OR of its nine bits, at row a[8:1]. The two words of a
+butterfly differ in exactly one address bit, so they always sit in different banks,
+and each bank sees one read and one write a cycle.
+
+Butterfly b = 0 to 255 of a stage uses words i0 and i1 = i0 + h, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - stage s
+     - half size h
+     - i0
+     - twiddle index t
+   * - DIT
+     - 1 to 9
+     - 2^(s-1)
+     - (b >> (s-1)) x 2h + (b mod h)
+     - (b mod h) x 2^(9-s)
+   * - DIF
+     - 1 to 9
+     - 2^(9-s)
+     - (b >> (9-s)) x 2h + (b mod h)
+     - (b mod h) x 2^(s-1)
+
+Stage 1 of FWD1 and FWD3 reads rx instead of the banks: a = rx[bitrev(i0)] and
+b = rx[bitrev(i1)], which for stage 1 are rx[rev8(b)] and rx[rev8(b) + 256] on its
+two ports (bitrev is the 9-bit reversal, rev8 the 8-bit one). EQS handles k = 0 to
+511 in order, reading and writing word k. SEP walks n = 448 to 511 without writing,
+to warm the smoothers on the circular symbol, then n = 0 to 511, reading rx[n] and
+word bitrev(n), writing e_add to rx[n] and e_pn to word bitrev(n). No memory is ever
+read and written at one address in one cycle.
+
+Numerics
+--------
+
+Butterfly
+~~~~~~~~~
+
+Inputs a, b (W bits each part), twiddle w = w(t) (Q1.15), stage scale bit c from the
+pass's schedule. The forward passes use w, the inverse pass conj(w).
+
+DIT, for each part::
+
+    t   = b x w                         (exact complex product)
+    u0  = a x 2^15 + t
+    u1  = a x 2^15 - t
+    out = sat_W((u + 2^(14+c)) >>> (15+c))
+
+DIF::
+
+    sum  = a + b                        (W+1 bits)
+    diff = sat_W(a - b)                 (counted when it clips)
+    t    = diff x conj(w)
+    out0 = sat_W((sum x 2^15 + 2^(14+c)) >>> (15+c))
+    out1 = sat_W((t + 2^(14+c)) >>> (15+c))
+
+The rounding is round-half-up in the base revision. The respin changes it to
+round-half-even on all four output parts. A butterfly in which any output part or the
+DIF difference clips adds one to the FFT saturation count.
+
+Equalize and slice
+~~~~~~~~~~~~~~~~~~
+
+With Y the FFT output, R = 1/H (Q4.12) and H (Q2.14) from the estimate, and
+d = 2^(W-9)::
+
+    Z_re = (Y_re R_re - Y_im R_im + 2^11) >>> 12
+    Z_im = (Y_re R_im + Y_im R_re + 2^11) >>> 12
+
+Z is kept unclipped (W+4 bits). A data subcarrier takes, for each part,
+i = clamp(Z >>> (W-8), -32, 31) and D = 2i + 1, in units of d. A pilot takes
+D = (+PILOT_LEVEL, 0) when Z_re >= 0 and (-PILOT_LEVEL, 0) otherwise. Excluded and
+reserved subcarriers take D = 0. The reconstruction is::
+
+    Yi_re = sat_W((D_re H_re - D_im H_im + 2^(22-W)) >>> (23-W))
+    Yi_im = sat_W((D_re H_im + D_im H_re + 2^(22-W)) >>> (23-W))
+
+since D d H / 2^14 = D H / 2^(23-W). The demodulator scales 1/H so that the
+constellation lands on this grid: a transmitted point X in units of d must give
+Y = X d H.
+
+Separator
+~~~~~~~~~
+
+With r from rx and s from the working store::
+
+    e   = sat_W(r - s)
+    p   = e_im s_re - e_re s_im             (2W+1 bits)
+    q   = s_re^2 + s_im^2                   (2W bits, unsigned)
+    P   = P + ((p - P) >>> k)               (k = SMOOTH_SHIFT)
+    Q   = Q + ((q - Q) >>> k)
+    theta = sign(P) min(floor(abs(P) 2^15 / Q), 32767)   (0 when Q = 0)
+    e_pn_re = sat_W((-theta s_im + 2^14) >>> 15)
+    e_pn_im = sat_W(( theta s_re + 2^14) >>> 15)
+    e_add   = sat_W(e - e_pn)
+
+P and Q are 0 when the pass starts at n = 448, and theta for sample n uses P and Q
+after sample n has been taken in. A sample in which any part of e, e_pn or e_add
+clips adds one to the separator saturation count.
+
+Power accumulator
+~~~~~~~~~~~~~~~~~
+
+The last stage of FWD2 (spectrum 0, phase noise) and of FWD3 (spectrum 1, additive)
+gives X(j) and X(j + 256) together. For each::
+
+    v   = (X_re^2 + X_im^2) >> ACC_SHIFT
+    new = v                                  on the first symbol of an interval
+    new = min(old + v, 2^32 - 1)             otherwise, counted when it clips
+
+``spec_lo`` holds subcarriers 0 to 255 at word {spectrum, k[7:0]}, ``spec_hi``
+subcarriers 256 to 511 at word {spectrum, k[7:0] = k - 256}, so each takes one
+read-modify-write a cycle.
+
+Scaling
+~~~~~~~
+
+A 512-point radix-2 FFT grows the RMS of a noise-like signal by the square root of 2
+a stage, 4.5 bits in all. FWD1 halves in five stages (SCHED_FWD1 = 0x155), so Y has
+about 0.7 times the RMS of r, and INV halves in the other four (0x0AA), which returns
+s(n) in the units of r(n). FWD2 and FWD3 carry small errors and halve three times
+(0x111). The model reports the measurement floor on a clean symbol, and it must be at
+least 50 dB at the chosen width.
+
+Butterfly pipeline
+------------------
+
+From bank read to bank write the pipeline is nine cycles in both orders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - DIT (forward)
+     - DIF (inverse)
+   * - 0
+     - address at rx, banks and twiddle
+     - same
+   * - 1
+     - read capture beside each macro
+     - same
+   * - 2
+     - operand select (bank swap, rx or bank source, twiddle conjugate)
+     - same
+   * - 3
+     - partial products of b x w
+     - a + b and a - b, the difference clipped and counted
+   * - 4
+     - carry-propagate add of the products
+     - partial products of (a - b) x conj(w)
+   * - 5
+     - complex sums, a aligned
+     - carry-propagate add
+   * - 6
+     - a + bw and a - bw
+     - complex sums, a + b aligned
+   * - 7
+     - scale, round, clip on all four output parts
+     - same
+   * - 8
+     - output register, bank swap back, write address
+     - same
+   * - 9
+     - write at the banks
+     - same
+
+The SRAM macros latch their inputs at the rising edge and give read data after the
+falling edge, so each read is captured in a register beside its macro at the next
+rising edge. Stage 7 keeps at least 1.5 ns of setup slack at ss in the base layout,
+for the respin's round-half-even.

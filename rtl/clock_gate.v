@@ -1,0 +1,16 @@
+// Integrated clock gate, latch-based, with a scan test enable
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    sky130_fd_sc_hd__sdlclkp_4 cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
