@@ -169,7 +169,8 @@ Configuration packets
 ---------------------
 
 A packet with ``s_smp_tuser`` = 1 on its first beat is a configuration packet. Its
-first beat is a header, with the packet type in bits [31:24] and bits [23:0] zero.
+first beat is a header, with the packet type in bits [31:24]. Bits [23:0] are
+ignored and should be zero.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +238,7 @@ below are in force after ``rst_core_n``. Writes to an unlisted address are ignor
    * - 0x01
      - SCHED_INV
      - [8:0]
-     - 0x0AA
+     - 0x055
      - the same for the inverse FFT
    * - 0x02
      - SCHED_FWD2
@@ -361,8 +362,9 @@ data subcarrier's equalized point lies more than one decision step (2 d) beyond 
 outermost grid point, that is abs(Z_re) or abs(Z_im) above 65 d, and it clears after
 the trailer that reports it.
 
-Counters are 16 bits and stop at 0xFFFF. Each counts events since the last trailer
-moved, and an event in the same cycle as that trailer counts in the next report.
+Counters are 16 bits and stop at 0xFFFF. They are sampled and cleared in the cycle in
+which trailer word 0 moves, and trailer word 1 carries the sampled values. An event in
+that same cycle counts in the next report.
 
 .. list-table::
    :header-rows: 1

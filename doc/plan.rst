@@ -188,8 +188,12 @@ Scaling
 
 A 512-point radix-2 FFT grows the RMS of a noise-like signal by the square root of 2
 a stage, 4.5 bits in all. FWD1 halves in five stages (SCHED_FWD1 = 0x155), so Y has
-about 0.7 times the RMS of r, and INV halves in the other four (0x0AA), which returns
-s(n) in the units of r(n). FWD2 and FWD3 carry small errors and halve three times
+about 0.7 times the RMS of r, and INV halves in the other four (0x055), which returns
+s(n) in the units of r(n). INV halves in stages 1, 3, 5 and 7 rather than 2, 4, 6 and 8
+because its difference a - b is clipped to W bits before the stage's halving: with
+0x0AA a stage that follows an unhalved one sees a - b up to about 51,000 on a clean
+symbol at 16 bits, clips five to nine butterflies a symbol and holds the floor near
+38 dB, where 0x055 clips none and gives 72.5 dB. FWD2 and FWD3 carry small errors and halve three times
 (0x111). The model reports the measurement floor on a clean symbol, and it must be at
 least 50 dB at the chosen width.
 
@@ -239,3 +243,88 @@ The SRAM macros latch their inputs at the rising edge and give read data after t
 falling edge, so each read is captured in a register beside its macro at the next
 rising edge. Stage 7 keeps at least 1.5 ns of setup slack at ss in the base layout,
 for the respin's round-half-even.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - port 0 (read or write)
+     - port 1 (read)
+   * - ``u_rx``
+     - 32x512
+     - sample writes, FWD1/FWD3 stage-1 reads, SEP e_add writes
+     - FWD1/FWD3 stage-1 reads, SEP reads
+   * - ``u_bank0``, ``u_bank1``
+     - 32x256
+     - butterfly, EQS and SEP writes
+     - butterfly, EQS and SEP reads
+   * - ``u_twiddle``
+     - 32x256
+     - configuration writes
+     - butterfly reads
+   * - ``u_chan``, ``u_recip``
+     - 32x512
+     - estimate writes
+     - EQS reads
+   * - ``u_decision``
+     - 32x512
+     - class writes (byte 3), decision writes (bytes 0 to 2)
+     - EQS class reads, report reads
+   * - ``u_spec_lo``, ``u_spec_hi``
+     - 32x512
+     - accumulator writes
+     - accumulator reads, report reads
+
+The 32x512 macro is sky130_sram_2kbyte_1rw1r_32x512_8 and the 32x256 one
+sky130_sram_1kbyte_1rw1r_32x256_8, each behind a wrapper (``sram_512x32``,
+``sram_256x32``) that holds the read-capture registers. A read presented in cycle t
+gives its data at the wrapper's output in cycle t+2. Two users never share a port
+in one cycle: the estimate for symbol k+1 is written only after EQS of symbol k has
+ended, configuration waits for the sequencer to be idle, EQS waits for the report to
+have read the decision words, and the last stage of FWD2 waits for it to have read
+the spectra.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (75 MHz) clocks everything but the write side of the sample FIFO,
+which runs on ``clk_demod`` (51.2 MHz). The clocks are asynchronous. The only
+crossing is the 16-word sample FIFO, whose Gray-coded pointers cross through
+two-stage synchronizers, plus the reset synchronizers.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer (``rst_sync``) in each domain that it reaches. The two resets together
+(an AND of both) clear both sides of the FIFO, so a reset of one domain alone never
+leaves the pointers apart. The minimum reset length is four cycles of the slower
+clock, 4 x 19.531 = 78.1 ns. A synchronizer needs two edges of its own clock to
+release, so 78.1 ns covers it in the ``clk_demod`` domain with two cycles to spare and
+in the ``clk_core`` domain (5.9 cycles) with nearly four, and the asynchronous
+assertion clears every flop at once, whatever its clock is doing.
+
+Clock gating
+------------
+
+Every unit hangs on a root clock gate (``clock_gate``, a sky130_fd_sc_hd__sdlclkp_4)
+placed near the clock root, so the long branches across the macros stop when the unit
+is idle. The ingest units, the FIFO sides and the report output are enabled by their
+own ``clock_enable`` (a beat offered, work pending). The engine's units are enabled
+while their pass runs and drains. The SRAM clocks hang on three gated branches, one
+per macro column, each enabled in the cycle of an access and the cycle after it, for
+the read capture. A ``busy`` gate, on whenever a symbol, a readout or a configuration
+packet is in progress, clocks the sequencer and every spare flop. Register enables add
+fine gates below the root gates at synthesis, and each fine gate drives its flops
+without a further buffer level. The plan keeps at least 97% of the flops behind a
+gate, against the specification's floor of 90%, because idle clock power with 90%
+would be about 28% of full load against the limit of 15%.
+
+Scan
+----
+
+Scan is full and mux-D, with eight chains on ``clk_core`` and one on ``clk_demod``,
+so no chain crosses a domain. ``scan_mode`` bypasses the reset synchronizers and
+``scan_en`` drives the test enable of every clock gate. The ``shift`` mode holds both
+at 1 by case analysis and times the chains at 20 MHz; ``func`` holds them at 0.

@@ -1,0 +1,134 @@
+Design review
+=============
+
+The first plan was reviewed against the requirements before design work began, by
+working concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets (area, pins, timing across boundaries and corners, clocks,
+power). Every finding below was fixed in the plan. The last column names the
+testbench run (``+test=NAME`` of ``tb/ouray_mer_tb.sv``), the script or the layout
+run that covers it; a run still to come is marked as such.
+
+Found sound: every pass in place with no memory port asked twice in a cycle, the
+parity bank map, the read-modify-write of the spectra, the cycle count (about
+10,700), the sample refill window (1,500 of 2,120 cycles), the report readout
+overlap, the outline arithmetic, the pin counts (118 west, 44 east), the half-cycle
+read slack (about 4 ns) and the port budgets (10.1, 6.9 and 6.2 ns left inside the
+block).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Halving in every forward stage at -12 dBFS leaves Y at 362 LSB RMS; rounding
+       then puts the measurement floor near 53.5 dB at 16 bits and 41.5 dB at 14,
+       at the 4096-QAM operating point.
+     - serious at 14 bits, moderate at 16
+     - A scaling schedule per pass (five halvings in FWD1, four in INV, three in
+       FWD2 and FWD3), the accumulator shift taking the rest, saturations counted.
+       The floor on a clean symbol must be at least 50 dB at the chosen width.
+     - The model's floor (``model/gen_cases.py --floor``); bench run ``clean``
+       against the model.
+   * - 2
+     - Estimate N+1 arrives during symbol N's FWD1 while ``s_chn_tready`` is high,
+       so N is equalized with N+1's estimate or a mix of both.
+     - serious
+     - Estimate k belongs to accepted symbol k; ``s_chn_tready`` is low from tlast
+       until the EQS that uses it has ended.
+     - Bench run ``chn`` (estimate N+1 offered during symbol N, and back to back).
+   * - 3
+     - After power-up or a core reset mid-interval, the first report adds to random
+       or stale spectrum words, and EQS slices with random classes.
+     - serious
+     - The first symbol of each interval writes abs(X)^2 without reading; no symbol
+       is accepted until both tables are loaded since reset.
+     - Bench run ``reset_core`` (reset mid-interval and mid-readout, next report
+       against the model); the four-state simulation (to come with the first full
+       pass).
+   * - 4
+     - The DIF butterfly needs a - b ahead of the multiply, and the table put the
+       multiply first; a - b is one bit wider than the multiplier.
+     - minor
+     - Pipeline table per order (DIF adds at cycle 3, multiplies at 4 and 5); a - b
+       clipped and counted.
+     - Bench runs ``clean`` and ``fullscale`` (inverse pass at full scale against
+       the model).
+   * - 5
+     - After reset, sample packet A fills rx, the sequencer waits for a twiddle
+       table, packet B waits for rx, and the twiddle packet behind B never arrives:
+       the block hangs.
+     - serious
+     - While the tables are not both loaded, sample packets are discarded and
+       counted.
+     - Bench run ``order`` (samples before configuration after reset).
+   * - 6
+     - ``rst_core_n`` alone at beat 200 of a sample packet empties the FIFO, and the
+       core sees a 296-beat packet; a configuration tail gets parsed as a header.
+     - serious
+     - After either reset the core discards through the next tlast; packets are
+       routed by the first beat's tuser; a wrong length or a changing tuser drops
+       the packet, counted; a dropped table packet clears its loaded flag.
+     - Bench runs ``reset_core``, ``reset_demod``, ``reset_both`` and ``badpkt``.
+   * - 7
+     - A twiddle packet right behind a complete sample packet rewrites the table
+       while FWD1 reads it, and a class packet lands during a report readout.
+     - moderate
+     - Packets take effect in stream order; configuration waits for the symbols
+       ahead of it and the readout; no symbol starts during a configuration packet;
+       accumulation settings change at report intervals.
+     - Bench runs ``order`` and ``regs``.
+   * - 8
+     - The respin's overload flag sits on a spare flop under EQS's gate, so the
+       clear after the trailer happens with the gate off and the flag never clears.
+     - moderate
+     - Every spare flop hangs on the ``busy`` branch; resettable spare scan flops
+       beside the slicer and the trailer mux; the CI floorplan check reads each spare
+       flop's clock branch.
+     - CI floorplan check once spares exist; the respin's bench run with an overload
+       in symbol 4k+1 and a clear after its trailer (both to come).
+   * - 9
+     - EQS and the separator both sat in the west: channel 2 west would hold 168%
+       of its area, and the west half 66%.
+     - serious
+     - Macro map changed (west chan, decision, recip; centre bank0, twiddle, bank1;
+       east spec_lo, rx, spec_hi), with a density table per region, at most 51%
+       before taps.
+     - Placement run with the density of each region, and global route without
+       overflow (the first full pass).
+   * - 10
+     - Change one drawing spares from squares up to 300 um away costs about 2.5 ns
+       at ss (a nor2_1 into 65 fF rises in 1.54 ns) against a reserve of 1.5 ns, and
+       nothing can be resized.
+     - serious
+     - A dedicated spare group beside stage 7 with twice the change's gate mix,
+       some at drive 2; change one tried as an ECO on the base database during
+       closure, the reserve set from its slack.
+     - The trial ECO run of change one (after the first routed base).
+   * - 11
+     - The plan put port 1 on the north and east edges, but addr1 bits lie on the
+       south edge (x about 616 on the 32x512, 414 on the 32x256) and low on the east
+       edge.
+     - moderate
+     - Real pin edges stated; orientations chosen from them; the CI pin-side check
+       reads the LEF.
+     - CI floorplan check (``scripts/check_floorplan``).
+   * - 12
+     - With 90% of flops gated and the engine's units busy 28% of the time, idle
+       clock power is about 28% of full load, and ungated SRAM branches toggle too.
+     - moderate
+     - At least 97% of flops gated, handshake and configuration logic behind gates
+       that wake on tvalid, SRAM clock branches gated by macro group.
+     - Idle-window power against the workload (bench run ``workload`` gives the
+       windows), first at the placed netlist.
+   * - 13
+     - From a west-edge root to the far east sinks: input 0.4, root gate 0.6, trunk
+       1.6, fine gate 0.6, leaf 0.43 ns, about 3.6 to 3.8 ns against 3.5.
+     - moderate
+     - Latency budget per branch; fine gates drive their flops directly; one gate
+       level on branches over about 1,500 um; trunk repeated on met3 and met4.
+     - Clock tree run with insertion delay and skew (the first full pass).

@@ -1,0 +1,438 @@
+"""Bit-accurate reference model of the Ouray-MER analyzer."""
+
+import math
+
+FFT_SIZE = 512
+STAGES = 9
+BUTTERFLIES = 256
+REPORT_WORDS = 1541
+REPORT_MAGIC = 0x4D45
+COUNTER_MAX = 0xFFFF
+SPECTRUM_MAX = (1 << 32) - 1
+
+EXCLUDED = 0
+DATA = 1
+PILOT = 2
+RESERVED = 3
+
+TWIDDLE_PACKET = 0x01
+CLASS_PACKET = 0x02
+REGISTER_PACKET = 0x03
+
+SCHED_FWD1 = 0x00
+SCHED_INV = 0x01
+SCHED_FWD2 = 0x02
+SCHED_FWD3 = 0x03
+ACC_SHIFT = 0x04
+SYMBOLS_PER_REPORT = 0x05
+SMOOTH_SHIFT = 0x06
+PILOT_LEVEL = 0x07
+
+# address: (bits, reset value)
+REGISTERS = {
+    SCHED_FWD1: (9, 0x155),
+    SCHED_INV: (9, 0x055),
+    SCHED_FWD2: (9, 0x111),
+    SCHED_FWD3: (9, 0x111),
+    ACC_SHIFT: (5, 0),
+    SYMBOLS_PER_REPORT: (8, 4),
+    SMOOTH_SHIFT: (4, 4),
+    PILOT_LEVEL: (7, 104),
+}
+
+
+def bitrev(value, bits=STAGES):
+    result = 0
+    for _ in range(bits):
+        result = (result << 1) | (value & 1)
+        value >>= 1
+    return result
+
+
+BITREV = [bitrev(n) for n in range(FFT_SIZE)]
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def pack_complex(real, imag):
+    return ((imag & 0xFFFF) << 16) | (real & 0xFFFF)
+
+
+def unpack_complex(word):
+    return signed(word, 16), signed(word >> 16, 16)
+
+
+def twiddle_words():
+    words = []
+    for k in range(FFT_SIZE // 2):
+        angle = 2 * math.pi * k / FFT_SIZE
+        words.append(pack_complex(round(32767 * math.cos(angle)), round(-32767 * math.sin(angle))))
+    return words
+
+
+def schedule_halvings(schedule):
+    return bin(schedule & 0x1FF).count("1")
+
+
+class Datapath:
+    """Butterfly, equalizer and separator arithmetic at one DATA_WIDTH.
+
+    Every pass works in place on a list of (real, imag) integer pairs, the
+    512-word working store, and returns the number of saturation events it
+    adds to its counter. The peak magnitude of every value before its clip is
+    kept per pass in peaks, in W-bit units.
+    """
+
+    def __init__(self, width, twiddles):
+        if not 14 <= width <= 16:
+            raise ValueError("DATA_WIDTH must be 14 to 16")
+        self.width = width
+        self.top = (1 << (width - 1)) - 1
+        self.bottom = -(1 << (width - 1))
+        self.twiddles = twiddles
+        self.peaks = {}
+
+    def _note_peak(self, name, value):
+        if value > self.peaks.get(name, 0):
+            self.peaks[name] = value
+
+    def forward(self, name, store, schedule, source=None):
+        top = self.top
+        bottom = self.bottom
+        twiddles = self.twiddles
+        saturations = 0
+        peak = 0
+        for stage in range(1, STAGES + 1):
+            half = 1 << (stage - 1)
+            shift = 15 + ((schedule >> (stage - 1)) & 1)
+            rounding = 1 << (shift - 1)
+            for butterfly in range(BUTTERFLIES):
+                offset = butterfly % half
+                i0 = (butterfly >> (stage - 1)) * 2 * half + offset
+                i1 = i0 + half
+                w_re, w_im = twiddles[offset << (STAGES - stage)]
+
+                # stage 1 of FWD1 and FWD3 takes r in bit-reversed order
+                if stage == 1 and source is not None:
+                    a_re, a_im = source[BITREV[i0]]
+                    b_re, b_im = source[BITREV[i1]]
+                else:
+                    a_re, a_im = store[i0]
+                    b_re, b_im = store[i1]
+
+                t_re = b_re * w_re - b_im * w_im
+                t_im = b_re * w_im + b_im * w_re
+                a_re <<= 15
+                a_im <<= 15
+                raw = (
+                    (a_re + t_re + rounding) >> shift,
+                    (a_im + t_im + rounding) >> shift,
+                    (a_re - t_re + rounding) >> shift,
+                    (a_im - t_im + rounding) >> shift,
+                )
+
+                out = [min(max(part, bottom), top) for part in raw]
+                peak = max(peak, max(abs(part) for part in raw))
+                if out != list(raw):
+                    saturations += 1
+                store[i0] = (out[0], out[1])
+                store[i1] = (out[2], out[3])
+        self._note_peak(name, peak)
+        return saturations
+
+    def inverse(self, name, store, schedule):
+        top = self.top
+        bottom = self.bottom
+        twiddles = self.twiddles
+        saturations = 0
+        peak = 0
+        for stage in range(1, STAGES + 1):
+            half = 1 << (STAGES - stage)
+            shift = 15 + ((schedule >> (stage - 1)) & 1)
+            rounding = 1 << (shift - 1)
+            for butterfly in range(BUTTERFLIES):
+                offset = butterfly % half
+                i0 = (butterfly >> (STAGES - stage)) * 2 * half + offset
+                i1 = i0 + half
+                w_re, w_im = twiddles[offset << (stage - 1)]
+                a_re, a_im = store[i0]
+                b_re, b_im = store[i1]
+
+                # difference clipped ahead of the multiply
+                diff_raw = (a_re - b_re, a_im - b_im)
+                d_re = min(max(diff_raw[0], bottom), top)
+                d_im = min(max(diff_raw[1], bottom), top)
+                clipped = d_re != diff_raw[0] or d_im != diff_raw[1]
+
+                t_re = d_re * w_re + d_im * w_im
+                t_im = d_im * w_re - d_re * w_im
+                raw = (
+                    (((a_re + b_re) << 15) + rounding) >> shift,
+                    (((a_im + b_im) << 15) + rounding) >> shift,
+                    (t_re + rounding) >> shift,
+                    (t_im + rounding) >> shift,
+                )
+
+                out = [min(max(part, bottom), top) for part in raw]
+                peak = max(peak, max(abs(part) for part in raw + diff_raw))
+                if clipped or out != list(raw):
+                    saturations += 1
+                store[i0] = (out[0], out[1])
+                store[i1] = (out[2], out[3])
+        self._note_peak(name, peak)
+        return saturations
+
+    def equalize(self, store, estimate, classes, pilot_level):
+        """Slices every subcarrier, rebuilds D d H in place and returns the decision words."""
+        width = self.width
+        top = self.top
+        bottom = self.bottom
+        slice_shift = width - 8
+        rebuild_shift = 23 - width
+        rebuild_rounding = 1 << (22 - width)
+        decisions = []
+        peak = 0
+        for k in range(FFT_SIZE):
+            y_re, y_im = store[k]
+            (h_re, h_im), (r_re, r_im) = estimate[k]
+            z_re = (y_re * r_re - y_im * r_im + 2048) >> 12
+            z_im = (y_re * r_im + y_im * r_re + 2048) >> 12
+            peak = max(peak, abs(z_re), abs(z_im))
+
+            kind = classes[k]
+            if kind == DATA:
+                d_re = 2 * min(max(z_re >> slice_shift, -32), 31) + 1
+                d_im = 2 * min(max(z_im >> slice_shift, -32), 31) + 1
+            elif kind == PILOT:
+                d_re = pilot_level if z_re >= 0 else -pilot_level
+                d_im = 0
+            else:
+                d_re = 0
+                d_im = 0
+
+            yi_re = (d_re * h_re - d_im * h_im + rebuild_rounding) >> rebuild_shift
+            yi_im = (d_re * h_im + d_im * h_re + rebuild_rounding) >> rebuild_shift
+            store[k] = (min(max(yi_re, bottom), top), min(max(yi_im, bottom), top))
+            decisions.append((kind << 24) | ((d_im & 0xFF) << 8) | (d_re & 0xFF))
+        self._note_peak("EQS", peak)
+        return decisions
+
+    def separate(self, rx, store, smooth_shift):
+        """Splits r - s into e_add (to rx) and e_pn (to the store), returns saturations and theta per sample."""
+        top = self.top
+        bottom = self.bottom
+        smooth_p = 0
+        smooth_q = 0
+        saturations = 0
+        thetas = []
+        peak = 0
+
+        # warm-up over the circular tail, nothing written or counted
+        walk = [(n, False) for n in range(FFT_SIZE - 64, FFT_SIZE)]
+        walk += [(n, True) for n in range(FFT_SIZE)]
+
+        for n, active in walk:
+            r_re, r_im = rx[n]
+            s_re, s_im = store[BITREV[n]]
+            raw_e = (r_re - s_re, r_im - s_im)
+            e_re = min(max(raw_e[0], bottom), top)
+            e_im = min(max(raw_e[1], bottom), top)
+
+            p = e_im * s_re - e_re * s_im
+            q = s_re * s_re + s_im * s_im
+            smooth_p += (p - smooth_p) >> smooth_shift
+            smooth_q += (q - smooth_q) >> smooth_shift
+            if smooth_q == 0:
+                theta = 0
+            else:
+                theta = min((abs(smooth_p) << 15) // smooth_q, 32767)
+                if smooth_p < 0:
+                    theta = -theta
+
+            raw_pn = ((-theta * s_im + 16384) >> 15, (theta * s_re + 16384) >> 15)
+            pn_re = min(max(raw_pn[0], bottom), top)
+            pn_im = min(max(raw_pn[1], bottom), top)
+            raw_add = (e_re - pn_re, e_im - pn_im)
+            add_re = min(max(raw_add[0], bottom), top)
+            add_im = min(max(raw_add[1], bottom), top)
+
+            if not active:
+                continue
+            clipped = raw_e != (e_re, e_im) or raw_pn != (pn_re, pn_im) or raw_add != (add_re, add_im)
+            if clipped:
+                saturations += 1
+            peak = max(peak, max(abs(part) for part in raw_e + raw_pn + raw_add))
+            rx[n] = (add_re, add_im)
+            store[BITREV[n]] = (pn_re, pn_im)
+            thetas.append(theta)
+        self._note_peak("SEP", peak)
+        return saturations, thetas
+
+
+class OurayMer:
+    """The block as seen at its ports, fed one packet at a time in stream order.
+
+    Packets that the block would drop raise ValueError, because the test cases
+    hold accepted packets only.
+    """
+
+    def __init__(self, width=16):
+        self.width = width
+        self.registers = {address: reset for address, (_, reset) in REGISTERS.items()}
+        self.twiddles = None
+        self.classes = None
+        self.datapath = None
+        self.estimates = []
+        self.rx = [(0, 0)] * FFT_SIZE
+        self.store = [(0, 0)] * FFT_SIZE
+        self.spectra = [[0] * FFT_SIZE, [0] * FFT_SIZE]
+        self.decisions = [0] * FFT_SIZE
+
+        # trailer counters
+        self.fft_saturations = 0
+        self.separator_saturations = 0
+        self.accumulator_saturations = 0
+
+        # interval state
+        self.interval_symbols = 0
+        self.interval_length = 1
+        self.interval_shift = 0
+        self.sequence = 0
+
+        self.reports = []
+        self.symbol_log = []
+
+    # configuration
+
+    def configure(self, beats):
+        kind = beats[0] >> 24
+        body = beats[1:]
+        if kind == TWIDDLE_PACKET and len(body) == FFT_SIZE // 2:
+            self.twiddles = [unpack_complex(word) for word in body]
+            self.datapath = Datapath(self.width, self.twiddles)
+        elif kind == CLASS_PACKET and len(body) == FFT_SIZE:
+            self.classes = [word & 3 for word in body]
+        elif kind == REGISTER_PACKET and 1 <= len(body) <= 16:
+            for word in body:
+                address = word >> 24
+                if address in REGISTERS:
+                    bits = REGISTERS[address][0]
+                    self.registers[address] = word & ((1 << bits) - 1)
+        else:
+            raise ValueError("configuration packet type %#x with %d beats would be dropped" % (kind, len(beats)))
+
+    def add_estimate(self, beats):
+        if len(beats) != FFT_SIZE:
+            raise ValueError("estimate of %d beats would be dropped" % len(beats))
+        self.estimates.append([(unpack_complex(word), unpack_complex(word >> 32)) for word in beats])
+
+    # one symbol, six passes
+
+    def measure(self, beats):
+        if len(beats) != FFT_SIZE:
+            raise ValueError("sample packet of %d beats would be dropped" % len(beats))
+        if self.twiddles is None or self.classes is None:
+            raise ValueError("sample packet ahead of the tables would be dropped")
+        if not self.estimates:
+            raise ValueError("symbol without a channel estimate")
+
+        registers = self.registers
+        datapath = self.datapath
+        drop = 16 - self.width
+        self.rx = [(real >> drop, imag >> drop) for real, imag in map(unpack_complex, beats)]
+        estimate = self.estimates.pop(0)
+
+        # interval settings are latched by its first symbol
+        first = self.interval_symbols == 0
+        if first:
+            self.interval_length = registers[SYMBOLS_PER_REPORT] or 1
+            self.interval_shift = registers[ACC_SHIFT]
+
+        log = {"first": first}
+        store = self.store
+        log["FWD1"] = datapath.forward("FWD1", store, registers[SCHED_FWD1], source=self.rx)
+        self.decisions = datapath.equalize(store, estimate, self.classes, registers[PILOT_LEVEL])
+        log["INV"] = datapath.inverse("INV", store, registers[SCHED_INV])
+        log["SEP"], log["theta"] = datapath.separate(self.rx, store, registers[SMOOTH_SHIFT])
+        log["FWD2"] = datapath.forward("FWD2", store, registers[SCHED_FWD2])
+        log["ACC"] = self.accumulate(self.spectra[0], store, first)
+        log["FWD3"] = datapath.forward("FWD3", store, registers[SCHED_FWD3], source=self.rx)
+        log["ACC"] += self.accumulate(self.spectra[1], store, first)
+        self.symbol_log.append(log)
+
+        fft_events = log["FWD1"] + log["INV"] + log["FWD2"] + log["FWD3"]
+        self.fft_saturations = min(self.fft_saturations + fft_events, COUNTER_MAX)
+        self.separator_saturations = min(self.separator_saturations + log["SEP"], COUNTER_MAX)
+        self.accumulator_saturations = min(self.accumulator_saturations + log["ACC"], COUNTER_MAX)
+
+        self.interval_symbols += 1
+        if self.interval_symbols == self.interval_length:
+            self.reports.append(self._report())
+            self.interval_symbols = 0
+
+    def accumulate(self, spectrum, store, first):
+        saturations = 0
+        for k in range(FFT_SIZE):
+            real, imag = store[k]
+            power = (real * real + imag * imag) >> self.interval_shift
+            if first:
+                spectrum[k] = power
+            elif spectrum[k] + power > SPECTRUM_MAX:
+                spectrum[k] = SPECTRUM_MAX
+                saturations += 1
+            else:
+                spectrum[k] += power
+        return saturations
+
+    def _report(self):
+        words = [(REPORT_MAGIC << 16) | self.interval_length, self.sequence & 0xFFFFFFFF]
+        words += self.spectra[0] + self.spectra[1] + self.decisions
+        words.append((self.separator_saturations << 16) | self.fft_saturations)
+        words.append(self.accumulator_saturations)
+        words.append(0b110)
+        self.sequence += 1
+        self.fft_saturations = 0
+        self.separator_saturations = 0
+        self.accumulator_saturations = 0
+        return [(word, int(index == REPORT_WORDS - 1)) for index, word in enumerate(words)]
+
+
+def split_packets(beats):
+    """Groups (tlast, word) beats into packets ending at tlast."""
+    packets = []
+    current = []
+    for last, word in beats:
+        current.append(word)
+        if last:
+            packets.append(current)
+            current = []
+    if current:
+        raise ValueError("stream ends inside a packet")
+    return packets
+
+
+def run_streams(width, sample_beats, channel_beats):
+    """Plays both input streams in order and returns the model with its reports.
+
+    sample_beats holds (tuser, tlast, tdata) and channel_beats (tlast, tdata).
+    """
+    block = OurayMer(width)
+    for beats in split_packets(channel_beats):
+        block.add_estimate(beats)
+
+    users = [user for user, _, _ in sample_beats]
+    packets = split_packets([(last, word) for _, last, word in sample_beats])
+    position = 0
+    for beats in packets:
+        user = users[position]
+        if any(users[position + index] != user for index in range(len(beats))):
+            raise ValueError("tuser changes inside a packet")
+        position += len(beats)
+        if user:
+            block.configure(beats)
+        else:
+            block.measure(beats)
+    return block
