@@ -273,9 +273,12 @@ below are in force after ``rst_core_n``. Writes to an unlisted address are ignor
 
 ACC_SHIFT and SYMBOLS_PER_REPORT are taken at the start of each report interval, so
 a write takes effect at the next interval. The others take effect with the next
-symbol. The schedules are the customer's to tune; the reset values keep a symbol at
-about -11 dBFS within range and give the inverse FFT back in sample units, because
-the forward and inverse schedules halve nine times together.
+symbol. The schedules are the customer's to tune. The forward and inverse reset
+values halve nine times together, so the inverse FFT comes back in sample units.
+With them, a symbol of about 9,500 LSB RMS (-10.8 dBFS) stays in range through every
+pass when its pilot signs keep the peaks low, as the test cases' fixed pattern does.
+Pilots every 16th subcarrier with signs that add up in the middle stages can clip
+FWD1; the trailer then counts it.
 
 Channel estimates
 -----------------
