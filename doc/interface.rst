@@ -449,7 +449,9 @@ cycles after the later of the two releases, ``s_chn_tready`` within 4 ``clk_core
 cycles after ``rst_core_n`` is released.
 
 After either reset the block discards ``s_smp_`` beats up to and including the next
-``tlast``, because the FIFO may have lost the start of a packet. After ``rst_core_n``
+``tlast``, because the FIFO may have lost the start of a packet. This holds even when
+the first packet after the reset is complete, so a source that starts cleanly sends
+a one-beat packet with ``tlast`` first, which is discarded without a count. After ``rst_core_n``
 it does the same on ``s_chn_``. The first packet after that is handled normally. A
 packet cut off by ``rst_demod_n`` alone is dropped and counted like a bad one, with
 the same effect on the loaded flags; a sample packet so cut is never measured.

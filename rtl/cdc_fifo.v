@@ -1,0 +1,114 @@
+// Dual-clock FIFO for the sample stream. The words sit in write-domain flops, and
+// each side keeps a binary pointer for addressing and a registered Gray copy that
+// crosses through sync_2ff. The read word is muxed straight out of the storage,
+// since it has been stable for two read clocks by the time the synchronized write
+// pointer shows it. Either reset clears both sides, so the pointers start together.
+module cdc_fifo #(
+    parameter WIDTH = 34,
+    parameter ADDR = 4
+) (
+    input  wire             wr_clk,
+    input  wire             wr_rst_n,
+    input  wire             wr_valid,
+    output wire             wr_ready,
+    input  wire [WIDTH-1:0] wr_data,
+    output wire             wr_clock_enable,
+    input  wire             rd_clk,
+    input  wire             rd_rst_n,
+    output wire             rd_valid,
+    input  wire             rd_ready,
+    output wire [WIDTH-1:0] rd_data,
+    output wire             rd_clock_enable
+);
+
+    localparam DEPTH = 1 << ADDR;
+
+    reg  [WIDTH-1:0] storage [0:DEPTH-1];
+
+    reg  [ADDR:0]    write_binary;
+    reg  [ADDR:0]    write_gray;
+    reg              write_open;
+    wire [ADDR:0]    write_binary_next;
+    wire [ADDR:0]    read_gray_seen;
+    wire             full;
+    wire             push;
+
+    reg  [ADDR:0]    read_binary;
+    reg  [ADDR:0]    read_gray;
+    wire [ADDR:0]    read_binary_next;
+    wire [ADDR:0]    write_gray_seen;
+    wire             full_seen_by_reader;
+    wire             pop;
+
+    // write side
+    sync_2ff #(
+        .WIDTH (ADDR + 1)
+    ) read_pointer_sync (
+        .clk   (wr_clk),
+        .rst_n (wr_rst_n),
+        .d     (read_gray),
+        .q     (read_gray_seen)
+    );
+
+    assign full = write_gray == {~read_gray_seen[ADDR:ADDR-1], read_gray_seen[ADDR-2:0]};
+    assign wr_ready = write_open & ~full;
+    assign push = wr_valid & wr_ready;
+    assign write_binary_next = write_binary + 1'b1;
+
+    always @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            write_open <= 1'b0;
+            write_binary <= {(ADDR + 1){1'b0}};
+            write_gray <= {(ADDR + 1){1'b0}};
+        end else begin
+            write_open <= 1'b1;
+            if (push) begin
+                write_binary <= write_binary_next;
+                write_gray <= write_binary_next ^ (write_binary_next >> 1);
+            end
+        end
+    end
+
+    always @(posedge wr_clk) begin
+        if (push) begin
+            storage[write_binary[ADDR-1:0]] <= wr_data;
+        end
+    end
+
+    // read side
+    sync_2ff #(
+        .WIDTH (ADDR + 1)
+    ) write_pointer_sync (
+        .clk   (rd_clk),
+        .rst_n (rd_rst_n),
+        .d     (write_gray),
+        .q     (write_gray_seen)
+    );
+
+    assign rd_valid = read_gray != write_gray_seen;
+    assign pop = rd_valid & rd_ready;
+    assign read_binary_next = read_binary + 1'b1;
+    assign rd_data = storage[read_binary[ADDR-1:0]];
+
+    always @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            read_binary <= {(ADDR + 1){1'b0}};
+            read_gray <= {(ADDR + 1){1'b0}};
+        end else if (pop) begin
+            read_binary <= read_binary_next;
+            read_gray <= read_binary_next ^ (read_binary_next >> 1);
+        end
+    end
+
+    // root gate enables
+    // The write side stops only when it sees the FIFO empty, and then the reader
+    // has nothing to take, so the read pointer cannot move until a push, which
+    // itself opens the gate through wr_valid. The reader cannot see a push without
+    // clocking its synchronizer, so its clock stops only when it sees the FIFO full,
+    // and then the writer cannot push until a pop, which opens the gate through
+    // rd_ready.
+    assign full_seen_by_reader = write_gray_seen == {~read_gray[ADDR:ADDR-1], read_gray[ADDR-2:0]};
+    assign wr_clock_enable = ~write_open | push | (write_gray != read_gray_seen);
+    assign rd_clock_enable = pop | ~full_seen_by_reader;
+
+endmodule

@@ -1,0 +1,201 @@
+// Packet router behind the sample FIFO. Each packet is routed by the tuser of its
+// first beat: sample beats go to the received-symbol memory at their beat number,
+// configuration beats go to cfg_regs one by one. The first beat of a packet waits
+// at the FIFO head until the block can take it, and a bad sample packet is dropped
+// and counted once, with its tail discarded through tlast.
+module smp_ingest #(
+    parameter W = 16
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        fifo_rst_n,
+    input  wire        fifo_valid,
+    input  wire [33:0] fifo_data,
+    output wire        fifo_ready,
+    output reg         rx_wr_en,
+    output reg  [8:0]  rx_wr_addr,
+    output reg  [31:0] rx_wr_data,
+    input  wire        rx_free,
+    output reg         symbol_accepted,
+    input  wire        seq_idle,
+    input  wire        tables_loaded,
+    output reg         cfg_valid,
+    output reg         cfg_first,
+    output reg         cfg_last,
+    output reg  [31:0] cfg_data,
+    output reg         cfg_abort,
+    output wire        cfg_busy,
+    output reg         drop,
+    output wire        clock_enable
+);
+
+    localparam SHIFT = 16 - W;
+
+    localparam IDLE = 2'd0;
+    localparam SAMPLE = 2'd1;
+    localparam CONFIG = 2'd2;
+    localparam DISCARD = 2'd3;
+
+    reg  [1:0]  mode;
+    reg  [1:0]  mode_next;
+    reg  [8:0]  beat_count;
+    reg         packet_open;
+    reg         open_config;
+    reg         cut_pending;
+
+    wire        head_user;
+    wire        head_last;
+    wire signed [15:0] head_real;
+    wire signed [15:0] head_imag;
+    wire signed [15:0] real_kept;
+    wire signed [15:0] imag_kept;
+
+    wire        in_packet;
+    wire        handover;
+    wire        first_ok;
+    wire        move;
+    wire        last_slot;
+    wire        config_header;
+    wire        config_beat;
+    wire        config_abort;
+    wire        sample_beat;
+    wire        sample_done;
+    wire        sample_error;
+
+    // head beat
+    assign head_user = fifo_data[33];
+    assign head_last = fifo_data[32];
+    assign head_real = fifo_data[15:0];
+    assign head_imag = fifo_data[31:16];
+    assign real_kept = head_real >>> SHIFT;
+    assign imag_kept = head_imag >>> SHIFT;
+
+    // first beat admission
+    // A first beat also waits one cycle behind symbol_accepted or a configuration
+    // beat, because seq_idle, rx_free and tables_loaded only reflect those one
+    // edge later.
+    assign in_packet = (mode == SAMPLE) | (mode == CONFIG);
+    assign handover = symbol_accepted | cfg_valid;
+    assign first_ok = ~handover & (head_user ? seq_idle : (rx_free | ~tables_loaded));
+
+    assign fifo_ready = (mode != IDLE) | first_ok;
+    assign move = fifo_valid & fifo_ready;
+
+    // beat classes
+    assign last_slot = beat_count == 9'd511;
+    assign config_header = (mode == IDLE) & head_user;
+    assign config_beat = config_header | ((mode == CONFIG) & head_user);
+    assign config_abort = (mode == CONFIG) & ~head_user;
+    assign sample_beat = ~head_user & (((mode == IDLE) & tables_loaded) | (mode == SAMPLE));
+    assign sample_done = sample_beat & last_slot & head_last;
+    assign sample_error = ((mode == IDLE) & ~head_user & ~tables_loaded)
+                        | ((mode == SAMPLE) & head_user)
+                        | (sample_beat & (last_slot ^ head_last));
+
+    always @(*) begin
+        if (head_last) begin
+            mode_next = IDLE;
+        end else if (config_beat) begin
+            mode_next = CONFIG;
+        end else if (sample_beat & ~last_slot) begin
+            mode_next = SAMPLE;
+        end else begin
+            mode_next = DISCARD;
+        end
+    end
+
+    // packet state
+    // The reset value DISCARD drops the tail of a packet that the FIFO reset cut.
+    always @(posedge clk or negedge fifo_rst_n) begin
+        if (!fifo_rst_n) begin
+            mode <= DISCARD;
+            beat_count <= 9'd0;
+        end else if (move) begin
+            mode <= mode_next;
+            if (mode_next == SAMPLE) begin
+                beat_count <= beat_count + 1'b1;
+            end else begin
+                beat_count <= 9'd0;
+            end
+        end
+    end
+
+    // memory and configuration outputs
+    always @(posedge clk or negedge fifo_rst_n) begin
+        if (!fifo_rst_n) begin
+            rx_wr_en <= 1'b0;
+            symbol_accepted <= 1'b0;
+            cfg_valid <= 1'b0;
+            cfg_first <= 1'b0;
+            cfg_last <= 1'b0;
+        end else begin
+            rx_wr_en <= move & sample_beat;
+            symbol_accepted <= move & sample_done;
+            cfg_valid <= move & config_beat;
+            if (move & config_beat) begin
+                cfg_first <= config_header;
+                cfg_last <= head_last;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (move & sample_beat) begin
+            rx_wr_addr <= beat_count;
+            rx_wr_data <= {imag_kept, real_kept};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (move & config_beat) begin
+            cfg_data <= fifo_data[31:0];
+        end
+    end
+
+    // cut packets
+    // packet_open follows in_packet but is kept through a FIFO reset, which clears
+    // in_packet alone. The mismatch is taken into cut_pending first, so that a
+    // single flop samples the asynchronous reset edge, and the drop or abort comes
+    // from that flop one edge later.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packet_open <= 1'b0;
+            open_config <= 1'b0;
+            cut_pending <= 1'b0;
+        end else begin
+            cut_pending <= packet_open & ~in_packet & ~cut_pending;
+            if (cut_pending) begin
+                packet_open <= 1'b0;
+            end else if (move) begin
+                packet_open <= (mode_next == SAMPLE) | (mode_next == CONFIG);
+                open_config <= mode_next == CONFIG;
+            end
+        end
+    end
+
+    // drop counting
+    // A dropped configuration packet is counted by cfg_regs when it sees the abort.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop <= 1'b0;
+            cfg_abort <= 1'b0;
+        end else begin
+            drop <= (move & sample_error) | (cut_pending & ~open_config);
+            cfg_abort <= (move & config_abort) | (cut_pending & open_config);
+        end
+    end
+
+    assign cfg_busy = (packet_open & open_config) | cfg_valid;
+
+    // The clock runs while a packet is open, so a FIFO reset that cuts the packet
+    // needs no asynchronous term in the enable. cut_pending is only ever set while
+    // packet_open still is.
+    assign clock_enable = move
+                        | packet_open
+                        | rx_wr_en
+                        | symbol_accepted
+                        | cfg_valid
+                        | cfg_abort
+                        | drop;
+
+endmodule
