@@ -366,8 +366,9 @@ outermost grid point, that is abs(Z_re) or abs(Z_im) above 65 d, and it clears a
 the trailer that reports it.
 
 Counters are 16 bits and stop at 0xFFFF. They are sampled and cleared in the cycle in
-which trailer word 0 moves, and trailer word 1 carries the sampled values. An event in
-that same cycle counts in the next report.
+which trailer word 0 is loaded for output, and trailer words 0 and 1 carry the sampled
+values. An event in that cycle, or while trailer word 0 waits for the host, counts in
+the next report.
 
 .. list-table::
    :header-rows: 1
