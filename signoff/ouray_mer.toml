@@ -35,7 +35,7 @@ reason = "asynchronous resets, asserted at once and released through a two-stage
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_fifo.wr_gray*", "u_cdc_fifo.rd_gray*"]
+from = ["u_cdc_fifo.write_gray*", "u_cdc_fifo.read_gray*"]
 reason = "the sample FIFO's Gray-coded pointers, one bit changes per step"
 
 [[crossing]]

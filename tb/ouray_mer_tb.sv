@@ -16,12 +16,12 @@ module ouray_mer_tb;
   localparam real EDGE_MARGIN_NS = 0.3;
   localparam real RUN_LIMIT_NS = 4.0e6;
   localparam int READY_CYCLES = 4;
-  localparam int SYMBOL_CYCLES_LIMIT = 12000;
-  localparam int QUIET_LIMIT = 40000;
+  localparam longint SYMBOL_CYCLES_LIMIT = 12000;
+  localparam longint QUIET_LIMIT = 40000;
 
   // FWD1 and EQS lengths, the earliest an estimate can be released
-  localparam int FWD1_CYCLES = 2385;
-  localparam int EQS_CYCLES = 512;
+  localparam longint FWD1_CYCLES = 2385;
+  localparam longint EQS_CYCLES = 512;
 
   // Ports
   logic clk_core = 1'b0;
@@ -164,6 +164,7 @@ module ouray_mer_tb;
   int reports_cut = 0;
   int drops_pending = 0;
   int drops_sampled = 0;
+  bit trailer_loaded = 1'b0;
   realtime report_end_time = 0.0;
   bit result_waiting = 1'b0;
   logic [32:0] result_held = '0;
@@ -368,10 +369,6 @@ module ouray_mer_tb;
     if (report_word == 1) begin
       expected = report_sequence;
     end
-    if (report_word == 1538) begin
-      drops_sampled = drops_pending;
-      drops_pending = 0;
-    end
     if (report_word == 1539) begin
       expected[31:16] = (drops_sampled > 65535) ? 16'hFFFF : drops_sampled[15:0];
     end
@@ -386,6 +383,7 @@ module ouray_mer_tb;
     if (report_word == REPORT_WORDS) begin
       void'(expected_reports.pop_front());
       report_word = 0;
+      trailer_loaded = 1'b0;
       report_sequence = report_sequence + 1;
       reports_done = reports_done + 1;
       report_end_time = $realtime + GUARD_NS;
@@ -421,7 +419,9 @@ module ouray_mer_tb;
       end
     end
     if (core_cycle - quiet_since > QUIET_LIMIT) begin
-      fail($sformatf("no transfer on any port for %0d clk_core cycles", QUIET_LIMIT));
+      fail($sformatf("no transfer on any port for %0d clk_core cycles (%0d sample and %0d estimate beats queued, %0d symbols and %0d estimates taken, %0d reports done, word %0d)",
+                     QUIET_LIMIT, smp_queue.size(), chn_queue.size(), symbol_cycle.size(), estimates_kept,
+                     reports_done, report_word));
     end
 
     // result stream
@@ -435,6 +435,13 @@ module ouray_mer_tb;
     end
     result_waiting = m_res_tvalid && !m_res_tready;
     result_held = {m_res_tlast, m_res_tdata};
+
+    // counters are sampled when trailer word 0 is loaded for output
+    if (m_res_tvalid && report_word == 1538 && !trailer_loaded) begin
+      drops_sampled = drops_pending;
+      drops_pending = 0;
+      trailer_loaded = 1'b1;
+    end
     if (m_res_tvalid && m_res_tready) begin
       quiet_since = core_cycle;
       check_word();
@@ -708,6 +715,7 @@ module ouray_mer_tb;
     end
     expected_reports.delete();
     report_word = 0;
+    trailer_loaded = 1'b0;
     report_sequence = 0;
     drops_pending = 0;
     drops_sampled = 0;
@@ -979,7 +987,9 @@ module ouray_mer_tb;
       push_smp(1'b1, 1'b1, 32'h0700_0030, 1'b0);
       wait_smp_left(4);
       target = smp_move_time + (step + 0.5) * core_period_ns;
-      #(target - $realtime);
+      if (target > $realtime) begin
+        #(target - $realtime);
+      end
       reset_pulse(1'b1, 1'b1);
       smp_budget = -1;
     end
@@ -1141,7 +1151,7 @@ module ouray_mer_tb;
     // seed from the test name and +seed, so the clk_demod phase differs between runs
     hash = 32'h811C_9DC5;
     for (int i = 0; i < test_name.len(); i++) begin
-      hash = (hash ^ test_name[i]) * 32'h0100_0193;
+      hash = (hash ^ {24'h0, test_name[i]}) * 32'h0100_0193;
     end
     if ($value$plusargs("seed=%d", seed_value)) begin
       hash = hash ^ (seed_value * 32'h9E37_79B9);
@@ -1156,7 +1166,9 @@ module ouray_mer_tb;
   endtask
 
   task automatic start_run();
-    #(0.5);
+    // let the reset synchronizers come up first, so that the reset's assertion is an
+    // edge for every flop whatever state two-state simulation starts it in
+    #(100.0);
     rst_core_n = 1'b0;
     rst_demod_n = 1'b0;
     forget_core();
