@@ -264,7 +264,7 @@ def summary(case, block, width):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--width", type=int, default=16, help="DATA_WIDTH, 14 to 16")
+    parser.add_argument("--width", type=int, default=15, help="DATA_WIDTH, 14 to 16")
     parser.add_argument("--floor", action="store_true", help="print the measurement floor at 14, 15 and 16 bits only")
     parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
     arguments = parser.parse_args()

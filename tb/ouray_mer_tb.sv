@@ -83,6 +83,7 @@ module ouray_mer_tb;
   int unsigned seed_value = 0;
   int unsigned random_state = 32'h1234_5678;
   bit setup_done = 1'b0;
+  bit checking = 1'b0;
   bit failed = 1'b0;
 
   // Case files
@@ -255,7 +256,7 @@ module ouray_mer_tb;
 
   function automatic void sample_demod();
     smp_beat_t beat;
-    if (failed) begin
+    if (failed || !checking) begin
       return;
     end
 
@@ -381,6 +382,8 @@ module ouray_mer_tb;
     end
     report_word = report_word + 1;
     if (report_word == REPORT_WORDS) begin
+      $display("%0.3f ns: report %0d matches model report %0d, sequence %0d, %0d dropped",
+               $realtime, reports_done, expected_reports[0], report_sequence, drops_sampled);
       void'(expected_reports.pop_front());
       report_word = 0;
       trailer_loaded = 1'b0;
@@ -393,7 +396,7 @@ module ouray_mer_tb;
   function automatic void sample_core();
     chn_beat_t beat;
     longint since_symbol;
-    if (failed) begin
+    if (failed || !checking) begin
       return;
     end
 
@@ -769,6 +772,7 @@ module ouray_mer_tb;
   endfunction
 
   task automatic reset_pulse(bit core, bit demod);
+    string which;
     wait_safe_point();
 
     // a packet cut by rst_demod_n alone counts once
@@ -776,6 +780,12 @@ module ouray_mer_tb;
       drops_pending = drops_pending + 1;
     end
 
+    which = core ? "rst_core_n" : "rst_demod_n";
+    if (core && demod) begin
+      which = "both resets";
+    end
+    $display("%0.3f ns: %s asserted, report word %0d, sample beat %0d, estimate beat %0d", $realtime,
+             which, report_word, smp_position, chn_position);
     if (core) begin
       rst_core_n = 1'b0;
     end
@@ -801,6 +811,7 @@ module ouray_mer_tb;
     realtime demod_start;
     realtime core_start;
     wait_safe_point();
+    $display("%0.3f ns: reset rst_demod_n, then rst_core_n %0.1f ns later", $realtime, lead_ns);
     rst_demod_n = 1'b0;
     demod_start = $realtime;
     trim_smp();
@@ -1160,17 +1171,23 @@ module ouray_mer_tb;
       hash = 1;
     end
     random_state = hash;
+    repeat (8) begin
+      void'(random_word());
+    end
     demod_phase_ns = random_between(0, 19530) / 1000.0;
     $display("test %s, seed %0d, clk_core %0.3f ns, clk_demod %0.3f ns at phase %0.3f ns",
              test_name, seed_value, core_period_ns, demod_period_ns, demod_phase_ns);
   endtask
 
+  // The synchronizers first load ones, so that the power-on reset gives every reset
+  // net a falling edge. A two-state simulator starts them at zero, and flops behind a
+  // closed clock gate would then never see the reset.
   task automatic start_run();
-    // let the reset synchronizers come up first, so that the reset's assertion is an
-    // edge for every flop whatever state two-state simulation starts it in
-    #(100.0);
+    #(6 * DEMOD_PERIOD_NS);
+    wait_safe_point();
     rst_core_n = 1'b0;
     rst_demod_n = 1'b0;
+    checking = 1'b1;
     forget_core();
 
     // flush beats for the discard after reset
