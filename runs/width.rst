@@ -16,20 +16,19 @@ flops replace flops one for one later in the flow, so the counts hold with scan 
      - floor of the model (dB)
    * - 16
      - 39,833
-     - 413,300
+     - 415,900
      - 72.5
    * - 15
      - 37,834
-     - 388,000
+     - 395,300
      - 67.1
    * - 14
      - 35,590
-     - 368,000
+     - 374,900
      - 61.5
 
 Yosys's ``stat`` on the design hierarchy gave the counts; the areas are its chip
-area less the macros' 2,282,000 um2. The floor is that of ``model/gen_cases.py
---floor`` on the clean case.
+area less the macros' 2,279,368 um2. --floor`` on the clean case.
 
 DATA_WIDTH = 15 comes nearest 38,000 (166 cells under) and keeps the floor 17 dB
 above the specification's 50 dB, so the top's default and the test cases were
