@@ -28,7 +28,8 @@ flops replace flops one for one later in the flow, so the counts hold with scan 
      - 61.5
 
 Yosys's ``stat`` on the design hierarchy gave the counts; the areas are its chip
-area less the macros' 2,279,368 um2. --floor`` on the clean case.
+area less the macros' 2,279,368 um2. The floor is that of
+``model/gen_cases.py --floor`` on the clean case.
 
 DATA_WIDTH = 15 comes nearest 38,000 (166 cells under) and keeps the floor 17 dB
 above the specification's 50 dB, so the top's default and the test cases were
