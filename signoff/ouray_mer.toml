@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/sky130hd/ouray_mer/base/1_synth.v"
+synth = "build/flow/results/sky130hd/ouray_mer/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/ouray_mer/base/6_final.odb"
 gds = "build/flow/results/sky130hd/ouray_mer/base/6_final.gds"
 
@@ -25,6 +25,19 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# The SRAM address and mask pins carry a 0.04 ns slew limit in their Liberty that no
+# sky130hd cell meets; the SDC holds them to 0.5 ns instead
+[[timing.macro_pin]]
+name = ["u_*/macro/addr0*", "u_*/macro/addr1*", "u_*/macro/wmask0*"]
+reason = "the OpenRAM view's 0.04 ns max_transition is below any cell's output slew"
+
+# Scan flops and their chains are inserted by the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after floorplan and nine chains are stitched after global placement"
 
 # Clock-domain crossings
 [[crossing]]

@@ -1,0 +1,101 @@
+Integration notes
+=================
+
+Ouray-MER is a flat hard block, ``ouray_mer``, that sits between the meter's OFDM
+demodulator and its host interface. This page lists what the chip level has to
+provide and what it can rely on. The behaviour at the ports is in the interface page.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - setup uncertainty
+     - notes
+   * - ``clk_core``
+     - 75 MHz (13.333 ns)
+     - 20 MHz
+     - 0.4 ns
+     - core and both result and estimate streams
+   * - ``clk_demod``
+     - 51.2 MHz (19.531 ns)
+     - 20 MHz
+     - 0.6 ns
+     - write side of the sample FIFO only
+
+The clocks are asynchronous to each other, and the block crosses between them only
+through its sample FIFO. Both clock pins are on the west edge at mid-height. The
+block's own tree is built from those pins; its insertion delay target is 3.5 ns and
+its skew target 0.7 ns at the slow corner, so that the host interface can be balanced
+against it.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_demod_n`` are active low and may be asserted at any time,
+without a clock. Each must stay low for at least 78.1 ns. They are released inside
+the block through two-stage synchronizers. After either reset the block discards the
+first packet on ``s_smp_`` (a one-beat packet with ``tlast`` is enough), and after
+``rst_core_n`` it discards the first estimate on ``s_chn_`` and needs the twiddle and
+class tables again before it accepts samples.
+
+Port budgets
+------------
+
+Budgets count from the mean arrival of the clock at the block's port registers. Each
+input is assumed driven by a sky130_fd_sc_hd__buf_4 and each output loaded with
+20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - edge
+     - time outside the block (functional)
+     - shift mode
+   * - ``s_smp_*``
+     - ``clk_demod``
+     - west
+     - 8.8 ns, inputs and ``s_smp_tready``
+     - 40% of 50 ns
+   * - ``s_chn_*``
+     - ``clk_core``
+     - west
+     - 6.0 ns, inputs and ``s_chn_tready``
+     - 40% of 50 ns
+   * - ``m_res_*``
+     - ``clk_core``
+     - east
+     - 6.7 ns, outputs and ``m_res_tready``
+     - 40% of 50 ns
+   * - ``scan_in``, ``scan_out``
+     - chain's clock
+     - west in, east out
+     - shift only
+     - 40% of 50 ns
+
+``scan_en`` and ``scan_mode`` are static in each mode and must be 0 in functional use.
+
+Power
+-----
+
+The block has one supply pair, ``VPWR`` and ``VGND`` at 1.8 V nominal (1.60 V at the
+slow corner), with pins on its core ring on all four sides, on met4 and met5. The
+chip grid feeds the ring there. The block's own static IR drop is held to 2% per rail
+with 4 mW assumed for each SRAM; at the chip level the drop of the chip grid adds to
+it, so the two levels share the chip's budget. Signals use met1 to met4 only, and
+met5 above the block belongs to power.
+
+Hand-off views
+--------------
+
+The hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners, netlist,
+SPEF and the SDC of each mode) are written from the routed layout, which the flow does
+not reach yet; until then the layout stops after placement. The SRAM macros' Liberty
+is a typical view only, so timing figures that rest on it are estimates, and the SDC
+holds them with a 10% derate.
