@@ -168,10 +168,11 @@ def registers_case():
     case = Case("regs", "every register changed, then ACC_SHIFT and SYMBOLS_PER_REPORT mid-interval", 14)
     case.tables()
 
-    # four halvings forward and five inverse still return s(n) in the units of r(n)
+    # Four halvings forward and five inverse still return s(n) in the units of r(n).
+    # Unlike the reset schedule, INV does not halve in stage 3.
     case.registers([
         (model.SCHED_FWD1, 0x0B4),
-        (model.SCHED_INV, 0x11D),
+        (model.SCHED_INV, 0x11B),
         (model.SCHED_FWD2, 0x00C),
         (model.SCHED_FWD3, 0x1C1),
         (model.ACC_SHIFT, 2),
