@@ -601,22 +601,75 @@ module ouray_mer #(
     // EQS and SEP operand of the working store, in bank parity(word)
     wire [31:0] stream_word = (^stream_tag) ? bank1_rd_data : bank0_rd_data;
 
+    // EQS operands, registered at cycle 2
+    // The bank select and the first multiplies would otherwise share one cycle.
+    reg        eqs_operand_valid;
+    reg [31:0] eqs_y_word;
+    reg [31:0] eqs_recip_word;
+    reg [31:0] eqs_chan_word;
+    reg [1:0]  eqs_class;
+    reg [8:0]  eqs_operand_tag;
+
+    always @(posedge clk_eq_slicer or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            eqs_operand_valid <= 1'b0;
+        end else begin
+            eqs_operand_valid <= eqs_in_valid;
+        end
+    end
+
+    always @(posedge clk_eq_slicer) begin
+        if (eqs_in_valid) begin
+            eqs_y_word <= stream_word;
+            eqs_recip_word <= recip_rd_data;
+            eqs_chan_word <= chan_rd_data;
+            eqs_class <= decision_rd_data[25:24];
+            eqs_operand_tag <= stream_tag;
+        end
+    end
+
+    // SEP operands, registered at cycle 2
+    reg        sep_operand_valid;
+    reg        sep_operand_first;
+    reg        sep_operand_warm;
+    reg [31:0] sep_r_word;
+    reg [31:0] sep_s_word;
+    reg [8:0]  sep_operand_tag;
+
+    always @(posedge clk_separator or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            sep_operand_valid <= 1'b0;
+        end else begin
+            sep_operand_valid <= sep_in_valid;
+        end
+    end
+
+    always @(posedge clk_separator) begin
+        if (sep_in_valid) begin
+            sep_operand_first <= sep_in_first;
+            sep_operand_warm <= sep_in_warm;
+            sep_r_word <= rx_rd_data1;
+            sep_s_word <= stream_word;
+            sep_operand_tag <= stream_tag;
+        end
+    end
+
     eq_slicer #(
         .W   (W),
         .TAG (9)
     ) u_eq_slicer (
         .clk         (clk_eq_slicer),
         .rst_n       (core_rst_n),
-        .in_valid    (eqs_in_valid),
-        .y_re        (stream_word[W-1:0]),
-        .y_im        (stream_word[W+15:16]),
-        .r_re        (recip_rd_data[15:0]),
-        .r_im        (recip_rd_data[31:16]),
-        .h_re        (chan_rd_data[15:0]),
-        .h_im        (chan_rd_data[31:16]),
-        .cls         (decision_rd_data[25:24]),
+        .in_valid    (eqs_operand_valid),
+        .y_re        (eqs_y_word[W-1:0]),
+        .y_im        (eqs_y_word[W+15:16]),
+        .r_re        (eqs_recip_word[15:0]),
+        .r_im        (eqs_recip_word[31:16]),
+        .h_re        (eqs_chan_word[15:0]),
+        .h_im        (eqs_chan_word[31:16]),
+        .cls         (eqs_class),
         .pilot_level (pilot_level),
-        .in_tag      (stream_tag),
+        .in_tag      (eqs_operand_tag),
         .out_valid   (eqs_out_valid),
         .yi_re       (eqs_yi_re),
         .yi_im       (eqs_yi_im),
@@ -630,15 +683,15 @@ module ouray_mer #(
     ) u_separator (
         .clk          (clk_separator),
         .rst_n        (core_rst_n),
-        .in_valid     (sep_in_valid),
-        .in_first     (sep_in_first),
-        .in_warm      (sep_in_warm),
-        .r_re         (rx_rd_data1[W-1:0]),
-        .r_im         (rx_rd_data1[W+15:16]),
-        .s_re         (stream_word[W-1:0]),
-        .s_im         (stream_word[W+15:16]),
+        .in_valid     (sep_operand_valid),
+        .in_first     (sep_operand_first),
+        .in_warm      (sep_operand_warm),
+        .r_re         (sep_r_word[W-1:0]),
+        .r_im         (sep_r_word[W+15:16]),
+        .s_re         (sep_s_word[W-1:0]),
+        .s_im         (sep_s_word[W+15:16]),
         .smooth_shift (smooth_shift),
-        .in_tag       (stream_tag),
+        .in_tag       (sep_operand_tag),
         .out_valid    (sep_out_valid),
         .epn_re       (sep_epn_re),
         .epn_im       (sep_epn_im),
