@@ -1,0 +1,49 @@
+# Ouray-MER constraints shared by both modes, sourced by func.sdc and shift.sdc
+
+# Propagated clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Drive and load at every port, clocks included
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so their delays get twice the margin.
+set sram_cells [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Slew limit
+# The kit's SRAM Liberty limits the address and mask inputs to 0.04 ns, which no cell
+# can drive, and the flow reads a copy without it. OpenSTA takes a slew limit on the
+# design, ports and clocks only, not on a pin, so the whole design gets the 0.5 ns that
+# the SRAM library gives its other inputs.
+set_max_transition 0.5 [current_design]
+
+# Sample FIFO crossing
+# Both pointers cross in Gray code through sync_2ff, and the words are read straight
+# from the write-side storage once the synchronized write pointer shows them. The
+# bound is one core period, under either clock's period, so a pointer's bits arrive
+# within one sampling edge of each other and every word settles before the pointer
+# that exposes it has passed both synchronizer stages. A pointer is bound at the D pin
+# of the first stage, whose only driver is the other side's pointer register (synthesis
+# merges the Gray MSB into the binary MSB).
+set crossing_bound 13.333
+set pointer_captures [get_pins {u_cdc_fifo/write_pointer_sync/stage1*/D u_cdc_fifo/read_pointer_sync/stage1*/D}]
+set storage [get_cells u_cdc_fifo/storage*]
+
+# pointers into the other clock
+set_max_delay $crossing_bound -ignore_clock_latency -to $pointer_captures
+set_false_path -hold -to $pointer_captures
+
+# storage words read in the core clock
+set_max_delay $crossing_bound -ignore_clock_latency -from $storage -to [get_clocks clk_core]
+set_false_path -hold -from $storage -to [get_clocks clk_core]

@@ -1,0 +1,65 @@
+# Ouray-MER functional mode
+
+# Clocks, asynchronous to each other
+create_clock -name clk_core -period 13.333 [get_ports clk_core]
+create_clock -name clk_demod -period 19.531 [get_ports clk_demod]
+set_clock_uncertainty -setup 0.4 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.6 [get_clocks clk_demod]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_demod}]
+
+# Scan off
+# Functional use holds scan_en and scan_mode low, which closes the scan muxes, lets
+# the clock gates follow their enables and routes the resets through the synchronizers.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source constraints/common.sdc
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set demod_clock [at_mean_arrival clk_demod]
+
+# Sample stream, clk_demod
+set sample_inputs [get_ports {s_smp_tdata[*] s_smp_tuser s_smp_tlast s_smp_tvalid}]
+set_input_delay {*}$demod_clock -max 8.8 $sample_inputs
+set_input_delay {*}$demod_clock -min 0.0 $sample_inputs
+set_output_delay {*}$demod_clock -max 8.8 [get_ports s_smp_tready]
+set_output_delay {*}$demod_clock -min 0.0 [get_ports s_smp_tready]
+
+# Channel estimate stream, clk_core
+set estimate_inputs [get_ports {s_chn_tdata[*] s_chn_tlast s_chn_tvalid}]
+set_input_delay {*}$core_clock -max 6.0 $estimate_inputs
+set_input_delay {*}$core_clock -min 0.0 $estimate_inputs
+set_output_delay {*}$core_clock -max 6.0 [get_ports s_chn_tready]
+set_output_delay {*}$core_clock -min 0.0 [get_ports s_chn_tready]
+
+# Result stream, clk_core
+set result_outputs [get_ports {m_res_tdata[*] m_res_tlast m_res_tvalid}]
+set_output_delay {*}$core_clock -max 6.7 $result_outputs
+set_output_delay {*}$core_clock -min 0.0 $result_outputs
+set_input_delay {*}$core_clock -max 6.7 [get_ports m_res_tready]
+set_input_delay {*}$core_clock -min 0.0 [get_ports m_res_tready]
+
+# Scan chain ports
+# The chains are closed by case analysis here, but the shift paths stay in the timing
+# graph, so their ports get 40% of the chain clock's period as in shift mode.
+set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_clock -max 5.333 $core_chain_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_chain_inputs
+set_output_delay {*}$core_clock -max 5.333 $core_chain_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_chain_outputs
+set_input_delay {*}$demod_clock -max 7.812 [get_ports {scan_in[8]}]
+set_input_delay {*}$demod_clock -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$demod_clock -max 7.812 [get_ports {scan_out[8]}]
+set_output_delay {*}$demod_clock -min 0.0 [get_ports {scan_out[8]}]
+
+# Asynchronous resets
+# Both resets are asserted asynchronously and released through rst_sync in each
+# domain they reach, and with scan_mode low they reach nothing else. They are bound to
+# reach every synchronizer within one core period, so the two sides of the sample FIFO
+# leave reset together.
+set reset_inputs [get_ports {rst_core_n rst_demod_n}]
+set_max_delay 13.333 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs

@@ -1,0 +1,60 @@
+# Ouray-MER in OpenROAD-flow-scripts, sky130hd
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+PDK_LIBRARY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export DESIGN_NAME = ouray_mer
+export PLATFORM = sky130hd
+export WORK_HOME ?= $(PROJECT_ROOT)/build/flow
+
+# Design
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export FUNC_SDC_FILE = $(SDC_FILE)
+
+# SRAM views
+# Liberty and LEF are run-time copies made by sram_views.tcl, see the Makefile.
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export SRAM_VIEWS = $(WORK_HOME)/views
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).lib)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
+
+# Corners
+# The SRAMs have a typical view only, which serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PDK_LIBRARY)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PDK_LIBRARY)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS = -noabc -booth
+export SYNTH_FULL_ADDERS = 0
+export SYNTH_MAP_LIBERTY = $(PDK_LIBRARY)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+
+# Floorplan
+export CELL_UTILIZATION = 46
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/core_size.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_pins.tcl
+
+# Routing layers, signals met1 to met4, clocks met3 and met4
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
