@@ -328,3 +328,41 @@ Scan is full and mux-D, with eight chains on ``clk_core`` and one on ``clk_demod
 so no chain crosses a domain. ``scan_mode`` bypasses the reset synchronizers and
 ``scan_en`` drives the test enable of every clock gate. The ``shift`` mode holds both
 at 1 by case analysis and times the chains at 20 MHz; ``func`` holds them at 0.
+
+Floorplan
+---------
+
+The nine macros stand in three columns of three, in the order of the data flow:
+the estimate and decision memories in the west beside the ingest and the slicer, the
+engine's banks and twiddle table in the centre, and the received symbol and both
+spectra in the east beside the separator and the accumulator.
+
+.. code-block:: text
+
+                 north strip
+      [ chan     ]  |  [ bank0   ]  |  [ spec_lo ]
+                 channel 1
+      [ decision ]  |  [ twiddle ]  |  [ rx      ]
+                 channel 2
+      [ recip    ]  |  [ bank1   ]  |  [ spec_hi ]
+                 south strip
+
+Utilization is standard-cell area after synthesis, with every flop counted as its
+scan twin and without taps, fill, tree or repair buffers, over the core less the
+macros. The flow sizes the core from it (``flow/scripts/core_size.tcl``): the gaps
+between the macros keep the ratio 30 (side margins) to 80 (vertical channels)
+across and 40 (strips) to 105 (horizontal channels) down, and are scaled until the
+free area is the cell area over 0.46. With 433,456 um2 of cells at 15 bits and
+2,279,368 um2 of macros, the core is 2,076 by 1,553 um (aspect 1.34) at 45.9%. No
+channel may be narrower than 60 um; the core then grows instead and the utilization
+falls below 46%.
+
+Each macro's orientation is chosen from its LEF: port 0's data edge (din0, dout0,
+wmask0) faces the horizontal channel where its logic sits, and its control edge
+(addr0, csb0, web0) a vertical channel. Signal inputs and clocks are on the west
+edge (clocks and resets at mid-height), results and scan outputs on the east edge.
+``scripts/check_floorplan.tcl`` holds a placed database to these rules in CI.
+
+The power grid has met1 rails, met4 and met5 straps, a met5 grid over every macro
+joined to its met4 supply pins, and a core ring with supply pins on all four sides
+on met4 and met5.
