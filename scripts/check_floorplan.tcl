@@ -39,7 +39,7 @@ lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
 # Instances by kind
 set macros {}
 set cells {}
-set inserted {(^|/)((input|output|rebuffer|split|wire|max_length|max_cap|place|clkbuf|hold|load_slew|fanout)[0-9]+|scan_(in|out)_buffer[0-9])$}
+set inserted {(^|/)((input|output|rebuffer|split|wire|max_length|max_cap|place|clkbuf|hold|load_slew|fanout)[0-9]+|scan_(in[0-9]|out[0-9]|en|mode)_buffer)$}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {

@@ -170,33 +170,39 @@ for {set chain 0} {$chain < 9} {incr chain} {
 }
 
 # Port buffers
-# Placement buffered the other ports before the chains existed, so the scan ports get
-# theirs here, next to their pins.
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
-for {set chain 0} {$chain < 9} {incr chain} {
-    foreach direction {in out} {
-        set port [$block findBTerm "scan_$direction\[$chain\]"]
-        set port_net [$port getNet]
-        set buffer [odb::dbInst_create $block $buffer_master scan_${direction}_buffer$chain]
-        set buffered_net [odb::dbNet_create $block scan_${direction}_buffered$chain]
-        if {$direction eq "in"} {
-            set first [lindex [chain_flops $chain] 0]
-            [$first findITerm SCD] disconnect
-            [$first findITerm SCD] connect $buffered_net
-            [$buffer findITerm A] connect $port_net
-            [$buffer findITerm X] connect $buffered_net
-        } else {
-            $port disconnect
-            $port connect $buffered_net
-            [$buffer findITerm A] connect $port_net
-            [$buffer findITerm X] connect $buffered_net
+# Placement buffered the other ports before the chains existed, and it leaves inputs
+# under case analysis alone, so the scan ports get their buffers here, next to their
+# pins. The repair after placement then builds the scan_en tree from its buffer.
+proc buffer_port {name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $name]
+    set port_net [$port getNet]
+    regsub -all {[][]} $name {} base
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] ${base}_buffer]
+    set buffered_net [odb::dbNet_create $block ${base}_buffered]
+    if {[$port getIoType] eq "INPUT"} {
+        foreach load [$port_net getITerms] {
+            $load disconnect
+            $load connect $buffered_net
         }
-        set pin_box [[lindex [$port getBPins] 0] getBBox]
-        set core [$block getCoreArea]
-        set x [expr {$direction eq "in" ? [$core xMin] : [$core xMax] - [$buffer_master getWidth]}]
-        $buffer setLocation $x [$pin_box yMin]
-        $buffer setPlacementStatus PLACED
+    } else {
+        $port disconnect
+        $port connect $buffered_net
     }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $buffered_net
+    set core [$block getCoreArea]
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {[$port getIoType] eq "INPUT" ? [$core xMin] : [$core xMax] - [[$buffer getMaster] getWidth]}]
+    $buffer setLocation $x [$pin yMin]
+    $buffer setPlacementStatus PLACED
+}
+foreach name {scan_en scan_mode} {
+    buffer_port $name
+}
+for {set chain 0} {$chain < 9} {incr chain} {
+    buffer_port "scan_in\[$chain\]"
+    buffer_port "scan_out\[$chain\]"
 }
 
 # Supplies of the buffers that timing-driven placement and this step added

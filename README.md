@@ -88,5 +88,5 @@ That is the model's tests, a check that the committed test vectors equal the
 generator's output, `signoff run signoff/ouray_mer.toml --only lock,design,bench,mutants`
 (coverage too), the flow through global placement with its constraint checks,
 `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`.
-`make signoff` rebuilds everything from a clean checkout and runs the whole sign-off;
-it takes hours and runs outside CI.
+The flow stops after detailed placement (`make place`), so there is no `make signoff`
+yet: the whole sign-off run needs the routed layout and GDS, which come next.
