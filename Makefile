@@ -63,7 +63,9 @@ check-flow: $(SRAM_VIEWS)
 	done
 
 check-floorplan:
-	ODB=$(RESULTS)/3_3_place_gp.odb FLOW_CONFIG=flow/config.mk \
+	STAGE=floorplan ODB=$(RESULTS)/2_floorplan.odb FLOW_CONFIG=flow/config.mk \
+	$(OPENROAD) scripts/check_floorplan.tcl
+	STAGE=place ODB=$(RESULTS)/3_3_place_gp.odb FLOW_CONFIG=flow/config.mk \
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 clean-flow:

@@ -51,30 +51,36 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Utilization: synthesized cells with scan flops over the core less the macros
-set core [$block getCoreArea]
-set core_width [expr {[$core xMax] - [$core xMin]}]
-set core_height [expr {[$core yMax] - [$core yMin]}]
-set core_area [expr {[microns $core_width] * [microns $core_height]}]
-set macro_area 0.0
-foreach inst $macros {
-    set box [$inst getBBox]
-    set macro_area [expr {$macro_area + [microns [$box getDX]] * [microns [$box getDY]]}]
-}
-set cell_area 0.0
-foreach inst $cells {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-set utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]
-set aspect [expr {double($core_width) / $core_height}]
-puts [format "Core %.1f x %.1f um, aspect %.2f, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-    [microns $core_width] [microns $core_height] $aspect $cell_area $macro_area $utilization]
-if {abs($utilization - [dict get $settings CELL_UTILIZATION]) > 2.0} {
-    fail [format "utilization %.1f%% is more than 2 points from the planned %s%%" $utilization [dict get $settings CELL_UTILIZATION]]
-}
-if {$aspect > 1.4 || $aspect < 1 / 1.4} {
-    fail [format "core aspect %.2f is beyond 1.4" $aspect]
+# Utilization is judged on the floorplan database (STAGE=floorplan), before timing
+# repair resizes cells; pins and chains on the placed one (STAGE=place).
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+if {$stage eq "floorplan"} {
+    # Utilization: synthesized cells with scan flops over the core less the macros
+    set core [$block getCoreArea]
+    set core_width [expr {[$core xMax] - [$core xMin]}]
+    set core_height [expr {[$core yMax] - [$core yMin]}]
+    set core_area [expr {[microns $core_width] * [microns $core_height]}]
+    set macro_area 0.0
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set macro_area [expr {$macro_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+    }
+    set cell_area 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]
+    set aspect [expr {double($core_width) / $core_height}]
+    puts [format "Core %.1f x %.1f um, aspect %.2f, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+        [microns $core_width] [microns $core_height] $aspect $cell_area $macro_area $utilization]
+    if {abs($utilization - [dict get $settings CELL_UTILIZATION]) > 2.0} {
+        fail [format "utilization %.1f%% is more than 2 points from the planned %s%%" $utilization [dict get $settings CELL_UTILIZATION]]
+    }
+    if {$aspect > 1.4 || $aspect < 1 / 1.4} {
+        fail [format "core aspect %.2f is beyond 1.4" $aspect]
+    }
+
 }
 
 # Channels: at least 60 um between macros that face each other
@@ -190,156 +196,159 @@ foreach inst $macros {
     }
 }
 
-# Pin sides: inputs west, results and scan outputs east, clocks and resets at mid-height
-set die [$block getDieArea]
-set mid_height [expr {([$die yMin] + [$die yMax]) / 2.0}]
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        continue
+if {$stage eq "place"} {
+    # Pin sides: inputs west, results and scan outputs east, clocks and resets at mid-height
+    set die [$block getDieArea]
+    set mid_height [expr {([$die yMin] + [$die yMax]) / 2.0}]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        set pins [$bterm getBPins]
+        if {![llength $pins]} {
+            fail "$name has no pin"
+            continue
+        }
+        set box [[lindex $pins 0] getBBox]
+        set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+        if {[regexp {^(m_res_|scan_out)} $name]} {
+            set wanted [$die xMax]
+            set edge [$box xMax]
+            set side east
+        } else {
+            set wanted [$die xMin]
+            set edge [$box xMin]
+            set side west
+        }
+        if {$edge != $wanted} {
+            fail "$name is not on the $side edge"
+        }
+        if {$layer ni {met2 met3}} {
+            fail "$name is on $layer"
+        }
+        if {[regexp {^(clk_|rst_)} $name] &&
+            abs(([$box yMin] + [$box yMax]) / 2.0 - $mid_height) > 0.05 * ([$die yMax] - [$die yMin])} {
+            fail "$name is not at mid-height"
+        }
     }
-    set name [$bterm getName]
-    set pins [$bterm getBPins]
-    if {![llength $pins]} {
-        fail "$name has no pin"
-        continue
+
+    # Scan chains: nine from scan_in to scan_out, each in one clock domain, none ending on a
+    # synchronizer's first stage
+    proc clock_root {iterm} {
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            foreach bterm [$net getBTerms] {
+                return [$bterm getName]
+            }
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq ""} {
+                return ""
+            }
+            set input [$driver findITerm CLK]
+            if {$input eq "NULL"} {
+                set input [$driver findITerm A]
+            }
+            if {$input eq "NULL"} {
+                return ""
+            }
+            set net [$input getNet]
+        }
+        return ""
     }
-    set box [[lindex $pins 0] getBBox]
-    set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
-    if {[regexp {^(m_res_|scan_out)} $name]} {
-        set wanted [$die xMax]
-        set edge [$box xMax]
-        set side east
-    } else {
-        set wanted [$die xMin]
-        set edge [$box xMin]
-        set side west
+    proc next_flop {net} {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                return [$iterm getInst]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && [$master findMTerm A] ne "NULL" && [$master findMTerm X] ne "NULL"} {
+                set output [[$iterm getInst] findITerm X]
+                if {[$output getNet] ne "NULL"} {
+                    set found [next_flop [$output getNet]]
+                    if {$found ne ""} {
+                        return $found
+                    }
+                }
+            }
+        }
+        return ""
     }
-    if {$edge != $wanted} {
-        fail "$name is not on the $side edge"
+    set stitched 0
+    set chain_lengths {}
+    for {set chain 0} {$chain < 9} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set flop [expr {$net eq "NULL" ? "" : [next_flop $net]}]
+        if {$flop eq ""} {
+            continue
+        }
+        incr stitched
+        set length 0
+        set domains {}
+        set last ""
+        set seen [dict create]
+        while {$flop ne "" && ![dict exists $seen $flop]} {
+            dict set seen $flop 1
+            incr length
+            set last $flop
+            dict set domains [clock_root [$flop findITerm CLK]] 1
+            set flop [next_flop [[$flop findITerm Q] getNet]]
+        }
+        set output_net [[$last findITerm Q] getNet]
+        set reaches_port 0
+        foreach net [list $output_net] {
+            set frontier [list $net]
+            while {[llength $frontier]} {
+                set current [lindex $frontier 0]
+                set frontier [lrange $frontier 1 end]
+                foreach bterm [$current getBTerms] {
+                    if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                        set reaches_port 1
+                    }
+                }
+                foreach iterm [$current getITerms] {
+                    set buffer [$iterm getInst]
+                    if {[$iterm isInputSignal] && [[$buffer getMaster] findMTerm X] ne "NULL" &&
+                        [[$buffer getMaster] findMTerm A] ne "NULL"} {
+                        lappend frontier [[$buffer findITerm X] getNet]
+                    }
+                }
+            }
+        }
+        lappend chain_lengths $length
+        puts "Chain $chain: $length flops, clocks [dict keys $domains], ends on [$last getName]"
+        if {!$reaches_port} {
+            fail "chain $chain does not end on scan_out\[$chain\]"
+        }
+        if {[dict size $domains] != 1} {
+            fail "chain $chain mixes clocks [dict keys $domains]"
+        }
+        set wanted [expr {$chain == 8 ? "clk_demod" : "clk_core"}]
+        if {[lindex [dict keys $domains] 0] ne $wanted} {
+            fail "chain $chain is on [dict keys $domains], not $wanted"
+        }
+        if {[regexp {sync/stage1|rst_[a-z_]+/stage1} [$last getName]]} {
+            fail "chain $chain ends on the synchronizer first stage [$last getName]"
+        }
     }
-    if {$layer ni {met2 met3}} {
-        fail "$name is on $layer"
+    if {$stitched == 0} {
+        puts "Scan chains not stitched yet"
+    } elseif {$stitched != 9} {
+        fail "$stitched scan chains, expected 9"
     }
-    if {[regexp {^(clk_|rst_)} $name] &&
-        abs(([$box yMin] + [$box yMax]) / 2.0 - $mid_height) > 0.05 * ([$die yMax] - [$die yMin])} {
-        fail "$name is not at mid-height"
+
+    foreach failure $failures {
+        puts "FAIL $failure"
     }
 }
 
-# Scan chains: nine from scan_in to scan_out, each in one clock domain, none ending on a
-# synchronizer's first stage
-proc clock_root {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set input [$driver findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$driver findITerm A]
-        }
-        if {$input eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
-proc next_flop {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            return [$iterm getInst]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [$master findMTerm A] ne "NULL" && [$master findMTerm X] ne "NULL"} {
-            set output [[$iterm getInst] findITerm X]
-            if {[$output getNet] ne "NULL"} {
-                set found [next_flop [$output getNet]]
-                if {$found ne ""} {
-                    return $found
-                }
-            }
-        }
-    }
-    return ""
-}
-set stitched 0
-set chain_lengths {}
-for {set chain 0} {$chain < 9} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set flop [expr {$net eq "NULL" ? "" : [next_flop $net]}]
-    if {$flop eq ""} {
-        continue
-    }
-    incr stitched
-    set length 0
-    set domains {}
-    set last ""
-    set seen [dict create]
-    while {$flop ne "" && ![dict exists $seen $flop]} {
-        dict set seen $flop 1
-        incr length
-        set last $flop
-        dict set domains [clock_root [$flop findITerm CLK]] 1
-        set flop [next_flop [[$flop findITerm Q] getNet]]
-    }
-    set output_net [[$last findITerm Q] getNet]
-    set reaches_port 0
-    foreach net [list $output_net] {
-        set frontier [list $net]
-        while {[llength $frontier]} {
-            set current [lindex $frontier 0]
-            set frontier [lrange $frontier 1 end]
-            foreach bterm [$current getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                    set reaches_port 1
-                }
-            }
-            foreach iterm [$current getITerms] {
-                set buffer [$iterm getInst]
-                if {[$iterm isInputSignal] && [[$buffer getMaster] findMTerm X] ne "NULL" &&
-                    [[$buffer getMaster] findMTerm A] ne "NULL"} {
-                    lappend frontier [[$buffer findITerm X] getNet]
-                }
-            }
-        }
-    }
-    lappend chain_lengths $length
-    puts "Chain $chain: $length flops, clocks [dict keys $domains], ends on [$last getName]"
-    if {!$reaches_port} {
-        fail "chain $chain does not end on scan_out\[$chain\]"
-    }
-    if {[dict size $domains] != 1} {
-        fail "chain $chain mixes clocks [dict keys $domains]"
-    }
-    set wanted [expr {$chain == 8 ? "clk_demod" : "clk_core"}]
-    if {[lindex [dict keys $domains] 0] ne $wanted} {
-        fail "chain $chain is on [dict keys $domains], not $wanted"
-    }
-    if {[regexp {sync/stage1|rst_[a-z_]+/stage1} [$last getName]]} {
-        fail "chain $chain ends on the synchronizer first stage [$last getName]"
-    }
-}
-if {$stitched == 0} {
-    puts "Scan chains not stitched yet"
-} elseif {$stitched != 9} {
-    fail "$stitched scan chains, expected 9"
-}
-
-foreach failure $failures {
-    puts "FAIL $failure"
-}
 if {[llength $failures]} {
     puts "Floorplan check of $::env(ODB): [llength $failures] failed"
     exit 1

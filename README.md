@@ -50,6 +50,9 @@ are in place. Open:
 - Clock tree, routing, GDS, the hand-off views, the whole sign-off run (every item in
   `signoff/pending`), the project's own scripts for scan shift, four-state start,
   clock gating, idle power and spares, and the respin are still to come.
+- The early check leaves the functional delays on the scan ports open: the
+  specification budgets those ports in shift mode only, so no limit covers the
+  functional SDC's delays on them (`signoff/pending`, rows `early/`).
 - Six surviving mutants are explained as invisible at the ports (a power-only
   clock-gate change, flops whose reset value is never used, and reads that no output
   uses). One of them shows that the hold of FWD2's last stage for the report's
