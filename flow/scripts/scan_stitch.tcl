@@ -26,10 +26,6 @@ proc clock_port {iterm} {
     return ""
 }
 
-proc scan_input_net {flop} {
-    return [[$flop findITerm SCD] getNet]
-}
-
 # Flops of each clock domain
 set domain_flops [dict create clk_core 0 clk_demod 0]
 foreach inst [$block getInsts] {
@@ -151,7 +147,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
     }
     set moved [lindex $flops $index]
     set follower [lindex $flops [expr {$index + 1}]]
-    set before_net [scan_input_net $moved]
+    set before_net [[$moved findITerm SCD] getNet]
     set moved_net [[$moved findITerm Q] getNet]
     set port [$block findBTerm "scan_out\[$chain\]"]
     set end_net [$port getNet]
