@@ -46,10 +46,11 @@ Ports
      - clk_demod
      - sample or configuration word
    * - ``s_smp_tuser``
-     - 1
+     - 5
      - in
      - clk_demod
-     - 1 for a configuration packet, 0 for samples
+     - [0] 1 for a configuration packet, 0 for samples; [4:1] symbol number of a
+       sample packet
    * - ``s_smp_tlast``
      - 1
      - in
@@ -70,6 +71,11 @@ Ports
      - in
      - clk_core
      - channel estimate H in [31:0], its reciprocal 1/H in [63:32]
+   * - ``s_chn_tuser``
+     - 4
+     - in
+     - clk_core
+     - symbol number of the estimate
    * - ``s_chn_tlast``
      - 1
      - in
@@ -160,15 +166,18 @@ part in bits [31:16], both two's complement.
 Sample packets
 --------------
 
-A packet with ``s_smp_tuser`` = 0 on its first beat is a sample packet. It has
+A packet with ``s_smp_tuser[0]`` = 0 on its first beat is a sample packet. It has
 exactly 512 beats, r(0) to r(511) in time order, with ``tlast`` on the last beat
-and only there. The symbol is accepted when its 512th beat moves, and its k-th
-accepted symbol is measured with the k-th complete channel estimate.
+and only there. ``s_smp_tuser[4:1]`` carries the symbol number, which the source
+counts up by one for each symbol modulo 16 and holds over the packet. The symbol is
+accepted when its 512th beat moves, and it is measured with the estimate of the same
+number (section Symbol numbers).
 
 Configuration packets
 ---------------------
 
-A packet with ``s_smp_tuser`` = 1 on its first beat is a configuration packet. Its
+A packet with ``s_smp_tuser[0]`` = 1 on its first beat is a configuration packet.
+Its ``s_smp_tuser[4:1]`` is ignored but must not change within the packet. Its
 first beat is a header, with the packet type in bits [31:24]. Bits [23:0] are
 ignored and should be zero.
 
@@ -284,10 +293,11 @@ Channel estimates
 -----------------
 
 An estimate has exactly 512 beats on ``s_chn_``, beat k carrying H(k) in [31:0] and
-1/H(k) in [63:32], with ``tlast`` on beat 511 only. ``s_chn_tready`` is low from
-the cycle after an estimate's ``tlast`` moves until the equalization of the symbol
-that uses it has ended, so the block holds one estimate at a time and estimate k
-always meets symbol k. An estimate with ``tlast`` early is dropped and counted,
+1/H(k) in [63:32], with ``tlast`` on beat 511 only. ``s_chn_tuser`` on the first beat
+gives the number of the symbol that the estimate belongs to, and is ignored on the
+other beats. ``s_chn_tready`` is low from the cycle after an estimate's ``tlast``
+moves until the equalization of the symbol that uses it has ended, or until the
+estimate is discarded, so the block holds one estimate at a time. An estimate with ``tlast`` early is dropped and counted,
 ``tready`` stays high and the next beat starts a new estimate. A 512th beat without
 ``tlast`` drops the estimate, which is counted, and the beats up to and including the
 next ``tlast`` are discarded.
@@ -362,13 +372,15 @@ units of Z. A pilot decision is +-PILOT_LEVEL d.
 
 The slicer overload bit is 0 in the base revision. In the respin it is set when a
 data subcarrier's equalized point lies more than one decision step (2 d) beyond the
-outermost grid point, that is abs(Z_re) or abs(Z_im) above 65 d, and it clears after
-the trailer that reports it.
+outermost grid point, that is abs(Z_re) or abs(Z_im) above 65 d, and it clears when
+trailer word 2 moves. Since EQS of the next interval waits for the end of the
+report, an overload is always reported in the trailer of its own interval.
 
-Counters are 16 bits and stop at 0xFFFF. They are sampled and cleared in the cycle in
-which trailer word 0 is loaded for output, and trailer words 0 and 1 carry the sampled
-values. An event in that cycle, or while trailer word 0 waits for the host, counts in
-the next report.
+Counters are 16 bits and stop at 0xFFFF. They are copied and cleared in the cycle in
+which the interval's last symbol ends FWD3, which is when the report begins, and
+trailer words 0 and 1 carry the copies. An event in that cycle or later counts in
+the next report, so each report counts the events of its own interval whatever the
+host's stalls.
 
 .. list-table::
    :header-rows: 1
@@ -412,20 +424,58 @@ Packets take effect in stream order.
 * A configuration packet waits until every symbol ahead of it has finished and any
   report readout has ended. No symbol starts while a configuration packet is in
   progress.
-* The channel estimate for symbol k can be sent at any time after estimate k-1 has
-  been used. EQS of symbol k waits for its estimate.
-* EQS waits until the previous report has read the decision words, and the last
-  stage of FWD2 waits until it has read the spectra. A report held by
-  ``m_res_tready`` low therefore stalls the passes, never the data.
+* The channel estimate for a symbol can be sent at any time after the previous
+  estimate has been used or discarded. EQS of a symbol waits for an estimate.
+* EQS waits until the previous report has been sent to its end (its ``tlast`` has
+  moved), and the last stage of FWD2 waits until it has read the spectra. A report
+  held by ``m_res_tready`` low therefore stalls the passes, never the data.
+
+Symbol numbers
+--------------
+
+A lost packet on either stream must not shift the pairing of symbols and estimates,
+so both carry the symbol number. When FWD1 of a symbol has ended and a complete
+estimate is held, the block compares the two numbers as d = (symbol number - estimate
+number) mod 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - meaning
+     - action
+   * - 0
+     - the estimate belongs to the symbol
+     - EQS runs with it
+   * - 1 to 7
+     - the estimate is older than the symbol
+     - the estimate is discarded and counted as a dropped packet, ``s_chn_tready``
+       rises, and the symbol waits for the next estimate
+   * - 8 to 15
+     - the estimate is newer than the symbol
+     - the symbol is discarded and counted as a dropped packet, and the estimate is
+       kept for the next symbol
+
+A discarded symbol runs no pass after FWD1, does not count toward the report
+interval and adds nothing to the spectra, and the received-symbol memory is free
+for the next packet as soon as it is discarded. Saturations of its FWD1 are
+counted. For example, if sample packet 2 arrives with 511 beats, it is dropped,
+symbol 3 meets estimate 2 (d = 1), estimate 2 is discarded, and symbol 3 is then
+measured with estimate 3. Up to seven symbols lost in a row are recognized.
 
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a synchronizer in each
-clock domain that they reach. Each must be held low for at least 78.1 ns, four cycles
-of ``clk_demod``, the slower clock. That covers the two-stage synchronizers in both
-domains (two cycles of the clock that releases them) with two cycles to spare, and a
-reset of that length always clears the FIFO on both sides.
+Each reset is asserted asynchronously in its own clock domain and released through
+a synchronizer there. Where it reaches the other domain (``rst_core_n`` the
+demodulator side of the FIFO and ``s_smp_tready``, ``rst_demod_n`` the core side of
+the FIFO and the sample parser), it passes a synchronizer of that domain's clock for
+both edges and acts there as a synchronous clear. Logic that keeps running in the
+other domain therefore never sees a reset change between its clock edges. Each reset
+must be held low for at least 78.1 ns, four cycles of ``clk_demod``, the slower clock.
+That covers the two-stage synchronizers in both domains (two cycles of the clock that
+they run on) with two cycles to spare, and a reset of that length always clears the
+FIFO on both sides.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +489,8 @@ reset of that length always clears the FIFO on both sides.
        progress; and both sides of the sample FIFO
      - memory contents, which are never read before being written again
    * - ``rst_demod_n``
-     - both sides of the sample FIFO and the packet in progress on ``s_smp_``
+     - both sides of the sample FIFO (the core side by a synchronous clear) and the
+       packet in progress on ``s_smp_``
      - all core state: a symbol in progress, its report and the counters
 
 While a reset or its synchronizer holds a side in reset, no port behind it accepts a
