@@ -2,7 +2,9 @@
   "top": "ouray_mer",
   "files": [
     "rtl/sync_2ff.v",
+    "rtl/sync_3ff.v",
     "rtl/rst_sync.v",
+    "rtl/clear_sync.v",
     "rtl/clock_gate.v",
     "rtl/sram_512x32.v",
     "rtl/sram_256x32.v",

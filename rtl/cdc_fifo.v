@@ -1,20 +1,23 @@
 // Dual-clock FIFO for the sample stream. The words sit in write-domain flops, and
 // each side keeps a binary pointer for addressing and a registered Gray copy that
-// crosses through sync_2ff. The read word is muxed straight out of the storage,
+// crosses through sync_3ff. The read word is muxed straight out of the storage,
 // since it has been stable for two read clocks by the time the synchronized write
-// pointer shows it. Either reset clears both sides, so the pointers start together.
+// pointer shows it. Each side is reset by its own domain and cleared synchronously
+// by the other domain's reset, and takes no beat in a cycle in which it is cleared.
 module cdc_fifo #(
-    parameter WIDTH = 34,
+    parameter WIDTH = 38,
     parameter ADDR = 4
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst_n,
+    input  wire             wr_clear,
     input  wire             wr_valid,
     output wire             wr_ready,
     input  wire [WIDTH-1:0] wr_data,
     output wire             wr_clock_enable,
     input  wire             rd_clk,
     input  wire             rd_rst_n,
+    input  wire             rd_clear,
     output wire             rd_valid,
     input  wire             rd_ready,
     output wire [WIDTH-1:0] rd_data,
@@ -41,7 +44,10 @@ module cdc_fifo #(
     wire             pop;
 
     // write side
-    sync_2ff #(
+    // The other side's reset clears its pointer at once, and the pointer
+    // synchronizer is one stage longer than the clear's, so a pointer caught in
+    // that jump shows here no earlier than the cycle in which wr_clear does.
+    sync_3ff #(
         .WIDTH (ADDR + 1)
     ) read_pointer_sync (
         .clk   (wr_clk),
@@ -51,12 +57,16 @@ module cdc_fifo #(
     );
 
     assign full = write_gray == {~read_gray_seen[ADDR:ADDR-1], read_gray_seen[ADDR-2:0]};
-    assign wr_ready = write_open & ~full;
+    assign wr_ready = write_open & ~full & ~wr_clear;
     assign push = wr_valid & wr_ready;
     assign write_binary_next = write_binary + 1'b1;
 
     always @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
+            write_open <= 1'b0;
+            write_binary <= {(ADDR + 1){1'b0}};
+            write_gray <= {(ADDR + 1){1'b0}};
+        end else if (wr_clear) begin
             write_open <= 1'b0;
             write_binary <= {(ADDR + 1){1'b0}};
             write_gray <= {(ADDR + 1){1'b0}};
@@ -76,7 +86,7 @@ module cdc_fifo #(
     end
 
     // read side
-    sync_2ff #(
+    sync_3ff #(
         .WIDTH (ADDR + 1)
     ) write_pointer_sync (
         .clk   (rd_clk),
@@ -85,13 +95,16 @@ module cdc_fifo #(
         .q     (write_gray_seen)
     );
 
-    assign rd_valid = read_gray != write_gray_seen;
+    assign rd_valid = (read_gray != write_gray_seen) & ~rd_clear;
     assign pop = rd_valid & rd_ready;
     assign read_binary_next = read_binary + 1'b1;
     assign rd_data = storage[read_binary[ADDR-1:0]];
 
     always @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
+            read_binary <= {(ADDR + 1){1'b0}};
+            read_gray <= {(ADDR + 1){1'b0}};
+        end else if (rd_clear) begin
             read_binary <= {(ADDR + 1){1'b0}};
             read_gray <= {(ADDR + 1){1'b0}};
         end else if (pop) begin
@@ -106,9 +119,10 @@ module cdc_fifo #(
     // itself opens the gate through wr_valid. The reader cannot see a push without
     // clocking its synchronizer, so its clock stops only when it sees the FIFO full,
     // and then the writer cannot push until a pop, which opens the gate through
-    // rd_ready.
+    // rd_ready. A clear opens both gates, because the other side's reset can move
+    // a pointer while this side's clock is stopped.
     assign full_seen_by_reader = write_gray_seen == {~read_gray[ADDR:ADDR-1], read_gray[ADDR-2:0]};
-    assign wr_clock_enable = ~write_open | push | (write_gray != read_gray_seen);
-    assign rd_clock_enable = pop | ~full_seen_by_reader;
+    assign wr_clock_enable = ~write_open | push | (write_gray != read_gray_seen) | wr_clear;
+    assign rd_clock_enable = pop | ~full_seen_by_reader | rd_clear;
 
 endmodule

@@ -1,12 +1,14 @@
 // Channel estimate slave. Beat k writes H to chan[k] and 1/H to recip[k], and a
 // complete estimate of 512 beats is held, with tready low, until the equalization
-// that uses it releases it. An estimate of the wrong length is dropped and counted,
-// and after reset or a 512th beat without tlast the stream is discarded through
-// the next tlast.
+// that uses it, or the sequencer's pairing, releases it. The symbol number of the
+// estimate comes with its first beat. An estimate of the wrong length is dropped
+// and counted, and after reset or a 512th beat without tlast the stream is
+// discarded through the next tlast.
 module chn_ingest (
     input  wire        clk,
     input  wire        rst_n,
     input  wire [63:0] s_chn_tdata,
+    input  wire [3:0]  s_chn_tuser,
     input  wire        s_chn_tlast,
     input  wire        s_chn_tvalid,
     output wire        s_chn_tready,
@@ -15,6 +17,7 @@ module chn_ingest (
     output reg  [31:0] chan_wr_data,
     output reg  [31:0] recip_wr_data,
     output reg         est_ready,
+    output reg  [3:0]  est_number,
     input  wire        est_release,
     output reg         drop,
     output wire        clock_enable
@@ -88,6 +91,9 @@ module chn_ingest (
             chn_wr_addr <= beat_count;
             chan_wr_data <= s_chn_tdata[31:0];
             recip_wr_data <= s_chn_tdata[63:32];
+        end
+        if (fill & (beat_count == 9'd0)) begin
+            est_number <= s_chn_tuser;
         end
     end
 

@@ -7,11 +7,12 @@ module ouray_mer #(
     input  wire        rst_core_n,
     input  wire        rst_demod_n,
     input  wire [31:0] s_smp_tdata,
-    input  wire        s_smp_tuser,
+    input  wire [4:0]  s_smp_tuser,
     input  wire        s_smp_tlast,
     input  wire        s_smp_tvalid,
     output wire        s_smp_tready,
     input  wire [63:0] s_chn_tdata,
+    input  wire [3:0]  s_chn_tuser,
     input  wire        s_chn_tlast,
     input  wire        s_chn_tvalid,
     output wire        s_chn_tready,
@@ -32,10 +33,13 @@ module ouray_mer #(
     assign scan_out = 9'd0;
 
     // resets
-    wire either_rst_n = rst_core_n & rst_demod_n;
+    // Each reset acts asynchronously in its own domain only. In the other domain
+    // it passes clear_sync and clears the FIFO side and the parser synchronously,
+    // so logic that keeps running there never sees it between two clock edges.
     wire core_rst_n;
-    wire fifo_core_rst_n;
-    wire fifo_demod_rst_n;
+    wire demod_rst_n;
+    wire fifo_core_clear;
+    wire fifo_demod_clear;
 
     rst_sync u_rst_core (
         .clk       (clk_core),
@@ -44,18 +48,27 @@ module ouray_mer #(
         .rst_out_n (core_rst_n)
     );
 
-    rst_sync u_rst_fifo_core (
-        .clk       (clk_core),
-        .rst_in_n  (either_rst_n),
+    rst_sync u_rst_demod (
+        .clk       (clk_demod),
+        .rst_in_n  (rst_demod_n),
         .scan_mode (scan_mode),
-        .rst_out_n (fifo_core_rst_n)
+        .rst_out_n (demod_rst_n)
     );
 
-    rst_sync u_rst_fifo_demod (
-        .clk       (clk_demod),
-        .rst_in_n  (either_rst_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (fifo_demod_rst_n)
+    clear_sync u_clear_core (
+        .clk         (clk_core),
+        .rst_in_n    (rst_core_n),
+        .other_rst_n (rst_demod_n),
+        .scan_mode   (scan_mode),
+        .clear       (fifo_core_clear)
+    );
+
+    clear_sync u_clear_demod (
+        .clk         (clk_demod),
+        .rst_in_n    (rst_demod_n),
+        .other_rst_n (rst_core_n),
+        .scan_mode   (scan_mode),
+        .clear       (fifo_demod_clear)
     );
 
     // unit handshakes
@@ -63,13 +76,14 @@ module ouray_mer #(
     wire        fifo_rd_clock_enable;
     wire        fifo_valid;
     wire        fifo_ready;
-    wire [33:0] fifo_data;
+    wire [37:0] fifo_data;
 
     wire        rx_wr_en;
     wire [8:0]  rx_wr_addr;
     wire [31:0] rx_wr_data;
     wire        rx_free;
     wire        symbol_accepted;
+    wire [3:0]  symbol_number;
     wire        seq_idle;
     wire        cfg_valid;
     wire        cfg_first;
@@ -104,7 +118,9 @@ module ouray_mer #(
     wire [31:0] chan_wr_data;
     wire [31:0] recip_wr_data;
     wire        est_ready;
+    wire [3:0]  est_number;
     wire        est_release;
+    wire        pair_drop;
     wire        chn_drop;
     wire        chn_clock_enable;
 
@@ -135,7 +151,6 @@ module ouray_mer #(
     wire [7:0]  report_symbols;
     wire        report_active;
     wire        spectra_read;
-    wire        decisions_read;
 
     wire        agu_rx_rd_en;
     wire [8:0]  agu_rx_rd_addr0;
@@ -389,17 +404,19 @@ module ouray_mer #(
 
     // sample ingest
     cdc_fifo #(
-        .WIDTH (34),
+        .WIDTH (38),
         .ADDR  (4)
     ) u_cdc_fifo (
         .wr_clk          (clk_fifo_demod),
-        .wr_rst_n        (fifo_demod_rst_n),
+        .wr_rst_n        (demod_rst_n),
+        .wr_clear        (fifo_demod_clear),
         .wr_valid        (s_smp_tvalid),
         .wr_ready        (s_smp_tready),
         .wr_data         ({s_smp_tuser, s_smp_tlast, s_smp_tdata}),
         .wr_clock_enable (fifo_wr_clock_enable),
         .rd_clk          (clk_fifo_core),
-        .rd_rst_n        (fifo_core_rst_n),
+        .rd_rst_n        (core_rst_n),
+        .rd_clear        (fifo_core_clear),
         .rd_valid        (fifo_valid),
         .rd_ready        (fifo_ready),
         .rd_data         (fifo_data),
@@ -411,7 +428,7 @@ module ouray_mer #(
     ) u_smp_ingest (
         .clk             (clk_smp_ingest),
         .rst_n           (core_rst_n),
-        .fifo_rst_n      (fifo_core_rst_n),
+        .fifo_clear      (fifo_core_clear),
         .fifo_valid      (fifo_valid),
         .fifo_data       (fifo_data),
         .fifo_ready      (fifo_ready),
@@ -420,6 +437,7 @@ module ouray_mer #(
         .rx_wr_data      (rx_wr_data),
         .rx_free         (rx_free),
         .symbol_accepted (symbol_accepted),
+        .symbol_number   (symbol_number),
         .seq_idle        (seq_idle),
         .tables_loaded   (twiddle_loaded & class_loaded),
         .cfg_valid       (cfg_valid),
@@ -464,6 +482,7 @@ module ouray_mer #(
         .clk           (clk_chn_ingest),
         .rst_n         (core_rst_n),
         .s_chn_tdata   (s_chn_tdata),
+        .s_chn_tuser   (s_chn_tuser),
         .s_chn_tlast   (s_chn_tlast),
         .s_chn_tvalid  (s_chn_tvalid),
         .s_chn_tready  (s_chn_tready),
@@ -472,6 +491,7 @@ module ouray_mer #(
         .chan_wr_data  (chan_wr_data),
         .recip_wr_data (recip_wr_data),
         .est_ready     (est_ready),
+        .est_number    (est_number),
         .est_release   (est_release),
         .drop          (chn_drop),
         .clock_enable  (chn_clock_enable)
@@ -482,6 +502,7 @@ module ouray_mer #(
         .clk                (clk_busy),
         .rst_n              (core_rst_n),
         .symbol_accepted    (symbol_accepted),
+        .symbol_number      (symbol_number),
         .rx_free            (rx_free),
         .seq_idle           (seq_idle),
         .cfg_busy           (cfg_busy),
@@ -492,7 +513,9 @@ module ouray_mer #(
         .acc_shift          (acc_shift),
         .symbols_per_report (symbols_per_report),
         .est_ready          (est_ready),
+        .est_number         (est_number),
         .est_release        (est_release),
+        .pair_drop          (pair_drop),
         .fft_start          (fft_start),
         .fft_inverse        (fft_inverse),
         .fft_rx_source      (fft_rx_source),
@@ -521,8 +544,7 @@ module ouray_mer #(
         .report_start       (report_start),
         .report_symbols     (report_symbols),
         .report_active      (report_active),
-        .spectra_read       (spectra_read),
-        .decisions_read     (decisions_read)
+        .spectra_read       (spectra_read)
     );
 
     fft_agu #(
@@ -739,7 +761,6 @@ module ouray_mer #(
         .symbols          (report_symbols),
         .active           (report_active),
         .spectra_read     (spectra_read),
-        .decisions_read   (decisions_read),
         .spec_lo_rd_en    (res_spec_lo_rd_en),
         .spec_hi_rd_en    (res_spec_hi_rd_en),
         .decision_rd_en   (res_decision_rd_en),
@@ -753,6 +774,7 @@ module ouray_mer #(
         .smp_drop         (smp_drop),
         .cfg_drop         (cfg_drop),
         .chn_drop         (chn_drop),
+        .pair_drop        (pair_drop),
         .twiddle_loaded   (twiddle_loaded),
         .class_loaded     (class_loaded),
         .m_res_tdata      (m_res_tdata),

@@ -2,7 +2,8 @@
 // 1,536 words read from spec_lo, spec_hi and decision, and three trailer words,
 // sent on an AXI4-Stream master. Memory reads are issued only while the output
 // register and a three-word buffer can take everything in flight, so the stream
-// can stall at any word without the read address depending on m_res_tready.
+// can stall at any word without the read address depending on m_res_tready. The
+// counters are copied for the trailer and cleared as the report starts.
 module res_out (
     input  wire        clk,
     input  wire        rst_n,
@@ -11,7 +12,6 @@ module res_out (
     input  wire [7:0]  symbols,
     output reg         active,
     output reg         spectra_read,
-    output reg         decisions_read,
 
     output wire        spec_lo_rd_en,
     output wire        spec_hi_rd_en,
@@ -27,6 +27,7 @@ module res_out (
     input  wire        smp_drop,
     input  wire        cfg_drop,
     input  wire        chn_drop,
+    input  wire        pair_drop,
     input  wire        twiddle_loaded,
     input  wire        class_loaded,
 
@@ -58,10 +59,10 @@ module res_out (
     // saturating counter step
     function [15:0] count_up;
         input [15:0] base;
-        input [1:0]  increment;
+        input [2:0]  increment;
         reg   [16:0] sum;
         begin
-            sum = {1'b0, base} + {15'd0, increment};
+            sum = {1'b0, base} + {14'd0, increment};
             count_up = sum[16] ? 16'hFFFF : sum[15:0];
         end
     endfunction
@@ -88,7 +89,6 @@ module res_out (
             reading <= 1'b0;
             read_index <= 11'd0;
             spectra_read <= 1'b0;
-            decisions_read <= 1'b0;
             valid_1 <= 1'b0;
             valid_2 <= 1'b0;
         end else begin
@@ -102,7 +102,6 @@ module res_out (
                 end
             end
             spectra_read <= issue & (read_index == LAST_SPECTRUM_READ);
-            decisions_read <= issue & (read_index == LAST_READ);
             valid_1 <= issue;
             valid_2 <= valid_1;
         end
@@ -135,7 +134,6 @@ module res_out (
     wire from_arrival = active & out_free & in_body & (buffer_count == 2'd0) & valid_2;
     wire load_fixed = active & out_free & ((word_index == 11'd1) | (word_index >= TRAILER0)) & (word_index <= TRAILER2);
     wire load = from_buffer | from_arrival | load_fixed;
-    wire sample = load_fixed & (word_index == TRAILER0);
     wire finish = m_res_tvalid & m_res_tready & m_res_tlast;
 
     // buffer of three words
@@ -175,13 +173,13 @@ module res_out (
     reg  [15:0] sep_count;
     reg  [15:0] acc_count;
     reg  [15:0] drop_count;
+    reg  [15:0] fft_held;
+    reg  [15:0] sep_held;
     reg  [15:0] acc_held;
     reg  [15:0] drop_held;
-    wire [1:0]  drops = {1'b0, smp_drop} + {1'b0, cfg_drop} + {1'b0, chn_drop};
+    wire [2:0]  drops = {2'd0, smp_drop} + {2'd0, cfg_drop} + {2'd0, chn_drop} + {2'd0, pair_drop};
 
-    // Counters are read out and cleared as trailer 0 enters the output register.
-    // With the host ready it moves at the next edge, so an event in that cycle
-    // already falls into the next report.
+    // An event in the cycle of start already counts toward the next report.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fft_count <= 16'd0;
@@ -189,23 +187,25 @@ module res_out (
             acc_count <= 16'd0;
             drop_count <= 16'd0;
         end else begin
-            if (fft_sat | sample) begin
-                fft_count <= count_up(sample ? 16'd0 : fft_count, {1'b0, fft_sat});
+            if (fft_sat | start) begin
+                fft_count <= count_up(start ? 16'd0 : fft_count, {2'd0, fft_sat});
             end
-            if (sep_sat | sample) begin
-                sep_count <= count_up(sample ? 16'd0 : sep_count, {1'b0, sep_sat});
+            if (sep_sat | start) begin
+                sep_count <= count_up(start ? 16'd0 : sep_count, {2'd0, sep_sat});
             end
-            if ((|acc_sat) | sample) begin
-                acc_count <= count_up(sample ? 16'd0 : acc_count, acc_sat);
+            if ((|acc_sat) | start) begin
+                acc_count <= count_up(start ? 16'd0 : acc_count, {1'b0, acc_sat});
             end
-            if ((|drops) | sample) begin
-                drop_count <= count_up(sample ? 16'd0 : drop_count, drops);
+            if ((|drops) | start) begin
+                drop_count <= count_up(start ? 16'd0 : drop_count, drops);
             end
         end
     end
 
     always @(posedge clk) begin
-        if (sample) begin
+        if (start) begin
+            fft_held <= fft_count;
+            sep_held <= sep_count;
             acc_held <= acc_count;
             drop_held <= drop_count;
         end
@@ -216,7 +216,7 @@ module res_out (
 
     always @(*) begin
         case (word_index)
-            TRAILER0: fixed_word = {sep_count, fft_count};
+            TRAILER0: fixed_word = {sep_held, fft_held};
             TRAILER1: fixed_word = {drop_held, acc_held};
             TRAILER2: fixed_word = {29'd0, class_loaded, twiddle_loaded, 1'b0};
             default:  fixed_word = sequence_number;

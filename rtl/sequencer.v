@@ -2,12 +2,14 @@
 // the FFT passes are handed to fft_agu, while EQS and SEP are walked here, one word
 // a cycle, with the index travelling through eq_slicer or the separator as the tag.
 // Around the passes it keeps the ordering rules with the sample stream, the channel
-// estimate and the report readout, and counts symbols into report intervals.
+// estimate and the report readout, pairs each symbol with the estimate of its
+// number, and counts symbols into report intervals.
 module sequencer (
     input  wire       clk,
     input  wire       rst_n,
 
     input  wire       symbol_accepted,
+    input  wire [3:0] symbol_number,
     output reg        rx_free,
     output wire       seq_idle,
     input  wire       cfg_busy,
@@ -19,7 +21,9 @@ module sequencer (
     input  wire [7:0] symbols_per_report,
 
     input  wire       est_ready,
+    input  wire [3:0] est_number,
     output wire       est_release,
+    output wire       pair_drop,
 
     output wire       fft_start,
     output wire       fft_inverse,
@@ -50,10 +54,9 @@ module sequencer (
     input  wire       acc_busy,
 
     output wire       report_start,
-    output reg  [7:0] report_symbols,
+    output wire [7:0] report_symbols,
     input  wire       report_active,
-    input  wire       spectra_read,
-    input  wire       decisions_read
+    input  wire       spectra_read
 );
 
     localparam IDLE = 4'd0;
@@ -72,13 +75,22 @@ module sequencer (
     reg        warm;
     reg  [7:0] interval_count;
     reg  [7:0] interval_length;
-    reg        report_pending;
     reg        spectra_busy;
-    reg        decisions_busy;
+
+    // symbol and estimate pairing
+    // Once FWD1 has ended and an estimate is held, the number gap decides: 0 runs
+    // EQS when the previous report has been sent, 1 to 7 discards the estimate and
+    // waits for the next, 8 to 15 discards the symbol and keeps the estimate.
+    wire [3:0] number_gap = symbol_number - est_number;
+    wire pair_check = (((state == FWD1) & fft_done) | (state == EQS_WAIT)) & est_ready;
+    wire eqs_begin = pair_check & (number_gap == 4'd0) & ~report_active;
+    wire estimate_discard = pair_check & (number_gap != 4'd0) & ~number_gap[3];
+    wire symbol_discard = pair_check & number_gap[3];
+
+    assign pair_drop = estimate_discard | symbol_discard;
 
     // pass hand-over
     wire symbol_go = (state == IDLE) & symbol_pending & ~cfg_busy;
-    wire eqs_go = est_ready & ~decisions_busy;
     wire eqs_last = eqs_out_valid & (&eqs_out_tag);
     wire sep_last = sep_out_valid & (&sep_out_tag);
     wire symbol_end = (state == DRAIN) & ~acc_busy;
@@ -95,13 +107,19 @@ module sequencer (
                     end
                 end
                 FWD1: begin
-                    if (fft_done) begin
-                        state <= eqs_go ? EQS : EQS_WAIT;
+                    if (eqs_begin) begin
+                        state <= EQS;
+                    end else if (symbol_discard) begin
+                        state <= IDLE;
+                    end else if (fft_done) begin
+                        state <= EQS_WAIT;
                     end
                 end
                 EQS_WAIT: begin
-                    if (eqs_go) begin
+                    if (eqs_begin) begin
                         state <= EQS;
+                    end else if (symbol_discard) begin
+                        state <= IDLE;
                     end
                 end
                 EQS: begin
@@ -163,6 +181,7 @@ module sequencer (
     end
 
     // symbol intake
+    // A discarded symbol frees rx at once.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             symbol_pending <= 1'b0;
@@ -175,18 +194,17 @@ module sequencer (
             end
             if (symbol_accepted) begin
                 rx_free <= 1'b0;
-            end else if ((state == FWD3) & fft_rx_read_done) begin
+            end else if (((state == FWD3) & fft_rx_read_done) | symbol_discard) begin
                 rx_free <= 1'b1;
             end
         end
     end
 
-    assign est_release = (state == EQS) & eqs_last;
+    assign est_release = ((state == EQS) & eqs_last) | estimate_discard;
 
     // EQS and SEP walk
     // EQS reads word k = 0 to 511. SEP warms the smoothers on n = 448 to 511 and
     // then takes n = 0 to 511, so the index simply wraps once at the end of warm-up.
-    wire eqs_begin = (((state == FWD1) & fft_done) | (state == EQS_WAIT)) & eqs_go;
     wire sep_begin = (state == INV) & fft_done;
     wire index_last = &stream_index;
 
@@ -257,15 +275,13 @@ module sequencer (
     // report interval
     // SYMBOLS_PER_REPORT and ACC_SHIFT are taken when an interval's first symbol
     // starts, so a register packet between two symbols acts at the next interval.
+    // A discarded symbol takes them too, and the next symbol takes them again.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             interval_count <= 8'd0;
             interval_length <= 8'd1;
             acc_shift_held <= 5'd0;
-            report_symbols <= 8'd0;
-            report_pending <= 1'b0;
             spectra_busy <= 1'b0;
-            decisions_busy <= 1'b0;
         end else begin
             if (symbol_go & (interval_count == 8'd0)) begin
                 interval_length <= (symbols_per_report == 8'd0) ? 8'd1 : symbols_per_report;
@@ -274,33 +290,26 @@ module sequencer (
             if (symbol_end) begin
                 if (interval_end) begin
                     interval_count <= 8'd0;
-                    report_symbols <= interval_length;
                 end else begin
                     interval_count <= interval_count + 8'd1;
                 end
             end
-            if (symbol_end & interval_end) begin
-                report_pending <= 1'b1;
-            end else if (report_start) begin
-                report_pending <= 1'b0;
-            end
-            if (symbol_end & interval_end) begin
+            if (report_start) begin
                 spectra_busy <= 1'b1;
             end else if (spectra_read) begin
                 spectra_busy <= 1'b0;
             end
-            if (symbol_end & interval_end) begin
-                decisions_busy <= 1'b1;
-            end else if (decisions_read) begin
-                decisions_busy <= 1'b0;
-            end
         end
     end
 
+    // The report starts in the cycle in which the interval's last symbol ends.
+    // The previous report has always ended by then, because that symbol's EQS
+    // waited for its tlast.
+    assign report_start = symbol_end & interval_end;
+    assign report_symbols = interval_length;
     assign acc_first = interval_count == 8'd0;
     assign acc_spectrum = state == FWD3;
-    assign report_start = report_pending & ~report_active;
 
-    assign seq_idle = (state == IDLE) & ~symbol_pending & ~report_pending & ~report_active;
+    assign seq_idle = (state == IDLE) & ~symbol_pending & ~report_active;
 
 endmodule

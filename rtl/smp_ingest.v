@@ -2,21 +2,23 @@
 // first beat: sample beats go to the received-symbol memory at their beat number,
 // configuration beats go to cfg_regs one by one. The first beat of a packet waits
 // at the FIFO head until the block can take it, and a bad sample packet is dropped
-// and counted once, with its tail discarded through tlast.
+// and counted once, with its tail discarded through tlast. The clear that
+// rst_demod_n brings into the core domain cuts the packet in progress.
 module smp_ingest #(
     parameter W = 16
 ) (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        fifo_rst_n,
+    input  wire        fifo_clear,
     input  wire        fifo_valid,
-    input  wire [33:0] fifo_data,
+    input  wire [37:0] fifo_data,
     output wire        fifo_ready,
     output reg         rx_wr_en,
     output reg  [8:0]  rx_wr_addr,
     output reg  [31:0] rx_wr_data,
     input  wire        rx_free,
     output reg         symbol_accepted,
+    output wire [3:0]  symbol_number,
     input  wire        seq_idle,
     input  wire        tables_loaded,
     output reg         cfg_valid,
@@ -39,11 +41,10 @@ module smp_ingest #(
     reg  [1:0]  mode;
     reg  [1:0]  mode_next;
     reg  [8:0]  beat_count;
-    reg         packet_open;
-    reg         open_config;
-    reg         cut_pending;
+    reg  [4:0]  packet_user;
 
-    wire        head_user;
+    wire [4:0]  head_user;
+    wire        head_config;
     wire        head_last;
     wire signed [15:0] head_real;
     wire signed [15:0] head_imag;
@@ -54,6 +55,7 @@ module smp_ingest #(
     wire        handover;
     wire        first_ok;
     wire        move;
+    wire        same_user;
     wire        last_slot;
     wire        config_header;
     wire        config_beat;
@@ -63,7 +65,8 @@ module smp_ingest #(
     wire        sample_error;
 
     // head beat
-    assign head_user = fifo_data[33];
+    assign head_user = fifo_data[37:33];
+    assign head_config = head_user[0];
     assign head_last = fifo_data[32];
     assign head_real = fifo_data[15:0];
     assign head_imag = fifo_data[31:16];
@@ -76,20 +79,22 @@ module smp_ingest #(
     // edge later.
     assign in_packet = (mode == SAMPLE) | (mode == CONFIG);
     assign handover = symbol_accepted | cfg_valid;
-    assign first_ok = ~handover & (head_user ? seq_idle : (rx_free | ~tables_loaded));
+    assign first_ok = ~handover & (head_config ? seq_idle : (rx_free | ~tables_loaded));
 
     assign fifo_ready = (mode != IDLE) | first_ok;
     assign move = fifo_valid & fifo_ready;
 
     // beat classes
+    // Every later beat must carry the tuser of the first, symbol number included.
+    assign same_user = head_user == packet_user;
     assign last_slot = beat_count == 9'd511;
-    assign config_header = (mode == IDLE) & head_user;
-    assign config_beat = config_header | ((mode == CONFIG) & head_user);
-    assign config_abort = (mode == CONFIG) & ~head_user;
-    assign sample_beat = ~head_user & (((mode == IDLE) & tables_loaded) | (mode == SAMPLE));
+    assign config_header = (mode == IDLE) & head_config;
+    assign config_beat = config_header | ((mode == CONFIG) & same_user);
+    assign config_abort = (mode == CONFIG) & ~same_user;
+    assign sample_beat = ((mode == IDLE) & ~head_config & tables_loaded) | ((mode == SAMPLE) & same_user);
     assign sample_done = sample_beat & last_slot & head_last;
-    assign sample_error = ((mode == IDLE) & ~head_user & ~tables_loaded)
-                        | ((mode == SAMPLE) & head_user)
+    assign sample_error = ((mode == IDLE) & ~head_config & ~tables_loaded)
+                        | ((mode == SAMPLE) & ~same_user)
                         | (sample_beat & (last_slot ^ head_last));
 
     always @(*) begin
@@ -105,9 +110,13 @@ module smp_ingest #(
     end
 
     // packet state
-    // The reset value DISCARD drops the tail of a packet that the FIFO reset cut.
-    always @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
+    // DISCARD after a reset or the clear drops the tail of a packet that the FIFO
+    // may have cut.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mode <= DISCARD;
+            beat_count <= 9'd0;
+        end else if (fifo_clear) begin
             mode <= DISCARD;
             beat_count <= 9'd0;
         end else if (move) begin
@@ -120,9 +129,19 @@ module smp_ingest #(
         end
     end
 
+    // The symbol number holds until the next packet's first beat, which cannot
+    // come before the symbol has been discarded or FWD3 has read rx.
+    always @(posedge clk) begin
+        if (move & (mode == IDLE)) begin
+            packet_user <= head_user;
+        end
+    end
+
+    assign symbol_number = packet_user[4:1];
+
     // memory and configuration outputs
-    always @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             rx_wr_en <= 1'b0;
             symbol_accepted <= 1'b0;
             cfg_valid <= 1'b0;
@@ -152,46 +171,25 @@ module smp_ingest #(
         end
     end
 
-    // cut packets
-    // packet_open follows in_packet but is kept through a FIFO reset, which clears
-    // in_packet alone. The mismatch is taken into cut_pending first, so that a
-    // single flop samples the asynchronous reset edge, and the drop or abort comes
-    // from that flop one edge later.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            packet_open <= 1'b0;
-            open_config <= 1'b0;
-            cut_pending <= 1'b0;
-        end else begin
-            cut_pending <= packet_open & ~in_packet & ~cut_pending;
-            if (cut_pending) begin
-                packet_open <= 1'b0;
-            end else if (move) begin
-                packet_open <= (mode_next == SAMPLE) | (mode_next == CONFIG);
-                open_config <= mode_next == CONFIG;
-            end
-        end
-    end
-
     // drop counting
-    // A dropped configuration packet is counted by cfg_regs when it sees the abort.
+    // A packet that the clear cuts counts once, since the clear leaves DISCARD
+    // behind. A dropped configuration packet is counted by cfg_regs when it sees
+    // the abort.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drop <= 1'b0;
             cfg_abort <= 1'b0;
         end else begin
-            drop <= (move & sample_error) | (cut_pending & ~open_config);
-            cfg_abort <= (move & config_abort) | (cut_pending & open_config);
+            drop <= (move & sample_error) | (fifo_clear & (mode == SAMPLE));
+            cfg_abort <= (move & config_abort) | (fifo_clear & (mode == CONFIG));
         end
     end
 
-    assign cfg_busy = (packet_open & open_config) | cfg_valid;
+    assign cfg_busy = (mode == CONFIG) | cfg_valid;
 
-    // The clock runs while a packet is open, so a FIFO reset that cuts the packet
-    // needs no asynchronous term in the enable. cut_pending is only ever set while
-    // packet_open still is.
     assign clock_enable = move
-                        | packet_open
+                        | in_packet
+                        | fifo_clear
                         | rx_wr_en
                         | symbol_accepted
                         | cfg_valid
