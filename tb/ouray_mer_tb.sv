@@ -19,6 +19,9 @@ module ouray_mer_tb;
   localparam longint SYMBOL_CYCLES_LIMIT = 12000;
   localparam longint QUIET_LIMIT = 40000;
 
+  // two synchronizer stages and the synchronous clear behind them
+  localparam int CROSSING_EDGES = 3;
+
   // FWD1 and EQS lengths, the earliest an estimate can be released
   localparam longint FWD1_CYCLES = 2385;
   localparam longint EQS_CYCLES = 512;
@@ -29,11 +32,12 @@ module ouray_mer_tb;
   logic rst_core_n = 1'b1;
   logic rst_demod_n = 1'b1;
   logic [31:0] s_smp_tdata = '0;
-  logic s_smp_tuser = 1'b0;
+  logic [4:0] s_smp_tuser = '0;
   logic s_smp_tlast = 1'b0;
   logic s_smp_tvalid = 1'b0;
   wire s_smp_tready;
   logic [63:0] s_chn_tdata = '0;
+  logic [3:0] s_chn_tuser = '0;
   logic s_chn_tlast = 1'b0;
   logic s_chn_tvalid = 1'b0;
   wire s_chn_tready;
@@ -57,6 +61,7 @@ module ouray_mer_tb;
     .s_smp_tvalid(s_smp_tvalid),
     .s_smp_tready(s_smp_tready),
     .s_chn_tdata(s_chn_tdata),
+    .s_chn_tuser(s_chn_tuser),
     .s_chn_tlast(s_chn_tlast),
     .s_chn_tvalid(s_chn_tvalid),
     .s_chn_tready(s_chn_tready),
@@ -113,7 +118,7 @@ module ouray_mer_tb;
   // Sample stream source and monitor
   typedef struct packed {
     logic measured;
-    logic tuser;
+    logic [4:0] tuser;
     logic tlast;
     logic [31:0] data;
   } smp_beat_t;
@@ -131,9 +136,13 @@ module ouray_mer_tb;
   longint symbol_cycle [$];
   bit demod_waking = 1'b1;
   int demod_edges = 0;
+  int core_reset_demod_edges = 0;
+  bit smp_frozen = 1'b0;
 
   // Estimate stream source and monitor
   typedef struct packed {
+    logic used;
+    logic [3:0] tuser;
     logic tlast;
     logic [63:0] data;
   } chn_beat_t;
@@ -147,6 +156,9 @@ module ouray_mer_tb;
   bit chn_discarding = 1'b0;
   int estimates_kept = 0;
   bit chn_locked = 1'b0;
+  bit chn_locked_used = 1'b0;
+  int chn_number = 0;
+  int chn_locked_number = 0;
   int chn_locked_index = 0;
   longint chn_locked_cycle = 0;
   bit chn_expect_ready = 1'b0;
@@ -165,7 +177,7 @@ module ouray_mer_tb;
   int reports_cut = 0;
   int drops_pending = 0;
   int drops_sampled = 0;
-  bit trailer_loaded = 1'b0;
+  bit report_open = 1'b0;
   realtime report_end_time = 0.0;
   bit result_waiting = 1'b0;
   logic [32:0] result_held = '0;
@@ -239,7 +251,7 @@ module ouray_mer_tb;
       if (smp_gap_left > 0) begin
         smp_gap_left = smp_gap_left - 1;
         s_smp_tvalid = 1'b0;
-      end else if (smp_queue.size() == 0 || smp_budget == 0) begin
+      end else if (smp_queue.size() == 0 || smp_budget == 0 || smp_frozen) begin
         s_smp_tvalid = 1'b0;
       end else begin
         s_smp_tvalid = 1'b1;
@@ -260,16 +272,18 @@ module ouray_mer_tb;
       return;
     end
 
-    // no transfer in reset
+    // No transfer in reset. rst_core_n reaches this side through a synchronizer,
+    // so beats can still move in the first clk_demod cycles after it falls.
+    if (!rst_demod_n && s_smp_tready) begin
+      fail("s_smp_tready is high while rst_demod_n is asserted");
+    end
+    if (!rst_core_n && s_smp_tready && core_reset_demod_edges >= CROSSING_EDGES) begin
+      fail($sformatf("s_smp_tready is still high %0d clk_demod edges after rst_core_n fell", core_reset_demod_edges));
+    end
     if (!rst_core_n || !rst_demod_n) begin
-      if (s_smp_tready) begin
-        fail("s_smp_tready is high while a reset is asserted");
-      end
       demod_waking = 1'b1;
       demod_edges = 0;
-      return;
-    end
-    if (demod_waking) begin
+    end else if (demod_waking) begin
       if (s_smp_tready) begin
         demod_waking = 1'b0;
       end else if (demod_edges >= READY_CYCLES) begin
@@ -302,6 +316,11 @@ module ouray_mer_tb;
       if (rst_core_n && rst_demod_n) begin
         demod_edges = demod_edges + 1;
       end
+      if (!rst_core_n) begin
+        core_reset_demod_edges = core_reset_demod_edges + 1;
+      end else begin
+        core_reset_demod_edges = 0;
+      end
       #(DRIVE_NS);
       drive_demod();
       #(demod_period_ns - DRIVE_NS - GUARD_NS);
@@ -327,6 +346,7 @@ module ouray_mer_tb;
         s_chn_tvalid = 1'b0;
       end else begin
         s_chn_tvalid = 1'b1;
+        s_chn_tuser = chn_queue[0].tuser;
         s_chn_tlast = chn_queue[0].tlast;
         s_chn_tdata = chn_queue[0].data;
         chn_presented = 1'b1;
@@ -386,7 +406,7 @@ module ouray_mer_tb;
                $realtime, reports_done, expected_reports[0], report_sequence, drops_sampled);
       void'(expected_reports.pop_front());
       report_word = 0;
-      trailer_loaded = 1'b0;
+      report_open = 1'b0;
       report_sequence = report_sequence + 1;
       reports_done = reports_done + 1;
       report_end_time = $realtime + GUARD_NS;
@@ -439,11 +459,11 @@ module ouray_mer_tb;
     result_waiting = m_res_tvalid && !m_res_tready;
     result_held = {m_res_tlast, m_res_tdata};
 
-    // counters are sampled when trailer word 0 is loaded for output
-    if (m_res_tvalid && report_word == 1538 && !trailer_loaded) begin
+    // counters are copied when the report begins
+    if (m_res_tvalid && report_word == 0 && !report_open) begin
       drops_sampled = drops_pending;
       drops_pending = 0;
-      trailer_loaded = 1'b1;
+      report_open = 1'b1;
     end
     if (m_res_tvalid && m_res_tready) begin
       quiet_since = core_cycle;
@@ -459,12 +479,16 @@ module ouray_mer_tb;
     end
     if (chn_locked && s_chn_tready) begin
       if (symbol_cycle.size() <= chn_locked_index) begin
-        fail($sformatf("s_chn_tready rose after estimate %0d before its symbol arrived", chn_locked_index));
+        fail($sformatf("s_chn_tready rose after estimate %0d before its symbol arrived", chn_locked_number));
       end else begin
         since_symbol = core_cycle - symbol_cycle[chn_locked_index];
-        if (since_symbol < FWD1_CYCLES + EQS_CYCLES || core_cycle - chn_locked_cycle < EQS_CYCLES) begin
+        if (!chn_locked_used && since_symbol < FWD1_CYCLES) begin
+          fail($sformatf("s_chn_tready rose %0d cycles after the symbol that discards estimate %0d, before its FWD1 could end",
+                         since_symbol, chn_locked_number));
+        end
+        if (chn_locked_used && (since_symbol < FWD1_CYCLES + EQS_CYCLES || core_cycle - chn_locked_cycle < EQS_CYCLES)) begin
           fail($sformatf("s_chn_tready rose %0d cycles after symbol %0d arrived, before its EQS could end",
-                         since_symbol, chn_locked_index));
+                         since_symbol, chn_locked_number));
         end
       end
       chn_locked = 1'b0;
@@ -473,13 +497,20 @@ module ouray_mer_tb;
       beat = chn_queue.pop_front();
       chn_moved = 1'b1;
       quiet_since = core_cycle;
+      if (chn_position == 0) begin
+        chn_number = beat.tuser;
+      end
       chn_position = chn_position + 1;
       if (beat.tlast) begin
         if (!chn_discarding && chn_position == SYMBOL_BEATS) begin
           chn_locked = 1'b1;
+          chn_locked_used = beat.used;
+          chn_locked_number = chn_number;
           chn_locked_index = estimates_kept;
           chn_locked_cycle = core_cycle;
-          estimates_kept = estimates_kept + 1;
+          if (beat.used) begin
+            estimates_kept = estimates_kept + 1;
+          end
         end else if (!chn_discarding) begin
           chn_expect_ready = 1'b1;
         end
@@ -507,7 +538,7 @@ module ouray_mer_tb;
   end
 
   // Stream contents
-  function automatic void push_smp(bit tuser, bit tlast, logic [31:0] data, bit measured);
+  function automatic void push_smp(logic [4:0] tuser, bit tlast, logic [31:0] data, bit measured);
     smp_beat_t beat;
     beat.measured = measured;
     beat.tuser = tuser;
@@ -516,8 +547,10 @@ module ouray_mer_tb;
     smp_queue.push_back(beat);
   endfunction
 
-  function automatic void push_chn(bit tlast, logic [63:0] data);
+  function automatic void push_chn(logic [3:0] tuser, bit tlast, logic [63:0] data, bit used);
     chn_beat_t beat;
+    beat.used = used;
+    beat.tuser = tuser;
     beat.tlast = tlast;
     beat.data = data;
     chn_queue.push_back(beat);
@@ -534,16 +567,23 @@ module ouray_mer_tb;
     end
   endfunction
 
-  function automatic void push_packet(int packet, bit measured);
+  // A sample packet carries its symbol number in tuser[4:1], a configuration packet 0
+  function automatic void push_packet_numbered(int packet, int number, bit measured);
     logic [35:0] word;
+    logic [4:0] tuser;
     for (int i = 0; i < packet_length[packet]; i++) begin
       word = smp_file[packet_start[packet] + i];
-      push_smp(word[33], word[32], word[31:0], measured && word[32]);
+      tuser = word[33] ? 5'b00001 : {number[3:0], 1'b0};
+      push_smp(tuser, word[32], word[31:0], measured && word[32]);
     end
   endfunction
 
-  function automatic void push_symbol(int symbol, bit measured);
-    push_packet(sample_packets[symbol], measured);
+  function automatic void push_packet(int packet, bit measured);
+    push_packet_numbered(packet, 0, measured);
+  endfunction
+
+  function automatic void push_symbol(int symbol, int number, bit measured);
+    push_packet_numbered(sample_packets[symbol], number, measured);
   endfunction
 
   function automatic void push_config();
@@ -553,26 +593,27 @@ module ouray_mer_tb;
   endfunction
 
   // Symbol data with tuser raised from one beat on, tlast on the last beat
-  function automatic void push_symbol_variant(int symbol, int beats, int tuser_from);
+  function automatic void push_symbol_variant(int symbol, int number, int beats, int tuser_from);
     logic [35:0] word;
     int first;
     first = packet_start[sample_packets[symbol]];
     for (int i = 0; i < beats; i++) begin
       word = smp_file[first + (i % SYMBOL_BEATS)];
-      push_smp(i >= tuser_from, i == beats - 1, word[31:0], 1'b0);
+      push_smp({number[3:0], i >= tuser_from}, i == beats - 1, word[31:0], 1'b0);
     end
   endfunction
 
-  function automatic void push_estimate_sized(int estimate, int beats);
+  // An estimate that is not used is one that the block discards for an older number
+  function automatic void push_estimate_sized(int estimate, int number, int beats, bit used);
     logic [67:0] word;
     for (int i = 0; i < beats; i++) begin
       word = chn_file[estimate * SYMBOL_BEATS + (i % SYMBOL_BEATS)];
-      push_chn(i == beats - 1, word[63:0]);
+      push_chn(number[3:0], i == beats - 1, word[63:0], used);
     end
   endfunction
 
-  function automatic void push_estimate(int estimate);
-    push_estimate_sized(estimate, SYMBOL_BEATS);
+  function automatic void push_estimate(int estimate, int number);
+    push_estimate_sized(estimate, number, SYMBOL_BEATS, 1'b1);
   endfunction
 
   // Twiddle table conjugated, a valid packet with other content
@@ -621,12 +662,17 @@ module ouray_mer_tb;
 
   function automatic void play_case();
     logic [35:0] word;
+    int number;
+    number = 0;
     for (int p = 0; p < packet_start.size(); p++) begin
       word = smp_file[packet_start[p]];
-      push_packet(p, !word[33]);
+      push_packet_numbered(p, number, !word[33]);
+      if (!word[33]) begin
+        number = number + 1;
+      end
     end
     for (int k = 0; k < sample_packets.size(); k++) begin
-      push_estimate(k);
+      push_estimate(k, k);
     end
     for (int r = 0; r < report_count; r++) begin
       expected_reports.push_back(r);
@@ -718,7 +764,7 @@ module ouray_mer_tb;
     end
     expected_reports.delete();
     report_word = 0;
-    trailer_loaded = 1'b0;
+    report_open = 1'b0;
     report_sequence = 0;
     drops_pending = 0;
     drops_sampled = 0;
@@ -731,7 +777,8 @@ module ouray_mer_tb;
   endfunction
 
   // The block discards beats through the next tlast after a reset, so only the
-  // packet in progress stays queued, or a single flush beat when none is.
+  // packet in progress stays queued, or a single flush beat when none is. This runs
+  // at the release, since beats can still move while rst_core_n crosses over.
   function automatic void trim_smp();
     int keep;
     smp_beat_t beat;
@@ -767,7 +814,7 @@ module ouray_mer_tb;
       void'(chn_queue.pop_back());
     end
     if (keep == 0) begin
-      push_chn(1'b1, 64'h0);
+      push_chn(4'h0, 1'b1, 64'h0, 1'b0);
     end
   endfunction
 
@@ -792,11 +839,11 @@ module ouray_mer_tb;
     if (demod) begin
       rst_demod_n = 1'b0;
     end
+    smp_frozen = 1'b1;
     if (core) begin
       forget_core();
       trim_chn();
     end
-    trim_smp();
     #(RESET_NS);
     if (core) begin
       rst_core_n = 1'b1;
@@ -804,6 +851,8 @@ module ouray_mer_tb;
     if (demod) begin
       rst_demod_n = 1'b1;
     end
+    trim_smp();
+    smp_frozen = 1'b0;
   endtask
 
   // rst_demod_n first, rst_core_n inside it and released last
@@ -814,18 +863,19 @@ module ouray_mer_tb;
     $display("%0.3f ns: reset rst_demod_n, then rst_core_n %0.1f ns later", $realtime, lead_ns);
     rst_demod_n = 1'b0;
     demod_start = $realtime;
-    trim_smp();
+    smp_frozen = 1'b1;
     #(lead_ns);
     wait_safe_point();
     rst_core_n = 1'b0;
     core_start = $realtime;
     forget_core();
     trim_chn();
-    trim_smp();
     #(demod_start + RESET_NS - $realtime);
     rst_demod_n = 1'b1;
     #(core_start + RESET_NS - $realtime);
     rst_core_n = 1'b1;
+    trim_smp();
+    smp_frozen = 1'b0;
   endtask
 
   // Waits
@@ -908,14 +958,14 @@ module ouray_mer_tb;
   task automatic run_reset_core();
     load_case("clean");
     push_config();
-    push_estimate(0);
-    push_symbol(0, 1'b1);
+    push_estimate(0, 0);
+    push_symbol(0, 0, 1'b1);
     expected_reports.push_back(0);
 
     // reset in the middle of a readout, a sample packet and an estimate
     wait_readout();
-    push_estimate(1);
-    push_symbol(1, 1'b1);
+    push_estimate(1, 1);
+    push_symbol(1, 1, 1'b1);
     wait_chn_left(SYMBOL_BEATS - random_between(150, 350));
     #(random_between(0, 13000) / 1000.0);
     if (report_word == 0 || smp_position == 0 || chn_queue.size() == 0) begin
@@ -923,12 +973,12 @@ module ouray_mer_tb;
     end
     reset_pulse(1'b1, 1'b0);
 
-    // reconfigure, reports numbered from 0
+    // reconfigure, reports numbered from 0, symbol numbers go on
     push_config();
-    push_estimate(0);
-    push_symbol(0, 1'b1);
-    push_estimate(1);
-    push_symbol(1, 1'b1);
+    push_estimate(0, 2);
+    push_symbol(0, 2, 1'b1);
+    push_estimate(1, 3);
+    push_symbol(1, 3, 1'b1);
     expected_reports.push_back(0);
     expected_reports.push_back(1);
     wait_expected();
@@ -940,13 +990,13 @@ module ouray_mer_tb;
   task automatic run_reset_demod();
     load_case("clean");
     push_config();
-    push_estimate(0);
-    push_symbol(0, 1'b1);
-    push_estimate(1);
+    push_estimate(0, 0);
+    push_symbol(0, 0, 1'b1);
+    push_estimate(1, 1);
     expected_reports.push_back(0);
 
-    // cut a sample packet while symbol 0 runs
-    push_symbol(1, 1'b1);
+    // cut a sample packet while symbol 0 runs, and send it again with its number
+    push_symbol(1, 1, 1'b1);
     wait_smp_left(SYMBOL_BEATS - 300);
     if (reports_done != 0 || report_word != 0) begin
       $display("note: symbol 0 had ended before the first reset");
@@ -955,7 +1005,7 @@ module ouray_mer_tb;
 
     // cut it again while report 0 is read out
     wait_readout();
-    push_symbol(1, 1'b1);
+    push_symbol(1, 1, 1'b1);
     wait_smp_left(SYMBOL_BEATS - 300);
     if (report_word == 0) begin
       fail("scenario, report 0 was not in flight at the second reset");
@@ -963,7 +1013,7 @@ module ouray_mer_tb;
     reset_pulse(1'b0, 1'b1);
     wait_expected();
 
-    push_symbol(1, 1'b1);
+    push_symbol(1, 1, 1'b1);
     expected_reports.push_back(1);
     wait_expected();
 
@@ -971,11 +1021,11 @@ module ouray_mer_tb;
     push_packet(class_packet, 1'b0);
     wait_smp_left(packet_length[class_packet] - 300);
     reset_pulse(1'b0, 1'b1);
-    push_symbol(1, 1'b0);
+    push_symbol(1, 2, 1'b0);
     drops_pending = drops_pending + 1;
     push_packet(class_packet, 1'b0);
-    push_estimate(1);
-    push_symbol(1, 1'b1);
+    push_estimate(1, 3);
+    push_symbol(1, 3, 1'b1);
     expected_reports.push_back(1);
     wait_expected();
   endtask
@@ -1007,10 +1057,10 @@ module ouray_mer_tb;
 
     // together, at a random point in traffic
     push_config();
-    push_estimate(0);
-    push_symbol(0, 1'b1);
-    push_estimate(1);
-    push_symbol(1, 1'b1);
+    push_estimate(0, 0);
+    push_symbol(0, 0, 1'b1);
+    push_estimate(1, 1);
+    push_symbol(1, 1, 1'b1);
     expected_reports.push_back(0);
     expected_reports.push_back(1);
     #(random_between(0, 15000) * core_period_ns);
@@ -1018,16 +1068,16 @@ module ouray_mer_tb;
 
     // overlapping, at a random point in traffic
     push_config();
-    push_estimate(0);
-    push_symbol(0, 1'b1);
+    push_estimate(0, 2);
+    push_symbol(0, 2, 1'b1);
     expected_reports.push_back(0);
     #(random_between(0, 12000) * core_period_ns);
     reset_overlapping(random_between(10, 60));
 
     // a full symbol afterwards
     push_config();
-    push_estimate(0);
-    push_symbol(0, 1'b1);
+    push_estimate(0, 3);
+    push_symbol(0, 3, 1'b1);
     expected_reports.push_back(0);
     wait_expected();
   endtask
@@ -1036,11 +1086,11 @@ module ouray_mer_tb;
     load_case("clean");
 
     // samples before the tables are dropped and counted
-    push_symbol(0, 1'b0);
+    push_symbol(0, 0, 1'b0);
     drops_pending = drops_pending + 1;
     push_config();
-    push_estimate(0);
-    push_symbol(0, 1'b1);
+    push_estimate(0, 1);
+    push_symbol(0, 1, 1'b1);
     expected_reports.push_back(0);
 
     // a class packet during a readout waits for its end
@@ -1052,14 +1102,14 @@ module ouray_mer_tb;
     ready_force = -1;
 
     // a twiddle packet behind a symbol waits for that symbol
-    push_estimate(1);
-    push_symbol(1, 1'b1);
+    push_estimate(1, 2);
+    push_symbol(1, 2, 1'b1);
     push_twiddle_conjugate();
     push_packet(twiddle_packet, 1'b0);
     expected_reports.push_back(1);
 
-    push_estimate(0);
-    push_symbol(0, 1'b1);
+    push_estimate(0, 3);
+    push_symbol(0, 3, 1'b1);
     expected_reports.push_back(0);
     wait_expected();
   endtask
@@ -1067,16 +1117,16 @@ module ouray_mer_tb;
   task automatic run_badpkt();
     load_case("clean");
     push_config();
-    push_estimate(0);
-    push_symbol(0, 1'b1);
+    push_estimate(0, 0);
+    push_symbol(0, 0, 1'b1);
     expected_reports.push_back(0);
     wait_expected();
-    push_estimate(1);
+    push_estimate(1, 6);
 
     // short, long and tuser-changing sample packets
-    push_symbol_variant(1, 100, SYMBOL_BEATS + 16);
-    push_symbol_variant(1, SYMBOL_BEATS + 16, SYMBOL_BEATS + 16);
-    push_symbol_variant(1, SYMBOL_BEATS, 50);
+    push_symbol_variant(1, 1, 100, SYMBOL_BEATS + 16);
+    push_symbol_variant(1, 2, SYMBOL_BEATS + 16, SYMBOL_BEATS + 16);
+    push_symbol_variant(1, 3, SYMBOL_BEATS, 50);
 
     // register packet whose tuser falls
     push_registers(4, 2);
@@ -1086,9 +1136,9 @@ module ouray_mer_tb;
     push_packet_sized(twiddle_packet, packet_length[twiddle_packet] + 1);
 
     // samples are dropped until both tables are back
-    push_symbol(1, 1'b0);
+    push_symbol(1, 4, 1'b0);
     push_packet(twiddle_packet, 1'b0);
-    push_symbol(1, 1'b0);
+    push_symbol(1, 5, 1'b0);
     push_packet(class_packet, 1'b0);
 
     // unknown type, register packets of 0 and 17 writes
@@ -1099,7 +1149,7 @@ module ouray_mer_tb;
     push_registers(17, 17);
     drops_pending = drops_pending + 11;
 
-    push_symbol(1, 1'b1);
+    push_symbol(1, 6, 1'b1);
     expected_reports.push_back(1);
     wait_expected();
   endtask
@@ -1109,15 +1159,15 @@ module ouray_mer_tb;
     push_config();
 
     // early tlast, then 512 beats without tlast and 8 more
-    push_estimate_sized(0, 100);
-    push_estimate_sized(1, SYMBOL_BEATS + 8);
+    push_estimate_sized(0, 0, 100, 1'b0);
+    push_estimate_sized(1, 0, SYMBOL_BEATS + 8, 1'b0);
     drops_pending = drops_pending + 2;
 
     // back to back, the second held until EQS of symbol 0 has ended
-    push_estimate(0);
-    push_estimate(1);
-    push_symbol(0, 1'b1);
-    push_symbol(1, 1'b1);
+    push_estimate(0, 0);
+    push_estimate(1, 1);
+    push_symbol(0, 0, 1'b1);
+    push_symbol(1, 1, 1'b1);
     expected_reports.push_back(0);
     expected_reports.push_back(1);
     wait_expected();
@@ -1132,12 +1182,12 @@ module ouray_mer_tb;
     smp_gap_max = 1;
     chn_gap_max = 1;
     push_config();
-    push_estimate(0);
-    push_symbol(0, 1'b1);
-    push_estimate(1);
-    push_symbol(1, 1'b1);
-    push_estimate(0);
-    push_symbol(0, 1'b1);
+    push_estimate(0, 0);
+    push_symbol(0, 0, 1'b1);
+    push_estimate(1, 1);
+    push_symbol(1, 1, 1'b1);
+    push_estimate(0, 2);
+    push_symbol(0, 2, 1'b1);
     expected_reports.push_back(0);
     expected_reports.push_back(1);
     expected_reports.push_back(0);
@@ -1192,7 +1242,7 @@ module ouray_mer_tb;
 
     // flush beats for the discard after reset
     push_smp(1'b0, 1'b1, 32'h0, 1'b0);
-    push_chn(1'b1, 64'h0);
+    push_chn(4'h0, 1'b1, 64'h0, 1'b0);
     #(200.0);
     rst_core_n = 1'b1;
     rst_demod_n = 1'b1;
