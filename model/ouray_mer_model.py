@@ -9,6 +9,7 @@ REPORT_WORDS = 1541
 REPORT_MAGIC = 0x4D45
 COUNTER_MAX = 0xFFFF
 SPECTRUM_MAX = (1 << 32) - 1
+SYMBOL_NUMBERS = 16
 
 EXCLUDED = 0
 DATA = 1
@@ -275,8 +276,9 @@ class Datapath:
 class OurayMer:
     """The block as seen at its ports, fed one packet at a time in stream order.
 
-    Packets that the block would drop raise ValueError, because the test cases
-    hold accepted packets only.
+    Packets that the block would drop for their own content raise ValueError,
+    because the test cases hold well-formed packets only. A symbol and an
+    estimate whose numbers do not match are handled as the block does.
     """
 
     def __init__(self, width=16):
@@ -295,6 +297,7 @@ class OurayMer:
         self.fft_saturations = 0
         self.separator_saturations = 0
         self.accumulator_saturations = 0
+        self.dropped_packets = 0
 
         # interval state
         self.interval_symbols = 0
@@ -324,26 +327,43 @@ class OurayMer:
         else:
             raise ValueError("configuration packet type %#x with %d beats would be dropped" % (kind, len(beats)))
 
-    def add_estimate(self, beats):
+    def add_estimate(self, beats, number=0):
         if len(beats) != FFT_SIZE:
             raise ValueError("estimate of %d beats would be dropped" % len(beats))
-        self.estimates.append([(unpack_complex(word), unpack_complex(word >> 32)) for word in beats])
+        values = [(unpack_complex(word), unpack_complex(word >> 32)) for word in beats]
+        self.estimates.append((number % SYMBOL_NUMBERS, values))
+
+    def _count_drop(self):
+        self.dropped_packets = min(self.dropped_packets + 1, COUNTER_MAX)
 
     # one symbol, six passes
 
-    def measure(self, beats):
+    def measure(self, beats, number=0):
         if len(beats) != FFT_SIZE:
             raise ValueError("sample packet of %d beats would be dropped" % len(beats))
         if self.twiddles is None or self.classes is None:
             raise ValueError("sample packet ahead of the tables would be dropped")
-        if not self.estimates:
-            raise ValueError("symbol without a channel estimate")
 
         registers = self.registers
         datapath = self.datapath
         drop = 16 - self.width
         self.rx = [(real >> drop, imag >> drop) for real, imag in map(unpack_complex, beats)]
-        estimate = self.estimates.pop(0)
+        fwd1 = datapath.forward("FWD1", self.store, registers[SCHED_FWD1], source=self.rx)
+        self.fft_saturations = min(self.fft_saturations + fwd1, COUNTER_MAX)
+
+        # pairing by symbol number once FWD1 has ended: an older estimate is
+        # discarded, an estimate 8 to 15 ahead discards the symbol
+        while True:
+            if not self.estimates:
+                raise ValueError("symbol %d without a channel estimate" % number)
+            gap = (number - self.estimates[0][0]) % SYMBOL_NUMBERS
+            if gap == 0:
+                break
+            self._count_drop()
+            if gap >= SYMBOL_NUMBERS // 2:
+                return
+            self.estimates.pop(0)
+        estimate = self.estimates.pop(0)[1]
 
         # interval settings are latched by its first symbol
         first = self.interval_symbols == 0
@@ -351,9 +371,8 @@ class OurayMer:
             self.interval_length = registers[SYMBOLS_PER_REPORT] or 1
             self.interval_shift = registers[ACC_SHIFT]
 
-        log = {"first": first}
+        log = {"first": first, "FWD1": fwd1}
         store = self.store
-        log["FWD1"] = datapath.forward("FWD1", store, registers[SCHED_FWD1], source=self.rx)
         self.decisions = datapath.equalize(store, estimate, self.classes, registers[PILOT_LEVEL])
         log["INV"] = datapath.inverse("INV", store, registers[SCHED_INV])
         log["SEP"], log["theta"] = datapath.separate(self.rx, store, registers[SMOOTH_SHIFT])
@@ -363,7 +382,7 @@ class OurayMer:
         log["ACC"] += self.accumulate(self.spectra[1], store, first)
         self.symbol_log.append(log)
 
-        fft_events = log["FWD1"] + log["INV"] + log["FWD2"] + log["FWD3"]
+        fft_events = log["INV"] + log["FWD2"] + log["FWD3"]
         self.fft_saturations = min(self.fft_saturations + fft_events, COUNTER_MAX)
         self.separator_saturations = min(self.separator_saturations + log["SEP"], COUNTER_MAX)
         self.accumulator_saturations = min(self.accumulator_saturations + log["ACC"], COUNTER_MAX)
@@ -391,12 +410,13 @@ class OurayMer:
         words = [(REPORT_MAGIC << 16) | self.interval_length, self.sequence & 0xFFFFFFFF]
         words += self.spectra[0] + self.spectra[1] + self.decisions
         words.append((self.separator_saturations << 16) | self.fft_saturations)
-        words.append(self.accumulator_saturations)
+        words.append((self.dropped_packets << 16) | self.accumulator_saturations)
         words.append(0b110)
         self.sequence += 1
         self.fft_saturations = 0
         self.separator_saturations = 0
         self.accumulator_saturations = 0
+        self.dropped_packets = 0
         return [(word, int(index == REPORT_WORDS - 1)) for index, word in enumerate(words)]
 
 
@@ -417,11 +437,18 @@ def split_packets(beats):
 def run_streams(width, sample_beats, channel_beats):
     """Plays both input streams in order and returns the model with its reports.
 
-    sample_beats holds (tuser, tlast, tdata) and channel_beats (tlast, tdata).
+    sample_beats holds (tuser, tlast, tdata), where tuser bit 0 marks a
+    configuration packet and bits 4 to 1 carry the symbol number. channel_beats
+    holds (tuser, tlast, tdata) with the estimate's symbol number as tuser, or
+    (tlast, tdata) for an estimate numbered 0.
     """
     block = OurayMer(width)
-    for beats in split_packets(channel_beats):
-        block.add_estimate(beats)
+    channel_beats = [beat if len(beat) == 3 else (0,) + tuple(beat) for beat in channel_beats]
+    channel_numbers = [user for user, _, _ in channel_beats]
+    position = 0
+    for beats in split_packets([(last, word) for _, last, word in channel_beats]):
+        block.add_estimate(beats, channel_numbers[position])
+        position += len(beats)
 
     users = [user for user, _, _ in sample_beats]
     packets = split_packets([(last, word) for _, last, word in sample_beats])
@@ -431,8 +458,8 @@ def run_streams(width, sample_beats, channel_beats):
         if any(users[position + index] != user for index in range(len(beats))):
             raise ValueError("tuser changes inside a packet")
         position += len(beats)
-        if user:
+        if user & 1:
             block.configure(beats)
         else:
-            block.measure(beats)
+            block.measure(beats, user >> 1)
     return block
