@@ -64,6 +64,11 @@ since stage s+1 reads what stage s wrote. The mixed order (DIT forward, DIF inve
 keeps every pass in place and lets the separator walk the time samples in order,
 which its smoothing needs.
 
+When FWD1 has ended and an estimate is held, the sequencer compares their symbol
+numbers (interface page, section Symbol numbers). An older estimate is released and
+the symbol waits for the next one. A symbol older than its estimate ends there, with
+rx freed and nothing counted into the report interval.
+
 Working store and addressing
 ----------------------------
 
@@ -283,27 +288,67 @@ The 32x512 macro is sky130_sram_2kbyte_1rw1r_32x512_8 and the 32x256 one
 sky130_sram_1kbyte_1rw1r_32x256_8, each behind a wrapper (``sram_512x32``,
 ``sram_256x32``) that holds the read-capture registers. A read presented in cycle t
 gives its data at the wrapper's output in cycle t+2. Two users never share a port
-in one cycle: the estimate for symbol k+1 is written only after EQS of symbol k has
-ended, configuration waits for the sequencer to be idle, EQS waits for the report to
-have read the decision words, and the last stage of FWD2 waits for it to have read
-the spectra.
+in one cycle: the next estimate is written only after EQS of symbol k has ended or
+the estimate held has been discarded, configuration waits for the sequencer to be
+idle, and EQS waits until the previous report has been sent to its end, so the
+report has read the decision words and the spectra by then. The last stage of FWD2
+still waits for the spectra to have been read, although EQS of the same symbol has
+already waited longer.
 
 Clocks and resets
 -----------------
 
 ``clk_core`` (75 MHz) clocks everything but the write side of the sample FIFO,
-which runs on ``clk_demod`` (51.2 MHz). The clocks are asynchronous. The only
-crossing is the 16-word sample FIFO, whose Gray-coded pointers cross through
-two-stage synchronizers, plus the reset synchronizers.
+which runs on ``clk_demod`` (51.2 MHz). The clocks are asynchronous. The crossings
+are the 16-word sample FIFO, whose Gray-coded pointers pass three-stage
+synchronizers (``sync_3ff``), and the two resets.
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer (``rst_sync``) in each domain that it reaches. The two resets together
-(an AND of both) clear both sides of the FIFO, so a reset of one domain alone never
-leaves the pointers apart. The minimum reset length is four cycles of the slower
-clock, 4 x 19.531 = 78.1 ns. A synchronizer needs two edges of its own clock to
-release, so 78.1 ns covers it in the ``clk_demod`` domain with two cycles to spare and
-in the ``clk_core`` domain (5.9 cycles) with nearly four, and the asynchronous
-assertion clears every flop at once, whatever its clock is doing.
+Each reset is asserted asynchronously in its own domain and released through a
+two-stage synchronizer there (``rst_sync``). It reaches the other domain only
+through ``clear_sync``, a two-stage synchronizer (``sync_2ff``) on that domain's
+ungated clock, whose output is a synchronous clear. In this way ``rst_core_n``
+clears the write side of the FIFO, and with it ``s_smp_tready``, on a ``clk_demod``
+edge, and ``rst_demod_n`` clears the read side and the sample parser on a
+``clk_core`` edge.
+While a clear is seen, that side's clock gate is open and the side moves no beat:
+``s_smp_tready`` and the read valid are held low. The stages of ``clear_sync`` take
+their own domain's raw reset, as those of ``rst_sync`` do, so when both resets are
+released together the clear ends in the same cycle as the local reset and adds no
+latency.
+
+The hazard is the other side's pointer, which its own reset clears at once, in no
+Gray step. Take ``rst_demod_n`` falling just before core edge c1. The write pointer
+falls a little later, behind the reset synchronizer, the reset tree and a flop, so
+in the worst case both first stages catch a change at c1: the clear's resolves to
+the old high level and the pointer's to a mix of old and new bits. The clear's
+first stage surely sees the reset at c2, and its second stage at c3, so the clear
+is seen in the cycle after c3. The bad pointer reaches the third synchronizer stage
+at c3 as well, so it shows only in that cycle, in which the pop is blocked, and at
+c4 the clear zeroes the read pointer. If the clear's first stage resolves low at
+c1, the clear comes a cycle earlier. With two stages on the pointer, the bad value
+would show after c2, a cycle before the clear. The clear lasts as long as the reset
+and two cycles more, so the pointer synchronizer holds a clean zero long before it
+ends. A falling ``rst_core_n`` works the same way on ``clk_demod`` edges e1 to e4,
+with the read pointer and the push. The argument needs the raw reset to reach the
+clear's first stage no later than the cleared pointer reaches the pointer's first
+stage. The reset's path is a wire from the pin and the pointer's passes the reset
+synchronizer, the reset tree and a flop, but the constraints do not yet hold the two
+paths against each other.
+
+Each reset must be held low for four cycles of the slower clock,
+4 x 19.531 = 78.1 ns. The other domain's clear catches the reset by its second edge,
+at most 2 x 19.531 = 39.1 ns after the fall, which leaves two cycles to spare. The
+side behind the clear must be cleared before the side that was reset moves its
+pointer again. On ``clk_demod`` the clear acts by the fourth edge, at most 78.1 ns
+after ``rst_core_n`` falls, and the core side samples the write pointer again no
+earlier than its third edge after the release, 78.1 + 26.7 = 104.8 ns after the
+fall. On ``clk_core`` the clear acts within 4 x 13.333 = 53.3 ns of the fall of
+``rst_demod_n``, and the write side pushes no earlier than its fourth edge after the
+release (two for ``rst_sync``, one to open, one to push). Pushes that arrive while
+the core-side clear still holds are kept, since that clear zeroes only the read
+pointer and leaves the synchronizer alone. ``s_smp_tready`` rises at the third
+``clk_demod`` edge after the later of the two releases, or at the fourth if a first
+stage resolves late.
 
 Clock gating
 ------------
@@ -314,20 +359,24 @@ is idle. The ingest units, the FIFO sides and the report output are enabled by t
 own ``clock_enable`` (a beat offered, work pending). The engine's units are enabled
 while their pass runs and drains. The SRAM clocks hang on three gated branches, one
 per macro column, each enabled in the cycle of an access and the cycle after it, for
-the read capture. A ``busy`` gate, on whenever a symbol, a readout or a configuration
-packet is in progress, clocks the sequencer and every spare flop. Register enables add
-fine gates below the root gates at synthesis, and each fine gate drives its flops
-without a further buffer level. The plan keeps at least 97% of the flops behind a
-gate, against the specification's floor of 90%, because idle clock power with 90%
-would be about 28% of full load against the limit of 15%.
+the read capture. The clear synchronizers run on the ungated clocks, and a clear
+opens the gates of its FIFO side and of the parser while it lasts. A ``busy`` gate,
+on whenever a symbol, a readout or a configuration packet is in progress, clocks the
+sequencer and every spare flop. Register enables add fine gates below the root gates
+at synthesis, and each fine gate drives its flops without a further buffer level.
+The plan keeps at least 97% of the flops behind a gate, against the specification's
+floor of 90%, because idle clock power with 90% would be about 28% of full load
+against the limit of 15%.
 
 Scan
 ----
 
 Scan is full and mux-D, with eight chains on ``clk_core`` and one on ``clk_demod``,
-so no chain crosses a domain. ``scan_mode`` bypasses the reset synchronizers and
-``scan_en`` drives the test enable of every clock gate. The ``shift`` mode holds both
-at 1 by case analysis and times the chains at 20 MHz; ``func`` holds them at 0.
+so no chain crosses a domain. ``scan_mode`` bypasses the reset and clear
+synchronizers, so each raw reset drives its own flops and the other domain's clear
+directly. ``scan_en`` drives the test enable of every clock gate. The ``shift`` mode
+holds both at 1 by case analysis and times the chains at 20 MHz; ``func`` holds them
+at 0.
 
 Floorplan
 ---------
