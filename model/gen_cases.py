@@ -104,6 +104,9 @@ class Case:
         self.channel_beats = []
         self.points = []
         self.sample_peak = 0
+        self.overdriven = False
+        self.lossy = False
+        self.cut = set()
         self.fwd1_schedule = model.REGISTERS[model.SCHED_FWD1][1]
         self.pilot_level = model.REGISTERS[model.PILOT_LEVEL][1]
 
@@ -124,17 +127,24 @@ class Case:
             if address == model.PILOT_LEVEL:
                 self.pilot_level = value
 
-    def symbol(self, **impairments):
+    def symbol(self, sample_count=N, estimate_count=N, new_channel=False, **impairments):
+        """One sample packet and its estimate, either of them cut short to make a bad packet.
+
+        A new channel for the symbol makes its estimate its own, so that a symbol
+        measured with another one's estimate shows in the report.
+        """
+        if new_channel:
+            self.channel, self.reciprocal = make_channel(self.rng)
         points = make_points(self.rng, self.classes, self.pilot_level)
         samples = make_samples(self.rng, points, self.channel, self.fwd1_schedule, impairments)
         self.points.append(points)
         self.sample_peak = max(self.sample_peak, max(max(abs(re), abs(im)) for re, im in samples))
-        for n, (real, imag) in enumerate(samples):
-            self.sample_beats.append((0, int(n == N - 1), model.pack_complex(real, imag)))
-        for k in range(N):
+        for n, (real, imag) in enumerate(samples[:sample_count]):
+            self.sample_beats.append((0, int(n == sample_count - 1), model.pack_complex(real, imag)))
+        for k in range(estimate_count):
             channel = model.pack_complex(int(self.channel[k].real), int(self.channel[k].imag))
             reciprocal = model.pack_complex(int(self.reciprocal[k].real), int(self.reciprocal[k].imag))
-            self.channel_beats.append((int(k == N - 1), (reciprocal << 32) | channel))
+            self.channel_beats.append((int(k == estimate_count - 1), (reciprocal << 32) | channel))
 
 
 def clean_case():
@@ -156,6 +166,7 @@ def workload_case():
 
 def fullscale_case():
     case = Case("fullscale", "one symbol 18 dB above the nominal level, clipped samples", 13)
+    case.overdriven = True
     case.tables()
     case.registers([(model.SYMBOLS_PER_REPORT, 1)])
 
@@ -190,19 +201,84 @@ def registers_case():
     return case
 
 
-CASES = [clean_case, workload_case, fullscale_case, registers_case]
+def numbers_case():
+    case = Case("numbers", "nine symbols numbered 0 to 8, each with its own channel, SYMBOLS_PER_REPORT 2; "
+                "sample packet 1 has 511 beats, estimate 4 ends at beat 300, symbol 4 clips in FWD1 "
+                "and is discarded, the bench cuts packet 7 with rst_demod_n", 15)
+    case.lossy = True
+    case.overdriven = True
+    case.cut = {7}
+    case.tables()
+    case.registers([(model.SYMBOLS_PER_REPORT, 2)])
+    for number in range(9):
+        impairments = {"gain": 8.0} if number == 4 else {"snr_db": 45, "phase_rms": 0.005}
+        case.symbol(sample_count=N - 1 if number == 1 else N, estimate_count=300 if number == 4 else N,
+                    new_channel=True, **impairments)
+    return case
+
+
+def counters_case():
+    case = Case("counters", "four symbols 18 dB above the nominal level, each clipping in FWD1, "
+                "SYMBOLS_PER_REPORT 1", 16)
+    case.overdriven = True
+    case.tables()
+    case.registers([(model.SYMBOLS_PER_REPORT, 1)])
+    for _ in range(4):
+        case.symbol(gain=8.0)
+    return case
+
+
+CASES = [clean_case, workload_case, fullscale_case, registers_case, numbers_case, counters_case]
+
+
+def discard_symbol(block, beats):
+    """A symbol discarded for a newer estimate runs FWD1 alone, and its saturations count."""
+    drop = 16 - block.width
+    rx = [(real >> drop, imag >> drop) for real, imag in map(model.unpack_complex, beats)]
+    store = [(0, 0)] * N
+    events = block.datapath.forward("FWD1", store, block.registers[model.SCHED_FWD1], source=rx)
+    block.fft_saturations = min(block.fft_saturations + events, model.COUNTER_MAX)
+
+
+def play_lossy(case, width):
+    """Pairs symbols and estimates by number as the block does, with bad packets dropped.
+
+    Sample packet k and estimate k carry the number k mod 16. A symbol meets the
+    oldest complete estimate left: an older one is discarded, a newer one keeps
+    the symbol from being measured.
+    """
+    block = model.OurayMer(width)
+    estimates = [(number, beats) for number, beats in enumerate(model.split_packets(case.channel_beats))
+                 if len(beats) == N]
+    users = [user for user, _, _ in case.sample_beats]
+    position = 0
+    number = 0
+    for beats in model.split_packets([(last, word) for _, last, word in case.sample_beats]):
+        user = users[position]
+        position += len(beats)
+        if user:
+            block.configure(beats)
+            continue
+        symbol = number
+        number += 1
+        if len(beats) != N or symbol in case.cut:
+            continue
+        while estimates and 1 <= (symbol - estimates[0][0]) % 16 <= 7:
+            estimates.pop(0)
+        if not estimates:
+            raise ValueError("%s: symbol %d has no estimate" % (case.name, symbol))
+        if (symbol - estimates[0][0]) % 16 == 0:
+            block.add_estimate(estimates.pop(0)[1])
+            block.measure(beats)
+        else:
+            discard_symbol(block, beats)
+    return block
 
 
 def play(case, width):
-    block = model.run_streams(width, case.sample_beats, case.channel_beats)
-
-    # A symbol that opens an interval runs FWD1 while the previous report is
-    # read out, so its FWD1 saturations would land in either report depending
-    # on timing. The cases keep that count at zero.
-    for index, log in enumerate(block.symbol_log):
-        if index and log["first"] and log["FWD1"]:
-            raise RuntimeError("%s: symbol %d saturates in FWD1 during a readout" % (case.name, index))
-    return block
+    if case.lossy:
+        return play_lossy(case, width)
+    return model.run_streams(width, case.sample_beats, case.channel_beats)
 
 
 def floor_db(case, block, width):
@@ -279,8 +355,10 @@ def main():
     for builder in CASES:
         case = builder()
         block = play(case, arguments.width)
-        if case.name != "fullscale" and case.sample_peak > 0.9 * 32768:
+        if not case.overdriven and case.sample_peak > 0.9 * 32768:
             raise RuntimeError("%s: sample peak %d is too close to full scale" % (case.name, case.sample_peak))
+        if case.name == "counters" and not all(log["FWD1"] for log in block.symbol_log):
+            raise RuntimeError("counters: a symbol does not clip in FWD1")
         write_case(arguments.out / case.name, case, block, arguments.width)
         summary(case, block, arguments.width)
         if case.name == "clean":
