@@ -66,7 +66,8 @@
       "+test=order",
       "+test=badpkt",
       "+test=chn",
-      "+test=stall"
+      "+test=stall",
+      "+test=numbers"
     ]
   },
   "spec": "doc/interface.rst",

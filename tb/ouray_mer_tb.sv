@@ -18,6 +18,7 @@ module ouray_mer_tb;
   localparam int READY_CYCLES = 4;
   localparam longint SYMBOL_CYCLES_LIMIT = 12000;
   localparam longint QUIET_LIMIT = 40000;
+  localparam int HOLD_CYCLES = 4000;
 
   // two synchronizer stages and the synchronous clear behind them
   localparam int CROSSING_EDGES = 3;
@@ -103,6 +104,8 @@ module ouray_mer_tb;
   int packet_start [$];
   int packet_length [$];
   int sample_packets [$];
+  int estimate_start [$];
+  int estimate_length [$];
   int config_prefix [$];
   int twiddle_packet = -1;
   int class_packet = -1;
@@ -111,6 +114,8 @@ module ouray_mer_tb;
   realtime core_rise = 0.0;
   realtime core_next_rise = 0.0;
   realtime demod_rise = 0.0;
+  realtime core_reset_fall = -1.0;
+  realtime demod_reset_fall = -1.0;
   realtime demod_next_rise = 0.0;
   longint core_cycle = 0;
   longint quiet_since = 0;
@@ -149,6 +154,7 @@ module ouray_mer_tb;
 
   chn_beat_t chn_queue [$];
   int chn_gap_max = 0;
+  bit chn_tuser_varied = 1'b0;
   int chn_gap_left = 0;
   bit chn_presented = 1'b0;
   bit chn_moved = 1'b0;
@@ -179,6 +185,12 @@ module ouray_mer_tb;
   int drops_sampled = 0;
   bit report_open = 1'b0;
   realtime report_end_time = 0.0;
+  longint report_end_cycle = 0;
+  int reports_begun = 0;
+  int hold_words [$];
+  int hold_left = 0;
+  int case_symbol_base = 0;
+  int case_report_base = 0;
   bit result_waiting = 1'b0;
   logic [32:0] result_held = '0;
 
@@ -210,8 +222,8 @@ module ouray_mer_tb;
     forever begin
       core_next_rise = $realtime + core_low_ns;
       #(core_low_ns);
-      clk_core = 1'b1;
       core_rise = $realtime;
+      clk_core = 1'b1;
       #(core_high_ns);
       clk_core = 1'b0;
     end
@@ -224,8 +236,8 @@ module ouray_mer_tb;
     forever begin
       demod_next_rise = $realtime + demod_low_ns;
       #(demod_low_ns);
-      clk_demod = 1'b1;
       demod_rise = $realtime;
+      clk_demod = 1'b1;
       #(demod_high_ns);
       clk_demod = 1'b0;
     end
@@ -298,7 +310,9 @@ module ouray_mer_tb;
       quiet_since = core_cycle;
       if (beat.tlast) begin
         smp_position = 0;
-        if (beat.measured) begin
+
+        // a packet that ends while rst_core_n crosses over is lost with the FIFO
+        if (beat.measured && rst_core_n) begin
           symbol_time.push_back(smp_move_time);
           symbol_cycle.push_back(core_cycle);
         end
@@ -354,7 +368,17 @@ module ouray_mer_tb;
     end
 
     // host readiness
-    if (ready_force >= 0) begin
+    if (hold_left == 0 && hold_words.size() > 0 && report_open && report_word == hold_words[0]) begin
+      void'(hold_words.pop_front());
+      hold_left = HOLD_CYCLES;
+      if (symbol_cycle.size() - case_symbol_base < reports_done - case_report_base + 2) begin
+        fail($sformatf("scenario, the next symbol had not arrived when the host held word %0d", report_word));
+      end
+    end
+    if (hold_left > 0) begin
+      hold_left = hold_left - 1;
+      m_res_tready = 1'b0;
+    end else if (ready_force >= 0) begin
       m_res_tready = ready_force[0];
     end else if (ready_mode == 1) begin
       m_res_tready = (random_word() % 4) != 0;
@@ -410,6 +434,7 @@ module ouray_mer_tb;
       report_sequence = report_sequence + 1;
       reports_done = reports_done + 1;
       report_end_time = $realtime + GUARD_NS;
+      report_end_cycle = core_cycle;
     end
   endfunction
 
@@ -464,6 +489,7 @@ module ouray_mer_tb;
       drops_sampled = drops_pending;
       drops_pending = 0;
       report_open = 1'b1;
+      reports_begun = reports_begun + 1;
     end
     if (m_res_tvalid && m_res_tready) begin
       quiet_since = core_cycle;
@@ -489,6 +515,17 @@ module ouray_mer_tb;
         if (chn_locked_used && (since_symbol < FWD1_CYCLES + EQS_CYCLES || core_cycle - chn_locked_cycle < EQS_CYCLES)) begin
           fail($sformatf("s_chn_tready rose %0d cycles after symbol %0d arrived, before its EQS could end",
                          since_symbol, chn_locked_number));
+        end
+
+        // EQS of the symbol starts only after the previous report's tlast has moved
+        if (chn_locked_used && report_open) begin
+          fail($sformatf("s_chn_tready rose after the EQS of symbol %0d while report %0d waited at word %0d",
+                         chn_locked_number, reports_done, report_word));
+        end
+        if (chn_locked_used && report_end_cycle > symbol_cycle[chn_locked_index]
+            && core_cycle - report_end_cycle < EQS_CYCLES) begin
+          fail($sformatf("s_chn_tready rose %0d cycles after report %0d ended, too soon for the EQS of symbol %0d",
+                         core_cycle - report_end_cycle, reports_done - 1, chn_locked_number));
         end
       end
       chn_locked = 1'b0;
@@ -537,6 +574,38 @@ module ouray_mer_tb;
     end
   end
 
+  // Output timing. Every output is driven from its own clock domain and changes only
+  // at a rising edge of that clock, apart from the asynchronous assertion of the
+  // domain's own reset. The other domain's reset arrives through a synchronizer, so
+  // a change at the moment it falls shows the hazard that a zero-delay simulation
+  // cannot show as metastability.
+  function automatic void check_output_edge(string name, realtime rise, realtime own_reset_fall, string clock);
+    string cause;
+    if (!checking || failed || $realtime == rise || $realtime == own_reset_fall) begin
+      return;
+    end
+    cause = "";
+    if ($realtime == core_reset_fall) begin
+      cause = ", as rst_core_n fell";
+    end
+    if ($realtime == demod_reset_fall) begin
+      cause = ", as rst_demod_n fell";
+    end
+    fail($sformatf("%s changed %0.3f ns after the last rising edge of %s%s", name, $realtime - rise, clock, cause));
+  endfunction
+
+  always @(s_smp_tready) begin
+    check_output_edge("s_smp_tready", demod_rise, demod_reset_fall, "clk_demod");
+  end
+
+  always @(s_chn_tready) begin
+    check_output_edge("s_chn_tready", core_rise, core_reset_fall, "clk_core");
+  end
+
+  always @(m_res_tvalid or m_res_tlast or m_res_tdata) begin
+    check_output_edge("m_res_tvalid, m_res_tlast or m_res_tdata", core_rise, core_reset_fall, "clk_core");
+  end
+
   // Stream contents
   function automatic void push_smp(logic [4:0] tuser, bit tlast, logic [31:0] data, bit measured);
     smp_beat_t beat;
@@ -567,14 +636,12 @@ module ouray_mer_tb;
     end
   endfunction
 
-  // A sample packet carries its symbol number in tuser[4:1], a configuration packet 0
+  // tuser[4:1] is the symbol number of a sample packet and is ignored on a configuration packet
   function automatic void push_packet_numbered(int packet, int number, bit measured);
     logic [35:0] word;
-    logic [4:0] tuser;
     for (int i = 0; i < packet_length[packet]; i++) begin
       word = smp_file[packet_start[packet] + i];
-      tuser = word[33] ? 5'b00001 : {number[3:0], 1'b0};
-      push_smp(tuser, word[32], word[31:0], measured && word[32]);
+      push_smp({number[3:0], word[33]}, word[32], word[31:0], measured && word[32]);
     end
   endfunction
 
@@ -592,6 +659,12 @@ module ouray_mer_tb;
     end
   endfunction
 
+  function automatic void push_config_numbered(int number);
+    foreach (config_prefix[i]) begin
+      push_packet_numbered(config_prefix[i], number, 1'b0);
+    end
+  endfunction
+
   // Symbol data with tuser raised from one beat on, tlast on the last beat
   function automatic void push_symbol_variant(int symbol, int number, int beats, int tuser_from);
     logic [35:0] word;
@@ -603,17 +676,35 @@ module ouray_mer_tb;
     end
   endfunction
 
-  // An estimate that is not used is one that the block discards for an older number
+  function automatic void push_symbol_renumbered(int symbol, int number, int from);
+    logic [35:0] word;
+    int first;
+    int beat_number;
+    first = packet_start[sample_packets[symbol]];
+    for (int i = 0; i < SYMBOL_BEATS; i++) begin
+      word = smp_file[first + i];
+      beat_number = (i < from) ? number : number + 1;
+      push_smp({beat_number[3:0], 1'b0}, word[32], word[31:0], 1'b0);
+    end
+  endfunction
+
+  // An estimate that is not used is one that the block discards for an older
+  // number. Only the first beat's tuser counts, so some runs vary it on the others.
   function automatic void push_estimate_sized(int estimate, int number, int beats, bit used);
     logic [67:0] word;
+    logic [3:0] tuser;
     for (int i = 0; i < beats; i++) begin
-      word = chn_file[estimate * SYMBOL_BEATS + (i % SYMBOL_BEATS)];
-      push_chn(number[3:0], i == beats - 1, word[63:0], used);
+      word = chn_file[estimate_start[estimate] + (i % estimate_length[estimate])];
+      tuser = number[3:0];
+      if (i > 0 && chn_tuser_varied) begin
+        tuser = tuser + 4'(i);
+      end
+      push_chn(tuser, i == beats - 1, word[63:0], used);
     end
   endfunction
 
   function automatic void push_estimate(int estimate, int number);
-    push_estimate_sized(estimate, number, SYMBOL_BEATS, 1'b1);
+    push_estimate_sized(estimate, number, estimate_length[estimate], 1'b1);
   endfunction
 
   // Twiddle table conjugated, a valid packet with other content
@@ -660,19 +751,19 @@ module ouray_mer_tb;
     end
   endfunction
 
-  function automatic void play_case();
+  function automatic void play_case(int first_number);
     logic [35:0] word;
     int number;
-    number = 0;
+    number = first_number;
     for (int p = 0; p < packet_start.size(); p++) begin
       word = smp_file[packet_start[p]];
-      push_packet_numbered(p, number, !word[33]);
+      push_packet_numbered(p, word[33] ? 0 : number, !word[33]);
       if (!word[33]) begin
         number = number + 1;
       end
     end
     for (int k = 0; k < sample_packets.size(); k++) begin
-      push_estimate(k, k);
+      push_estimate(k, first_number + k);
     end
     for (int r = 0; r < report_count; r++) begin
       expected_reports.push_back(r);
@@ -695,15 +786,34 @@ module ouray_mer_tb;
         || report_words <= 0 || report_words > REPORT_DEPTH) begin
       fail($sformatf("case %s: lengths %0d %0d %0d out of range", folder, smp_words, chn_words, report_words));
     end
-    if (chn_words % SYMBOL_BEATS != 0 || report_words % REPORT_WORDS != 0) begin
-      fail($sformatf("case %s: %0d estimate beats or %0d report words are not whole", folder, chn_words, report_words));
+    if (report_words % REPORT_WORDS != 0) begin
+      fail($sformatf("case %s: %0d report words are not whole reports", folder, report_words));
     end
     $readmemh({folder, "/smp.hex"}, smp_file, 0, smp_words - 1);
     $readmemh({folder, "/chn.hex"}, chn_file, 0, chn_words - 1);
     $readmemh({folder, "/report.hex"}, report_file, 0, report_words - 1);
     report_count = report_words / REPORT_WORDS;
+    packet_start.delete();
+    packet_length.delete();
+    sample_packets.delete();
+    estimate_start.delete();
+    estimate_length.delete();
+    config_prefix.delete();
+    twiddle_packet = -1;
+    class_packet = -1;
 
-    // packets of the sample stream
+    // packets of both streams
+    start = 0;
+    for (int i = 0; i < chn_words; i++) begin
+      if (chn_file[i][64]) begin
+        estimate_start.push_back(start);
+        estimate_length.push_back(i - start + 1);
+        start = i + 1;
+      end
+    end
+    if (start != chn_words) begin
+      fail($sformatf("case %s: chn.hex ends inside an estimate", folder));
+    end
     start = 0;
     for (int i = 0; i < smp_words; i++) begin
       if (smp_file[i][32]) begin
@@ -731,9 +841,9 @@ module ouray_mer_tb;
         end
       end
     end
-    if (sample_packets.size() != chn_words / SYMBOL_BEATS || twiddle_packet < 0 || class_packet < 0) begin
+    if (sample_packets.size() != estimate_start.size() || twiddle_packet < 0 || class_packet < 0) begin
       fail($sformatf("case %s: %0d sample packets against %0d estimates, or a table is missing",
-                     folder, sample_packets.size(), chn_words / SYMBOL_BEATS));
+                     folder, sample_packets.size(), estimate_start.size()));
     end
     $display("case %s: %0d packets, %0d symbols, %0d reports", folder, packet_start.size(),
              sample_packets.size(), report_count);
@@ -818,6 +928,16 @@ module ouray_mer_tb;
     end
   endfunction
 
+  function automatic void assert_core_reset();
+    core_reset_fall = $realtime;
+    rst_core_n = 1'b0;
+  endfunction
+
+  function automatic void assert_demod_reset();
+    demod_reset_fall = $realtime;
+    rst_demod_n = 1'b0;
+  endfunction
+
   task automatic reset_pulse(bit core, bit demod);
     string which;
     wait_safe_point();
@@ -834,10 +954,10 @@ module ouray_mer_tb;
     $display("%0.3f ns: %s asserted, report word %0d, sample beat %0d, estimate beat %0d", $realtime,
              which, report_word, smp_position, chn_position);
     if (core) begin
-      rst_core_n = 1'b0;
+      assert_core_reset();
     end
     if (demod) begin
-      rst_demod_n = 1'b0;
+      assert_demod_reset();
     end
     smp_frozen = 1'b1;
     if (core) begin
@@ -861,12 +981,12 @@ module ouray_mer_tb;
     realtime core_start;
     wait_safe_point();
     $display("%0.3f ns: reset rst_demod_n, then rst_core_n %0.1f ns later", $realtime, lead_ns);
-    rst_demod_n = 1'b0;
+    assert_demod_reset();
     demod_start = $realtime;
     smp_frozen = 1'b1;
     #(lead_ns);
     wait_safe_point();
-    rst_core_n = 1'b0;
+    assert_core_reset();
     core_start = $realtime;
     forget_core();
     trim_chn();
@@ -916,7 +1036,7 @@ module ouray_mer_tb;
     realtime idle_end;
     load_case("workload");
     smp_gap_fixed = 1;
-    play_case();
+    play_case(0);
     wait_expected();
     if (symbol_cycle.size() != sample_packets.size() || symbol_cycle.size() < 3) begin
       fail($sformatf("%0d of %0d symbols seen", symbol_cycle.size(), sample_packets.size()));
@@ -951,7 +1071,7 @@ module ouray_mer_tb;
 
   task automatic run_case(string name);
     load_case(name);
-    play_case();
+    play_case(0);
     wait_expected();
   endtask
 
@@ -1121,7 +1241,7 @@ module ouray_mer_tb;
     push_symbol(0, 0, 1'b1);
     expected_reports.push_back(0);
     wait_expected();
-    push_estimate(1, 6);
+    push_estimate(1, 8);
 
     // short, long and tuser-changing sample packets
     push_symbol_variant(1, 1, 100, SYMBOL_BEATS + 16);
@@ -1149,7 +1269,14 @@ module ouray_mer_tb;
     push_registers(17, 17);
     drops_pending = drops_pending + 11;
 
-    push_symbol(1, 6, 1'b1);
+    // symbol number changing inside a sample packet and a register packet
+    push_symbol_renumbered(1, 6, 200);
+    push_smp(5'b10011, 1'b0, 32'h0300_0000, 1'b0);
+    push_smp(5'b10011, 1'b0, 32'h0400_0009, 1'b0);
+    push_smp(5'b00101, 1'b1, 32'h0500_0002, 1'b0);
+    drops_pending = drops_pending + 2;
+
+    push_symbol(1, 8, 1'b1);
     expected_reports.push_back(1);
     wait_expected();
   endtask
@@ -1176,6 +1303,63 @@ module ouray_mer_tb;
     end
   endtask
 
+  task automatic wait_reports_begun(int count);
+    while (reports_begun < count) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Symbols are paired with estimates by number. Two symbols make an interval, and
+  // each interval loses one symbol or estimate in its middle, so that both drops
+  // fall inside it.
+  task automatic run_numbers();
+    load_case("numbers");
+    chn_tuser_varied = 1'b1;
+    push_config_numbered(9);
+
+    // packet 1 has 511 beats, so symbol 2 meets estimate 1 and discards it
+    push_estimate(0, 0);
+    push_symbol(0, 0, 1'b1);
+    push_estimate_sized(1, 1, SYMBOL_BEATS, 1'b0);
+    push_symbol(1, 1, 1'b0);
+    push_estimate(2, 2);
+    push_symbol(2, 2, 1'b1);
+    drops_pending = drops_pending + 2;
+    expected_reports.push_back(0);
+    wait_reports_begun(1);
+
+    // estimate 4 ends early, so symbol 4 meets estimate 5 and is discarded after FWD1
+    push_estimate(3, 3);
+    push_symbol(3, 3, 1'b1);
+    push_estimate(4, 4);
+    push_estimate(5, 5);
+    push_symbol(4, 4, 1'b0);
+    push_symbol(5, 5, 1'b1);
+    drops_pending = drops_pending + 2;
+    expected_reports.push_back(1);
+    wait_reports_begun(2);
+
+    // rst_demod_n cuts packet 7, so symbol 8 meets estimate 7 and discards it
+    push_estimate(6, 6);
+    push_symbol(6, 6, 1'b1);
+    push_estimate_sized(7, 7, SYMBOL_BEATS, 1'b0);
+    push_symbol(7, 7, 1'b0);
+    wait_smp_left(SYMBOL_BEATS - random_between(150, 350));
+    #(random_between(0, 19000) / 1000.0);
+    if (smp_position == 0 || smp_queue.size() >= SYMBOL_BEATS || reports_begun != 2) begin
+      fail("scenario, the reset did not cut packet 7 inside the third interval");
+    end
+    reset_pulse(1'b0, 1'b1);
+    push_estimate(8, 8);
+    push_symbol(8, 8, 1'b1);
+    drops_pending = drops_pending + 1;
+    expected_reports.push_back(2);
+    wait_expected();
+    if (estimates_kept != 6) begin
+      fail($sformatf("%0d estimates used, expected 6", estimates_kept));
+    end
+  endtask
+
   task automatic run_stall();
     load_case("clean");
     ready_mode = 2;
@@ -1192,6 +1376,24 @@ module ouray_mer_tb;
     expected_reports.push_back(1);
     expected_reports.push_back(0);
     wait_expected();
+
+    // The host holds the last decision word, trailer word 0 and the last word while
+    // the next symbol clips in FWD1. Each trailer must still count its own symbol,
+    // and that symbol's EQS must wait for the tlast.
+    load_case("counters");
+    ready_mode = 0;
+    smp_gap_max = 0;
+    chn_gap_max = 0;
+    case_symbol_base = symbol_cycle.size();
+    case_report_base = reports_done;
+    hold_words.push_back(1537);
+    hold_words.push_back(1538);
+    hold_words.push_back(1540);
+    play_case(3);
+    wait_expected();
+    if (hold_words.size() != 0) begin
+      fail($sformatf("scenario, %0d trailer holds did not happen", hold_words.size()));
+    end
   endtask
 
   // Setup, initial reset and the end of a run
@@ -1235,8 +1437,8 @@ module ouray_mer_tb;
   task automatic start_run();
     #(6 * DEMOD_PERIOD_NS);
     wait_safe_point();
-    rst_core_n = 1'b0;
-    rst_demod_n = 1'b0;
+    assert_core_reset();
+    assert_demod_reset();
     checking = 1'b1;
     forget_core();
 
@@ -1287,6 +1489,7 @@ module ouray_mer_tb;
       "badpkt": run_badpkt();
       "chn": run_chn();
       "stall": run_stall();
+      "numbers": run_numbers();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
