@@ -132,3 +132,64 @@ block).
      - Latency budget per branch; fine gates drive their flops directly; one gate
        level on branches over about 1,500 um; trunk repeated on met3 and met4.
      - Clock tree run with insertion delay and skew (the first full pass).
+
+Second review
+-------------
+
+A second review of the plan worked four more cases through it by hand, without
+running anything. The fixes are in the interface and the plan, and the last column
+names the testbench runs that now cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Sample packet 2 arrives with 511 beats and is dropped (or ``rst_demod_n``
+       cuts it) while estimate 2 is already held. Symbol 3 is then measured with
+       estimate 2, symbol 4 with estimate 3, and so on until a core reset.
+     - serious
+     - Both streams carry the symbol number (``s_smp_tuser[4:1]``,
+       ``s_chn_tuser``). After FWD1 the sequencer compares the two: an older
+       estimate is discarded and counted, a symbol older than its estimate is
+       discarded and counted and frees rx at once.
+     - Bench run ``numbers`` (a 511-beat packet, an early estimate, a packet cut
+       by ``rst_demod_n``); ``badpkt`` for a number that changes within a packet.
+   * - 2
+     - Stage 7 of the base netlist lacks the bits that the respin's
+       round-half-even needs, so change one cannot be made in stage 7 alone.
+     - serious
+     - The butterfly forms a remainder-is-zero bit per output part in stage 6
+       and keeps it into stage 7.
+     - The butterfly's change, on its own branch.
+   * - 3
+     - Either reset cleared both FIFO sides asynchronously. ``rst_demod_n``
+       falling just before a ``clk_core`` edge changes the read pointer, the read
+       valid and the head word inside the setup window while the parser, the
+       configuration registers, the SRAM write controls and the clock-gate enables
+       keep running, and ``rst_core_n`` drops ``s_smp_tready`` at any time.
+     - serious
+     - Each reset acts asynchronously in its own domain only, and enters the
+       other one through ``clear_sync`` as a synchronous clear. The pointer
+       synchronizers have three stages, one more than the clear's, and a side
+       moves no beat while its clear is seen (plan, section Clocks and resets).
+     - Bench runs ``reset_core``, ``reset_demod`` and ``reset_both``, which check
+       that every output changes only at an edge of its own clock or at its own
+       reset; ``numbers`` for a packet cut by ``rst_demod_n``.
+   * - 4
+     - The counters were sampled as trailer word 0 was loaded, about 1,540 words
+       into the report, so saturations in the next symbol's FWD1 leaked into the
+       report by an amount that depends on the host's stalls. In the respin, the
+       overload flag of interval N+1 could be set before trailer N and then
+       cleared by it.
+     - moderate
+     - All four counters are copied and cleared in the cycle in which the
+       interval's last symbol ends, as the report starts. EQS waits for the
+       previous report's ``tlast`` instead of its decision words.
+     - Bench run ``stall`` (the host holds the trailer while the next symbol
+       clips in every FWD1).
