@@ -162,11 +162,12 @@ names the testbench runs that now cover them.
        by ``rst_demod_n``); ``badpkt`` for a number that changes within a packet.
    * - 2
      - Stage 7 of the base netlist lacks the bits that the respin's
-       round-half-even needs, so change one cannot be made in stage 7 alone.
+       round-half-even needs (whether the bits shifted out are exactly one
+       half), so the respin's rounding change has nothing to work from there.
      - serious
      - The butterfly forms a remainder-is-zero bit per output part in stage 6
        and keeps it into stage 7.
-     - The butterfly's change, on its own branch.
+     - To come with the butterfly change.
    * - 3
      - Either reset cleared both FIFO sides asynchronously. ``rst_demod_n``
        falling just before a ``clk_core`` edge changes the read pointer, the read
