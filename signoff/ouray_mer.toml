@@ -41,15 +41,23 @@ reason = "scan flops replace the flops after floorplan and nine chains are stitc
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_demod_n"]
+to = ["u_clear_demod.other_reset_sync.stage1", "u_clear_core.other_reset_sync.stage1"]
+modes = ["func"]
+reason = "each reset enters the other domain at the data input of clear_sync, both edges through two stages, and acts there as a synchronous clear"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_demod_n"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through a two-stage synchronizer in each domain"
+reason = "asynchronous resets, asserted at once and released through a two-stage synchronizer in their own domain"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc_fifo.write_gray*", "u_cdc_fifo.read_gray*"]
-reason = "the sample FIFO's Gray-coded pointers, one bit changes per step"
+stages = 3
+reason = "the sample FIFO's Gray-coded pointers, one bit changes per step; one stage more than the reset clears, so a pointer that the other side's reset jumps to zero shows no earlier than the clear"
 
 [[crossing]]
 scheme = "qualified"
