@@ -292,8 +292,8 @@ in one cycle: the next estimate is written only after EQS of symbol k has ended 
 the estimate held has been discarded, configuration waits for the sequencer to be
 idle, and EQS waits until the previous report has been sent to its end, so the
 report has read the decision words and the spectra by then. The last stage of FWD2
-still waits for the spectra to have been read, although EQS of the same symbol has
-already waited longer.
+needs no wait of its own for the spectra, since EQS of the same symbol has already
+waited for the whole report.
 
 Clocks and resets
 -----------------
@@ -312,9 +312,12 @@ edge, and ``rst_demod_n`` clears the read side and the sample parser on a
 ``clk_core`` edge.
 While a clear is seen, that side's clock gate is open and the side moves no beat:
 ``s_smp_tready`` and the read valid are held low. The stages of ``clear_sync`` take
-their own domain's raw reset, as those of ``rst_sync`` do, so when both resets are
-released together the clear ends in the same cycle as the local reset and adds no
-latency.
+their own domain's raw reset, as those of ``rst_sync`` do, and start from the other
+reset released. A clear therefore never outlasts a reset of its own domain, and when
+a domain leaves its reset while the other one is still held, the clear rises on the
+same two edges as the local release. If the clear's first stage resolves a cycle
+late, the side has opened for one cycle but is empty (read side) or blocked by the
+clear before its first beat can move (write side).
 
 The hazard is the other side's pointer, which its own reset clears at once, in no
 Gray step. Take ``rst_demod_n`` falling just before core edge c1. The write pointer

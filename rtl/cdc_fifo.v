@@ -119,8 +119,8 @@ module cdc_fifo #(
     // itself opens the gate through wr_valid. The reader cannot see a push without
     // clocking its synchronizer, so its clock stops only when it sees the FIFO full,
     // and then the writer cannot push until a pop, which opens the gate through
-    // rd_ready. A clear opens both gates, because the other side's reset can move
-    // a pointer while this side's clock is stopped.
+    // rd_ready. Each side's clear opens its gate, because the other side's reset
+    // can move a pointer while this side's clock is stopped.
     assign full_seen_by_reader = write_gray_seen == {~read_gray[ADDR:ADDR-1], read_gray[ADDR-2:0]};
     assign wr_clock_enable = ~write_open | push | (write_gray != read_gray_seen) | wr_clear;
     assign rd_clock_enable = pop | ~full_seen_by_reader | rd_clear;

@@ -7,20 +7,23 @@ module clear_sync (
     output wire clear
 );
 
-    wire other_seen_n;
+    wire other_reset = ~other_rst_n;
+    wire other_reset_seen;
 
-    // The stages take this domain's raw reset, as rst_sync does, so the clear
-    // drops in the same cycle as this domain's own reset and adds no latency.
+    // The stages take this domain's raw reset, as rst_sync does, and start from
+    // the other reset released. When this domain leaves its reset while the other
+    // is still in reset, the clear therefore rises on the same two edges as the
+    // local release.
     sync_2ff #(
         .WIDTH (1)
     ) other_reset_sync (
         .clk   (clk),
         .rst_n (rst_in_n),
-        .d     (other_rst_n),
-        .q     (other_seen_n)
+        .d     (other_reset),
+        .q     (other_reset_seen)
     );
 
     // test mode hands the raw reset to the clear, so scan controls it directly
-    assign clear = scan_mode ? ~other_rst_n : ~other_seen_n;
+    assign clear = scan_mode ? other_reset : other_reset_seen;
 
 endmodule

@@ -128,7 +128,6 @@ module ouray_mer #(
     wire        fft_inverse;
     wire        fft_rx_source;
     wire        fft_accumulate;
-    wire        fft_hold_last;
     wire [8:0]  fft_schedule;
     wire        fft_done;
     wire        fft_rx_read_done;
@@ -150,7 +149,6 @@ module ouray_mer #(
     wire        report_start;
     wire [7:0]  report_symbols;
     wire        report_active;
-    wire        spectra_read;
 
     wire        agu_rx_rd_en;
     wire [8:0]  agu_rx_rd_addr0;
@@ -520,7 +518,6 @@ module ouray_mer #(
         .fft_inverse        (fft_inverse),
         .fft_rx_source      (fft_rx_source),
         .fft_accumulate     (fft_accumulate),
-        .fft_hold_last      (fft_hold_last),
         .fft_schedule       (fft_schedule),
         .fft_done           (fft_done),
         .fft_rx_read_done   (fft_rx_read_done),
@@ -543,8 +540,7 @@ module ouray_mer #(
         .acc_busy           (acc_busy),
         .report_start       (report_start),
         .report_symbols     (report_symbols),
-        .report_active      (report_active),
-        .spectra_read       (spectra_read)
+        .report_active      (report_active)
     );
 
     fft_agu #(
@@ -556,7 +552,7 @@ module ouray_mer #(
         .inverse         (fft_inverse),
         .rx_source       (fft_rx_source),
         .accumulate      (fft_accumulate),
-        .hold_last       (fft_hold_last),
+        .hold_last       (1'b0),
         .schedule        (fft_schedule),
         .done            (fft_done),
         .rx_read_done    (fft_rx_read_done),
@@ -760,7 +756,6 @@ module ouray_mer #(
         .start            (report_start),
         .symbols          (report_symbols),
         .active           (report_active),
-        .spectra_read     (spectra_read),
         .spec_lo_rd_en    (res_spec_lo_rd_en),
         .spec_hi_rd_en    (res_spec_hi_rd_en),
         .decision_rd_en   (res_decision_rd_en),

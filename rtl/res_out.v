@@ -11,7 +11,6 @@ module res_out (
     input  wire        start,
     input  wire [7:0]  symbols,
     output reg         active,
-    output reg         spectra_read,
 
     output wire        spec_lo_rd_en,
     output wire        spec_hi_rd_en,
@@ -39,7 +38,6 @@ module res_out (
     output wire        clock_enable
 );
 
-    localparam LAST_SPECTRUM_READ = 11'd1023;
     localparam LAST_READ = 11'd1535;
     localparam FIRST_BODY = 11'd2;
     localparam LAST_BODY = 11'd1537;
@@ -88,7 +86,6 @@ module res_out (
         if (!rst_n) begin
             reading <= 1'b0;
             read_index <= 11'd0;
-            spectra_read <= 1'b0;
             valid_1 <= 1'b0;
             valid_2 <= 1'b0;
         end else begin
@@ -101,7 +98,6 @@ module res_out (
                     reading <= 1'b0;
                 end
             end
-            spectra_read <= issue & (read_index == LAST_SPECTRUM_READ);
             valid_1 <= issue;
             valid_2 <= valid_1;
         end
@@ -186,18 +182,23 @@ module res_out (
             sep_count <= 16'd0;
             acc_count <= 16'd0;
             drop_count <= 16'd0;
+        end else if (start) begin
+            fft_count <= {15'd0, fft_sat};
+            sep_count <= {15'd0, sep_sat};
+            acc_count <= {14'd0, acc_sat};
+            drop_count <= {13'd0, drops};
         end else begin
-            if (fft_sat | start) begin
-                fft_count <= count_up(start ? 16'd0 : fft_count, {2'd0, fft_sat});
+            if (fft_sat) begin
+                fft_count <= count_up(fft_count, 3'd1);
             end
-            if (sep_sat | start) begin
-                sep_count <= count_up(start ? 16'd0 : sep_count, {2'd0, sep_sat});
+            if (sep_sat) begin
+                sep_count <= count_up(sep_count, 3'd1);
             end
-            if ((|acc_sat) | start) begin
-                acc_count <= count_up(start ? 16'd0 : acc_count, {1'b0, acc_sat});
+            if (|acc_sat) begin
+                acc_count <= count_up(acc_count, {1'b0, acc_sat});
             end
-            if ((|drops) | start) begin
-                drop_count <= count_up(start ? 16'd0 : drop_count, drops);
+            if (|drops) begin
+                drop_count <= count_up(drop_count, drops);
             end
         end
     end

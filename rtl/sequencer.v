@@ -29,7 +29,6 @@ module sequencer (
     output wire       fft_inverse,
     output wire       fft_rx_source,
     output wire       fft_accumulate,
-    output wire       fft_hold_last,
     output reg  [8:0] fft_schedule,
     input  wire       fft_done,
     input  wire       fft_rx_read_done,
@@ -55,8 +54,7 @@ module sequencer (
 
     output wire       report_start,
     output wire [7:0] report_symbols,
-    input  wire       report_active,
-    input  wire       spectra_read
+    input  wire       report_active
 );
 
     localparam IDLE = 4'd0;
@@ -75,7 +73,6 @@ module sequencer (
     reg        warm;
     reg  [7:0] interval_count;
     reg  [7:0] interval_length;
-    reg        spectra_busy;
 
     // symbol and estimate pairing
     // Once FWD1 has ended and an estimate is held, the number gap decides: 0 runs
@@ -169,7 +166,6 @@ module sequencer (
     assign fft_inverse = state == INV;
     assign fft_rx_source = (state == FWD1) | (state == FWD3);
     assign fft_accumulate = (state == FWD2) | (state == FWD3);
-    assign fft_hold_last = (state == FWD2) & spectra_busy;
 
     always @(*) begin
         case (state)
@@ -281,7 +277,6 @@ module sequencer (
             interval_count <= 8'd0;
             interval_length <= 8'd1;
             acc_shift_held <= 5'd0;
-            spectra_busy <= 1'b0;
         end else begin
             if (symbol_go & (interval_count == 8'd0)) begin
                 interval_length <= (symbols_per_report == 8'd0) ? 8'd1 : symbols_per_report;
@@ -294,17 +289,13 @@ module sequencer (
                     interval_count <= interval_count + 8'd1;
                 end
             end
-            if (report_start) begin
-                spectra_busy <= 1'b1;
-            end else if (spectra_read) begin
-                spectra_busy <= 1'b0;
-            end
         end
     end
 
     // The report starts in the cycle in which the interval's last symbol ends.
     // The previous report has always ended by then, because that symbol's EQS
-    // waited for its tlast.
+    // waited for its tlast, and for the same reason the next FWD2 never meets a
+    // report still reading the spectra.
     assign report_start = symbol_end & interval_end;
     assign report_symbols = interval_length;
     assign acc_first = interval_count == 8'd0;

@@ -172,9 +172,8 @@ module smp_ingest #(
     end
 
     // drop counting
-    // A packet that the clear cuts counts once, since the clear leaves DISCARD
-    // behind. A dropped configuration packet is counted by cfg_regs when it sees
-    // the abort.
+    // The clear counts a cut packet once, because it also moves mode to DISCARD.
+    // A dropped configuration packet is counted by cfg_regs when it sees the abort.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drop <= 1'b0;
