@@ -309,15 +309,16 @@ through ``clear_sync``, a two-stage synchronizer (``sync_2ff``) on that domain's
 ungated clock, whose output is a synchronous clear. In this way ``rst_core_n``
 clears the write side of the FIFO, and with it ``s_smp_tready``, on a ``clk_demod``
 edge, and ``rst_demod_n`` clears the read side and the sample parser on a
-``clk_core`` edge.
-While a clear is seen, that side's clock gate is open and the side moves no beat:
-``s_smp_tready`` and the read valid are held low. The stages of ``clear_sync`` take
-their own domain's raw reset, as those of ``rst_sync`` do, and start from the other
-reset released. A clear therefore never outlasts a reset of its own domain, and when
-a domain leaves its reset while the other one is still held, the clear rises on the
-same two edges as the local release. If the clear's first stage resolves a cycle
-late, the side has opened for one cycle but is empty (read side) or blocked by the
-clear before its first beat can move (write side).
+``clk_core`` edge. While a clear is seen, that side's clock gate is open and the
+side moves no beat, because ``s_smp_tready`` and the read valid are held low.
+
+The stages of ``clear_sync`` take their own domain's raw reset, as those of
+``rst_sync`` do, and start from the other reset released. A clear therefore never
+outlasts a reset of its own domain, and when a domain leaves its reset while the
+other one is still held, the clear rises on the same two edges as the local release.
+If the clear's first stage resolves a cycle late, the side opens for one cycle, but
+the read side is empty then and the write side is blocked by the clear before its
+first beat can move.
 
 The hazard is the other side's pointer, which its own reset clears at once, in no
 Gray step. Take ``rst_demod_n`` falling just before core edge c1. The write pointer
@@ -347,8 +348,8 @@ after ``rst_core_n`` falls, and the core side samples the write pointer again no
 earlier than its third edge after the release, 78.1 + 26.7 = 104.8 ns after the
 fall. On ``clk_core`` the clear acts within 4 x 13.333 = 53.3 ns of the fall of
 ``rst_demod_n``, and the write side pushes no earlier than its fourth edge after the
-release (two for ``rst_sync``, one to open, one to push). Pushes that arrive while
-the core-side clear still holds are kept, since that clear zeroes only the read
+release (two for ``rst_sync``, one to open, one to push). Even a push seen while the
+core-side clear still holds would be kept, since that clear zeroes only the read
 pointer and leaves the synchronizer alone. ``s_smp_tready`` rises at the third
 ``clk_demod`` edge after the later of the two releases, or at the fourth if a first
 stage resolves late.
