@@ -281,6 +281,40 @@ def play(case, width):
     return model.run_streams(width, case.sample_beats, case.channel_beats)
 
 
+def check_model_pairing(case, block, width):
+    """The model's own pairing by number must give the reports of play_lossy.
+
+    Only the dropped-packet half of trailer word 1 may differ, since the model
+    counts its discards there and the bench counts every drop itself.
+    """
+    paired = model.OurayMer(width)
+    for number, beats in enumerate(model.split_packets(case.channel_beats)):
+        if len(beats) == N:
+            paired.add_estimate(beats, number)
+    users = [user for user, _, _ in case.sample_beats]
+    position = 0
+    number = 0
+    for beats in model.split_packets([(last, word) for _, last, word in case.sample_beats]):
+        user = users[position]
+        position += len(beats)
+        if user:
+            paired.configure(beats)
+            continue
+        if len(beats) == N and number not in case.cut:
+            paired.measure(beats, number)
+        number += 1
+
+    trailer = model.REPORT_WORDS - 2
+    for index, (ours, theirs) in enumerate(zip(block.reports, paired.reports)):
+        ours = [word & 0xFFFF if place == trailer else word for place, (word, _) in enumerate(ours)]
+        theirs = [word & 0xFFFF if place == trailer else word for place, (word, _) in enumerate(theirs)]
+        if ours != theirs:
+            raise RuntimeError("%s: report %d differs from the model's own pairing" % (case.name, index))
+    if len(block.reports) != len(paired.reports):
+        raise RuntimeError("%s: %d reports against %d with the model's own pairing"
+                           % (case.name, len(block.reports), len(paired.reports)))
+
+
 def floor_db(case, block, width):
     """Ideal data-point power over the error power that both spectra report, in FWD1 units."""
     data = case.classes == model.DATA
@@ -359,6 +393,8 @@ def main():
             raise RuntimeError("%s: sample peak %d is too close to full scale" % (case.name, case.sample_peak))
         if case.name == "counters" and not all(log["FWD1"] for log in block.symbol_log):
             raise RuntimeError("counters: a symbol does not clip in FWD1")
+        if case.lossy:
+            check_model_pairing(case, block, arguments.width)
         write_case(arguments.out / case.name, case, block, arguments.width)
         summary(case, block, arguments.width)
         if case.name == "clean":
