@@ -82,6 +82,12 @@ def make_samples(rng, points, channel, fwd1_schedule, impairments):
     signal = 2 ** model.schedule_halvings(fwd1_schedule) * np.fft.ifft(ideal)
     signal *= impairments.get("gain", 1.0)
 
+    # tones at 45 degrees on excluded subcarriers stay whole in the additive error
+    if "tones" in impairments:
+        level, bins = impairments["tones"]
+        for index in bins:
+            signal += level * np.exp(1j * (2 * np.pi * index * np.arange(N) / N + np.pi / 4))
+
     if "phase_rms" in impairments:
         signal *= np.exp(1j * phase_noise(rng, impairments["phase_rms"]))
     if "snr_db" in impairments:
@@ -219,12 +225,20 @@ def numbers_case():
 
 def counters_case():
     case = Case("counters", "four symbols 18 dB above the nominal level, each clipping in FWD1, "
-                "SYMBOLS_PER_REPORT 1", 16)
+                "SYMBOLS_PER_REPORT 1; then nine clean symbols with tones on subcarriers 8 and 500, "
+                "SCHED_FWD3 0 and SYMBOLS_PER_REPORT 9, whose additive spectrum stops at 2^32-1 "
+                "in the ninth", 16)
     case.overdriven = True
     case.tables()
     case.registers([(model.SYMBOLS_PER_REPORT, 1)])
     for _ in range(4):
         case.symbol(gain=8.0)
+
+    # The unhalved FFT clips each tone near 2^14 in both parts, about 2^29 a symbol,
+    # so the sum passes 2^32 - 1 only in the ninth symbol.
+    case.registers([(model.SYMBOLS_PER_REPORT, 9), (model.SCHED_FWD3, 0)])
+    for _ in range(9):
+        case.symbol(tones=(300, (8, 500)))
     return case
 
 
@@ -391,8 +405,10 @@ def main():
         block = play(case, arguments.width)
         if not case.overdriven and case.sample_peak > 0.9 * 32768:
             raise RuntimeError("%s: sample peak %d is too close to full scale" % (case.name, case.sample_peak))
-        if case.name == "counters" and not all(log["FWD1"] for log in block.symbol_log):
-            raise RuntimeError("counters: a symbol does not clip in FWD1")
+        if case.name == "counters" and not all(log["FWD1"] for log in block.symbol_log[:4]):
+            raise RuntimeError("counters: a symbol of the first intervals does not clip in FWD1")
+        if case.name == "counters" and not block.reports[-1][model.REPORT_WORDS - 2][0] & 0xFFFF:
+            raise RuntimeError("counters: no accumulator saturation in the last interval")
         if case.lossy:
             check_model_pairing(case, block, arguments.width)
         write_case(arguments.out / case.name, case, block, arguments.width)
