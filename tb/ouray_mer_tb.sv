@@ -19,6 +19,7 @@ module ouray_mer_tb;
   localparam longint SYMBOL_CYCLES_LIMIT = 12000;
   localparam longint QUIET_LIMIT = 40000;
   localparam int HOLD_CYCLES = 4000;
+  localparam int STORM_PACKETS = 600;
 
   // two synchronizer stages and the synchronous clear behind them
   localparam int CROSSING_EDGES = 3;
@@ -584,6 +585,7 @@ module ouray_mer_tb;
     if (!checking || failed || $realtime == rise || $realtime == own_reset_fall) begin
       return;
     end
+
     cause = "";
     if ($realtime == core_reset_fall) begin
       cause = ", as rst_core_n fell";
@@ -1118,6 +1120,7 @@ module ouray_mer_tb;
     // cut a sample packet while symbol 0 runs, and send it again with its number
     push_symbol(1, 1, 1'b1);
     wait_smp_left(SYMBOL_BEATS - 300);
+    #(random_between(0, 19000) / 1000.0);
     if (reports_done != 0 || report_word != 0) begin
       $display("note: symbol 0 had ended before the first reset");
     end
@@ -1127,6 +1130,7 @@ module ouray_mer_tb;
     wait_readout();
     push_symbol(1, 1, 1'b1);
     wait_smp_left(SYMBOL_BEATS - 300);
+    #(random_between(0, 19000) / 1000.0);
     if (report_word == 0) begin
       fail("scenario, report 0 was not in flight at the second reset");
     end
@@ -1140,6 +1144,7 @@ module ouray_mer_tb;
     // cut a class table, so samples are dropped until it is sent again
     push_packet(class_packet, 1'b0);
     wait_smp_left(packet_length[class_packet] - 300);
+    #(random_between(0, 19000) / 1000.0);
     reset_pulse(1'b0, 1'b1);
     push_symbol(1, 2, 1'b0);
     drops_pending = drops_pending + 1;
@@ -1183,7 +1188,7 @@ module ouray_mer_tb;
     push_symbol(1, 1, 1'b1);
     expected_reports.push_back(0);
     expected_reports.push_back(1);
-    #(random_between(0, 15000) * core_period_ns);
+    #(random_between(0, 15000) * core_period_ns + random_between(0, 19000) / 1000.0);
     reset_pulse(1'b1, 1'b1);
 
     // overlapping, at a random point in traffic
@@ -1191,7 +1196,7 @@ module ouray_mer_tb;
     push_estimate(0, 2);
     push_symbol(0, 2, 1'b1);
     expected_reports.push_back(0);
-    #(random_between(0, 12000) * core_period_ns);
+    #(random_between(0, 12000) * core_period_ns + random_between(0, 19000) / 1000.0);
     reset_overlapping(random_between(10, 60));
 
     // a full symbol afterwards
@@ -1241,6 +1246,20 @@ module ouray_mer_tb;
     push_symbol(0, 0, 1'b1);
     expected_reports.push_back(0);
     wait_expected();
+
+    // One-beat bad packets on both streams at once, so that drops from several
+    // sources fall into the same clk_core cycles and each must still count
+    for (int i = 0; i < STORM_PACKETS; i++) begin
+      case (i % 3)
+        0: push_smp(5'b00000, 1'b1, 32'h0000_0000, 1'b0);
+        1: push_smp(5'b00001, 1'b1, 32'h0300_0000, 1'b0);
+        default: push_smp(5'b00001, 1'b1, 32'h0900_0000, 1'b0);
+      endcase
+      push_chn(4'(i), 1'b1, 64'h0, 1'b0);
+    end
+    drops_pending = drops_pending + 2 * STORM_PACKETS;
+    wait_smp_left(0);
+    wait_chn_left(0);
     push_estimate(1, 8);
 
     // short, long and tuser-changing sample packets
