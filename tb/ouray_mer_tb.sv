@@ -21,7 +21,8 @@ module ouray_mer_tb;
   localparam int HOLD_CYCLES = 4000;
   localparam int STORM_PACKETS = 600;
 
-  // two synchronizer stages and the synchronous clear behind them
+  // Two synchronizer stages and the synchronous clear behind them. A first stage
+  // that resolves late adds an edge in silicon, never in a zero-delay simulation.
   localparam int CROSSING_EDGES = 3;
 
   // FWD1 and EQS lengths, the earliest an estimate can be released
@@ -1153,6 +1154,22 @@ module ouray_mer_tb;
     push_symbol(1, 3, 1'b1);
     expected_reports.push_back(1);
     wait_expected();
+
+    // With no packet in progress the flush beat after the reset is discarded
+    // without a count, also in test mode, where the reset reaches the core side
+    // without its synchronizer. The symbol after it runs in test mode as well,
+    // because leaving test mode without a reset afterwards is outside functional use.
+    wait_core_cycles(random_between(50, 200));
+    reset_pulse(1'b0, 1'b1);
+    wait_smp_left(0);
+    scan_mode = 1'b1;
+    wait_core_cycles(random_between(50, 200));
+    reset_pulse(1'b0, 1'b1);
+    push_estimate(1, 4);
+    push_symbol(1, 4, 1'b1);
+    expected_reports.push_back(1);
+    wait_expected();
+    scan_mode = 1'b0;
   endtask
 
   task automatic run_reset_both();
