@@ -2,7 +2,7 @@
   "top": "ouray_mer",
   "files": [
     "rtl/sync_2ff.v",
-    "rtl/sync_3ff.v",
+    "rtl/sync_4ff.v",
     "rtl/rst_sync.v",
     "rtl/clear_sync.v",
     "rtl/clock_gate.v",

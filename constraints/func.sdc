@@ -21,14 +21,14 @@ set core_clock [at_mean_arrival clk_core]
 set demod_clock [at_mean_arrival clk_demod]
 
 # Sample stream, clk_demod
-set sample_inputs [get_ports {s_smp_tdata[*] s_smp_tuser s_smp_tlast s_smp_tvalid}]
+set sample_inputs [get_ports {s_smp_tdata[*] s_smp_tuser[*] s_smp_tlast s_smp_tvalid}]
 set_input_delay {*}$demod_clock -max 8.8 $sample_inputs
 set_input_delay {*}$demod_clock -min 0.0 $sample_inputs
 set_output_delay {*}$demod_clock -max 8.8 [get_ports s_smp_tready]
 set_output_delay {*}$demod_clock -min 0.0 [get_ports s_smp_tready]
 
 # Channel estimate stream, clk_core
-set estimate_inputs [get_ports {s_chn_tdata[*] s_chn_tlast s_chn_tvalid}]
+set estimate_inputs [get_ports {s_chn_tdata[*] s_chn_tuser[*] s_chn_tlast s_chn_tvalid}]
 set_input_delay {*}$core_clock -max 6.0 $estimate_inputs
 set_input_delay {*}$core_clock -min 0.0 $estimate_inputs
 set_output_delay {*}$core_clock -max 6.0 [get_ports s_chn_tready]
@@ -56,10 +56,13 @@ set_output_delay {*}$demod_clock -max 7.812 [get_ports {scan_out[8]}]
 set_output_delay {*}$demod_clock -min 0.0 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
-# Both resets are asserted asynchronously and released through rst_sync in each
-# domain they reach, and with scan_mode low they reach nothing else. They are bound to
-# reach every synchronizer within one core period, so the two sides of the sample FIFO
-# leave reset together.
+# Each reset is asserted asynchronously in its own domain and released through
+# rst_sync there, and it enters the other domain only at the first stage of
+# clear_sync. The 10 ns bound on that path makes the clear's first stage see the
+# reset by the second edge after the other side's pointer can start to change, which
+# the pointers' four synchronizer stages allow for (plan, Clocks and resets).
 set reset_inputs [get_ports {rst_core_n rst_demod_n}]
+set clear_captures [get_pins {u_clear_core/other_reset_sync/stage1*/D u_clear_demod/other_reset_sync/stage1*/D}]
+set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs -to $clear_captures
 set_max_delay 13.333 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -22,7 +22,7 @@ set demod_clock [at_mean_arrival clk_demod]
 set budget 20.0
 
 # clk_demod ports: sample stream, its reset and scan chain 8
-set demod_inputs [get_ports {s_smp_tdata[*] s_smp_tuser s_smp_tlast s_smp_tvalid rst_demod_n scan_in[8]}]
+set demod_inputs [get_ports {s_smp_tdata[*] s_smp_tuser[*] s_smp_tlast s_smp_tvalid rst_demod_n scan_in[8]}]
 set demod_outputs [get_ports {s_smp_tready scan_out[8]}]
 set_input_delay {*}$demod_clock -max $budget $demod_inputs
 set_input_delay {*}$demod_clock -min 0.0 $demod_inputs
@@ -30,7 +30,7 @@ set_output_delay {*}$demod_clock -max $budget $demod_outputs
 set_output_delay {*}$demod_clock -min 0.0 $demod_outputs
 
 # clk_core ports: channel and result streams, its reset, scan control and chains 0 to 7
-set core_inputs [get_ports {s_chn_tdata[*] s_chn_tlast s_chn_tvalid m_res_tready rst_core_n scan_en scan_mode
+set core_inputs [get_ports {s_chn_tdata[*] s_chn_tuser[*] s_chn_tlast s_chn_tvalid m_res_tready rst_core_n scan_en scan_mode
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {s_chn_tready m_res_tdata[*] m_res_tlast m_res_tvalid
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]

@@ -300,8 +300,8 @@ Clocks and resets
 
 ``clk_core`` (75 MHz) clocks everything but the write side of the sample FIFO,
 which runs on ``clk_demod`` (51.2 MHz). The clocks are asynchronous. The crossings
-are the 16-word sample FIFO, whose Gray-coded pointers pass three-stage
-synchronizers (``sync_3ff``), and the two resets.
+are the 16-word sample FIFO, whose Gray-coded pointers pass four-stage
+synchronizers (``sync_4ff``), and the two resets.
 
 Each reset is asserted asynchronously in its own domain and released through a
 two-stage synchronizer there (``rst_sync``). It reaches the other domain only
@@ -321,32 +321,29 @@ the read side is empty then and the write side is blocked by the clear before it
 first beat can move.
 
 The hazard is the other side's pointer, which its own reset clears at once, in no
-Gray step. Take ``rst_demod_n`` falling just before core edge c1. The write pointer
-falls a little later, behind the reset synchronizer, the reset tree and a flop, so
-in the worst case both first stages catch a change at c1: the clear's resolves to
-the old high level and the pointer's to a mix of old and new bits. The clear's
-first stage surely sees the reset at c2, and its second stage at c3, so the clear
-is seen in the cycle after c3. The bad pointer reaches the third synchronizer stage
-at c3 as well, so it shows only in that cycle, in which the pop is blocked, and at
-c4 the clear zeroes the read pointer. If the clear's first stage resolves low at
-c1, the clear comes a cycle earlier. With two stages on the pointer, the bad value
-would show after c2, a cycle before the clear. The clear lasts as long as the reset
-and two cycles more, so the pointer synchronizer holds a clean zero long before it
-ends. A falling ``rst_core_n`` works the same way on ``clk_demod`` edges e1 to e4,
-with the read pointer and the push. The argument needs the raw reset to reach the
-clear's first stage no later than the cleared pointer reaches the pointer's first
-stage. The reset's path is a wire from the pin and the pointer's passes the reset
-synchronizer, the reset tree and a flop, but the constraints do not yet hold the two
-paths against each other.
+Gray step. Take ``rst_demod_n`` falling at t0. The write pointer falls no earlier
+than t0, behind the reset synchronizer, the reset tree and a flop, and the first
+core edge at which its synchronizer can catch a mix of old and new bits is c1. The
+raw reset reaches the clear's first stage by t0 + 10 ns, a bound that the
+functional constraints set, so it arrives before c2 less the setup time. In the
+worst case the clear's first stage resolves to the old level at c1 and again, inside
+its setup window, at c2; it surely sees the reset at c3 and its second stage at c4,
+so the clear is seen in the cycle after c4. The pointer passes four stages
+(``sync_4ff``), so a mix caught at c1 shows only in that same cycle, in which the
+pop is blocked, and at c5 the clear zeroes the read pointer. If the reset comes
+earlier, the clear comes earlier too. The clear lasts as long as the reset and two
+cycles more, so the pointer synchronizer holds a clean zero long before it ends. A
+falling ``rst_core_n`` works the same way on ``clk_demod`` edges e1 to e5, with the
+read pointer and the push.
 
 Each reset must be held low for four cycles of the slower clock,
-4 x 19.531 = 78.1 ns. The other domain's clear catches the reset by its second edge,
-at most 2 x 19.531 = 39.1 ns after the fall, which leaves two cycles to spare. The
+4 x 19.531 = 78.1 ns. The other domain's clear catches the reset by its third edge,
+at most 3 x 19.531 = 58.6 ns after the fall, which leaves a cycle to spare. The
 side behind the clear must be cleared before the side that was reset moves its
-pointer again. On ``clk_demod`` the clear acts by the fourth edge, at most 78.1 ns
+pointer again. On ``clk_demod`` the clear acts by the fifth edge, at most 97.7 ns
 after ``rst_core_n`` falls, and the core side samples the write pointer again no
 earlier than its third edge after the release, 78.1 + 26.7 = 104.8 ns after the
-fall. On ``clk_core`` the clear acts within 4 x 13.333 = 53.3 ns of the fall of
+fall. On ``clk_core`` the clear acts within 5 x 13.333 = 66.7 ns of the fall of
 ``rst_demod_n``, and the write side pushes no earlier than its fourth edge after the
 release (two for ``rst_sync``, one to open, one to push). Even a push seen while the
 core-side clear still holds would be kept, since that clear zeroes only the read

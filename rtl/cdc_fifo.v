@@ -1,7 +1,7 @@
 // Dual-clock FIFO for the sample stream. The words sit in write-domain flops, and
 // each side keeps a binary pointer for addressing and a registered Gray copy that
-// crosses through sync_3ff. The read word is muxed straight out of the storage,
-// since it has been stable for two read clocks by the time the synchronized write
+// crosses through sync_4ff. The read word is muxed straight out of the storage,
+// since it has been stable for three read clocks by the time the synchronized write
 // pointer shows it. Each side is reset by its own domain and cleared synchronously
 // by the other domain's reset, and takes no beat in a cycle in which it is cleared.
 module cdc_fifo #(
@@ -47,7 +47,7 @@ module cdc_fifo #(
     // The other side's reset clears its pointer at once, and the pointer
     // synchronizer is one stage longer than the clear's, so a pointer caught in
     // that jump shows here no earlier than the cycle in which wr_clear does.
-    sync_3ff #(
+    sync_4ff #(
         .WIDTH (ADDR + 1)
     ) read_pointer_sync (
         .clk   (wr_clk),
@@ -86,7 +86,7 @@ module cdc_fifo #(
     end
 
     // read side
-    sync_3ff #(
+    sync_4ff #(
         .WIDTH (ADDR + 1)
     ) write_pointer_sync (
         .clk   (rd_clk),

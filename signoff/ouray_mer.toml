@@ -56,8 +56,8 @@ reason = "asynchronous resets, asserted at once and released through a two-stage
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc_fifo.write_gray*", "u_cdc_fifo.read_gray*"]
-stages = 3
-reason = "the sample FIFO's Gray-coded pointers, one bit changes per step; one stage more than the reset clears, so a pointer that the other side's reset jumps to zero shows no earlier than the clear"
+stages = 4
+reason = "the sample FIFO's Gray-coded pointers, one bit changes per step; two stages more than the reset clears, so a pointer that the other side's reset jumps to zero shows no earlier than the clear"
 
 [[crossing]]
 scheme = "qualified"

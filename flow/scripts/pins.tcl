@@ -40,7 +40,7 @@ proc band {side low high} {
 
 # H word of the channel estimate beside chan, 1/H beside recip
 set estimate_h [ports {^s_chn_tdata\[([0-9]|[12][0-9]|3[01])\]$}]
-set estimate_control [ports {^s_chn_t(valid|last|ready)$}]
+set estimate_control [ports {^s_chn_t(valid|last|ready|user\[[0-3]\])$}]
 set estimate_reciprocal [ports {^s_chn_tdata\[(3[2-9]|[4-5][0-9]|6[0-3])\]$}]
 set_io_pin_constraint -pin_names [concat $estimate_h $estimate_control] -group -order \
     -region [band left $north_bottom $north_top]

@@ -1,5 +1,5 @@
-// Three-stage synchronizer for the sample FIFO's Gray pointers
-module sync_3ff #(
+// Four-stage synchronizer for the sample FIFO's Gray pointers
+module sync_4ff #(
     parameter WIDTH = 1
 ) (
     input  wire             clk,
@@ -11,19 +11,22 @@ module sync_3ff #(
     reg [WIDTH-1:0] stage1;
     reg [WIDTH-1:0] stage2;
     reg [WIDTH-1:0] stage3;
+    reg [WIDTH-1:0] stage4;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1 <= {WIDTH{1'b0}};
             stage2 <= {WIDTH{1'b0}};
             stage3 <= {WIDTH{1'b0}};
+            stage4 <= {WIDTH{1'b0}};
         end else begin
             stage1 <= d;
             stage2 <= stage1;
             stage3 <= stage2;
+            stage4 <= stage3;
         end
     end
 
-    assign q = stage3;
+    assign q = stage4;
 
 endmodule
