@@ -60,8 +60,12 @@ set_output_delay {*}$demod_clock -min 0.0 [get_ports {scan_out[8]}]
 # rst_sync there, and it enters the other domain only at the first stage of
 # clear_sync. The 10 ns bound on that path makes the clear's first stage see the
 # reset by the second edge after the other side's pointer can start to change, which
-# the pointers' four synchronizer stages allow for (plan, Clocks and resets).
+# the pointers' four synchronizer stages allow for (plan, Clocks and resets). The
+# input delays only give each pin an arrival in its own clock for the bounds to act
+# on, which replace every path from it.
 set reset_inputs [get_ports {rst_core_n rst_demod_n}]
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_demod [get_ports rst_demod_n]
 set clear_captures [get_pins {u_clear_core/other_reset_sync/stage1*/D u_clear_demod/other_reset_sync/stage1*/D}]
 set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs -to $clear_captures
 set_max_delay 13.333 -ignore_clock_latency -from $reset_inputs
