@@ -20,6 +20,7 @@ module ouray_mer_tb;
   localparam longint QUIET_LIMIT = 40000;
   localparam int HOLD_CYCLES = 4000;
   localparam int STORM_PACKETS = 600;
+  localparam int COUNTER_STOP_PACKETS = 65540;
 
   // Two synchronizer stages and the synchronous clear behind them. A first stage
   // that resolves late adds an edge in silicon, never in a zero-delay simulation.
@@ -1326,6 +1327,12 @@ module ouray_mer_tb;
     push_estimate_sized(1, 0, SYMBOL_BEATS + 8, 1'b0);
     drops_pending = drops_pending + 2;
 
+    // enough one-beat estimates to stop the dropped-packet count at 0xFFFF
+    for (int i = 0; i < COUNTER_STOP_PACKETS; i++) begin
+      push_chn(4'(i), 1'b1, 64'h0, 1'b0);
+    end
+    drops_pending = drops_pending + COUNTER_STOP_PACKETS;
+
     // back to back, the second held until EQS of symbol 0 has ended
     push_estimate(0, 0);
     push_estimate(1, 1);
@@ -1364,13 +1371,16 @@ module ouray_mer_tb;
     expected_reports.push_back(0);
     wait_reports_begun(1);
 
-    // estimate 4 ends early, so symbol 4 meets estimate 5 and is discarded after FWD1
+    // Estimate 4 ends early, and estimate 5 comes only once FWD1 of symbol 4 has
+    // ended. Symbol 4 waits for it, meets it and is discarded.
     push_estimate(3, 3);
     push_symbol(3, 3, 1'b1);
     push_estimate(4, 4);
-    push_estimate(5, 5);
     push_symbol(4, 4, 1'b0);
     push_symbol(5, 5, 1'b1);
+    wait_smp_left(SYMBOL_BEATS);
+    wait_core_cycles(6000);
+    push_estimate(5, 5);
     drops_pending = drops_pending + 2;
     expected_reports.push_back(1);
     wait_reports_begun(2);
