@@ -1341,8 +1341,16 @@ module ouray_mer_tb;
     expected_reports.push_back(0);
     expected_reports.push_back(1);
     wait_expected();
-    if (estimates_kept != 2) begin
-      fail($sformatf("%0d estimates kept, expected 2", estimates_kept));
+
+    // an estimate held ahead of its symbol discards the symbol before it
+    push_estimate(0, 5);
+    push_symbol(1, 4, 1'b0);
+    push_symbol(0, 5, 1'b1);
+    drops_pending = drops_pending + 1;
+    expected_reports.push_back(0);
+    wait_expected();
+    if (estimates_kept != 3) begin
+      fail($sformatf("%0d estimates kept, expected 3", estimates_kept));
     end
   endtask
 
