@@ -106,3 +106,4 @@ signoff-function:
 
 signoff-early: $(RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early
+include scripts/checks.mk

@@ -1,0 +1,14 @@
+# Own checks: what sign-off does not measure
+# Each target prints its figure and limit and fails on a miss or on anything it cannot read.
+
+CHECK_RESULTS ?= $(RESULTS)
+
+.PHONY: own-checks x-reset x-reset-netlist
+
+own-checks: x-reset x-reset-netlist
+
+x-reset:
+	BUILD=$(BUILD) scripts/x_reset.sh
+
+x-reset-netlist:
+	BUILD=$(BUILD) NETLIST=$(CHECK_RESULTS)/1_2_yosys.v scripts/x_reset.sh
