@@ -3,12 +3,15 @@
 
 CHECK_RESULTS ?= $(RESULTS)
 
-.PHONY: own-checks x-reset x-reset-netlist
+.PHONY: own-checks x-reset x-reset-netlist gated-flops
 
-own-checks: x-reset x-reset-netlist
+own-checks: x-reset x-reset-netlist gated-flops
 
 x-reset:
 	BUILD=$(BUILD) scripts/x_reset.sh
 
 x-reset-netlist:
 	BUILD=$(BUILD) NETLIST=$(CHECK_RESULTS)/1_2_yosys.v scripts/x_reset.sh
+
+gated-flops:
+	ODB=$(CHECK_RESULTS)/3_place.odb $(OPENROAD) scripts/gated_flops.tcl
