@@ -357,6 +357,12 @@ free area is the cell area over 0.46. With 433,456 um2 of cells at 15 bits and
 channel may be narrower than 60 um; the core then grows instead and the utilization
 falls below 46%.
 
+The placed cells must also be spread evenly over the three columns. We split the core
+in the middle of the two vertical channels into a west, a centre and an east region,
+and each region may hold at most 51% of its area less its macros in placed standard
+cells, taps and fill left out, five points over the starting utilization.
+``scripts/density.tcl`` measures it on the placed database.
+
 Each macro's orientation is chosen from its LEF: port 0's data edge (din0, dout0,
 wmask0) faces the horizontal channel where its logic sits, and its control edge
 (addr0, csb0, web0) a vertical channel. Signal inputs and clocks are on the west

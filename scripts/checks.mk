@@ -3,9 +3,9 @@
 
 CHECK_RESULTS ?= $(RESULTS)
 
-.PHONY: own-checks x-reset x-reset-netlist gated-flops
+.PHONY: own-checks x-reset x-reset-netlist gated-flops density
 
-own-checks: x-reset x-reset-netlist gated-flops
+own-checks: x-reset x-reset-netlist gated-flops density
 
 x-reset:
 	BUILD=$(BUILD) scripts/x_reset.sh
@@ -15,3 +15,7 @@ x-reset-netlist:
 
 gated-flops:
 	ODB=$(CHECK_RESULTS)/3_place.odb $(OPENROAD) scripts/gated_flops.tcl
+
+# Utilization itself is check_floorplan.tcl's, on the floorplan database
+density:
+	ODB=$(CHECK_RESULTS)/3_place.odb $(OPENROAD) scripts/density.tcl
