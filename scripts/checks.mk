@@ -3,9 +3,9 @@
 
 CHECK_RESULTS ?= $(RESULTS)
 
-.PHONY: own-checks x-reset x-reset-netlist gated-flops density
+.PHONY: own-checks x-reset x-reset-netlist gated-flops density scan-shift
 
-own-checks: x-reset x-reset-netlist gated-flops density
+own-checks: x-reset x-reset-netlist gated-flops density scan-shift
 
 x-reset:
 	BUILD=$(BUILD) scripts/x_reset.sh
@@ -19,3 +19,6 @@ gated-flops:
 # Utilization itself is check_floorplan.tcl's, on the floorplan database
 density:
 	ODB=$(CHECK_RESULTS)/3_place.odb $(OPENROAD) scripts/density.tcl
+
+scan-shift:
+	ODB=$(CHECK_RESULTS)/3_place.odb BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh
