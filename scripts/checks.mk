@@ -3,9 +3,9 @@
 
 CHECK_RESULTS ?= $(RESULTS)
 
-.PHONY: own-checks x-reset x-reset-netlist gated-flops density scan-shift
+.PHONY: own-checks x-reset x-reset-netlist gated-flops density scan-shift idle-power clock-tree spares
 
-own-checks: x-reset x-reset-netlist gated-flops density scan-shift
+own-checks: x-reset x-reset-netlist gated-flops density scan-shift idle-power clock-tree spares
 
 x-reset:
 	BUILD=$(BUILD) scripts/x_reset.sh
@@ -22,3 +22,14 @@ density:
 
 scan-shift:
 	ODB=$(CHECK_RESULTS)/3_place.odb BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh
+
+# The final netlist's power takes SPEF=... from the routed layout.
+idle-power:
+	ODB=$(CHECK_RESULTS)/3_place.odb BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) VIEWS=$(FLOW_WORK)/views python3 scripts/idle_power.py
+
+clock-tree:
+	ODB=$(CHECK_RESULTS)/4_cts.odb VIEWS=$(FLOW_WORK)/views $(OPENROAD) scripts/clock_tree.tcl
+
+# Spares are the instances named spare_*.
+spares:
+	ODB=$(CHECK_RESULTS)/3_place.odb $(OPENROAD) scripts/spares.tcl
