@@ -18,7 +18,7 @@ else
     name=rtl
 fi
 iverilog -g2012 -o "$build/$name.vvp" -s x_reset_tb -DFUNCTIONAL -DUNIT_DELAY=#1 \
-    tb/x_reset_tb.v "${design[@]}" tb/models/*.v "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
+    tb/x_reset_tb.v "${design[@]}" tb/models/sky130_sram_*.v "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
     > "$build/$name.compile.log" 2>&1 || { tail -20 "$build/$name.compile.log"; echo "x_reset: $name does not compile"; exit 1; }
 
 timeout 1200 vvp -n "$build/$name.vvp" > "$build/$name.log" 2>&1 || true

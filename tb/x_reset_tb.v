@@ -1,4 +1,4 @@
-// Four-state start of ouray_mer, RTL or netlist: control outputs after the minimum reset
+// Four-state start of ouray_mer after the minimum reset, for the RTL or a netlist
 `timescale 1ns/1ps
 
 module x_reset_tb;
