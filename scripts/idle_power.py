@@ -85,6 +85,8 @@ def main():
     BUILD.mkdir(parents=True, exist_ok=True)
     if not Path(ODB).is_file():
         fail(f"cannot read {ODB}")
+    if len(MACRO_LIBERTY) != 2:
+        fail(f"{len(MACRO_LIBERTY)} SRAM Liberty views found, not 2")
 
     # Netlist of the database and cells from the corner's Liberty
     netlist = BUILD / "netlist.v"
