@@ -1,4 +1,4 @@
-# Own checks: what sign-off does not measure
+# Own checks of what sign-off does not measure
 # Each target prints its figure and limit and fails on a miss or on anything it cannot read.
 
 CHECK_RESULTS ?= $(RESULTS)

@@ -32,7 +32,7 @@ if {$spef_file ne ""} {
 }
 set_propagated_clock [all_clocks]
 
-# The tree builder names its buffers clkbuf_*; without them this is no tree.
+# The tree builder names its buffers clkbuf_*, so a database without them has no tree.
 set tree_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match clkbuf_* [$inst getName]]} {

@@ -51,7 +51,7 @@ proc region_of {x} {
     return 2
 }
 
-# Free area: the region less its macros, as in the plan's utilization
+# Free area, the region less its macros as in the plan's utilization
 set free {}
 for {set index 0} {$index < 3} {incr index} {
     set x0 [lindex $edges $index]

@@ -90,19 +90,9 @@ def main():
 
     # Netlist of the database and cells from the corner's Liberty
     netlist = BUILD / "netlist.v"
-    script = BUILD / "netlist.tcl"
-    script.write_text(f"read_db {ODB}\n"
-                      "source scripts/plain_names.tcl\n"
-                      "set physical {}\n"
-                      "foreach library [[ord::get_db] getLibs] {\n"
-                      "    foreach master [$library getMasters] {\n"
-                      "        if {[$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP}} {\n"
-                      "            lappend physical [$master getName]\n"
-                      "        }\n"
-                      "    }\n"
-                      "}\n"
-                      f"write_verilog -remove_cells $physical {netlist}\n")
-    code, _ = run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], BUILD / "netlist.log")
+    netlist.unlink(missing_ok=True)
+    code, _ = run(["openroad", "-no_init", "-no_splash", "-exit", "scripts/power_netlist.tcl"], BUILD / "netlist.log",
+                  {"ODB": ODB, "NETLIST": str(netlist)})
     if code != 0 or not netlist.is_file():
         fail(f"no netlist from {ODB}")
     cells = BUILD / "cells.v"
@@ -125,7 +115,7 @@ def main():
     # Whole run first for the windows, then one run a window
     _, text = run(arguments, BUILD / "workload.log")
     windows = figures(text)
-    if not text.rstrip().splitlines() or "BENCH PASS" not in text or "BENCH FAIL" in text:
+    if "BENCH PASS" not in text or "BENCH FAIL" in text:
         fail(f"the workload run does not pass on the netlist (log {BUILD}/workload.log)")
     for key in ("busy_start_ns", "busy_end_ns", "idle_start_ns", "idle_end_ns"):
         if key not in windows:

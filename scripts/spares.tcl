@@ -1,5 +1,5 @@
-# Spare cells: every type in each 150 um square that holds logic, and their share of the cell area
-# Spares are found by name: their instances start with spare_.
+# Spare cells of every type in each 150 um square that holds logic, and their share of the cell area
+# Spares are the instances whose names start with spare_.
 
 set odb_file [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/results/sky130hd/ouray_mer/base/3_place.odb"}]
 set square_um 150.0

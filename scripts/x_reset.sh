@@ -1,5 +1,5 @@
 #!/bin/bash
-# Four-state start in Icarus: control outputs after the minimum reset, RTL or NETLIST
+# Four-state start in Icarus, with no control output X after the minimum reset (RTL, or NETLIST)
 set -euo pipefail
 
 build=${BUILD:-build}/x_reset
