@@ -529,5 +529,7 @@ With ``scan_mode`` = 1 the reset synchronizers are bypassed, so each reset acts 
 its flops directly. With ``scan_en`` = 1 every clock gate is open and every flop
 shifts. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``; chains 0 to 7 are
 clocked by ``clk_core`` and chain 8 by ``clk_demod``. In functional use both pins are
-held at 0. The chains' lengths and order are given by the layout and written to
-the hand-off's scan description.
+held at 0. Test mode leaves every register in an arbitrary state, so both resets must
+be applied after ``scan_mode`` returns to 0 and before functional use. The chains'
+lengths and order are given by the layout and written to the hand-off's scan
+description.
