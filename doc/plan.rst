@@ -210,16 +210,18 @@ From bank read to bank write the pipeline is nine cycles in both orders.
      - DIF (inverse)
    * - 0
      - address at rx, banks and twiddle
-     - same
+     - address at rx and banks
    * - 1
      - read capture beside each macro
-     - same
+     - read capture, twiddle address
    * - 2
-     - operand select (bank swap, rx or bank source, twiddle conjugate)
-     - same
+     - operand select (bank swap, rx or bank source), b and w into the multiplier's
+       operand register
+     - operand select
    * - 3
      - partial products of b x w
-     - a + b and a - b, the difference clipped and counted
+     - a + b and a - b, the difference clipped and counted, the difference and conj(w)
+       into the multiplier's operand register
    * - 4
      - carry-propagate add of the products
      - partial products of (a - b) x conj(w)
@@ -241,8 +243,18 @@ From bank read to bank write the pipeline is nine cycles in both orders.
 
 The SRAM macros latch their inputs at the rising edge and give read data after the
 falling edge, so each read is captured in a register beside its macro at the next
-rising edge. Stage 7 keeps at least 1.5 ns of setup slack at ss in the base layout,
-for the respin's round-half-even.
+rising edge. Every multiply starts from registers alone. The multiplier's operand
+register is loaded a cycle ahead in either order, and conj(w) is taken on its way in by
+negating w_im, which cannot overflow because the twiddles stay within +-32767. A DIF
+butterfly therefore reads its twiddle a cycle after its operands.
+
+Stage 6 also forms, for each of the four output parts, a bit that is set when the
+part's remainder below the rounding bit (bits 13 to 0, or 14 to 0 in a halving stage)
+is zero, from the operands of the stage's adds, and registers it into stage 7 where a
+keep attribute holds it through synthesis. Round-half-up leaves it unread, and the
+respin's round-half-even rounds up when the rounding bit is set and either that bit is
+clear or the truncated result is odd, which changes only the carry-in of stage 7.
+Stage 7 keeps at least 1.5 ns of setup slack at ss in the base layout, for that change.
 
 Memories
 --------

@@ -1,8 +1,9 @@
 // Address generator of the FFT engine. It counts nine stages of 256 butterflies,
-// issues the bank and rx reads of each butterfly and its twiddle read a cycle later,
-// registers the selected operands two cycles after the reads, and writes the results back where the tag returning from the
-// butterfly says. A stage issues its 256 reads back to back and the next starts
-// only when the last result has been written, because it reads what this one wrote.
+// issues the bank and rx reads of each butterfly, selects its operands two cycles later
+// for the butterfly's operand register, and writes the results back where the tag
+// returning from the butterfly says. A stage issues its 256 reads back to back and the
+// next starts only when the last result has been written, because it reads what this
+// one wrote.
 module fft_agu #(
     parameter W = 16
 ) (
@@ -144,10 +145,8 @@ module fft_agu #(
     // cycles 1 and 2: read latency
     reg       valid_1;
     reg       valid_2;
-    reg       valid_3;
     reg [7:0] tag_1;
     reg [7:0] tag_2;
-    reg [7:0] tag_3;
     reg       swap_1;
     reg       swap_2;
     reg [7:0] twiddle_addr_1;
@@ -156,11 +155,9 @@ module fft_agu #(
         if (!rst_n) begin
             valid_1 <= 1'b0;
             valid_2 <= 1'b0;
-            valid_3 <= 1'b0;
         end else begin
             valid_1 <= issuing;
             valid_2 <= valid_1;
-            valid_3 <= valid_2;
         end
     end
 
@@ -168,42 +165,33 @@ module fft_agu #(
         if (issuing) begin
             tag_1 <= butterfly;
             swap_1 <= issue_swap;
+        end
+        if (issuing & inverse) begin
             twiddle_addr_1 <= twiddle_index;
         end
         if (valid_1) begin
             tag_2 <= tag_1;
             swap_2 <= swap_1;
         end
-        if (valid_2) begin
-            tag_3 <= tag_2;
-        end
     end
 
-    // The twiddle is read a cycle after the operands, so that it arrives with the
-    // operand register and the butterfly's first stage starts from registers alone.
-    assign twiddle_rd_en = valid_1;
-    assign twiddle_rd_addr = twiddle_addr_1;
+    // The butterfly loads its multiplier operands a cycle before it multiplies, which a
+    // DIT butterfly does in cycle 3 and a DIF butterfly in cycle 4, so the twiddle is read
+    // with the operands for DIT and a cycle later for DIF.
+    assign twiddle_rd_en = inverse ? valid_1 : issuing;
+    assign twiddle_rd_addr = inverse ? twiddle_addr_1 : twiddle_index;
 
     // cycle 2: operand select
     wire [31:0] word_a = rx_stage ? rx_rd_data0 : (swap_2 ? bank1_rd_data : bank0_rd_data);
     wire [31:0] word_b = rx_stage ? rx_rd_data1 : (swap_2 ? bank0_rd_data : bank1_rd_data);
-    reg  [31:0] operand_a;
-    reg  [31:0] operand_b;
 
-    always @(posedge clk) begin
-        if (valid_2) begin
-            operand_a <= word_a;
-            operand_b <= word_b;
-        end
-    end
-
-    assign bfly_in_valid = valid_3;
+    assign bfly_in_valid = valid_2;
     assign bfly_scale = schedule[stage];
-    assign bfly_a_re = operand_a[W-1:0];
-    assign bfly_a_im = operand_a[W+15:16];
-    assign bfly_b_re = operand_b[W-1:0];
-    assign bfly_b_im = operand_b[W+15:16];
-    assign bfly_in_tag = tag_3;
+    assign bfly_a_re = word_a[W-1:0];
+    assign bfly_a_im = word_a[W+15:16];
+    assign bfly_b_re = word_b[W-1:0];
+    assign bfly_b_im = word_b[W+15:16];
+    assign bfly_in_tag = tag_2;
 
     // results: bank swap back and write address
     wire [7:0] result_row0 = (bfly_out_tag & ~low_mask[7:0]) | ({1'b0, bfly_out_tag[7:1]} & low_mask[8:1]);

@@ -1,9 +1,9 @@
-// Radix-2 butterfly of the FFT engine, one butterfly a cycle, six cycles deep.
-// Forward passes run decimation in time (a + bw, a - bw) and the inverse pass
-// decimation in frequency (a + b, (a - b) conj(w)), with conj(w) taken by the signs
-// of the complex sums. Both orders share the four multipliers: a DIF butterfly reaches
-// them one cycle later, after its add and subtract, and a DIT butterfly spends that
-// cycle on a + bw and a - bw instead.
+// Radix-2 butterfly of the FFT engine, one butterfly a cycle from the operand register
+// (cycle 2) to the output register (cycle 8). Forward passes run decimation in time
+// (a + bw, a - bw) and the inverse pass decimation in frequency (a + b, (a - b) conj(w)).
+// Both orders share the four multipliers, which a DIT butterfly reaches in cycle 3 and a
+// DIF butterfly in cycle 4, after its add and subtract, and in either order the cycle
+// before loads the multiplier's operand registers, with w conjugated for DIF.
 module fft_butterfly #(
     parameter W = 16,
     parameter TAG = 1
@@ -33,127 +33,150 @@ module fft_butterfly #(
     localparam MW = W + 16;
     localparam UW = W + 17;
 
-    // pipeline occupancy and order
-    reg valid_1;
-    reg valid_2;
+    // Pipeline occupancy and order. Each register is named after the cycle in which it
+    // feeds the logic.
     reg valid_3;
     reg valid_4;
     reg valid_5;
-    reg inverse_1;
-    reg inverse_2;
+    reg valid_6;
+    reg valid_7;
+    reg valid_8;
     reg inverse_3;
+    reg inverse_4;
+    reg inverse_5;
+    reg inverse_6;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid_1 <= 1'b0;
-            valid_2 <= 1'b0;
             valid_3 <= 1'b0;
             valid_4 <= 1'b0;
             valid_5 <= 1'b0;
+            valid_6 <= 1'b0;
+            valid_7 <= 1'b0;
+            valid_8 <= 1'b0;
             out_valid <= 1'b0;
-            inverse_1 <= 1'b0;
-            inverse_2 <= 1'b0;
             inverse_3 <= 1'b0;
+            inverse_4 <= 1'b0;
+            inverse_5 <= 1'b0;
+            inverse_6 <= 1'b0;
         end else begin
-            valid_1 <= in_valid;
-            valid_2 <= valid_1;
-            valid_3 <= valid_2;
+            valid_3 <= in_valid;
             valid_4 <= valid_3;
             valid_5 <= valid_4;
-            out_valid <= valid_5;
-            inverse_1 <= in_valid & inverse;
-            inverse_2 <= inverse_1;
-            inverse_3 <= inverse_2;
+            valid_6 <= valid_5;
+            valid_7 <= valid_6;
+            valid_8 <= valid_7;
+            out_valid <= valid_8;
+            inverse_3 <= in_valid & inverse;
+            inverse_4 <= inverse_3;
+            inverse_5 <= inverse_4;
+            inverse_6 <= inverse_5;
         end
     end
 
-    // side band
-    reg [TAG-1:0] tag_1;
-    reg [TAG-1:0] tag_2;
+    // operand register
+    reg [W-1:0]   a_re_3;
+    reg [W-1:0]   a_im_3;
+    reg [W-1:0]   b_re_3;
+    reg [W-1:0]   b_im_3;
     reg [TAG-1:0] tag_3;
-    reg [TAG-1:0] tag_4;
-    reg [TAG-1:0] tag_5;
-    reg           scale_1;
-    reg           scale_2;
     reg           scale_3;
-    reg           scale_4;
-    reg           clip_1;
-    reg           clip_2;
-    reg           clip_3;
-    reg           clip_4;
-    reg           clip_5;
+
+    always @(posedge clk) begin
+        if (in_valid) begin
+            a_re_3 <= a_re;
+            a_im_3 <= a_im;
+            tag_3 <= in_tag;
+            scale_3 <= scale;
+        end
+        if (in_valid & inverse) begin
+            b_re_3 <= b_re;
+            b_im_3 <= b_im;
+        end
+    end
 
     // DIF sum and clipped difference
-    wire [W:0] sum_re = {a_re[W-1], a_re} + {b_re[W-1], b_re};
-    wire [W:0] sum_im = {a_im[W-1], a_im} + {b_im[W-1], b_im};
-    wire [W:0] difference_re = {a_re[W-1], a_re} - {b_re[W-1], b_re};
-    wire [W:0] difference_im = {a_im[W-1], a_im} - {b_im[W-1], b_im};
-    wire       difference_re_clips = difference_re[W] ^ difference_re[W-1];
-    wire       difference_im_clips = difference_im[W] ^ difference_im[W-1];
+    wire [W:0]   sum_re = {a_re_3[W-1], a_re_3} + {b_re_3[W-1], b_re_3};
+    wire [W:0]   sum_im = {a_im_3[W-1], a_im_3} + {b_im_3[W-1], b_im_3};
+    wire [W:0]   difference_re = {a_re_3[W-1], a_re_3} - {b_re_3[W-1], b_re_3};
+    wire [W:0]   difference_im = {a_im_3[W-1], a_im_3} - {b_im_3[W-1], b_im_3};
+    wire         difference_re_clips = difference_re[W] ^ difference_re[W-1];
+    wire         difference_im_clips = difference_im[W] ^ difference_im[W-1];
     wire [W-1:0] clipped_re = difference_re_clips ? {difference_re[W], {(W-1){~difference_re[W]}}} : difference_re[W-1:0];
     wire [W-1:0] clipped_im = difference_im_clips ? {difference_im[W], {(W-1){~difference_im[W]}}} : difference_im[W-1:0];
 
-    reg [W-1:0] difference_re_1;
-    reg [W-1:0] difference_im_1;
-    reg [15:0]  twiddle_re_1;
-    reg [15:0]  twiddle_im_1;
+    // Multiplier operands. A DIT butterfly loads b and w at cycle 2. A DIF butterfly loads
+    // its clipped difference and conj(w) at cycle 3, which is when the address generator
+    // has its twiddle arrive. The twiddles stay within +-32767, so -w_im never overflows.
+    // The engine drains between passes, so the two orders never meet here.
+    wire        load_operands = (in_valid & ~inverse) | inverse_3;
+    reg [W-1:0] factor_re;
+    reg [W-1:0] factor_im;
+    reg [15:0]  twiddle_re;
+    reg [15:0]  twiddle_im;
 
     always @(posedge clk) begin
-        if (in_valid & inverse) begin
-            difference_re_1 <= clipped_re;
-            difference_im_1 <= clipped_im;
-            twiddle_re_1 <= w_re;
-            twiddle_im_1 <= w_im;
+        if (load_operands) begin
+            factor_re <= inverse_3 ? clipped_re : b_re;
+            factor_im <= inverse_3 ? clipped_im : b_im;
+            twiddle_re <= w_re;
+            twiddle_im <= inverse_3 ? -w_im : w_im;
         end
     end
 
     // a for DIT, a + b for DIF, held until the sums are aligned
-    reg [W:0] direct_re_1;
-    reg [W:0] direct_im_1;
-    reg [W:0] direct_re_2;
-    reg [W:0] direct_im_2;
-    reg [W:0] direct_re_3;
-    reg [W:0] direct_im_3;
+    reg [W:0]     direct_re_4;
+    reg [W:0]     direct_im_4;
+    reg [W:0]     direct_re_5;
+    reg [W:0]     direct_im_5;
+    reg [W:0]     direct_re_6;
+    reg [W:0]     direct_im_6;
+    reg [TAG-1:0] tag_4;
+    reg [TAG-1:0] tag_5;
+    reg [TAG-1:0] tag_6;
+    reg [TAG-1:0] tag_7;
+    reg [TAG-1:0] tag_8;
+    reg           scale_4;
+    reg           scale_5;
+    reg           scale_6;
+    reg           scale_7;
+    reg           clip_4;
+    reg           clip_5;
+    reg           clip_6;
+    reg           clip_7;
+    reg           clip_8;
 
     always @(posedge clk) begin
-        if (in_valid) begin
-            direct_re_1 <= inverse ? sum_re : {a_re[W-1], a_re};
-            direct_im_1 <= inverse ? sum_im : {a_im[W-1], a_im};
-            tag_1 <= in_tag;
-            scale_1 <= scale;
-            clip_1 <= inverse & (difference_re_clips | difference_im_clips);
-        end
-        if (valid_1) begin
-            direct_re_2 <= direct_re_1;
-            direct_im_2 <= direct_im_1;
-            tag_2 <= tag_1;
-            scale_2 <= scale_1;
-            clip_2 <= clip_1;
-        end
-        if (valid_2) begin
-            direct_re_3 <= direct_re_2;
-            direct_im_3 <= direct_im_2;
-            tag_3 <= tag_2;
-            scale_3 <= scale_2;
-            clip_3 <= clip_2;
-        end
         if (valid_3) begin
+            direct_re_4 <= inverse_3 ? sum_re : {a_re_3[W-1], a_re_3};
+            direct_im_4 <= inverse_3 ? sum_im : {a_im_3[W-1], a_im_3};
             tag_4 <= tag_3;
             scale_4 <= scale_3;
-            clip_4 <= clip_3;
+            clip_4 <= inverse_3 & (difference_re_clips | difference_im_clips);
         end
         if (valid_4) begin
+            direct_re_5 <= direct_re_4;
+            direct_im_5 <= direct_im_4;
             tag_5 <= tag_4;
+            scale_5 <= scale_4;
+            clip_5 <= clip_4;
+        end
+        if (valid_5) begin
+            direct_re_6 <= direct_re_5;
+            direct_im_6 <= direct_im_5;
+            tag_6 <= tag_5;
+            scale_6 <= scale_5;
+            clip_6 <= clip_5;
+        end
+        if (valid_6) begin
+            tag_7 <= tag_6;
+            scale_7 <= scale_6;
+            clip_7 <= clip_6;
+        end
+        if (valid_7) begin
+            tag_8 <= tag_7;
         end
     end
-
-    // A DIF butterfly holds the multipliers in its second cycle, so a DIT butterfly must
-    // not follow it in the next cycle. The engine drains between stages, which covers this.
-    wire         use_difference = inverse_1;
-    wire [W-1:0] factor_re = use_difference ? difference_re_1 : b_re;
-    wire [W-1:0] factor_im = use_difference ? difference_im_1 : b_im;
-    wire [15:0]  twiddle_re = use_difference ? twiddle_re_1 : w_re;
-    wire [15:0]  twiddle_im = use_difference ? twiddle_im_1 : w_im;
 
     // partial products, factor times each byte of w
     wire signed [PW-1:0] next_re_re_low = $signed(factor_re) * $signed({1'b0, twiddle_re[7:0]});
@@ -175,7 +198,7 @@ module fft_butterfly #(
     reg [PW-1:0] im_re_high;
 
     always @(posedge clk) begin
-        if ((in_valid & ~inverse) | use_difference) begin
+        if ((valid_3 & ~inverse_3) | inverse_4) begin
             re_re_low <= next_re_re_low;
             re_re_high <= next_re_re_high;
             im_im_low <= next_im_im_low;
@@ -199,7 +222,7 @@ module fft_butterfly #(
     reg [MW-1:0] im_re;
 
     always @(posedge clk) begin
-        if ((valid_1 & ~inverse_1) | inverse_2) begin
+        if ((valid_4 & ~inverse_4) | inverse_5) begin
             re_re <= next_re_re;
             im_im <= next_im_im;
             re_im <= next_re_im;
@@ -207,29 +230,25 @@ module fft_butterfly #(
         end
     end
 
-    // complex sums, conj(w) for DIF
-    wire [UW-1:0] re_re_wide = {re_re[MW-1], re_re};
-    wire [UW-1:0] im_im_wide = {im_im[MW-1], im_im};
-    wire [UW-1:0] re_im_wide = {re_im[MW-1], re_im};
-    wire [UW-1:0] im_re_wide = {im_re[MW-1], im_re};
-    wire [UW-1:0] next_product_re = inverse_3 ? re_re_wide + im_im_wide : re_re_wide - im_im_wide;
-    wire [UW-1:0] next_product_im = inverse_3 ? im_re_wide - re_im_wide : im_re_wide + re_im_wide;
+    // complex sums, the same in both orders since DIF has conj(w) in its twiddle
+    wire [UW-1:0] next_product_re = {re_re[MW-1], re_re} - {im_im[MW-1], im_im};
+    wire [UW-1:0] next_product_im = {re_im[MW-1], re_im} + {im_re[MW-1], im_re};
 
     reg [UW-1:0] product_re;
     reg [UW-1:0] product_im;
 
     always @(posedge clk) begin
-        if (valid_2 & ~inverse_2) begin
+        if (valid_5 & ~inverse_5) begin
             product_re <= next_product_re;
             product_im <= next_product_im;
         end
     end
 
     // a + bw and a - bw, or a + b and the DIF product
-    wire [UW-1:0] aligned_re = {direct_re_3[W], direct_re_3, 15'd0};
-    wire [UW-1:0] aligned_im = {direct_im_3[W], direct_im_3, 15'd0};
-    wire [UW-1:0] added_re = inverse_3 ? {UW{1'b0}} : product_re;
-    wire [UW-1:0] added_im = inverse_3 ? {UW{1'b0}} : product_im;
+    wire [UW-1:0] aligned_re = {direct_re_6[W], direct_re_6, 15'd0};
+    wire [UW-1:0] aligned_im = {direct_im_6[W], direct_im_6, 15'd0};
+    wire [UW-1:0] added_re = inverse_6 ? {UW{1'b0}} : product_re;
+    wire [UW-1:0] added_im = inverse_6 ? {UW{1'b0}} : product_im;
 
     reg [UW-1:0] upper_re;
     reg [UW-1:0] upper_im;
@@ -237,11 +256,43 @@ module fft_butterfly #(
     reg [UW-1:0] lower_im;
 
     always @(posedge clk) begin
-        if (valid_3) begin
+        if (valid_6) begin
             upper_re <= aligned_re + added_re;
             upper_im <= aligned_im + added_im;
-            lower_re <= inverse_3 ? next_product_re : aligned_re - product_re;
-            lower_im <= inverse_3 ? next_product_im : aligned_im - product_im;
+            lower_re <= inverse_6 ? next_product_re : aligned_re - product_re;
+            lower_im <= inverse_6 ? next_product_im : aligned_im - product_im;
+        end
+    end
+
+    // Remainders below the rounding bit, zero or not, for the respin's round-half-even.
+    // They are taken from the operands of the adds above rather than from their sums,
+    // so they add no depth to this stage. Bit i of a match is set when bit i of the sum
+    // or difference is zero given that every bit below it is, and a + b has its low k
+    // bits zero exactly when a ^ b equals (a | b) << 1 on those bits.
+    wire [14:0]   product_re_match = ~product_re[14:0];
+    wire [14:0]   product_im_match = ~product_im[14:0];
+    wire [14:0]   difference_match = ~(re_re[14:0] ^ im_im[14:0]);
+    wire [14:0]   sum_match = ~(re_im[14:0] ^ im_re[14:0] ^ {re_im[13:0] | im_re[13:0], 1'b0});
+    wire [4*15-1:0] remainder_match = inverse_6 ? {sum_match, difference_match, {30{1'b1}}}
+                                                : {product_im_match, product_re_match, product_im_match, product_re_match};
+    wire [3:0]    remainder_zero;
+
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : remainder_part
+            wire [14:0] match = remainder_match[part*15 +: 15];
+
+            assign remainder_zero[part] = (&match[13:0]) & (~scale_6 | match[14]);
+        end
+    endgenerate
+
+    // Nothing reads this register in the base revision. It is kept so that the respin's
+    // rounding is a change of carry_in alone.
+    (* keep *) reg [3:0] remainder_zero_7;
+
+    always @(posedge clk) begin
+        if (valid_6) begin
+            remainder_zero_7 <= remainder_zero;
         end
     end
 
@@ -250,19 +301,17 @@ module fft_butterfly #(
     wire [4*W-1:0]  rounded;
     wire [3:0]      part_clips;
 
-    genvar part;
     generate
         for (part = 0; part < 4; part = part + 1) begin : output_part
             wire [UW-1:0] value = unrounded[part*UW +: UW];
-            wire [W+1:0]  truncated = scale_4 ? {value[UW-1], value[UW-1:16]} : value[UW-1:15];
+            wire [W+1:0]  truncated = scale_7 ? {value[UW-1], value[UW-1:16]} : value[UW-1:15];
             wire [W-1:0]  incremented = truncated[W-1:0] + {{(W-1){1'b0}}, 1'b1};
 
-            // Round half up takes the guard bit as the carry-in. Sticky has no load in this
-            // revision and is kept so that round-half-even, guard & (sticky | lsb), is a metal
-            // change of carry_in alone. The carry-in only selects the incremented value at the
-            // end of the stage, so that change adds no depth to the increment.
-            (* keep *) wire guard = scale_4 ? value[15] : value[14];
-            (* keep *) wire sticky = (|value[13:0]) | (scale_4 & value[14]);
+            // Round half up takes the rounding bit as the carry-in. Round-half-even would be
+            // guard & (~remainder_zero_7[part] | truncated[0]). The carry-in only selects the
+            // incremented value at the end of the stage, so that change adds no depth to the
+            // increment.
+            wire          guard = scale_7 ? value[15] : value[14];
             wire          carry_in = guard;
 
             // clip beside the increment
@@ -283,24 +332,24 @@ module fft_butterfly #(
     reg [W-1:0] result_x1_im;
 
     always @(posedge clk) begin
-        if (valid_4) begin
+        if (valid_7) begin
             result_x0_re <= rounded[W-1:0];
             result_x0_im <= rounded[2*W-1:W];
             result_x1_re <= rounded[3*W-1:2*W];
             result_x1_im <= rounded[4*W-1:3*W];
-            clip_5 <= clip_4 | (|part_clips);
+            clip_8 <= clip_7 | (|part_clips);
         end
     end
 
     // output register
     always @(posedge clk) begin
-        if (valid_5) begin
+        if (valid_8) begin
             x0_re <= result_x0_re;
             x0_im <= result_x0_im;
             x1_re <= result_x1_re;
             x1_im <= result_x1_im;
-            out_tag <= tag_5;
-            out_sat <= clip_5;
+            out_tag <= tag_8;
+            out_sat <= clip_8;
         end
     end
 
