@@ -46,7 +46,7 @@ one butterfly a cycle.
      - error split
      - rx, banks
      - e_add to rx at n, e_pn to banks at bitrev(n)
-     - 64 + 512 + 24 = 600
+     - 64 + 512 + 31 = 607
    * - FWD2
      - FFT of e_pn, DIT, last stage into the accumulator
      - banks
@@ -58,7 +58,7 @@ one butterfly a cycle.
      - banks, spectra
      - 2,385
 
-The sum is 10,668 cycles, plus a few cycles of hand-over between passes, against
+The sum is 10,675 cycles, plus a few cycles of hand-over between passes, against
 the specification's 12,000. Each stage drains the pipeline before the next starts,
 since stage s+1 reads what stage s wrote. The mixed order (DIT forward, DIF inverse)
 keeps every pass in place and lets the separator walk the time samples in order,

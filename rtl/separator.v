@@ -1,8 +1,8 @@
 // Error separator: splits e = r - s into a phase-noise part e_pn = j theta s and the
 // additive rest e_add = e - e_pn, one sample a cycle. The projection p and the power q
 // of every sample, warm-up ones included, feed two first-order smoothers. Warm-up samples
-// stop there; every other sample gets theta = P / Q from a restoring divider, two
-// quotient bits a stage, and leaves 16 cycles after it arrived.
+// stop there; every other sample gets theta = P / Q from a restoring divider, one
+// quotient bit a stage, and leaves 23 cycles after it arrived.
 module separator #(
     parameter W = 16,
     parameter TAG = 1
@@ -30,6 +30,13 @@ module separator #(
     localparam PW = 2 * W;
     localparam DELAY = 2 * W + 1 + TAG;
 
+    // ages of the divider and after it
+    localparam DIVIDE_FIRST = 6;
+    localparam DIVIDE_LAST = 19;
+    localparam THETA = 20;
+    localparam ROTATE = 21;
+    localparam PHASE = 22;
+
     // occupancy, warm-up samples drop out after the smoothers
     reg        valid_1;
     reg        valid_2;
@@ -40,7 +47,7 @@ module separator #(
     reg        first_1;
     reg        first_2;
     reg        first_3;
-    reg [15:4] live;
+    reg [PHASE:4] live;
     reg [3:0]  shift_1;
     reg [3:0]  shift_2;
     reg [3:0]  shift_3;
@@ -56,7 +63,7 @@ module separator #(
             first_1 <= 1'b0;
             first_2 <= 1'b0;
             first_3 <= 1'b0;
-            live <= 12'd0;
+            live <= {(PHASE-3){1'b0}};
             out_valid <= 1'b0;
         end else begin
             valid_1 <= in_valid;
@@ -68,13 +75,13 @@ module separator #(
             first_1 <= in_first;
             first_2 <= first_1;
             first_3 <= first_2;
-            live <= {live[14:4], valid_3 & ~warm_3};
-            out_valid <= live[15];
+            live <= {live[PHASE-1:4], valid_3 & ~warm_3};
+            out_valid <= live[PHASE];
         end
     end
 
     // load enable of each age
-    wire [15:1] advance = {live[14:4], valid_3 & ~warm_3, valid_2, valid_1, in_valid};
+    wire [PHASE:1] advance = {live[PHASE-1:4], valid_3 & ~warm_3, valid_2, valid_1, in_valid};
 
     // k travels with each sample, so the pass may change it as soon as its last sample is in
     always @(posedge clk) begin
@@ -95,13 +102,13 @@ module separator #(
     wire [W-1:0] error_im = error_im_clips ? {difference_im[W], {(W-1){~difference_im[W]}}} : difference_im[W-1:0];
 
     // e, its clip flag and the tag wait for e_pn
-    wire [16*DELAY-1:0] delayed;
+    wire [(PHASE+1)*DELAY-1:0] delayed;
 
     assign delayed[DELAY-1:0] = {in_tag, error_re_clips | error_im_clips, error_im, error_re};
 
     genvar age;
     generate
-        for (age = 1; age <= 15; age = age + 1) begin : delay_stage
+        for (age = 1; age <= PHASE; age = age + 1) begin : delay_stage
             reg [DELAY-1:0] held;
 
             always @(posedge clk) begin
@@ -225,8 +232,8 @@ module separator #(
         end
     end
 
-    // Divider set-up. The sign of P moves onto s, abs(P) >= Q is found beside abs(P)
-    // itself, and 3Q is made once for the radix-4 stages.
+    // Divider set-up. The sign of P moves onto s, and abs(P) >= Q is found beside abs(P)
+    // itself.
     wire          p_negative = smooth_p[PW-1];
     wire [PW-1:0] magnitude = p_negative ? -smooth_p : smooth_p;
     wire [PW:0]   p_less_q = {smooth_p[PW-1], smooth_p} - {1'b0, smooth_q};
@@ -237,7 +244,6 @@ module separator #(
 
     reg [PW-1:0] remainder_5;
     reg [PW-1:0] divisor_5;
-    reg [PW:0]   divisor_triple_5;
     reg          saturate_5;
     reg          zero_5;
     reg [W:0]    factor_re_5;
@@ -247,7 +253,6 @@ module separator #(
         if (advance[5]) begin
             remainder_5 <= magnitude;
             divisor_5 <= smooth_q;
-            divisor_triple_5 <= {1'b0, smooth_q} + {smooth_q, 1'b0};
             saturate_5 <= saturates;
             zero_5 <= ~|smooth_q;
             factor_re_5 <= p_negative ? -signal_re_wide : signal_re_wide;
@@ -255,29 +260,28 @@ module separator #(
         end
     end
 
-    // Restoring division, two quotient bits in each of ages 6 to 12 (bits 14 to 1). The
-    // three trial subtractions of Q, 2Q and 3Q from 4R run side by side.
-    localparam STAGE = 3 * PW + 3 + 2 * (W + 1);
+    // Restoring division, one quotient bit in each of ages 6 to 19 (bits 14 to 1). Q is at
+    // most 2^(PW-1), since it is a smoothed sum of two squares of W-bit numbers, so 2R - Q
+    // fits PW + 1 bits with its sign.
+    localparam STAGE = 2 * PW + 2 + 2 * (W + 1);
+    localparam STAGES = DIVIDE_LAST - DIVIDE_FIRST + 1;
 
-    wire [8*STAGE-1:0] divider;
-    wire [8*14-1:0]    quotients;
+    wire [(STAGES+1)*STAGE-1:0] divider;
+    wire [(STAGES+1)*14-1:0]    quotients;
 
-    assign divider[STAGE-1:0] = {factor_im_5, factor_re_5, zero_5, saturate_5, divisor_triple_5, divisor_5, remainder_5};
+    assign divider[STAGE-1:0] = {factor_im_5, factor_re_5, zero_5, saturate_5, divisor_5, remainder_5};
     assign quotients[13:0] = 14'd0;
 
     generate
-        for (age = 6; age <= 12; age = age + 1) begin : divide_stage
-            localparam       BIT = 13 - 2 * (age - 6);
-            wire [STAGE-1:0] previous = divider[(age-6)*STAGE +: STAGE];
-            wire [PW+1:0]    four_r = {previous[PW-1:0], 2'b00};
-            wire [PW+1:0]    trial_1 = four_r - {2'b00, previous[PW +: PW]};
-            wire [PW+1:0]    trial_2 = four_r - {1'b0, previous[PW +: PW], 1'b0};
-            wire [PW+1:0]    trial_3 = four_r - {1'b0, previous[2*PW +: PW+1]};
-            wire             fits_1 = ~trial_1[PW+1];
-            wire             fits_2 = ~trial_2[PW+1];
-            wire             fits_3 = ~trial_3[PW+1];
-            wire [PW-1:0]    remainder = fits_3 ? trial_3[PW-1:0] : (fits_2 ? trial_2[PW-1:0] : (fits_1 ? trial_1[PW-1:0] : four_r[PW-1:0]));
-            wire [13:0]      quotient = quotients[(age-6)*14 +: 14];
+        for (age = DIVIDE_FIRST; age <= DIVIDE_LAST; age = age + 1) begin : divide_stage
+            localparam       BIT = DIVIDE_LAST + 1 - age;
+            localparam       INDEX = age - DIVIDE_FIRST;
+            wire [STAGE-1:0] previous = divider[INDEX*STAGE +: STAGE];
+            wire [PW:0]      twice_r = {previous[PW-1:0], 1'b0};
+            wire [PW:0]      trial = twice_r - {1'b0, previous[PW +: PW]};
+            wire             fits = ~trial[PW];
+            wire [PW-1:0]    remainder = fits ? trial[PW-1:0] : twice_r[PW-1:0];
+            wire [13:0]      quotient = quotients[INDEX*14 +: 14];
 
             reg [STAGE-1:0]  held;
             reg [13:0]       quotient_held;
@@ -286,40 +290,39 @@ module separator #(
                 if (advance[age]) begin
                     held <= {previous[STAGE-1:PW], remainder};
                     quotient_held <= quotient;
-                    quotient_held[BIT] <= fits_2;
-                    quotient_held[BIT-1] <= fits_3 | (fits_1 & ~fits_2);
+                    quotient_held[BIT-1] <= fits;
                 end
             end
 
-            assign divider[(age-5)*STAGE +: STAGE] = held;
-            assign quotients[(age-5)*14 +: 14] = quotient_held;
+            assign divider[(INDEX+1)*STAGE +: STAGE] = held;
+            assign quotients[(INDEX+1)*14 +: 14] = quotient_held;
         end
     endgenerate
 
     // last quotient bit, limit and zero divisor
-    wire [STAGE-1:0] divided = divider[7*STAGE +: STAGE];
+    wire [STAGE-1:0] divided = divider[STAGES*STAGE +: STAGE];
     wire [PW:0]      last_trial = {divided[PW-1:0], 1'b0} - {1'b0, divided[PW +: PW]};
-    wire             saturate_12 = divided[3*PW+1];
-    wire             zero_12 = divided[3*PW+2];
-    wire [14:0]      quotient_12 = {quotients[7*14 +: 14], ~last_trial[PW]};
+    wire             saturate_divided = divided[2*PW];
+    wire             zero_divided = divided[2*PW+1];
+    wire [14:0]      quotient_divided = {quotients[STAGES*14 +: 14], ~last_trial[PW]};
 
-    reg [14:0] theta_13;
-    reg [W:0]  factor_re_13;
-    reg [W:0]  factor_im_13;
+    reg [14:0] theta_20;
+    reg [W:0]  factor_re_20;
+    reg [W:0]  factor_im_20;
 
     always @(posedge clk) begin
-        if (advance[13]) begin
-            theta_13 <= zero_12 ? 15'd0 : (saturate_12 ? 15'h7FFF : quotient_12);
-            factor_re_13 <= divided[3*PW+3 +: W+1];
-            factor_im_13 <= divided[3*PW+W+4 +: W+1];
+        if (advance[THETA]) begin
+            theta_20 <= zero_divided ? 15'd0 : (saturate_divided ? 15'h7FFF : quotient_divided);
+            factor_re_20 <= divided[2*PW+2 +: W+1];
+            factor_im_20 <= divided[2*PW+W+3 +: W+1];
         end
     end
 
     // theta s, split on the low byte of abs(theta)
-    wire signed [W+8:0] next_im_low = $signed(factor_re_13) * $signed({1'b0, theta_13[7:0]});
-    wire signed [W+7:0] next_im_high = $signed(factor_re_13) * $signed({1'b0, theta_13[14:8]});
-    wire signed [W+8:0] next_re_low = $signed(factor_im_13) * $signed({1'b0, theta_13[7:0]});
-    wire signed [W+7:0] next_re_high = $signed(factor_im_13) * $signed({1'b0, theta_13[14:8]});
+    wire signed [W+8:0] next_im_low = $signed(factor_re_20) * $signed({1'b0, theta_20[7:0]});
+    wire signed [W+7:0] next_im_high = $signed(factor_re_20) * $signed({1'b0, theta_20[14:8]});
+    wire signed [W+8:0] next_re_low = $signed(factor_im_20) * $signed({1'b0, theta_20[7:0]});
+    wire signed [W+7:0] next_re_high = $signed(factor_im_20) * $signed({1'b0, theta_20[14:8]});
 
     reg [W+8:0] im_low;
     reg [W+7:0] im_high;
@@ -327,7 +330,7 @@ module separator #(
     reg [W+7:0] re_high;
 
     always @(posedge clk) begin
-        if (advance[14]) begin
+        if (advance[ROTATE]) begin
             im_low <= next_im_low;
             im_high <= next_im_high;
             re_low <= next_re_low;
@@ -343,35 +346,35 @@ module separator #(
     wire          phase_re_clips = scaled_re[W] ^ scaled_re[W-1];
     wire          phase_im_clips = scaled_im[W] ^ scaled_im[W-1];
 
-    reg [W-1:0] phase_re_15;
-    reg [W-1:0] phase_im_15;
-    reg         phase_clip_15;
+    reg [W-1:0] phase_re_22;
+    reg [W-1:0] phase_im_22;
+    reg         phase_clip_22;
 
     always @(posedge clk) begin
-        if (advance[15]) begin
-            phase_re_15 <= phase_re_clips ? {scaled_re[W], {(W-1){~scaled_re[W]}}} : scaled_re[W-1:0];
-            phase_im_15 <= phase_im_clips ? {scaled_im[W], {(W-1){~scaled_im[W]}}} : scaled_im[W-1:0];
-            phase_clip_15 <= phase_re_clips | phase_im_clips;
+        if (advance[PHASE]) begin
+            phase_re_22 <= phase_re_clips ? {scaled_re[W], {(W-1){~scaled_re[W]}}} : scaled_re[W-1:0];
+            phase_im_22 <= phase_im_clips ? {scaled_im[W], {(W-1){~scaled_im[W]}}} : scaled_im[W-1:0];
+            phase_clip_22 <= phase_re_clips | phase_im_clips;
         end
     end
 
     // e_add and the output register
-    wire [DELAY-1:0] delayed_15 = delayed[15*DELAY +: DELAY];
-    wire [W-1:0]     error_re_15 = delayed_15[W-1:0];
-    wire [W-1:0]     error_im_15 = delayed_15[2*W-1:W];
-    wire [W:0]       additive_re = {error_re_15[W-1], error_re_15} - {phase_re_15[W-1], phase_re_15};
-    wire [W:0]       additive_im = {error_im_15[W-1], error_im_15} - {phase_im_15[W-1], phase_im_15};
+    wire [DELAY-1:0] delayed_22 = delayed[PHASE*DELAY +: DELAY];
+    wire [W-1:0]     error_re_22 = delayed_22[W-1:0];
+    wire [W-1:0]     error_im_22 = delayed_22[2*W-1:W];
+    wire [W:0]       additive_re = {error_re_22[W-1], error_re_22} - {phase_re_22[W-1], phase_re_22};
+    wire [W:0]       additive_im = {error_im_22[W-1], error_im_22} - {phase_im_22[W-1], phase_im_22};
     wire             additive_re_clips = additive_re[W] ^ additive_re[W-1];
     wire             additive_im_clips = additive_im[W] ^ additive_im[W-1];
 
     always @(posedge clk) begin
-        if (live[15]) begin
-            epn_re <= phase_re_15;
-            epn_im <= phase_im_15;
+        if (live[PHASE]) begin
+            epn_re <= phase_re_22;
+            epn_im <= phase_im_22;
             eadd_re <= additive_re_clips ? {additive_re[W], {(W-1){~additive_re[W]}}} : additive_re[W-1:0];
             eadd_im <= additive_im_clips ? {additive_im[W], {(W-1){~additive_im[W]}}} : additive_im[W-1:0];
-            out_tag <= delayed_15[DELAY-1 -: TAG];
-            out_sat <= delayed_15[2*W] | phase_clip_15 | additive_re_clips | additive_im_clips;
+            out_tag <= delayed_22[DELAY-1 -: TAG];
+            out_sat <= delayed_22[2*W] | phase_clip_22 | additive_re_clips | additive_im_clips;
         end
     end
 
