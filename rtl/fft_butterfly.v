@@ -29,7 +29,6 @@ module fft_butterfly #(
     output reg            out_sat
 );
 
-    localparam PW = W + 8;
     localparam MW = W + 16;
     localparam UW = W + 17;
 
@@ -110,19 +109,46 @@ module fft_butterfly #(
     // has its twiddle arrive. The twiddles stay within +-32767, so -w_im never overflows.
     // The engine drains between passes, so the two orders never meet here.
     wire        load_operands = (in_valid & ~inverse) | inverse_3;
+    wire [15:0] conjugate_im = inverse_3 ? -w_im : w_im;
     reg [W-1:0] factor_re;
     reg [W-1:0] factor_im;
-    reg [15:0]  twiddle_re;
-    reg [15:0]  twiddle_im;
 
     always @(posedge clk) begin
         if (load_operands) begin
             factor_re <= inverse_3 ? clipped_re : b_re;
             factor_im <= inverse_3 ? clipped_im : b_im;
-            twiddle_re <= w_re;
-            twiddle_im <= inverse_3 ? -w_im : w_im;
         end
     end
+
+    // Twiddle register, in radix-4 Booth digits. Digit j of a part y is
+    // -2 y[2j+1] + y[2j] + y[2j-1], held as a magnitude of one or two and a sign.
+    wire [16:0] window_re = {w_re, 1'b0};
+    wire [16:0] window_im = {conjugate_im, 1'b0};
+    reg  [7:0]  twiddle_re_one;
+    reg  [7:0]  twiddle_re_two;
+    reg  [7:0]  twiddle_re_negative;
+    reg  [7:0]  twiddle_im_one;
+    reg  [7:0]  twiddle_im_two;
+    reg  [7:0]  twiddle_im_negative;
+
+    genvar digit;
+    generate
+        for (digit = 0; digit < 8; digit = digit + 1) begin : booth_digit
+            wire [2:0] bits_re = window_re[2*digit +: 3];
+            wire [2:0] bits_im = window_im[2*digit +: 3];
+
+            always @(posedge clk) begin
+                if (load_operands) begin
+                    twiddle_re_one[digit] <= bits_re[1] ^ bits_re[0];
+                    twiddle_re_two[digit] <= (bits_re == 3'b100) | (bits_re == 3'b011);
+                    twiddle_re_negative[digit] <= bits_re[2] & ~(bits_re[1] & bits_re[0]);
+                    twiddle_im_one[digit] <= bits_im[1] ^ bits_im[0];
+                    twiddle_im_two[digit] <= (bits_im == 3'b100) | (bits_im == 3'b011);
+                    twiddle_im_negative[digit] <= bits_im[2] & ~(bits_im[1] & bits_im[0]);
+                end
+            end
+        end
+    endgenerate
 
     // a for DIT, a + b for DIF, held until the sums are aligned
     reg [W:0]     direct_re_4;
@@ -178,43 +204,92 @@ module fft_butterfly #(
         end
     end
 
-    // partial products, factor times each byte of w
-    wire signed [PW-1:0] next_re_re_low = $signed(factor_re) * $signed({1'b0, twiddle_re[7:0]});
-    wire signed [PW-1:0] next_re_re_high = $signed(factor_re) * $signed(twiddle_re[15:8]);
-    wire signed [PW-1:0] next_im_im_low = $signed(factor_im) * $signed({1'b0, twiddle_im[7:0]});
-    wire signed [PW-1:0] next_im_im_high = $signed(factor_im) * $signed(twiddle_im[15:8]);
-    wire signed [PW-1:0] next_re_im_low = $signed(factor_re) * $signed({1'b0, twiddle_im[7:0]});
-    wire signed [PW-1:0] next_re_im_high = $signed(factor_re) * $signed(twiddle_im[15:8]);
-    wire signed [PW-1:0] next_im_re_low = $signed(factor_im) * $signed({1'b0, twiddle_re[7:0]});
-    wire signed [PW-1:0] next_im_re_high = $signed(factor_im) * $signed(twiddle_re[15:8]);
+    // Products in carry-save form. Each of the four products adds eight Booth rows and
+    // their sign bits in a tree of carry-save adders and leaves the last sum and carry
+    // for the carry-propagate add of the next cycle. Rows are sign-extended to the full
+    // product width, and the sum wraps there like the product itself.
+    function [MW-1:0] majority(input [MW-1:0] first, input [MW-1:0] second, input [MW-1:0] third);
+        majority = (first & second) | (first & third) | (second & third);
+    endfunction
 
-    reg [PW-1:0] re_re_low;
-    reg [PW-1:0] re_re_high;
-    reg [PW-1:0] im_im_low;
-    reg [PW-1:0] im_im_high;
-    reg [PW-1:0] re_im_low;
-    reg [PW-1:0] re_im_high;
-    reg [PW-1:0] im_re_low;
-    reg [PW-1:0] im_re_high;
+    wire [4*W-1:0] multiplicands = {factor_im, factor_re, factor_im, factor_re};
+    wire [31:0]    ones = {twiddle_re_one, twiddle_im_one, twiddle_im_one, twiddle_re_one};
+    wire [31:0]    twos = {twiddle_re_two, twiddle_im_two, twiddle_im_two, twiddle_re_two};
+    wire [31:0]    negatives = {twiddle_re_negative, twiddle_im_negative, twiddle_im_negative, twiddle_re_negative};
+    wire [4*MW-1:0] next_sums;
+    wire [4*MW-1:0] next_carries;
+
+    genvar product;
+    generate
+        for (product = 0; product < 4; product = product + 1) begin : multiplier
+            wire [W-1:0]    multiplicand = multiplicands[product*W +: W];
+            wire [7:0]      one = ones[product*8 +: 8];
+            wire [7:0]      two = twos[product*8 +: 8];
+            wire [7:0]      negative = negatives[product*8 +: 8];
+            wire [9*MW-1:0] rows;
+
+            for (digit = 0; digit < 8; digit = digit + 1) begin : row
+                wire [W:0] magnitude = one[digit] ? {multiplicand[W-1], multiplicand} : (two[digit] ? {multiplicand, 1'b0} : {(W+1){1'b0}});
+                wire [W:0] signed_row = magnitude ^ {(W+1){negative[digit]}};
+                wire [MW-1:0] extended = {{(MW-W-1){signed_row[W]}}, signed_row};
+
+                assign rows[digit*MW +: MW] = extended << (2 * digit);
+            end
+
+            // the +1 of each negated row, at the row's own position
+            assign rows[8*MW +: MW] = {{(MW-16){1'b0}}, 1'b0, negative[7], 1'b0, negative[6], 1'b0, negative[5], 1'b0, negative[4],
+                                       1'b0, negative[3], 1'b0, negative[2], 1'b0, negative[1], 1'b0, negative[0]};
+
+            // nine rows to six
+            wire [MW-1:0] sum_1a = rows[0*MW +: MW] ^ rows[1*MW +: MW] ^ rows[2*MW +: MW];
+            wire [MW-1:0] carry_1a = majority(rows[0*MW +: MW], rows[1*MW +: MW], rows[2*MW +: MW]) << 1;
+            wire [MW-1:0] sum_1b = rows[3*MW +: MW] ^ rows[4*MW +: MW] ^ rows[5*MW +: MW];
+            wire [MW-1:0] carry_1b = majority(rows[3*MW +: MW], rows[4*MW +: MW], rows[5*MW +: MW]) << 1;
+            wire [MW-1:0] sum_1c = rows[6*MW +: MW] ^ rows[7*MW +: MW] ^ rows[8*MW +: MW];
+            wire [MW-1:0] carry_1c = majority(rows[6*MW +: MW], rows[7*MW +: MW], rows[8*MW +: MW]) << 1;
+
+            // six to four
+            wire [MW-1:0] sum_2a = sum_1a ^ carry_1a ^ sum_1b;
+            wire [MW-1:0] carry_2a = majority(sum_1a, carry_1a, sum_1b) << 1;
+            wire [MW-1:0] sum_2b = carry_1b ^ sum_1c ^ carry_1c;
+            wire [MW-1:0] carry_2b = majority(carry_1b, sum_1c, carry_1c) << 1;
+
+            // four to three, three to two
+            wire [MW-1:0] sum_3 = sum_2a ^ carry_2a ^ sum_2b;
+            wire [MW-1:0] carry_3 = majority(sum_2a, carry_2a, sum_2b) << 1;
+
+            assign next_sums[product*MW +: MW] = sum_3 ^ carry_3 ^ carry_2b;
+            assign next_carries[product*MW +: MW] = majority(sum_3, carry_3, carry_2b) << 1;
+        end
+    endgenerate
+
+    reg [MW-1:0] re_re_sum;
+    reg [MW-1:0] re_re_carry;
+    reg [MW-1:0] im_im_sum;
+    reg [MW-1:0] im_im_carry;
+    reg [MW-1:0] re_im_sum;
+    reg [MW-1:0] re_im_carry;
+    reg [MW-1:0] im_re_sum;
+    reg [MW-1:0] im_re_carry;
 
     always @(posedge clk) begin
         if ((valid_3 & ~inverse_3) | inverse_4) begin
-            re_re_low <= next_re_re_low;
-            re_re_high <= next_re_re_high;
-            im_im_low <= next_im_im_low;
-            im_im_high <= next_im_im_high;
-            re_im_low <= next_re_im_low;
-            re_im_high <= next_re_im_high;
-            im_re_low <= next_im_re_low;
-            im_re_high <= next_im_re_high;
+            re_re_sum <= next_sums[0*MW +: MW];
+            re_re_carry <= next_carries[0*MW +: MW];
+            im_im_sum <= next_sums[1*MW +: MW];
+            im_im_carry <= next_carries[1*MW +: MW];
+            re_im_sum <= next_sums[2*MW +: MW];
+            re_im_carry <= next_carries[2*MW +: MW];
+            im_re_sum <= next_sums[3*MW +: MW];
+            im_re_carry <= next_carries[3*MW +: MW];
         end
     end
 
     // full products
-    wire [MW-1:0] next_re_re = {re_re_high, 8'd0} + {{8{re_re_low[PW-1]}}, re_re_low};
-    wire [MW-1:0] next_im_im = {im_im_high, 8'd0} + {{8{im_im_low[PW-1]}}, im_im_low};
-    wire [MW-1:0] next_re_im = {re_im_high, 8'd0} + {{8{re_im_low[PW-1]}}, re_im_low};
-    wire [MW-1:0] next_im_re = {im_re_high, 8'd0} + {{8{im_re_low[PW-1]}}, im_re_low};
+    wire [MW-1:0] next_re_re = re_re_sum + re_re_carry;
+    wire [MW-1:0] next_im_im = im_im_sum + im_im_carry;
+    wire [MW-1:0] next_re_im = re_im_sum + re_im_carry;
+    wire [MW-1:0] next_im_re = im_re_sum + im_re_carry;
 
     reg [MW-1:0] re_re;
     reg [MW-1:0] im_im;
