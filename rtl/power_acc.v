@@ -33,8 +33,6 @@ module power_acc #(
 );
 
     localparam PW = 2 * W;
-    localparam LW = W + 8;
-    localparam HW = 2 * W - 8;
 
     reg valid_1;
     reg valid_2;
@@ -72,47 +70,104 @@ module power_acc #(
         end
     end
 
-    // squares, split on the low byte
-    wire signed [LW-1:0] next_x0_re_low = $signed(x0_re) * $signed({1'b0, x0_re[7:0]});
-    wire signed [HW-1:0] next_x0_re_high = $signed(x0_re) * $signed(x0_re[W-1:8]);
-    wire signed [LW-1:0] next_x0_im_low = $signed(x0_im) * $signed({1'b0, x0_im[7:0]});
-    wire signed [HW-1:0] next_x0_im_high = $signed(x0_im) * $signed(x0_im[W-1:8]);
-    wire signed [LW-1:0] next_x1_re_low = $signed(x1_re) * $signed({1'b0, x1_re[7:0]});
-    wire signed [HW-1:0] next_x1_re_high = $signed(x1_re) * $signed(x1_re[W-1:8]);
-    wire signed [LW-1:0] next_x1_im_low = $signed(x1_im) * $signed({1'b0, x1_im[7:0]});
-    wire signed [HW-1:0] next_x1_im_high = $signed(x1_im) * $signed(x1_im[W-1:8]);
+    // Squares in carry-save form. Each square adds the radix-4 Booth rows of x times x and
+    // their sign bits in a tree of carry-save adders, and the next cycle adds the four
+    // sums and carries of a word. Rows are sign-extended to 2W bits, where the sum wraps
+    // like the square itself.
+    function [PW-1:0] majority(input [PW-1:0] first, input [PW-1:0] second, input [PW-1:0] third);
+        majority = (first & second) | (first & third) | (second & third);
+    endfunction
 
-    reg [LW-1:0] x0_re_low;
-    reg [HW-1:0] x0_re_high;
-    reg [LW-1:0] x0_im_low;
-    reg [HW-1:0] x0_im_high;
-    reg [LW-1:0] x1_re_low;
-    reg [HW-1:0] x1_re_high;
-    reg [LW-1:0] x1_im_low;
-    reg [HW-1:0] x1_im_high;
+    wire [4*W-1:0]  squared = {x1_im, x1_re, x0_im, x0_re};
+    wire [4*PW-1:0] next_sums;
+    wire [4*PW-1:0] next_carries;
+
+    genvar part;
+    genvar digit;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : square
+            wire [W-1:0]        value = squared[part*W +: W];
+            wire signed [16:0]  window = $signed({value, 1'b0});
+            wire [9*PW-1:0]     rows;
+
+            for (digit = 0; digit < 8; digit = digit + 1) begin : row
+                wire [2:0]    bits = window[2*digit +: 3];
+                wire          one = bits[1] ^ bits[0];
+                wire          two = (bits == 3'b100) | (bits == 3'b011);
+                wire          negative = bits[2] & ~(bits[1] & bits[0]);
+                wire [W:0]    magnitude = one ? {value[W-1], value} : (two ? {value, 1'b0} : {(W+1){1'b0}});
+                wire [W:0]    signed_row = magnitude ^ {(W+1){negative}};
+                wire [PW-1:0] extended = {{(PW-W-1){signed_row[W]}}, signed_row};
+
+                assign rows[digit*PW +: PW] = extended << (2 * digit);
+                assign rows[8*PW + 2*digit] = negative;
+                assign rows[8*PW + 2*digit + 1] = 1'b0;
+            end
+
+            assign rows[9*PW-1:8*PW+16] = {(PW-16){1'b0}};
+
+            // nine rows to six
+            wire [PW-1:0] sum_1a = rows[0*PW +: PW] ^ rows[1*PW +: PW] ^ rows[2*PW +: PW];
+            wire [PW-1:0] carry_1a = majority(rows[0*PW +: PW], rows[1*PW +: PW], rows[2*PW +: PW]) << 1;
+            wire [PW-1:0] sum_1b = rows[3*PW +: PW] ^ rows[4*PW +: PW] ^ rows[5*PW +: PW];
+            wire [PW-1:0] carry_1b = majority(rows[3*PW +: PW], rows[4*PW +: PW], rows[5*PW +: PW]) << 1;
+            wire [PW-1:0] sum_1c = rows[6*PW +: PW] ^ rows[7*PW +: PW] ^ rows[8*PW +: PW];
+            wire [PW-1:0] carry_1c = majority(rows[6*PW +: PW], rows[7*PW +: PW], rows[8*PW +: PW]) << 1;
+
+            // six to four
+            wire [PW-1:0] sum_2a = sum_1a ^ carry_1a ^ sum_1b;
+            wire [PW-1:0] carry_2a = majority(sum_1a, carry_1a, sum_1b) << 1;
+            wire [PW-1:0] sum_2b = carry_1b ^ sum_1c ^ carry_1c;
+            wire [PW-1:0] carry_2b = majority(carry_1b, sum_1c, carry_1c) << 1;
+
+            // four to three, three to two
+            wire [PW-1:0] sum_3 = sum_2a ^ carry_2a ^ sum_2b;
+            wire [PW-1:0] carry_3 = majority(sum_2a, carry_2a, sum_2b) << 1;
+
+            assign next_sums[part*PW +: PW] = sum_3 ^ carry_3 ^ carry_2b;
+            assign next_carries[part*PW +: PW] = majority(sum_3, carry_3, carry_2b) << 1;
+        end
+    endgenerate
+
+    reg [PW-1:0] x0_re_sum;
+    reg [PW-1:0] x0_re_carry;
+    reg [PW-1:0] x0_im_sum;
+    reg [PW-1:0] x0_im_carry;
+    reg [PW-1:0] x1_re_sum;
+    reg [PW-1:0] x1_re_carry;
+    reg [PW-1:0] x1_im_sum;
+    reg [PW-1:0] x1_im_carry;
     reg [8:0]    address_1;
     reg          first_1;
     reg [4:0]    shift_1;
 
     always @(posedge clk) begin
         if (in_valid) begin
-            x0_re_low <= next_x0_re_low;
-            x0_re_high <= next_x0_re_high;
-            x0_im_low <= next_x0_im_low;
-            x0_im_high <= next_x0_im_high;
-            x1_re_low <= next_x1_re_low;
-            x1_re_high <= next_x1_re_high;
-            x1_im_low <= next_x1_im_low;
-            x1_im_high <= next_x1_im_high;
+            x0_re_sum <= next_sums[0*PW +: PW];
+            x0_re_carry <= next_carries[0*PW +: PW];
+            x0_im_sum <= next_sums[1*PW +: PW];
+            x0_im_carry <= next_carries[1*PW +: PW];
+            x1_re_sum <= next_sums[2*PW +: PW];
+            x1_re_carry <= next_carries[2*PW +: PW];
+            x1_im_sum <= next_sums[3*PW +: PW];
+            x1_im_carry <= next_carries[3*PW +: PW];
             address_1 <= {spectrum, j};
             first_1 <= first;
             shift_1 <= acc_shift;
         end
     end
 
-    // re^2 + im^2
-    wire [PW-1:0] power0 = {x0_re_high, 8'd0} + {{(W-8){x0_re_low[LW-1]}}, x0_re_low} + {x0_im_high, 8'd0} + {{(W-8){x0_im_low[LW-1]}}, x0_im_low};
-    wire [PW-1:0] power1 = {x1_re_high, 8'd0} + {{(W-8){x1_re_low[LW-1]}}, x1_re_low} + {x1_im_high, 8'd0} + {{(W-8){x1_im_low[LW-1]}}, x1_im_low};
+    // re^2 + im^2, two more carry-save rows and a carry-propagate add
+    wire [PW-1:0] power0_sum_a = x0_re_sum ^ x0_re_carry ^ x0_im_sum;
+    wire [PW-1:0] power0_carry_a = majority(x0_re_sum, x0_re_carry, x0_im_sum) << 1;
+    wire [PW-1:0] power0_sum_b = power0_sum_a ^ power0_carry_a ^ x0_im_carry;
+    wire [PW-1:0] power0_carry_b = majority(power0_sum_a, power0_carry_a, x0_im_carry) << 1;
+    wire [PW-1:0] power1_sum_a = x1_re_sum ^ x1_re_carry ^ x1_im_sum;
+    wire [PW-1:0] power1_carry_a = majority(x1_re_sum, x1_re_carry, x1_im_sum) << 1;
+    wire [PW-1:0] power1_sum_b = power1_sum_a ^ power1_carry_a ^ x1_im_carry;
+    wire [PW-1:0] power1_carry_b = majority(power1_sum_a, power1_carry_a, x1_im_carry) << 1;
+    wire [PW-1:0] power0 = power0_sum_b + power0_carry_b;
+    wire [PW-1:0] power1 = power1_sum_b + power1_carry_b;
 
     reg [PW-1:0] power0_2;
     reg [PW-1:0] power1_2;
