@@ -28,6 +28,7 @@ module separator #(
 );
 
     localparam PW = 2 * W;
+    localparam RW = W + 16;
     localparam DELAY = 2 * W + 1 + TAG;
 
     // ages of the divider and after it
@@ -152,45 +153,101 @@ module separator #(
         end
     end
 
-    // partial products of p = e_im s_re - e_re s_im and q = s_re^2 + s_im^2, split on the low byte of s
-    wire signed [W+7:0]  next_plus_low = $signed(error_im_1) * $signed({1'b0, signal_re_1[7:0]});
-    wire signed [PW-9:0] next_plus_high = $signed(error_im_1) * $signed(signal_re_1[W-1:8]);
-    wire signed [W+7:0]  next_minus_low = $signed(error_re_1) * $signed({1'b0, signal_im_1[7:0]});
-    wire signed [PW-9:0] next_minus_high = $signed(error_re_1) * $signed(signal_im_1[W-1:8]);
-    wire signed [W+7:0]  next_power_re_low = $signed(signal_re_1) * $signed({1'b0, signal_re_1[7:0]});
-    wire signed [PW-9:0] next_power_re_high = $signed(signal_re_1) * $signed(signal_re_1[W-1:8]);
-    wire signed [W+7:0]  next_power_im_low = $signed(signal_im_1) * $signed({1'b0, signal_im_1[7:0]});
-    wire signed [PW-9:0] next_power_im_high = $signed(signal_im_1) * $signed(signal_im_1[W-1:8]);
+    // Products in carry-save form, e_im s_re, e_re (-s_im), s_re^2 and s_im^2. Each adds the
+    // radix-4 Booth rows of its multiplicand and their sign bits in a tree of carry-save
+    // adders, and the next age adds the four sums and carries of p and of q. The digits
+    // of -s_im are those of s_im with their signs turned. Rows are sign-extended to 2W
+    // bits, where every sum wraps like the product itself.
+    function [RW-1:0] majority(input [RW-1:0] first, input [RW-1:0] second, input [RW-1:0] third);
+        majority = (first & second) | (first & third) | (second & third);
+    endfunction
 
-    reg [W+7:0]  plus_low;
-    reg [PW-9:0] plus_high;
-    reg [W+7:0]  minus_low;
-    reg [PW-9:0] minus_high;
-    reg [W+7:0]  power_re_low;
-    reg [PW-9:0] power_re_high;
-    reg [W+7:0]  power_im_low;
-    reg [PW-9:0] power_im_high;
+    wire [4*W-1:0]  multiplicands = {signal_im_1, signal_re_1, error_re_1, error_im_1};
+    wire [4*W-1:0]  multipliers = {signal_im_1, signal_re_1, signal_im_1, signal_re_1};
+    wire [4*PW-1:0] next_sums;
+    wire [4*PW-1:0] next_carries;
+
+    genvar product;
+    genvar digit;
+    generate
+        for (product = 0; product < 4; product = product + 1) begin : multiplier
+            wire [W-1:0]       multiplicand = multiplicands[product*W +: W];
+            wire signed [16:0] window = $signed({multipliers[product*W +: W], 1'b0});
+            wire [9*PW-1:0]    rows;
+
+            for (digit = 0; digit < 8; digit = digit + 1) begin : row
+                wire [2:0]    bits = window[2*digit +: 3];
+                wire          one = bits[1] ^ bits[0];
+                wire          two = (bits == 3'b100) | (bits == 3'b011);
+                wire          digit_negative = bits[2] & ~(bits[1] & bits[0]);
+                wire          negative = (product == 1) ? ((one | two) & ~digit_negative) : digit_negative;
+                wire [W:0]    magnitude = one ? {multiplicand[W-1], multiplicand} : (two ? {multiplicand, 1'b0} : {(W+1){1'b0}});
+                wire [W:0]    signed_row = magnitude ^ {(W+1){negative}};
+                wire [PW-1:0] extended = {{(PW-W-1){signed_row[W]}}, signed_row};
+
+                assign rows[digit*PW +: PW] = extended << (2 * digit);
+                assign rows[8*PW + 2*digit] = negative;
+                assign rows[8*PW + 2*digit + 1] = 1'b0;
+            end
+
+            assign rows[9*PW-1:8*PW+16] = {(PW-16){1'b0}};
+
+            // nine rows to six
+            wire [PW-1:0] sum_1a = rows[0*PW +: PW] ^ rows[1*PW +: PW] ^ rows[2*PW +: PW];
+            wire [PW-1:0] carry_1a = majority(rows[0*PW +: PW], rows[1*PW +: PW], rows[2*PW +: PW]) << 1;
+            wire [PW-1:0] sum_1b = rows[3*PW +: PW] ^ rows[4*PW +: PW] ^ rows[5*PW +: PW];
+            wire [PW-1:0] carry_1b = majority(rows[3*PW +: PW], rows[4*PW +: PW], rows[5*PW +: PW]) << 1;
+            wire [PW-1:0] sum_1c = rows[6*PW +: PW] ^ rows[7*PW +: PW] ^ rows[8*PW +: PW];
+            wire [PW-1:0] carry_1c = majority(rows[6*PW +: PW], rows[7*PW +: PW], rows[8*PW +: PW]) << 1;
+
+            // six to four
+            wire [PW-1:0] sum_2a = sum_1a ^ carry_1a ^ sum_1b;
+            wire [PW-1:0] carry_2a = majority(sum_1a, carry_1a, sum_1b) << 1;
+            wire [PW-1:0] sum_2b = carry_1b ^ sum_1c ^ carry_1c;
+            wire [PW-1:0] carry_2b = majority(carry_1b, sum_1c, carry_1c) << 1;
+
+            // four to three, three to two
+            wire [PW-1:0] sum_3 = sum_2a ^ carry_2a ^ sum_2b;
+            wire [PW-1:0] carry_3 = majority(sum_2a, carry_2a, sum_2b) << 1;
+
+            assign next_sums[product*PW +: PW] = sum_3 ^ carry_3 ^ carry_2b;
+            assign next_carries[product*PW +: PW] = majority(sum_3, carry_3, carry_2b) << 1;
+        end
+    endgenerate
+
+    reg [PW-1:0] plus_sum;
+    reg [PW-1:0] plus_carry;
+    reg [PW-1:0] minus_sum;
+    reg [PW-1:0] minus_carry;
+    reg [PW-1:0] power_re_sum;
+    reg [PW-1:0] power_re_carry;
+    reg [PW-1:0] power_im_sum;
+    reg [PW-1:0] power_im_carry;
 
     always @(posedge clk) begin
         if (advance[2]) begin
-            plus_low <= next_plus_low;
-            plus_high <= next_plus_high;
-            minus_low <= next_minus_low;
-            minus_high <= next_minus_high;
-            power_re_low <= next_power_re_low;
-            power_re_high <= next_power_re_high;
-            power_im_low <= next_power_im_low;
-            power_im_high <= next_power_im_high;
+            plus_sum <= next_sums[0*PW +: PW];
+            plus_carry <= next_carries[0*PW +: PW];
+            minus_sum <= next_sums[1*PW +: PW];
+            minus_carry <= next_carries[1*PW +: PW];
+            power_re_sum <= next_sums[2*PW +: PW];
+            power_re_carry <= next_carries[2*PW +: PW];
+            power_im_sum <= next_sums[3*PW +: PW];
+            power_im_carry <= next_carries[3*PW +: PW];
         end
     end
 
-    // p and q, split at bit k for the smoothers
-    wire [PW-1:0] plus = {plus_high, 8'd0} + {{(W-8){plus_low[W+7]}}, plus_low};
-    wire [PW-1:0] minus = {minus_high, 8'd0} + {{(W-8){minus_low[W+7]}}, minus_low};
-    wire [PW-1:0] power_re = {power_re_high, 8'd0} + {{(W-8){power_re_low[W+7]}}, power_re_low};
-    wire [PW-1:0] power_im = {power_im_high, 8'd0} + {{(W-8){power_im_low[W+7]}}, power_im_low};
-    wire [PW-1:0] projection = plus - minus;
-    wire [PW-1:0] power = power_re + power_im;
+    // p and q, two more carry-save rows and a carry-propagate add each, split at bit k
+    wire [PW-1:0] projection_sum_a = plus_sum ^ plus_carry ^ minus_sum;
+    wire [PW-1:0] projection_carry_a = majority(plus_sum, plus_carry, minus_sum) << 1;
+    wire [PW-1:0] projection_sum_b = projection_sum_a ^ projection_carry_a ^ minus_carry;
+    wire [PW-1:0] projection_carry_b = majority(projection_sum_a, projection_carry_a, minus_carry) << 1;
+    wire [PW-1:0] power_sum_a = power_re_sum ^ power_re_carry ^ power_im_sum;
+    wire [PW-1:0] power_carry_a = majority(power_re_sum, power_re_carry, power_im_sum) << 1;
+    wire [PW-1:0] power_sum_b = power_sum_a ^ power_carry_a ^ power_im_carry;
+    wire [PW-1:0] power_carry_b = majority(power_sum_a, power_carry_a, power_im_carry) << 1;
+    wire [PW-1:0] projection = projection_sum_b + projection_carry_b;
+    wire [PW-1:0] power = power_sum_b + power_carry_b;
     wire [14:0]   low_mask_2 = ~(15'h7FFF << shift_2);
 
     reg [PW-1:0] projection_high;
@@ -318,29 +375,74 @@ module separator #(
         end
     end
 
-    // theta s, split on the low byte of abs(theta)
-    wire signed [W+8:0] next_im_low = $signed(factor_re_20) * $signed({1'b0, theta_20[7:0]});
-    wire signed [W+7:0] next_im_high = $signed(factor_re_20) * $signed({1'b0, theta_20[14:8]});
-    wire signed [W+8:0] next_re_low = $signed(factor_im_20) * $signed({1'b0, theta_20[7:0]});
-    wire signed [W+7:0] next_re_high = $signed(factor_im_20) * $signed({1'b0, theta_20[14:8]});
+    // theta s in carry-save form, as the products above, with theta as the multiplier
+    // and a multiplicand of W + 1 bits
+    wire [2*W+1:0]  rotated_factors = {factor_im_20, factor_re_20};
+    wire signed [16:0] theta_window = {1'b0, theta_20, 1'b0};
+    wire [2*RW-1:0] next_rotated_sums;
+    wire [2*RW-1:0] next_rotated_carries;
 
-    reg [W+8:0] im_low;
-    reg [W+7:0] im_high;
-    reg [W+8:0] re_low;
-    reg [W+7:0] re_high;
+    generate
+        for (product = 0; product < 2; product = product + 1) begin : rotation
+            wire [W:0]      multiplicand = rotated_factors[product*(W+1) +: W+1];
+            wire [9*RW-1:0] rows;
+
+            for (digit = 0; digit < 8; digit = digit + 1) begin : row
+                wire [2:0]    bits = theta_window[2*digit +: 3];
+                wire          one = bits[1] ^ bits[0];
+                wire          two = (bits == 3'b100) | (bits == 3'b011);
+                wire          negative = bits[2] & ~(bits[1] & bits[0]);
+                wire [W+1:0]  magnitude = one ? {multiplicand[W], multiplicand} : (two ? {multiplicand, 1'b0} : {(W+2){1'b0}});
+                wire [W+1:0]  signed_row = magnitude ^ {(W+2){negative}};
+                wire [RW-1:0] extended = {{(RW-W-2){signed_row[W+1]}}, signed_row};
+
+                assign rows[digit*RW +: RW] = extended << (2 * digit);
+                assign rows[8*RW + 2*digit] = negative;
+                assign rows[8*RW + 2*digit + 1] = 1'b0;
+            end
+
+            assign rows[9*RW-1:8*RW+16] = {(RW-16){1'b0}};
+
+            // nine rows to six
+            wire [RW-1:0] sum_1a = rows[0*RW +: RW] ^ rows[1*RW +: RW] ^ rows[2*RW +: RW];
+            wire [RW-1:0] carry_1a = majority(rows[0*RW +: RW], rows[1*RW +: RW], rows[2*RW +: RW]) << 1;
+            wire [RW-1:0] sum_1b = rows[3*RW +: RW] ^ rows[4*RW +: RW] ^ rows[5*RW +: RW];
+            wire [RW-1:0] carry_1b = majority(rows[3*RW +: RW], rows[4*RW +: RW], rows[5*RW +: RW]) << 1;
+            wire [RW-1:0] sum_1c = rows[6*RW +: RW] ^ rows[7*RW +: RW] ^ rows[8*RW +: RW];
+            wire [RW-1:0] carry_1c = majority(rows[6*RW +: RW], rows[7*RW +: RW], rows[8*RW +: RW]) << 1;
+
+            // six to four
+            wire [RW-1:0] sum_2a = sum_1a ^ carry_1a ^ sum_1b;
+            wire [RW-1:0] carry_2a = majority(sum_1a, carry_1a, sum_1b) << 1;
+            wire [RW-1:0] sum_2b = carry_1b ^ sum_1c ^ carry_1c;
+            wire [RW-1:0] carry_2b = majority(carry_1b, sum_1c, carry_1c) << 1;
+
+            // four to three, three to two
+            wire [RW-1:0] sum_3 = sum_2a ^ carry_2a ^ sum_2b;
+            wire [RW-1:0] carry_3 = majority(sum_2a, carry_2a, sum_2b) << 1;
+
+            assign next_rotated_sums[product*RW +: RW] = sum_3 ^ carry_3 ^ carry_2b;
+            assign next_rotated_carries[product*RW +: RW] = majority(sum_3, carry_3, carry_2b) << 1;
+        end
+    endgenerate
+
+    reg [RW-1:0] im_sum;
+    reg [RW-1:0] im_carry;
+    reg [RW-1:0] re_sum;
+    reg [RW-1:0] re_carry;
 
     always @(posedge clk) begin
         if (advance[ROTATE]) begin
-            im_low <= next_im_low;
-            im_high <= next_im_high;
-            re_low <= next_re_low;
-            re_high <= next_re_high;
+            im_sum <= next_rotated_sums[0 +: RW];
+            im_carry <= next_rotated_carries[0 +: RW];
+            re_sum <= next_rotated_sums[RW +: RW];
+            re_carry <= next_rotated_carries[RW +: RW];
         end
     end
 
     // e_pn
-    wire [W+15:0] rotated_re = {re_high, 8'd0} + {{7{re_low[W+8]}}, re_low} + 16384;
-    wire [W+15:0] rotated_im = {im_high, 8'd0} + {{7{im_low[W+8]}}, im_low} + 16384;
+    wire [RW-1:0] rotated_re = re_sum + re_carry + 16384;
+    wire [RW-1:0] rotated_im = im_sum + im_carry + 16384;
     wire [W:0]    scaled_re = rotated_re[W+15:15];
     wire [W:0]    scaled_im = rotated_im[W+15:15];
     wire          phase_re_clips = scaled_re[W] ^ scaled_re[W-1];
