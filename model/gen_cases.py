@@ -225,19 +225,19 @@ def numbers_case():
 
 def counters_case():
     case = Case("counters", "four symbols 18 dB above the nominal level, each clipping in FWD1, "
-                "SYMBOLS_PER_REPORT 1; then nine clean symbols with tones on subcarriers 8 and 500, "
-                "SCHED_FWD3 0 and SYMBOLS_PER_REPORT 9, whose additive spectrum stops at 2^32-1 "
-                "in the ninth", 16)
+                "SYMBOLS_PER_REPORT 1; then 33 clean symbols with tones on subcarriers 8 and 500, "
+                "SCHED_FWD3 0 and SYMBOLS_PER_REPORT 33, whose additive spectrum stops at 2^32-1 "
+                "in the last", 16)
     case.overdriven = True
     case.tables()
     case.registers([(model.SYMBOLS_PER_REPORT, 1)])
     for _ in range(4):
         case.symbol(gain=8.0)
 
-    # The unhalved FFT clips each tone near 2^14 in both parts, about 2^29 a symbol,
-    # so the sum passes 2^32 - 1 only in the ninth symbol.
-    case.registers([(model.SYMBOLS_PER_REPORT, 9), (model.SCHED_FWD3, 0)])
-    for _ in range(9):
+    # The unhalved FFT clips each tone near 2^(W-1) in both parts, about 2^27 a symbol
+    # at 14 bits, so the sum passes 2^32 - 1 only in the 32nd or 33rd symbol.
+    case.registers([(model.SYMBOLS_PER_REPORT, 33), (model.SCHED_FWD3, 0)])
+    for _ in range(33):
         case.symbol(tones=(300, (8, 500)))
     return case
 
@@ -389,7 +389,7 @@ def summary(case, block, width):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--width", type=int, default=15, help="DATA_WIDTH, 14 to 16")
+    parser.add_argument("--width", type=int, default=14, help="DATA_WIDTH, 14 to 16")
     parser.add_argument("--floor", action="store_true", help="print the measurement floor at 14, 15 and 16 bits only")
     parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
     arguments = parser.parse_args()

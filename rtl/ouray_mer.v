@@ -1,6 +1,6 @@
 // Ouray-MER, the MER analyzer of the field meter: units, memories, clock gates and resets
 module ouray_mer #(
-    parameter DATA_WIDTH = 15
+    parameter DATA_WIDTH = 14
 ) (
     input  wire        clk_core,
     input  wire        clk_demod,

@@ -6,7 +6,7 @@ module ouray_mer_tb;
   localparam int SYMBOL_BEATS = 512;
   localparam int REPORT_WORDS = 1541;
   localparam int SMP_DEPTH = 32768;
-  localparam int CHN_DEPTH = 8192;
+  localparam int CHN_DEPTH = 32768;
   localparam int REPORT_DEPTH = 16384;
 
   localparam real DEMOD_PERIOD_NS = 19.531;
@@ -14,7 +14,7 @@ module ouray_mer_tb;
   localparam real DRIVE_NS = 1.0;
   localparam real GUARD_NS = 0.1;
   localparam real EDGE_MARGIN_NS = 0.3;
-  localparam real RUN_LIMIT_NS = 4.0e6;
+  localparam real RUN_LIMIT_NS = 8.0e6;
   localparam int READY_CYCLES = 4;
   localparam longint SYMBOL_CYCLES_LIMIT = 12000;
   localparam longint QUIET_LIMIT = 40000;
