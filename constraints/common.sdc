@@ -22,11 +22,11 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Slew limit
-# The kit's SRAM Liberty limits the address and mask inputs to 0.04 ns, which no cell
-# can drive, and the flow reads a copy without it. OpenSTA takes a slew limit on the
-# design, ports and clocks only, not on a pin, so the whole design gets the 0.5 ns that
-# the SRAM library gives its other inputs.
-set_max_transition 0.5 [current_design]
+# The cells' own limit of 1.5 ns holds everywhere. The kit's SRAM Liberty limits the
+# address and mask inputs to 0.04 ns, which no cell can drive; the flow reads a copy
+# that gives them the 0.5 ns of the macro's other inputs, and OpenSTA takes no limit
+# on a pin, so sign-off holds them to this one.
+set_max_transition 1.5 [current_design]
 
 # Sample FIFO crossing
 # Both pointers cross in Gray code through sync_2ff, and the words are read straight

@@ -20,13 +20,14 @@ proc write_file {path text} {
 
 foreach macro $macros {
 
-    # Liberty without the address and mask slew limit
+    # Liberty with the address and mask slew limit of the other inputs
     # The kit sets 0.04 ns on addr0, addr1 and wmask0, which no standard cell can
-    # drive, so repair_design gives up on the slow corner. The SDC sets the limit instead.
+    # drive, so repair_design gives up on the slow corner. The copy gives those pins
+    # the 0.5 ns that the library sets on every other input of the macro.
     set liberty [read_file $kit/lib/${macro}_TT_1p8V_25C.lib]
-    set removed [regsub -all {\n[ \t]*max_transition[ \t]*:[ \t]*0\.04[ \t]*;} $liberty "" liberty]
-    if {$removed != 3} {
-        error "$macro: expected 3 slew limits of 0.04 ns, found $removed"
+    set replaced [regsub -all {(\n[ \t]*max_transition[ \t]*:[ \t]*)0\.04([ \t]*;)} $liberty {\10.5\2} liberty]
+    if {$replaced != 3} {
+        error "$macro: expected 3 slew limits of 0.04 ns, found $replaced"
     }
     write_file $output_dir/${macro}.lib $liberty
 
