@@ -55,6 +55,36 @@ routing, which no run has reached yet.
      - 
      - 
      - 54,915 cells at synthesis; 666,100
+   * - P4
+     - 0678da7, flow of 9be35af
+     - detailed placement
+     - -14.47 (-0.27 after resizing)
+     - -160.8 (-1.10)
+     - +0.12 (fast)
+     - 
+     - 
+     - 53,970 cells at synthesis; 660,500
+   * - P5
+     - 998d756, flow of 9be35af
+     - detailed placement
+     - -1.63 (-0.25 after resizing)
+     - -69.9 (-4.87)
+     - +0.13 (fast)
+     - 
+     - 
+     - 50,937 cells at synthesis; 636,400
+   * - P6
+     - 76bc71c, flow of 9be35af
+     - detailed placement
+     - -1.76 (0.00 after resizing)
+     - -40.4 (0.00)
+     - +0.14 (fast)
+     - 
+     - 
+     - 48,654 cells at synthesis; 624,400
 
-The record of P1 to P3 is in placement.rst, the width choice in width.rst. The
-picture ``placed.png`` is P3 after detailed placement.
+P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
+the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
+``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack
+of any clock at the fast corner, from an OpenSTA session on the placed database with
+ideal clocks.
