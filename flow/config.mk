@@ -9,9 +9,11 @@ export PLATFORM = sky130hd
 export WORK_HOME ?= $(PROJECT_ROOT)/build/flow
 
 # Design
+# The flow times the functional mode with scan_en and scan_mode free (constraints/flow.sdc).
+# FLOW_SDC_FILE stays set in every stage, where the flow unsets SDC_FILE.
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
-export FUNC_SDC_FILE = $(SDC_FILE)
+export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export SDC_FILE = $(FLOW_SDC_FILE)
 
 # SRAM views
 # Liberty and LEF are run-time copies made by sram_views.tcl, see the Makefile.
@@ -47,7 +49,8 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_pins.tcl
 
-# Routing layers, signals met1 to met4, clocks met3 and met4
+# Routing layers
+# Signals on met1 to met4, clocks on met3 and met4
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
@@ -56,5 +59,22 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
+
+# Clock tree
+# Timing is repaired in POST_CTS_TCL, after the SDC has been read again on the built tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+
+# Global routing
+# Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_finish.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Finishing
+export PWR_NETS_VOLTAGES = VPWR 1.60
+export GND_NETS_VOLTAGES = VGND 0.0

@@ -43,7 +43,7 @@ utl::report "Clock gates moved onto scan_en: $moved, tie cells removed: $removed
 # pins are left without it, some as bare set_max_delay. Timing is cleared and the SDC
 # read afresh on the scan netlist.
 sta::clear_sta
-read_sdc $::env(FUNC_SDC_FILE)
+read_sdc $::env(FLOW_SDC_FILE)
 
 # Utilization with scan flops, by the plan's definition
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
