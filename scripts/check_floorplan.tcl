@@ -1,6 +1,6 @@
 # Placed design and flow settings against the floorplan plan: openroad -exit check_floorplan.tcl
-# with ODB (a placed database) and FLOW_CONFIG (flow/config.mk) in the environment. Exits 1
-# on any failure.
+# with ODB (a placed database), STAGE (floorplan, place or final) and FLOW_CONFIG
+# (flow/config.mk) in the environment. Exits 1 on any failure.
 
 set failures {}
 proc fail {message} {
@@ -52,8 +52,11 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization is judged on the floorplan database (STAGE=floorplan), before timing
-# repair resizes cells; pins and chains on the placed one (STAGE=place).
+# repair resizes cells; pins, chains and spares on the placed and the final one.
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+if {$stage ni {floorplan place final}} {
+    fail "unknown STAGE $stage"
+}
 if {$stage eq "floorplan"} {
     # Utilization: synthesized cells with scan flops over the core less the macros
     set core [$block getCoreArea]
@@ -196,7 +199,7 @@ foreach inst $macros {
     }
 }
 
-if {$stage eq "place"} {
+if {$stage in {place final}} {
     # Pin sides: inputs west, results and scan outputs east, clocks and resets at mid-height
     set die [$block getDieArea]
     set mid_height [expr {([$die yMin] + [$die yMax]) / 2.0}]
@@ -283,6 +286,7 @@ if {$stage eq "place"} {
     }
     set stitched 0
     set chain_lengths {}
+    set chained [dict create]
     for {set chain 0} {$chain < 9} {incr chain} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set flop [expr {$net eq "NULL" ? "" : [next_flop $net]}]
@@ -296,6 +300,7 @@ if {$stage eq "place"} {
         set seen [dict create]
         while {$flop ne "" && ![dict exists $seen $flop]} {
             dict set seen $flop 1
+            dict set chained $flop 1
             incr length
             set last $flop
             dict set domains [clock_root [$flop findITerm CLK]] 1
@@ -339,16 +344,146 @@ if {$stage eq "place"} {
         }
     }
     if {$stitched == 0} {
-        puts "Scan chains not stitched yet"
+        fail "scan chains not stitched"
     } elseif {$stitched != 9} {
         fail "$stitched scan chains, expected 9"
     }
 
-    foreach failure $failures {
-        puts "FAIL $failure"
+    # Spares: every flop on the busy gate's branch and on a chain, gates dont_touch
+    # The busy gate is the root gate that clocks the sequencer's registers. A root gate
+    # hangs from a clock port, through tree buffers only.
+    proc clock_parent {iterm} {
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            if {[llength [$net getBTerms]]} {
+                return port
+            }
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq ""} {
+                return ""
+            }
+            if {[[$driver getMaster] findMTerm GCLK] ne "NULL"} {
+                return $driver
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} {
+                return ""
+            }
+            set net [$input getNet]
+        }
+        return ""
     }
+    proc root_gate {iterm} {
+        set gate ""
+        set parent [clock_parent $iterm]
+        while {$parent ni {port ""}} {
+            set gate $parent
+            set parent [clock_parent [$gate findITerm CLK]]
+        }
+        return [expr {$parent eq "port" ? $gate : ""}]
+    }
+    set sequencer_roots [dict create]
+    set spares {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match spare_* $name]} {
+            lappend spares $inst
+        } elseif {[string match u_sequencer/* $name] && [$inst findITerm CLK] ne "NULL" &&
+            [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+            dict incr sequencer_roots [root_gate [$inst findITerm CLK]]
+        }
+    }
+    set busy_gate ""
+    if {[dict size $sequencer_roots] == 1 && [lindex [dict keys $sequencer_roots] 0] ne ""} {
+        set busy_gate [lindex [dict keys $sequencer_roots] 0]
+        puts "Busy gate [$busy_gate getName], clocking [dict get $sequencer_roots $busy_gate] sequencer cells"
+    } else {
+        fail "the sequencer hangs from [dict size $sequencer_roots] root gates, not from one busy gate"
+    }
+    if {![llength $spares]} {
+        fail "no spare cells"
+    }
+    set spare_flops 0
+    foreach inst $spares {
+        set name [$inst getName]
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL"} {
+            if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" && ![$inst isDoNotTouch]} {
+                fail "spare gate $name is not dont_touch"
+            }
+            continue
+        }
+        incr spare_flops
+        set parent [clock_parent $clock]
+        if {$parent eq "port" || $parent eq ""} {
+            fail "spare flop $name is clocked from no gate"
+        } elseif {$busy_gate ne "" && $parent ne $busy_gate} {
+            fail "spare flop $name hangs from [$parent getName], not from the busy gate"
+        }
+        if {![dict exists $chained $inst]} {
+            fail "spare flop $name is on no scan chain"
+        }
+    }
+
+    # Spares: 3% of the standard-cell area, and every type in every 150 um square that
+    # holds logic (synthesized cells over 1% of the square)
+    set step [expr {round(150.0 * $dbu)}]
+    set core [$block getCoreArea]
+    set cell_area 0.0
+    set spare_area 0.0
+    set square_logic [dict create]
+    set square_types [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set type [$master getType]
+        if {![string match CORE* $type] || $type in {CORE_WELLTAP CORE_SPACER} ||
+            [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} {
+            continue
+        }
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set cell_area [expr {$cell_area + $area}]
+        set box [$inst getBBox]
+        set key [list [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $step}] \
+            [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $step}]]
+        set name [$inst getName]
+        if {[string match spare_* $name]} {
+            set spare_area [expr {$spare_area + $area}]
+            if {[regexp {__(nand2|nor2|xor2|mux2|inv|buf|sdf)[a-z]*_[0-9]+$} [$master getName] -> kind]} {
+                dict set square_types $key $kind 1
+            }
+        } elseif {![regexp $inserted $name]} {
+            dict set square_logic $key [expr {[dict exists $square_logic $key] ? [dict get $square_logic $key] + $area : $area}]
+        }
+    }
+    set share [expr {100 * $spare_area / $cell_area}]
+    puts [format "Spares: %d cells, %d flops, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
+        [llength $spares] $spare_flops $spare_area $share $cell_area]
+    if {$share < 3.0} {
+        fail [format "spares are %.2f%% of the standard-cell area, under 3%%" $share]
+    }
+    set squares 0
+    foreach key [lsort -dictionary [dict keys $square_logic]] {
+        if {[dict get $square_logic $key] < 0.01 * 150.0 * 150.0} {
+            continue
+        }
+        incr squares
+        foreach kind {nand2 nor2 xor2 mux2 inv buf sdf} {
+            if {![dict exists $square_types $key $kind]} {
+                fail "square [lindex $key 0],[lindex $key 1] holds logic but no spare $kind"
+            }
+        }
+    }
+    puts "Spares checked in $squares squares of 150 um that hold logic"
 }
 
+foreach failure $failures {
+    puts "FAIL $failure"
+}
 if {[llength $failures]} {
     puts "Floorplan check of $::env(ODB): [llength $failures] failed"
     exit 1

@@ -1,0 +1,4 @@
+# After global placement: spares first, so that the scan stitch takes in their flops
+
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
