@@ -1,0 +1,287 @@
+# Before the clock tree: root gates at the clock root with a trunk to their units, fine
+# gates split to drive their flops directly
+
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Root gates beside their clock pin
+# Each stands in a column just inside the west edge, so that the long branches across
+# the macros stop with it. The tree builder moves clock gates toward their sinks, so the
+# root gates are locked until the tree is built (cts_finish.tcl frees them again).
+set column_x [expr {[$core xMin] + round(15.0 * $dbu)}]
+set row_height [expr {round(2.72 * $dbu)}]
+set stacked [dict create]
+set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [clock_gates root]]
+foreach gate $root_gates {
+    set port [$block findBTerm [lindex [clock_source [$gate findITerm CLK]] 1]]
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    dict incr stacked [$port getName]
+    set index [dict get $stacked [$port getName]]
+    set offset [expr {($index % 2 ? 1 : -1) * ($index / 2) * $row_height}]
+    $gate setLocation $column_x [expr {([$pin yMin] + [$pin yMax]) / 2 + $offset}]
+    $gate setPlacementStatus PLACED
+}
+utl::report "Root clock gates beside their clock pins: [dict values $stacked] on [dict keys $stacked]"
+
+# Fine gates split by load
+# A fine gate drives its flops without a buffer level, and one gate can serve up to 255
+# flops. Sign-off allows 150 ps of clock slew at the typical corner, which a sdlclkp_4
+# gives at about 45 fF. So the sinks of each gate are halved across their longer extent
+# until a group's pins and estimated wire stay under 32 fF, and each group gets its own
+# copy of the gate at its centre.
+set ::max_load 0.032
+
+# Load of a group of clock pins: pins by kind, and a Steiner estimate of the wire from
+# the half perimeter
+proc ::pin_load {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        return 0.007
+    } elseif {[$master findMTerm GCLK] ne "NULL"} {
+        return 0.0043
+    } elseif {[$master getName] eq "sky130_fd_sc_hd__clkbuf_16"} {
+        return 0.0074
+    } elseif {[$master getName] eq "sky130_fd_sc_hd__clkbuf_4"} {
+        return 0.0024
+    }
+    return 0.0025
+}
+
+proc ::group_load {sinks} {
+    set xs {}
+    set ys {}
+    set load 0.0
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        set load [expr {$load + [pin_load $sink]}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    return [expr {$load + 0.0002 * $length * (1 + 0.1 * sqrt([llength $sinks]))}]
+}
+
+proc ::split_sinks {sinks limit} {
+    if {[llength $sinks] == 1 || [group_load $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set keyed {}
+    foreach sink $sinks {
+        lappend keyed [list [lindex [$sink getAvgXY] $axis] $sink]
+    }
+    set ordered {}
+    foreach pair [lsort -integer -index 0 $keyed] {
+        lappend ordered [lindex $pair 1]
+    }
+    set half [expr {[llength $ordered] / 2}]
+    return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] $limit] \
+        [split_sinks [lrange $ordered $half end] $limit]]
+}
+
+set split 0
+set copies 0
+foreach gate [clock_gates fine] {
+    set clock_net [[$gate findITerm GCLK] getNet]
+    set groups [split_sinks [clock_sinks $clock_net] $::max_load]
+    $gate setLocation {*}[sink_centre [lindex $groups 0]]
+    if {[llength $groups] == 1} {
+        continue
+    }
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split$index]
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block [$clock_net getName]_split$index]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach sink $group {
+            $sink disconnect
+            $sink connect $copy_net
+        }
+        $copy setLocation {*}[sink_centre $group]
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+    incr split
+}
+utl::report "Fine clock gates split by load: $split, into $copies more gates"
+
+# Register taps
+# Registers straight on a root branch would see the clock a fine gate's delay before
+# those behind one, so they are grouped in the same way below a clkbuf_4, whose delay at
+# that load is close to the gate's.
+set taps 0
+foreach gate $root_gates {
+    set branch [[$gate findITerm GCLK] getNet]
+    set registers {}
+    foreach sink [clock_sinks $branch] {
+        set inst [$sink getInst]
+        if {![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} {
+            lappend registers $sink
+        }
+    }
+    if {![llength $registers]} {
+        continue
+    }
+    set index 0
+    foreach group [split_sinks $registers $::max_load] {
+        set name [$branch getName]_tap[incr index]
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] $name]
+        set tap_net [odb::dbNet_create $block ${name}_out]
+        $tap_net setSigType CLOCK
+        foreach sink $group {
+            $sink disconnect
+            $sink connect $tap_net
+        }
+        [$tap findITerm A] connect $branch
+        [$tap findITerm X] connect $tap_net
+        $tap setLocation {*}[sink_centre $group]
+        $tap setPlacementStatus PLACED
+        incr taps
+    }
+}
+utl::report "Register taps on root branches: $taps"
+
+# Ungated registers of each clock port
+# They hang from a buffer at the pin, so that the port net holds only the root gates
+# beside it and needs no tree of its own.
+set tree_nets {}
+foreach port_name [dict keys $stacked] {
+    set port [$block findBTerm $port_name]
+    set port_net [$port getNet]
+    set registers {}
+    foreach sink [clock_sinks $port_net] {
+        if {![is_clock_gate [$sink getInst]]} {
+            lappend registers $sink
+        }
+    }
+    if {![llength $registers]} {
+        continue
+    }
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${port_name}_registers_buffer]
+    set register_net [odb::dbNet_create $block ${port_name}_registers]
+    $register_net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $register_net
+    foreach sink $registers {
+        $sink disconnect
+        $sink connect $register_net
+    }
+    $buffer setLocation $column_x [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    lappend tree_nets [$register_net getName]
+}
+
+# Root branch trunks
+# The tree builder leaves the wire from a driver to the root of its tree unbuffered, and
+# from the west edge that wire reaches 2 mm. So each root gate whose sinks lie further
+# off than half a trunk step gets a trunk of clkbuf_16 toward their centre, the first
+# beside the gate and then one every trunk_step along an L (across, then up or down). The
+# tree is built below the trunk's last buffer.
+set trunk_step [expr {round(600.0 * $dbu)}]
+set trunk_buffers 0
+set branches {}
+foreach gate $root_gates {
+    set output [$gate findITerm GCLK]
+    set branch [$output getNet]
+    lassign [sink_centre [clock_sinks $branch]] target_x target_y
+    lassign [$gate getLocation] gate_x gate_y
+    set across [expr {$target_x - $gate_x}]
+    set down [expr {$target_y - $gate_y}]
+    set length [expr {abs($across) + abs($down)}]
+    set count [expr {($length + $trunk_step / 2) / $trunk_step}]
+    for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+        set distance [expr {$index * $trunk_step}]
+        if {$distance <= abs($across)} {
+            set x [expr {$gate_x + ($across < 0 ? -$distance : $distance)}]
+            set y $gate_y
+        } else {
+            set x $target_x
+            set y [expr {$gate_y + ($down < 0 ? -1 : 1) * ($distance - abs($across))}]
+        }
+        insert_after $output sky130_fd_sc_hd__clkbuf_16 [$branch getName]_trunk$index $x $y
+        incr trunk_buffers
+    }
+    lappend branches $branch [expr {$count ? 0.250 : $::max_load}]
+}
+utl::report "Root branch trunks: $trunk_buffers buffers"
+
+# Branch trees
+# Below its trunk each root branch gets a tree of clkbuf_16 built level by level: the
+# sinks are grouped as the fine gates are, up to the 110 fF that a clkbuf_16 drives
+# within the slew limit, each group gets a buffer at its centre, and the buffers are
+# grouped in turn until the trunk or the gate can drive them. Buffers that drive only
+# buffers take up to 250 fF, since the slew limit binds at the registers and each level
+# costs about 0.35 ns at the slow corner. Every sink of a branch thus sits at the same
+# depth, and nothing is built between a fine gate and its flops.
+proc ::build_tree {net limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set nodes [clock_sinks $net]
+    set level 0
+    while {[group_load $nodes] > $limit} {
+        set groups [split_sinks $nodes [expr {$level ? 0.250 : 0.110}]]
+        if {$level > 0 && [llength $groups] == [llength $nodes]} {
+            break
+        }
+        incr level
+        set index 0
+        set next {}
+        foreach group $groups {
+            incr index
+            set name [$net getName]_tree${level}_$index
+            set buffer [odb::dbInst_create $block $master $name]
+            set group_net [odb::dbNet_create $block ${name}_out]
+            $group_net setSigType CLOCK
+            foreach sink $group {
+                $sink disconnect
+                $sink connect $group_net
+            }
+            [$buffer findITerm X] connect $group_net
+            [$buffer findITerm A] connect $net
+            $buffer setLocation {*}[sink_centre $group]
+            $buffer setPlacementStatus PLACED
+            lappend next [$buffer findITerm A]
+        }
+        set nodes $next
+    }
+    return $level
+}
+
+set levels [dict create]
+foreach {net limit} $branches {
+    dict lappend levels [build_tree $net $limit] [$net getName]
+}
+dict for {depth nets} $levels {
+    utl::report "Branch trees of $depth levels: [lsort $nets]"
+}
+
+global_connect
+detailed_placement
+foreach gate $root_gates {
+    $gate setPlacementStatus LOCKED
+}
+
+# The tree builder's nets
+# Only the ports' ungated registers are left to the tree builder.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets]
