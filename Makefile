@@ -5,58 +5,160 @@ FLOW_WORK ?= $(abspath $(BUILD))/flow
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
+# Placement and routing results depend on the thread count, so layout runs always use 8.
+FLOW_THREADS = 8
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 RESULTS = $(FLOW_WORK)/results/sky130hd/ouray_mer/base
-OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 RTL = $(sort $(wildcard rtl/*.v))
-CONSTRAINTS = $(wildcard constraints/*.sdc)
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
-SRAM_VIEWS = $(foreach macro,$(SRAM_MACROS),$(FLOW_WORK)/views/$(macro).lib $(FLOW_WORK)/views/$(macro).lef)
-SLOW_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	$(foreach macro,$(SRAM_MACROS),$(FLOW_WORK)/views/$(macro).lib)
+SRAM_LIBERTY = $(foreach macro,$(SRAM_MACROS),$(FLOW_WORK)/views/$(macro).lib)
+PDK_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIBERTY = $(PDK_LIBERTY)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBERTY)
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,core_size.tcl floorplan_map.tcl pins.tcl \
 	scan_replace.tcl macros.tcl tapcell.tcl pdn.tcl supply_pins.tcl)
+GLOBAL_PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl spares.tcl \
+	clock_tree.tcl scan_stitch.tcl)
+CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_finish.tcl clock_tree.tcl)
+GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/scripts/,global_route_prepare.tcl global_route_finish.tcl)
+HANDOFF_SCRIPTS = $(addprefix flow/scripts/,handoff_block.tcl handoff_mode.tcl handoff_corner.tcl)
 
-.PHONY: synth floorplan place ci-flow check-flow check-floorplan clean-flow
+# Stage hashes
+# A stage reruns when the content of its inputs changes, whatever the files' dates. Its
+# hash covers its scripts, its sections of flow/config.mk (from a heading after a blank
+# line to the next) and the hash of the stage before, and is written beside its result
+# as RESULT.hash once the stage has finished.
+config_sections = awk 'previous == "" && /^\# /{on = /^\# ($(1))$$/} {previous = $$0} on' flow/config.mk
+content_hash = $(shell ($(call config_sections,$(2)); cat $(1) /dev/null; echo $(3)) | sha1sum | cut -c1-16)
+stale = $(if $(and $(wildcard $(1)),$(filter $(2),$(shell cat $(1).hash 2>/dev/null))),,FORCE)
 
-synth: $(RESULTS)/1_synth.odb
-floorplan: $(RESULTS)/2_floorplan.odb
-place: $(RESULTS)/3_place.odb
+YOSYS_HASH := $(call content_hash,$(RTL) flow/scripts/synth.tcl flow/scripts/sram_views.tcl,Ouray-MER.*|Design|SRAM views|Corners|Synthesis)
+SYNTH_HASH := $(call content_hash,$(CONSTRAINTS),,$(YOSYS_HASH))
+FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_SCRIPTS),Floorplan|Routing layers,$(SYNTH_HASH))
+GLOBAL_PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_SCRIPTS),Placement,$(FLOORPLAN_HASH) $(FLOW_THREADS))
+PLACE_HASH := $(call content_hash,flow/scripts/detail_place.tcl,,$(GLOBAL_PLACE_HASH))
+CTS_HASH := $(call content_hash,$(CTS_SCRIPTS),Clock tree,$(PLACE_HASH))
+GLOBAL_ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_SCRIPTS),Global routing,$(CTS_HASH))
+ROUTE_HASH := $(call content_hash,,Detailed routing,$(GLOBAL_ROUTE_HASH))
+FINAL_HASH := $(call content_hash,,Finishing,$(ROUTE_HASH))
+HANDOFF_HASH := $(call content_hash,$(HANDOFF_SCRIPTS),,$(FINAL_HASH))
 
-# SRAM views
-$(SRAM_VIEWS) &: flow/scripts/sram_views.tcl
-	tclsh flow/scripts/sram_views.tcl $(FLOW_WORK)/views $(SRAM_MACROS)
+.DEFAULT_GOAL := gds
+.PHONY: FORCE synth floorplan place cts route final gds handoff layout-picture
+FORCE:
+
+synth: $(RESULTS)/1_synth.odb.hash
+floorplan: $(RESULTS)/2_floorplan.odb.hash
+place: $(RESULTS)/3_place.odb.hash
+cts: $(RESULTS)/4_cts.odb.hash
+route: $(RESULTS)/5_route.odb.hash
+final: $(RESULTS)/6_final.odb.hash
+gds: $(RESULTS)/6_final.gds.hash
 
 # Stages
-# Each stage starts afresh when its own inputs change, and the flow's own
-# dependencies then carry the change on to the later stages.
-$(RESULTS)/1_2_yosys.v: $(RTL) flow/scripts/synth.tcl flow/config.mk $(SRAM_VIEWS)
+# Each stage saves its database; the flow's do- targets run a step whatever the dates.
+$(RESULTS)/1_2_yosys.v.hash: $(call stale,$(RESULTS)/1_2_yosys.v,$(YOSYS_HASH))
+	tclsh flow/scripts/sram_views.tcl $(FLOW_WORK)/views $(SRAM_MACROS)
 	$(ORFS) clean_synth
-	$(ORFS) $@
+	$(ORFS) do-yosys-canonicalize do-yosys
+	echo $(YOSYS_HASH) > $@
 
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(CONSTRAINTS)
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+$(RESULTS)/1_synth.odb.hash: $(RESULTS)/1_2_yosys.v.hash $(call stale,$(RESULTS)/1_synth.odb,$(SYNTH_HASH))
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
+	echo $(SYNTH_HASH) > $@
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
-	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+$(RESULTS)/2_floorplan.odb.hash: $(RESULTS)/1_synth.odb.hash $(call stale,$(RESULTS)/2_floorplan.odb,$(FLOORPLAN_HASH))
+	$(ORFS) do-floorplan
+	echo $(FLOORPLAN_HASH) > $@
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
-	$(ORFS) clean_place
-	$(ORFS) 3_3_place_gp
+$(RESULTS)/3_3_place_gp.odb.hash: $(RESULTS)/2_floorplan.odb.hash $(call stale,$(RESULTS)/3_3_place_gp.odb,$(GLOBAL_PLACE_HASH))
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	echo $(GLOBAL_PLACE_HASH) > $@
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scripts/detail_place.tcl
-	rm -f $(RESULTS)/3_5_place_dp.odb
-	$(ORFS) place
+$(RESULTS)/3_place.odb.hash: $(RESULTS)/3_3_place_gp.odb.hash $(call stale,$(RESULTS)/3_place.odb,$(PLACE_HASH))
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	echo $(PLACE_HASH) > $@
 
-# CI: the flow through global placement, held to its constraints and to the plan
-ci-flow: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/4_cts.odb.hash: $(RESULTS)/3_place.odb.hash $(call stale,$(RESULTS)/4_cts.odb,$(CTS_HASH))
+	$(ORFS) do-cts
+	echo $(CTS_HASH) > $@
+
+$(RESULTS)/5_1_grt.odb.hash: $(RESULTS)/4_cts.odb.hash $(call stale,$(RESULTS)/5_1_grt.odb,$(GLOBAL_ROUTE_HASH))
+	$(ORFS) do-5_1_grt
+	echo $(GLOBAL_ROUTE_HASH) > $@
+
+$(RESULTS)/5_route.odb.hash: $(RESULTS)/5_1_grt.odb.hash $(call stale,$(RESULTS)/5_route.odb,$(ROUTE_HASH))
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	echo $(ROUTE_HASH) > $@
+
+$(RESULTS)/6_final.odb.hash: $(RESULTS)/5_route.odb.hash $(call stale,$(RESULTS)/6_final.odb,$(FINAL_HASH))
+	$(ORFS) do-finish
+	echo $(FINAL_HASH) > $@
+
+$(RESULTS)/6_final.gds.hash: $(RESULTS)/6_final.odb.hash $(call stale,$(RESULTS)/6_final.gds,$(FINAL_HASH))
+	$(ORFS) do-gds
+	echo $(FINAL_HASH) > $@
+
+# Hand-off views
+# Each timing view is written in a session with one corner loaded, since with several the
+# fast view takes the slow corner's delays.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+
+handoff: $(HANDOFF)/ouray_mer.hash
+
+$(HANDOFF)/ouray_mer.hash: $(RESULTS)/6_final.gds.hash $(call stale,$(HANDOFF)/ouray_mer.gds,$(HANDOFF_HASH))
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/ouray_mer.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/ouray_mer.v
+	ODB=$(RESULTS)/6_final.odb OUT=$(HANDOFF) $(OPENROAD) flow/scripts/handoff_block.tcl
+	for corner in $(HANDOFF_CORNERS); do \
+		ODB=$(RESULTS)/6_final.odb OUT=$(HANDOFF) CORNER=$${corner%%:*} \
+		RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$${corner##*:}.calibre \
+		LIBERTY="$(PDK_LIBERTY)/sky130_fd_sc_hd__$${corner%%:*}.lib $(SRAM_LIBERTY)" \
+		$(OPENROAD) flow/scripts/handoff_corner.tcl || exit 1; \
+	done
+	for mode in func shift; do \
+		ODB=$(RESULTS)/6_final.odb OUT=$(HANDOFF) MODE=$$mode SPEF=$(HANDOFF)/ouray_mer_tt_025C_1v80.spef \
+		LIBERTY="$(PDK_LIBERTY)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBERTY)" \
+		$(OPENROAD) flow/scripts/handoff_mode.tcl || exit 1; \
+	done
+	echo $(HANDOFF_HASH) > $@
+
+# Sign-off
+# The whole run from a clean checkout: every result to GDS, sign-off and the project's
+# own checks (own-checks, from scripts/checks.mk). Each verdict is printed at the end.
+SIGNOFF = signoff run signoff/ouray_mer.toml -j $(NUM_CORES)
+
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds.hash
+	@rm -f $(BUILD)/signoff/verdicts.txt
+	-$(SIGNOFF) --out $(BUILD)/signoff/ouray_mer
+	@echo "signoff: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+		$(BUILD)/signoff/ouray_mer/report.json 2>/dev/null || echo 'no report')" >> $(BUILD)/signoff/verdicts.txt
+	@if $(MAKE) --no-print-directory own-checks; then echo "own-checks: PASS"; \
+		else echo "own-checks: FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
+	@if $(MAKE) --no-print-directory check-floorplan-final; then echo "check-floorplan (final): PASS"; \
+		else echo "check-floorplan (final): FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
+	@echo "== Verdicts"
+	@cat $(BUILD)/signoff/verdicts.txt
+	@grep -q '^signoff: SIGNOFF PASS$$' $(BUILD)/signoff/verdicts.txt
+	@! grep -q ': FAIL$$' $(BUILD)/signoff/verdicts.txt
+
+# Layout checks
+# CI runs the flow through global placement, held to its constraints and to the plan.
+.PHONY: ci-flow check-flow check-floorplan check-floorplan-final clean-flow
+
+ci-flow: $(RESULTS)/3_3_place_gp.odb.hash
 	$(MAKE) --no-print-directory check-flow check-floorplan
 
-check-flow: $(SRAM_VIEWS)
+check-flow: $(RESULTS)/1_2_yosys.v.hash
 	for mode in func shift; do \
 		ODB=$(RESULTS)/3_3_place_gp.odb SDC=constraints/$$mode.sdc LIBERTY="$(SLOW_LIBERTY)" \
 		$(OPENROAD) flow/scripts/flow_checks.tcl || exit 1; \
@@ -68,14 +170,21 @@ check-floorplan:
 	STAGE=place ODB=$(RESULTS)/3_3_place_gp.odb FLOW_CONFIG=flow/config.mk \
 	$(OPENROAD) scripts/check_floorplan.tcl
 
+check-floorplan-final: $(RESULTS)/6_final.odb.hash
+	STAGE=final ODB=$(RESULTS)/6_final.odb FLOW_CONFIG=flow/config.mk \
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Small picture of a database for runs/, e.g. make layout-picture ODB=... PNG=runs/routed.png
+layout-picture:
+	ODB=$(ODB) PNG=$(PNG) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+
 clean-flow:
-	rm -rf $(FLOW_WORK)
+	rm -rf $(FLOW_WORK) $(HANDOFF)
 
 # CI
 # The README's test command. Each step runs even if an earlier one failed, and the
 # last line counts them.
 CI_STEPS = model-test cases-check signoff-function ci-flow signoff-early
-SIGNOFF = signoff run signoff/ouray_mer.toml -j $(NUM_CORES)
 
 .PHONY: ci model-test cases-check signoff-function signoff-early bench
 
@@ -104,5 +213,5 @@ bench:
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-signoff-early: $(RESULTS)/3_3_place_gp.odb
+signoff-early: $(RESULTS)/3_3_place_gp.odb.hash
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early
