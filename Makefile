@@ -19,7 +19,7 @@ SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 SRAM_LIBERTY = $(foreach macro,$(SRAM_MACROS),$(FLOW_WORK)/views/$(macro).lib)
 PDK_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIBERTY = $(PDK_LIBERTY)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBERTY)
-FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,core_size.tcl floorplan_map.tcl pins.tcl \
+FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan_start.tcl core_size.tcl floorplan_map.tcl pins.tcl \
 	scan_replace.tcl macros.tcl tapcell.tcl pdn.tcl supply_pins.tcl)
 GLOBAL_PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl spares.tcl \
 	clock_tree.tcl scan_stitch.tcl)

@@ -40,7 +40,7 @@ export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 
 # Floorplan
 export CELL_UTILIZATION = 46
-export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/core_size.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_start.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
