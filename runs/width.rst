@@ -92,5 +92,7 @@ remainder-is-zero flops (see the record of the RTL timing fixes). On the RTL of
 
 Every width is above 38,000 cells. By the specification's rule (nearest 38,000 cells
 with a floor of at least 50 dB) the choice would be 14 bits, 7,261 cells over with a
-floor of 61.5 dB, against 10,654 over at 15 bits. The default (15) and the test
-vectors are unchanged here, pending that decision.
+floor of 61.5 dB, against 10,654 over at 15 bits. ``DATA_WIDTH`` is therefore 14
+from commit 6f6798f on, with the test vectors generated at 14 bits. All twelve bench
+runs pass there; the counters case then needs 33 symbols in one interval to stop a
+spectrum word at 2^32-1, since a clipped 14-bit tone adds only about 2^27 a symbol.
