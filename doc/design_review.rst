@@ -167,7 +167,9 @@ names the testbench runs that now cover them.
      - serious
      - The butterfly forms a remainder-is-zero bit per output part in stage 6
        and keeps it into stage 7.
-     - To come with the butterfly change.
+     - ``remainder_zero_7`` in 1_2_yosys.v and, kept through the floorplan's
+       dead-logic sweep by ``flow/scripts/floorplan_start.tcl``, in the layout;
+       the respin's trial ECO is still to come.
    * - 3
      - Either reset cleared both FIFO sides asynchronously. ``rst_demod_n``
        falling just before a ``clk_core`` edge changes the read pointer, the read
@@ -177,11 +179,14 @@ names the testbench runs that now cover them.
      - serious
      - Each reset acts asynchronously in its own domain only, and enters the
        other one through ``clear_sync`` as a synchronous clear. The pointer
-       synchronizers have three stages, one more than the clear's, and a side
-       moves no beat while its clear is seen (plan, section Clocks and resets).
+       synchronizers have four stages, two more than the clear's, the functional
+       SDC bounds each reset's path to its clear at 10 ns, and a side moves no
+       beat while its clear is seen (plan, section Clocks and resets).
      - Bench runs ``reset_core``, ``reset_demod`` and ``reset_both``, which check
        that every output changes only at an edge of its own clock or at its own
-       reset; ``numbers`` for a packet cut by ``rst_demod_n``.
+       reset; ``numbers`` for a packet cut by ``rst_demod_n``. The FIFO's
+       read-side signals inside the block are not asserted on, since the bench
+       sees only the ports.
    * - 4
      - The counters were sampled as trailer word 0 was loaded, about 1,540 words
        into the report, so saturations in the next symbol's FWD1 leaked into the
