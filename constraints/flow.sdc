@@ -4,9 +4,10 @@ source constraints/func.sdc
 
 # Scan controls free
 # Under case analysis scan_en and scan_mode get no buffer tree, and the shift paths no
-# hold repair, so the flow times them as inputs of the core clock. Sign-off's modes hold
-# them at 0 (func.sdc) and 1 (shift.sdc).
+# hold repair, so the flow lifts it. Both pins are static in each of sign-off's modes
+# (0 in func.sdc, 1 in shift.sdc), so no path from them is timed here: timed as inputs
+# of one clock they would meet the other clock's registers and outputs at edges 0.07 ns
+# apart, which no repair can meet.
 set scan_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_controls
-set_input_delay {*}$core_clock -max 5.333 $scan_controls
-set_input_delay {*}$core_clock -min 0.0 $scan_controls
+set_false_path -from $scan_controls
