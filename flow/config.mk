@@ -56,7 +56,9 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
-export PLACE_DENSITY_LB_ADDON = 0.20
+# With 0.20 the channels were 90 to 100% full after placement (80 bins of 100 um), and
+# the clock tree's gates and buffers could no longer be legalized there.
+export PLACE_DENSITY_LB_ADDON = 0.05
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
