@@ -1,5 +1,13 @@
 # Scan flops, and scan_en on the test enable of every clock gate from synthesis
 
+# The dead-logic sweep is over, so the remainder-is-zero flops that floorplan_start.tcl
+# kept are released: scan replacement and the clock tree refuse dont_touch cells.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_fft_butterfly/remainder_zero_7*} [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 scan_replace
 
 # Synthesis ties SCE low on the clock gates it infers from register enables. Each
