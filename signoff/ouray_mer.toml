@@ -18,16 +18,22 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # SRAM macros, with our own quiet simulation models
+# The layout is made with the flow's copy of each LEF, which gives every input pin a gate
+# area so that antenna repair protects the nets into it (flow/scripts/sram_views.tcl).
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # The SRAM address and mask pins carry a 0.04 ns slew limit in their Liberty that no
-# sky130hd cell meets; the SDC holds them to 0.5 ns instead
+# sky130hd cell meets. The flow's copy of the view holds them to 0.5 ns, the limit of the
+# macro's other inputs, and sign-off to the SDC's 1.5 ns, since OpenSTA takes no limit
+# on a pin.
 [[timing.macro_pin]]
 name = ["u_*/macro/addr0*", "u_*/macro/addr1*", "u_*/macro/wmask0*"]
 reason = "the OpenRAM view's 0.04 ns max_transition is below any cell's output slew"
