@@ -60,7 +60,10 @@ export MIN_CLK_ROUTING_LAYER = met3
 # the clock tree's gates and buffers could no longer be legalized there.
 export PLACE_DENSITY_LB_ADDON = 0.05
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability-driven placement read 70% of the routing tiles as overflowed, raised the
+# target density to 0.96 and packed the channels to 90% and more, where the clock tree's
+# cells could then not be legalized (run I1).
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
 

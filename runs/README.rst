@@ -82,8 +82,35 @@ routing, which no run has reached yet.
      - 
      - 
      - 48,654 cells at synthesis; 624,400
+   * - I1
+     - 26b7343, routability-driven placement
+     - placement (tree stopped, DPL-0036)
+     - -2.34
+     - -109.1
+     - 
+     - 
+     - 
+     - 45,473 cells at synthesis (14 bits)
+   * - I2
+     - 26b7343, no routability mode, stock tree
+     - global route (not converged)
+     - -0.083 after the tree
+     - -0.1
+     - +0.050 (fast, 950 buffers)
+     - 20,000+ tiles, 44,000 (37,000 over macros)
+     - 
+     - 2,826,336 with macros
+   * - I3
+     - as I2, 36% utilization
+     - global route (not converged)
+     - -0.194 after the tree
+     - -0.5
+     - +0.050 (fast)
+     - 12,575 tiles, 89,000 (86,000 over macros)
+     - 
+     - 2,830,988 with macros
 
-P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
+I1 to I3 are recorded in routing.rst, with the picture ``clock_tree_i2.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack
 of any clock at the fast corner, from an OpenSTA session on the placed database with
