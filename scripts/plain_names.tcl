@@ -1,5 +1,6 @@
-# Instance and net names without dividers or brackets
-# OpenSTA's SAIF reader takes no '/' in a name, even escaped, so the netlist that is
+# Instance and net names without dividers, brackets or punctuation
+# OpenSTA's SAIF reader takes no '/' (nor ':' or '$', which Yosys leaves in the names of
+# function results) in a name, even escaped, so the netlist that is
 # simulated and the database that is timed both get these names. Port nets keep theirs.
 set plain_block [ord::get_db_block]
 set plain_objects [$plain_block getInsts]
@@ -10,7 +11,7 @@ foreach net [$plain_block getNets] {
 }
 foreach object $plain_objects {
     set name [$object getName]
-    set plain [string map {/ __ \\[ _ \\] _ . _} $name]
+    set plain [string map {/ __ \\[ _ \\] _ . _ : _ \$ _} $name]
     if {$plain ne $name && ![$object rename $plain]} {
         puts "plain_names: cannot rename $name to $plain"
         exit 1

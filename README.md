@@ -7,57 +7,70 @@ pilots), rebuilds the ideal symbol, splits the error into a smoothed phase-noise
 and an additive residue, and accumulates the power spectrum of both per subcarrier.
 Every few symbols it sends a report with both spectra, the last symbol's decisions and
 a trailer of counters. It is one flat level, `ouray_mer`, in sky130hd at 75 MHz with
-nine OpenRAM macros, about 38,000 standard cells at `DATA_WIDTH` = 15.
+nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,473 cells at synthesis).
 
-![Placed layout, run P3: nine SRAMs in three columns, logic in the channels](runs/placed.png)
+![Run I2 after the clock tree: nine SRAMs in three columns, logic in the channels](runs/clock_tree_i2.png)
 
-The picture is run P3 after detailed placement (runs/placement.rst).
+The picture is run I2 after the clock tree (runs/routing.rst).
 
 ## Targets and results
 
-Figures come from the commits named; runs are described in `runs/`.
+Figures come from the runs and commits named; runs are described in `runs/`. Runs I2
+and I3 used the stock clock tree builder, not the project's tree script.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | WNS -1.28 ns, TNS -42.2 ns at detailed placement | run P3, RTL d6830c2, flow 0f8fd87 |
-| hold (fast corner) | 50 ps margin | +0.40 ns at placement, ideal clocks | run P3 |
-| cycles per symbol | at most 12,000 | 10,662 | bench run `workload`, d6830c2 |
-| datapath width | 14 to 16 | 15 | runs/width.rst |
-| size | about 38,000 cells | 37,834 at the first synthesis; 54,915 with the present synthesis settings | runs/width.rst, run P3 |
-| measurement floor (plan) | at least 50 dB | 67.1 dB at 15 bits | `model/gen_cases.py --floor` |
-| starting utilization | 46% | 45.9% at floorplan; core 2,076 x 1,553 um | run P3 |
-| aspect ratio | at most 1.4 | 1.34 | run P3 |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | -0.083 ns on one endpoint after the tree and repair (placement parasitics) | run I2, 26b7343 |
+| hold (fast corner) | 50 ps margin | met with 0.05 ns margin after 950 hold buffers | run I2 |
+| cycles per symbol | at most 12,000 | 10,669 | bench run `workload`, 987585f |
+| datapath width | 14 to 16 | 14, the width nearest 38,000 cells | runs/width.rst |
+| size | about 38,000 cells | 45,261 at synthesis at 14 bits (48,654 at 15, 52,295 at 16) | runs/width.rst |
+| measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | `model/gen_cases.py --floor` |
+| starting utilization | 46% | 45.9% at floorplan; core 2,080 x 1,559 um | run I2 |
+| aspect ratio | at most 1.4 | 1.33 | run I2 |
 | signal layers | met1 to met4 | flow limits routing to met4 | flow/config.mk |
-| insertion delay, skew at ss | 3.5 ns, 0.7 ns | not measured: no clock tree yet | |
-| static IR drop | 2% per rail | not measured: no routed grid analysis yet | |
-| idle standard-cell power | at most 15% of full load | not measured | |
-| flops behind clock gates | at least 90% | not measured by a script yet | |
-| spares | 3% of cell area, every type per 150 um square | not placed yet | |
-| bench, coverage, mutants | sign-off bars | pass (lines 99.0%, branches 97.1%) | `make ci`, 0f8fd87 |
+| routing | no overflow, no DRC | **global routing does not converge** (overflow over the macros) | runs I2, I3 |
+| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 5.76 ns, 3.33 ns**; clk_demod 3.08 ns, 0.62 ns | run I2, `make clock-tree` |
+| region density (plan) | at most 51% | 46.7% west, **55.1% centre**, 50.5% east | run I2, `make density` |
+| static IR drop | 2% per rail | not measured: no routed database | |
+| idle standard-cell power | at most 15% of full load | 2.1% at placement with ideal clocks | placement of 9be35af, `make idle-power` |
+| flops behind clock gates | at least 90% | 99.9% of 7,166 flops | run I2, `make gated-flops` |
+| spares | 3% of cell area, every type per 150 um square | 4.12%; **100 of 106 squares** have every type | run I2, `make spares` |
+| scan chains | nine, each shifting | all nine shift in simulation | run I2 with 987585f's renaming, `make scan-shift` |
+| no unknown control output after reset | none | 0 X samples in 544, RTL and netlist | `make x-reset x-reset-netlist` |
+| bench, coverage, mutants | sign-off bars | pass: lines 99.1%, branches 98.3%, mutants 93% (control 85%) | `signoff run --only ...,coverage,mutants`, 6f6798f |
 
 ## Status
 
-The block is **not signed off**. The RTL, the specification, the reference model, the
-testbench (eleven runs, all passing) and the layout flow through detailed placement
-are in place. Open:
+The block is **not signed off**, and no run has reached detailed routing, so there is
+no GDS and no whole sign-off run yet. The RTL (all review cases built), the
+specification, the reference model, the testbench (twelve runs, all passing) and the
+layout flow through the clock tree are in place. Open:
 
-- Setup timing misses by 1.28 ns at placement (the issue's placement target was
-  -0.67 ns). The remaining paths are RTL depth in the separator's divider and the
-  butterfly's partial products; runs/placement.rst gives the cause and the next fix.
-- The Booth mapping that brought timing from -3.38 to -1.28 ns raised the count to
-  54,915 cells; the width is to be reviewed against the count of the settings that
-  close timing.
-- Clock tree, routing, GDS, the hand-off views, the whole sign-off run (every item in
-  `signoff/pending`), the project's own scripts for scan shift, four-state start,
-  clock gating, idle power and spares, and the respin are still to come.
-- The early check leaves the functional delays on the scan ports open: the
-  specification budgets those ports in shift mode only, so no limit covers the
-  functional SDC's delays on them (`signoff/pending`, rows `early/`).
-- Six surviving mutants are explained as invisible at the ports (a power-only
-  clock-gate change, flops whose reset value is never used, and reads that no output
-  uses). One of them shows that the hold of FWD2's last stage for the report's
-  spectra can never act, since EQS already waits for the decision words that the
-  report reads after the spectra; the RTL keeps it for now.
+- Global routing does not converge (runs/routing.rst). The SRAMs block met1 to met4
+  over their whole area and met5 carries power, so every signal passes through the
+  channels; the router lays nets that cross the middle row of macros straight over
+  them. Wider channels (36% utilization, run I3) cut the channel overflow but not
+  this. The next step is in the floorplan and the RTL: the two long buses pipelined
+  through registers in the strips, as the plan intends, and pins at the channel mouths.
+- The stock clock tree misses the insertion delay and skew targets. The project's
+  own tree script (`flow/scripts/cts_prepare.tcl`, `cts_finish.tcl`) builds the
+  plan's structure but could not yet be legalized in full channels.
+- The centre region is over the plan's 51%, and six squares of 150 um lack some spare
+  types.
+- Setup misses by 0.083 ns after the tree on one endpoint; routed parasitics are not
+  known yet.
+- RTL freeze is not declared, since routing calls for the bus pipelines above.
+- The respin (round-half-even and the overload flag) is not started. Its stage-7
+  remainder-is-zero bits are in the layout. The overload flag needs low bits of Z and
+  an unclamped slicer index that the base revision does not keep, more than the
+  requirement's 15 gates; this must be settled before the spare groups are final.
+- Five mutants survive (`signoff run --only mutants`): a clock-gate test pin that
+  changes power only, a pointer synchronizer stage whose reset is never needed, two
+  SRAM reads that no output uses, and the slicer's `valid_3` stuck at 1 in the logic
+  of its tag register, which still needs a test that shows it.
+- The bench checks the case of a reset crossing into the other domain at the ports
+  only; the FIFO's read side inside the block has no assertion.
 
 ## Layout of the repository
 
@@ -69,7 +82,7 @@ are in place. Open:
 | `tests/cases/` | test vectors written by `model/gen_cases.py` (generated, do not edit) |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the files they share |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
-| `scripts/` | the project's own checks (floorplan and scan targets) |
+| `scripts/` | the project's own checks (floorplan, density, scan shift, four-state start, clock gating, clock tree, idle power, spares), make include `checks.mk` |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review |
 | `runs/` | table of layout runs, a record of each run that decided something, pictures |
@@ -88,8 +101,13 @@ CI runs `bash .ci/run`, which installs the Python packages and runs
     make ci
 
 That is the model's tests, a check that the committed test vectors equal the
-generator's output, `signoff run signoff/ouray_mer.toml --only lock,design,bench,mutants`
-(coverage too), the flow through global placement with its constraint checks,
-`signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`.
-The flow stops after detailed placement (`make place`), so there is no `make signoff`
-yet: the whole sign-off run needs the routed layout and GDS, which come next.
+generator's output, `signoff run signoff/ouray_mer.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement with its
+constraint checks and `scripts/check_floorplan.tcl`, and `signoff run --early` on the
+placed database.
+
+`make signoff` rebuilds the layout to GDS from a clean checkout, runs
+`signoff run signoff/ouray_mer.toml` whole and then the project's own checks
+(`make own-checks`: `x-reset`, `gated-flops`, `density`, `scan-shift`, `idle-power`,
+`clock-tree`, `spares`), and prints each verdict. It runs outside CI and today stops
+at global routing.
