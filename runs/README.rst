@@ -109,8 +109,18 @@ routing, which no run has reached yet.
      - 12,575 tiles, 89,000 (86,000 over macros)
      - 
      - 2,830,988 with macros
+   * - I4
+     - 987585f, the project's clock tree
+     - clock tree
+     - -2.18 after the tree (root gate enables)
+     - -29.5
+     - +0.051 (fast, 322 buffers)
+     - 
+     - 
+     - 2,835,594 with macros
 
-I1 to I3 are recorded in routing.rst, with the picture ``clock_tree_i2.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
+I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
+``clock_tree_i4.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack
 of any clock at the fast corner, from an OpenSTA session on the placed database with

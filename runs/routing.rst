@@ -73,6 +73,35 @@ skew. Global routing again did not converge: overflow in the channels fell from
 10,000 to 3,200, but 11,000 tiles over macros still carried 86,000, most of it across
 the twiddle macro in the middle of the centre column.
 
+I4: the project's clock tree
+----------------------------
+
+I4 is the committed flow of 987585f: placement as in I2 (no routability mode) and the
+project's tree script (root gates at the clock pins with trunks, fine gates split to
+drive their flops directly, branches balanced with delay cells). With the channels no
+longer packed, its cells were legalized, and the tree came much closer to the plan::
+
+    clock_tree: clk_core   6542 sinks, insertion delay 4.407 ns (limit 3.5), skew 1.765 ns (limit 0.7)
+    clock_tree: clk_demod   642 sinks, insertion delay 2.029 ns (limit 3.5), skew 0.545 ns (limit 0.7)
+
+Hold was met after 322 buffers, but setup now failed at the root clock gates::
+
+    Startpoint: u_power_acc/valid_1$_DFF_PN0_
+    Endpoint: u_cg_res_out/gate_cell
+       5.13    5.13   clock network delay (propagated)
+       0.31   14.89 v u_cg_res_out/gate_cell/GATE (sky130_fd_sc_hd__sdlclkp_4)
+       0.42   13.75   clock network delay (propagated)
+              -2.18   slack (VIOLATED)
+
+A root gate stands beside the clock pin and sees the clock 0.4 ns after it, while the
+registers whose state wakes it see it 5 ns after, so every enable path loses the whole
+tree (-2.18 ns into ``u_cg_res_out``, a similar path into ``u_cg_chn_ingest``). The
+stock tree of I2 hid this by clocking the gates late. The fix belongs in the RTL: each
+root gate's enable registered on the free clock next to the gate, one cycle ahead of
+the unit's work, so the path starts from a register that is clocked early too.
+``clock_tree_i4.png`` is this database. Global routing was not run on it, since its
+placement is that of I2.
+
 What follows
 ------------
 
@@ -85,5 +114,6 @@ the plan intends but the RTL does not yet do, the sample pins moved into the mou
 channels instead of beside the macros, and a placement that keeps the centre column's
 channels below the density at which the router still finds a detour. The 46%
 utilization of the specification stays the target; I3's 36% was a probe, not a
-proposal. No run has reached detailed routing, so there is no DRC, antenna, GDS or
+proposal. The root-gate enables of I4 need the RTL change above before the tree can meet
+timing. No run has reached detailed routing, so there is no DRC, antenna, GDS or
 whole sign-off figure yet.

@@ -9,19 +9,20 @@ Every few symbols it sends a report with both spectra, the last symbol's decisio
 a trailer of counters. It is one flat level, `ouray_mer`, in sky130hd at 75 MHz with
 nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,473 cells at synthesis).
 
-![Run I2 after the clock tree: nine SRAMs in three columns, logic in the channels](runs/clock_tree_i2.png)
+![Run I4 after the clock tree: nine SRAMs in three columns, logic in the channels](runs/clock_tree_i4.png)
 
-The picture is run I2 after the clock tree (runs/routing.rst).
+The picture is run I4 after the clock tree (runs/routing.rst).
 
 ## Targets and results
 
-Figures come from the runs and commits named; runs are described in `runs/`. Runs I2
-and I3 used the stock clock tree builder, not the project's tree script.
+Figures come from the runs and commits named; runs are described in `runs/`. Run I4 is
+the committed flow with the project's clock tree script; runs I2 and I3 used the stock
+tree builder on the same placement.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | -0.083 ns on one endpoint after the tree and repair (placement parasitics) | run I2, 26b7343 |
-| hold (fast corner) | 50 ps margin | met with 0.05 ns margin after 950 hold buffers | run I2 |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **-2.18 ns** after the project's tree (root-gate enables), placement parasitics; -0.083 ns with the stock tree | run I4, 987585f; run I2 |
+| hold (fast corner) | 50 ps margin | met with 0.05 ns margin after 322 hold buffers | run I4 |
 | cycles per symbol | at most 12,000 | 10,669 | bench run `workload`, 987585f |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | runs/width.rst |
 | size | about 38,000 cells | 45,261 at synthesis at 14 bits (48,654 at 15, 52,295 at 16) | runs/width.rst |
@@ -30,7 +31,7 @@ and I3 used the stock clock tree builder, not the project's tree script.
 | aspect ratio | at most 1.4 | 1.33 | run I2 |
 | signal layers | met1 to met4 | flow limits routing to met4 | flow/config.mk |
 | routing | no overflow, no DRC | **global routing does not converge** (overflow over the macros) | runs I2, I3 |
-| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 5.76 ns, 3.33 ns**; clk_demod 3.08 ns, 0.62 ns | run I2, `make clock-tree` |
+| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.41 ns, 1.77 ns**; clk_demod 2.03 ns, 0.55 ns | run I4, `make clock-tree` |
 | region density (plan) | at most 51% | 46.7% west, **55.1% centre**, 50.5% east | run I2, `make density` |
 | static IR drop | 2% per rail | not measured: no routed database | |
 | idle standard-cell power | at most 15% of full load | 2.1% at placement with ideal clocks | placement of 9be35af, `make idle-power` |
@@ -53,14 +54,16 @@ layout flow through the clock tree are in place. Open:
   them. Wider channels (36% utilization, run I3) cut the channel overflow but not
   this. The next step is in the floorplan and the RTL: the two long buses pipelined
   through registers in the strips, as the plan intends, and pins at the channel mouths.
-- The stock clock tree misses the insertion delay and skew targets. The project's
-  own tree script (`flow/scripts/cts_prepare.tcl`, `cts_finish.tcl`) builds the
-  plan's structure but could not yet be legalized in full channels.
+- The project's clock tree (run I4) misses the insertion delay and skew targets on
+  clk_core (4.41 and 1.77 ns), and its root gates, which see the clock 5 ns before
+  the registers that wake them, fail setup on their enables by up to 2.18 ns. The fix
+  is in the RTL: each root gate's enable registered on the free clock beside the gate.
 - The centre region is over the plan's 51%, and six squares of 150 um lack some spare
   types.
-- Setup misses by 0.083 ns after the tree on one endpoint; routed parasitics are not
-  known yet.
-- RTL freeze is not declared, since routing calls for the bus pipelines above.
+- Apart from the root-gate enables, setup after the tree misses by at most 0.2 ns
+  (runs I2, I3); routed parasitics are not known yet.
+- RTL freeze is not declared, since routing and the clock tree call for the RTL changes
+  above.
 - The respin (round-half-even and the overload flag) is not started. Its stage-7
   remainder-is-zero bits are in the layout. The overload flag needs low bits of Z and
   an unclamped slicer index that the base revision does not keep, more than the
