@@ -414,8 +414,9 @@ scan twin and without taps, fill, tree or repair buffers, over the core less the
 macros. The flow sizes the core from it (``flow/scripts/core_size.tcl``): the gaps
 between the macros keep the ratio 30 (side margins) to 80 (vertical channels)
 across and 40 (strips) to 105 (horizontal channels) down, and are scaled until the
-free area is the cell area over 0.46. With 433,456 um2 of cells at 15 bits and
-2,279,368 um2 of macros, the core is 2,076 by 1,553 um (aspect 1.34) at 45.9%. No
+free area is the cell area over 0.46. With 442,048 um2 of cells at 14 bits and
+2,279,368 um2 of macros, the core is 2,080 by 1,559 um (aspect 1.33) at 45.9% (run
+I4). No
 channel may be narrower than 60 um; the core then grows instead and the utilization
 falls below 46%.
 
