@@ -102,6 +102,11 @@ the unit's work, so the path starts from a register that is clocked early too.
 ``clock_tree_i4.png`` is this database. Global routing was not run on it, since its
 placement is that of I2.
 
+In I2 to I4 the spare gates had no supply connections: ``global_connect`` skips
+dont_touch cells (ODB-0383), which the flow's check of the placed database showed as
+8,040 supply pins on no net. The flow now joins them before the scan stitch; no run
+after that fix has been made.
+
 What follows
 ------------
 
