@@ -94,8 +94,10 @@ met5 above the block belongs to power.
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners, netlist,
-SPEF and the SDC of each mode) are written from the routed layout, which the flow does
-not reach yet; until then the layout stops after placement. The SRAM macros' Liberty
+``make handoff`` writes the hand-off views (GDS, LEF, Liberty at the slow, typical and
+fast corners, netlist, SPEF and the SDC of each mode) into ``build/handoff`` from the
+final database, each timing view in an OpenROAD session with one corner loaded. No
+run has reached the final database yet, since global routing does not converge (Runs
+page, routing record), so none of these views has been written or checked. The SRAM macros' Liberty
 is a typical view only, so timing figures that rest on it are estimates, and the SDC
 holds them with a 10% derate.
