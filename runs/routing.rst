@@ -110,6 +110,10 @@ after that fix has been made.
 What follows
 ------------
 
+A probe of the global router alone on the tree databases of I2 and I3, with 100
+congestion iterations instead of 30, still had overflow after 250 and 300 rounds of
+extra iterations (about 80 minutes) and was stopped.
+
 Wider channels alone do not route this floorplan: the nets that cross the middle row
 of macros have no track over them, and the router lays them across the macro when the
 channels beside it are near capacity. The next run needs a floorplan and a placement
