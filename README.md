@@ -71,7 +71,10 @@ layout flow through the clock tree are in place. Open:
 - Five mutants survive (`signoff run --only mutants`): a clock-gate test pin that
   changes power only, a pointer synchronizer stage whose reset is never needed, two
   SRAM reads that no output uses, and the slicer's `valid_3` stuck at 1 in the logic
-  of its tag register, which still needs a test that shows it.
+  of its tag register. The last one cannot show at a port: the tag is read only one
+  cycle after `valid_3`, at whose edge it is loaded anyway. A Yosys induction run on
+  `eq_slicer` alone proved the mutant equal to the design (and found a counterexample
+  for a mutant that does show); those scripts are not in the repository.
 - The bench checks the case of a reset crossing into the other domain at the ports
   only; the FIFO's read side inside the block has no assertion.
 
