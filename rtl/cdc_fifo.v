@@ -19,6 +19,7 @@ module cdc_fifo #(
     input  wire             rd_rst_n,
     input  wire             rd_clear,
     output wire             rd_valid,
+    output wire             rd_valid_next,
     input  wire             rd_ready,
     output wire [WIDTH-1:0] rd_data,
     output wire             rd_clock_enable
@@ -31,6 +32,7 @@ module cdc_fifo #(
     reg  [ADDR:0]    write_binary;
     reg  [ADDR:0]    write_gray;
     reg              write_open;
+    reg              write_draining;
     wire [ADDR:0]    write_binary_next;
     wire [ADDR:0]    read_gray_seen;
     wire             full;
@@ -38,7 +40,10 @@ module cdc_fifo #(
 
     reg  [ADDR:0]    read_binary;
     reg  [ADDR:0]    read_gray;
+    reg              readable;
+    reg              read_tracking;
     wire [ADDR:0]    read_binary_next;
+    wire [ADDR:0]    read_gray_next;
     wire [ADDR:0]    write_gray_seen;
     wire             full_seen_by_reader;
     wire             pop;
@@ -95,7 +100,6 @@ module cdc_fifo #(
         .q     (write_gray_seen)
     );
 
-    assign rd_valid = (read_gray != write_gray_seen) & ~rd_clear;
     assign pop = rd_valid & rd_ready;
     assign read_binary_next = read_binary + 1'b1;
     assign rd_data = storage[read_binary[ADDR-1:0]];
@@ -113,6 +117,23 @@ module cdc_fifo #(
         end
     end
 
+    // read valid from a flop
+    // A word shows one cycle after the synchronized write pointer does, so the
+    // parser can see rd_valid a cycle ahead in rd_valid_next and wake its clock
+    // from a register. The word is older than the pointer, so it has settled.
+    assign read_gray_next = rd_clear ? {(ADDR + 1){1'b0}}
+                          : (pop ? read_binary_next ^ (read_binary_next >> 1) : read_gray);
+    assign rd_valid_next = read_gray_next != write_gray_seen;
+    assign rd_valid = readable & ~rd_clear;
+
+    always @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            readable <= 1'b0;
+        end else begin
+            readable <= rd_valid_next;
+        end
+    end
+
     // root gate enables
     // The write side stops only when it sees the FIFO empty, and then the reader
     // has nothing to take, so the read pointer cannot move until a push, which
@@ -121,8 +142,34 @@ module cdc_fifo #(
     // and then the writer cannot push until a pop, which opens the gate through
     // rd_ready. Each side's clear opens its gate, because the other side's reset
     // can move a pointer while this side's clock is stopped.
+    //
+    // Both gates stand at the clock pins, ahead of the whole tree, so each enable is
+    // an OR of flops and of wr_valid. write_draining is high in every cycle that
+    // follows a push or a cycle with the FIFO not empty for the writer, which
+    // covers every cycle in which the writer sees it not empty. read_tracking does
+    // the same for the reader's view of a FIFO that is not full: that view changes
+    // only at a pop or a clear, since the write pointer cannot pass a full FIFO.
+    // wr_valid and rd_ready are supersets of a push and a pop, and the extra cycles
+    // they open move nothing but the synchronizers.
     assign full_seen_by_reader = write_gray_seen == {~read_gray[ADDR:ADDR-1], read_gray[ADDR-2:0]};
-    assign wr_clock_enable = ~write_open | push | (write_gray != read_gray_seen) | wr_clear;
-    assign rd_clock_enable = pop | ~full_seen_by_reader | rd_clear;
+
+    always @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            write_draining <= 1'b0;
+        end else begin
+            write_draining <= push | (write_gray != read_gray_seen);
+        end
+    end
+
+    always @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            read_tracking <= 1'b1;
+        end else begin
+            read_tracking <= ~full_seen_by_reader | pop | rd_clear;
+        end
+    end
+
+    assign wr_clock_enable = wr_valid | write_draining | ~write_open | wr_clear;
+    assign rd_clock_enable = read_tracking | rd_ready | rd_clear;
 
 endmodule

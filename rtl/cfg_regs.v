@@ -41,6 +41,7 @@ module cfg_regs (
     reg  [9:0]  beat_count;
     reg  [9:0]  table_size;
     reg         apply;
+    reg         follow_up;
     reg  [7:0]  written;
 
     reg  [8:0]  shadow_fwd1;
@@ -233,11 +234,18 @@ module cfg_regs (
         end
     end
 
-    assign clock_enable = cfg_valid
-                        | cfg_abort
-                        | twd_wr_en
-                        | cls_wr_en
-                        | drop
-                        | apply;
+    // root gate enable
+    // The gate stands at the clock pin, ahead of the whole tree, so its enable is an
+    // OR of three flops. twd_wr_en, cls_wr_en, drop and apply are set only in the
+    // cycle after a beat or an abort, which follow_up covers.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            follow_up <= 1'b0;
+        end else begin
+            follow_up <= cfg_valid | cfg_abort;
+        end
+    end
+
+    assign clock_enable = cfg_valid | cfg_abort | follow_up;
 
 endmodule

@@ -75,6 +75,7 @@ module ouray_mer #(
     wire        fifo_wr_clock_enable;
     wire        fifo_rd_clock_enable;
     wire        fifo_valid;
+    wire        fifo_valid_next;
     wire        fifo_ready;
     wire [37:0] fifo_data;
 
@@ -416,6 +417,7 @@ module ouray_mer #(
         .rd_rst_n        (core_rst_n),
         .rd_clear        (fifo_core_clear),
         .rd_valid        (fifo_valid),
+        .rd_valid_next   (fifo_valid_next),
         .rd_ready        (fifo_ready),
         .rd_data         (fifo_data),
         .rd_clock_enable (fifo_rd_clock_enable)
@@ -425,9 +427,11 @@ module ouray_mer #(
         .W (W)
     ) u_smp_ingest (
         .clk             (clk_smp_ingest),
+        .free_clk        (clk_core),
         .rst_n           (core_rst_n),
         .fifo_clear      (fifo_core_clear),
         .fifo_valid      (fifo_valid),
+        .fifo_valid_next (fifo_valid_next),
         .fifo_data       (fifo_data),
         .fifo_ready      (fifo_ready),
         .rx_wr_en        (rx_wr_en),

@@ -8,11 +8,13 @@ module smp_ingest #(
     parameter W = 16
 ) (
     input  wire        clk,
+    input  wire        free_clk,
     input  wire        rst_n,
     input  wire        fifo_clear,
     input  wire        fifo_valid,
+    input  wire        fifo_valid_next,
     input  wire [37:0] fifo_data,
-    output wire        fifo_ready,
+    output reg         fifo_ready,
     output reg         rx_wr_en,
     output reg  [8:0]  rx_wr_addr,
     output reg  [31:0] rx_wr_data,
@@ -26,7 +28,7 @@ module smp_ingest #(
     output reg         cfg_last,
     output reg  [31:0] cfg_data,
     output reg         cfg_abort,
-    output wire        cfg_busy,
+    output reg         cfg_busy,
     output reg         drop,
     output wire        clock_enable
 );
@@ -40,6 +42,8 @@ module smp_ingest #(
 
     reg  [1:0]  mode;
     reg  [1:0]  mode_next;
+    reg  [1:0]  mode_after;
+    reg         awake;
     reg  [8:0]  beat_count;
     reg  [4:0]  packet_user;
 
@@ -51,9 +55,9 @@ module smp_ingest #(
     wire signed [15:0] real_kept;
     wire signed [15:0] imag_kept;
 
-    wire        in_packet;
     wire        handover;
     wire        first_ok;
+    wire        ready_next;
     wire        move;
     wire        same_user;
     wire        last_slot;
@@ -76,13 +80,22 @@ module smp_ingest #(
     // first beat admission
     // A first beat also waits one cycle behind symbol_accepted or a configuration
     // beat, because seq_idle, rx_free and tables_loaded only reflect those one
-    // edge later.
-    assign in_packet = (mode == SAMPLE) | (mode == CONFIG);
+    // edge later. fifo_ready is a flop, since it opens the FIFO's read gate, so a
+    // first beat is taken one cycle after first_ok, if no beat moved in between.
+    // first_ok still holds then, because a head at rest can lose it only through
+    // handover, which follows a move.
     assign handover = symbol_accepted | cfg_valid;
     assign first_ok = ~handover & (head_config ? seq_idle : (rx_free | ~tables_loaded));
-
-    assign fifo_ready = (mode != IDLE) | first_ok;
     assign move = fifo_valid & fifo_ready;
+    assign ready_next = (mode_after != IDLE) | (~move & fifo_valid & first_ok);
+
+    always @(posedge free_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_ready <= 1'b1;
+        end else begin
+            fifo_ready <= ready_next;
+        end
+    end
 
     // beat classes
     // Every later beat must carry the tuser of the first, symbol number included.
@@ -106,6 +119,16 @@ module smp_ingest #(
             mode_next = SAMPLE;
         end else begin
             mode_next = DISCARD;
+        end
+    end
+
+    always @(*) begin
+        if (fifo_clear) begin
+            mode_after = DISCARD;
+        end else if (move) begin
+            mode_after = mode_next;
+        end else begin
+            mode_after = mode;
         end
     end
 
@@ -184,15 +207,33 @@ module smp_ingest #(
         end
     end
 
-    assign cfg_busy = (mode == CONFIG) | cfg_valid;
+    // (mode == CONFIG) | cfg_valid, registered
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_busy <= 1'b0;
+        end else begin
+            cfg_busy <= (mode_after == CONFIG) | (move & config_beat);
+        end
+    end
 
-    assign clock_enable = move
-                        | in_packet
-                        | fifo_clear
-                        | rx_wr_en
-                        | symbol_accepted
-                        | cfg_valid
-                        | cfg_abort
-                        | drop;
+    // root gate enable
+    // The gate stands at the clock pin, ahead of the whole tree, so its enable is
+    // awake, a flop on the free clock, and the clear. awake is set for every cycle
+    // that can move a beat (fifo_ready with rd_valid, both known a cycle ahead),
+    // for every cycle in a packet, and for the cycle after a move or a clear, in
+    // which rx_wr_en, symbol_accepted, cfg_valid, cfg_abort and drop fall again.
+    always @(posedge free_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            awake <= 1'b0;
+        end else begin
+            awake <= move
+                   | fifo_clear
+                   | (mode_after == SAMPLE)
+                   | (mode_after == CONFIG)
+                   | (ready_next & fifo_valid_next);
+        end
+    end
+
+    assign clock_enable = awake | fifo_clear;
 
 endmodule
