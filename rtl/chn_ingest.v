@@ -97,10 +97,13 @@ module chn_ingest (
         end
     end
 
+    // root gate enable
+    // The gate stands at the clock pin, ahead of the whole tree, so its inputs are
+    // flops and s_chn_tvalid. est_release comes from a flop in the sequencer, and
+    // drop is set only together with chn_wr_en.
     assign clock_enable = move
                         | waking
                         | est_release
-                        | chn_wr_en
-                        | drop;
+                        | chn_wr_en;
 
 endmodule

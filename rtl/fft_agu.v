@@ -14,13 +14,13 @@ module fft_agu #(
     input  wire         inverse,
     input  wire         rx_source,
     input  wire         accumulate,
-    input  wire         hold_last,
     input  wire [8:0]   schedule,
     output wire         done,
     output wire         rx_read_done,
     output wire         clock_enable,
+    output reg          running,
 
-    output wire         rx_rd_en,
+    output reg          rx_rd_en,
     output wire [8:0]   rx_rd_addr0,
     output wire [8:0]   rx_rd_addr1,
     output wire         bank_rd_en,
@@ -41,6 +41,7 @@ module fft_agu #(
     output wire [W-1:0] bfly_b_im,
     output wire [7:0]   bfly_in_tag,
 
+    input  wire         bfly_out_valid_next,
     input  wire         bfly_out_valid,
     input  wire [W-1:0] bfly_x0_re,
     input  wire [W-1:0] bfly_x0_im,
@@ -52,13 +53,12 @@ module fft_agu #(
     output wire [7:0]   bank1_wr_addr,
     output wire [31:0]  bank0_wr_data,
     output wire [31:0]  bank1_wr_data,
-    output wire         acc_valid
+    output reg          acc_valid
 );
 
     localparam IDLE = 2'd0;
     localparam ISSUE = 2'd1;
     localparam DRAIN = 2'd2;
-    localparam WAIT = 2'd3;
 
     reg  [1:0] state;
     reg  [3:0] stage;
@@ -99,13 +99,8 @@ module fft_agu #(
                             state <= IDLE;
                         end else begin
                             stage <= stage + 4'd1;
-                            state <= (stage == 4'd7) & hold_last ? WAIT : ISSUE;
+                            state <= ISSUE;
                         end
-                    end
-                end
-                WAIT: begin
-                    if (!hold_last) begin
-                        state <= ISSUE;
                     end
                 end
                 default: begin
@@ -118,12 +113,18 @@ module fft_agu #(
     assign done = (state == DRAIN) & stage_end & last_stage;
     assign rx_read_done = (state == DRAIN) & stage_end & rx_stage;
 
-    // The clock may stop while a pass waits for the report, since the pipeline is
-    // empty then and only hold_last can move it on.
-    assign clock_enable = start
-                        | (state == ISSUE)
-                        | (state == DRAIN)
-                        | ((state == WAIT) & ~hold_last);
+    // root gate enable
+    // running is state != IDLE as a flop, and start comes from a flop in the
+    // sequencer, so the gate at the clock pin is fed by an OR of two flops.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+        end else begin
+            running <= start | issuing | ((state == DRAIN) & ~done);
+        end
+    end
+
+    assign clock_enable = start | running;
 
     // cycle 0: reads
     // Word i0 of butterfly b is b with a zero inserted at bit p, and i1 has a one
@@ -135,7 +136,15 @@ module fft_agu #(
                                      butterfly[4], butterfly[5], butterfly[6], butterfly[7]};
     wire [7:0] twiddle_index = butterfly << twiddle_shift;
 
-    assign rx_rd_en = issuing & rx_stage;
+    // issuing & rx_stage as a flop, for the east memories' gate
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rx_rd_en <= 1'b0;
+        end else begin
+            rx_rd_en <= rx_source & (start | (issuing & (stage == 4'd0) & ~(&butterfly)));
+        end
+    end
+
     assign rx_rd_addr0 = {1'b0, butterfly_reversed};
     assign rx_rd_addr1 = {1'b1, butterfly_reversed};
     assign bank_rd_en = issuing & ~rx_stage;
@@ -209,6 +218,15 @@ module fft_agu #(
     assign bank1_wr_data = result_swap ? result0 : result1;
 
     // the last stage of FWD2 and FWD3 also feeds the accumulator
-    assign acc_valid = bfly_out_valid & last_stage & accumulate;
+    // acc_valid is bfly_out_valid & last_stage & accumulate, registered a cycle
+    // ahead for the accumulator's root gate. Neither of the last two changes
+    // between a result and the one before it.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_valid <= 1'b0;
+        end else begin
+            acc_valid <= bfly_out_valid_next & last_stage & accumulate;
+        end
+    end
 
 endmodule

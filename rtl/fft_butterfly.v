@@ -20,6 +20,7 @@ module fft_butterfly #(
     input  wire [15:0]    w_re,
     input  wire [15:0]    w_im,
     input  wire [TAG-1:0] in_tag,
+    output wire           out_valid_next,
     output reg            out_valid,
     output reg  [W-1:0]   x0_re,
     output reg  [W-1:0]   x0_im,
@@ -424,8 +425,19 @@ module fft_butterfly #(
             x1_re <= result_x1_re;
             x1_im <= result_x1_im;
             out_tag <= tag_8;
-            out_sat <= clip_8;
         end
     end
+
+    // out_valid a cycle ahead and out_sat only with out_valid, for the root gates
+    // of the accumulator and the report
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_sat <= 1'b0;
+        end else begin
+            out_sat <= valid_8 & clip_8;
+        end
+    end
+
+    assign out_valid_next = valid_8;
 
 endmodule

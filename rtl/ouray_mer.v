@@ -133,6 +133,7 @@ module ouray_mer #(
     wire        fft_done;
     wire        fft_rx_read_done;
     wire        fft_clock_enable;
+    wire        fft_running;
 
     wire        eqs_active;
     wire        sep_active;
@@ -150,6 +151,7 @@ module ouray_mer #(
     wire        report_start;
     wire [7:0]  report_symbols;
     wire        report_active;
+    wire        seq_running;
 
     wire        agu_rx_rd_en;
     wire [8:0]  agu_rx_rd_addr0;
@@ -173,6 +175,7 @@ module ouray_mer #(
     wire [W-1:0] bfly_b_re;
     wire [W-1:0] bfly_b_im;
     wire [7:0]   bfly_in_tag;
+    wire         bfly_out_valid_next;
     wire         bfly_out_valid;
     wire [W-1:0] bfly_x0_re;
     wire [W-1:0] bfly_x0_im;
@@ -207,11 +210,14 @@ module ouray_mer #(
     wire [31:0]  acc_hi_wr_data;
     wire [1:0]   acc_sat_count;
     wire         acc_busy;
+    wire         acc_busy_next;
 
     wire         res_spec_lo_rd_en;
     wire         res_spec_hi_rd_en;
     wire         res_decision_rd_en;
     wire [8:0]   res_rd_addr;
+    wire         res_spectra_reading;
+    wire         res_decisions_reading;
     wire         res_clock_enable;
 
     // memory read data
@@ -228,7 +234,10 @@ module ouray_mer #(
 
     // memory group accesses
     // A group's gate stays open in the cycle after an access, for the capture
-    // register in the wrapper.
+    // register in the wrapper. The gates stand at the clock pins, ahead of the
+    // tree, so each opens on flops that cover its accesses (a pass, a busy unit, a
+    // report reading the group) and on the registered access for the cycle after.
+    // The extra cycles enable no port, and the wrappers' read flags stay low.
     wire eqs_read = stream_rd_en & eqs_active;
     wire sep_read = stream_rd_en & sep_active;
     wire stream_wr_en = eqs_out_valid | sep_out_valid;
@@ -260,6 +269,25 @@ module ouray_mer #(
     reg west_access_last;
     reg centre_access_last;
     reg east_access_last;
+
+    wire west_clock_enable = chn_wr_en
+                           | cls_wr_en
+                           | eqs_active
+                           | res_decisions_reading
+                           | west_access_last;
+
+    wire centre_clock_enable = fft_running
+                             | twd_wr_en
+                             | eqs_active
+                             | sep_active
+                             | centre_access_last;
+
+    wire east_clock_enable = rx_wr_en
+                           | agu_rx_rd_en
+                           | sep_active
+                           | acc_busy
+                           | res_spectra_reading
+                           | east_access_last;
 
     // root clock gates
     wire clk_fifo_demod;
@@ -313,10 +341,10 @@ module ouray_mer #(
     );
 
     // The busy branch also wakes on symbol_accepted, the only event that starts
-    // the sequencer from idle.
+    // the sequencer from idle. seq_running covers the sequencer's part of ~seq_idle.
     clock_gate u_cg_busy (
         .clk         (clk_core),
-        .enable      (~seq_idle | symbol_accepted | cfg_busy),
+        .enable      (seq_running | report_active | symbol_accepted | cfg_busy),
         .test_enable (scan_en),
         .gated_clk   (clk_busy)
     );
@@ -358,21 +386,21 @@ module ouray_mer #(
 
     clock_gate u_cg_west (
         .clk         (clk_core),
-        .enable      (west_access | west_access_last),
+        .enable      (west_clock_enable),
         .test_enable (scan_en),
         .gated_clk   (clk_west)
     );
 
     clock_gate u_cg_centre (
         .clk         (clk_core),
-        .enable      (centre_access | centre_access_last),
+        .enable      (centre_clock_enable),
         .test_enable (scan_en),
         .gated_clk   (clk_centre)
     );
 
     clock_gate u_cg_east (
         .clk         (clk_core),
-        .enable      (east_access | east_access_last),
+        .enable      (east_clock_enable),
         .test_enable (scan_en),
         .gated_clk   (clk_east)
     );
@@ -542,56 +570,59 @@ module ouray_mer #(
         .acc_spectrum       (acc_spectrum),
         .acc_shift_held     (acc_shift_held),
         .acc_busy           (acc_busy),
+        .acc_busy_next      (acc_busy_next),
         .report_start       (report_start),
         .report_symbols     (report_symbols),
-        .report_active      (report_active)
+        .report_active      (report_active),
+        .running            (seq_running)
     );
 
     fft_agu #(
         .W (W)
     ) u_fft_agu (
-        .clk             (clk_fft),
-        .rst_n           (core_rst_n),
-        .start           (fft_start),
-        .inverse         (fft_inverse),
-        .rx_source       (fft_rx_source),
-        .accumulate      (fft_accumulate),
-        .hold_last       (1'b0),
-        .schedule        (fft_schedule),
-        .done            (fft_done),
-        .rx_read_done    (fft_rx_read_done),
-        .clock_enable    (fft_clock_enable),
-        .rx_rd_en        (agu_rx_rd_en),
-        .rx_rd_addr0     (agu_rx_rd_addr0),
-        .rx_rd_addr1     (agu_rx_rd_addr1),
-        .bank_rd_en      (agu_bank_rd_en),
-        .bank0_rd_addr   (agu_bank0_rd_addr),
-        .bank1_rd_addr   (agu_bank1_rd_addr),
-        .twiddle_rd_en   (agu_twiddle_rd_en),
-        .twiddle_rd_addr (agu_twiddle_rd_addr),
-        .rx_rd_data0     (rx_rd_data0),
-        .rx_rd_data1     (rx_rd_data1),
-        .bank0_rd_data   (bank0_rd_data),
-        .bank1_rd_data   (bank1_rd_data),
-        .bfly_in_valid   (bfly_in_valid),
-        .bfly_scale      (bfly_scale),
-        .bfly_a_re       (bfly_a_re),
-        .bfly_a_im       (bfly_a_im),
-        .bfly_b_re       (bfly_b_re),
-        .bfly_b_im       (bfly_b_im),
-        .bfly_in_tag     (bfly_in_tag),
-        .bfly_out_valid  (bfly_out_valid),
-        .bfly_x0_re      (bfly_x0_re),
-        .bfly_x0_im      (bfly_x0_im),
-        .bfly_x1_re      (bfly_x1_re),
-        .bfly_x1_im      (bfly_x1_im),
-        .bfly_out_tag    (bfly_out_tag),
-        .bank_wr_en      (agu_bank_wr_en),
-        .bank0_wr_addr   (agu_bank0_wr_addr),
-        .bank1_wr_addr   (agu_bank1_wr_addr),
-        .bank0_wr_data   (agu_bank0_wr_data),
-        .bank1_wr_data   (agu_bank1_wr_data),
-        .acc_valid       (acc_valid)
+        .clk                 (clk_fft),
+        .rst_n               (core_rst_n),
+        .start               (fft_start),
+        .inverse             (fft_inverse),
+        .rx_source           (fft_rx_source),
+        .accumulate          (fft_accumulate),
+        .schedule            (fft_schedule),
+        .done                (fft_done),
+        .rx_read_done        (fft_rx_read_done),
+        .clock_enable        (fft_clock_enable),
+        .running             (fft_running),
+        .rx_rd_en            (agu_rx_rd_en),
+        .rx_rd_addr0         (agu_rx_rd_addr0),
+        .rx_rd_addr1         (agu_rx_rd_addr1),
+        .bank_rd_en          (agu_bank_rd_en),
+        .bank0_rd_addr       (agu_bank0_rd_addr),
+        .bank1_rd_addr       (agu_bank1_rd_addr),
+        .twiddle_rd_en       (agu_twiddle_rd_en),
+        .twiddle_rd_addr     (agu_twiddle_rd_addr),
+        .rx_rd_data0         (rx_rd_data0),
+        .rx_rd_data1         (rx_rd_data1),
+        .bank0_rd_data       (bank0_rd_data),
+        .bank1_rd_data       (bank1_rd_data),
+        .bfly_in_valid       (bfly_in_valid),
+        .bfly_scale          (bfly_scale),
+        .bfly_a_re           (bfly_a_re),
+        .bfly_a_im           (bfly_a_im),
+        .bfly_b_re           (bfly_b_re),
+        .bfly_b_im           (bfly_b_im),
+        .bfly_in_tag         (bfly_in_tag),
+        .bfly_out_valid_next (bfly_out_valid_next),
+        .bfly_out_valid      (bfly_out_valid),
+        .bfly_x0_re          (bfly_x0_re),
+        .bfly_x0_im          (bfly_x0_im),
+        .bfly_x1_re          (bfly_x1_re),
+        .bfly_x1_im          (bfly_x1_im),
+        .bfly_out_tag        (bfly_out_tag),
+        .bank_wr_en          (agu_bank_wr_en),
+        .bank0_wr_addr       (agu_bank0_wr_addr),
+        .bank1_wr_addr       (agu_bank1_wr_addr),
+        .bank0_wr_data       (agu_bank0_wr_data),
+        .bank1_wr_data       (agu_bank1_wr_data),
+        .acc_valid           (acc_valid)
     );
 
     // arithmetic
@@ -599,25 +630,26 @@ module ouray_mer #(
         .W   (W),
         .TAG (8)
     ) u_fft_butterfly (
-        .clk       (clk_fft),
-        .rst_n     (core_rst_n),
-        .in_valid  (bfly_in_valid),
-        .inverse   (fft_inverse),
-        .scale     (bfly_scale),
-        .a_re      (bfly_a_re),
-        .a_im      (bfly_a_im),
-        .b_re      (bfly_b_re),
-        .b_im      (bfly_b_im),
-        .w_re      (twiddle_rd_data[15:0]),
-        .w_im      (twiddle_rd_data[31:16]),
-        .in_tag    (bfly_in_tag),
-        .out_valid (bfly_out_valid),
-        .x0_re     (bfly_x0_re),
-        .x0_im     (bfly_x0_im),
-        .x1_re     (bfly_x1_re),
-        .x1_im     (bfly_x1_im),
-        .out_tag   (bfly_out_tag),
-        .out_sat   (bfly_out_sat)
+        .clk            (clk_fft),
+        .rst_n          (core_rst_n),
+        .in_valid       (bfly_in_valid),
+        .inverse        (fft_inverse),
+        .scale          (bfly_scale),
+        .a_re           (bfly_a_re),
+        .a_im           (bfly_a_im),
+        .b_re           (bfly_b_re),
+        .b_im           (bfly_b_im),
+        .w_re           (twiddle_rd_data[15:0]),
+        .w_im           (twiddle_rd_data[31:16]),
+        .in_tag         (bfly_in_tag),
+        .out_valid_next (bfly_out_valid_next),
+        .out_valid      (bfly_out_valid),
+        .x0_re          (bfly_x0_re),
+        .x0_im          (bfly_x0_im),
+        .x1_re          (bfly_x1_re),
+        .x1_im          (bfly_x1_im),
+        .out_tag        (bfly_out_tag),
+        .out_sat        (bfly_out_sat)
     );
 
     // EQS and SEP operand of the working store, in bank parity(word)
@@ -750,37 +782,40 @@ module ouray_mer #(
         .hi_wr_addr (acc_hi_wr_addr),
         .hi_wr_data (acc_hi_wr_data),
         .sat_count  (acc_sat_count),
-        .busy       (acc_busy)
+        .busy       (acc_busy),
+        .busy_next  (acc_busy_next)
     );
 
     // report
     res_out u_res_out (
-        .clk              (clk_res_out),
-        .rst_n            (core_rst_n),
-        .start            (report_start),
-        .symbols          (report_symbols),
-        .active           (report_active),
-        .spec_lo_rd_en    (res_spec_lo_rd_en),
-        .spec_hi_rd_en    (res_spec_hi_rd_en),
-        .decision_rd_en   (res_decision_rd_en),
-        .rd_addr          (res_rd_addr),
-        .spec_lo_rd_data  (spec_lo_rd_data),
-        .spec_hi_rd_data  (spec_hi_rd_data),
-        .decision_rd_data (decision_rd_data),
-        .fft_sat          (bfly_out_valid & bfly_out_sat),
-        .sep_sat          (sep_out_valid & sep_out_sat),
-        .acc_sat          (acc_sat_count),
-        .smp_drop         (smp_drop),
-        .cfg_drop         (cfg_drop),
-        .chn_drop         (chn_drop),
-        .pair_drop        (pair_drop),
-        .twiddle_loaded   (twiddle_loaded),
-        .class_loaded     (class_loaded),
-        .m_res_tdata      (m_res_tdata),
-        .m_res_tlast      (m_res_tlast),
-        .m_res_tvalid     (m_res_tvalid),
-        .m_res_tready     (m_res_tready),
-        .clock_enable     (res_clock_enable)
+        .clk               (clk_res_out),
+        .rst_n             (core_rst_n),
+        .start             (report_start),
+        .symbols           (report_symbols),
+        .active            (report_active),
+        .spec_lo_rd_en     (res_spec_lo_rd_en),
+        .spec_hi_rd_en     (res_spec_hi_rd_en),
+        .decision_rd_en    (res_decision_rd_en),
+        .rd_addr           (res_rd_addr),
+        .spectra_reading   (res_spectra_reading),
+        .decisions_reading (res_decisions_reading),
+        .spec_lo_rd_data   (spec_lo_rd_data),
+        .spec_hi_rd_data   (spec_hi_rd_data),
+        .decision_rd_data  (decision_rd_data),
+        .fft_sat           (bfly_out_sat),
+        .sep_sat           (sep_out_sat),
+        .acc_sat           (acc_sat_count),
+        .smp_drop          (smp_drop),
+        .cfg_drop          (cfg_drop),
+        .chn_drop          (chn_drop),
+        .pair_drop         (pair_drop),
+        .twiddle_loaded    (twiddle_loaded),
+        .class_loaded      (class_loaded),
+        .m_res_tdata       (m_res_tdata),
+        .m_res_tlast       (m_res_tlast),
+        .m_res_tvalid      (m_res_tvalid),
+        .m_res_tready      (m_res_tready),
+        .clock_enable      (res_clock_enable)
     );
 
     // result words of EQS and SEP, parts sign-extended to 16 bits

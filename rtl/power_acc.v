@@ -29,7 +29,8 @@ module power_acc #(
     output reg  [8:0]   hi_wr_addr,
     output reg  [31:0]  hi_wr_data,
     output reg  [1:0]   sat_count,
-    output wire         busy
+    output reg          busy,
+    output wire         busy_next
 );
 
     localparam PW = 2 * W;
@@ -58,7 +59,16 @@ module power_acc #(
         end
     end
 
-    assign busy = valid_1 | valid_2 | valid_3 | lo_wr_en;
+    // busy is valid_1 | valid_2 | valid_3 | lo_wr_en, as a flop for the root gate
+    assign busy_next = in_valid | valid_1 | valid_2 | valid_3;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+        end else begin
+            busy <= busy_next;
+        end
+    end
 
     // The read data for a word comes back two cycles after its address, when the same
     // entry reaches the adders. Each word is read and written once a pass (j never repeats

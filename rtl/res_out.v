@@ -16,6 +16,8 @@ module res_out (
     output wire        spec_hi_rd_en,
     output wire        decision_rd_en,
     output wire [8:0]  rd_addr,
+    output reg         spectra_reading,
+    output reg         decisions_reading,
     input  wire [31:0] spec_lo_rd_data,
     input  wire [31:0] spec_hi_rd_data,
     input  wire [31:0] decision_rd_data,
@@ -38,6 +40,7 @@ module res_out (
     output wire        clock_enable
 );
 
+    localparam LAST_SPECTRUM_READ = 11'd1023;
     localparam LAST_READ = 11'd1535;
     localparam FIRST_BODY = 11'd2;
     localparam LAST_BODY = 11'd1537;
@@ -100,6 +103,23 @@ module res_out (
             end
             valid_1 <= issue;
             valid_2 <= valid_1;
+        end
+    end
+
+    // reading & ~read_index[10] and reading & read_index[10] as flops, for the
+    // memory groups' gates
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spectra_reading <= 1'b0;
+            decisions_reading <= 1'b0;
+        end else if (start) begin
+            spectra_reading <= 1'b1;
+            decisions_reading <= 1'b0;
+        end else if (issue & (read_index == LAST_SPECTRUM_READ)) begin
+            spectra_reading <= 1'b0;
+            decisions_reading <= 1'b1;
+        end else if (issue & (read_index == LAST_READ)) begin
+            decisions_reading <= 1'b0;
         end
     end
 
@@ -266,11 +286,19 @@ module res_out (
         end
     end
 
+    // root gate enable
+    // The gate stands at the clock pin, ahead of the whole tree, so every input
+    // here is a flop: start and pair_drop in the sequencer, fft_sat and sep_sat
+    // only with their results, the drops of the other units.
     assign clock_enable = start
                         | active
                         | fft_sat
                         | sep_sat
-                        | (|acc_sat)
-                        | (|drops);
+                        | acc_sat[0]
+                        | acc_sat[1]
+                        | smp_drop
+                        | cfg_drop
+                        | chn_drop
+                        | pair_drop;
 
 endmodule

@@ -476,7 +476,15 @@ module separator #(
             eadd_re <= additive_re_clips ? {additive_re[W], {(W-1){~additive_re[W]}}} : additive_re[W-1:0];
             eadd_im <= additive_im_clips ? {additive_im[W], {(W-1){~additive_im[W]}}} : additive_im[W-1:0];
             out_tag <= delayed_22[DELAY-1 -: TAG];
-            out_sat <= delayed_22[2*W] | phase_clip_22 | additive_re_clips | additive_im_clips;
+        end
+    end
+
+    // out_sat only with out_valid, for the report's root gate
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_sat <= 1'b0;
+        end else begin
+            out_sat <= live[PHASE] & (delayed_22[2*W] | phase_clip_22 | additive_re_clips | additive_im_clips);
         end
     end
 

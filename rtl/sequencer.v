@@ -22,10 +22,10 @@ module sequencer (
 
     input  wire       est_ready,
     input  wire [3:0] est_number,
-    output wire       est_release,
-    output wire       pair_drop,
+    output reg        est_release,
+    output reg        pair_drop,
 
-    output wire       fft_start,
+    output reg        fft_start,
     output wire       fft_inverse,
     output wire       fft_rx_source,
     output wire       fft_accumulate,
@@ -33,8 +33,8 @@ module sequencer (
     input  wire       fft_done,
     input  wire       fft_rx_read_done,
 
-    output wire       eqs_active,
-    output wire       sep_active,
+    output reg        eqs_active,
+    output reg        sep_active,
     output wire       stream_rd_en,
     output reg  [8:0] stream_index,
     output wire       eqs_in_valid,
@@ -51,10 +51,12 @@ module sequencer (
     output wire       acc_spectrum,
     output reg  [4:0] acc_shift_held,
     input  wire       acc_busy,
+    input  wire       acc_busy_next,
 
-    output wire       report_start,
+    output reg        report_start,
     output wire [7:0] report_symbols,
-    input  wire       report_active
+    input  wire       report_active,
+    output reg        running
 );
 
     localparam IDLE = 4'd0;
@@ -78,13 +80,13 @@ module sequencer (
     // Once FWD1 has ended and an estimate is held, the number gap decides: 0 runs
     // EQS when the previous report has been sent, 1 to 7 discards the estimate and
     // waits for the next, 8 to 15 discards the symbol and keeps the estimate.
+    // est_release is registered, so est_ready falls a cycle after the release and
+    // the pairing must not see it in that cycle.
     wire [3:0] number_gap = symbol_number - est_number;
-    wire pair_check = (((state == FWD1) & fft_done) | (state == EQS_WAIT)) & est_ready;
+    wire pair_check = (((state == FWD1) & fft_done) | (state == EQS_WAIT)) & est_ready & ~est_release;
     wire eqs_begin = pair_check & (number_gap == 4'd0) & ~report_active;
     wire estimate_discard = pair_check & (number_gap != 4'd0) & ~number_gap[3];
     wire symbol_discard = pair_check & number_gap[3];
-
-    assign pair_drop = estimate_discard | symbol_discard;
 
     // pass hand-over
     wire symbol_go = (state == IDLE) & symbol_pending & ~cfg_busy;
@@ -157,12 +159,19 @@ module sequencer (
     end
 
     // FFT pass settings
-    // They follow the state, so they change at the edge that starts the next pass
-    // and fft_agu must not latch them with start.
-    assign fft_start = symbol_go
-                     | ((state == EQS) & eqs_last)
-                     | ((state == SEP) & sep_last)
-                     | ((state == FWD2) & fft_done);
+    // They follow the state, which has moved to the next pass by the time the
+    // registered start reaches fft_agu, and they hold until the pass has ended.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fft_start <= 1'b0;
+        end else begin
+            fft_start <= symbol_go
+                       | ((state == EQS) & eqs_last)
+                       | ((state == SEP) & sep_last)
+                       | ((state == FWD2) & fft_done);
+        end
+    end
+
     assign fft_inverse = state == INV;
     assign fft_rx_source = (state == FWD1) | (state == FWD3);
     assign fft_accumulate = (state == FWD2) | (state == FWD3);
@@ -196,7 +205,18 @@ module sequencer (
         end
     end
 
-    assign est_release = ((state == EQS) & eqs_last) | estimate_discard;
+    // Both are registered for the root gates of chn_ingest and res_out, so they act
+    // a cycle late. A drop still counts in its own report interval, because a
+    // pairing and a report start are a whole FFT pass apart.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            est_release <= 1'b0;
+            pair_drop <= 1'b0;
+        end else begin
+            est_release <= ((state == EQS) & eqs_last) | estimate_discard;
+            pair_drop <= estimate_discard | symbol_discard;
+        end
+    end
 
     // EQS and SEP walk
     // EQS reads word k = 0 to 511. SEP warms the smoothers on n = 448 to 511 and
@@ -229,8 +249,25 @@ module sequencer (
         end
     end
 
-    assign eqs_active = state == EQS;
-    assign sep_active = state == SEP;
+    // state == EQS and state == SEP as flops, for the root gates
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eqs_active <= 1'b0;
+            sep_active <= 1'b0;
+        end else begin
+            if (eqs_begin) begin
+                eqs_active <= 1'b1;
+            end else if (eqs_last) begin
+                eqs_active <= 1'b0;
+            end
+            if (sep_begin) begin
+                sep_active <= 1'b1;
+            end else if (sep_last) begin
+                sep_active <= 1'b0;
+            end
+        end
+    end
+
     assign stream_rd_en = streaming;
 
     // read latency of two cycles
@@ -296,11 +333,33 @@ module sequencer (
     // The previous report has always ended by then, because that symbol's EQS
     // waited for its tlast, and for the same reason the next FWD2 never meets a
     // report still reading the spectra.
-    assign report_start = symbol_end & interval_end;
+    // report_start opens the report's root gate, so it is a flop set a cycle
+    // ahead. DRAIN begins with acc_busy high and ends in the first cycle with it
+    // low, which acc_busy_next shows a cycle early, and interval_end holds until
+    // then.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            report_start <= 1'b0;
+        end else begin
+            report_start <= (state == DRAIN) & acc_busy & ~acc_busy_next & interval_end;
+        end
+    end
+
     assign report_symbols = interval_length;
     assign acc_first = interval_count == 8'd0;
     assign acc_spectrum = state == FWD3;
 
     assign seq_idle = (state == IDLE) & ~symbol_pending & ~report_active;
+
+    // busy gate
+    // running covers state != IDLE and symbol_pending, which rise only after
+    // symbol_accepted, and it stays up for one cycle more, which moves nothing.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+        end else begin
+            running <= (state != IDLE) | symbol_pending | symbol_accepted;
+        end
+    end
 
 endmodule
