@@ -32,7 +32,7 @@ module cdc_fifo #(
     reg  [ADDR:0]    write_binary;
     reg  [ADDR:0]    write_gray;
     reg              write_open;
-    reg              write_draining;
+    reg              write_awake;
     wire [ADDR:0]    write_binary_next;
     wire [ADDR:0]    read_gray_seen;
     wire             full;
@@ -141,23 +141,24 @@ module cdc_fifo #(
     // clocking its synchronizer, so its clock stops only when it sees the FIFO full,
     // and then the writer cannot push until a pop, which opens the gate through
     // rd_ready. Each side's clear opens its gate, because the other side's reset
-    // can move a pointer while this side's clock is stopped.
+    // can move a pointer while this side's clock is stopped; the top level adds it
+    // to the enables below.
     //
-    // Both gates stand at the clock pins, ahead of the whole tree, so each enable is
-    // an OR of flops and of wr_valid. write_draining is high in every cycle that
-    // follows a push or a cycle with the FIFO not empty for the writer, which
-    // covers every cycle in which the writer sees it not empty. read_tracking does
-    // the same for the reader's view of a FIFO that is not full: that view changes
-    // only at a pop or a clear, since the write pointer cannot pass a full FIFO.
-    // wr_valid and rd_ready are supersets of a push and a pop, and the extra cycles
-    // they open move nothing but the synchronizers.
+    // Both gates stand at the clock pins, ahead of the whole tree, so each enable
+    // is an OR of flops and of wr_valid. write_awake is set by a reset and after
+    // every cycle with a push, a clear or the FIFO not empty for the writer, so it
+    // covers every cycle in which the writer sees the FIFO not empty or write_open
+    // is low. read_tracking does the same for the reader's view of a FIFO that is
+    // not full, which changes only at a pop or a clear, since the write pointer
+    // cannot pass a full FIFO. wr_valid and rd_ready are supersets of a push and a
+    // pop, and the extra cycles they open move nothing but the synchronizers.
     assign full_seen_by_reader = write_gray_seen == {~read_gray[ADDR:ADDR-1], read_gray[ADDR-2:0]};
 
     always @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
-            write_draining <= 1'b0;
+            write_awake <= 1'b1;
         end else begin
-            write_draining <= push | (write_gray != read_gray_seen);
+            write_awake <= push | (write_gray != read_gray_seen) | wr_clear;
         end
     end
 
@@ -169,7 +170,7 @@ module cdc_fifo #(
         end
     end
 
-    assign wr_clock_enable = wr_valid | write_draining | ~write_open | wr_clear;
-    assign rd_clock_enable = read_tracking | rd_ready | rd_clear;
+    assign wr_clock_enable = wr_valid | write_awake;
+    assign rd_clock_enable = read_tracking | rd_ready;
 
 endmodule

@@ -4,7 +4,8 @@ module clear_sync (
     input  wire rst_in_n,
     input  wire other_rst_n,
     input  wire scan_mode,
-    output wire clear
+    output wire clear,
+    output wire gate_clear
 );
 
     wire other_reset = ~other_rst_n;
@@ -25,5 +26,10 @@ module clear_sync (
 
     // test mode hands the raw reset to the clear, so scan controls it directly
     assign clear = scan_mode ? other_reset : other_reset_seen;
+
+    // The root clock gates take an OR in place of the multiplexer, which
+    // synthesis maps to two cells, so that their enables stay two levels deep.
+    // In test mode it opens them for two cycles more after the raw reset.
+    assign gate_clear = other_reset_seen | (scan_mode & other_reset);
 
 endmodule

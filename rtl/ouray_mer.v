@@ -40,6 +40,8 @@ module ouray_mer #(
     wire demod_rst_n;
     wire fifo_core_clear;
     wire fifo_demod_clear;
+    wire core_gate_clear;
+    wire demod_gate_clear;
 
     rst_sync u_rst_core (
         .clk       (clk_core),
@@ -60,7 +62,8 @@ module ouray_mer #(
         .rst_in_n    (rst_core_n),
         .other_rst_n (rst_demod_n),
         .scan_mode   (scan_mode),
-        .clear       (fifo_core_clear)
+        .clear       (fifo_core_clear),
+        .gate_clear  (core_gate_clear)
     );
 
     clear_sync u_clear_demod (
@@ -68,7 +71,8 @@ module ouray_mer #(
         .rst_in_n    (rst_demod_n),
         .other_rst_n (rst_core_n),
         .scan_mode   (scan_mode),
-        .clear       (fifo_demod_clear)
+        .clear       (fifo_demod_clear),
+        .gate_clear  (demod_gate_clear)
     );
 
     // unit handshakes
@@ -305,23 +309,24 @@ module ouray_mer #(
     wire clk_centre;
     wire clk_east;
 
+    // Each clear opens the gates of its FIFO side and of the parser.
     clock_gate u_cg_fifo_demod (
         .clk         (clk_demod),
-        .enable      (fifo_wr_clock_enable),
+        .enable      (fifo_wr_clock_enable | demod_gate_clear),
         .test_enable (scan_en),
         .gated_clk   (clk_fifo_demod)
     );
 
     clock_gate u_cg_fifo_core (
         .clk         (clk_core),
-        .enable      (fifo_rd_clock_enable),
+        .enable      (fifo_rd_clock_enable | core_gate_clear),
         .test_enable (scan_en),
         .gated_clk   (clk_fifo_core)
     );
 
     clock_gate u_cg_smp_ingest (
         .clk         (clk_core),
-        .enable      (smp_clock_enable),
+        .enable      (smp_clock_enable | core_gate_clear),
         .test_enable (scan_en),
         .gated_clk   (clk_smp_ingest)
     );

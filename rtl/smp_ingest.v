@@ -218,10 +218,11 @@ module smp_ingest #(
 
     // root gate enable
     // The gate stands at the clock pin, ahead of the whole tree, so its enable is
-    // awake, a flop on the free clock, and the clear. awake is set for every cycle
-    // that can move a beat (fifo_ready with rd_valid, both known a cycle ahead),
-    // for every cycle in a packet, and for the cycle after a move or a clear, in
-    // which rx_wr_en, symbol_accepted, cfg_valid, cfg_abort and drop fall again.
+    // awake, a flop on the free clock, and the clear, which the top level adds.
+    // awake is set for every cycle that can move a beat (fifo_ready with rd_valid,
+    // both known a cycle ahead), for every cycle in a packet, and for the cycle
+    // after a move or a clear, in which rx_wr_en, symbol_accepted, cfg_valid,
+    // cfg_abort and drop fall again.
     always @(posedge free_clk or negedge rst_n) begin
         if (!rst_n) begin
             awake <= 1'b0;
@@ -234,6 +235,6 @@ module smp_ingest #(
         end
     end
 
-    assign clock_enable = awake | fifo_clear;
+    assign clock_enable = awake;
 
 endmodule
