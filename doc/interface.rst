@@ -296,11 +296,12 @@ An estimate has exactly 512 beats on ``s_chn_``, beat k carrying H(k) in [31:0] 
 1/H(k) in [63:32], with ``tlast`` on beat 511 only. ``s_chn_tuser`` on the first beat
 gives the number of the symbol that the estimate belongs to, and is ignored on the
 other beats. ``s_chn_tready`` is low from the cycle after an estimate's ``tlast``
-moves until the equalization of the symbol that uses it has ended, or until the
-estimate is discarded, so the block holds one estimate at a time. An estimate with ``tlast`` early is dropped and counted,
-``tready`` stays high and the next beat starts a new estimate. A 512th beat without
-``tlast`` drops the estimate, which is counted, and the beats up to and including the
-next ``tlast`` are discarded.
+moves until the second cycle after the equalization of the symbol that uses it has
+ended, or after the estimate is discarded, so the block holds one estimate at a
+time. An estimate with ``tlast`` early is dropped and counted, ``tready`` stays high
+and the next beat starts a new estimate. A 512th beat without ``tlast`` drops the
+estimate, which is counted, and the beats up to and including the next ``tlast``
+are discarded.
 
 Processing
 ----------

@@ -342,7 +342,8 @@ worst case the clear's first stage resolves to the old level at c1 and again, in
 its setup window, at c2; it surely sees the reset at c3 and its second stage at c4,
 so the clear is seen in the cycle after c4. The pointer passes four stages
 (``sync_4ff``), so a mix caught at c1 shows only in that same cycle, in which the
-pop is blocked, and at c5 the clear zeroes the read pointer. If the reset comes
+pop is blocked, and at c5 the clear zeroes the read pointer. The read side's valid
+flag takes the pointer a cycle later still, while the clear holds. If the reset comes
 earlier, the clear comes earlier too. The clear lasts as long as the reset and two
 cycles more, so the pointer synchronizer holds a clean zero long before it ends. A
 falling ``rst_core_n`` works the same way on ``clk_demod`` edges e1 to e5, with the
@@ -371,8 +372,8 @@ placed near the clock root, so the long branches across the macros stop when the
 is idle. The ingest units, the FIFO sides and the report output are enabled by their
 own ``clock_enable`` (a beat offered, work pending). The engine's units are enabled
 while their pass runs and drains. The SRAM clocks hang on three gated branches, one
-per macro column, each enabled in the cycle of an access and the cycle after it, for
-the read capture. The clear synchronizers run on the ungated clocks, and a clear
+per macro column, each enabled in every cycle with an access and in the cycle after
+it, for the read capture. The clear synchronizers run on the ungated clocks, and a clear
 opens the gates of its FIFO side and of the parser while it lasts. A ``busy`` gate,
 on whenever a symbol, a readout or a configuration packet is in progress, clocks the
 sequencer and every spare flop. Register enables add fine gates below the root gates
@@ -380,6 +381,87 @@ at synthesis, and each fine gate drives its flops without a further buffer level
 The plan keeps at least 97% of the flops behind a gate, against the specification's
 floor of 90%, because idle clock power with 90% would be about 28% of full load
 against the limit of 15%.
+
+The root gates stand beside their clock pins at the west edge and see the clock
+about 0.4 ns after the pin, while the registers behind them see it 4.4 to 6 ns after
+it (run I4). A path from a register to a root gate's enable therefore has about
+13.333 + 0.4 - 5 - 0.4 - 1.2 = 7.1 ns, with the gate's setup at its largest, and the
+wire from the east side of the die to the west edge takes 1.5 to 2 ns of that. So
+every root-gate enable is an OR of flops, at most two gate levels deep, and no other
+unit's logic lies on the way. The only other inputs are ``s_smp_tvalid`` and
+``s_chn_tvalid``, which come from pins on the same edge. Where a wake-up used to be
+decoded late, the RTL does one of three things:
+
+* It computes the condition a cycle ahead into a flop that equals the old logic:
+  ``report_start``, ``acc_valid``, the accumulator's ``busy``, the address
+  generator's ``running`` and ``rx_rd_en``, the sequencer's ``eqs_active`` and
+  ``sep_active``, the parser's ``cfg_busy`` and the report's two reading phases.
+* It registers the event and acts a cycle late. The FFT start and the estimate
+  release come a cycle later, which adds four cycles to a symbol and one to the rise
+  of ``s_chn_tready``. The parser takes a first beat one cycle after it becomes
+  admissible (``fifo_ready`` is a flop), and the FIFO shows a word one cycle after
+  its pointer has passed the synchronizer.
+* It opens the gate on a registered superset of the need, where every register
+  behind the gate holds its value in the extra cycles: registers with an enable
+  hold, and those written every cycle are themselves in the enable, so their next
+  value equals their present one whenever the old enable was low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - root gate
+     - enable, every term a flop unless noted
+     - form
+   * - ``u_cg_fifo_demod``
+     - ``s_smp_tvalid`` (port), ``write_awake``, the write-side clear
+     - superset
+   * - ``u_cg_fifo_core``
+     - ``read_tracking``, the parser's ``fifo_ready``, the read-side clear
+     - superset
+   * - ``u_cg_smp_ingest``
+     - ``awake`` (on the free clock), the read-side clear
+     - superset
+   * - ``u_cg_cfg_regs``
+     - the parser's ``cfg_valid`` and ``cfg_abort``, ``follow_up``
+     - superset
+   * - ``u_cg_chn_ingest``
+     - ``s_chn_tvalid`` (port) with ``accept``, ``accept`` and ``est_ready`` both
+       low, the sequencer's ``est_release``, ``chn_wr_en``
+     - exact, release a cycle late
+   * - ``u_cg_busy``
+     - the sequencer's ``running``, the report's ``active``, the parser's
+       ``symbol_accepted`` and ``cfg_busy``
+     - superset by one cycle after a symbol
+   * - ``u_cg_fft``
+     - the sequencer's ``fft_start``, the address generator's ``running``
+     - exact, start a cycle late
+   * - ``u_cg_eq_slicer``, ``u_cg_separator``
+     - the sequencer's ``eqs_active`` and ``sep_active``
+     - exact
+   * - ``u_cg_power_acc``
+     - the address generator's ``acc_valid``, the accumulator's ``busy``
+     - exact
+   * - ``u_cg_res_out``
+     - the sequencer's ``report_start`` and ``pair_drop``, ``active``, the
+       saturation flags of the butterfly, separator and accumulator, the drop flags
+       of the parser, ``cfg_regs`` and ``chn_ingest``
+     - exact, pair drop a cycle late
+   * - ``u_cg_west``
+     - ``chn_wr_en``, ``cls_wr_en``, ``eqs_active``, the report's decision reading,
+       ``west_access_last``
+     - superset
+   * - ``u_cg_centre``
+     - the address generator's ``running``, ``twd_wr_en``, ``eqs_active``,
+       ``sep_active``, ``centre_access_last``
+     - superset
+   * - ``u_cg_east``
+     - ``rx_wr_en``, the address generator's ``rx_rd_en``, ``sep_active``, the
+       accumulator's ``busy``, the report's spectrum reading, ``east_access_last``
+     - superset
+
+The clears reach the gates through an OR in ``clear_sync`` that stands in for its
+test multiplexer, which synthesis maps to two cells. In test mode the OR keeps the
+gates open for two cycles more after the raw reset.
 
 Scan
 ----

@@ -7,7 +7,7 @@ pilots), rebuilds the ideal symbol, splits the error into a smoothed phase-noise
 and an additive residue, and accumulates the power spectrum of both per subcarrier.
 Every few symbols it sends a report with both spectra, the last symbol's decisions and
 a trailer of counters. It is one flat level, `ouray_mer`, in sky130hd at 75 MHz with
-nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,473 cells at synthesis).
+nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,728 cells at synthesis of 898d66d).
 
 ![Run I4 after the clock tree: nine SRAMs in three columns, logic in the channels](runs/clock_tree_i4.png)
 
@@ -23,7 +23,7 @@ tree builder on the same placement.
 |---|---|---|---|
 | core clock at ss, setup | 75 MHz, WNS >= 0 | **-2.18 ns** after the project's tree (root-gate enables), placement parasitics; -0.083 ns with the stock tree | run I4, 987585f; run I2 |
 | hold (fast corner) | 50 ps margin | met with 0.05 ns margin after 322 hold buffers | run I4 |
-| cycles per symbol | at most 12,000 | 10,669 | bench run `workload`, 987585f |
+| cycles per symbol | at most 12,000 | 10,673 | bench run `workload`, 898d66d |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | runs/width.rst |
 | size | about 38,000 cells | 45,261 at synthesis at 14 bits (48,654 at 15, 52,295 at 16) | runs/width.rst |
 | measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | `model/gen_cases.py --floor` |
@@ -55,9 +55,12 @@ layout flow through the clock tree are in place. Open:
   this. The next step is in the floorplan and the RTL: the two long buses pipelined
   through registers in the strips, as the plan intends, and pins at the channel mouths.
 - The project's clock tree (run I4) misses the insertion delay and skew targets on
-  clk_core (4.41 and 1.77 ns), and its root gates, which see the clock 5 ns before
-  the registers that wake them, fail setup on their enables by up to 2.18 ns. The fix
-  is in the RTL: each root gate's enable registered on the free clock beside the gate.
+  clk_core (4.41 and 1.77 ns). Its root gates see the clock 5 ns before the registers
+  that wake them, and in I4 their enables failed setup by up to 2.18 ns. Since
+  898d66d every root-gate enable is an OR of flops, at most two gate levels deep,
+  with no other unit's logic on the way (plan, section Clock gating). The FFT start
+  and the estimate release now act a cycle later, which adds four cycles to a
+  symbol. No layout run has timed the new enables yet.
 - The centre region is over the plan's 51%, and six squares of 150 um lack some spare
   types.
 - Apart from the root-gate enables, setup after the tree misses by at most 0.2 ns
