@@ -19,10 +19,10 @@ N = model.FFT_SIZE
 SAMPLE_STEP = 128
 
 
-def class_map():
+def class_map(last_used=487):
     classes = []
     for k in range(N):
-        if k < 24 or k > 487:
+        if k < 24 or k > last_used:
             classes.append(model.EXCLUDED)
         elif k % 16 == 8:
             classes.append(model.PILOT)
@@ -182,7 +182,12 @@ def fullscale_case():
 
 
 def registers_case():
-    case = Case("regs", "every register changed, then ACC_SHIFT and SYMBOLS_PER_REPORT mid-interval", 14)
+    case = Case("regs", "every register changed, then ACC_SHIFT and SYMBOLS_PER_REPORT mid-interval; "
+                "no guard band at the top, so the last decision words differ", 14)
+
+    # The report's last decision word is read last of all, and with both ends excluded
+    # it equals the one before it, so a lost last read would not show.
+    case.classes = class_map(last_used=N - 1)
     case.tables()
 
     # Four halvings forward and five inverse still return s(n) in the units of r(n).
