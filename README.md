@@ -39,7 +39,7 @@ tree builder on the same placement.
 | spares | 3% of cell area, every type per 150 um square | 4.12%; **100 of 106 squares** have every type | run I2, `make spares` |
 | scan chains | nine, each shifting | all nine shift in simulation | run I2 with 987585f's renaming, `make scan-shift` |
 | no unknown control output after reset | none | 0 X samples in 544, RTL and netlist | `make x-reset x-reset-netlist` |
-| bench, coverage, mutants | sign-off bars | pass: lines 99.1%, branches 98.3%, mutants 93% (control 85%) | `signoff run --only ...,coverage,mutants`, 6f6798f |
+| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%), control 85% | `signoff run --only ...,coverage,mutants`, f6e5788 |
 
 ## Status
 
@@ -71,13 +71,24 @@ layout flow through the clock tree are in place. Open:
   remainder-is-zero bits are in the layout. The overload flag needs low bits of Z and
   an unclamped slicer index that the base revision does not keep, more than the
   requirement's 15 gates; this must be settled before the spare groups are final.
-- Five mutants survive (`signoff run --only mutants`): a clock-gate test pin that
-  changes power only, a pointer synchronizer stage whose reset is never needed, two
-  SRAM reads that no output uses, and the slicer's `valid_3` stuck at 1 in the logic
-  of its tag register. The last one cannot show at a port: the tag is read only one
-  cycle after `valid_3`, at whose edge it is loaded anyway. A Yosys induction run on
-  `eq_slicer` alone proved the mutant equal to the design (and found a counterexample
-  for a mutant that does show); those scripts are not in the repository.
+- The mutant check fails, with 25 of the 30 mutants drawn over all modules caught, one
+  fewer than the bar (`signoff run --only mutants`, f6e5788), and is listed among the
+  open sign-off items. The RTL changes for the root gates redrew part of the sample.
+  The survivors are a clock-gate test pin that changes power only (5), a pointer
+  synchronizer stage whose reset is never needed (15), the clear's test-mode term in
+  the gate enable stuck at 1, which only keeps the FIFO's read gate and the parser's
+  gate open (17), `cfg_valid` dropped from the parser's admission guard (3), and a
+  butterfly tag bit stuck at 1 in the cycles in which its register holds (27). Mutant
+  3 only takes a first beat one cycle earlier after a configuration packet. That guard
+  is now redundant, since `fifo_ready` is a flop and `rx_free` stays high through a
+  configuration packet. Mutant 27 cannot show, because a tag is read only with its
+  valid flag. None of the five changes a port's data, so no bench run can catch them.
+  In the control draw, 17 of 20 are caught. The survivors are two SRAM accesses that
+  no output uses (102, 108) and `stream_valid_1` without a reset (103), which after a
+  reset feeds only `stream_valid_2` while EQS and SEP are off. Earlier, at 6f6798f,
+  the draw gave 28 of 30 and 17 of 20. A Yosys induction run on `eq_slicer` alone
+  proved that draw's slicer mutant equal to the design; those scripts are not in the
+  repository.
 - The bench checks the case of a reset crossing into the other domain at the ports
   only; the FIFO's read side inside the block has no assertion.
 
