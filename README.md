@@ -7,7 +7,7 @@ pilots), rebuilds the ideal symbol, splits the error into a smoothed phase-noise
 and an additive residue, and accumulates the power spectrum of both per subcarrier.
 Every few symbols it sends a report with both spectra, the last symbol's decisions and
 a trailer of counters. It is one flat level, `ouray_mer`, in sky130hd at 75 MHz with
-nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,473 cells at synthesis).
+nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,728 cells at synthesis of 898d66d).
 
 ![Run I4 after the clock tree: nine SRAMs in three columns, logic in the channels](runs/clock_tree_i4.png)
 
@@ -23,7 +23,7 @@ tree builder on the same placement.
 |---|---|---|---|
 | core clock at ss, setup | 75 MHz, WNS >= 0 | **-2.18 ns** after the project's tree (root-gate enables), placement parasitics; -0.083 ns with the stock tree | run I4, 987585f; run I2 |
 | hold (fast corner) | 50 ps margin | met with 0.05 ns margin after 322 hold buffers | run I4 |
-| cycles per symbol | at most 12,000 | 10,669 | bench run `workload`, 987585f |
+| cycles per symbol | at most 12,000 | 10,673 | bench run `workload`, 898d66d |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | runs/width.rst |
 | size | about 38,000 cells | 45,261 at synthesis at 14 bits (48,654 at 15, 52,295 at 16) | runs/width.rst |
 | measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | `model/gen_cases.py --floor` |
@@ -39,7 +39,7 @@ tree builder on the same placement.
 | spares | 3% of cell area, every type per 150 um square | 4.12%; **100 of 106 squares** have every type | run I2, `make spares` |
 | scan chains | nine, each shifting | all nine shift in simulation | run I2 with 987585f's renaming, `make scan-shift` |
 | no unknown control output after reset | none | 0 X samples in 544, RTL and netlist | `make x-reset x-reset-netlist` |
-| bench, coverage, mutants | sign-off bars | pass: lines 99.1%, branches 98.3%, mutants 93% (control 85%) | `signoff run --only ...,coverage,mutants`, 6f6798f |
+| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%), control 85% | `signoff run --only ...,coverage,mutants`, f6e5788 |
 
 ## Status
 
@@ -55,9 +55,12 @@ layout flow through the clock tree are in place. Open:
   this. The next step is in the floorplan and the RTL: the two long buses pipelined
   through registers in the strips, as the plan intends, and pins at the channel mouths.
 - The project's clock tree (run I4) misses the insertion delay and skew targets on
-  clk_core (4.41 and 1.77 ns), and its root gates, which see the clock 5 ns before
-  the registers that wake them, fail setup on their enables by up to 2.18 ns. The fix
-  is in the RTL: each root gate's enable registered on the free clock beside the gate.
+  clk_core (4.41 and 1.77 ns). Its root gates see the clock 5 ns before the registers
+  that wake them, and in I4 their enables failed setup by up to 2.18 ns. Since
+  898d66d every root-gate enable is an OR of flops, at most two gate levels deep,
+  with no other unit's logic on the way (plan, section Clock gating). The FFT start
+  and the estimate release now act a cycle later, which adds four cycles to a
+  symbol. No layout run has timed the new enables yet.
 - The centre region is over the plan's 51%, and six squares of 150 um lack some spare
   types.
 - Apart from the root-gate enables, setup after the tree misses by at most 0.2 ns
@@ -68,13 +71,24 @@ layout flow through the clock tree are in place. Open:
   remainder-is-zero bits are in the layout. The overload flag needs low bits of Z and
   an unclamped slicer index that the base revision does not keep, more than the
   requirement's 15 gates; this must be settled before the spare groups are final.
-- Five mutants survive (`signoff run --only mutants`): a clock-gate test pin that
-  changes power only, a pointer synchronizer stage whose reset is never needed, two
-  SRAM reads that no output uses, and the slicer's `valid_3` stuck at 1 in the logic
-  of its tag register. The last one cannot show at a port: the tag is read only one
-  cycle after `valid_3`, at whose edge it is loaded anyway. A Yosys induction run on
-  `eq_slicer` alone proved the mutant equal to the design (and found a counterexample
-  for a mutant that does show); those scripts are not in the repository.
+- The mutant check fails, with 25 of the 30 mutants drawn over all modules caught, one
+  fewer than the bar (`signoff run --only mutants`, f6e5788), and is listed among the
+  open sign-off items. The RTL changes for the root gates redrew part of the sample.
+  The survivors are a clock-gate test pin that changes power only (5), a pointer
+  synchronizer stage whose reset is never needed (15), the clear's test-mode term in
+  the gate enable stuck at 1, which only keeps the FIFO's read gate and the parser's
+  gate open (17), `cfg_valid` dropped from the parser's admission guard (3), and a
+  butterfly tag bit stuck at 1 in the cycles in which its register holds (27). Mutant
+  3 only takes a first beat one cycle earlier after a configuration packet. That guard
+  is now redundant, since `fifo_ready` is a flop and `rx_free` stays high through a
+  configuration packet. Mutant 27 cannot show, because a tag is read only with its
+  valid flag. None of the five changes a port's data, so no bench run can catch them.
+  In the control draw, 17 of 20 are caught. The survivors are two SRAM accesses that
+  no output uses (102, 108) and `stream_valid_1` without a reset (103), which after a
+  reset feeds only `stream_valid_2` while EQS and SEP are off. Earlier, at 6f6798f,
+  the draw gave 28 of 30 and 17 of 20. A Yosys induction run on `eq_slicer` alone
+  proved that draw's slicer mutant equal to the design; those scripts are not in the
+  repository.
 - The bench checks the case of a reset crossing into the other domain at the ports
   only; the FIFO's read side inside the block has no assertion.
 
