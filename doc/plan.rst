@@ -496,22 +496,42 @@ scan twin and without taps, fill, tree or repair buffers, over the core less the
 macros. The flow sizes the core from it (``flow/scripts/core_size.tcl``): the gaps
 between the macros keep the ratio 30 (side margins) to 80 (vertical channels)
 across and 40 (strips) to 105 (horizontal channels) down, and are scaled until the
-free area is the cell area over 0.46. With 442,048 um2 of cells at 14 bits and
-2,279,368 um2 of macros, the core is 2,080 by 1,559 um (aspect 1.33) at 45.9% (run
-I4). No
-channel may be narrower than 60 um; the core then grows instead and the utilization
-falls below 46%.
+free area is the cell area over the utilization. No channel may be narrower than
+60 um; the core then grows instead.
+
+The specification starts from 46%, and at 46% the channels held the cells but not
+their wires. The SRAMs block met1 to met4 over their whole area, so only the channels,
+strips and margins carry signals, and global routing ran out of tracks there at every
+setting tried (runs I2 and I3, and the probes in ``runs/congestion.rst``). We size the
+core for 40% instead. With 438,453 um2 of cells and 2,279,368 um2 of macros the core
+is 2,115 by 1,605 um (aspect 1.32) at 39.4%, 4.4% more core area than at 46%.
+
+Three rules keep the wires in the channels. The halo round each macro is 2 um, since
+the SRAM pins are on met3 and met4 and a 10 um halo took a fifth of the free area. The
+pins sit in the mouths of the horizontal channels and strips, not beside the macros.
+The global placer counts a net across a macro at its straight length and so puts
+connected cells on both sides of one, which the router must then take round. So the
+side margins beside the macros and the vertical channels of the middle row get partial
+placement blockages (5% and 30%) during global placement, the read capture registers
+are moved beside their macro pins after it, and the buffers that repair leaves on a
+straight line across a macro are taken out before legalization.
 
 The placed cells must also be spread evenly over the three columns. We split the core
 in the middle of the two vertical channels into a west, a centre and an east region,
 and each region may hold at most 51% of its area less its macros in placed standard
-cells, taps and fill left out, five points over the starting utilization.
+cells, taps and fill left out, five points over the specification's starting 46%.
 ``scripts/density.tcl`` measures it on the placed database.
 
 Each macro's orientation is chosen from its LEF: port 0's data edge (din0, dout0,
 wmask0) faces the horizontal channel where its logic sits, and its control edge
 (addr0, csb0, web0) a vertical channel. Signal inputs and clocks are on the west
-edge (clocks and resets at mid-height), results and scan outputs on the east edge.
+edge, results and scan outputs on the east edge, each group in the mouth of a
+horizontal channel or strip: the channel estimate, clocks and resets in channel 1, the
+reciprocal and the sample stream in channel 2, the scan inputs in the south strip, the
+results in channel 1 and the scan outputs in channel 2. The root clock gates stand
+beside the clock pins, and each root branch runs in a trunk along the channel on its
+sinks' side. Each read capture register stands outside its macro beside the data pin
+that it captures.
 ``scripts/check_floorplan.tcl`` holds a placed database to these rules in CI.
 
 The power grid has met1 rails, met4 and met5 straps, a met5 grid over every macro

@@ -39,12 +39,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 13333
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 
 # Floorplan
-export CELL_UTILIZATION = 46
+# At 46% the channels' routing tracks ran out in global routing (runs I2 and R1 to R8,
+# runs/congestion.rst), so the core is sized for 40%.
+export CELL_UTILIZATION = 40
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_start.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
-export MACRO_PLACE_HALO = 10 10
+# The SRAM pins are on met3 and met4, so cells may stand close to the macros. A halo of
+# 10 um took a fifth of the free area.
+export MACRO_PLACE_HALO = 2 2
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_pins.tcl

@@ -25,7 +25,8 @@ foreach line [split [read $channel] "\n"] {
     }
 }
 close $channel
-foreach {name expected} {CELL_UTILIZATION 46 MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
+# The plan's utilization is 40% since the routing probes of runs/congestion.rst.
+foreach {name expected} {CELL_UTILIZATION 40 MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
     if {![dict exists $settings $name] || [dict get $settings $name] ne $expected} {
         fail "$name is not $expected in $::env(FLOW_CONFIG)"
     }
@@ -200,9 +201,8 @@ foreach inst $macros {
 }
 
 if {$stage in {place final}} {
-    # Pin sides: inputs west, results and scan outputs east, clocks and resets at mid-height
+    # Pin sides: inputs west, results and scan outputs east, clocks and resets in a channel mouth
     set die [$block getDieArea]
-    set mid_height [expr {([$die yMin] + [$die yMax]) / 2.0}]
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} {
             continue
@@ -230,9 +230,15 @@ if {$stage in {place final}} {
         if {$layer ni {met2 met3}} {
             fail "$name is on $layer"
         }
-        if {[regexp {^(clk_|rst_)} $name] &&
-            abs(([$box yMin] + [$box yMax]) / 2.0 - $mid_height) > 0.05 * ([$die yMax] - [$die yMin])} {
-            fail "$name is not at mid-height"
+        if {[regexp {^(clk_|rst_)} $name]} {
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            foreach inst $macros {
+                set macro_box [$inst getBBox]
+                if {$pin_y > [$macro_box yMin] && $pin_y < [$macro_box yMax]} {
+                    fail "$name is beside [$inst getName], not in a channel mouth"
+                    break
+                }
+            }
         }
     }
 

@@ -9,6 +9,36 @@ set core [$block getCoreArea]
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Clock cells off the macros
+# A cell placed at the centre of its sinks can land on a macro, and the legalizer then
+# puts it on the macro's edge, with its wires across the macro. Such a point is moved
+# to the nearest side of the macro instead.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc ::off_macros {point} {
+    lassign $point x y
+    set gap [expr {round(4.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 - $gap || $x >= $x1 + $gap || $y <= $y0 - $gap || $y >= $y1 + $gap} {
+            continue
+        }
+        set sides [list \
+            [list [expr {$x - $x0 + $gap}] [expr {$x0 - $gap}] $y] \
+            [list [expr {$x1 + $gap - $x}] [expr {$x1 + $gap}] $y] \
+            [list [expr {$y - $y0 + $gap}] $x [expr {$y0 - $gap}]] \
+            [list [expr {$y1 + $gap - $y}] $x [expr {$y1 + $gap}]]]
+        lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+    }
+    return [list $x $y]
+}
+
 # Root gates beside their clock pin
 # Each stands in a column just inside the west edge, so that the long branches across
 # the macros stop with it. The tree builder moves clock gates toward their sinks, so the
@@ -99,7 +129,7 @@ set copies 0
 foreach gate [clock_gates fine] {
     set clock_net [[$gate findITerm GCLK] getNet]
     set groups [split_sinks [clock_sinks $clock_net] $::max_load]
-    $gate setLocation {*}[sink_centre [lindex $groups 0]]
+    $gate setLocation {*}[off_macros [sink_centre [lindex $groups 0]]]
     if {[llength $groups] == 1} {
         continue
     }
@@ -117,7 +147,7 @@ foreach gate [clock_gates fine] {
             $sink disconnect
             $sink connect $copy_net
         }
-        $copy setLocation {*}[sink_centre $group]
+        $copy setLocation {*}[off_macros [sink_centre $group]]
         $copy setPlacementStatus PLACED
         incr copies
     }
@@ -154,7 +184,7 @@ foreach gate $root_gates {
         }
         [$tap findITerm A] connect $branch
         [$tap findITerm X] connect $tap_net
-        $tap setLocation {*}[sink_centre $group]
+        $tap setLocation {*}[off_macros [sink_centre $group]]
         $tap setPlacementStatus PLACED
         incr taps
     }
@@ -196,8 +226,33 @@ foreach port_name [dict keys $stacked] {
 # The tree builder leaves the wire from a driver to the root of its tree unbuffered, and
 # from the west edge that wire reaches 2 mm. So each root gate whose sinks lie further
 # off than half a trunk step gets a trunk of clkbuf_16 toward their centre, the first
-# beside the gate and then one every trunk_step along an L (across, then up or down). The
+# beside the gate and then one every trunk_step. The trunk runs up or down the west
+# margin to the horizontal channel on the sinks' side and then along that channel, since
+# a straight line from the gates at mid-height crosses decision, twiddle and rx. The
 # tree is built below the trunk's last buffer.
+source [file join [file dirname [info script]] floorplan_map.tcl]
+set map_macros [find_map_macros]
+proc ::row_span {row} {
+    set low ""
+    set high ""
+    foreach wrapper $row {
+        set box [[dict get $::map_macros $wrapper] getBBox]
+        if {$low eq "" || [$box yMin] < $low} {
+            set low [$box yMin]
+        }
+        if {$high eq "" || [$box yMax] > $high} {
+            set high [$box yMax]
+        }
+    }
+    return [list $low $high]
+}
+set ::map_macros $map_macros
+lassign [row_span [lindex $::macro_map 0]] north_bottom north_top
+lassign [row_span [lindex $::macro_map 1]] middle_bottom middle_top
+lassign [row_span [lindex $::macro_map 2]] south_bottom south_top
+set channel1_y [expr {($north_bottom + $middle_top) / 2}]
+set channel2_y [expr {($middle_bottom + $south_top) / 2}]
+
 set trunk_step [expr {round(600.0 * $dbu)}]
 set trunk_buffers 0
 set branches {}
@@ -206,20 +261,21 @@ foreach gate $root_gates {
     set branch [$output getNet]
     lassign [sink_centre [clock_sinks $branch]] target_x target_y
     lassign [$gate getLocation] gate_x gate_y
+    set channel_y [expr {$target_y >= $gate_y ? $channel1_y : $channel2_y}]
+    set down [expr {$channel_y - $gate_y}]
     set across [expr {$target_x - $gate_x}]
-    set down [expr {$target_y - $gate_y}]
     set length [expr {abs($across) + abs($down)}]
     set count [expr {($length + $trunk_step / 2) / $trunk_step}]
     for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
         set distance [expr {$index * $trunk_step}]
-        if {$distance <= abs($across)} {
-            set x [expr {$gate_x + ($across < 0 ? -$distance : $distance)}]
-            set y $gate_y
+        if {$distance <= abs($down)} {
+            set x $gate_x
+            set y [expr {$gate_y + ($down < 0 ? -$distance : $distance)}]
         } else {
-            set x $target_x
-            set y [expr {$gate_y + ($down < 0 ? -1 : 1) * ($distance - abs($across))}]
+            set x [expr {$gate_x + ($across < 0 ? -1 : 1) * ($distance - abs($down))}]
+            set y $channel_y
         }
-        insert_after $output sky130_fd_sc_hd__clkbuf_16 [$branch getName]_trunk$index $x $y
+        insert_after $output sky130_fd_sc_hd__clkbuf_16 [$branch getName]_trunk$index {*}[off_macros [list $x $y]]
         incr trunk_buffers
     }
     lappend branches $branch [expr {$count ? 0.250 : $::max_load}]
@@ -259,7 +315,7 @@ proc ::build_tree {net limit} {
             }
             [$buffer findITerm X] connect $group_net
             [$buffer findITerm A] connect $net
-            $buffer setLocation {*}[sink_centre $group]
+            $buffer setLocation {*}[off_macros [sink_centre $group]]
             $buffer setPlacementStatus PLACED
             lappend next [$buffer findITerm A]
         }

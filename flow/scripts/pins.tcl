@@ -11,15 +11,14 @@ set geometry [map_geometry $core_box [find_map_macros]]
 set row_top [dict get $geometry row_top]
 set row_heights [dict get $geometry row_heights]
 
-# Bands along the edges, from the macro rows
-set north_top [lindex $row_top 0]
-set north_bottom [expr {$north_top - [lindex $row_heights 0]}]
+# Channel mouths along the west and east edges
+# Pins sit where the horizontal channels and the strips meet the edge, so that their
+# wires run straight along a channel instead of along the narrow margins beside the macros.
+set north_bottom [expr {[lindex $row_top 0] - [lindex $row_heights 0]}]
 set middle_top [lindex $row_top 1]
 set middle_bottom [expr {$middle_top - [lindex $row_heights 1]}]
 set south_top [lindex $row_top 2]
 set south_bottom [expr {$south_top - [lindex $row_heights 2]}]
-set mid_height [expr {([lindex $core_box 1] + [lindex $core_box 3]) / 2}]
-set clock_band 20.0
 
 proc ports {pattern} {
     set names {}
@@ -38,35 +37,33 @@ proc band {side low high} {
     return [format "%s:%.2f-%.2f" $side $low $high]
 }
 
-# H word of the channel estimate beside chan, 1/H beside recip
+# Clocks, resets and the channel estimate in channel 1
+# The clock roots stand beside their pins, and from a pin beside a macro every trunk had
+# to leave along the narrow west margin, where their met4 tracks ran out.
+set clocks_and_resets [ports {^(clk_core|clk_demod|rst_core_n|rst_demod_n)$}]
 set estimate_h [ports {^s_chn_tdata\[([0-9]|[12][0-9]|3[01])\]$}]
 set estimate_control [ports {^s_chn_t(valid|last|ready|user\[[0-3]\])$}]
+set_io_pin_constraint -pin_names [concat $estimate_h $estimate_control $clocks_and_resets] -group -order \
+    -region [band left $middle_top $north_bottom]
+
+# Reciprocal and sample stream in channel 2, beside recip and the sample FIFO
 set estimate_reciprocal [ports {^s_chn_tdata\[(3[2-9]|[4-5][0-9]|6[0-3])\]$}]
-set_io_pin_constraint -pin_names [concat $estimate_h $estimate_control] -group -order \
-    -region [band left $north_bottom $north_top]
-set_io_pin_constraint -pin_names $estimate_reciprocal -group -order \
-    -region [band left $south_bottom $south_top]
-
-# Sample stream above mid-height, scan inputs below
 set samples [ports {^s_smp_}]
+set_io_pin_constraint -pin_names [concat $estimate_reciprocal $samples] -group -order \
+    -region [band left $south_top $middle_bottom]
+
+# Scan inputs in the south strip
 set scan_inputs [ports {^scan_(en|mode|in\[[0-9]+\])$}]
-set_io_pin_constraint -pin_names $samples -group -order \
-    -region [band left [expr {$mid_height + $clock_band}] $middle_top]
 set_io_pin_constraint -pin_names $scan_inputs -group -order \
-    -region [band left $middle_bottom [expr {$mid_height - $clock_band}]]
+    -region [band left [lindex $core_box 1] $south_bottom]
 
-# Clocks and resets at mid-height, where the clock roots sit
-set clocks_and_resets [ports {^(clk_core|clk_demod|rst_core_n|rst_demod_n)$}]
-set_io_pin_constraint -pin_names $clocks_and_resets -group -order \
-    -region [band left [expr {$mid_height - $clock_band}] [expr {$mid_height + $clock_band}]]
-
-# Results and scan outputs on the east edge
+# Results in channel 1 and scan outputs in channel 2 of the east edge
 set results [ports {^m_res_}]
 set scan_outputs [ports {^scan_out\[[0-9]+\]$}]
 set_io_pin_constraint -pin_names $results -group -order \
-    -region [band right $mid_height $middle_top]
+    -region [band right $middle_top $north_bottom]
 set_io_pin_constraint -pin_names $scan_outputs -group -order \
-    -region [band right $middle_bottom $mid_height]
+    -region [band right $south_top $middle_bottom]
 
 set placed [concat $estimate_h $estimate_control $estimate_reciprocal $samples $scan_inputs \
     $clocks_and_resets $results $scan_outputs]
@@ -74,5 +71,5 @@ if {[llength $placed] != [llength [$block getBTerms]]} {
     error "[expr {[llength [$block getBTerms]] - [llength $placed]}] ports have no place on an edge"
 }
 
-# Pins on met3 along the west and east edges, spread at least 4 um apart
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 4
+# Pins on met3 along the west and east edges, two tracks apart at least
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 1.36

@@ -1,0 +1,179 @@
+Global-route probes: why the channels run out of tracks
+=======================================================
+
+Runs I2 and I3 never finished global routing. The probes R1 to R13 look for the cause
+on placed databases, each routed once by the global router alone
+(``global_route -allow_congestion``), so that every probe ends with the router's own
+congestion report. Each probe places the synthesized netlist of b1a8a77 with the flow
+of that commit plus the change named, at 8 threads, and routes it at 4 threads. The
+figures are from the router's final report ("Total" row): the demand over the derated
+capacity of met1 to met4, and the total overflow. The zones come from the congestion
+report file, each overflowed tile classed by the macro that it lies over.
+
+What the router sees
+--------------------
+
+The SRAMs block met1 to met4 over their whole area, so the 2.3 mm2 of macros leave the
+router only the channels, strips and margins (0.96 mm2 at 46%). R1 is the clock-tree
+database of the committed flow, routed with the flow's layer adjustments::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            175282        143028           81.60%             7 /  1 / 18988
+    met2            177900        160800           90.39%             1 /  9 / 30548
+    met3            194579        135123           69.44%             9 /  1 / 9257
+    met4            106028         63282           59.68%             1 /  7 / 10631
+    Total           653789        502233           76.82%            18 / 18 / 69424
+    [INFO GRT-0018] Total wirelength: 4825363 um
+
+The routed length is 1.7 times the placement's half-perimeter length (2.87 m), and
+three quarters of the derated tracks are used. Two thirds of the overflow lies over
+macros: nets laid straight across rx, twiddle, decision and bank0. Looking at the nets
+behind it showed the cause. The global placer counts a net across a macro at its
+straight length, so it places connected cells on both sides of a macro, for example
+repair buffers of the sequencer and res_out in the east margin beside rx and their
+drivers in the vertical channel west of rx (``net10234``, from x = 1,313 um to
+x = 2,089 um at the same height). The router then finds the detour round the macro
+through channels that are already full. The side margins and the vertical channels of
+the middle row are such pockets: a wire out of them has to go round a macro.
+
+Probes
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - change
+     - layer adjustments, iterations
+     - placed WNS (ns)
+     - usage
+     - overflow
+   * - R1
+     - committed flow, after the tree
+     - 0.45 0.35 0.10 0.10, 10
+     - 
+     - 76.8%
+     - 69,424
+   * - R2
+     - committed flow, placed
+     - 0.45 0.35 0.10 0.10, 10
+     - -0.69
+     - 66.0%
+     - 33,160
+   * - R3
+     - halo 2 um instead of 10
+     - 0.45 0.35 0.10 0.10, 10
+     - -0.54
+     - 66.8%
+     - 33,387
+   * - R4
+     - R3 at 40%
+     - 0.45 0.35 0.10 0.10, 10
+     - -1.18
+     - 60.5%
+     - 20,669
+   * - R5
+     - R2's placement
+     - 0.30 0.15 0.05 0.05, 30
+     - -0.69
+     - 65.1%
+     - 24,941
+   * - R6
+     - R4's placement
+     - 0.30 0.15 0.05 0.05, 30
+     - -1.18
+     - 59.7%
+     - 13,593
+   * - R7
+     - pins in the channel mouths
+     - 0.30 0.15 0.05 0.05, 30
+     - -0.83
+     - 65.3%
+     - 21,178
+   * - R8
+     - R7 at 40%
+     - 0.30 0.15 0.05 0.05, 30
+     - -1.61
+     - 56.3%
+     - 8,759
+   * - R9
+     - R7 with the pockets blocked (margins hard, middle vertical channels at 30%)
+     - 
+     - placement failed
+     - 
+     - 
+   * - R10
+     - R7 with partial pocket blockages and a 2 um halo, 46%
+     - 0.30 0.15 0.05 0.05, 30
+     - -1.44
+     - 65.8%
+     - 24,362
+   * - R11
+     - R10 at 40%
+     - 0.30 0.15 0.05 0.05, 30
+     - -1.60
+     - 55.9%
+     - 5,232
+   * - R12
+     - R11's placement
+     - 0.30 0.15 0.05 0.05, 100
+     - -1.60
+     - 56.8%
+     - 4,889
+   * - R13
+     - R11 at 36%
+     - 0.30 0.15 0.05 0.05, 30
+     - 
+     - 51.1%
+     - 2,554
+   * - R14
+     - R11's flow with the RTL of 898d66d, 40%, after the tree
+     - 0.30 0.15 0.05 0.05, 30
+     - -0.83 (-1.37 after the tree)
+     - 65.1%
+     - 24,591
+   * - R15
+     - R14 with the trunks along the channels and the clock cells off the macros
+     - 0.30 0.15 0.05 0.05, 30
+     - -0.83 (-1.18 after the tree)
+     - 65.7%
+     - 25,030
+   * - R16
+     - R15 with the buffers on lines across macros removed before legalization
+     - 0.30 0.15 0.05 0.05, 30
+     - -7.57 (-0.04 after the tree)
+     - 65.6%
+     - 21,526
+
+Halos. A 10 um halo round nine macros took 188,000 um2, a fifth of the free area, so
+the global placer started from 65% density at a 46% utilization. A 2 um halo (R3)
+brought that to 54%, but the overflow stayed where it was: the cells spread into the
+halos, which add no tracks.
+
+Layer adjustments. Met4 was never more than 60% used while met2 overflowed. The
+stock-like adjustments of R5 (0.30, 0.15, 0.05, 0.05 on met1 to met4) gave the router
+a quarter more capacity on met1 and met2 and cut the overflow by a quarter.
+
+Pins. The estimate, sample and result pins stood beside the macros, so their wires ran
+along the 30 um margins to reach a channel. In the channel mouths (R7) the overflow
+fell by 15%.
+
+Pockets. Blocking the side margins outright (R9) put the taps there off their rows
+(DPL-0033) and, with the 10 um halos, pushed the placer's target density to 0.82.
+Partial blockages made after the taps, and removed again before legalization, cost a
+fifth of the pockets' area. At 46% (R10) that area pressed the channels harder and the
+overflow rose; at 40% (R11) it fell from 8,759 to 5,232.
+
+Utilization. Every change above helps more at 40% than at 46%: the free area at 46%
+holds the cells, but not their wires. At 40% the core is 2,113 by 1,602 um, 4.4% more
+than at 46%. What remains in R11 is nets across the centre column (bank0 1,497,
+twiddle 1,437 and rx 382 overflow), mostly between the strips and channel 1 round bank0
+and between the two channels across twiddle.
+
+What was decided
+----------------
+
+The flow now takes a 2 um halo, the pins in the channel mouths, the pocket blockages,
+the layer adjustments of R5 and a 40% utilization. Placement timing is worse at 40%
+(-1.60 ns, a separator divider stage whose wires grew) and is left to the repair after
+the tree. R12 and R13 test whether more router iterations, or 36%, remove the rest.
