@@ -526,11 +526,11 @@ Each macro's orientation is chosen from its LEF: port 0's data edge (din0, dout0
 wmask0) faces the horizontal channel where its logic sits, and its control edge
 (addr0, csb0, web0) a vertical channel. Signal inputs and clocks are on the west
 edge, results and scan outputs on the east edge, each group in the mouth of a
-horizontal channel or strip: the channel estimate, clocks and resets in channel 1, the
-reciprocal and the sample stream in channel 2, the scan inputs in the south strip, the
-results in channel 1 and the scan outputs in channel 2. The root clock gates stand
-beside the clock pins, and each root branch runs in a trunk along the channel on its
-sinks' side. Each read capture register stands outside its macro beside the data pin
+horizontal channel or strip: the channel estimate in channel 1, the reciprocal and
+the sample stream in channel 2, the scan inputs in the south strip, the results in
+channel 1 and the scan outputs in channel 2. Clocks and resets stay at mid-height,
+where the root clock gates stand beside them, and each root branch runs in a trunk up
+or down the west margin and along the channel on its sinks' side. Each read capture register stands outside its macro beside the data pin
 that it captures.
 ``scripts/check_floorplan.tcl`` holds a placed database to these rules in CI.
 

@@ -201,8 +201,9 @@ foreach inst $macros {
 }
 
 if {$stage in {place final}} {
-    # Pin sides: inputs west, results and scan outputs east, clocks and resets in a channel mouth
+    # Pin sides: inputs west, results and scan outputs east, clocks and resets at mid-height
     set die [$block getDieArea]
+    set mid_height [expr {([$die yMin] + [$die yMax]) / 2.0}]
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} {
             continue
@@ -230,15 +231,9 @@ if {$stage in {place final}} {
         if {$layer ni {met2 met3}} {
             fail "$name is on $layer"
         }
-        if {[regexp {^(clk_|rst_)} $name]} {
-            set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-            foreach inst $macros {
-                set macro_box [$inst getBBox]
-                if {$pin_y > [$macro_box yMin] && $pin_y < [$macro_box yMax]} {
-                    fail "$name is beside [$inst getName], not in a channel mouth"
-                    break
-                }
-            }
+        if {[regexp {^(clk_|rst_)} $name] &&
+            abs(([$box yMin] + [$box yMax]) / 2.0 - $mid_height) > 0.05 * ([$die yMax] - [$die yMin])} {
+            fail "$name is not at mid-height"
         }
     }
 

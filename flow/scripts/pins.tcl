@@ -37,14 +37,19 @@ proc band {side low high} {
     return [format "%s:%.2f-%.2f" $side $low $high]
 }
 
-# Clocks, resets and the channel estimate in channel 1
-# The clock roots stand beside their pins, and from a pin beside a macro every trunk had
-# to leave along the narrow west margin, where their met4 tracks ran out.
-set clocks_and_resets [ports {^(clk_core|clk_demod|rst_core_n|rst_demod_n)$}]
+# Channel estimate in channel 1, beside chan
 set estimate_h [ports {^s_chn_tdata\[([0-9]|[12][0-9]|3[01])\]$}]
 set estimate_control [ports {^s_chn_t(valid|last|ready|user\[[0-3]\])$}]
-set_io_pin_constraint -pin_names [concat $estimate_h $estimate_control $clocks_and_resets] -group -order \
+set_io_pin_constraint -pin_names [concat $estimate_h $estimate_control] -group -order \
     -region [band left $middle_top $north_bottom]
+
+# Clocks and resets at mid-height, where the clock roots sit
+# In the mouth of channel 1 the root gates saw the clock later and the enables of
+# chn_ingest missed by 2.7 ns, with no less overflow (runs/congestion.rst, R17).
+set mid_height [expr {([lindex $core_box 1] + [lindex $core_box 3]) / 2}]
+set clocks_and_resets [ports {^(clk_core|clk_demod|rst_core_n|rst_demod_n)$}]
+set_io_pin_constraint -pin_names $clocks_and_resets -group -order \
+    -region [band left [expr {$mid_height - 20.0}] [expr {$mid_height + 20.0}]]
 
 # Reciprocal and sample stream in channel 2, beside recip and the sample FIFO
 set estimate_reciprocal [ports {^s_chn_tdata\[(3[2-9]|[4-5][0-9]|6[0-3])\]$}]

@@ -25,8 +25,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The placer reads a wire across a macro at its straight length, but the router must go
 # round through a channel. Cells in the side margins beside the macros and in the
 # vertical channels of the middle row were wired straight across rx and twiddle in
-# global routing, so the margins take almost no cells there, and the middle row's
-# vertical channels only a few, for the macros' control pins. The blockages come after the taps, which must stay on rows.
+# global routing, so the margins take almost no cells there, except for the clock roots
+# at mid-height on the west edge, and the middle row's vertical channels only a few, for
+# the macros' control pins. The blockages come after the taps, which must stay on rows.
 source [file join [file dirname [info script]] floorplan_map.tcl]
 set block [ord::get_db_block]
 set margin_density [expr {[info exists ::env(MARGIN_DENSITY)] ? $::env(MARGIN_DENSITY) : 5}]
@@ -43,9 +44,16 @@ proc microns_box {inst} {
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
+set mid_height [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set clock_window 40.0
 foreach row $::macro_map {
     lassign [microns_box [dict get $macros [lindex $row 0]]] x0 y0 x1 y1
-    create_blockage -region [list $core_x0 $y0 $x0 $y1] -max_density $margin_density
+    if {$y0 < $mid_height && $y1 > $mid_height} {
+        create_blockage -region [list $core_x0 $y0 $x0 [expr {$mid_height - $clock_window}]] -max_density $margin_density
+        create_blockage -region [list $core_x0 [expr {$mid_height + $clock_window}] $x0 $y1] -max_density $margin_density
+    } else {
+        create_blockage -region [list $core_x0 $y0 $x0 $y1] -max_density $margin_density
+    }
     lassign [microns_box [dict get $macros [lindex $row 2]]] x0 y0 x1 y1
     create_blockage -region [list $x1 $y0 $core_x1 $y1] -max_density $margin_density
 }
