@@ -99,7 +99,8 @@ block).
        east spec_lo, rx, spec_hi), with a density table per region, at most 51%
        before taps.
      - Placement run with the density of each region, and global route without
-       overflow (the first full pass).
+       overflow (the first full pass). Run R21 holds every region under 51% (38.1%,
+       47.0%, 41.8%); its global route still overflows (runs/congestion.rst).
    * - 10
      - Change one drawing spares from squares up to 300 um away costs about 2.5 ns
        at ss (a nor2_1 into 65 fF rises in 1.54 ns) against a reserve of 1.5 ns, and
@@ -131,7 +132,8 @@ block).
      - moderate
      - Latency budget per branch; fine gates drive their flops directly; one gate
        level on branches over about 1,500 um; trunk repeated on met3 and met4.
-     - Clock tree run with insertion delay and skew (the first full pass).
+     - Clock tree run with insertion delay and skew (the first full pass). Run R21
+       misses on clk_core: 3.93 ns and 1.71 ns (``make clock-tree``).
 
 Second review
 -------------

@@ -1,14 +1,16 @@
 Global-route probes: why the channels run out of tracks
 =======================================================
 
-Runs I2 and I3 never finished global routing. The probes R1 to R13 look for the cause
-on placed databases, each routed once by the global router alone
-(``global_route -allow_congestion``), so that every probe ends with the router's own
-congestion report. Each probe places the synthesized netlist of b1a8a77 with the flow
-of that commit plus the change named, at 8 threads, and routes it at 4 threads. The
-figures are from the router's final report ("Total" row): the demand over the derated
-capacity of met1 to met4, and the total overflow. The zones come from the congestion
-report file, each overflowed tile classed by the macro that it lies over.
+Runs I2 and I3 never finished global routing. The probes R1 to R20 look for the cause
+on placed databases, each routed once by the global router alone (``global_route
+-allow_congestion``), so that every probe ends with the router's own congestion
+report. R1 to R13 place the synthesized netlist of b1a8a77 and R14 to R20 that of
+898d66d (the root-gate enables), with the flow of b1a8a77 plus the changes named, at 8
+threads; the router runs at 4 threads. R2 to R13 are routed at placement, R1 and R14
+to R20 after the clock tree. The figures are from the router's final report ("Total"
+row): the demand over the derated capacity of met1 to met4, and the total overflow.
+The zones come from the congestion report file, each overflowed tile classed by the
+macro that it lies over.
 
 What the router sees
 --------------------
@@ -144,6 +146,36 @@ Probes
      - -7.57 (-0.04 after the tree)
      - 65.6%
      - 21,526
+   * - R17
+     - R16 with the clock pins and root gates in channel 1's mouth
+     - 0.30 0.15 0.05 0.05, 30
+     - -2.64 after the tree
+     - 67.2%
+     - 22,748
+   * - R18
+     - R17 at 36%
+     - 0.30 0.15 0.05 0.05, 30
+     - 
+     - 57.9%
+     - 7,868
+   * - R19
+     - R17 with the read capture registers beside their macro pins
+     - 0.30 0.15 0.05 0.05, 30
+     - -2.73 after the tree
+     - 68.2%
+     - 25,269
+   * - R20
+     - R19 at 36%
+     - 0.30 0.15 0.05 0.05, 30
+     - -1.25 after the tree
+     - 57.9%
+     - 7,781
+   * - R21
+     - the flow of 645eb3e (R16 with the capture registers), make to global routing
+     - 0.30 0.15 0.05 0.05, 30 (the flow's own run)
+     - -7.60 (-0.13 after the tree)
+     - 65.4%
+     - 21,095
 
 Halos. A 10 um halo round nine macros took 188,000 um2, a fifth of the free area, so
 the global placer started from 65% density at a 46% utilization. A 2 um halo (R3)
@@ -170,10 +202,49 @@ than at 46%. What remains in R11 is nets across the centre column (bank0 1,497,
 twiddle 1,437 and rx 382 overflow), mostly between the strips and channel 1 round bank0
 and between the two channels across twiddle.
 
+After the tree
+--------------
+
+At placement R11 was near: 5,232 at 40%, 4,889 after 100 iterations (R12) and 2,554 at
+36% (R13). The real flow with the tree (R14) had four times as much, again over the
+macros, and three causes showed up in the nets behind it:
+
+* The project's tree script ran every trunk straight across from the root gates at
+  mid-height, through decision, twiddle and rx, and put split gates, taps and tree
+  buffers at the centre of their sinks, which can lie on a macro. R15 runs the trunks
+  up or down the west margin and along a channel and moves such cells to the macro's
+  nearest side. The overflow stayed (25,030): the trunks now crowded the margin's met4.
+* Repair leaves buffers on the straight line across a macro. On R11's placement 1,342
+  nets had a driver-to-sink line across a macro, and removing the 1,489 buffers on them
+  cut the overflow by 38% at placement. R16 removes them before legalization, and
+  the repair after the tree buffers what needs it again: 21,526, and setup after the
+  tree came to -0.04 ns.
+* Read data of the ports that face a strip ran from the macro pin across the macro to
+  a capture register placed beside its readers. R19 moves each capture register beside
+  its pin after global placement; the overflow did not fall (25,269 against R17's
+  22,748, within the spread between runs), but the register stands where the half-cycle
+  read needs it, so the step stays.
+
+Clock pins in channel 1's mouth (R17) gave no less overflow, and the root gates there
+saw the clock later, so the chn_ingest root gate missed by 2.6 ns; the pins went back
+to mid-height. At 36% (R18, R20) the overflow after the tree is 7,800, a third of that
+at 40%, and still not zero.
+
 What was decided
 ----------------
 
-The flow now takes a 2 um halo, the pins in the channel mouths, the pocket blockages,
-the layer adjustments of R5 and a 40% utilization. Placement timing is worse at 40%
-(-1.60 ns, a separator divider stage whose wires grew) and is left to the repair after
-the tree. R12 and R13 test whether more router iterations, or 36%, remove the rest.
+R21 is the flow of 645eb3e, run by ``make`` in the build folder: after the tree and
+its repair setup misses by 0.13 ns on one endpoint (the chn_ingest root gate) and hold
+is met; the flow's own global routing stops with GRT-0116 at 21,095 overflow and
+5.47 m of wire. Its placement is ``clock_tree_r21.png``. Region densities are 38.1%
+(west), 47.0% (centre) and 41.8% (east), so the plan's 51% now holds.
+
+The flow keeps a 2 um halo, the pins in the channel mouths with clocks at mid-height,
+the pocket blockages, the capture registers beside their pins, the removal of buffers
+across macros, the trunks along the channels and the layer adjustments of R5, at 40%
+utilization. No setting tried routes: the remaining overflow is nets of the engine and
+the slicer between the strips and channels round bank0, twiddle, decision and recip,
+which the placer spreads over both sides of those macros. The next step is in the
+placement of the units rather than in router settings: regions that keep each unit's
+cells on one side of a macro row, as the plan's column regions do across, and a
+review of the floorplan with 36% as the fallback outline.

@@ -9,35 +9,35 @@ Every few symbols it sends a report with both spectra, the last symbol's decisio
 a trailer of counters. It is one flat level, `ouray_mer`, in sky130hd at 75 MHz with
 nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,728 cells at synthesis of 898d66d).
 
-![Run I4 after the clock tree: nine SRAMs in three columns, logic in the channels](runs/clock_tree_i4.png)
+![Run R21 after the clock tree: nine SRAMs in three columns, logic in the channels](runs/clock_tree_r21.png)
 
-The picture is run I4 after the clock tree (runs/routing.rst).
+The picture is run R21 after the clock tree (runs/congestion.rst).
 
 ## Targets and results
 
-Figures come from the runs and commits named; runs are described in `runs/`. Run I4 is
-the committed flow with the project's clock tree script; runs I2 and I3 used the stock
-tree builder on the same placement.
+Figures come from the runs and commits named; runs are described in `runs/`. Run R21 is
+the flow of 645eb3e with the RTL of 898d66d, through the clock tree and a global
+routing that did not converge; runs I2 to I4 are the earlier flow at 46%.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **-2.18 ns** after the project's tree (root-gate enables), placement parasitics; -0.083 ns with the stock tree | run I4, 987585f; run I2 |
-| hold (fast corner) | 50 ps margin | met with 0.05 ns margin after 322 hold buffers | run I4 |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **-0.131 ns** on one endpoint (the chn_ingest root gate) after the tree and repair, placement parasitics; no routed parasitics yet | run R21, 645eb3e |
+| hold (fast corner) | 50 ps margin | met with 0.05 ns margin after 173 hold buffers | run R21 |
 | cycles per symbol | at most 12,000 | 10,673 | bench run `workload`, 898d66d |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | runs/width.rst |
 | size | about 38,000 cells | 45,261 at synthesis at 14 bits (48,654 at 15, 52,295 at 16) | runs/width.rst |
 | measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | `model/gen_cases.py --floor` |
-| starting utilization | 46% | 45.9% at floorplan; core 2,080 x 1,559 um | run I2 |
-| aspect ratio | at most 1.4 | 1.33 | run I2 |
+| starting utilization | 46% | **39.4%** at floorplan (the plan now sizes for 40%, since at 46% global routing ran out of tracks); core 2,115 x 1,605 um | run R21, runs/congestion.rst |
+| aspect ratio | at most 1.4 | 1.32 | run R21 |
 | signal layers | met1 to met4 | flow limits routing to met4 | flow/config.mk |
-| routing | no overflow, no DRC | **global routing does not converge** (overflow over the macros) | runs I2, I3 |
-| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.41 ns, 1.77 ns**; clk_demod 2.03 ns, 0.55 ns | run I4, `make clock-tree` |
-| region density (plan) | at most 51% | 46.7% west, **55.1% centre**, 50.5% east | run I2, `make density` |
+| routing | no overflow, no DRC | **global routing does not converge**: 21,095 overflow after the tree at 40% (69,424 at 46% before the fixes, 7,781 at 36%) | run R21; R1 to R20 |
+| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 3.93 ns, 1.71 ns**; clk_demod 1.88 ns, 0.51 ns | run R21, `make clock-tree` |
+| region density (plan) | at most 51% | 38.1% west, 47.0% centre, 41.8% east | run R21, `make density` |
 | static IR drop | 2% per rail | not measured: no routed database | |
 | idle standard-cell power | at most 15% of full load | 2.1% at placement with ideal clocks | placement of 9be35af, `make idle-power` |
-| flops behind clock gates | at least 90% | 99.9% of 7,166 flops | run I2, `make gated-flops` |
-| spares | 3% of cell area, every type per 150 um square | 4.12%; **100 of 106 squares** have every type | run I2, `make spares` |
-| scan chains | nine, each shifting | all nine shift in simulation | run I2 with 987585f's renaming, `make scan-shift` |
+| flops behind clock gates | at least 90% | 99.9% of 7,147 flops | run R21, `make gated-flops` |
+| spares | 3% of cell area, every type per 150 um square | 3.79%; **92 of 98 squares** have every type (the six lie in the side margins) | run R21, `make spares` |
+| scan chains | nine, each shifting | all nine shift in simulation | run R21, `make scan-shift` |
 | no unknown control output after reset | none | 0 X samples in 544, RTL and netlist | `make x-reset x-reset-netlist` |
 | bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%), control 85% | `signoff run --only ...,coverage,mutants`, f6e5788 |
 
@@ -48,25 +48,29 @@ no GDS and no whole sign-off run yet. The RTL (all review cases built), the
 specification, the reference model, the testbench (twelve runs, all passing) and the
 layout flow through the clock tree are in place. Open:
 
-- Global routing does not converge (runs/routing.rst). The SRAMs block met1 to met4
-  over their whole area and met5 carries power, so every signal passes through the
-  channels; the router lays nets that cross the middle row of macros straight over
-  them. Wider channels (36% utilization, run I3) cut the channel overflow but not
-  this. The next step is in the floorplan and the RTL: the two long buses pipelined
-  through registers in the strips, as the plan intends, and pins at the channel mouths.
-- The project's clock tree (run I4) misses the insertion delay and skew targets on
-  clk_core (4.41 and 1.77 ns). Its root gates see the clock 5 ns before the registers
-  that wake them, and in I4 their enables failed setup by up to 2.18 ns. Since
-  898d66d every root-gate enable is an OR of flops, at most two gate levels deep,
-  with no other unit's logic on the way (plan, section Clock gating). The FFT start
-  and the estimate release now act a cycle later, which adds four cycles to a
-  symbol. No layout run has timed the new enables yet.
-- The centre region is over the plan's 51%, and six squares of 150 um lack some spare
-  types.
-- Apart from the root-gate enables, setup after the tree misses by at most 0.2 ns
-  (runs I2, I3); routed parasitics are not known yet.
-- RTL freeze is not declared, since routing and the clock tree call for the RTL changes
-  above.
+- Global routing does not converge (runs/congestion.rst). The SRAMs block met1 to
+  met4 over their whole area and met5 carries power, so every signal passes through
+  the channels, and the placer, which counts a wire across a macro at its straight
+  length, puts connected cells on both sides of a macro. The flow now sizes the core
+  for 40% instead of the specification's 46%, with 2 um halos, pins in the channel
+  mouths, partial blockages on the pockets beside the macros, read capture registers
+  beside their pins, no repair buffers on lines across macros and clock trunks along
+  the channels. That took the overflow after the tree from 69,424 to 21,095 (run R21);
+  at 36% it is 7,781. What remains is the engine's and the slicer's nets round bank0,
+  twiddle, decision and recip. The 40% outline departs from the specification's
+  starting utilization and is listed as open, and this change of the plan has not yet
+  had the design review that the plan's changes get. No setting tried routes yet.
+- The project's clock tree misses the insertion delay and skew targets on clk_core
+  (3.93 and 1.71 ns, run R21). Since 898d66d every root-gate enable is an OR of flops,
+  at most two gate levels deep, with no other unit's logic on the way (plan, section
+  Clock gating); the FFT start and the estimate release act a cycle later, which adds
+  four cycles to a symbol. After the tree and repair, setup misses by 0.131 ns on one
+  endpoint, the chn_ingest root gate, whose enable includes `s_chn_tvalid` with its
+  6 ns input budget (run R21); routed parasitics are not known yet.
+- Six squares of 150 um in the side margins hold a root gate or a few cells but lack
+  some spare types.
+- RTL freeze is not declared. Routing may still call for RTL changes (registers on the
+  long buses across the die, as the plan intends), and so may the chn_ingest root gate.
 - The respin (round-half-even and the overload flag) is not started. Its stage-7
   remainder-is-zero bits are in the layout. The overload flag needs low bits of Z and
   an unclamped slicer index that the base revision does not keep, more than the
