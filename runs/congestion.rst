@@ -238,6 +238,10 @@ its repair setup misses by 0.13 ns on one endpoint (the chn_ingest root gate) an
 is met; the flow's own global routing stops with GRT-0116 at 21,095 overflow and
 5.47 m of wire. Its placement is ``clock_tree_r21.png``. Region densities are 38.1%
 (west), 47.0% (centre) and 41.8% (east), so the plan's 51% now holds.
+Of the tiles over macros that overflow in R21, the nets behind them are mostly nets
+between units (6,072 tile crossings), then nets inside a unit (3,500), repair and hold
+buffers (2,759) and clock nets (1,982). The largest are over decision (3,259), recip
+(2,631), twiddle (2,613) and bank0 (1,287 vertical).
 
 The flow keeps a 2 um halo, the pins in the channel mouths with clocks at mid-height,
 the pocket blockages, the capture registers beside their pins, the removal of buffers
@@ -246,5 +250,6 @@ utilization. No setting tried routes: the remaining overflow is nets of the engi
 the slicer between the strips and channels round bank0, twiddle, decision and recip,
 which the placer spreads over both sides of those macros. The next step is in the
 placement of the units rather than in router settings: regions that keep each unit's
-cells on one side of a macro row, as the plan's column regions do across, and a
-review of the floorplan with 36% as the fallback outline.
+cells on one side of a macro row, as the plan's column regions do across, registers
+on the buses between units where they must cross a macro row, and a review of the
+floorplan with 36% as the fallback outline.
