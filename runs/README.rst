@@ -118,13 +118,13 @@ routing, which no run has reached yet.
      - 
      - 
      - 2,835,594 with macros
-   * - R1 to R20
+   * - R1 to R20, R22
      - probes of the global router on placed and tree databases (congestion.rst)
      - global route (not converged)
      - 
      - 
      - 
-     - 2,554 to 69,424
+     - 2,269 to 69,424
      - 
      - 
    * - R21
@@ -138,7 +138,7 @@ routing, which no run has reached yet.
      - 45,728 cells at synthesis; 470,175 placed
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
-``clock_tree_i4.png``. R1 to R21 are recorded in congestion.rst, with the picture
+``clock_tree_i4.png``. R1 to R22 are recorded in congestion.rst, with the picture
 ``clock_tree_r21.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack

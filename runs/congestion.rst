@@ -176,6 +176,12 @@ Probes
      - -7.60 (-0.13 after the tree)
      - 65.4%
      - 21,095
+   * - R22
+     - R21 at 32%
+     - 0.30 0.15 0.05 0.05, 30
+     - -3.40 after the tree
+     - 50.6%
+     - 2,269
 
 Halos. A 10 um halo round nine macros took 188,000 um2, a fifth of the free area, so
 the global placer started from 65% density at a 46% utilization. A 2 um halo (R3)
@@ -252,4 +258,6 @@ which the placer spreads over both sides of those macros. The next step is in th
 placement of the units rather than in router settings: regions that keep each unit's
 cells on one side of a macro row, as the plan's column regions do across, registers
 on the buses between units where they must cross a macro row, and a review of the
-floorplan with 36% as the fallback outline.
+floorplan with 36% as the fallback outline. Even at 32% (R22, 14% more core than at
+46%) 2,269 overflow remains, and the longer tree (clk_core 4.69 to 6.41 ns) puts the
+chn_ingest root gate 3.4 ns short, so a larger die alone is no answer.
