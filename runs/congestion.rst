@@ -1,13 +1,13 @@
 Global-route probes: why the channels run out of tracks
 =======================================================
 
-Runs I2 and I3 never finished global routing. The probes R1 to R20 look for the cause
+Runs I2 and I3 never finished global routing. The probes R1 to R20 and R22 look for the cause
 on placed databases, each routed once by the global router alone (``global_route
 -allow_congestion``), so that every probe ends with the router's own congestion
 report. R1 to R13 place the synthesized netlist of b1a8a77 and R14 to R20 that of
 898d66d (the root-gate enables), with the flow of b1a8a77 plus the changes named, at 8
 threads; the router runs at 4 threads. R2 to R13 are routed at placement, R1 and R14
-to R20 after the clock tree. The figures are from the router's final report ("Total"
+to R22 after the clock tree. The figures are from the router's final report ("Total"
 row): the demand over the derated capacity of met1 to met4, and the total overflow.
 The zones come from the congestion report file, each overflowed tile classed by the
 macro that it lies over.
@@ -258,6 +258,6 @@ which the placer spreads over both sides of those macros. The next step is in th
 placement of the units rather than in router settings: regions that keep each unit's
 cells on one side of a macro row, as the plan's column regions do across, registers
 on the buses between units where they must cross a macro row, and a review of the
-floorplan with 36% as the fallback outline. Even at 32% (R22, 14% more core than at
+floorplan with 36% as the fallback outline. Even at 32% (R22, 13% more core than at
 46%) 2,269 overflow remains, and the longer tree (clk_core 4.69 to 6.41 ns) puts the
 chn_ingest root gate 3.4 ns short, so a larger die alone is no answer.
