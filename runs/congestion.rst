@@ -4,7 +4,7 @@ Global-route probes: why the channels run out of tracks
 Runs I2 and I3 never finished global routing. The probes R1 to R20 and R22 look for the cause
 on placed databases, each routed once by the global router alone (``global_route
 -allow_congestion``), so that every probe ends with the router's own congestion
-report. R1 to R13 place the synthesized netlist of b1a8a77 and R14 to R20 that of
+report. R1 to R13 place the synthesized netlist of b1a8a77 and R14 to R22 that of
 898d66d (the root-gate enables), with the flow of b1a8a77 plus the changes named, at 8
 threads; the router runs at 4 threads. R2 to R13 are routed at placement, R1 and R14
 to R22 after the clock tree. The figures are from the router's final report ("Total"
