@@ -201,3 +201,83 @@ names the testbench runs that now cover them.
        previous report's ``tlast`` instead of its decision words.
      - Bench run ``stall`` (the host holds the trailer while the next symbol
        clips in every FWD1).
+
+Review of the 40% outline
+-------------------------
+
+The floorplan was changed after the layout runs: the core is sized for 40% instead of
+the specification's starting 46%, and a second change, which turns the top and bottom
+rows so that port 1's read data edge faces a channel and their write edges face the
+strips, was proposed with it. Both were reviewed from the requirements, the plan and
+the SRAM LEFs only, by recomputing the outline, the region shares, the pin bands and
+each macro's pin edges. The turned rows were then tried in runs R23 and R24 and gave
+no gain (``runs/congestion.rst``), so the plan keeps port 0's data edge on the
+channels and finding 5 applies to nothing that stands.
+
+Found sound: the margins (36.7 um), vertical channels (97.8 um), strips (49.0 um) and
+horizontal channels (128.7 um) from the ratios 30:80 and 40:105, every channel over
+60 um, the aspect of 1.32 against 1.4, equal free area in the three regions (380,144,
+354,919 and 380,144 um2), an orientation among R0, MX, MY and R180 for every slot
+under both rules, the pin bands at a pitch of 1.36 um (117 of 1,180 slots on the west
+edge), and the SRAM obstructions on met1 to met4 over at least 97% of each macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - From a clock pin on the west edge the registers see the clock 4.4 to 6 ns
+       late, against 3.5 ns of insertion delay and 0.7 ns of skew. The result
+       registers at the east end of channel 1 are the farthest sinks, about
+       2,400 um of trunk from the pin.
+     - serious
+     - Open. The tree misses both targets (clk_core 3.93 and 1.71 ns in R21, 4.35
+       to 5.54 ns in R23). The output budget is not lost to the latency as the
+       case feared, since the constraints count port budgets from the mean clock
+       arrival at the registers (``at_mean_arrival``). A root nearer the die's
+       centre with the root gates beside it, and the root-gate enable budgets
+       derived again from it, is the next change to the clock plan.
+     - Clock tree runs with the project's clock script (``clock_tree`` in
+       ``signoff/pending``).
+   * - 2
+     - The specification's starting utilization is 46% for die cost, and the plan
+       sizes the core for 40% (4.7% more core area than the flow's 46% outline).
+       At 46% a 49 um strip shrinks to 42 um.
+     - serious
+     - Open. At 46% global routing ran out of tracks at every setting tried, so the
+       outline stays at 40%, and the departure is listed in ``signoff/pending``
+       (``utilization``) and in the README until the customer accepts it or a
+       46% layout routes.
+     - Runs I2 and R1 to R13 at 46%; R21 at 40%.
+   * - 3
+     - The plan gave the core as 4.4% larger than at 46%. Against the flow's 46%
+       outline (2,080 by 1,559 um) it is 4.7%, and against a core sized for
+       exactly 46% of these cells 5.0%. The 39.4% stands for the core as built
+       (2,114.6 by 1,604.8 um), and reads 39.3% from the rounded sizes.
+     - minor
+     - Plan corrected (section Floorplan).
+     - The floorplan log of R21 (``Cell area after scan_replace 438453 um2,
+       utilization 39.4%``).
+   * - 4
+     - The region limit of 51% lets a region hold 30% more than its even share
+       (193,873 against 149,457 um2 in the east) and sit above the 46% that
+       failed to route.
+     - moderate
+     - No change of the limit yet. In R21 the regions are at 38.1%, 47.0% and
+       41.8%, and routing still fails, because the units spread over both sides of
+       the macro rows rather than because a region is full. A tighter limit goes
+       with the unit placement that is still to be found.
+     - ``scripts/density.tcl`` on each placed database; global routing.
+   * - 5
+     - With the turned rows, the estimate pins "beside the write edges" could be
+       read as pins on the north and south die edges, which would break inputs on
+       the west.
+     - minor
+     - None needed: the turned rows were not adopted (R23, R24), and the estimate
+       pins stay in the mouth of channel 1 and 2 on the west edge.
+     - CI floorplan check (pin sides).

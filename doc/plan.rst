@@ -504,7 +504,9 @@ their wires. The SRAMs block met1 to met4 over their whole area, so only the cha
 strips and margins carry signals, and global routing ran out of tracks there at every
 setting tried (runs I2 and I3, and the probes in ``runs/congestion.rst``). We size the
 core for 40% instead. With 438,453 um2 of cells and 2,279,368 um2 of macros the core
-is 2,115 by 1,605 um (aspect 1.32) at 39.4%, 4.4% more core area than at 46%.
+is 2,115 by 1,605 um (aspect 1.32) at 39.4%. That is 4.7% more core area than the
+flow's outline at 46% (2,080 by 1,559 um), and 5.0% more than a core sized for exactly
+46% of these cells.
 
 Three rules keep the wires in the channels. The halo round each macro is 2 um, since
 the SRAM pins are on met3 and met4 and a 10 um halo took a fifth of the free area. The

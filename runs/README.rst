@@ -136,9 +136,27 @@ routing, which no run has reached yet.
      - 21,095 (65.4% of the derated tracks)
      - 
      - 45,728 cells at synthesis; 470,175 placed
+   * - R23, R24
+     - R21 with the outer rows turned (reads to the channels), at 40% and 36%
+     - global route (not converged)
+     - -1.92 and -2.52 after the tree
+     - -1.9 and -2.9
+     - +0.051 and +0.050 (fast)
+     - 22,692 and 9,573
+     - 
+     - 
+   * - R25
+     - R23 with exclusive fences for the engine and the west units
+     - global placement (GPL-0305)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
-``clock_tree_i4.png``. R1 to R22 are recorded in congestion.rst, with the picture
+``clock_tree_i4.png``. R1 to R25 are recorded in congestion.rst, with the picture
 ``clock_tree_r21.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack

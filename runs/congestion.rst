@@ -261,3 +261,54 @@ on the buses between units where they must cross a macro row, and a review of th
 floorplan with 36% as the fallback outline. Even at 32% (R22, 13% more core than at
 46%) 2,269 overflow remains, and the longer tree (clk_core 4.69 to 6.41 ns) puts the
 chn_ingest root gate 3.4 ns short, so a larger die alone is no answer.
+
+Where the units are placed (R23 to R25)
+---------------------------------------
+
+Counting each unit's cells by the part of the floorplan that holds them shows why the
+nets between units cross the macro rows. In R21 the butterfly has 27% of its cells in
+the north strip above spec_lo, 21% above bank0 and 29% in the vertical channel between
+bank0 and spec_lo, and only 6% in channel 1 of the centre column, where its banks and
+twiddle table are read. The separator (16,260 cells, 183,302 um2, a third of the cell
+area) lies in every part of the die: 16% in the west vertical channel beside chan, 13%
+and 11% in channels 2 and 1 of the centre column, 10% in channel 1 of the west column,
+9% in the south strip of the east column. The plan gave the separator 12,000 cells and
+the east region, which has 380,000 um2 of free area; with the accumulator and the
+results it would be 66% full there, so the placer spreads it, and its own nets cross
+the rows.
+
+R23 turns the outer rows so that port 1's read data edge faces a channel and the write
+edge the strip (chan R180, bank0 and spec_lo MX, recip MY, bank1 and spec_hi R0), moves
+the estimate pins to the strips beside the write edges, and puts each macro's top 0.8
+um above a line of the router's 6.9 um grid. A read bus feeds up to three units and a
+write bus has one driver, so the detours round the macros should have become plain
+two-point wires. R24 is the same at 36%, with 4 threads::
+
+    R23, 40%   Total   862334   574883   66.67%   12 / 16 / 22692    5.57 m of wire
+    R24, 36%   Total   948893   567531   59.81%    9 / 13 /  9573    5.36 m of wire
+
+That is no better than R21 (21,095) and R20 (7,781). The overflow moved to rx, bank0,
+twiddle and spec_lo, and the units stayed spread: the butterfly still had 64% of its
+cells in the north strip and 29% in the vertical channel beside bank0, although its
+reads now come out into channel 1. After the tree and repair, setup missed by 1.92 ns
+(R23) and 2.52 ns (R24) on the chn_ingest root gate, with clk_core arriving 4.35 to
+5.54 ns after the pin (R23). The turned rows were not adopted.
+
+R25 added exclusive fences to R23: the butterfly and address generator in channel 1
+of the centre column, the vertical channel west of it and the strip above bank0
+(180,677 um2 at 39.1%), and the slicer, the sample FIFO, the configuration registers
+and the estimate ingest in the west column's channels and strips (242,623 um2 at
+48.3%). Global placement stopped::
+
+    [INFO GPL-0015] Region area:                1096238.880 um^2
+    [INFO GPL-0017] Fixed instances area:       2540108.666 um^2
+    [INFO GPL-0019] Utilization:                    -8.553 %
+    [WARNING GPL-0302] Target density 0.5730 is too low for the available free area.
+    Automatically adjusting to uniform density -0.0800.
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+The placer takes each region as its bounding box and subtracts the fixed area of the
+whole core, macros included, so a fence on a die of macros gets a negative free area.
+Fences of this kind cannot hold the units here. What is left is to keep the pockets
+free (strips as well as margins), to place by script the units that the placer
+spreads, or registers on the buses between units where they cross a row.
