@@ -61,11 +61,10 @@ layout flow through the clock tree are in place. Open:
   starting utilization and is listed as open. Its design review (doc/design_review.rst,
   section "Review of the 40% outline") found two serious faults that stay open: the
   outline itself, and a clock root on the west edge, from which no tree has met 3.5 ns
-  of insertion delay. No setting
-  tried routes yet. The placer spreads the butterfly over the north strip and the
-  separator (a third of the cell area) over the whole die; turning the outer rows'
-  read edges to the channels did not help (runs R23 and R24), and fences stop the
-  placer (R25, GPL-0305), see runs/congestion.rst.
+  of insertion delay. No setting tried routes yet. The placer spreads the butterfly
+  over the north strip and the separator (a third of the cell area) over the whole
+  die. Turning the outer rows' read edges to the channels did not help (runs R23 and
+  R24), and fences stop the placer (R25, GPL-0305), see runs/congestion.rst.
 - The project's clock tree misses the insertion delay and skew targets on clk_core
   (3.93 and 1.71 ns, run R21). Since 898d66d every root-gate enable is an OR of flops,
   at most two gate levels deep, with no other unit's logic on the way (plan, section
