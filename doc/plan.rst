@@ -388,9 +388,12 @@ it (run I4). A path from a register to a root gate's enable therefore has about
 13.333 + 0.4 - 5 - 0.4 - 1.2 = 7.1 ns, with the gate's setup at its largest, and the
 wire from the east side of the die to the west edge takes 1.5 to 2 ns of that. So
 every root-gate enable is an OR of flops, at most two gate levels deep, and no other
-unit's logic lies on the way. The only other inputs are ``s_smp_tvalid`` and
-``s_chn_tvalid``, which come from pins on the same edge. Where a wake-up used to be
-decoded late, the RTL does one of three things:
+unit's logic lies on the way. The only other input is ``s_smp_tvalid``, on the
+demodulator clock, whose tree is short. ``s_chn_tvalid`` used to wake the chn_ingest
+gate too, but with its 6 ns budget counted from the registers' mean clock arrival it
+reached the gate 0.13 to 1.9 ns late (runs R21 and R23), so that gate now stays open
+while ``s_chn_tready`` is high. Where a wake-up used to be decoded late, the RTL does
+one of three things:
 
 * It computes the condition a cycle ahead into a flop that equals the old logic:
   ``report_start``, ``acc_valid``, the accumulator's ``busy``, the address
@@ -425,9 +428,9 @@ decoded late, the RTL does one of three things:
      - the parser's ``cfg_valid`` and ``cfg_abort``, ``follow_up``
      - superset
    * - ``u_cg_chn_ingest``
-     - ``s_chn_tvalid`` (port) with ``accept``, ``accept`` and ``est_ready`` both
-       low, the sequencer's ``est_release``, ``chn_wr_en``
-     - exact, release a cycle late
+     - ``accept`` (``s_chn_tready``), ``accept`` and ``est_ready`` both low, the
+       sequencer's ``est_release``, ``chn_wr_en``
+     - superset while waiting for beats, release a cycle late
    * - ``u_cg_busy``
      - the sequencer's ``running``, the report's ``active``, the parser's
        ``symbol_accepted`` and ``cfg_busy``

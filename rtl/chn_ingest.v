@@ -99,9 +99,11 @@ module chn_ingest (
 
     // root gate enable
     // The gate stands at the clock pin, ahead of the whole tree, so its inputs are
-    // flops and s_chn_tvalid. est_release comes from a flop in the sequencer, and
-    // drop is set only together with chn_wr_en.
-    assign clock_enable = move
+    // flops only. It stays open while tready is high rather than waking on
+    // s_chn_tvalid, whose 6 ns budget left too little time to reach the gate's early
+    // clock. est_release comes from a flop in the sequencer, and drop is set only
+    // together with chn_wr_en.
+    assign clock_enable = accept
                         | waking
                         | est_release
                         | chn_wr_en;
