@@ -154,9 +154,18 @@ routing, which no run has reached yet.
      - 
      - 
      - 
+   * - R26, R27
+     - R21 and R23 with 15% partial blockages on the strips
+     - global route (not converged)
+     - -2.67 and -1.66 after the tree
+     - -4.9 and -1.7
+     - +0.050 (fast)
+     - 41,069 and 45,302
+     - 
+     - 
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
-``clock_tree_i4.png``. R1 to R25 are recorded in congestion.rst, with the picture
+``clock_tree_i4.png``. R1 to R27 are recorded in congestion.rst, with the picture
 ``clock_tree_r21.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack

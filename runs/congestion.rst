@@ -312,3 +312,19 @@ whole core, macros included, so a fence on a die of macros gets a negative free 
 Fences of this kind cannot hold the units here. What is left is to keep the pockets
 free (strips as well as margins), to place by script the units that the placer
 spreads, or registers on the buses between units where they cross a row.
+
+R26 puts partial blockages of 15% on both strips during global placement, on the flow of
+R21 (branch ``strip``), and R27 does the same on R23 (4 threads). The butterfly then
+left the north strip (44% in the vertical channel between bank0 and spec_lo, 31% and
+20% in channel 1 of the centre and east columns), but the separator stayed spread
+(20% beside chan, 19% in channel 2 east, 16% in channel 1 west), and the channels now
+held more cells than their tracks can serve::
+
+    R26   Total   862194   559034   64.84%   34 / 23 / 41069    5.50 m of wire
+    R27   Total   863003   579146   67.11%   34 / 22 / 45302    5.68 m of wire
+
+The overflow doubled against R21, over decision, recip and twiddle (22,518 of 28,839
+in the report's tiles over macros), so the strips' cells, though badly placed, keep
+load off the channels. The strip blockages were not adopted. Taken with R20 and R22,
+routing at 40% needs less wire between the macro rows, not only other places for the
+same cells.
