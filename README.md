@@ -15,31 +15,32 @@ The picture is run R21 after the clock tree (runs/congestion.rst).
 
 ## Targets and results
 
-Figures come from the runs and commits named; runs are described in `runs/`. Run R21 is
-the flow of 645eb3e with the RTL of 898d66d, through the clock tree and a global
-routing that did not converge; runs I2 to I4 are the earlier flow at 46%.
+Figures come from the runs and commits named; runs are described in `runs/`. Run R28 is
+the flow of 645eb3e with the RTL of f3156f3, through the clock tree and a global
+routing that did not converge; R21 is the same flow with the RTL of 898d66d, and runs
+I2 to I4 are the earlier flow at 46%.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **-0.131 ns** on one endpoint (the chn_ingest root gate) after the tree and repair, placement parasitics; no routed parasitics yet | run R21, 645eb3e |
-| hold (fast corner) | 50 ps margin | met with 0.05 ns margin after 173 hold buffers | run R21 |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **-0.193 ns** on one endpoint (`u_eq_slicer/grid_im[12]`) after the tree and repair, placement parasitics; no routed parasitics yet | run R28, f3156f3 |
+| hold (fast corner) | 50 ps margin | met with 0.051 ns margin after 179 hold buffers | run R28 |
 | cycles per symbol | at most 12,000 | 10,673 | bench run `workload`, 898d66d |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | runs/width.rst |
 | size | about 38,000 cells | 45,261 at synthesis at 14 bits (48,654 at 15, 52,295 at 16) | runs/width.rst |
 | measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | `model/gen_cases.py --floor` |
 | starting utilization | 46% | **39.4%** at floorplan (the plan now sizes for 40%, since at 46% global routing ran out of tracks); core 2,115 x 1,605 um | run R21, runs/congestion.rst |
-| aspect ratio | at most 1.4 | 1.32 | run R21 |
+| aspect ratio | at most 1.4 | 1.32 | run R28 |
 | signal layers | met1 to met4 | flow limits routing to met4 | flow/config.mk |
 | routing | no overflow, no DRC | **global routing does not converge**: 21,095 overflow after the tree at 40% (69,424 at 46% before the fixes, 7,781 at 36%) | run R21; R1 to R20 |
-| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 3.93 ns, 1.71 ns**; clk_demod 1.88 ns, 0.51 ns | run R21, `make clock-tree` |
-| region density (plan) | at most 51% | 38.1% west, 47.0% centre, 41.8% east | run R21, `make density` |
+| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 3.93 ns, 1.73 ns**; clk_demod 1.72 ns, 0.35 ns | run R28, `make clock-tree` |
+| region density (plan) | at most 51% | 38.2% west, 47.0% centre, 41.8% east | run R28, `make density` |
 | static IR drop | 2% per rail | not measured: no routed database | |
-| idle standard-cell power | at most 15% of full load | 2.1% at placement with ideal clocks | placement of 9be35af, `make idle-power` |
-| flops behind clock gates | at least 90% | 99.9% of 7,147 flops | run R21, `make gated-flops` |
-| spares | 3% of cell area, every type per 150 um square | 3.79%; **92 of 98 squares** have every type (the six lie in the side margins) | run R21, `make spares` |
-| scan chains | nine, each shifting | all nine shift in simulation | run R21, `make scan-shift` |
+| idle standard-cell power | at most 15% of full load | 3.3% at placement with ideal clocks | run R28, `make idle-power` |
+| flops behind clock gates | at least 90% | 99.9% of 7,147 flops | run R28, `make gated-flops` |
+| spares | 3% of cell area, every type per 150 um square | 3.78%; **92 of 98 squares** have every type (the six lie in the side margins) | run R28, `make spares` |
+| scan chains | nine, each shifting | all nine shift in simulation | run R28, `make scan-shift` |
 | no unknown control output after reset | none | 0 X samples in 544, RTL and netlist | `make x-reset x-reset-netlist` |
-| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%), control 85% | `signoff run --only ...,coverage,mutants`, f6e5788 |
+| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | `signoff run --only ...,coverage,mutants`, f3156f3 |
 
 ## Status
 
@@ -66,22 +67,22 @@ layout flow through the clock tree are in place. Open:
   die. Turning the outer rows' read edges to the channels did not help (runs R23 and
   R24), and fences stop the placer (R25, GPL-0305), see runs/congestion.rst.
 - The project's clock tree misses the insertion delay and skew targets on clk_core
-  (3.93 and 1.71 ns, run R21). Since 898d66d every root-gate enable is an OR of flops,
-  at most two gate levels deep, with no other unit's logic on the way (plan, section
-  Clock gating); the FFT start and the estimate release act a cycle later, which adds
-  four cycles to a symbol. After the tree and repair, setup misses by 0.131 ns on one
-  endpoint, the chn_ingest root gate, whose enable includes `s_chn_tvalid` with its
-  6 ns input budget (run R21); routed parasitics are not known yet.
+  (3.93 and 1.73 ns, run R28). Every root-gate enable is an OR of flops, at most two
+  gate levels deep, with no other unit's logic on the way (plan, section Clock gating).
+  Since f3156f3 the chn_ingest root gate stays open while `s_chn_tready` is high
+  instead of waking on `s_chn_tvalid`, whose 6 ns budget reached the early gate clock
+  too late (-0.131 ns in R21). After the tree and repair, setup now misses by 0.193 ns
+  on one endpoint inside the slicer (run R28); routed parasitics are not known yet.
 - Six squares of 150 um in the side margins hold a root gate or a few cells but lack
   some spare types.
 - RTL freeze is not declared. Routing may still call for RTL changes (registers on the
-  long buses across the die, as the plan intends), and so may the chn_ingest root gate.
+  long buses across the die, as the plan intends).
 - The respin (round-half-even and the overload flag) is not started. Its stage-7
   remainder-is-zero bits are in the layout. The overload flag needs low bits of Z and
   an unclamped slicer index that the base revision does not keep, more than the
   requirement's 15 gates; this must be settled before the spare groups are final.
 - The mutant check fails, with 25 of the 30 mutants drawn over all modules caught, one
-  fewer than the bar (`signoff run --only mutants`, f6e5788), and is listed among the
+  fewer than the bar (`signoff run --only mutants`, f6e5788 and again on f3156f3), and is listed among the
   open sign-off items. The RTL changes for the root gates redrew part of the sample.
   The survivors are a clock-gate test pin that changes power only (5), a pointer
   synchronizer stage whose reset is never needed (15), the clear's test-mode term in
