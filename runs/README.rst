@@ -163,10 +163,19 @@ routing, which no run has reached yet.
      - 41,069 and 45,302
      - 
      - 
+   * - R28
+     - 645eb3e with the RTL of f3156f3 (chn_ingest root gate)
+     - global route (not converged, GRT-0116)
+     - -0.193 after the tree
+     - -0.7
+     - +0.051 (fast, 179 buffers)
+     - 19,720 (64.9% of the derated tracks)
+     - 
+     - 45,729 cells at synthesis
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
-``clock_tree_i4.png``. R1 to R27 are recorded in congestion.rst, with the picture
-``clock_tree_r21.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
+``clock_tree_i4.png``. R1 to R28 are recorded in congestion.rst, with the pictures
+``clock_tree_r21.png`` and ``clock_tree_r28.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack
 of any clock at the fast corner, from an OpenSTA session on the placed database with

@@ -328,3 +328,20 @@ in the report's tiles over macros), so the strips' cells, though badly placed, k
 load off the channels. The strip blockages were not adopted. Taken with R20 and R22,
 routing at 40% needs less wire between the macro rows, not only other places for the
 same cells.
+
+R28 is the committed flow again (645eb3e), run by ``make`` in the build folder on the
+RTL of f3156f3, in which the chn_ingest root gate stays open while ``s_chn_tready`` is
+high. The gate's miss is gone, and after the tree and repair setup misses by 0.193 ns
+on one endpoint inside the slicer (``u_eq_slicer/grid_im[12]``), with hold met after
+179 buffers. clk_core arrives 2.20 to 3.93 ns after the pin by the project's clock
+script. The flow's global routing stops as in R21::
+
+    met1            250809        172858           68.92%             5 /  1 / 4945
+    met2            264773        204659           77.30%             1 /  6 / 10527
+    met3            224081        131142           58.52%             7 /  1 / 2217
+    met4            122160         50507           41.34%             1 /  3 / 2031
+    Total           861823        559166           64.88%            14 / 11 / 19720
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+19,720 against R21's 21,095 is within the spread between runs. Its placement after the
+tree is ``clock_tree_r28.png``. The slicer endpoint's path was not read.

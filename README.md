@@ -9,9 +9,9 @@ Every few symbols it sends a report with both spectra, the last symbol's decisio
 a trailer of counters. It is one flat level, `ouray_mer`, in sky130hd at 75 MHz with
 nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,728 cells at synthesis of 898d66d).
 
-![Run R21 after the clock tree: nine SRAMs in three columns, logic in the channels](runs/clock_tree_r21.png)
+![Run R28 after the clock tree: nine SRAMs in three columns, logic in the channels](runs/clock_tree_r28.png)
 
-The picture is run R21 after the clock tree (runs/congestion.rst).
+The picture is run R28 after the clock tree (runs/congestion.rst).
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ I2 to I4 are the earlier flow at 46%.
 | starting utilization | 46% | **39.4%** at floorplan (the plan now sizes for 40%, since at 46% global routing ran out of tracks); core 2,115 x 1,605 um | run R21, runs/congestion.rst |
 | aspect ratio | at most 1.4 | 1.32 | run R28 |
 | signal layers | met1 to met4 | flow limits routing to met4 | flow/config.mk |
-| routing | no overflow, no DRC | **global routing does not converge**: 21,095 overflow after the tree at 40% (69,424 at 46% before the fixes, 7,781 at 36%) | run R21; R1 to R20 |
+| routing | no overflow, no DRC | **global routing does not converge**: 19,720 overflow after the tree at 40% (69,424 at 46% before the fixes, 7,781 at 36%) | run R28; R1 to R27 |
 | insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 3.93 ns, 1.73 ns**; clk_demod 1.72 ns, 0.35 ns | run R28, `make clock-tree` |
 | region density (plan) | at most 51% | 38.2% west, 47.0% centre, 41.8% east | run R28, `make density` |
 | static IR drop | 2% per rail | not measured: no routed database | |
@@ -56,7 +56,7 @@ layout flow through the clock tree are in place. Open:
   for 40% instead of the specification's 46%, with 2 um halos, pins in the channel
   mouths, partial blockages on the pockets beside the macros, read capture registers
   beside their pins, no repair buffers on lines across macros and clock trunks along
-  the channels. That took the overflow after the tree from 69,424 to 21,095 (run R21);
+  the channels. That took the overflow after the tree from 69,424 to 19,720 (run R28);
   at 36% it is 7,781. What remains is the engine's and the slicer's nets round bank0,
   twiddle, decision and recip. The 40% outline departs from the specification's
   starting utilization and is listed as open. Its design review (doc/design_review.rst,
