@@ -20,10 +20,11 @@ utl::report [format "Margins %.1f um, vertical channels %.1f um, strips %.1f um,
     [dict get $geometry strip] [dict get $geometry horizontal_channel]]
 
 # Router access grid for the macro columns
-# Columns of these SRAMs routed cleanly with each top edge about 1.5 um above a line of a
-# 6.9 um grid (15 met2 pitches), so tops are snapped to that. The west edge goes to a met2 pitch.
+# The global router's tiles are 6.9 um (15 met2 pitches). With each top edge 1.5 um
+# above a tile line, the tiles along the tops overflowed vertically at 30% (run R33),
+# so the tops are snapped to 0.8 um above a line. The west edge goes to a met2 pitch.
 set top_grid 6.9
-set top_offset 1.5
+set top_offset 0.8
 set x_grid 0.46
 
 foreach row $::macro_map data_side $::data_edge_side row_top [dict get $geometry row_top] \
