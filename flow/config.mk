@@ -39,9 +39,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 13333
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 
 # Floorplan
-# At 46% the channels' routing tracks ran out in global routing (runs I2 and R1 to R8,
-# runs/congestion.rst), so the core is sized for 40%.
-export CELL_UTILIZATION = 40
+# At 46% and 40% the channels' routing tracks ran out in global routing, and 32% still
+# left 235 overflow, so the core is sized for 30% (runs/congestion.rst, R1 to R38).
+export CELL_UTILIZATION = 30
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_start.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
@@ -80,6 +80,7 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Global routing
 # Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_finish.tcl
 export SKIP_ANTENNA_REPAIR = 1

@@ -20,11 +20,15 @@ utl::report [format "Margins %.1f um, vertical channels %.1f um, strips %.1f um,
     [dict get $geometry strip] [dict get $geometry horizontal_channel]]
 
 # Router access grid for the macro columns
-# The global router's tiles are 6.9 um (15 met2 pitches). With each top edge 1.5 um
-# above a tile line, the tiles along the tops overflowed vertically at 30% (run R33),
-# so the tops are snapped to 0.8 um above a line. The west edge goes to a met2 pitch.
+# The global router's tiles are 6.9 um (15 met2 pitches), and it takes every track of a
+# tile that a macro obstruction touches as blocked. The SRAMs' obstructions end 0.62 um
+# below their top edge and their north pins fill the top 1.06 um, so with the top edge
+# 0.6 um above a tile line the obstruction stays in the tile below while the pins lie in
+# the free tile above. With 1.5 or 0.8 um the tile row along every top edge had no
+# vertical tracks, which left 600 to 1,400 overflow at 30% (runs R33 to R36). The west
+# edge goes to a met2 pitch.
 set top_grid 6.9
-set top_offset 0.8
+set top_offset 0.6
 set x_grid 0.46
 
 foreach row $::macro_map data_side $::data_edge_side row_top [dict get $geometry row_top] \
