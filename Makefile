@@ -19,6 +19,7 @@ SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 SRAM_LIBERTY = $(foreach macro,$(SRAM_MACROS),$(FLOW_WORK)/views/$(macro).lib)
 PDK_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIBERTY = $(PDK_LIBERTY)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBERTY)
+FAST_LIBERTY = $(PDK_LIBERTY)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBERTY)
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan_start.tcl core_size.tcl floorplan_map.tcl pins.tcl \
 	scan_replace.tcl macros.tcl tapcell.tcl pdn.tcl supply_pins.tcl)
 GLOBAL_PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl spares.tcl \
@@ -43,7 +44,8 @@ GLOBAL_PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_SCRIPTS),Placement,$(FLO
 PLACE_HASH := $(call content_hash,flow/scripts/detail_place.tcl,,$(GLOBAL_PLACE_HASH))
 CTS_HASH := $(call content_hash,$(CTS_SCRIPTS),Clock tree,$(PLACE_HASH))
 GLOBAL_ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_SCRIPTS),Global routing,$(CTS_HASH))
-ROUTE_HASH := $(call content_hash,,Detailed routing,$(GLOBAL_ROUTE_HASH))
+DETAILED_ROUTE_HASH := $(call content_hash,,Detailed routing,$(GLOBAL_ROUTE_HASH))
+ROUTE_HASH := $(call content_hash,flow/scripts/eco_timing.tcl,,$(DETAILED_ROUTE_HASH))
 FINAL_HASH := $(call content_hash,,Finishing,$(ROUTE_HASH))
 HANDOFF_HASH := $(call content_hash,$(HANDOFF_SCRIPTS),,$(FINAL_HASH))
 
@@ -92,8 +94,20 @@ $(RESULTS)/5_1_grt.odb.hash: $(RESULTS)/4_cts.odb.hash $(call stale,$(RESULTS)/5
 	$(ORFS) do-5_1_grt
 	echo $(GLOBAL_ROUTE_HASH) > $@
 
-$(RESULTS)/5_route.odb.hash: $(RESULTS)/5_1_grt.odb.hash $(call stale,$(RESULTS)/5_route.odb,$(ROUTE_HASH))
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb.hash: $(RESULTS)/5_1_grt.odb.hash $(call stale,$(RESULTS)/5_3_fillcell.odb,$(DETAILED_ROUTE_HASH))
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	echo $(DETAILED_ROUTE_HASH) > $@
+
+# Timing ECO on the routed database: repair on extracted parasitics, reroute what it
+# touched (flow/scripts/eco_timing.tcl)
+$(RESULTS)/5_route.odb.hash: $(RESULTS)/5_3_fillcell.odb.hash $(call stale,$(RESULTS)/5_route.odb,$(ROUTE_HASH))
+	ODB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_4_eco.odb SDC=constraints/flow.sdc \
+	SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(FAST_LIBERTY)" \
+	RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FLOW_SCRIPTS=flow/scripts \
+	$(OPENROAD) flow/scripts/eco_timing.tcl > $(FLOW_WORK)/logs/sky130hd/ouray_mer/base/5_4_eco.log 2>&1
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(ORFS) do-5_route.sdc
 	echo $(ROUTE_HASH) > $@
 
 $(RESULTS)/6_final.odb.hash: $(RESULTS)/5_route.odb.hash $(call stale,$(RESULTS)/6_final.odb,$(FINAL_HASH))

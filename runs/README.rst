@@ -172,9 +172,63 @@ routing, which no run has reached yet.
      - 19,720 (64.9% of the derated tracks)
      - 
      - 45,729 cells at synthesis
+   * - R29
+     - R28 with full-adder cells (branch ``fa``)
+     - global route (not converged)
+     - -0.159 after the tree
+     - -0.2
+     - +0.050 (fast, 346 buffers)
+     - 34,456
+     - 
+     - 36,609 cells at synthesis
+   * - R30, R31
+     - R29 with wider vertical channels (branch ``bal``), 36% and 40%, 4 threads
+     - global route (R30 not converged, R31 stopped)
+     - -2.30 and -0.052 after the tree
+     - -10.5 and -0.1
+     - +0.050 (fast)
+     - 17,334 (R30)
+     - 
+     - 
+   * - R32
+     - R31 with units started in their own channels
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R33, R34
+     - 645eb3e at 30% and 28%
+     - global route (R33 not converged, R34 GRT-0228)
+     - -1.685 and -0.581 after the tree
+     - -5.2 and -0.7
+     - +0.050 (fast)
+     - 784 (R33)
+     - 
+     - 
+   * - R35, R36
+     - 7bad1b2 (macro tops 0.8 um above a tile line) at 32% and 30%
+     - global route (not converged)
+     - -0.478 and -0.391 after the tree
+     - -0.5 and -0.4
+     - +0.050 (fast)
+     - 2,025 and 1,422
+     - 
+     - 
+   * - R37, R38
+     - router probes on R35, R36 and R28 (iterations, adjustments, macro tops)
+     - global route
+     - 
+     - 
+     - 
+     - 598 to 874 (R37); 0 at 30%, 235 at 32%, 9,310 at 40% (R38)
+     - 
+     - 
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
-``clock_tree_i4.png``. R1 to R28 are recorded in congestion.rst, with the pictures
+``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
 ``clock_tree_r21.png`` and ``clock_tree_r28.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack

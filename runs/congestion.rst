@@ -345,3 +345,73 @@ script. The flow's global routing stops as in R21::
 
 19,720 against R21's 21,095 is within the spread between runs. Its placement after the
 tree is ``clock_tree_r28.png``. The slicer endpoint's path was not read.
+
+Full-adder cells, gap shares and unit starts (R29 to R32)
+---------------------------------------------------------
+
+Three ideas for less wire at 40% were tried on local branches (``fa`` and ``bal``) and
+not adopted.
+
+R29 maps the adders to the kit's full-adder cells again (``SYNTH_FULL_ADDERS = 1``),
+now that the multipliers keep their products in carry-save form. Synthesis gave
+36,609 cells and 382,200 um2 against 45,729 and 399,541 um2, and after the tree and
+repair setup missed by 0.159 ns on one slicer endpoint (``u_eq_slicer/im_im_high[21]``).
+The wire did not shrink with the cells (5.34 m), and the smaller core had fewer
+tracks::
+
+    R29   Total   812628   547319   67.35%   23 / 14 / 34456    5.34 m of wire
+
+A count of the nets that cross each cut line through the macro array, against the
+tracks that the cut leaves free (``scripts/cut_crossings.tcl`` with
+``ADJ="0.30 0.15 0.05 0.11"``, R28's adjustments with met4 less its straps), showed where R28 is shortest of tracks. Crossing the
+middle row (decision, twiddle, rx) 652 nets meet 756 vertical tracks (0.86), while
+the columns are crossed at 0.47 to 0.55. R30 and R31 widen the vertical channels and
+narrow the horizontal ones (shares 35, 120, 40 and 110 instead of 30, 80, 40 and 105),
+with R29's netlist at 4 threads. R30 at 36% ended with 17,334 overflow, and setup
+after the tree missed by 2.30 ns on a repair clone with 57 loads. R31 at 40% was
+stopped after 50 minutes in the router's first round.
+
+R32 starts each unit in its own channels before global placement, since the placer's
+first, quadratic pass ignores the macros. The flow's placement step always adds
+``-force_center_initial_place``, which moved every cell to the core centre even with
+``-skip_initial_place``. Without it the placer started from the seeds (overflow 0.47),
+but within ten iterations the wirelength term gathered the cells again (overflow 0.94)
+and the cut ratios ended as before (0.66 across the middle row). A stronger start
+density penalty kept the starts but made the cuts worse (0.89 and 1.04).
+
+Larger cores and the tile row along the macro tops (R33 to R39)
+---------------------------------------------------------------
+
+R33 and R34 are the committed flow of 645eb3e at 30% and 28% (``CELL_UTILIZATION``
+given to make). R34's router stopped with an internal error (GRT-0228, an edge usage
+of 65,535). R33 came close::
+
+    R33, 30%   Total   1127191   513144   45.52%   6 / 9 / 784
+
+Its congestion map showed nearly all of the 784 as vertical overflow in one row of
+tiles along the top edge of every macro. The router reported ``capacity:0`` in such a
+tile, for example over rx at (1759.5, 1083.3) to (1766.4, 1090.2), although the macro
+fills only its bottom 0.8 um. It takes every track of a tile that an obstruction
+touches as blocked, and the OpenRAM obstructions end 0.62 um below the top edge while
+the north pins (dout1, clk1) fill the top 1.06 um. R35 and R36 moved the tops from
+1.5 to 0.8 um above a tile line, which leaves the obstruction in the same tile as the
+pins, and gave 2,025 at 32% and 1,422 at 30%. Router probes on R36's placement with
+more iterations and more met1 and met2 capacity (R37) stayed between 598 and 874.
+
+R38 moved the macros of R36's database so that each top edge lies 0.58 or 0.62 um
+above a tile line, which puts the end of the obstruction in the tile below and the
+pins in the free tile above, and routed with adjustments of 0.20, 0.10, 0.05 and 0.05
+for 50 iterations::
+
+    R38, 30%, top 0.58 um   Total   1211001   468039   38.65%   0 / 0 / 0
+    R38, 30%, top 0.62 um   Total   1211041   468799   38.71%   0 / 0 / 0
+    R38, R35 at 32%         Total   1137985   501475   44.07%   4 / 2 / 235
+
+The same move on R28's database at 40% halved its overflow::
+
+    R38, R28 at 40%         Total    929371   544808   58.62%   9 / 10 / 9310
+
+so at 40% the channels are short of tracks as well, but half of the overflow that
+R21 to R28 reported came from the tile row along the macro tops. The flow now puts the tops 0.6 um
+above a tile line, sizes the core for 30% and routes with those adjustments and 50
+iterations (commit fdcc5c1). R39 is that flow, run by ``make`` in the build folder.
