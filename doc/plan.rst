@@ -504,12 +504,21 @@ free area is the cell area over the utilization. No channel may be narrower than
 
 The specification starts from 46%, and at 46% the channels held the cells but not
 their wires. The SRAMs block met1 to met4 over their whole area, so only the channels,
-strips and margins carry signals, and global routing ran out of tracks there at every
-setting tried (runs I2 and I3, and the probes in ``runs/congestion.rst``). We size the
-core for 40% instead. With 438,453 um2 of cells and 2,279,368 um2 of macros the core
-is 2,115 by 1,605 um (aspect 1.32) at 39.4%. That is 4.7% more core area than the
-flow's outline at 46% (2,080 by 1,559 um), and 5.0% more than a core sized for exactly
-46% of these cells.
+strips and margins carry signals, and global routing ran out of tracks there at 46%,
+at 40% and at 32% (``runs/congestion.rst``). We size the core for 30% instead. With
+438,451 um2 of cells and 2,279,368 um2 of macros the core is 2,197 by 1,714 um (aspect
+1.28) at 29.5%, which is 16% more core area than the flow's outline at 46% (2,080 by
+1,559 um). This is a departure from the specification's starting utilization and is
+listed as open.
+
+The global router works in tiles of 6.9 um (15 met2 pitches) and takes every track of
+a tile that a macro's obstruction touches as blocked. The SRAM obstructions end
+0.62 um inside the top edge, and the north pins (dout1, clk1 and two address bits)
+fill the top 1.06 um. Each macro's top edge therefore sits 0.6 um above a tile line:
+the obstruction ends in the tile below, and the pins lie in a tile that keeps its
+vertical tracks. With the tops 1.5 or 0.8 um above a line, the tile row along every
+top edge had no vertical tracks, and that alone left 600 to 1,400 overflow at 30% and
+half of the overflow at 40%.
 
 Three rules keep the wires in the channels. The halo round each macro is 2 um, since
 the SRAM pins are on met3 and met4 and a 10 um halo took a fifth of the free area. The
@@ -524,7 +533,7 @@ straight line across a macro are taken out before legalization.
 The placed cells must also be spread evenly over the three columns. We split the core
 in the middle of the two vertical channels into a west, a centre and an east region,
 and each region may hold at most 51% of its area less its macros in placed standard
-cells, taps and fill left out, five points over the specification's starting 46%.
+cells, taps and fill left out. At 30% the regions hold far less than that.
 ``scripts/density.tcl`` measures it on the placed database.
 
 Each macro's orientation is chosen from its LEF: port 0's data edge (din0, dout0,

@@ -25,8 +25,8 @@ foreach line [split [read $channel] "\n"] {
     }
 }
 close $channel
-# The plan's utilization is 40% since the routing probes of runs/congestion.rst.
-foreach {name expected} {CELL_UTILIZATION 40 MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
+# The plan's utilization is 30% since runs R33 to R39 of runs/congestion.rst.
+foreach {name expected} {CELL_UTILIZATION 30 MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
     if {![dict exists $settings $name] || [dict get $settings $name] ne $expected} {
         fail "$name is not $expected in $::env(FLOW_CONFIG)"
     }
