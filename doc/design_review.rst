@@ -281,3 +281,105 @@ edge), and the SRAM obstructions on met1 to met4 over at least 97% of each macro
      - None needed: the turned rows were not adopted (R23, R24), and the estimate
        pins stay in the mouth of channel 1 and 2 on the west edge.
      - CI floorplan check (pin sides).
+
+Review of the 30% outline
+-------------------------
+
+The core was then sized for 30%, with each SRAM's top edge 0.6 um above a line of the
+global router's 6.9 um tiles. The change was reviewed from the requirements, the plan
+and the kit's SRAM LEFs and slow Liberty only, by recomputing the outline, the pin
+bands, the tile alignment of every macro edge, the clock and port budgets and the
+supply currents. No flow was run for the review.
+
+Found sound: the core area (3,765,658 um2), the utilization (29.5%), the aspect (1.28),
+the gap ratios, the regional density (29.5% against 51%), the pin bands (about 35, 67
+and 9 pins in bands of 168, 168 and 64 um), the input budgets of both streams, and a
+larger grid alone raising no static drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - The obstruction ends 0.62 um inside every edge, and the pins are 1.06 um
+       deep on the south edge too. With the top at a tile line plus 0.6 um, the
+       bottom of a 32x512 lies 4.96 um into a tile (pins 4.96 to 6.02, obstruction
+       from 5.58 um), so the bottom tile row should lose its vertical tracks as the
+       top row did. No tile fits both heights (416.54 and 397.5 um).
+     - serious
+     - No change. The router takes a tile's vertical edge from the tile below it
+       as well, and the tile below a bottom edge is free, so the south pins reach
+       their wires. R38 and R39 route at 30% with no overflow, and the overflow
+       maps of R33 to R36 showed none along the bottom edges.
+     - Runs R38 and R39 (``runs/congestion.rst``).
+   * - 2
+     - From the west-edge root the farthest sink (spec_lo's clk1, about 2,120 by
+       1,650 um) is 2,913 um away, against 2,755 um in the 46% outline, so the
+       missed insertion delay and skew of the earlier runs grow by another 0.11
+       to 0.14 ns of wire.
+     - serious
+     - Open, as finding 1 of the 40% review: a budget from pin to leaf that meets
+       3.5 and 0.7 ns needs a root nearer the die's centre.
+     - Clock tree of run R39 (``clock_tree`` in ``signoff/pending``).
+   * - 3
+     - With the result registers at the late end of a 6 ns tree, the 6.7 ns output
+       budget leaves -0.34 ns before any output wire.
+     - moderate
+     - The constraints count port budgets from the mean clock arrival at the port
+       registers (``at_mean_arrival``), and the result registers stand close to
+       that mean, so the case does not arise as stated. It returns if the tree's
+       spread grows.
+     - Output paths of the routed run R39 (``slack`` and ``ports``).
+   * - 4
+     - The 30% core is 16.1% larger than the 46% outline, while the plan blames the
+       tile row along the macro tops for half of the overflow at 40%. A 40% core is
+       only 4.1% larger.
+     - moderate
+     - Open. With the tops aligned, R28's placement at 40% still left 9,310
+       overflow and R35's at 32% 235 (R38), so 30% stays until a placement at 35%
+       or 40% routes.
+     - Run R38; ``utilization`` in ``signoff/pending``.
+   * - 5
+     - The plan gives no strap sizes, pitches or drop figure. Met4 straps stand
+       only in the margins and vertical channels (351 of 2,197 um of width).
+     - moderate
+     - Open until the routed database is measured: the grid is the plan's (met4
+       and met5 straps of 1.6 um at 27.6 and 27.2 um, met5 over the macros), and
+       the drop comes from the whole sign-off run.
+     - ``ir`` of the whole sign-off run.
+   * - 6
+     - Root-gate enables from the far east registers, which see the clock at
+       6.0 ns, have 6.13 ns and not 7.1 ns.
+     - minor
+     - About 2.7 ns still remain after the wire, clock-to-output and two gate
+       levels. The flow's repair reaches the enables as endpoints of clock gating
+       checks.
+     - Setup of the routed run R39.
+   * - 7
+     - The 60 um minimum is unclear for the side margins (47.9 um), and a strip of
+       64 um can shrink to 57.1 um once a row moves by up to 6.9 um to its tile
+       line.
+     - minor
+     - The minimum applies to the channels between macros, which carry the
+       crossings; margins and strips are sized by their shares. Stated in the plan
+       with the tile alignment.
+     - CI floorplan check.
+   * - 8
+     - The legal top offset is a window of 0.09 um (0.53 to 0.62 um above a line),
+       and the side pins also lie in blocked tile columns.
+     - minor
+     - The flow snaps every top to 0.6 um exactly. The side pins are few (clk0,
+       csb0, web0 and some address bits) and showed no overflow in R33 to R39.
+     - Runs R38 and R39.
+   * - 9
+     - The clock and reset pins sit at mid-height beside the middle-row macros,
+       not in a channel mouth as the other groups.
+     - minor
+     - Kept, because in channel 1's mouth the root gates saw the clock later and
+       the chn_ingest enables missed by 2.7 ns (R17). Stated as the exception.
+     - CI floorplan check (pin sides).

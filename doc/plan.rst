@@ -499,8 +499,9 @@ scan twin and without taps, fill, tree or repair buffers, over the core less the
 macros. The flow sizes the core from it (``flow/scripts/core_size.tcl``): the gaps
 between the macros keep the ratio 30 (side margins) to 80 (vertical channels)
 across and 40 (strips) to 105 (horizontal channels) down, and are scaled until the
-free area is the cell area over the utilization. No channel may be narrower than
-60 um; the core then grows instead.
+free area is the cell area over the utilization. No channel between macros may
+be narrower than 60 um (the core then grows instead), while the side margins and the
+strips follow their shares.
 
 The specification starts from 46%, and at 46% the channels held the cells but not
 their wires. The SRAMs block met1 to met4 over their whole area, so only the channels,
