@@ -45,7 +45,7 @@ PLACE_HASH := $(call content_hash,flow/scripts/detail_place.tcl,,$(GLOBAL_PLACE_
 CTS_HASH := $(call content_hash,$(CTS_SCRIPTS),Clock tree,$(PLACE_HASH))
 GLOBAL_ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_SCRIPTS),Global routing,$(CTS_HASH))
 DETAILED_ROUTE_HASH := $(call content_hash,,Detailed routing,$(GLOBAL_ROUTE_HASH))
-ROUTE_HASH := $(call content_hash,flow/scripts/eco_timing.tcl,,$(DETAILED_ROUTE_HASH))
+ROUTE_HASH := $(call content_hash,,,$(DETAILED_ROUTE_HASH))
 FINAL_HASH := $(call content_hash,,Finishing,$(ROUTE_HASH))
 HANDOFF_HASH := $(call content_hash,$(HANDOFF_SCRIPTS),,$(FINAL_HASH))
 
@@ -98,17 +98,19 @@ $(RESULTS)/5_3_fillcell.odb.hash: $(RESULTS)/5_1_grt.odb.hash $(call stale,$(RES
 	$(ORFS) do-5_2_route do-5_3_fillcell
 	echo $(DETAILED_ROUTE_HASH) > $@
 
-# Timing ECO on the routed database: repair on extracted parasitics, reroute what it
-# touched (flow/scripts/eco_timing.tcl)
 $(RESULTS)/5_route.odb.hash: $(RESULTS)/5_3_fillcell.odb.hash $(call stale,$(RESULTS)/5_route.odb,$(ROUTE_HASH))
-	ODB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS)/5_4_eco.odb SDC=constraints/flow.sdc \
+	$(ORFS) do-5_route do-5_route.sdc
+	echo $(ROUTE_HASH) > $@
+
+# Timing ECO on the routed database, outside the chain until it works: repair on
+# extracted parasitics and reroute what it touched (flow/scripts/eco_timing.tcl)
+.PHONY: eco
+eco: $(RESULTS)/5_route.odb.hash
+	ODB=$(RESULTS)/5_route.odb OUT=$(RESULTS)/5_4_eco.odb SDC=constraints/flow.sdc \
 	SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(FAST_LIBERTY)" \
 	RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FLOW_SCRIPTS=flow/scripts \
 	$(OPENROAD) flow/scripts/eco_timing.tcl > $(FLOW_WORK)/logs/sky130hd/ouray_mer/base/5_4_eco.log 2>&1
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	$(ORFS) do-5_route.sdc
-	echo $(ROUTE_HASH) > $@
 
 $(RESULTS)/6_final.odb.hash: $(RESULTS)/5_route.odb.hash $(call stale,$(RESULTS)/6_final.odb,$(FINAL_HASH))
 	$(ORFS) do-finish

@@ -5,7 +5,7 @@ Layout runs of ``ouray_mer`` at the slow corner (ss, 1.60 V, 100 C) with 5% dera
 and the specification's uncertainty. WNS and TNS are on ``clk_core`` in the
 functional mode, from the flow's reports at the stage named; area is standard-cell
 area (taps and buffers in, macros out). Overflow and DRC need global and detailed
-routing, which no run has reached yet.
+routing, which run R39 is the first to finish.
 
 .. list-table::
    :header-rows: 1
@@ -226,10 +226,19 @@ routing, which no run has reached yet.
      - 598 to 874 (R37); 0 at 30%, 235 at 32%, 9,310 at 40% (R38)
      - 
      - 
+   * - R39
+     - fdcc5c1 with the RTL of f3156f3, at 30%
+     - GDS (routed, filled, merged)
+     - -3.81 on extracted parasitics (-0.320 after repair at global routing)
+     - -31.25
+     - -1.93 (234 endpoints, SRAM clock)
+     - 0
+     - 0 (detailed router), 0 antenna nets
+     - 609,300 (taps and buffers in)
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
-``clock_tree_r21.png`` and ``clock_tree_r28.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
+``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack
 of any clock at the fast corner, from an OpenSTA session on the placed database with

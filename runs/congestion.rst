@@ -415,3 +415,61 @@ so at 40% the channels are short of tracks as well, but half of the overflow tha
 R21 to R28 reported came from the tile row along the macro tops. The flow now puts the tops 0.6 um
 above a tile line, sizes the core for 30% and routes with those adjustments and 50
 iterations (commit fdcc5c1). R39 is that flow, run by ``make`` in the build folder.
+
+First routed run (R39)
+----------------------
+
+R39 is the flow of fdcc5c1 (RTL of f3156f3), run by ``make`` in the build folder at
+8 threads: floorplan at 29.5% (core 2,197 by 1,714 um), placement, the tree, and the
+flow's global routing, which converged on its first round::
+
+    met1            381723        159119           41.68%             0 /  0 /  0
+    met2            373989        160756           42.98%             0 /  0 /  0
+    met3            290107        109634           37.79%             0 /  0 /  0
+    met4            165821         40727           24.56%             0 /  0 /  0
+    Total          1211640        470236           38.81%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 4258535 um
+
+Repair on global-routing parasitics left setup at -0.320 ns on four slicer endpoints
+and met hold after 166 buffers. Antenna repair after global routing left 9 nets. The
+detailed router took 1 h 37 min in six rounds (the first and five of antenna repair,
+the last with one diode) and ended with no violations::
+
+    [INFO DRT-0199]   Number of violations = 61075.   (first pass)
+    [INFO DRT-0199]   Number of violations = 0.       (last round)
+    [INFO ANT-0002] Found 0 net violations.
+    Total wire length = 3410265 um.   Total number of vias = 470670.
+
+The flow's final report on extracted parasitics (the platform's RCX rules, slow
+corner) is far from closed::
+
+    worst slack max -3.81   (u_eq_slicer/im_re_low[15] -> u_eq_slicer/grid_im[12])
+    worst slack min -1.93   (u_spec_hi/macro/clk0, the SRAM clock at 7.67 ns)
+    tns max -31.25, setup violations 26, hold violations 234
+    max slew violations 1438, max cap violations 110
+
+The slicer's second stage (the sum of the equalizer's partial products and the grid
+index) sees its launch clock 5.2 ns after the pin, and the tree reaches spec_hi's clock
+pin only after 7.67 ns, which makes the hold miss at the macro. The slew and load
+misses are routed wires longer than the placement estimates, mostly in the margins
+and strips. The timing ECO script (``make eco``) read these parasitics (-3.81 and
+-1.93 ns before the repair), added or resized 841 cells, then rerouted no net and
+stopped at the detailed router's deprecated layer options (DRT-0509), so it is not in
+the chain yet. The layout is ``routed_r39.png``.
+
+The whole ``signoff run`` on R39 (commit 9ddb480's configuration) took 25 minutes at
+8 jobs and ended ``SIGNOFF FAIL``. Bench on the netlist, equivalence, crossings,
+placement, macros, grid, static IR drop (0.84% on VGND, 0.81% on VPWR), routing,
+antennas, DRC (0 violations) and LVS passed, and failed only on their pending rows,
+which were then removed. Open remain::
+
+    setup/func/ss_100C_1v60: -4.1843 ns, 101 of 16482 endpoints miss
+    hold/func/ss_100C_1v60: -2.6573 ns, u_smp_ingest/rx_wr_data[16] to u_rx/macro/din0[16]
+    hold/func/ff_n40C_1v95: -0.96357 ns, 200 of 16464 endpoints miss
+    port_skew/func/ss_100C_1v60/clk_core: 2.7732 ns (at most 0.5), 21 of 139 port registers
+    slew/func/ss_100C_1v60: 1808 pins over; capacitance: 152 pins over
+    mutants all: 83.333 % (at least 85), 25 of 30 caught
+
+The hold misses are data into the SRAMs, whose clock pins the tree reaches late, so
+the next tree must bring the macro branches in line with the registers that feed
+them, besides a shorter root.

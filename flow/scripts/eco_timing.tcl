@@ -83,7 +83,7 @@ foreach inst $touched {
 }
 utl::report "ECO nets rerouted: $rerouted"
 global_route -end_incremental
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route \
     -output_drc [file rootname $::env(OUT)]_eco_drc.rpt -verbose 0
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect

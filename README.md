@@ -9,74 +9,75 @@ Every few symbols it sends a report with both spectra, the last symbol's decisio
 a trailer of counters. It is one flat level, `ouray_mer`, in sky130hd at 75 MHz with
 nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,728 cells at synthesis of 898d66d).
 
-![Run R28 after the clock tree: nine SRAMs in three columns, logic in the channels](runs/clock_tree_r28.png)
+![Run R39 routed: nine SRAMs in three columns, logic and wiring in the channels](runs/routed_r39.png)
 
-The picture is run R28 after the clock tree (runs/congestion.rst).
+The picture is run R39 after detailed routing (runs/congestion.rst, First routed run).
 
 ## Targets and results
 
-Figures come from the runs and commits named; runs are described in `runs/`. Run R28 is
-the flow of 645eb3e with the RTL of f3156f3, through the clock tree and a global
-routing that did not converge; R21 is the same flow with the RTL of 898d66d, and runs
-I2 to I4 are the earlier flow at 46%.
+Figures come from the runs and commits named; runs are described in `runs/`. Run R39 is
+the flow of fdcc5c1 with the RTL of f3156f3, the first run routed to GDS; R28 is the
+same RTL at 40%, through the clock tree and a global routing that did not converge.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **-0.193 ns** on one endpoint (`u_eq_slicer/grid_im[12]`) after the tree and repair, placement parasitics; no routed parasitics yet | run R28, f3156f3 |
-| hold (fast corner) | 50 ps margin | met with 0.051 ns margin after 179 hold buffers | run R28 |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **-3.81 ns**, 26 endpoints, TNS -31.25 ns, on extracted parasitics (flow's final report); -0.320 ns after repair on global-routing parasitics | run R39, fdcc5c1 |
+| hold | 50 ps margin | **-1.93 ns**, 234 endpoints in the final report (SRAM clock pins reached 7.67 ns after the pin) | run R39 |
 | cycles per symbol | at most 12,000 | 10,673 | bench run `workload`, 898d66d |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | runs/width.rst |
 | size | about 38,000 cells | 45,261 at synthesis at 14 bits (48,654 at 15, 52,295 at 16) | runs/width.rst |
 | measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | `model/gen_cases.py --floor` |
-| starting utilization | 46% | **39.4%** at floorplan (the plan now sizes for 40%, since at 46% global routing ran out of tracks); core 2,115 x 1,605 um | run R21, runs/congestion.rst |
-| aspect ratio | at most 1.4 | 1.32 | run R28 |
+| starting utilization | 46% | **29.5%** at floorplan (the plan sizes for 30%, since at 46%, 40% and 32% global routing ran out of tracks); core 2,197 x 1,714 um, 16% more area than at 46% | run R39, runs/congestion.rst |
+| aspect ratio | at most 1.4 | 1.28 | run R39 |
 | signal layers | met1 to met4 | flow limits routing to met4 | flow/config.mk |
-| routing | no overflow, no DRC | **global routing does not converge**: 19,720 overflow after the tree at 40% (69,424 at 46% before the fixes, 7,781 at 36%) | run R28; R1 to R27 |
-| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 3.93 ns, 1.73 ns**; clk_demod 1.72 ns, 0.35 ns | run R28, `make clock-tree` |
-| region density (plan) | at most 51% | 38.2% west, 47.0% centre, 41.8% east | run R28, `make density` |
-| static IR drop | 2% per rail | not measured: no routed database | |
+| routing | no overflow, no DRC | global routing 0 overflow (4.26 m), detailed routing 0 violations and 0 antenna nets (3.41 m); sign-off DRC and LVS not yet read | run R39; R1 to R38 |
+| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.12 ns, 1.71 ns**; clk_demod 1.87 ns, 0.39 ns (placement parasitics, after the tree) | run R39, `make clock-tree` |
+| region density (plan) | at most 51% | 28.5% west, 36.5% centre, 31.2% east | run R39, `make density` |
+| static IR drop | 2% per rail | 0.84% (VGND), 0.81% (VPWR), at twiddle, 4 mW per SRAM (estimate: typical-only SRAM views) | run R39, whole `signoff run` |
 | idle standard-cell power | at most 15% of full load | 3.3% at placement with ideal clocks | run R28, `make idle-power` |
-| flops behind clock gates | at least 90% | 99.9% of 7,147 flops | run R28, `make gated-flops` |
-| spares | 3% of cell area, every type per 150 um square | 3.78%; **92 of 98 squares** have every type (the six lie in the side margins) | run R28, `make spares` |
+| flops behind clock gates | at least 90% | 99.9% of 7,198 flops | run R39, `make gated-flops` |
+| spares | 3% of cell area, every type per 150 um square | 4.43%; **107 of 120 squares** have every type (the others lie at the core's edges and corners) | run R39, `make spares` |
 | scan chains | nine, each shifting | all nine shift in simulation | run R28, `make scan-shift` |
 | no unknown control output after reset | none | 0 X samples in 544, RTL and netlist | `make x-reset x-reset-netlist` |
 | bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | `signoff run --only ...,coverage,mutants`, f3156f3 |
 
 ## Status
 
-The block is **not signed off**, and no run has reached detailed routing, so there is
-no GDS and no whole sign-off run yet. The RTL (all review cases built), the
+The block is **not signed off**. Run R39 is the first to reach GDS: global routing
+with no overflow and detailed routing with no violations, at 30% utilization. Its
+timing is far from closed. The whole `signoff run` on it (SIGNOFF FAIL) passes
+the bench on the netlist, equivalence, crossings, placement, the macros, the power
+grid and static IR drop, routing, antennas, DRC and LVS; it leaves open the slack,
+the clocks, the electrical limits, the SDC's scan port budgets, the mutants, and the
+run record (`runs/signoff.csv`, written by a run with `--record`). The RTL (all review cases built), the
 specification, the reference model, the testbench (twelve runs, all passing) and the
-layout flow through the clock tree are in place. Open:
+layout flow to GDS are in place. Open:
 
-- Global routing does not converge (runs/congestion.rst). The SRAMs block met1 to
-  met4 over their whole area and met5 carries power, so every signal passes through
-  the channels, and the placer, which counts a wire across a macro at its straight
-  length, puts connected cells on both sides of a macro. The flow now sizes the core
-  for 40% instead of the specification's 46%, with 2 um halos, pins in the channel
-  mouths, partial blockages on the pockets beside the macros, read capture registers
-  beside their pins, no repair buffers on lines across macros and clock trunks along
-  the channels. That took the overflow after the tree from 69,424 to 19,720 (run R28);
-  at 36% it is 7,781. What remains is the engine's and the slicer's nets round bank0,
-  twiddle, decision and recip. The 40% outline departs from the specification's
-  starting utilization and is listed as open. Its design review (doc/design_review.rst,
-  section "Review of the 40% outline") found two serious faults that stay open: the
-  outline itself, and a clock root on the west edge, from which no tree has met 3.5 ns
-  of insertion delay. No setting tried routes yet. The placer spreads the butterfly
-  over the north strip and the separator (a third of the cell area) over the whole
-  die. Turning the outer rows' read edges to the channels did not help (runs R23 and
-  R24), and fences stop the placer (R25, GPL-0305), see runs/congestion.rst.
+- Utilization is 29.5% against the specification's starting 46% (16% more core
+  area). The SRAMs block met1 to met4 over their whole area and met5 carries power, so
+  every signal passes through the channels, strips and margins. Half of the overflow
+  of the earlier runs came from the global router's tile row along each macro's top
+  edge, which lost its vertical tracks; the macro tops now sit 0.6 um above a tile
+  line (runs R33 to R38). With that, R28's placement at 40% still leaves 9,310
+  overflow and a placement at 32% 235, so the core is sized for 30%
+  (runs/congestion.rst). The design review of the 30% outline
+  (doc/design_review.rst) keeps the die cost and the clock root open as serious.
+- Timing on R39's extracted parasitics misses by 3.81 ns (setup, 26 endpoints, inside
+  the slicer's second stage) and 1.93 ns (hold, 234 endpoints, at the SRAM clock pins,
+  which the tree reaches 7.67 ns after the clock pin), with 1,438 slew and 110
+  capacitance violations on long routed wires. After repair on global-routing
+  parasitics setup was -0.320 ns. The timing ECO script on the routed database
+  (`make eco`, flow/scripts/eco_timing.tcl) does not work yet: it rerouted no net and
+  stopped at the detailed router's deprecated layer options (DRT-0509), so it is kept
+  out of the chain.
 - The project's clock tree misses the insertion delay and skew targets on clk_core
-  (3.93 and 1.73 ns, run R28). Every root-gate enable is an OR of flops, at most two
-  gate levels deep, with no other unit's logic on the way (plan, section Clock gating).
-  Since f3156f3 the chn_ingest root gate stays open while `s_chn_tready` is high
-  instead of waking on `s_chn_tvalid`, whose 6 ns budget reached the early gate clock
-  too late (-0.131 ns in R21). After the tree and repair, setup now misses by 0.193 ns
-  on one endpoint inside the slicer (run R28); routed parasitics are not known yet.
-- Six squares of 150 um in the side margins hold a root gate or a few cells but lack
-  some spare types.
-- RTL freeze is not declared. Routing may still call for RTL changes (registers on the
-  long buses across the die, as the plan intends).
+  (4.12 and 1.71 ns in R39, 3.93 and 1.73 ns in R28 at 40%). Every root-gate enable is
+  an OR of flops, at most two gate levels deep (plan, section Clock gating). A root
+  nearer the die's centre is the next change to the clock plan.
+- Thirteen squares of 150 um at the core's edges and corners hold a root gate, pin
+  buffers or a few cells but lack some spare types (run R39).
+- RTL freeze is not declared. The slicer's second stage (a three-operand sum and the
+  grid index in one cycle) misses on routed parasitics and is the next RTL change.
 - The respin (round-half-even and the overload flag) is not started. Its stage-7
   remainder-is-zero bits are in the layout. The overload flag needs low bits of Z and
   an unclamped slicer index that the base revision does not keep, more than the
@@ -139,5 +140,7 @@ placed database.
 `make signoff` rebuilds the layout to GDS from a clean checkout, runs
 `signoff run signoff/ouray_mer.toml` whole and then the project's own checks
 (`make own-checks`: `x-reset`, `gated-flops`, `density`, `scan-shift`, `idle-power`,
-`clock-tree`, `spares`), and prints each verdict. It runs outside CI and today stops
-at global routing.
+`clock-tree`, `spares`), and prints each verdict. It runs outside CI. Run R39 came
+from the same flow stages run by `make gds` in the build folder (about 3 h 20 min on
+8 threads, 1 h 37 min of it in detailed routing), followed by the whole
+`signoff run` by hand.
