@@ -243,3 +243,7 @@ the width choice under "First synthesis and the choice of DATA_WIDTH". The pictu
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack
 of any clock at the fast corner, from an OpenSTA session on the placed database with
 ideal clocks.
+
+``signoff.csv`` is written by ``signoff run signoff/ouray_mer.toml --record`` (generated,
+do not edit); its figures are from the whole run on R39 with the configuration of
+ecea7ef.
