@@ -1,168 +1,11 @@
 # Spare cells after global placement, before the scan chains are stitched
 
-source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set library sky130_fd_sc_hd__
-
-proc ::spare_master {name} {
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
-    if {$master eq "NULL"} {
-        utl::error FLW 950 "no cell sky130_fd_sc_hd__$name"
-    }
-    return $master
-}
-
-proc ::is_logic {inst} {
-    set type [[$inst getMaster] getType]
-    return [expr {[string match CORE* $type] && $type ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}}]
-}
-
-proc ::is_register {inst} {
-    set master [$inst getMaster]
-    return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"}]
-}
-
-proc ::centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc ::centroid {insts} {
-    if {![llength $insts]} {
-        utl::error FLW 951 "no cells to place a spare group beside"
-    }
-    set x 0.0
-    set y 0.0
-    foreach inst $insts {
-        lassign [centre $inst] cx cy
-        set x [expr {$x + $cx}]
-        set y [expr {$y + $cy}]
-    }
-    return [list [expr {round($x / [llength $insts])}] [expr {round($y / [llength $insts])}]]
-}
-
-# Loads of a net through buffers, as {pin ITERM} or {port BTERM}
-proc ::loads_through_buffers {net} {
-    set loads {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set output [$inst findITerm X]
-            if {[$inst findITerm A] ne "NULL" && $output ne "NULL" && [llength [$inst getITerms]] <= 6} {
-                if {[$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            } else {
-                lappend loads [list pin $iterm]
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            lappend loads [list port $bterm]
-        }
-    }
-    return $loads
-}
-
-proc ::unit_registers {prefix} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $prefix/* [$inst getName]] && [is_register $inst]} {
-            lappend found $inst
-        }
-    }
-    return $found
-}
-
-# Registers of a unit whose outputs leave it
-proc ::output_registers {prefix} {
-    set found {}
-    foreach inst [unit_registers $prefix] {
-        set net [[$inst findITerm Q] getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        foreach load [loads_through_buffers $net] {
-            lassign $load kind object
-            if {$kind eq "port" || ![string match $prefix/* [[$object getInst] getName]]} {
-                lappend found $inst
-                break
-            }
-        }
-    }
-    return $found
-}
-
-# Spare cell with its inputs tied
-# Flops keep SCD and SCE for the scan stitch and take their clock from the busy branch.
-# Only the gates get dont_touch: a dont_touch flop stops the tree builder (ODB-0370).
-proc ::add_spare {name cell x y low high clock} {
-    set inst [odb::dbInst_create [ord::get_db_block] [spare_master $cell] $name]
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {![$iterm isInputSignal] || $pin in {SCD SCE}} {
-            continue
-        }
-        if {$pin eq "CLK"} {
-            $iterm connect $clock
-        } elseif {$pin in {RESET_B SET_B}} {
-            $iterm connect $high
-        } else {
-            $iterm connect $low
-        }
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    if {![is_register $inst]} {
-        $inst setDoNotTouch 1
-    }
-    return $inst
-}
-
-# Cluster of spares around a point, with its own tie cell
-# The cells are laid out in a block about 20 um wide so that detailed placement moves them little.
-proc ::add_cluster {name cells x y clock} {
-    set block [ord::get_db_block]
-    set tie [odb::dbInst_create $block [spare_master conb_1] ${name}_tie]
-    set low [odb::dbNet_create $block ${name}_low]
-    set high [odb::dbNet_create $block ${name}_high]
-    [$tie findITerm LO] connect $low
-    [$tie findITerm HI] connect $high
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set row_width [expr {round(20.0 * $dbu)}]
-    set row_height [expr {round(2.72 * $dbu)}]
-    set x0 [expr {$x - $row_width / 2}]
-    set offset [[$tie getMaster] getWidth]
-    set row 0
-    set area 0.0
-    set index 0
-    foreach cell $cells {
-        set master [spare_master $cell]
-        if {$offset + [$master getWidth] > $row_width} {
-            set offset 0
-            incr row
-        }
-        add_spare ${name}_[incr index]_$cell $cell [expr {$x0 + $offset}] [expr {$y + $row * $row_height}] $low $high $clock
-        set offset [expr {$offset + [$master getWidth]}]
-        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    }
-    foreach object [list $tie $low $high] {
-        $object setDoNotTouch 1
-    }
-    set tie_master [$tie getMaster]
-    return [expr {$area + [$tie_master getWidth] * [$tie_master getHeight] / double($dbu * $dbu)}]
-}
 
 set busy_clock [[[busy_clock_gate] findITerm GCLK] getNet]
 
@@ -224,7 +67,7 @@ foreach key $squares {
     set count [dict get $square_cells $key]
     set x [expr {[dict get $square_x $key] / $count}]
     set y [expr {[dict get $square_y $key] / $count}]
-    set area [add_cluster spare_${column}_$row $cluster_cells $x $y $busy_clock]
+    set area [area_of [add_cluster spare_${column}_$row $cluster_cells $x $y $busy_clock]]
     set spare_area [expr {$spare_area + $area}]
 }
 
@@ -251,7 +94,7 @@ foreach inst [unit_registers u_fft_butterfly] {
 lassign [centroid $stage7] x y
 set cells {o21a_1 o21a_1 o21a_1 o21a_1 o21a_2 o21a_2 o21a_2 o21a_2
     nand2_1 nand2_1 nor2_1 nor2_1 inv_2 inv_2 buf_2 buf_2}
-set spare_area [expr {$spare_area + [add_cluster spare_stage7 $cells $x $y $busy_clock]}]
+set spare_area [expr {$spare_area + [area_of [add_cluster spare_stage7 $cells $x $y $busy_clock]]}]
 utl::report "Spare group beside [llength $stage7] butterfly stage-7 registers: [llength $cells] gates"
 
 # Slicer and trailer mux
@@ -261,7 +104,7 @@ utl::report "Spare group beside [llength $stage7] butterfly stage-7 registers: [
 set slicer [output_registers u_eq_slicer]
 lassign [centroid $slicer] x y
 set cells {sdfrtp_1 sdfrtp_1 nor2_1 nor2_1 nand2_1 nand2_1 o21ai_1 o21ai_1 inv_1 mux2_1}
-set spare_area [expr {$spare_area + [add_cluster spare_slicer $cells $x $y $busy_clock]}]
+set spare_area [expr {$spare_area + [area_of [add_cluster spare_slicer $cells $x $y $busy_clock]]}]
 
 set trailer {}
 foreach bterm [$block getBTerms] {
@@ -288,7 +131,7 @@ foreach bterm [$block getBTerms] {
 }
 lassign [centroid $trailer] x y
 set cells {sdfrtp_1 sdfrtp_1 mux2_1 mux2_1 nand2_1 nand2_1 nor2_1 nor2_1 inv_1}
-set spare_area [expr {$spare_area + [add_cluster spare_trailer $cells $x $y $busy_clock]}]
+set spare_area [expr {$spare_area + [area_of [add_cluster spare_trailer $cells $x $y $busy_clock]]}]
 utl::report "Spare groups beside [llength $slicer] slicer output registers and [llength $trailer] result registers"
 
 utl::report [format "Spares: %d squares of %d with logic, %d sets each, %.0f um2, %.2f%% of %.0f um2 of cells" \
