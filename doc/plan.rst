@@ -476,6 +476,29 @@ directly. ``scan_en`` drives the test enable of every clock gate. The ``shift`` 
 holds both at 1 by case analysis and times the chains at 20 MHz; ``func`` holds them
 at 0.
 
+Spare cells
+-----------
+
+Spares are added right after global placement, before the scan chains are stitched.
+Every 150 um square whose logic covers at least 1% of it gets a cluster at the centre
+of that logic, with its own tie cell and one or more sets of NAND2, NOR2, XOR2, MUX2,
+inverter, buffer and scan flop. The clusters are sized so that the spares stay above
+3% of the cell area after repair and the clock tree have added about 15% more cells.
+Two dedicated groups stand beside the butterfly's stage 7 and beside the slicer and
+trailer mux. Spare gates have their inputs tied and are ``dont_touch``. Spare flops
+hang on the ``busy`` branch and are stitched into the scan chains with the other flops.
+
+Legalization and the buffers that repair adds after global placement move cells across
+the squares, so a few squares at the core's edges and beside the macros end up with
+some logic but not every spare type (13 of 120 in run R39). After detailed placement
+we count the squares again and give each such square its missing types on the free
+sites nearest its logic (``flow/scripts/spares_top_up.tcl``). Only the new cells are
+legalized, so no other cell moves or loses its flip. A new flop goes into the chain
+right after the nearest chained spare flop. A spare flop's output feeds nothing but
+the chain, so no working net gets longer. In run R39 the stitch put every spare flop
+in chain 7, so that chain grows by the new flops (827 flops after the top-up, against
+820 in the other chains of clk_core).
+
 Floorplan
 ---------
 

@@ -70,6 +70,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
+# Legalization moves some cells across the 150 um squares, so squares that then lack a
+# spare type get the missing ones after detailed placement.
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_top_up.tcl
 
 # Clock tree
 # Timing is repaired in POST_CTS_TCL, after the SDC has been read again on the built tree.

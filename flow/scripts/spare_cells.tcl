@@ -167,6 +167,16 @@ proc ::area_of {insts} {
     return $area
 }
 
+# Spare types that every square must hold, with the cell used for each
+set ::spare_kinds {nand2 nand2_1 nor2 nor2_1 xor2 xor2_1 mux2 mux2_1 inv inv_1 buf buf_1 sdf sdfxtp_1}
+
+proc ::spare_kind {inst} {
+    if {[regexp {__(nand2|nor2|xor2|mux2|inv|buf|sdf)[a-z]*_[0-9]+$} [[$inst getMaster] getName] -> kind]} {
+        return $kind
+    }
+    return ""
+}
+
 # Supplies of the spares
 # global_connect skips dont_touch cells (ODB-0383), so the spare gates are released
 # while their supply pins are joined.
