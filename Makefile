@@ -22,7 +22,7 @@ SLOW_LIBERTY = $(PDK_LIBERTY)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBERTY)
 FAST_LIBERTY = $(PDK_LIBERTY)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBERTY)
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan_start.tcl core_size.tcl floorplan_map.tcl pins.tcl \
 	scan_replace.tcl macros.tcl tapcell.tcl pdn.tcl supply_pins.tcl)
-GLOBAL_PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl spares.tcl \
+GLOBAL_PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl spares.tcl spare_cells.tcl \
 	clock_tree.tcl scan_stitch.tcl)
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_finish.tcl clock_tree.tcl)
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/scripts/,global_route_prepare.tcl global_route_finish.tcl)
@@ -41,7 +41,7 @@ YOSYS_HASH := $(call content_hash,$(RTL) flow/scripts/synth.tcl flow/scripts/sra
 SYNTH_HASH := $(call content_hash,$(CONSTRAINTS),,$(YOSYS_HASH))
 FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_SCRIPTS),Floorplan|Routing layers,$(SYNTH_HASH))
 GLOBAL_PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_SCRIPTS),Placement,$(FLOORPLAN_HASH) $(FLOW_THREADS))
-PLACE_HASH := $(call content_hash,flow/scripts/detail_place.tcl,,$(GLOBAL_PLACE_HASH))
+PLACE_HASH := $(call content_hash,flow/scripts/detail_place.tcl flow/scripts/spares_top_up.tcl,,$(GLOBAL_PLACE_HASH))
 CTS_HASH := $(call content_hash,$(CTS_SCRIPTS),Clock tree,$(PLACE_HASH))
 GLOBAL_ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_SCRIPTS),Global routing,$(CTS_HASH))
 DETAILED_ROUTE_HASH := $(call content_hash,,Detailed routing,$(GLOBAL_ROUTE_HASH))
