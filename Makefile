@@ -26,7 +26,7 @@ GLOBAL_PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl spares.tc
 	clock_tree.tcl scan_stitch.tcl)
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_finish.tcl clock_tree.tcl)
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/scripts/,global_route_prepare.tcl global_route_finish.tcl)
-HANDOFF_SCRIPTS = $(addprefix flow/scripts/,handoff_block.tcl handoff_mode.tcl handoff_corner.tcl)
+HANDOFF_SCRIPTS = $(addprefix flow/scripts/,handoff_block.tcl handoff_mode.tcl handoff_corner.tcl handoff_manifest.sh)
 
 # Stage hashes
 # A stage reruns when the content of its inputs changes, whatever the files' dates. Its
@@ -47,7 +47,6 @@ GLOBAL_ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_SCRIPTS),Global routing,
 DETAILED_ROUTE_HASH := $(call content_hash,,Detailed routing,$(GLOBAL_ROUTE_HASH))
 ROUTE_HASH := $(call content_hash,,,$(DETAILED_ROUTE_HASH))
 FINAL_HASH := $(call content_hash,,Finishing,$(ROUTE_HASH))
-HANDOFF_HASH := $(call content_hash,$(HANDOFF_SCRIPTS),,$(FINAL_HASH))
 
 .DEFAULT_GOAL := gds
 .PHONY: FORCE synth floorplan place cts route final gds handoff layout-picture
@@ -122,29 +121,36 @@ $(RESULTS)/6_final.gds.hash: $(RESULTS)/6_final.odb.hash $(call stale,$(RESULTS)
 
 # Hand-off views
 # Each timing view is written in a session with one corner loaded, since with several the
-# fast view takes the slow corner's delays.
+# fast view takes the slow corner's delays. The views hang on the final stage's hash, so
+# they are written again only when the database's inputs or their own scripts change.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+HANDOFF_MODES = func shift
+HANDOFF_HASH := $(call content_hash,$(HANDOFF_SCRIPTS),,$(FINAL_HASH) $(HANDOFF_CORNERS) $(HANDOFF_MODES))
 
-handoff: $(HANDOFF)/ouray_mer.hash
+# Extraction and timing give the same views on any thread count.
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-$(HANDOFF)/ouray_mer.hash: $(RESULTS)/6_final.gds.hash $(call stale,$(HANDOFF)/ouray_mer.gds,$(HANDOFF_HASH))
+handoff: $(HANDOFF)/manifest.txt.hash
+
+$(HANDOFF)/manifest.txt.hash: $(RESULTS)/6_final.gds.hash $(call stale,$(HANDOFF)/manifest.txt,$(HANDOFF_HASH))
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/ouray_mer.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/ouray_mer.v
-	ODB=$(RESULTS)/6_final.odb OUT=$(HANDOFF) $(OPENROAD) flow/scripts/handoff_block.tcl
+	ODB=$(RESULTS)/6_final.odb OUT=$(HANDOFF) \
+	$(HANDOFF_OPENROAD) flow/scripts/handoff_block.tcl > $(HANDOFF)/logs/block.log 2>&1
 	for corner in $(HANDOFF_CORNERS); do \
 		ODB=$(RESULTS)/6_final.odb OUT=$(HANDOFF) CORNER=$${corner%%:*} \
 		RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$${corner##*:}.calibre \
 		LIBERTY="$(PDK_LIBERTY)/sky130_fd_sc_hd__$${corner%%:*}.lib $(SRAM_LIBERTY)" \
-		$(OPENROAD) flow/scripts/handoff_corner.tcl || exit 1; \
+		$(HANDOFF_OPENROAD) flow/scripts/handoff_corner.tcl > $(HANDOFF)/logs/$${corner%%:*}.log 2>&1 || exit 1; \
 	done
-	for mode in func shift; do \
-		ODB=$(RESULTS)/6_final.odb OUT=$(HANDOFF) MODE=$$mode SPEF=$(HANDOFF)/ouray_mer_tt_025C_1v80.spef \
-		LIBERTY="$(PDK_LIBERTY)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBERTY)" \
-		$(OPENROAD) flow/scripts/handoff_mode.tcl || exit 1; \
+	for mode in $(HANDOFF_MODES); do \
+		ODB=$(RESULTS)/6_final.odb OUT=$(HANDOFF) MODE=$$mode SPEF=$(HANDOFF)/ouray_mer_ss_100C_1v60.spef \
+		LIBERTY="$(PDK_LIBERTY)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBERTY)" \
+		$(HANDOFF_OPENROAD) flow/scripts/handoff_mode.tcl > $(HANDOFF)/logs/$$mode.log 2>&1 || exit 1; \
 	done
+	flow/scripts/handoff_manifest.sh $(HANDOFF) > $(HANDOFF)/manifest.txt
 	echo $(HANDOFF_HASH) > $@
 
 # Sign-off

@@ -1,8 +1,27 @@
-# Hand-off: abstract LEF and scan chains of the routed block
+# Hand-off: gate netlist, abstract LEF and scan chains of the routed block
 # Environment: ODB, OUT
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
+
+# Gate netlist
+# The flow's own netlist leaves out the antenna diodes, so the SPEF names pins that it
+# lacks. We keep every cell that has a signal pin and drop only fill, taps and decaps.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signal_pins 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr signal_pins
+            }
+        }
+        if {!$signal_pins} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $::env(OUT)/ouray_mer.v
 
 write_abstract_lef -bloat_occupied_layers $::env(OUT)/ouray_mer.lef
 
