@@ -153,6 +153,14 @@ $(HANDOFF)/manifest.txt.hash: $(RESULTS)/6_final.gds.hash $(call stale,$(HANDOFF
 	flow/scripts/handoff_manifest.sh $(HANDOFF) > $(HANDOFF)/manifest.txt
 	echo $(HANDOFF_HASH) > $@
 
+# Every view against the netlist, the RTL top and the other corners. The GDS is read with
+# the klayout module, which PYTHON_EXE must have.
+PYTHON_EXE ?= python3
+.PHONY: handoff-check
+handoff-check: $(HANDOFF)/manifest.txt.hash
+	HANDOFF=$(HANDOFF) NUM_CORES=$(NUM_CORES) RTL="$(RTL)" PDK_LIBERTY=$(PDK_LIBERTY) SRAM_LIBERTY="$(SRAM_LIBERTY)" \
+	$(PYTHON_EXE) scripts/check_handoff.py
+
 # Sign-off
 # The whole run from a clean checkout: every result to GDS, sign-off and the project's
 # own checks (own-checks, from scripts/checks.mk). Each verdict is printed at the end.
