@@ -94,10 +94,11 @@ met5 above the block belongs to power.
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off views (GDS, LEF, Liberty at the slow, typical and
-fast corners, netlist, SPEF and the SDC of each mode) into ``build/handoff`` from the
-final database, each timing view in an OpenROAD session with one corner loaded. No
-run has reached the final database yet, since global routing does not converge (Runs
-page, routing record), so none of these views has been written or checked. The SRAM macros' Liberty
-is a typical view only, so timing figures that rest on it are estimates, and the SDC
-holds them with a 10% derate.
+``make handoff`` writes the hand-off views (GDS, LEF, gate netlist, SPEF and Liberty
+at the slow, typical and fast corners, and the SDC of each mode) into
+``build/handoff`` from the final database, each timing view in an OpenROAD session
+with one corner loaded, and ``make handoff-check`` checks them against each other.
+The Hand-off views page lists the files, what each SDC assumes and the known limits.
+The views of run R39 pass those checks, but run R39 itself is not signed off. The SRAM
+macros' Liberty is a typical view only, so timing figures that rest on it are
+estimates, and the SDC holds them with a 10% derate.
