@@ -100,6 +100,13 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
+# The ports' register buffers stay at their pins through the repair.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *_registers_buffer [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Insertion delay and skew at the slow corner
 estimate_parasitics -placement
 set by_port [dict create]

@@ -98,8 +98,21 @@ proc ::group_load {sinks} {
     return [expr {$load + 0.0002 * $length * (1 + 0.1 * sqrt([llength $sinks]))}]
 }
 
-proc ::split_sinks {sinks limit} {
-    if {[llength $sinks] == 1 || [group_load $sinks] <= $limit} {
+proc ::group_span {sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+proc ::split_sinks {sinks limit {span 1e9}} {
+    if {[llength $sinks] == 1 || ([group_load $sinks] <= $limit && [group_span $sinks] <= $span)} {
         return [list $sinks]
     }
     set xs {}
@@ -120,8 +133,8 @@ proc ::split_sinks {sinks limit} {
         lappend ordered [lindex $pair 1]
     }
     set half [expr {[llength $ordered] / 2}]
-    return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] $limit] \
-        [split_sinks [lrange $ordered $half end] $limit]]
+    return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] $limit $span] \
+        [split_sinks [lrange $ordered $half end] $limit $span]]
 }
 
 set split 0
@@ -226,10 +239,12 @@ foreach port_name [dict keys $stacked] {
 # The tree builder leaves the wire from a driver to the root of its tree unbuffered, and
 # from the west edge that wire reaches 2 mm. So each root gate whose sinks lie further
 # off than half a trunk step gets a trunk of clkbuf_16 toward their centre, the first
-# beside the gate and then one every trunk_step. The trunk runs up or down the west
-# margin to the horizontal channel on the sinks' side and then along that channel, since
-# a straight line from the gates at mid-height crosses decision, twiddle and rx. The
-# tree is built below the trunk's last buffer.
+# beside the gate and the rest evenly spaced, at most trunk_step apart. The trunk runs up
+# or down the west margin to the horizontal channel on the sinks' side and then along
+# that channel, since a straight line from the gates at mid-height crosses decision,
+# twiddle and rx. Its last buffer stands in the channel level with the sinks' centre,
+# and the tree is built below it. (In run R39 the trunk stopped a step short, and the
+# 1.5 mm to the top of the east tree was left to one wire of 6 kOhm.)
 source [file join [file dirname [info script]] floorplan_map.tcl]
 set map_macros [find_map_macros]
 proc ::row_span {row} {
@@ -265,9 +280,14 @@ foreach gate $root_gates {
     set down [expr {$channel_y - $gate_y}]
     set across [expr {$target_x - $gate_x}]
     set length [expr {abs($across) + abs($down)}]
-    set count [expr {($length + $trunk_step / 2) / $trunk_step}]
+    set count 0
+    set spacing 0
+    if {$length > $trunk_step / 2} {
+        set count [expr {($length + $trunk_step - 1) / $trunk_step + 1}]
+        set spacing [expr {$length / ($count - 1)}]
+    }
     for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
-        set distance [expr {$index * $trunk_step}]
+        set distance [expr {$index * $spacing}]
         if {$distance <= abs($down)} {
             set x $gate_x
             set y [expr {$gate_y + ($down < 0 ? -$distance : $distance)}]
@@ -288,15 +308,18 @@ utl::report "Root branch trunks: $trunk_buffers buffers"
 # within the slew limit, each group gets a buffer at its centre, and the buffers are
 # grouped in turn until the trunk or the gate can drive them. Buffers that drive only
 # buffers take up to 250 fF, since the slew limit binds at the registers and each level
-# costs about 0.35 ns at the slow corner. Every sink of a branch thus sits at the same
-# depth, and nothing is built between a fine gate and its flops.
+# costs about 0.35 ns at the slow corner. No buffer's loads spread over more than
+# max_span (half perimeter), so that no clock net of the tree is long enough to detour.
+# Every sink of a branch thus sits at the same depth, and nothing is built between a
+# fine gate and its flops.
+set ::max_span 700.0
 proc ::build_tree {net limit} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
     set nodes [clock_sinks $net]
     set level 0
-    while {[group_load $nodes] > $limit} {
-        set groups [split_sinks $nodes [expr {$level ? 0.250 : 0.110}]]
+    while {[group_load $nodes] > $limit || [group_span $nodes] > $::max_span} {
+        set groups [split_sinks $nodes [expr {$level ? 0.250 : 0.110}] $::max_span]
         if {$level > 0 && [llength $groups] == [llength $nodes]} {
             break
         }
@@ -336,6 +359,12 @@ global_connect
 detailed_placement
 foreach gate $root_gates {
     $gate setPlacementStatus LOCKED
+}
+foreach port_name [dict keys $stacked] {
+    set buffer [$block findInst ${port_name}_registers_buffer]
+    if {$buffer ne "NULL"} {
+        $buffer setPlacementStatus LOCKED
+    }
 }
 
 # The tree builder's nets

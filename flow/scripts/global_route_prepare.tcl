@@ -10,3 +10,8 @@ set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.10
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
+
+# Clock nets on met3 and met4
+# The flow sets signal layers alone, and in run R39 the detailed router took a trunk
+# net 2 mm round the core's edge on met1 and met2 (6 kOhm, 3.8 ns at ss).
+set_routing_layers -signal met1-met4 -clock met3-met4
