@@ -100,9 +100,10 @@ def make_samples(rng, points, channel, fwd1_schedule, impairments):
 
 
 class Case:
-    def __init__(self, name, description, seed):
+    def __init__(self, name, description, seed, respin=False):
         self.name = name
         self.description = description
+        self.respin = respin
         self.rng = np.random.default_rng(seed)
         self.classes = class_map()
         self.channel, self.reciprocal = make_channel(self.rng)
@@ -113,6 +114,7 @@ class Case:
         self.overdriven = False
         self.lossy = False
         self.cut = set()
+        self.overloads = None
         self.fwd1_schedule = model.REGISTERS[model.SCHED_FWD1][1]
         self.pilot_level = model.REGISTERS[model.PILOT_LEVEL][1]
 
@@ -133,28 +135,59 @@ class Case:
             if address == model.PILOT_LEVEL:
                 self.pilot_level = value
 
-    def symbol(self, sample_count=N, estimate_count=N, new_channel=False, **impairments):
+    def symbol(self, sample_count=N, estimate_count=N, new_channel=False, outliers=None, **impairments):
         """One sample packet and its estimate, either of them cut short to make a bad packet.
 
         A new channel for the symbol makes its estimate its own, so that a symbol
-        measured with another one's estimate shows in the report.
+        measured with another one's estimate shows in the report. Outliers replace
+        the points of some subcarriers, in units of d.
         """
         if new_channel:
             self.channel, self.reciprocal = make_channel(self.rng)
         points = make_points(self.rng, self.classes, self.pilot_level)
+        for k, point in (outliers or {}).items():
+            points[k] = point
         samples = make_samples(self.rng, points, self.channel, self.fwd1_schedule, impairments)
         self.points.append(points)
+        self._beats(samples, self.channel, self.reciprocal, sample_count, estimate_count)
+
+    def impulse_symbol(self, probes):
+        """An impulse at r(0) that sets Z on every subcarrier to the LSB.
+
+        With SCHED_FWD1 at 0 the first FFT gives Y(k) = 2^(W-2) everywhere, so
+        Z(k) = R(k) 2^(W-14) exactly, which is R(k) / 32 in units of d at every
+        width. Data subcarriers take random grid points, and probes maps a
+        subcarrier to its own R.
+        """
+        if self.fwd1_schedule != 0:
+            raise ValueError("%s: an impulse symbol needs SCHED_FWD1 at 0" % self.name)
+        grid = 32 * (2 * self.rng.integers(-32, 32, size=(2, N)) + 1)
+        reciprocal = np.where(self.classes == model.DATA, grid[0] + 1j * grid[1], 0)
+        for k, value in probes.items():
+            reciprocal[k] = value
+        points = np.zeros(N, dtype=complex)
+        data = self.classes == model.DATA
+        index_re = np.clip(np.floor(reciprocal.real / 64), -32, 31)
+        index_im = np.clip(np.floor(reciprocal.imag / 64), -32, 31)
+        points[data] = (2 * index_re + 1 + 1j * (2 * index_im + 1))[data]
+        pilots = self.classes == model.PILOT
+        points[pilots] = np.where(reciprocal.real >= 0, self.pilot_level, -self.pilot_level)[pilots]
+        self.points.append(points)
+        samples = [(16384, 0)] + [(0, 0)] * (N - 1)
+        self._beats(samples, np.full(N, 16384 + 0j), reciprocal, N, N)
+
+    def _beats(self, samples, channel, reciprocal, sample_count, estimate_count):
         self.sample_peak = max(self.sample_peak, max(max(abs(re), abs(im)) for re, im in samples))
         for n, (real, imag) in enumerate(samples[:sample_count]):
             self.sample_beats.append((0, int(n == sample_count - 1), model.pack_complex(real, imag)))
         for k in range(estimate_count):
-            channel = model.pack_complex(int(self.channel[k].real), int(self.channel[k].imag))
-            reciprocal = model.pack_complex(int(self.reciprocal[k].real), int(self.reciprocal[k].imag))
-            self.channel_beats.append((int(k == estimate_count - 1), (reciprocal << 32) | channel))
+            channel_word = model.pack_complex(int(channel[k].real), int(channel[k].imag))
+            reciprocal_word = model.pack_complex(int(reciprocal[k].real), int(reciprocal[k].imag))
+            self.channel_beats.append((int(k == estimate_count - 1), (reciprocal_word << 32) | channel_word))
 
 
-def clean_case():
-    case = Case("clean", "two symbols without noise, channel ripple, SYMBOLS_PER_REPORT 1", 11)
+def clean_case(respin=False):
+    case = Case("clean", "two symbols without noise, channel ripple, SYMBOLS_PER_REPORT 1", 11, respin)
     case.tables()
     case.registers([(model.SYMBOLS_PER_REPORT, 1)])
     case.symbol()
@@ -162,16 +195,16 @@ def clean_case():
     return case
 
 
-def workload_case():
-    case = Case("workload", "eight symbols, additive and phase noise, reset registers", 12)
+def workload_case(respin=False):
+    case = Case("workload", "eight symbols, additive and phase noise, reset registers", 12, respin)
     case.tables()
     for _ in range(8):
         case.symbol(snr_db=45, phase_rms=0.005)
     return case
 
 
-def fullscale_case():
-    case = Case("fullscale", "one symbol 18 dB above the nominal level, clipped samples", 13)
+def fullscale_case(respin=False):
+    case = Case("fullscale", "one symbol 18 dB above the nominal level, clipped samples", 13, respin)
     case.overdriven = True
     case.tables()
     case.registers([(model.SYMBOLS_PER_REPORT, 1)])
@@ -250,6 +283,78 @@ def counters_case():
 CASES = [clean_case, workload_case, fullscale_case, registers_case, numbers_case, counters_case]
 
 
+# Respin cases
+# Z_re and Z_im are compared with 65 d, which is 2,080 at 14 bits. The points below are
+# in units of d, and impulse probes give R, which is 32 Z / d at every width.
+
+def data_subcarriers(case):
+    return [k for k in range(N) if case.classes[k] == model.DATA]
+
+
+def overload_case():
+    case = Case("overload", "eight symbols without noise, SYMBOLS_PER_REPORT 4; symbol 1 has a data point at "
+                "-65.5 d in its imaginary part, symbols 4 to 7 data points at 64.75 d in either part and sign",
+                17, respin=True)
+    case.overloads = [1, 0]
+    case.tables()
+    for number in range(8):
+        outliers = {}
+        if number == 1:
+            outliers = {100: 5 - 65.5j}
+        if number >= 4:
+            outliers = {100: 64.75 + 1j, 101: -64.75 - 1j, 102: 3 + 64.75j, 103: -3 - 64.75j}
+        case.symbol(outliers=outliers)
+    return case
+
+
+def no_overload_case():
+    case = Case("no_overload", "an impulse symbol with SCHED_FWD1 0 whose data subcarriers put Z at 65 d "
+                "and just inside it, pilots and excluded subcarriers far beyond, then a symbol without "
+                "noise with data points at 64.75 d, SYMBOLS_PER_REPORT 2", 18, respin=True)
+    case.overloads = [0]
+    case.tables()
+    case.registers([(model.SCHED_FWD1, 0), (model.SYMBOLS_PER_REPORT, 2)])
+
+    inside = [2080, -2080, 2079, -2079, 2072, -2072, 2064, -2064, 2049, 2048, 2047, -2048, -2049, -2050]
+    data = data_subcarriers(case)
+    probes = {}
+    for index, value in enumerate(inside):
+        probes[data[2 * index]] = value + 32j
+        probes[data[2 * index + 1]] = 32 + value * 1j
+    probes[data[-1]] = 2080 + 2080j
+    probes[data[-2]] = -2080 - 2080j
+    for index, k in enumerate(np.flatnonzero(case.classes != model.DATA)):
+        probes[int(k)] = 32767 + 32767j if index % 2 else -32768 - 32768j
+    case.impulse_symbol(probes)
+
+    case.registers([(model.SCHED_FWD1, model.REGISTERS[model.SCHED_FWD1][1])])
+    case.symbol(outliers={200: 64.75 - 64.75j, 201: -64.75 + 64.75j})
+    return case
+
+
+def boundary_case():
+    case = Case("boundary", "six impulse symbols with SCHED_FWD1 0 and SYMBOLS_PER_REPORT 1, each with one "
+                "data subcarrier just beyond 65 d: Z_re and Z_im one LSB above 65 d and below -65 d at 14 bits, "
+                "then Z_re at 66 d and Z_im one LSB below -66 d", 19, respin=True)
+    case.overloads = [1] * 6
+    case.tables()
+    case.registers([(model.SCHED_FWD1, 0), (model.SYMBOLS_PER_REPORT, 1)])
+    probe = data_subcarriers(case)[150]
+    for value in (2081, -2081, 2081j, -2081j, 2112, -2113j):
+        case.impulse_symbol({probe: value})
+    return case
+
+
+RESPIN_CASES = [
+    lambda: clean_case(respin=True),
+    lambda: workload_case(respin=True),
+    lambda: fullscale_case(respin=True),
+    overload_case,
+    no_overload_case,
+    boundary_case,
+]
+
+
 def discard_symbol(block, beats):
     """A symbol discarded for a newer estimate runs FWD1 alone, and its saturations count."""
     drop = 16 - block.width
@@ -297,7 +402,8 @@ def play_lossy(case, width):
 def play(case, width):
     if case.lossy:
         return play_lossy(case, width)
-    return model.run_streams(width, case.sample_beats, case.channel_beats)
+    return model.run_streams(width, case.sample_beats, case.channel_beats,
+                             round_half_even=case.respin, overload_flag=case.respin)
 
 
 def check_model_pairing(case, block, width):
@@ -359,6 +465,8 @@ def floor_db(case, block, width):
 def write_case(folder, case, block, width):
     folder.mkdir(parents=True, exist_ok=True)
     banner = [BANNER, "// case %s: %s, DATA_WIDTH %d" % (case.name, case.description, width)]
+    if case.respin:
+        banner.append("// respin: round-half-even in the butterfly, slicer overload in trailer word 2")
     reports = [beat for report in block.reports for beat in report]
     files = {
         "smp.hex": ["%09x" % ((user << 33) | (last << 32) | word) for user, last, word in case.sample_beats],
@@ -374,7 +482,7 @@ def summary(case, block, width):
     full = 2 ** (width - 1)
     levels = ["sample %d" % case.sample_peak]
     for name in ("FWD1", "EQS", "INV", "SEP", "FWD2", "FWD3"):
-        peak = block.datapath.peaks[name]
+        peak = block.datapath.peaks.get(name, 0)
         levels.append("%s %d (%.1f dBFS)" % (name, peak, 20 * math.log10(max(peak, 1) / full)))
     print("%s peaks: %s" % (case.name, ", ".join(levels)))
 
@@ -401,11 +509,14 @@ def main():
 
     if arguments.floor:
         for width in (14, 15, 16):
-            case = clean_case()
-            print("floor %.1f dB at DATA_WIDTH %d" % (floor_db(case, play(case, width), width), width))
+            for respin in (False, True):
+                case = clean_case(respin)
+                print("floor %.1f dB at DATA_WIDTH %d%s" % (floor_db(case, play(case, width), width), width,
+                                                            ", respin" if respin else ""))
         return
 
-    for builder in CASES:
+    base_reports = {}
+    for builder in CASES + RESPIN_CASES:
         case = builder()
         block = play(case, arguments.width)
         if not case.overdriven and case.sample_peak > 0.9 * 32768:
@@ -416,10 +527,26 @@ def main():
             raise RuntimeError("counters: no accumulator saturation in the last interval")
         if case.lossy:
             check_model_pairing(case, block, arguments.width)
-        write_case(arguments.out / case.name, case, block, arguments.width)
+        if case.overloads is not None:
+            flags = [report[-1][0] & 1 for report in block.reports]
+            if flags != case.overloads:
+                raise RuntimeError("%s: overload bits %s, expected %s" % (case.name, flags, case.overloads))
+
+        folder = arguments.out / "respin" if case.respin else arguments.out
+        write_case(folder / case.name, case, block, arguments.width)
         summary(case, block, arguments.width)
         if case.name == "clean":
             print("floor %.1f dB at DATA_WIDTH %d" % (floor_db(case, block, arguments.width), arguments.width))
+
+        # the respin's rounding must show in the cases that the base revision has too
+        if not case.respin:
+            base_reports[case.name] = block.reports
+        elif case.name in base_reports:
+            changed = sum(ours != theirs for report, base in zip(block.reports, base_reports[case.name])
+                          for ours, theirs in zip(report, base))
+            print("%s, respin: %d report words differ from the base revision" % (case.name, changed))
+            if case.name in ("clean", "fullscale") and changed == 0:
+                raise RuntimeError("%s: round-half-even changes no report word" % case.name)
 
 
 if __name__ == "__main__":

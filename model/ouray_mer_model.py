@@ -78,23 +78,35 @@ def schedule_halvings(schedule):
     return bin(schedule & 0x1FF).count("1")
 
 
+def round_shift(value, shift, half_even):
+    """value / 2^shift rounded to nearest, a tie up or, with half_even, to the even neighbour."""
+    rounded = (value + (1 << (shift - 1))) >> shift
+    if half_even and value & ((1 << shift) - 1) == 1 << (shift - 1):
+        rounded &= ~1
+    return rounded
+
+
 class Datapath:
     """Butterfly, equalizer and separator arithmetic at one DATA_WIDTH.
 
     Every pass works in place on a list of (real, imag) integer pairs, the
     512-word working store, and returns the number of saturation events it
     adds to its counter. The peak magnitude of every value before its clip is
-    kept per pass in peaks, in W-bit units.
+    kept per pass in peaks, in W-bit units. With round_half_even the butterfly
+    rounds as the respin does. Each EQS pass leaves in overloads the number of
+    data subcarriers whose Z lies more than 65 d from zero in either part.
     """
 
-    def __init__(self, width, twiddles):
+    def __init__(self, width, twiddles, round_half_even=False):
         if not 14 <= width <= 16:
             raise ValueError("DATA_WIDTH must be 14 to 16")
         self.width = width
         self.top = (1 << (width - 1)) - 1
         self.bottom = -(1 << (width - 1))
         self.twiddles = twiddles
+        self.round_half_even = round_half_even
         self.peaks = {}
+        self.overloads = 0
 
     def _note_peak(self, name, value):
         if value > self.peaks.get(name, 0):
@@ -106,10 +118,10 @@ class Datapath:
         twiddles = self.twiddles
         saturations = 0
         peak = 0
+        half_even = self.round_half_even
         for stage in range(1, STAGES + 1):
             half = 1 << (stage - 1)
             shift = 15 + ((schedule >> (stage - 1)) & 1)
-            rounding = 1 << (shift - 1)
             for butterfly in range(BUTTERFLIES):
                 offset = butterfly % half
                 i0 = (butterfly >> (stage - 1)) * 2 * half + offset
@@ -129,10 +141,10 @@ class Datapath:
                 a_re <<= 15
                 a_im <<= 15
                 raw = (
-                    (a_re + t_re + rounding) >> shift,
-                    (a_im + t_im + rounding) >> shift,
-                    (a_re - t_re + rounding) >> shift,
-                    (a_im - t_im + rounding) >> shift,
+                    round_shift(a_re + t_re, shift, half_even),
+                    round_shift(a_im + t_im, shift, half_even),
+                    round_shift(a_re - t_re, shift, half_even),
+                    round_shift(a_im - t_im, shift, half_even),
                 )
 
                 out = [min(max(part, bottom), top) for part in raw]
@@ -150,10 +162,10 @@ class Datapath:
         twiddles = self.twiddles
         saturations = 0
         peak = 0
+        half_even = self.round_half_even
         for stage in range(1, STAGES + 1):
             half = 1 << (STAGES - stage)
             shift = 15 + ((schedule >> (stage - 1)) & 1)
-            rounding = 1 << (shift - 1)
             for butterfly in range(BUTTERFLIES):
                 offset = butterfly % half
                 i0 = (butterfly >> (STAGES - stage)) * 2 * half + offset
@@ -171,10 +183,10 @@ class Datapath:
                 t_re = d_re * w_re + d_im * w_im
                 t_im = d_im * w_re - d_re * w_im
                 raw = (
-                    (((a_re + b_re) << 15) + rounding) >> shift,
-                    (((a_im + b_im) << 15) + rounding) >> shift,
-                    (t_re + rounding) >> shift,
-                    (t_im + rounding) >> shift,
+                    round_shift((a_re + b_re) << 15, shift, half_even),
+                    round_shift((a_im + b_im) << 15, shift, half_even),
+                    round_shift(t_re, shift, half_even),
+                    round_shift(t_im, shift, half_even),
                 )
 
                 out = [min(max(part, bottom), top) for part in raw]
@@ -194,7 +206,9 @@ class Datapath:
         slice_shift = width - 8
         rebuild_shift = 23 - width
         rebuild_rounding = 1 << (22 - width)
+        overload_limit = 65 << (width - 9)
         decisions = []
+        overloads = 0
         peak = 0
         for k in range(FFT_SIZE):
             y_re, y_im = store[k]
@@ -207,6 +221,8 @@ class Datapath:
             if kind == DATA:
                 d_re = 2 * min(max(z_re >> slice_shift, -32), 31) + 1
                 d_im = 2 * min(max(z_im >> slice_shift, -32), 31) + 1
+                if abs(z_re) > overload_limit or abs(z_im) > overload_limit:
+                    overloads += 1
             elif kind == PILOT:
                 d_re = pilot_level if z_re >= 0 else -pilot_level
                 d_im = 0
@@ -219,6 +235,7 @@ class Datapath:
             store[k] = (min(max(yi_re, bottom), top), min(max(yi_im, bottom), top))
             decisions.append((kind << 24) | ((d_im & 0xFF) << 8) | (d_re & 0xFF))
         self._note_peak("EQS", peak)
+        self.overloads = overloads
         return decisions
 
     def separate(self, rx, store, smooth_shift):
@@ -278,11 +295,15 @@ class OurayMer:
 
     Packets that the block would drop for their own content raise ValueError,
     because the test cases hold well-formed packets only. A symbol and an
-    estimate whose numbers do not match are handled as the block does.
+    estimate whose numbers do not match are handled as the block does. The two
+    respin changes are options: round_half_even in the butterfly, and
+    overload_flag for the sticky slicer overload in trailer word 2.
     """
 
-    def __init__(self, width=16):
+    def __init__(self, width=16, round_half_even=False, overload_flag=False):
         self.width = width
+        self.round_half_even = round_half_even
+        self.overload_flag = overload_flag
         self.registers = {address: reset for address, (_, reset) in REGISTERS.items()}
         self.twiddles = None
         self.classes = None
@@ -298,6 +319,7 @@ class OurayMer:
         self.separator_saturations = 0
         self.accumulator_saturations = 0
         self.dropped_packets = 0
+        self.slicer_overload = False
 
         # interval state
         self.interval_symbols = 0
@@ -315,7 +337,7 @@ class OurayMer:
         body = beats[1:]
         if kind == TWIDDLE_PACKET and len(body) == FFT_SIZE // 2:
             self.twiddles = [unpack_complex(word) for word in body]
-            self.datapath = Datapath(self.width, self.twiddles)
+            self.datapath = Datapath(self.width, self.twiddles, self.round_half_even)
         elif kind == CLASS_PACKET and len(body) == FFT_SIZE:
             self.classes = [word & 3 for word in body]
         elif kind == REGISTER_PACKET and 1 <= len(body) <= 16:
@@ -374,6 +396,9 @@ class OurayMer:
         log = {"first": first, "FWD1": fwd1}
         store = self.store
         self.decisions = datapath.equalize(store, estimate, self.classes, registers[PILOT_LEVEL])
+        log["overloads"] = datapath.overloads
+        if self.overload_flag and datapath.overloads:
+            self.slicer_overload = True
         log["INV"] = datapath.inverse("INV", store, registers[SCHED_INV])
         log["SEP"], log["theta"] = datapath.separate(self.rx, store, registers[SMOOTH_SHIFT])
         log["FWD2"] = datapath.forward("FWD2", store, registers[SCHED_FWD2])
@@ -411,8 +436,9 @@ class OurayMer:
         words += self.spectra[0] + self.spectra[1] + self.decisions
         words.append((self.separator_saturations << 16) | self.fft_saturations)
         words.append((self.dropped_packets << 16) | self.accumulator_saturations)
-        words.append(0b110)
+        words.append(0b110 | int(self.slicer_overload))
         self.sequence += 1
+        self.slicer_overload = False
         self.fft_saturations = 0
         self.separator_saturations = 0
         self.accumulator_saturations = 0
@@ -434,7 +460,7 @@ def split_packets(beats):
     return packets
 
 
-def run_streams(width, sample_beats, channel_beats):
+def run_streams(width, sample_beats, channel_beats, **options):
     """Plays both input streams in order and returns the model with its reports.
 
     sample_beats holds (tuser, tlast, tdata), where tuser bit 0 marks a
@@ -442,7 +468,7 @@ def run_streams(width, sample_beats, channel_beats):
     holds (tuser, tlast, tdata) with the estimate's symbol number as tuser, or
     (tlast, tdata) for an estimate numbered 0.
     """
-    block = OurayMer(width)
+    block = OurayMer(width, **options)
     channel_beats = [beat if len(beat) == 3 else (0,) + tuple(beat) for beat in channel_beats]
     channel_numbers = [user for user, _, _ in channel_beats]
     position = 0

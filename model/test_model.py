@@ -69,6 +69,31 @@ def test_inverse_matches_numpy(schedule):
     assert error.max() < 24
 
 
+@pytest.mark.parametrize("schedule", [0x055, 0x11D])
+def test_round_half_even_removes_the_bias(schedule):
+    spectrum = random_symbol(3, 2000)
+    store = list(spectrum)
+    model.Datapath(16, TWIDDLES, round_half_even=True).inverse("INV", store, schedule)
+    expected = N * np.fft.ifft(as_complex(spectrum)) / 2 ** model.schedule_halvings(schedule)
+    error = as_complex([store[model.BITREV[n]] for n in range(N)]) - expected
+    assert np.sqrt(np.mean(np.abs(error) ** 2)) < 3
+    assert np.abs(error).max() < 8
+    assert abs(error.mean()) < 0.1
+
+
+@pytest.mark.parametrize("value, shift, up, even", [
+    (3 << 14, 15, 2, 2),
+    (5 << 14, 15, 3, 2),
+    (-(5 << 14), 15, -2, -2),
+    (-(3 << 14), 15, -1, -2),
+    ((5 << 14) + 1, 15, 3, 3),
+    (7 << 15, 16, 4, 4),
+])
+def test_round_shift_ties(value, shift, up, even):
+    assert model.round_shift(value, shift, False) == up
+    assert model.round_shift(value, shift, True) == even
+
+
 def test_inverse_counts_a_clipped_difference():
     store = [(0, 0)] * N
     store[0] = (30000, 0)
@@ -155,3 +180,34 @@ def test_report_layout(clean):
         assert words[1539] >> 16 == 0
         assert words[1540] == 0b110
         assert all(0 <= word <= model.SPECTRUM_MAX for word in words)
+
+
+# slicer overload
+
+@pytest.mark.parametrize("width", [14, 16])
+@pytest.mark.parametrize("reciprocal, kind, overloads", [
+    ((2080, -2080), model.DATA, 0),
+    ((2081, 0), model.DATA, 1),
+    ((0, -2081), model.DATA, 1),
+    ((-2112, 2047), model.DATA, 1),
+    ((32767, 32767), model.PILOT, 0),
+    ((-32768, 32767), model.EXCLUDED, 0),
+])
+def test_overload_limit(width, reciprocal, kind, overloads):
+    # Y = 2^(W-2) and 1/H = R / 4096 give Z = R 2^(W-14), against 65 d = 2080 2^(W-14).
+    datapath = model.Datapath(width, TWIDDLES)
+    store = [(1 << (width - 2), 0)] * N
+    estimate = [((16384, 0), reciprocal)] * N
+    classes = [kind] + [model.EXCLUDED] * (N - 1)
+    datapath.equalize(store, estimate, classes, 104)
+    assert datapath.overloads == overloads
+
+
+def test_overload_flag_is_sticky_until_its_report():
+    case = gen_cases.overload_case()
+    respin = gen_cases.play(case, 14)
+    assert [report[-1][0] for report in respin.reports] == [0b111, 0b110]
+    assert [log["overloads"] for log in respin.symbol_log] == [0, 1, 0, 0, 0, 0, 0, 0]
+    case.respin = False
+    base = gen_cases.play(case, 14)
+    assert [report[-1][0] for report in base.reports] == [0b110, 0b110]
