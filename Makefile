@@ -211,10 +211,36 @@ layout-picture:
 clean-flow:
 	rm -rf $(FLOW_WORK) $(HANDOFF)
 
+# Respin RTL
+# The respin's RTL changes are patches in eco/, applied to a copy of rtl/ in the build
+# folder, so that rtl/ stays the base revision that the layout stages rebuild.
+ECO_PATCHES = eco/round_half_even.patch eco/overload_flag.patch
+ECO_RTL = $(BUILD)/eco/rtl
+ECO_RTL_HASH := $(call content_hash,$(RTL) $(ECO_PATCHES),,)
+RESPIN_SIGNOFF = signoff run signoff/ouray_mer_respin.toml -j $(NUM_CORES)
+
+.PHONY: eco-rtl respin-bench respin-function
+eco-rtl: $(ECO_RTL)/ouray_mer.v.hash
+
+$(ECO_RTL)/ouray_mer.v.hash: $(call stale,$(ECO_RTL)/ouray_mer.v,$(ECO_RTL_HASH))
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp $(RTL) $(ECO_RTL)
+	for patch in $(ECO_PATCHES); do \
+		patch --batch --forward --no-backup-if-mismatch --quiet -p1 -d $(BUILD)/eco < $$patch || exit 1; \
+	done
+	echo $(ECO_RTL_HASH) > $@
+
+respin-bench: eco-rtl
+	$(RESPIN_SIGNOFF) --only bench --out $(BUILD)/signoff/respin_bench
+
+respin-function: eco-rtl
+	$(RESPIN_SIGNOFF) --only design,bench,coverage,mutants --out $(BUILD)/signoff/respin_function
+
 # CI
 # The README's test command. Each step runs even if an earlier one failed, and the
 # last line counts them.
-CI_STEPS = model-test cases-check signoff-function ci-flow signoff-early
+CI_STEPS = model-test cases-check signoff-function respin-bench ci-flow signoff-early
 
 .PHONY: ci model-test cases-check signoff-function signoff-early bench
 

@@ -1079,6 +1079,45 @@ module ouray_mer_tb;
     wait_expected();
   endtask
 
+  // Respin runs, on the vectors of tests/cases/respin. The slicer overload bit that a
+  // case's reports expect is checked first, so that a case without the event fails.
+  function automatic void expect_overload(int report, bit value);
+    if (report >= report_count || report_file[report * REPORT_WORDS + REPORT_WORDS - 1][0] != value) begin
+      fail($sformatf("scenario, model report %0d does not have the slicer overload bit at %0d", report, value));
+    end
+  endfunction
+
+  // An overload in symbol 1 shows in the first trailer and is gone in the second. The
+  // host holds trailer word 2 of the first report while symbol 4 waits for its EQS.
+  task automatic run_overload();
+    load_case("overload");
+    expect_overload(0, 1'b1);
+    expect_overload(1, 1'b0);
+    hold_words.push_back(REPORT_WORDS - 1);
+    play_case(0);
+    wait_expected();
+    if (hold_words.size() != 0) begin
+      fail("scenario, the trailer hold did not happen");
+    end
+  endtask
+
+  task automatic run_no_overload();
+    load_case("no_overload");
+    expect_overload(0, 1'b0);
+    play_case(0);
+    wait_expected();
+  endtask
+
+  // one probe beyond 65 d in each report
+  task automatic run_boundary();
+    load_case("boundary");
+    for (int r = 0; r < report_count; r++) begin
+      expect_overload(r, 1'b1);
+    end
+    play_case(0);
+    wait_expected();
+  endtask
+
   task automatic run_reset_core();
     load_case("clean");
     push_config();
@@ -1544,6 +1583,9 @@ module ouray_mer_tb;
       "chn": run_chn();
       "stall": run_stall();
       "numbers": run_numbers();
+      "overload": run_overload();
+      "no_overload": run_no_overload();
+      "boundary": run_boundary();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
