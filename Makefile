@@ -231,6 +231,19 @@ $(ECO_RTL)/ouray_mer.v.hash: $(call stale,$(ECO_RTL)/ouray_mer.v,$(ECO_RTL_HASH)
 	done
 	echo $(ECO_RTL_HASH) > $@
 
+# Whether the base can carry the respin: the nets that the respin's logic reads, searched
+# in the netlist of a base floorplan after the dead-logic sweep, and the spare gates of
+# each edit in build/eco/spare_count.txt. BASE_FLOORPLAN may name another build's database.
+BASE_FLOORPLAN ?= $(RESULTS)/2_floorplan.odb
+
+.PHONY: eco-feasibility
+eco-feasibility:
+	mkdir -p $(BUILD)/eco
+	yosys -q -p "script eco/spare_count.ys; tee -q -o $(BUILD)/eco/spare_count.txt stat"
+	ODB=$(BASE_FLOORPLAN) OUT=$(BUILD)/eco/base_floorplan.v $(OPENROAD) eco/write_netlist.tcl
+	python3 eco/base_nets.py $(BUILD)/eco/base_floorplan.v $(PDK_LIBERTY)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		> $(BUILD)/eco/base_nets.txt; status=$$?; cat $(BUILD)/eco/base_nets.txt; exit $$status
+
 respin-bench: eco-rtl
 	$(RESPIN_SIGNOFF) --only bench --out $(BUILD)/signoff/respin_bench
 
