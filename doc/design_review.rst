@@ -89,8 +89,9 @@ block).
      - Every spare flop hangs on the ``busy`` branch; resettable spare scan flops
        beside the slicer and the trailer mux; the CI floorplan check reads each spare
        flop's clock branch.
-     - CI floorplan check once spares exist; the respin's bench run with an overload
-       in symbol 4k+1 and a clear after its trailer (both to come).
+     - CI floorplan check once spares exist (to come). The respin's bench run
+       ``overload`` sets the flag in symbol 1 of a four-symbol interval and finds
+       it clear in the next trailer.
    * - 9
      - EQS and the separator both sat in the west: channel 2 west would hold 168%
        of its area, and the west half 66%.
@@ -171,7 +172,10 @@ names the testbench runs that now cover them.
        and keeps it into stage 7.
      - ``remainder_zero_7`` in 1_2_yosys.v and, kept through the floorplan's
        dead-logic sweep by ``flow/scripts/floorplan_start.tcl``, in the layout;
-       the respin's trial ECO is still to come.
+       the respin's trial ECO is still to come. The carry-in that the bit gates
+       is no net of the synthesized base (run R40), so until the base keeps it the
+       change is an edit of bit 0 of each result register (Ouray-MER respin,
+       section Feasibility on the base netlist).
    * - 3
      - Either reset cleared both FIFO sides asynchronously. ``rst_demod_n``
        falling just before a ``clk_core`` edge changes the read pointer, the read

@@ -1,0 +1,200 @@
+Ouray-MER respin
+================
+
+The respin is the next stepping of ``ouray_mer``. It is made from the routed base
+by a metal-only change: every layer through li1 stays as the base built it, so no
+cell is added, moved or resized and the clock tree is untouched, and only mcon, met1
+to met5 and their vias differ. Its new logic comes from the spare cells that the
+base places. It carries two changes, round-half-even rounding in the butterfly and
+a sticky slicer overload flag in trailer word 2.
+
+The base RTL is frozen, so ``rtl/`` never changes for the respin. Each change is a
+patch against ``rtl/`` in ``eco/``, and ``make eco-rtl`` applies both to a copy in
+``build/eco/rtl``. The respin has its own sign-off configuration,
+``signoff/ouray_mer_respin.toml``, with the same locked limits, a ``[frozen]`` table
+against the base's final database and goals of no added, moved or resized cell. Its
+design file, ``designs/ouray_mer_respin.json``, points at the patched copy.
+
+Round-half-even
+---------------
+
+Every output part of the butterfly is rounded at bit 14, or at bit 15 in a halving
+stage. The base rounds half up, which takes the rounding bit (the guard) as the
+carry-in of the increment. The respin rounds half to even::
+
+    carry_in = guard & (~remainder_zero_7 | truncated[0])
+
+so a tie (guard set, every bit below it zero) rounds up only from an odd truncated
+value. The base already keeps the remainder-is-zero bit of each part in stage 7 for
+this (plan, section Butterfly pipeline). For example, 2.5 and 3.5 LSB round to 2 and
+4, where the base gives 3 and 4.
+
+Round-half-up adds half an LSB at every tie, and the all-sum path of the inverse FFT
+grows that bias stage by stage. On a random symbol of 2,000 LSB RMS at 16
+bits with ``SCHED_INV`` at 0x055, the model's error on the first eight outputs falls
+from 22.3 to 2.4 LSB and its largest error anywhere from 22.3 to 5.1 LSB. The mean
+floor over the data subcarriers hardly moves: 61.5 dB in the base and 61.3 dB in the
+respin at 14 bits, 72.5 and 72.8 dB at 16 bits (``model/gen_cases.py --floor``).
+
+Slicer overload
+---------------
+
+The flag is set when a data subcarrier's equalized point lies more than one decision
+step beyond the outermost grid point, that is abs(Z_re) or abs(Z_im) above 65 d. At
+14 bits d is 32 LSB of Z and the limit is 2,080. It is cleared when trailer word 2
+moves and read in its bit 0 (interface, section Reports).
+
+The slicer already registers the unclamped grid index i = Z >>> (W-8) in stage 2.
+With Z = 2d i + f and f from 0 to 2d, the rule reads::
+
+    Z >  65 d  when  i > 32,  or i = 32 and f > d
+    Z < -65 d  when  i < -33, or i = -33 and f < d
+
+so the slicer needs two more bits of Z per part in stage 2: bit W-9 (f of d or more)
+and whether any bit below it is set. For example, Z_re = 2,081 gives i = 32 and
+f = 33, which is above d, so the flag is set, while 2,080 gives f = 32 and is not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - stage
+     - content
+   * - ``upper_half_re``, ``upper_half_im``
+     - 2
+     - bit W-9 of Z
+   * - ``remainder_re``, ``remainder_im``
+     - 2
+     - any of bits W-10 to 0 of Z set
+   * - ``overload_3``
+     - 3
+     - a valid data subcarrier beyond 65 d in either part
+   * - ``slicer_overload``
+     - top
+     - sticky flag, on the ``busy`` branch with an asynchronous reset
+
+The flag flop is on the ``busy`` branch because that branch runs through every EQS
+pass and every readout, so it sees both the set and the clear. Since EQS of the
+next interval waits for the report's ``tlast``, a set and a clear never meet.
+
+Verification
+------------
+
+The reference model has an option for each change (``round_half_even`` and
+``overload_flag``), and ``model/gen_cases.py`` writes the respin's vectors to
+``tests/cases/respin`` with both on. The clean, workload and fullscale cases are the
+base ones replayed through the respin model, and 1,430, 2,045 and 988 of their report
+words differ from the base. The testbench has three new runs for the flag
+(``overload``, ``no_overload`` and ``boundary``), described in the testbench notes.
+
+``make respin-bench`` runs the respin configuration's twelve bench runs on the
+patched copy. On 2d12d59 all twelve pass (16 of 16 items, ``signoff run --only
+bench``), and ``--only design`` passes too. ``make bench`` still passes all twelve
+base runs on ``rtl/``. By hand, we also built the bench on ``rtl/`` and on a copy with
+the rounding patch alone: on ``rtl/`` the respin's clean, fullscale, workload,
+overload, no_overload and boundary runs each fail at the first report, and with the
+rounding alone fullscale, overload and boundary fail at trailer word 2. Three faults
+planted by hand in the flag logic are each caught: i >= 32 in place of i > 32 (by
+``overload`` and ``no_overload``), the remainder bit left out of the case i = 32 (by
+``no_overload``), and a flag that never clears (by ``overload``). These copies were
+scratch work and are not kept.
+
+Feasibility on the base netlist
+-------------------------------
+
+``make eco-feasibility`` writes the netlist of a base floorplan, after the
+dead-logic sweep, and looks for every net that the patched logic reads
+(``eco/base_nets.py``). It simulates the combinational logic on 4,096 random
+patterns, with register outputs and ports as inputs, and finds a net by its values.
+A net that is missing this way is missing for certain. It also checks that the edit
+of each change gives the patched RTL's next state, and maps each edit to the spare
+types (``eco/spare_logic.v``). Run R40 (main at 5015b6c, RTL f3156f3) gave these
+results on its ``2_floorplan.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - base nets read
+     - in run R40
+   * - round-half-even
+     - ``scale_7``, ``remainder_zero_7[3:0]``, bits 16 to 14 of ``upper_re``,
+       ``upper_im``, ``lower_re`` and ``lower_im``
+     - present
+   * - round-half-even
+     - each part's carry-in (the guard) and truncated bit 0
+     - missing, synthesis folded them into the increment and clip of each part
+   * - overload
+     - ``grid_re``, ``grid_im`` (the unclamped index), ``class_2``, ``valid_2``,
+       ``core_rst_n``, trailer word 2 moving, trailer word 2 loading
+       (``m_res_tlast``'s D), ``m_res_tdata[0]``'s D
+     - present
+   * - overload
+     - bit W-9 of Z_re and Z_im, and whether bits W-10 to 0 are zero
+     - missing, and no net or XOR of two nets gives any of bits 5 to 1
+
+Round-half-even can still be made on the frozen base, though not as the carry-in
+change that the plan expects. The two roundings differ only at a tie whose truncated
+value is even, and there only in bit 0 of the result, which becomes 1 if the part
+clips high and 0 otherwise. The base has each part's clip-high net, so replacing the
+D input of each result register's bit 0 gives round-half-even on all 56 result bits.
+That takes 10 gates a part (40 in all) against the specification's 10 to 20, and each
+edit lies in front of a stage-7 flop on the engine's tightest path.
+
+The overload flag cannot be made from what the frozen base keeps. Bits 5 to 0 of Z
+are sum bits below the grid index that synthesis dropped, so the edit would have to
+rebuild bits 17 to 12 of both equalizer sums from the low 18 bits of the stage-1
+product registers, and register them in four more spare flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit (spare types: NAND2, NOR2, XOR2, MUX2, inverter)
+     - frozen base
+     - with the proposed base change
+   * - round-half-even, four parts
+     - 40 gates
+     - 16 gates (8 NOR2, 8 inverters), or four o21a and four inverters
+   * - overload, bits of Z below the index
+     - 468 gates and 4 flops
+     - kept in the base
+   * - overload, the 65 d rule
+     - 70 gates
+     - kept in the base
+   * - overload, sticky flag and trailer bit
+     - 7 gates and 1 flop
+     - 7 gates and 1 flop
+
+Proposed base change
+--------------------
+
+``eco/base_keep.patch`` is a proposal for the base RTL and flow ahead of the base's
+tape-out, and it is not applied. The butterfly keeps each part's guard and truncated
+bit 0 as nets of their own, so that round-half-even moves the carry-in's loads to one
+AND-OR gate a part, as the plan intends. The slicer registers the two bits of Z and
+the overload rule into ``overload_3``, which nothing reads in the base, and the
+floorplan keeps that flop through the dead-logic sweep as it keeps
+``remainder_zero_7``. The flag itself then needs one spare flop and a few gates
+beside the trailer mux, within the specification's 15 gates.
+
+We synthesized and floorplanned the base with the patch applied, with the flow of
+main at 5015b6c in a scratch copy. It adds 85 cells and 2,451 um2 at synthesis over
+run R40 (129 cells and 2,590 um2 in the slicer, which holds the five new flops, and
+44 fewer in the butterfly, where the change is in ABC's choices). On that floorplan
+``make eco-feasibility`` finds every net, the carry-in edit matches round-half-even on
+all 56 result bits, and the kept bits and ``overload_3`` match their rules on every
+pattern.
+
+Open items
+----------
+
+- The layout ECO (the script on the routed base, its spare assignment and routing) is
+  not written, so neither is the respin's database, and the respin configuration's
+  netlist and database files do not exist yet.
+- Equivalence, ``frozen``, timing, coverage, mutants and gate-level simulation of
+  the respin have not been run. Only its ``design`` and ``bench`` checks have.
+- The base change's timing cost (the kept nets in stage 7, the new loads on the
+  slicer's grid registers) was not measured, because the scratch base went only to
+  the floorplan.
+- The exact tie Z = 65 d is checked in the model's tests and in ``no_overload``, and
+  Z = 65 d + 1 LSB in ``boundary``, but only at 14 bits.
