@@ -2,7 +2,7 @@ Ouray-MER respin
 ================
 
 The respin is the next stepping of ``ouray_mer``. It is made from the routed base
-by a metal-only change: every layer through li1 stays as the base built it, so no
+by a metal-only change. Every layer through li1 stays as the base built it, so no
 cell is added, moved or resized and the clock tree is untouched, and only mcon, met1
 to met5 and their vias differ. Its new logic comes from the spare cells that the
 base places. It carries two changes, round-half-even rounding in the butterfly and
@@ -33,8 +33,8 @@ Round-half-up adds half an LSB at every tie, and the all-sum path of the inverse
 grows that bias stage by stage. On a random symbol of 2,000 LSB RMS at 16
 bits with ``SCHED_INV`` at 0x055, the model's error on the first eight outputs falls
 from 22.3 to 2.4 LSB and its largest error anywhere from 22.3 to 5.1 LSB. The mean
-floor over the data subcarriers hardly moves: 61.5 dB in the base and 61.3 dB in the
-respin at 14 bits, 72.5 and 72.8 dB at 16 bits (``model/gen_cases.py --floor``).
+floor over the data subcarriers hardly moves, with 61.5 dB in the base and 61.3 dB in
+the respin at 14 bits and 72.5 and 72.8 dB at 16 bits (``model/gen_cases.py --floor``).
 
 Slicer overload
 ---------------
@@ -50,7 +50,7 @@ With Z = 2d i + f and f from 0 to 2d, the rule reads::
     Z >  65 d  when  i > 32,  or i = 32 and f > d
     Z < -65 d  when  i < -33, or i = -33 and f < d
 
-so the slicer needs two more bits of Z per part in stage 2: bit W-9 (f of d or more)
+so the slicer needs two more bits of Z per part in stage 2, bit W-9 (f of d or more)
 and whether any bit below it is set. For example, Z_re = 2,081 gives i = 32 and
 f = 33, which is above d, so the flag is set, while 2,080 gives f = 32 and is not.
 
@@ -88,10 +88,10 @@ words differ from the base. The testbench has three new runs for the flag
 (``overload``, ``no_overload`` and ``boundary``), described in the testbench notes.
 
 ``make respin-bench`` runs the respin configuration's twelve bench runs on the
-patched copy. On 2d12d59 all twelve pass (16 of 16 items, ``signoff run --only
+patched copy. On 07a4997 all twelve pass (16 of 16 items, ``signoff run --only
 bench``), and ``--only design`` passes too. ``make bench`` still passes all twelve
-base runs on ``rtl/``. By hand, we also built the bench on ``rtl/`` and on a copy with
-the rounding patch alone: on ``rtl/`` the respin's clean, fullscale, workload,
+base runs on ``rtl/``. We also built the bench by hand on ``rtl/`` and on a copy with
+the rounding patch alone. On ``rtl/`` the respin's clean, fullscale, workload,
 overload, no_overload and boundary runs each fail at the first report, and with the
 rounding alone fullscale, overload and boundary fail at trailer word 2. Three faults
 planted by hand in the flag logic are each caught: i >= 32 in place of i > 32 (by
@@ -138,8 +138,9 @@ change that the plan expects. The two roundings differ only at a tie whose trunc
 value is even, and there only in bit 0 of the result, which becomes 1 if the part
 clips high and 0 otherwise. The base has each part's clip-high net, so replacing the
 D input of each result register's bit 0 gives round-half-even on all 56 result bits.
-That takes 10 gates a part (40 in all) against the specification's 10 to 20, and each
-edit lies in front of a stage-7 flop on the engine's tightest path.
+That takes 10 gates a part (40 in all) against the specification's 10 to 20, more
+than the 16 gates of the spare group beside stage 7, and each edit lies in front of a
+stage-7 flop on the engine's tightest path.
 
 The overload flag cannot be made from what the frozen base keeps. Bits 5 to 0 of Z
 are sum bits below the grid index that synthesis dropped, so the edit would have to
@@ -175,7 +176,9 @@ AND-OR gate a part, as the plan intends. The slicer registers the two bits of Z 
 the overload rule into ``overload_3``, which nothing reads in the base, and the
 floorplan keeps that flop through the dead-logic sweep as it keeps
 ``remainder_zero_7``. The flag itself then needs one spare flop and a few gates
-beside the trailer mux, within the specification's 15 gates.
+beside the trailer mux, within the specification's 15 gates and the resettable
+flops of the slicer and trailer groups. Round-half-even fits the stage-7 group, whose
+two inverters and two NAND2 give the four inverters.
 
 We synthesized and floorplanned the base with the patch applied, with the flow of
 main at 5015b6c in a scratch copy. It adds 85 cells and 2,451 um2 at synthesis over
@@ -196,5 +199,5 @@ Open items
 - The base change's timing cost (the kept nets in stage 7, the new loads on the
   slicer's grid registers) was not measured, because the scratch base went only to
   the floorplan.
-- The exact tie Z = 65 d is checked in the model's tests and in ``no_overload``, and
-  Z = 65 d + 1 LSB in ``boundary``, but only at 14 bits.
+- The bench checks Z = 65 d in ``no_overload`` and 65 d plus one LSB in ``boundary``
+  at 14 bits only. The model's tests check both at 14 and 16 bits.
