@@ -89,7 +89,9 @@ block).
      - Every spare flop hangs on the ``busy`` branch; resettable spare scan flops
        beside the slicer and the trailer mux; the CI floorplan check reads each spare
        flop's clock branch.
-     - CI floorplan check once spares exist (to come). The respin's bench run
+     - CI floorplan check (``scripts/check_floorplan.tcl``: every spare flop on the
+       busy gate's branch and on a chain), which passes on the placed database of
+       every run since R39. The respin's bench run
        ``overload`` sets the flag in symbol 1 of a four-symbol interval and finds
        it clear in the next trailer.
    * - 9
@@ -173,9 +175,9 @@ names the testbench runs that now cover them.
      - ``remainder_zero_7`` in 1_2_yosys.v and, kept through the floorplan's
        dead-logic sweep by ``flow/scripts/floorplan_start.tcl``, in the layout;
        the respin's trial ECO is still to come. The carry-in that the bit gates
-       is no net of the synthesized base (run R40), so until the base keeps it the
-       change is an edit of bit 0 of each result register (Ouray-MER respin,
-       section Feasibility on the base netlist).
+       was no net of the synthesized base in run R40, so the RTL keeps it, and the
+       truncated bit 0, as nets of their own since the RTL freeze (Ouray-MER
+       respin, section Base change at RTL freeze).
    * - 3
      - Either reset cleared both FIFO sides asynchronously. ``rst_demod_n``
        falling just before a ``clk_core`` edge changes the read pointer, the read

@@ -575,3 +575,31 @@ that it captures.
 The power grid has met1 rails, met4 and met5 straps, a met5 grid over every macro
 joined to its met4 supply pins, and a core ring with supply pins on all four sides
 on met4 and met5.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that the README names, whose one change over f3156f3
+(the RTL of run R39, the first run routed to GDS) keeps nets for the respin. R39's worst
+setup path looked like logic in the slicer's second stage, but it was electrical: the
+scan flop ``u_eq_slicer/im_re_low[15]`` (sdfxtp_1) drove 436 fF to loads about
+400 um away, so its output slew was 6.4 ns and its delay 5.1 ns, while the gates behind
+it fit the period with ordinary slews. The other misses of R39 came from the clock tree
+(SRAM clocks reached late over a detoured trunk net) and from long routed wires that
+repair on estimated parasitics did not see. Neither needs an RTL change, so those
+fixes went into the clock tree, global routing and the timing ECO.
+
+The respin's feasibility check on run R40's netlist (Ouray-MER respin, section
+Feasibility on the base netlist) found that synthesis had folded away what the two
+changes need. So the last RTL change keeps them. The butterfly keeps each output
+part's guard and truncated bit 0 as nets (``guard``, ``lowest``), so that
+round-half-even stays a change of the carry-in alone. The slicer keeps bit W-9 of Z
+and whether the bits below it are zero, and registers the overload rule (abs(Z_re)
+or abs(Z_im) above 65 d on a data subcarrier) into ``overload_3``, which nothing reads
+in the base and which the floorplan keeps through the dead-logic sweep. The respin's
+flag is then one spare flop and a few gates beside the trailer mux.
+
+From the freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test, which its commit message and the run record give. The respin's two
+changes leave ``rtl/`` as it is. Their RTL is a patch in ``eco/`` that make applies to
+a copy, and their layout will be a script on the routed base database.

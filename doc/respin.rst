@@ -152,7 +152,7 @@ product registers, and register them in four more spare flops.
 
    * - edit (spare types: NAND2, NOR2, XOR2, MUX2, inverter)
      - frozen base
-     - with the proposed base change
+     - with the base change at RTL freeze
    * - round-half-even, four parts
      - 40 gates
      - 16 gates (8 NOR2, 8 inverters), or four o21a and four inverters
@@ -166,27 +166,28 @@ product registers, and register them in four more spare flops.
      - 7 gates and 1 flop
      - 7 gates and 1 flop
 
-Proposed base change
---------------------
+Base change at RTL freeze
+-------------------------
 
-``eco/base_keep.patch`` is a proposal for the base RTL and flow ahead of the base's
-tape-out, and it is not applied. The butterfly keeps each part's guard and truncated
-bit 0 as nets of their own, so that round-half-even moves the carry-in's loads to one
-AND-OR gate a part, as the plan intends. The slicer registers the two bits of Z and
-the overload rule into ``overload_3``, which nothing reads in the base, and the
-floorplan keeps that flop through the dead-logic sweep as it keeps
-``remainder_zero_7``. The flag itself then needs one spare flop and a few gates
-beside the trailer mux, within the specification's 15 gates and the resettable
-flops of the slicer and trailer groups. Round-half-even fits the stage-7 group, whose
-two inverters and two NAND2 give the four inverters.
+The findings above were the reason for the last RTL change before the freeze (plan,
+section RTL freeze). The butterfly keeps each part's guard and truncated bit 0 as nets
+of their own (``guard`` and ``lowest``), so that round-half-even moves the carry-in's
+loads to one AND-OR gate a part, as the plan intends. The slicer registers the two
+bits of Z and the overload rule into ``overload_3``, which nothing reads in the base,
+and the floorplan keeps that flop through the dead-logic sweep as it keeps
+``remainder_zero_7``. The flag itself then needs one spare flop and a few gates beside
+the trailer mux, within the specification's 15 gates and the resettable flops of the
+slicer and trailer groups. Round-half-even fits the stage-7 group, whose two
+inverters and two NAND2 give the four inverters. The two patches in ``eco/`` are
+written against this base.
 
-We synthesized and floorplanned the base with the patch applied, with the flow of
-main at 5015b6c in a scratch copy. It adds 85 cells and 2,451 um2 at synthesis over
-run R40 (129 cells and 2,590 um2 in the slicer, which holds the five new flops, and
-44 fewer in the butterfly, where the change is in ABC's choices). On that floorplan
-``make eco-feasibility`` finds every net, the carry-in edit matches round-half-even on
-all 56 result bits, and the kept bits and ``overload_3`` match their rules on every
-pattern.
+Before the change was made, the base with it was synthesized and floorplanned with
+the flow of main at 5015b6c in a scratch copy. It added 85 cells and 2,451 um2 at
+synthesis over run R40 (129 cells and 2,590 um2 in the slicer, which holds the five
+new flops, and 44 fewer in the butterfly, where the change is in ABC's choices). On
+that floorplan ``make eco-feasibility`` found every net, the carry-in edit matched
+round-half-even on all 56 result bits, and the kept bits and ``overload_3`` matched
+their rules on every pattern.
 
 Open items
 ----------

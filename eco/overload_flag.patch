@@ -1,6 +1,6 @@
 Respin change two: a sticky slicer overload in bit 0 of trailer word 2, set when a data
-subcarrier's Z lies more than 65 d from zero in either part and cleared when trailer
-word 2 moves.
+subcarrier's Z lies more than 65 d from zero in either part (the base revision's
+overload_3) and cleared when trailer word 2 moves.
 
 --- a/rtl/eq_slicer.v
 +++ b/rtl/eq_slicer.v
@@ -14,55 +14,21 @@ word 2 moves.
  );
  
      localparam PW = W + 8;
-@@ -118,12 +119,53 @@
+@@ -151,8 +152,8 @@
+                           | ($signed(grid_im) < -13'sd33)
+                           | (($signed(grid_im) == -13'sd33) & ~upper_half_im);
+ 
+-    // Nothing reads this register in the base revision. It is kept so that the respin's
+-    // overload flag is a spare flop and its trailer bit alone.
++    // Registered here so that in the layout the flag itself is one spare flop and its
++    // trailer bit.
+     (* keep *) reg overload_3;
+ 
+     always @(posedge clk or negedge rst_n) begin
+@@ -163,6 +164,8 @@
          end
      end
  
-+    // Bit W-9 of Z, set in the upper half of a decision cell, and whether any bit below
-+    // it is set, for the overload flag
-+    (* keep *) reg upper_half_re;
-+    (* keep *) reg upper_half_im;
-+    (* keep *) reg remainder_re;
-+    (* keep *) reg remainder_im;
-+
-+    always @(posedge clk) begin
-+        if (valid_1) begin
-+            upper_half_re <= equalized_re[W+3];
-+            upper_half_im <= equalized_im[W+3];
-+            remainder_re <= |equalized_re[W+2:12];
-+            remainder_im <= |equalized_im[W+2:12];
-+        end
-+    end
-+
-     // grid index i = clamp(Z >>> (W-8), -32, 31), D = 2i + 1
-     wire        grid_re_inside = (grid_re[11:5] == 7'd0) | (grid_re[11:5] == 7'h7F);
-     wire        grid_im_inside = (grid_im[12:5] == 8'd0) | (grid_im[12:5] == 8'hFF);
-     wire [5:0]  index_re = grid_re_inside ? grid_re[5:0] : {grid_re[11], {5{~grid_re[11]}}};
-     wire [5:0]  index_im = grid_im_inside ? grid_im[5:0] : {grid_im[12], {5{~grid_im[12]}}};
- 
-+    // Overload, abs(Z) above 65 d on a data subcarrier. With Z = 2d i + f, Z > 65 d when
-+    // i > 32, or i = 32 and f > d, and Z < -65 d when i < -33, or i = -33 and f < d.
-+    wire        beyond_re = ($signed(grid_re) > 12'sd32)
-+                          | ((grid_re == 12'd32) & upper_half_re & remainder_re)
-+                          | ($signed(grid_re) < -12'sd33)
-+                          | (($signed(grid_re) == -12'sd33) & ~upper_half_re);
-+    wire        beyond_im = ($signed(grid_im) > 13'sd32)
-+                          | ((grid_im == 13'd32) & upper_half_im & remainder_im)
-+                          | ($signed(grid_im) < -13'sd33)
-+                          | (($signed(grid_im) == -13'sd33) & ~upper_half_im);
-+
-+    // Registered here so that in the layout the flag itself is one spare flop and its
-+    // trailer bit.
-+    (* keep *) reg overload_3;
-+
-+    always @(posedge clk or negedge rst_n) begin
-+        if (!rst_n) begin
-+            overload_3 <= 1'b0;
-+        end else begin
-+            overload_3 <= valid_2 & (class_2 == 2'd1) & (beyond_re | beyond_im);
-+        end
-+    end
-+
 +    assign overload = overload_3;
 +
      // pilots by the sign of Z_re, excluded and reserved subcarriers at zero

@@ -1,7 +1,7 @@
 // Logic that the respin adds to the base netlist, with the base nets it reads as ports
 
 // Round-half-even on one output part, where the base keeps the carry-in and truncated
-// bit 0 as nets (eco/base_keep.patch). The carry-in's loads move to carry_in.
+// bit 0 as nets (guard, lowest). The carry-in's loads move to carry_in.
 module round_half_even_carry (
     input  wire guard,
     input  wire lowest,

@@ -384,10 +384,12 @@ module fft_butterfly #(
             wire [W-1:0]  incremented = truncated[W-1:0] + {{(W-1){1'b0}}, 1'b1};
 
             // Round half up takes the rounding bit as the carry-in. Round-half-even would be
-            // guard & (~remainder_zero_7[part] | truncated[0]). The carry-in only selects the
+            // guard & (~remainder_zero_7[part] | lowest). The carry-in only selects the
             // incremented value at the end of the stage, so that change adds no depth to the
-            // increment.
-            wire          guard = scale_7 ? value[15] : value[14];
+            // increment. Synthesis folds guard and lowest into the increment and clip of each
+            // part unless they are kept as nets of their own.
+            (* keep *) wire guard = scale_7 ? value[15] : value[14];
+            (* keep *) wire lowest = truncated[0];
             wire          carry_in = guard;
 
             // clip beside the increment

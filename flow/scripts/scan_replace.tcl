@@ -1,9 +1,10 @@
 # Scan flops, and scan_en on the test enable of every clock gate from synthesis
 
-# The dead-logic sweep is over, so the remainder-is-zero flops that floorplan_start.tcl
-# kept are released: scan replacement and the clock tree refuse dont_touch cells.
+# The dead-logic sweep is over, so the respin flops that floorplan_start.tcl kept are
+# released: scan replacement and the clock tree refuse dont_touch cells.
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match {u_fft_butterfly/remainder_zero_7*} [$inst getName]]} {
+    if {[string match {u_fft_butterfly/remainder_zero_7*} [$inst getName]] ||
+        [string match {u_eq_slicer/overload_3*} [$inst getName]]} {
         $inst setDoNotTouch 0
     }
 }
