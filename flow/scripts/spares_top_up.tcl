@@ -226,7 +226,16 @@ while {[dict size $lacking] && [incr pass] <= 3} {
         lassign [dict get $lacking $key] cells logic
         lassign [centroid $logic] x y
         set name spare_topup${pass}_[join $key _]
-        foreach inst [add_cluster $name $cells $x $y $busy_clock] {
+        set cluster [add_cluster $name $cells $x $y $busy_clock]
+
+        # The top-up's cells stand apart on free sites, so its tie nets can be long
+        # enough to need an antenna diode, which a dont_touch net refuses (ODB-0373 in
+        # global routing). The nets are released and the cells stay dont_touch.
+        foreach net [list [$block findNet ${name}_low] [$block findNet ${name}_high]] {
+            $net setDoNotTouch 0
+        }
+
+        foreach inst $cluster {
             set master [$inst getMaster]
             set spot [free_spot $occupied $key $master $x $y]
             if {$spot ne ""} {
