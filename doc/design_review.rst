@@ -48,8 +48,8 @@ block).
      - The first symbol of each interval writes abs(X)^2 without reading; no symbol
        is accepted until both tables are loaded since reset.
      - Bench run ``reset_core`` (reset mid-interval and mid-readout, next report
-       against the model); the four-state simulation (to come with the first full
-       pass).
+       against the model); the four-state simulation (``make x-reset`` and
+       ``x-reset-netlist``, no unknown control output after reset, RTL and netlist).
    * - 4
      - The DIF butterfly needs a - b ahead of the multiply, and the table put the
        multiply first; a - b is one bit wider than the multiplier.

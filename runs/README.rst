@@ -235,6 +235,24 @@ routing, which run R39 is the first to finish.
      - 0
      - 0 (detailed router), 0 antenna nets
      - 609,300 (taps and buffers in)
+   * - C1
+     - probe: R39's placement with the clock tree fixes of 3bff5d8
+     - global route
+     - -0.199 after repair at global route
+     - 
+     - met (fast)
+     - 0 (38.84%)
+     - 
+     - 
+   * - R40
+     - 5015b6c (RTL f3156f3), the clock tree fixes and the spare top-up
+     - global route (stopped in antenna repair, ODB-0373)
+     - -1.245 after the tree, -0.539 after repair at global route
+     - -1.1
+     - -0.632 (slow, after hold repair at global route)
+     - 0 (39.86%)
+     - 
+     - 45,729 cells at synthesis
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures

@@ -36,7 +36,7 @@ The worst path is electrical, not logic. The scan flop
     u_eq_slicer/im_re_low[15]/Q (sky130_fd_sc_hd__sdfxtp_1)   slew 6.36   delay 5.09
 
 With an ordinary slew the gates behind it fit the period, so the slicer needs no RTL
-change, and the RTL was frozen at f3156f3 (plan, section RTL freeze).
+change (plan, section RTL freeze).
 
 Every hold miss is data into an SRAM's ``din`` pins (rx, spec_lo, spec_hi), and the
 accumulator's setup misses start at the same macros. Their clock came late. The east
@@ -91,3 +91,37 @@ C1 ran the new tree and global routing on R39's ``3_place.odb`` at 8 threads.
 
 C1 was not routed in detail. Its gain is in the SRAM branches, whose detour is gone,
 and it decided the next full run, R40.
+
+R40: the fixes on a clean build
+-------------------------------
+
+R40 is main at 5015b6c (RTL f3156f3) built from an empty folder: the tree fixes and
+the spare top-up after detailed placement. On this machine synthesis to the tree took
+15 minutes. After the tree, repair left setup at -1.245 ns on a fine clock gate's
+enable in the channel ingest (``u_chn_ingest/_107_/GATE``). Global routing converged
+with no overflow::
+
+    Total          1211571        482909           39.86%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 4370901 um
+
+Repair on global-routing parasitics took 17 minutes and ended at -0.539 ns (setup,
+``u_cg_res_out/gate_cell/GATE``) and -0.632 ns (hold, from -1.560 ns), and antenna
+repair then stopped the stage::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net spare_topup1_7_10_low
+
+The top-up places each missing spare type on the free site nearest the square's
+logic, so one cluster's cells stand apart and share a long tie net, which needed a
+diode. Its tie nets are no longer ``dont_touch`` (5a7e853); the cells still are.
+
+The hold misses sit on the ``busy`` branch, which clocks the sequencer and every spare
+flop and so spans the whole core. Its last trunk buffer drives twelve tree buffers
+over 1.28 pF with a 1.9 ns slew, and the branch reaches the spare flops 6.6 to 7.2 ns
+after the clock pin (placement estimates, ``4_cts.odb``). Configuration registers
+launch into the sequencer more than a nanosecond earlier, and chain neighbours among
+the spare flops differ by 0.5 ns.
+
+The respin's feasibility check (Ouray-MER respin, section Feasibility on the base
+netlist) read R40's floorplan netlist and led to the last RTL change, so R40 was not
+routed further, and R41 builds the frozen RTL with the top-up fix.
