@@ -25,12 +25,15 @@ foreach file $liberty_files {
 read_db $odb_file
 read_sdc constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Clocks are propagated before the estimate, which leaves the nets of an ideal clock
+# without wire parasitics.
+set_propagated_clock [all_clocks]
 if {$spef_file ne ""} {
     read_spef $spef_file
 } else {
     estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
 
 # The tree builder names its buffers clkbuf_*, so a database without them has no tree.
 set tree_buffers 0
