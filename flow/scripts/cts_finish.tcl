@@ -1,4 +1,4 @@
-# After the clock tree: branches balanced, port budgets from the built tree, timing repair
+# After the clock tree: regions balanced, port budgets from the built tree, timing repair
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 
@@ -6,35 +6,48 @@ foreach gate [clock_gates root] {
     $gate setPlacementStatus PLACED
 }
 
-# Driver of the branch that a clock pin hangs from: the cell next to the clock port
-proc ::branch_driver {iterm} {
-    set driver ""
+# Balance point of a clock pin: the last buffer of its region's trunk, or for the
+# ports' ungated registers the first cell on the port net
+proc ::balance_point {iterm} {
     set net [$iterm getNet]
-    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    while {$net ne "NULL"} {
         set driver [net_driver $net]
         if {$driver eq ""} {
             return ""
         }
-        set input [[$driver getInst] findITerm [expr {[is_clock_gate [$driver getInst]] ? "CLK" : "A"}]]
+        set inst [$driver getInst]
+        set input [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
         if {$input eq "NULL"} {
             return ""
         }
+        if {[string match *_trunk* [$inst getName]] || [llength [[$input getNet] getBTerms]]} {
+            return $inst
+        }
         set net [$input getNet]
     }
-    return $driver
+    return ""
 }
 
-# Latency of every register clock pin, by branch driver, at the slow corner
-proc ::branch_latencies {} {
+proc ::point_port {point} {
+    set net [[$point findITerm A] getNet]
+    while {![llength [$net getBTerms]]} {
+        set inst [[net_driver $net] getInst]
+        set net [[$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Latency of every register and macro clock pin at the slow corner, by balance point
+proc ::point_latencies {} {
     set found [dict create]
     foreach pin [sta::all_registers -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+        if {$iterm eq "NULL"} {
             continue
         }
-        set driver [branch_driver $iterm]
-        if {$driver ne ""} {
-            dict lappend found $driver [get_property $pin arrival_max_rise]
+        set point [balance_point $iterm]
+        if {$point ne ""} {
+            dict lappend found $point [get_property $pin arrival_max_rise]
         }
     }
     return $found
@@ -44,49 +57,68 @@ proc ::mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Branch balance
-# The root gates stand at the clock pins and their branches reach across the die, so
-# branch latencies differ by up to 2 ns. Each branch whose mean latency is early by more
-# than 0.15 ns gets delay cells right after its driver, where they load only the trunk
-# or the top of its tree. Two rounds: delay cells that stay short of the latest branch,
-# then clock buffers of about 0.25 ns each.
+# A delay cell in front of a clock input, whose driver keeps its other loads
+proc ::insert_before {input cell name} {
+    set block [ord::get_db_block]
+    set net [$input getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set feed [odb::dbNet_create $block ${name}_out]
+    $feed setSigType CLOCK
+    $input disconnect
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $feed
+    $input connect $feed
+    $inst setLocation {*}[[$input getInst] getLocation]
+    $inst setPlacementStatus PLACED
+}
+
+# Region balance
+# Regions near the clock pins see the clock well before those across the die, so each
+# region whose mean latency is early gets delay cells in front of the last buffer of
+# its trunk, where they load only that buffer's input and have room in the channel.
+# (In run R40 the ungated registers' last delay cell drove the 600 um to the tree
+# builder's root and took 2.6 ns where 1.0 ns was counted, and every other branch was
+# then delayed by about 1 ns to match.) Each step is counted a little above what it took
+# at ss in a short chain in R40 (0.85 to 0.90 ns for clkdlybuf4s50_1, 0.53 ns for
+# clkdlybuf4s25_1, 0.16 ns for clkbuf_2), so that no round passes the latest region and
+# the rounds close in on it from below.
 set_propagated_clock [all_clocks]
-set port_of [dict create]
-foreach round {coarse fine} {
+set added 0
+foreach round {coarse coarse fine fine fine} {
     estimate_parasitics -placement
-    set latencies [branch_latencies]
+    set latencies [point_latencies]
+    set port_of [dict create]
     set latest [dict create]
-    dict for {driver values} $latencies {
-        set port [[lindex [[[[$driver getInst] findITerm [expr {[is_clock_gate [$driver getInst]] ? "CLK" : "A"}]] getNet] getBTerms] 0] getName]
-        dict set port_of $driver $port
+    dict for {point values} $latencies {
+        set port [point_port $point]
+        dict set port_of $point $port
         set value [mean $values]
         if {![dict exists $latest $port] || [dict get $latest $port] < $value} {
             dict set latest $port $value
         }
     }
-    set added 0
-    dict for {driver values} $latencies {
-        set early [expr {[dict get $latest [dict get $port_of $driver]] - [mean $values]}]
+    set round_cells 0
+    dict for {point values} $latencies {
+        set early [expr {[dict get $latest [dict get $port_of $point]] - [mean $values]}]
         set cells {}
         if {$round eq "coarse"} {
-            for {} {$early > 1.1} {set early [expr {$early - 1.0}]} {
+            for {} {$early > 1.0} {set early [expr {$early - 0.95}]} {
                 lappend cells sky130_fd_sc_hd__clkdlybuf4s50_1
             }
-            if {$early > 0.7} {
+            if {$early > 0.65} {
                 lappend cells sky130_fd_sc_hd__clkdlybuf4s25_1
             }
         } else {
-            for {} {$early > 0.15} {set early [expr {$early - 0.25}]} {
+            for {} {$early > 0.15} {set early [expr {$early - 0.22}]} {
                 lappend cells sky130_fd_sc_hd__clkbuf_2
             }
         }
-        lassign [[$driver getInst] getLocation] x y
         foreach cell $cells {
-            set name [[$driver getNet] getName]_delay_${round}[incr added]
-            insert_after $driver $cell $name $x $y
+            insert_before [$point findITerm A] $cell clock_delay_[incr added]
+            incr round_cells
         }
     }
-    utl::report "Branch balance, $round round: $added delay cells"
+    utl::report "Region balance, $round round: $round_cells delay cells"
     detailed_placement
 }
 
@@ -110,11 +142,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Insertion delay and skew at the slow corner
 estimate_parasitics -placement
 set by_port [dict create]
-dict for {driver values} [branch_latencies] {
-    dict lappend by_port [dict get $port_of $driver] {*}$values
+dict for {point values} [point_latencies] {
+    dict lappend by_port [point_port $point] {*}$values
 }
 dict for {port values} $by_port {
-    utl::report [format "Clock %s at the slow corner: %d registers, insertion delay %.2f to %.2f ns, skew %.2f ns" \
+    utl::report [format "Clock %s at the slow corner: %d clock pins, insertion delay %.2f to %.2f ns, skew %.2f ns" \
         $port [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
         [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }

@@ -169,16 +169,16 @@ foreach gate [clock_gates fine] {
 utl::report "Fine clock gates split by load: $split, into $copies more gates"
 
 # Register taps
-# Registers straight on a root branch would see the clock a fine gate's delay before
-# those behind one, so they are grouped in the same way below a clkbuf_4, whose delay at
-# that load is close to the gate's.
+# Registers and SRAM clock pins straight on a root branch would see the clock a fine
+# gate's delay before the flops behind one, so they are grouped in the same way below a
+# clkbuf_4, whose delay at that load is close to the gate's. (In run R40 the SRAM clock
+# pins, left on the branch, were their branches' earliest sinks by up to 0.75 ns.)
 set taps 0
 foreach gate $root_gates {
     set branch [[$gate findITerm GCLK] getNet]
     set registers {}
     foreach sink [clock_sinks $branch] {
-        set inst [$sink getInst]
-        if {![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} {
+        if {![is_clock_gate [$sink getInst]]} {
             lappend registers $sink
         }
     }
@@ -237,89 +237,140 @@ foreach port_name [dict keys $stacked] {
 
 # Root branch trunks
 # The tree builder leaves the wire from a driver to the root of its tree unbuffered, and
-# from the west edge that wire reaches 2 mm. So each root gate whose sinks lie further
-# off than half a trunk step gets a trunk of clkbuf_16 toward their centre, the first
-# beside the gate and the rest evenly spaced, at most trunk_step apart. The trunk runs up
-# or down the west margin to the horizontal channel on the sinks' side and then along
-# that channel, since a straight line from the gates at mid-height crosses decision,
-# twiddle and rx. Its last buffer stands in the channel level with the sinks' centre,
-# and the tree is built below it. (In run R39 the trunk stopped a step short, and the
-# 1.5 mm to the top of the east tree was left to one wire of 6 kOhm.)
+# from the west edge that wire reaches 2 mm, so root branches get trunks of clkbuf_16.
+# A branch's sinks are sorted into the six regions of the floorplan (three columns,
+# north and south of the middle row's centre), and each region gets a trunk of its own
+# from beside the gate, since a tree built from the centre of sinks spread over the die
+# took four or five levels of one or two loads each (run R40). A region too light for a
+# buffer level of its own joins the nearest region of its branch.
+#
+# A trunk runs up or down the west margin to the horizontal channel on the region's
+# side (channel 1 north, channel 2 south), then along that channel, since a straight
+# line from the gates at mid-height crosses decision, twiddle and rx. Its buffers are
+# evenly spaced at most trunk_step apart, and the last stands in the channel level with
+# the region's sinks' centre, where the tree is built below it and where cts_finish.tcl
+# balances the region. A clkbuf_16 drives 1,200 um of met3 (about 260 fF) in 0.6 ns at
+# ss, against 0.9 ns for two hops of 600 um.
 source [file join [file dirname [info script]] floorplan_map.tcl]
 set map_macros [find_map_macros]
-proc ::row_span {row} {
-    set low ""
-    set high ""
-    foreach wrapper $row {
-        set box [[dict get $::map_macros $wrapper] getBBox]
-        if {$low eq "" || [$box yMin] < $low} {
-            set low [$box yMin]
-        }
-        if {$high eq "" || [$box yMax] > $high} {
-            set high [$box yMax]
-        }
-    }
-    return [list $low $high]
+proc ::map_span {wrappers} {
+    set boxes [lmap wrapper $wrappers {[dict get $::map_macros $wrapper] getBBox}]
+    return [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
 }
 set ::map_macros $map_macros
-lassign [row_span [lindex $::macro_map 0]] north_bottom north_top
-lassign [row_span [lindex $::macro_map 1]] middle_bottom middle_top
-lassign [row_span [lindex $::macro_map 2]] south_bottom south_top
+lassign [map_span [lindex $::macro_map 0]] - north_bottom - north_top
+lassign [map_span [lindex $::macro_map 1]] - middle_bottom - middle_top
+lassign [map_span [lindex $::macro_map 2]] - south_bottom - south_top
 set channel1_y [expr {($north_bottom + $middle_top) / 2}]
 set channel2_y [expr {($middle_bottom + $south_top) / 2}]
+set middle_y [expr {($middle_bottom + $middle_top) / 2}]
+set columns [lmap column {0 1 2} {map_span [lmap row $::macro_map {lindex $row $column}]}]
+set west_edge [expr {([lindex $columns 0 2] + [lindex $columns 1 0]) / 2}]
+set east_edge [expr {([lindex $columns 1 2] + [lindex $columns 2 0]) / 2}]
 
-set trunk_step [expr {round(600.0 * $dbu)}]
-set trunk_buffers 0
-set branches {}
-foreach gate $root_gates {
-    set output [$gate findITerm GCLK]
-    set branch [$output getNet]
-    lassign [sink_centre [clock_sinks $branch]] target_x target_y
-    lassign [$gate getLocation] gate_x gate_y
-    set channel_y [expr {$target_y >= $gate_y ? $channel1_y : $channel2_y}]
-    set down [expr {$channel_y - $gate_y}]
-    set across [expr {$target_x - $gate_x}]
-    set length [expr {abs($across) + abs($down)}]
-    set count 0
-    set spacing 0
-    if {$length > $trunk_step / 2} {
-        set count [expr {($length + $trunk_step - 1) / $trunk_step + 1}]
-        set spacing [expr {$length / ($count - 1)}]
-    }
-    for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
-        set distance [expr {$index * $spacing}]
-        if {$distance <= abs($down)} {
-            set x $gate_x
-            set y [expr {$gate_y + ($down < 0 ? -$distance : $distance)}]
-        } else {
-            set x [expr {$gate_x + ($across < 0 ? -1 : 1) * ($distance - abs($down))}]
-            set y $channel_y
-        }
-        insert_after $output sky130_fd_sc_hd__clkbuf_16 [$branch getName]_trunk$index {*}[off_macros [list $x $y]]
-        incr trunk_buffers
-    }
-    lappend branches $branch [expr {$count ? 0.250 : $::max_load}]
+proc ::centre_distance {first second} {
+    lassign [sink_centre $first] x0 y0
+    lassign [sink_centre $second] x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
-utl::report "Root branch trunks: $trunk_buffers buffers"
+
+set ::trunk_step [expr {round(1200.0 * $dbu)}]
+set ::leaf_load 0.110
+set trunk_buffers 0
+set region_nets {}
+foreach gate $root_gates {
+    set branch [[$gate findITerm GCLK] getNet]
+
+    # Sinks by region
+    set regions [dict create]
+    foreach sink [clock_sinks $branch] {
+        lassign [$sink getAvgXY] found x y
+        set column [expr {$x < $west_edge ? "west" : ($x < $east_edge ? "centre" : "east")}]
+        set half [expr {$y >= $middle_y ? "north" : "south"}]
+        dict lappend regions ${column}_$half $sink
+    }
+    foreach entry [lsort -real -index 1 [lmap {region sinks} $regions {list $region [group_load $sinks]}]] {
+        set region [lindex $entry 0]
+        if {[dict size $regions] == 1 || [group_load [dict get $regions $region]] > $::leaf_load} {
+            continue
+        }
+        set sinks [dict get $regions $region]
+        dict unset regions $region
+        set nearest ""
+        dict for {other others} $regions {
+            if {$nearest eq "" || [centre_distance $sinks $others] < [centre_distance $sinks [dict get $regions $nearest]]} {
+                set nearest $other
+            }
+        }
+        dict lappend regions $nearest {*}$sinks
+    }
+
+    # A trunk for each region
+    lassign [$gate getLocation] gate_x gate_y
+    set output [$gate findITerm GCLK]
+    dict for {region sinks} $regions {
+        set region_net [odb::dbNet_create $block [$branch getName]_$region]
+        $region_net setSigType CLOCK
+        foreach sink $sinks {
+            $sink disconnect
+            $sink connect $region_net
+        }
+        lappend region_nets $region_net
+        lassign [sink_centre $sinks] target_x target_y
+        set channel_y [expr {[string match *_north $region] ? $channel1_y : $channel2_y}]
+        set down [expr {$channel_y - $gate_y}]
+        set across [expr {$target_x - $gate_x}]
+        set length [expr {abs($across) + abs($down)}]
+        set count 1
+        set spacing 0
+        if {$length > $::trunk_step / 2} {
+            set count [expr {($length + $::trunk_step - 1) / $::trunk_step + 1}]
+            set spacing [expr {$length / ($count - 1)}]
+        }
+        set net $region_net
+        for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+            set distance [expr {$index * $spacing}]
+            if {$distance <= abs($down)} {
+                set x $gate_x
+                set y [expr {$gate_y + ($down < 0 ? -$distance : $distance)}]
+            } else {
+                set x [expr {$gate_x + ($across < 0 ? -1 : 1) * ($distance - abs($down))}]
+                set y $channel_y
+            }
+            set name [$region_net getName]_trunk$index
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+            [$buffer findITerm X] connect $net
+            set net [expr {$index ? [odb::dbNet_create $block ${name}_in] : $branch}]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            $buffer setLocation {*}[off_macros [list $x $y]]
+            $buffer setPlacementStatus PLACED
+            incr trunk_buffers
+        }
+    }
+}
+utl::report "Root branch trunks: [llength $region_nets] regions, $trunk_buffers buffers"
 
 # Branch trees
-# Below its trunk each root branch gets a tree of clkbuf_16 built level by level: the
-# sinks are grouped as the fine gates are, up to the 110 fF that a clkbuf_16 drives
-# within the slew limit, each group gets a buffer at its centre, and the buffers are
-# grouped in turn until the trunk or the gate can drive them. Buffers that drive only
-# buffers take up to 250 fF, since the slew limit binds at the registers and each level
-# costs about 0.35 ns at the slow corner. No buffer's loads spread over more than
-# max_span (half perimeter), so that no clock net of the tree is long enough to detour.
-# Every sink of a branch thus sits at the same depth, and nothing is built between a
-# fine gate and its flops.
-set ::max_span 700.0
-proc ::build_tree {net limit} {
+# Below its trunk each region gets a tree of clkbuf_16 built level by level: the sinks
+# are grouped as the fine gates are, up to the 110 fF that a clkbuf_16 drives within the
+# slew limit and over at most 700 um (half perimeter), each group gets a buffer at its
+# centre, and the buffers are grouped in turn until the trunk can drive them. Buffers
+# that drive only buffers take up to 300 fF over at most a trunk step, as a trunk hop
+# does, since the slew limit binds at the registers and each level costs about 0.45 ns
+# at ss. Every sink of a region thus sits at the same depth, and nothing is built
+# between a fine gate and its flops.
+proc ::build_tree {net} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set nodes [clock_sinks $net]
     set level 0
-    while {[group_load $nodes] > $limit || [group_span $nodes] > $::max_span} {
-        set groups [split_sinks $nodes [expr {$level ? 0.250 : 0.110}] $::max_span]
+    set load $::leaf_load
+    set span 700.0
+    while {[group_load $nodes] > $load || [group_span $nodes] > $span} {
+        set groups [split_sinks $nodes $load $span]
         if {$level > 0 && [llength $groups] == [llength $nodes]} {
             break
         }
@@ -343,16 +394,18 @@ proc ::build_tree {net limit} {
             lappend next [$buffer findITerm A]
         }
         set nodes $next
+        set load 0.300
+        set span [expr {$::trunk_step / double($dbu)}]
     }
     return $level
 }
 
 set levels [dict create]
-foreach {net limit} $branches {
-    dict lappend levels [build_tree $net $limit] [$net getName]
+foreach net $region_nets {
+    dict lappend levels [build_tree $net] [$net getName]
 }
 dict for {depth nets} $levels {
-    utl::report "Branch trees of $depth levels: [lsort $nets]"
+    utl::report "Region trees of $depth levels: [llength $nets]"
 }
 
 global_connect
