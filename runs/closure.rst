@@ -125,3 +125,76 @@ the spare flops differ by 0.5 ns.
 The respin's feasibility check (Ouray-MER respin, section Feasibility on the base
 netlist) read R40's floorplan netlist and led to the last RTL change, so R40 was not
 routed further, and R41 builds the frozen RTL with the top-up fix.
+
+Clock tree rework (probes CT1 to CT3)
+-------------------------------------
+
+The project's clock check (``scripts/clock_tree.tcl``) had estimated parasitics while
+the clocks were still ideal, and the estimate then gives an ideal clock's nets no wire
+resistance or capacitance. On R40's tree it read 5.94 ns of insertion delay and
+2.38 ns of skew where the tree has 7.53 and 1.37 ns, the figures that the tree
+stage's own report gives. The clocks are now propagated first (ced1874). R39's
+4.12 and 1.71 ns were read the old way and are too low.
+
+On R40's tree the latest sink of the east branch (7.11 ns) spent 0.39 ns in the port
+input, 0.47 ns in the root gate, 1.83 ns in delay cells, 2.34 ns in five trunk hops of
+600 um, 1.64 ns in four tree levels and 0.36 ns in the fine gate. Three of the four
+tree levels were buffers with one or two loads, forced by the 700 um limit on each net
+over sinks spread across the die. The ungated registers' last delay cell drove a
+600 um wire and took 2.6 ns, and every other branch was delayed to match it.
+
+The probes ran the tree and global routing on R40's placement at 8 threads on four
+cores. Figures are at the slow corner on placement estimates; port registers are the
+139 registers of sign-off's port-skew item, measured by our own script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - change
+     - insertion (ns)
+     - skew (ns)
+     - port registers, worst off their mean (ns)
+     - setup after repair at global route (ns)
+     - hold (ff)
+     - overflow
+   * - R40
+     - 
+     - 7.53
+     - 1.37
+     - 0.63
+     - -0.539
+     - -0.632 (slow)
+     - 0
+   * - CT1
+     - a trunk and a root-gate copy for each of six regions of a branch
+     - 8.04
+     - 2.09
+     - 
+     - not run
+     - 
+     - 
+   * - CT2
+     - a trunk for each region from one gate, 1,200 um hops, SRAM clock pins behind
+       buffers, each region balanced in front of its trunk's last buffer
+     - 4.63
+     - 0.69
+     - 0.18
+     - -0.154
+     - +0.050
+     - 0
+   * - CT3
+     - CT2, with the trunk's last buffer driving the region's tree directly
+     - 4.30
+     - 0.64
+     - 0.13
+     - -0.105 (flow's report -0.70)
+     - +0.051
+     - 0
+
+CT1's 33 gate copies loaded the port net and the legalizer scattered the delay chains,
+so it was dropped after the tree. CT3's report showed -0.70 ns on one slicer path
+through a repair buffer driving 650 um round bank1, so CT2 (0e9f6fe) was merged and
+CT3 was left for a later run. The latest sinks are now the east regions of the
+``busy`` branch, whose gate drives six trunks and whose spare flops are scattered, so
+the 3.5 ns target needs another level removed on the far regions.
