@@ -11,6 +11,8 @@ FLOW_THREADS = 8
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 RESULTS = $(FLOW_WORK)/results/sky130hd/ouray_mer/base
+LOGS = $(FLOW_WORK)/logs/sky130hd/ouray_mer/base
+REPORTS = $(FLOW_WORK)/reports/sky130hd/ouray_mer/base
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 RTL = $(sort $(wildcard rtl/*.v))
@@ -26,6 +28,7 @@ GLOBAL_PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl spares.tc
 	clock_tree.tcl scan_stitch.tcl)
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_finish.tcl clock_tree.tcl)
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/scripts/,global_route_prepare.tcl global_route_finish.tcl)
+ECO_SCRIPTS = $(addprefix flow/scripts/,eco_extract.tcl eco_timing.tcl eco_check.tcl global_route_prepare.tcl)
 HANDOFF_SCRIPTS = $(addprefix flow/scripts/,handoff_block.tcl handoff_mode.tcl handoff_corner.tcl handoff_manifest.sh)
 
 # Stage hashes
@@ -46,10 +49,11 @@ CTS_HASH := $(call content_hash,$(CTS_SCRIPTS),Clock tree,$(PLACE_HASH))
 GLOBAL_ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_SCRIPTS),Global routing,$(CTS_HASH))
 DETAILED_ROUTE_HASH := $(call content_hash,,Detailed routing,$(GLOBAL_ROUTE_HASH))
 ROUTE_HASH := $(call content_hash,,,$(DETAILED_ROUTE_HASH))
-FINAL_HASH := $(call content_hash,,Finishing,$(ROUTE_HASH))
+ECO_HASH := $(call content_hash,$(ECO_SCRIPTS),,$(ROUTE_HASH))
+FINAL_HASH := $(call content_hash,,Finishing,$(ECO_HASH))
 
 .DEFAULT_GOAL := gds
-.PHONY: FORCE synth floorplan place cts route final gds handoff layout-picture
+.PHONY: FORCE synth floorplan place cts route eco final gds handoff layout-picture
 FORCE:
 
 synth: $(RESULTS)/1_synth.odb.hash
@@ -57,6 +61,7 @@ floorplan: $(RESULTS)/2_floorplan.odb.hash
 place: $(RESULTS)/3_place.odb.hash
 cts: $(RESULTS)/4_cts.odb.hash
 route: $(RESULTS)/5_route.odb.hash
+eco: $(RESULTS)/5_4_eco.odb.hash
 final: $(RESULTS)/6_final.odb.hash
 gds: $(RESULTS)/6_final.gds.hash
 
@@ -101,18 +106,35 @@ $(RESULTS)/5_route.odb.hash: $(RESULTS)/5_3_fillcell.odb.hash $(call stale,$(RES
 	$(ORFS) do-5_route do-5_route.sdc
 	echo $(ROUTE_HASH) > $@
 
-# Timing ECO on the routed database, outside the chain until it works: repair on
-# extracted parasitics and reroute what it touched (flow/scripts/eco_timing.tcl)
-.PHONY: eco
-eco: $(RESULTS)/5_route.odb.hash
+# Timing ECO on the routed database
+# Repair on parasitics extracted from the routed wires, at both corners, and route
+# again what the repair changed. Extraction and the checks of the result run in
+# sessions of their own.
+$(RESULTS)/5_4_eco.odb.hash: $(RESULTS)/5_route.odb.hash $(call stale,$(RESULTS)/5_4_eco.odb,$(ECO_HASH))
+	ODB=$(RESULTS)/5_route.odb SPEF_PREFIX=$(RESULTS)/5_route \
+	MAX_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+	MIN_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre \
+	$(OPENROAD) flow/scripts/eco_extract.tcl > $(LOGS)/5_4_eco_extract.log 2>&1 \
+		|| { tail -20 $(LOGS)/5_4_eco_extract.log; exit 1; }
+	rm -f $(RESULTS)/5_4_eco.odb $(REPORTS)/5_4_eco_drc.rpt
 	ODB=$(RESULTS)/5_route.odb OUT=$(RESULTS)/5_4_eco.odb SDC=constraints/flow.sdc \
 	SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(FAST_LIBERTY)" \
-	RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FLOW_SCRIPTS=flow/scripts \
-	$(OPENROAD) flow/scripts/eco_timing.tcl > $(FLOW_WORK)/logs/sky130hd/ouray_mer/base/5_4_eco.log 2>&1
+	SLOW_SPEF=$(RESULTS)/5_route_slow.spef FAST_SPEF=$(RESULTS)/5_route_fast.spef \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FLOW_SCRIPTS=flow/scripts REPORTS=$(REPORTS) \
+	$(OPENROAD) flow/scripts/eco_timing.tcl > $(LOGS)/5_4_eco.log 2>&1 \
+		|| { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
+	ODB=$(RESULTS)/5_4_eco.odb DRC_REPORT=$(REPORTS)/5_4_eco_drc.rpt \
+	ANTENNA_REPORT=$(REPORTS)/5_4_eco_antennas.log \
+	$(OPENROAD) flow/scripts/eco_check.tcl > $(LOGS)/5_4_eco_check.log 2>&1 \
+		|| { tail -20 $(LOGS)/5_4_eco_check.log; exit 1; }
+	echo $(ECO_HASH) > $@
 
-$(RESULTS)/6_final.odb.hash: $(RESULTS)/5_route.odb.hash $(call stale,$(RESULTS)/6_final.odb,$(FINAL_HASH))
-	$(ORFS) do-finish
+# The finishing steps read the ECO's database in place of 5_route.odb. The platform
+# has no metal fill (USE_FILL is 0), so the flow's 6_1_fill step would only copy its
+# input, and the copy is made here.
+$(RESULTS)/6_final.odb.hash: $(RESULTS)/5_4_eco.odb.hash $(call stale,$(RESULTS)/6_final.odb,$(FINAL_HASH))
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	echo $(FINAL_HASH) > $@
 
 $(RESULTS)/6_final.gds.hash: $(RESULTS)/6_final.odb.hash $(call stale,$(RESULTS)/6_final.gds,$(FINAL_HASH))

@@ -1,7 +1,5 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then reroute
-# only the nets that the repair touched
-# Environment: ODB, OUT, SDC, SLOW_LIBERTY, FAST_LIBERTY, RCX_RULES, PLATFORM_DIR,
-# FLOW_SCRIPTS
+# Timing ECO on the routed database
+# Environment: ODB, OUT, SDC, SLOW_LIBERTY, FAST_LIBERTY, SLOW_SPEF, FAST_SPEF, REPORTS
 
 define_corners slow fast
 foreach liberty $::env(SLOW_LIBERTY) {
@@ -15,86 +13,140 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
-# Extracted parasitics at both corners
-set spef [file rootname $::env(OUT)]_pre_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# Parasitics
+# The SPEF of each corner gives the routed nets, and placement estimates are set up
+# first for the nets that the repair creates or changes. Without an estimate the
+# resizer works from the incremental global routes: on these SPEFs its setup repair
+# then crashed (RSZ-0074, or a segmentation fault in buffer removal), and it dropped
+# the detailed wires of the nets it changed, so they could not be counted below.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
 
-puts "Before the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+proc report_eco_timing {title} {
+    puts $title
+    foreach corner {slow fast} {
+        puts "$corner: setup [format %.3f [sta::worst_slack -corner $corner -max]],\
+            hold [format %.3f [sta::worst_slack -corner $corner -min]]"
+    }
+    puts "setup TNS [format %.2f [sta::total_negative_slack -max]],\
+        endpoints missing setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+    puts "pins over the slew limit [sta::max_slew_violation_count],\
+        over the capacitance limit [sta::max_capacitance_violation_count]"
+}
 
-# Cells before the repair
+report_eco_timing "Before the ECO"
+
+# Pins of every net before the repair
+# A net is routed again when any of its pins differs afterwards: a new or removed
+# connection, another master, or a cell that moved.
 remove_fillers
-set before [dict create]
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set pins_before [dict create]
+set masters_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 global_route -start_incremental
 
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05
+# Repair
+repair_design -verbose
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -verbose
+
+# The SRAM data inputs miss hold by up to 2.7 ns at the slow corner because the tree
+# reaches the macro clock pins late. That is for the tree to fix, so hold repair gets
+# a budget of 1% of the cells in buffers, and what it leaves is reported.
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -verbose
+
+report_eco_timing "After the repair, before routing"
 
 # Legalize the new and resized cells alone
-# Every untouched cell is locked, so that only what the repair changed can move.
-set touched {}
+# Every other placed cell is locked, so that only what the repair changed can move.
+set locked {}
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend touched $inst
+    if {![dict exists $masters_before $name]} {
+        incr added
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
+set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
-utl::report "ECO cells added or resized: [llength $touched]"
+check_placement -verbose
+global_connect
+utl::report "ECO cells added $added, resized $resized, removed $removed"
 
-# Nets of those cells lose their wires and are routed again
-set rerouted 0
-foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
+# Wires of changed nets
+set changed 0
+set destroyed 0
+set new_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+        continue
+    }
+    incr changed
+    if {![dict exists $pins_before $name]} {
+        incr new_nets
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-utl::report "ECO nets rerouted: $rerouted"
+utl::report "ECO nets changed $changed (new $new_nets), wires destroyed $destroyed"
+
 global_route -end_incremental
-detailed_route \
-    -output_drc [file rootname $::env(OUT)]_eco_drc.rpt -verbose 0
+
+# Detailed routing and antennas
+set drc_report $::env(REPORTS)/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas
+    detailed_route -output_drc $drc_report -verbose 1
+    incr round
+}
+
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+check_placement
 global_connect
 
-# Timing after the ECO, on parasitics extracted again
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file rootname $::env(OUT)].spef
-read_spef -corner slow [file rootname $::env(OUT)].spef
-read_spef -corner fast [file rootname $::env(OUT)].spef
-puts "After the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 write_db $::env(OUT)
