@@ -28,7 +28,8 @@ GLOBAL_PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl spares.tc
 	clock_tree.tcl scan_stitch.tcl)
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_finish.tcl clock_tree.tcl)
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/scripts/,global_route_prepare.tcl global_route_finish.tcl)
-ECO_SCRIPTS = $(addprefix flow/scripts/,eco_extract.tcl eco_timing.tcl eco_check.tcl global_route_prepare.tcl)
+ECO_SCRIPTS = $(addprefix flow/scripts/,eco_extract.tcl eco_report.tcl eco_timing.tcl eco_check.tcl eco_compare.tcl \
+	global_route_prepare.tcl)
 HANDOFF_SCRIPTS = $(addprefix flow/scripts/,handoff_block.tcl handoff_mode.tcl handoff_corner.tcl handoff_manifest.sh)
 
 # Stage hashes
@@ -107,26 +108,41 @@ $(RESULTS)/5_route.odb.hash: $(RESULTS)/5_3_fillcell.odb.hash $(call stale,$(RES
 	echo $(ROUTE_HASH) > $@
 
 # Timing ECO on the routed database
-# Repair on parasitics extracted from the routed wires, at both corners, and route
-# again what the repair changed. Extraction and the checks of the result run in
-# sessions of their own.
+# Repair on parasitics extracted from the routed wires at both corners, and route again
+# what the repair changed. Extraction, timing at each corner and the checks of the
+# result run in sessions of their own. The stage fails if the result has routing or
+# antenna violations, if a cell that the repair left alone has moved, or if any timing
+# figure in 5_4_eco_timing.rpt got worse.
+RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+ECO_ENV = SDC=constraints/flow.sdc FLOW_SCRIPTS=flow/scripts PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
+# $(1) database, $(2) SPEF prefix, $(3) log name
+eco_extract = ODB=$(1) SPEF_PREFIX=$(2) MAX_RC_RULES=$(RC_RULES).max.calibre MIN_RC_RULES=$(RC_RULES).min.calibre \
+	$(OPENROAD) flow/scripts/eco_extract.tcl > $(LOGS)/$(3).log 2>&1 || { tail -20 $(LOGS)/$(3).log; exit 1; }
+# $(1) database, $(2) SPEF prefix, $(3) before or after, $(4) corner, $(5) Liberty
+eco_report = $(ECO_ENV) ODB=$(1) SPEF=$(2)_$(4).spef CORNER=$(4) LIBERTY="$(5)" \
+	SUMMARY=$(REPORTS)/5_4_eco_$(3)_$(4).txt PATHS=$(REPORTS)/5_4_eco_$(3)_$(4).rpt \
+	$(OPENROAD) flow/scripts/eco_report.tcl > $(LOGS)/5_4_eco_$(3)_$(4).log 2>&1 \
+	|| { tail -20 $(LOGS)/5_4_eco_$(3)_$(4).log; exit 1; }
+
 $(RESULTS)/5_4_eco.odb.hash: $(RESULTS)/5_route.odb.hash $(call stale,$(RESULTS)/5_4_eco.odb,$(ECO_HASH))
-	ODB=$(RESULTS)/5_route.odb SPEF_PREFIX=$(RESULTS)/5_route \
-	MAX_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-	MIN_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre \
-	$(OPENROAD) flow/scripts/eco_extract.tcl > $(LOGS)/5_4_eco_extract.log 2>&1 \
-		|| { tail -20 $(LOGS)/5_4_eco_extract.log; exit 1; }
-	rm -f $(RESULTS)/5_4_eco.odb $(REPORTS)/5_4_eco_drc.rpt
-	ODB=$(RESULTS)/5_route.odb OUT=$(RESULTS)/5_4_eco.odb SDC=constraints/flow.sdc \
+	rm -f $(RESULTS)/5_4_eco.odb $(REPORTS)/5_4_eco_*
+	$(call eco_extract,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,5_4_eco_extract_before)
+	$(call eco_report,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,slow,$(SLOW_LIBERTY))
+	$(call eco_report,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,fast,$(FAST_LIBERTY))
+	$(ECO_ENV) ODB=$(RESULTS)/5_route.odb OUT=$(RESULTS)/5_4_eco.odb REPORTS=$(REPORTS) \
 	SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(FAST_LIBERTY)" \
 	SLOW_SPEF=$(RESULTS)/5_route_slow.spef FAST_SPEF=$(RESULTS)/5_route_fast.spef \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FLOW_SCRIPTS=flow/scripts REPORTS=$(REPORTS) \
 	$(OPENROAD) flow/scripts/eco_timing.tcl > $(LOGS)/5_4_eco.log 2>&1 \
 		|| { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
-	ODB=$(RESULTS)/5_4_eco.odb DRC_REPORT=$(REPORTS)/5_4_eco_drc.rpt \
-	ANTENNA_REPORT=$(REPORTS)/5_4_eco_antennas.log \
+	ODB=$(RESULTS)/5_4_eco.odb REFERENCE_ODB=$(RESULTS)/5_route.odb \
+	DRC_REPORT=$(REPORTS)/5_4_eco_drc.rpt ANTENNA_REPORT=$(REPORTS)/5_4_eco_antennas.log \
 	$(OPENROAD) flow/scripts/eco_check.tcl > $(LOGS)/5_4_eco_check.log 2>&1 \
 		|| { tail -20 $(LOGS)/5_4_eco_check.log; exit 1; }
+	$(call eco_extract,$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_4_eco,5_4_eco_extract_after)
+	$(call eco_report,$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_4_eco,after,slow,$(SLOW_LIBERTY))
+	$(call eco_report,$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_4_eco,after,fast,$(FAST_LIBERTY))
+	tclsh flow/scripts/eco_compare.tcl $(REPORTS)/5_4_eco_timing.rpt \
+		$(addprefix $(REPORTS)/5_4_eco_,before_slow.txt after_slow.txt before_fast.txt after_fast.txt)
 	echo $(ECO_HASH) > $@
 
 # The finishing steps read the ECO's database in place of 5_route.odb. The platform

@@ -1,5 +1,5 @@
 # Checks on the ECO's routed database
-# Environment: ODB, DRC_REPORT, ANTENNA_REPORT
+# Environment: ODB, REFERENCE_ODB, DRC_REPORT, ANTENNA_REPORT
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -36,6 +36,11 @@ if {$unrouted} {
     lappend failures "$unrouted signal nets without wires"
 }
 
+# Legal placement
+if {[catch {check_placement -verbose} message]} {
+    lappend failures "placement: $message"
+}
+
 # Fillers and supplies
 set fillers 0
 set unpowered 0
@@ -57,8 +62,48 @@ if {$unpowered} {
     lappend failures "$unpowered cells with a supply pin unconnected"
 }
 
+# Cells against the routed database
+# Only cells that the ECO added or resized may stand elsewhere. Fillers are placed anew.
+set reference [odb::dbDatabase_create]
+odb::read_db $reference $::env(REFERENCE_ODB)
+set reference_block [[$reference getChip] getBlock]
+set kept 0
+set moved {}
+set resized 0
+set removed 0
+foreach old [$reference_block getInsts] {
+    if {[string match sky130_fd_sc_hd__fill_* [[$old getMaster] getName]]} {
+        continue
+    }
+    set new [$block findInst [$old getName]]
+    if {$new eq "NULL"} {
+        incr removed
+    } elseif {[[$new getMaster] getName] ne [[$old getMaster] getName]} {
+        incr resized
+    } elseif {[$new getLocation] ne [$old getLocation] || [$new getOrient] ne [$old getOrient]} {
+        lappend moved [$old getName]
+    } else {
+        incr kept
+    }
+}
+set added 0
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]] &&
+        [$reference_block findInst [$inst getName]] eq "NULL"} {
+        incr added
+    }
+}
+foreach name [lrange $moved 0 19] {
+    utl::warn FLW 3 "unchanged cell $name moved"
+}
+if {[llength $moved]} {
+    lappend failures "[llength $moved] unchanged cells moved"
+}
+
 utl::report "ECO check: $drc_count routing violations, $antenna_count antenna nets,\
     $unrouted unrouted nets, $fillers fillers, $unpowered cells without supply"
+utl::report "ECO cells: $added added, $resized resized, $removed removed,\
+    [llength $moved] unchanged cells moved, $kept in place"
 if {[llength $failures]} {
     utl::error FLW 2 "ECO check failed: [join $failures {, }]"
 }

@@ -1,5 +1,6 @@
 # Timing ECO on the routed database
-# Environment: ODB, OUT, SDC, SLOW_LIBERTY, FAST_LIBERTY, SLOW_SPEF, FAST_SPEF, REPORTS
+# Environment: ODB, OUT, SDC, SLOW_LIBERTY, FAST_LIBERTY, SLOW_SPEF, FAST_SPEF, PLATFORM_DIR,
+# FLOW_SCRIPTS, REPORTS
 
 define_corners slow fast
 foreach liberty $::env(SLOW_LIBERTY) {
@@ -16,35 +17,23 @@ read_sdc $::env(SDC)
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 # Parasitics
-# The SPEF of each corner gives the routed nets, and placement estimates are set up
-# first for the nets that the repair creates or changes. Without an estimate the
-# resizer works from the incremental global routes: on these SPEFs its setup repair
-# then crashed (RSZ-0074, or a segmentation fault in buffer removal), and it dropped
-# the detailed wires of the nets it changed, so they could not be counted below.
+# The repair estimates the nets it changes from global routes, and keeps those routes
+# up to date itself. A fresh session has no routes but what it rebuilds from the old
+# guides, and on those the repair stopped on nets whose route missed a pin (RSZ-0074),
+# so every net is routed globally first, as the flow did. The SPEF of each corner then
+# replaces the estimates of the nets that the repair leaves alone.
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
+global_route
+estimate_parasitics -global_routing
 read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
 
-proc report_eco_timing {title} {
-    puts $title
-    foreach corner {slow fast} {
-        puts "$corner: setup [format %.3f [sta::worst_slack -corner $corner -max]],\
-            hold [format %.3f [sta::worst_slack -corner $corner -min]]"
-    }
-    puts "setup TNS [format %.2f [sta::total_negative_slack -max]],\
-        endpoints missing setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
-    puts "pins over the slew limit [sta::max_slew_violation_count],\
-        over the capacitance limit [sta::max_capacitance_violation_count]"
-}
-
-report_eco_timing "Before the ECO"
+remove_fillers
 
 # Pins of every net before the repair
 # A net is routed again when any of its pins differs afterwards: a new or removed
 # connection, another master, or a cell that moved.
-remove_fillers
-
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -69,10 +58,6 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
-set_routing_layers -signal met1-met4 -clock met3-met4
-global_route -start_incremental
-
 # Repair
 repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -verbose
@@ -82,7 +67,15 @@ repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -verbose
 # a budget of 1% of the cells in buffers, and what it leaves is reported.
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -verbose
 
-report_eco_timing "After the repair, before routing"
+# On estimates for the changed nets; the Makefile times the result again once extracted
+foreach corner {slow fast} {
+    utl::report [format "After the repair at %s: setup %.3f ns, hold %.3f ns" $corner \
+        [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+utl::report "Pins over the slew limit [sta::max_slew_violation_count],\
+    over the capacitance limit [sta::max_capacitance_violation_count]"
+
+global_route -start_incremental
 
 # Legalize the new and resized cells alone
 # Every other placed cell is locked, so that only what the repair changed can move.
@@ -110,6 +103,9 @@ global_connect
 utl::report "ECO cells added $added, resized $resized, removed $removed"
 
 # Wires of changed nets
+# The resizer drops the wires of most nets it changes, and the rest are destroyed here.
+# One pin of each changed net is connected again so that the incremental global route
+# takes the net up, whether or not legalization moved its cells.
 set changed 0
 set destroyed 0
 set new_nets 0
@@ -129,6 +125,11 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
     }
 }
 utl::report "ECO nets changed $changed (new $new_nets), wires destroyed $destroyed"
