@@ -82,12 +82,16 @@ global_route -start_incremental
 set locked {}
 set added 0
 set resized 0
+set spares_resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters_before $name]} {
         incr added
     } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
         incr resized
+        if {[string match spare_* $name]} {
+            incr spares_resized
+        }
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -100,12 +104,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
-utl::report "ECO cells added $added, resized $resized, removed $removed"
+utl::report "ECO cells added $added, resized $resized (spares $spares_resized), removed $removed"
 
 # Wires of changed nets
 # The resizer drops the wires of most nets it changes, and the rest are destroyed here.
 # One pin of each changed net is connected again so that the incremental global route
-# takes the net up, whether or not legalization moved its cells.
+# takes the net up, whether or not legalization moved its cells. The spares' tie nets
+# are dont_touch, so that mark is lifted for the moment.
+set changed_nets {}
 set changed 0
 set destroyed 0
 set new_nets 0
@@ -128,13 +134,29 @@ foreach net [$block getNets] {
     }
     set iterm [lindex [$net getITerms] 0]
     if {$iterm ne ""} {
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
+        $net setDoNotTouch $held
     }
+    lappend changed_nets $net
 }
 utl::report "ECO nets changed $changed (new $new_nets), wires destroyed $destroyed"
 
 global_route -end_incremental
+
+# The detailed router needs a guide for every net it routes.
+set unguided 0
+foreach net $changed_nets {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && [llength [$net getGuides]] == 0} {
+        incr unguided
+    }
+}
+if {$unguided} {
+    utl::error FLW 10 "$unguided changed nets have no global route"
+}
 
 # Detailed routing and antennas
 set drc_report $::env(REPORTS)/5_4_eco_drc.rpt
