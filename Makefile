@@ -115,20 +115,27 @@ $(RESULTS)/5_route.odb.hash: $(RESULTS)/5_3_fillcell.odb.hash $(call stale,$(RES
 # figure in 5_4_eco_timing.rpt got worse.
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 ECO_ENV = SDC=constraints/flow.sdc FLOW_SCRIPTS=flow/scripts PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
-# $(1) database, $(2) SPEF prefix, $(3) log name
-eco_extract = ODB=$(1) SPEF_PREFIX=$(2) MAX_RC_RULES=$(RC_RULES).max.calibre MIN_RC_RULES=$(RC_RULES).min.calibre \
-	$(OPENROAD) flow/scripts/eco_extract.tcl > $(LOGS)/$(3).log 2>&1 || { tail -20 $(LOGS)/$(3).log; exit 1; }
+
+# Extraction and timing run for both corners at once, four threads each.
+ECO_SIDE = openroad -no_init -no_splash -threads 4 -exit
+# $(1) and $(2) commands, run side by side; fails if either fails
+eco_both = ($(1)) & first=$$!; ($(2)); second=$$?; wait $$first && test $$second -eq 0
+# $(1) database, $(2) SPEF prefix, $(3) before or after, $(4) corner, $(5) max or min
+eco_extract = ODB=$(1) RC_RULES=$(RC_RULES).$(5).calibre SPEF=$(2)_$(4).spef \
+	$(ECO_SIDE) flow/scripts/eco_extract.tcl > $(LOGS)/5_4_eco_extract_$(3)_$(4).log 2>&1 \
+	|| { tail -20 $(LOGS)/5_4_eco_extract_$(3)_$(4).log; exit 1; }
 # $(1) database, $(2) SPEF prefix, $(3) before or after, $(4) corner, $(5) Liberty
 eco_report = $(ECO_ENV) ODB=$(1) SPEF=$(2)_$(4).spef CORNER=$(4) LIBERTY="$(5)" \
 	SUMMARY=$(REPORTS)/5_4_eco_$(3)_$(4).txt PATHS=$(REPORTS)/5_4_eco_$(3)_$(4).rpt \
-	$(OPENROAD) flow/scripts/eco_report.tcl > $(LOGS)/5_4_eco_$(3)_$(4).log 2>&1 \
+	$(ECO_SIDE) flow/scripts/eco_report.tcl > $(LOGS)/5_4_eco_$(3)_$(4).log 2>&1 \
 	|| { tail -20 $(LOGS)/5_4_eco_$(3)_$(4).log; exit 1; }
 
 $(RESULTS)/5_4_eco.odb.hash: $(RESULTS)/5_route.odb.hash $(call stale,$(RESULTS)/5_4_eco.odb,$(ECO_HASH))
 	rm -f $(RESULTS)/5_4_eco.odb $(REPORTS)/5_4_eco_*
-	$(call eco_extract,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,5_4_eco_extract_before)
-	$(call eco_report,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,slow,$(SLOW_LIBERTY))
-	$(call eco_report,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,fast,$(FAST_LIBERTY))
+	$(call eco_both,$(call eco_extract,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,slow,max),\
+		$(call eco_extract,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,fast,min))
+	$(call eco_both,$(call eco_report,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,slow,$(SLOW_LIBERTY)),\
+		$(call eco_report,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,fast,$(FAST_LIBERTY)))
 	$(ECO_ENV) ODB=$(RESULTS)/5_route.odb OUT=$(RESULTS)/5_4_eco.odb REPORTS=$(REPORTS) \
 	SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(FAST_LIBERTY)" \
 	SLOW_SPEF=$(RESULTS)/5_route_slow.spef FAST_SPEF=$(RESULTS)/5_route_fast.spef \
@@ -138,9 +145,10 @@ $(RESULTS)/5_4_eco.odb.hash: $(RESULTS)/5_route.odb.hash $(call stale,$(RESULTS)
 	DRC_REPORT=$(REPORTS)/5_4_eco_drc.rpt ANTENNA_REPORT=$(REPORTS)/5_4_eco_antennas.log \
 	$(OPENROAD) flow/scripts/eco_check.tcl > $(LOGS)/5_4_eco_check.log 2>&1 \
 		|| { tail -20 $(LOGS)/5_4_eco_check.log; exit 1; }
-	$(call eco_extract,$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_4_eco,5_4_eco_extract_after)
-	$(call eco_report,$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_4_eco,after,slow,$(SLOW_LIBERTY))
-	$(call eco_report,$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_4_eco,after,fast,$(FAST_LIBERTY))
+	$(call eco_both,$(call eco_extract,$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_4_eco,after,slow,max),\
+		$(call eco_extract,$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_4_eco,after,fast,min))
+	$(call eco_both,$(call eco_report,$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_4_eco,after,slow,$(SLOW_LIBERTY)),\
+		$(call eco_report,$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_4_eco,after,fast,$(FAST_LIBERTY)))
 	tclsh flow/scripts/eco_compare.tcl $(REPORTS)/5_4_eco_timing.rpt \
 		$(addprefix $(REPORTS)/5_4_eco_,before_slow.txt after_slow.txt before_fast.txt after_fast.txt)
 	echo $(ECO_HASH) > $@
