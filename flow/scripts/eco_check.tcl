@@ -93,6 +93,47 @@ foreach inst [$block getInsts] {
         incr added
     }
 }
+# Tie cells' neighbours
+# A tie cell needs a free site on each side (npc.2). The routed database may already
+# break that, so only a neighbour that the routed database did not have counts.
+proc tie_neighbours {block} {
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+    }
+    set pairs {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach other [dict get $rows [$box yMin]] {
+            lassign $other x0 x1 name
+            if {$name ne [$inst getName] && $x1 > [$box xMin] - $site && $x0 < [$box xMax] + $site} {
+                lappend pairs "[$inst getName] $name"
+            }
+        }
+    }
+    return $pairs
+}
+set old_pairs [tie_neighbours $reference_block]
+set new_pairs {}
+foreach pair [tie_neighbours $block] {
+    if {$pair ni $old_pairs} {
+        lappend new_pairs $pair
+    }
+}
+foreach pair [lrange $new_pairs 0 19] {
+    utl::warn FLW 4 "tie cell [lindex $pair 0] has a new neighbour [lindex $pair 1]"
+}
+if {[llength $new_pairs]} {
+    lappend failures "[llength $new_pairs] new neighbours beside tie cells"
+}
+
 foreach name [lrange $moved 0 19] {
     utl::warn FLW 3 "unchanged cell $name moved"
 }
@@ -104,6 +145,8 @@ utl::report "ECO check: $drc_count routing violations, $antenna_count antenna ne
     $unrouted unrouted nets, $fillers fillers, $unpowered cells without supply"
 utl::report "ECO cells: $added added, $resized resized, $removed removed,\
     [llength $moved] unchanged cells moved, $kept in place"
+utl::report "Tie cells with a neighbour closer than a site: [llength $old_pairs] pairs before,\
+    [llength $new_pairs] new"
 if {[llength $failures]} {
     utl::error FLW 2 "ECO check failed: [join $failures {, }]"
 }
