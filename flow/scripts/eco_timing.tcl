@@ -166,12 +166,33 @@ if {$unguided} {
 }
 
 # Detailed routing and antennas
+# The router can stop with DRT-1231 on a pin without an access point, on a net that the
+# ECO did not touch (u_res_out/drop_count[5]'s RESET_B in run R41). The wire of that
+# pin's net is destroyed and the route run again, up to ten times.
+proc route_details {drc_report} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
+            return
+        }
+        if {$attempt > 10 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+            error $message
+        }
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            error $message
+        }
+        utl::warn FLW 11 "no access point on $pin_name, net [[$iterm getNet] getName] routed again"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+}
+
 set drc_report $::env(REPORTS)/5_4_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+route_details $drc_report
 set round 0
 while {[check_antennas] && $round < 3} {
     repair_antennas
-    detailed_route -output_drc $drc_report -verbose 1
+    route_details $drc_report
     incr round
 }
 
