@@ -6,9 +6,12 @@ foreach liberty $::env(LIBERTY) {
     read_liberty $liberty
 }
 read_db $::env(ODB)
+read_spef $::env(SPEF)
+
+# The port budgets are taken from the mean clock arrival at the registers when the SDC
+# is read, so the wires must be known by then.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
 
 set figures [list corner $::env(CORNER) \
     setup_slack [format %.3f [sta::worst_slack -max]] \

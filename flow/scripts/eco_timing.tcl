@@ -11,9 +11,6 @@ foreach liberty $::env(FAST_LIBERTY) {
 }
 read_db $::env(ODB)
 set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 # Parasitics
@@ -28,6 +25,11 @@ global_route
 estimate_parasitics -global_routing
 read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
+
+# The port budgets follow the mean clock arrival at the registers, so the SDC is read
+# once the wires are known.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 
 remove_fillers
 
@@ -62,9 +64,9 @@ foreach inst [$block getInsts] {
 repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -verbose
 
-# The SRAM data inputs miss hold by up to 2.7 ns at the slow corner because the tree
-# reaches the macro clock pins late. That is for the tree to fix, so hold repair gets
-# a budget of 1% of the cells in buffers, and what it leaves is reported.
+# Hold repair gets a budget of 1% of the cells in buffers. A miss that comes from the
+# tree (2.7 ns into the SRAM data inputs in run R39) is for the tree to fix, so it is
+# reported rather than padded with hundreds of buffers.
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -verbose
 
 # On estimates for the changed nets; the Makefile times the result again once extracted
