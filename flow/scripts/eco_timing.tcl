@@ -1,7 +1,6 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then reroute
-# only the nets that the repair touched
-# Environment: ODB, OUT, SDC, SLOW_LIBERTY, FAST_LIBERTY, RCX_RULES, PLATFORM_DIR,
-# FLOW_SCRIPTS
+# Timing ECO on the routed database
+# Environment: ODB, OUT, SDC, SLOW_LIBERTY, FAST_LIBERTY, SLOW_SPEF, FAST_SPEF, PLATFORM_DIR,
+# FLOW_SCRIPTS, REPORTS
 
 define_corners slow fast
 foreach liberty $::env(SLOW_LIBERTY) {
@@ -12,89 +11,196 @@ foreach liberty $::env(FAST_LIBERTY) {
 }
 read_db $::env(ODB)
 set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
-# Extracted parasitics at both corners
-set spef [file rootname $::env(OUT)]_pre_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# Parasitics
+# The repair estimates the nets it changes from global routes, and keeps those routes
+# up to date itself. A fresh session has no routes but what it rebuilds from the old
+# guides, and on those the repair stopped on nets whose route missed a pin (RSZ-0074),
+# so every net is routed globally first, as the flow did. The SPEF of each corner then
+# replaces the estimates of the nets that the repair leaves alone.
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
+global_route
+estimate_parasitics -global_routing
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
 
-puts "Before the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# The port budgets follow the mean clock arrival at the registers, so the SDC is read
+# once the wires are known.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 
-# Cells before the repair
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+
+# Pins of every net before the repair
+# A net is routed again when any of its pins differs afterwards: a new or removed
+# connection, another master, or a cell that moved.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
 }
 
-source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
-set_routing_layers -signal met1-met4 -clock met3-met4
+set pins_before [dict create]
+set masters_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair
+repair_design -verbose
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -verbose
+
+# Hold repair gets a budget of 1% of the cells in buffers. A miss that comes from the
+# tree (2.7 ns into the SRAM data inputs in run R39) is for the tree to fix, so it is
+# reported rather than padded with hundreds of buffers.
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -verbose
+
+# On estimates for the changed nets; the Makefile times the result again once extracted
+foreach corner {slow fast} {
+    utl::report [format "After the repair at %s: setup %.3f ns, hold %.3f ns" $corner \
+        [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+utl::report "Pins over the slew limit [sta::max_slew_violation_count],\
+    over the capacitance limit [sta::max_capacitance_violation_count]"
+
 global_route -start_incremental
 
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05
-
 # Legalize the new and resized cells alone
-# Every untouched cell is locked, so that only what the repair changed can move.
-set touched {}
+# Every other placed cell is locked, so that only what the repair changed can move.
+set locked {}
+set added 0
+set resized 0
+set spares_resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
+    if {![dict exists $masters_before $name]} {
+        incr added
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        incr resized
+        if {[string match spare_* $name]} {
+            incr spares_resized
         }
-    } else {
-        lappend touched $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
+set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
-utl::report "ECO cells added or resized: [llength $touched]"
 
-# Nets of those cells lose their wires and are routed again
-set rerouted 0
-foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
+# The flow's antenna repair after detailed routing puts diodes right beside tie cells,
+# so a routed database already fails the padding check (u_rx/macro_184 in run R41).
+# Legality is checked here without the padding, and eco_check.tcl holds the ECO to the
+# tie cells' neighbours of the routed database.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_connect
+utl::report "ECO cells added $added, resized $resized (spares $spares_resized), removed $removed"
+
+# Wires of changed nets
+# The resizer drops the wires of most nets it changes, and the rest are destroyed here.
+# One pin of each changed net is connected again so that the incremental global route
+# takes the net up, whether or not legalization moved its cells. The spares' tie nets
+# are dont_touch, so that mark is lifted for the moment.
+set changed_nets {}
+set changed 0
+set destroyed 0
+set new_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+        continue
+    }
+    incr changed
+    if {![dict exists $pins_before $name]} {
+        incr new_nets
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $net setDoNotTouch $held
+    }
+    lappend changed_nets $net
+}
+utl::report "ECO nets changed $changed (new $new_nets), wires destroyed $destroyed"
+
+global_route -end_incremental
+
+# The detailed router needs a guide for every net it routes.
+set unguided 0
+foreach net $changed_nets {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && [llength [$net getGuides]] == 0} {
+        incr unguided
     }
 }
-utl::report "ECO nets rerouted: $rerouted"
-global_route -end_incremental
-detailed_route \
-    -output_drc [file rootname $::env(OUT)]_eco_drc.rpt -verbose 0
+if {$unguided} {
+    utl::error FLW 10 "$unguided changed nets have no global route"
+}
+
+# Detailed routing and antennas
+# The router can stop with DRT-1231 on a pin without an access point, on a net that the
+# ECO did not touch (u_res_out/drop_count[5]'s RESET_B in run R41). The wire of that
+# pin's net is destroyed and the route run again, up to ten times.
+proc route_details {drc_report} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
+            return
+        }
+        if {$attempt > 10 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+            error $message
+        }
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+            error $message
+        }
+        utl::warn FLW 11 "no access point on $pin_name, net [[$iterm getNet] getName] routed again"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+}
+
+set drc_report $::env(REPORTS)/5_4_eco_drc.rpt
+route_details $drc_report
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas
+    route_details $drc_report
+    incr round
+}
+
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement
 global_connect
 
-# Timing after the ECO, on parasitics extracted again
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file rootname $::env(OUT)].spef
-read_spef -corner slow [file rootname $::env(OUT)].spef
-read_spef -corner fast [file rootname $::env(OUT)].spef
-puts "After the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 write_db $::env(OUT)
