@@ -102,8 +102,9 @@ block).
        east spec_lo, rx, spec_hi), with a density table per region, at most 51%
        before taps.
      - Placement run with the density of each region, and global route without
-       overflow (the first full pass). Run R21 holds every region under 51% (38.1%,
-       47.0%, 41.8%); its global route still overflows (runs/congestion.rst).
+       overflow. Run R42 holds the regions at 28.1%, 36.7% and 30.7% (``make
+       density``) and routes globally with no overflow, at the 30% outline
+       (runs/closure.rst).
    * - 10
      - Change one drawing spares from squares up to 300 um away costs about 2.5 ns
        at ss (a nor2_1 into 65 fF rises in 1.54 ns) against a reserve of 1.5 ns, and
@@ -128,15 +129,17 @@ block).
      - At least 97% of flops gated, handshake and configuration logic behind gates
        that wake on tvalid, SRAM clock branches gated by macro group.
      - Idle-window power against the workload (bench run ``workload`` gives the
-       windows), first at the placed netlist.
+       windows): 3.3% of full load on run R42's placed netlist (``make
+       idle-power``).
    * - 13
      - From a west-edge root to the far east sinks: input 0.4, root gate 0.6, trunk
        1.6, fine gate 0.6, leaf 0.43 ns, about 3.6 to 3.8 ns against 3.5.
      - moderate
      - Latency budget per branch; fine gates drive their flops directly; one gate
        level on branches over about 1,500 um; trunk repeated on met3 and met4.
-     - Clock tree run with insertion delay and skew (the first full pass). Run R21
-       misses on clk_core: 3.93 ns and 1.71 ns (``make clock-tree``).
+     - Clock tree run with insertion delay and skew (``make clock-tree``). Run R42
+       meets the skew and misses the insertion delay on clk_core: 4.53 ns and
+       0.65 ns (the tree reworked in probes CT1 to CT3, runs/closure.rst).
 
 Second review
 -------------

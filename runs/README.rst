@@ -253,10 +253,29 @@ routing, which run R39 is the first to finish.
      - 0 (39.86%)
      - 
      - 45,729 cells at synthesis
+   * - R41
+     - 5a7e853 (frozen RTL 7d4c4aa), tree of 5015b6c
+     - detailed route; the ECO's first database
+     - -0.520 after repair at global route; -1.219 on the ECO's extraction
+     - -6.4 (extracted)
+     - -0.731 (slow), -0.285 (fast), extracted
+     - 0 (37.91%)
+     - 0, 0 antenna nets
+     - 45,805 cells at synthesis
+   * - R42
+     - 11f824e: R41's placement, the tree of CT2
+     - GDS, whole sign-off run (``make signoff``)
+     - -0.864 (sign-off, 14 endpoints)
+     - 
+     - met in the functional mode; -0.886 in shift (reset synchronizers)
+     - 0 (37.41%)
+     - 0 (detailed router and sign-off DRC)
+     - 580,292 (taps and buffers in)
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
-``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
+``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. C1, R40 to R42
+and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack
 of any clock at the fast corner, from an OpenSTA session on the placed database with

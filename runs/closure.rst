@@ -198,3 +198,111 @@ through a repair buffer driving 650 um round bank1, so CT2 (0e9f6fe) was merged 
 CT3 was left for a later run. The latest sinks are now the east regions of the
 ``busy`` branch, whose gate drives six trunks and whose spare flops are scattered, so
 the 3.5 ns target needs another level removed on the far regions.
+
+R41: the frozen RTL
+-------------------
+
+R41 builds the frozen RTL (7d4c4aa) with the top-up fix (5a7e853) and R40's tree
+scripts from an empty folder: 45,805 standard cells and the nine macros at synthesis.
+Global routing converged with no overflow (37.91%), repair at global routing left
+setup at -0.520 ns (``u_cg_res_out/gate_cell/GATE``) and met hold, and detailed
+routing ended with no violations and no antenna nets after 1 h 22 min. R41 served as
+the first database of the timing ECO. The ECO's own extraction read, before its
+repair::
+
+    slow  setup -1.219 ns (30 endpoints), hold -0.731 ns (8), 2,611 slew and 152 capacitance violations
+    fast  hold -0.285 ns (32 endpoints)
+
+R42: the reworked tree on R41's placement
+-----------------------------------------
+
+R42 is main at 11f824e, the tree of probe CT2 built on R41's placement (the placement
+stages were copied, and their hashes matched). The tree stage's check read clk_core at
+3.88 to 4.53 ns (skew 0.65 ns) and clk_demod at 1.99 to 2.19 ns (0.20 ns). Global
+routing had no overflow (37.41%, 4.15 m), repair at global routing left -0.124 ns of
+setup and met hold, and detailed routing ended clean. ``make signoff`` then ran the
+finishing steps, the whole sign-off run and the project's checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item at ss, functional mode
+     - R39
+     - R42
+   * - setup
+     - -4.184 ns, 101 endpoints
+     - -0.864 ns, 14 endpoints (``eqs_y_word[13]`` to ``u_eq_slicer/re_re_high[21]``)
+   * - hold (ss, tt and ff)
+     - -2.657 ns at ss, -0.964 ns at ff
+     - met
+   * - port-register skew
+     - 2.77 ns, 21 of 139 registers over 0.5 ns
+     - met
+   * - slew and capacitance
+     - 1,808 and 152 pins over
+     - 2,346 and 147 pins over
+   * - routed wire length
+     - 3.41 m
+     - 3.33 m
+
+The whole run gave ``SIGNOFF FAIL`` with 23 checks passed. ``record`` failed because
+the figures moved from R39's record. Open remain the slack (setup above, and in shift
+mode hold and removal at the reset synchronizers, -0.886 and -0.599 ns at ss), the
+clocks (the clock pins of six reset synchronizer flops reach 367 ps of slew at tt,
+against 150 ps; they hang on the tree builder's tree for the ungated registers), the
+electrical limits, the SDC's scan port budgets and the mutants (25 of 30, the same
+five survivors). The shift-mode misses come from the raw resets, which scan mode hands
+to the flops: their input delay is counted from the mean clock arrival, and these
+flops see the clock later than the mean. Of the project's checks, the clock tree
+(4.53 ns of insertion delay against 3.5 ns) and the spares (square 7,10 without a
+scan flop after placement, and squares 6,10 and 7,10 short of five types in the final
+database, where repair and the tree added logic) fail. The layout is
+``routed_r42.png``.
+
+R42E: the timing ECO on R42
+---------------------------
+
+R42E is R42's routed database taken through the timing ECO of cfadc80 (``make eco``,
+flow/scripts/eco_timing.tcl) and then the finishing steps, the whole sign-off run and
+the project's checks (``make signoff``). The ECO extracts both corners from the routed
+wires (OpenRCX, max and min rules), repairs slew, capacitance, setup and then hold on
+those parasitics, legalizes only the new and resized cells, routes again what changed
+and repeats antenna repair until it is clean. It added 146 cells and resized 117,
+moved no other cell, and took 35 minutes at 8 threads. Its own extraction read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - before the ECO
+     - after the ECO
+   * - slow, setup
+     - -0.861 ns, 13 endpoints
+     - -0.052 ns, 3 endpoints
+   * - slow, hold
+     - +0.166 ns
+     - +0.166 ns
+   * - fast, hold
+     - +0.012 ns
+     - +0.050 ns
+   * - slow, slew and capacitance violations
+     - 2,354 and 147
+     - 51 and 3
+
+The whole sign-off run on R42E confirms it::
+
+    setup/func/ss_100C_1v60: -0.054879 ns (at least 0), u_eq_slicer/im_im_high[0]$_DFFE_PP_/Q
+        to u_eq_slicer/grid_re[8]$_DFFE_PP_/D; 4 of 16511 endpoints miss, by 0.1013 ns in all
+    slew/func/ss_100C_1v60: 45 pins over; worst ANTENNA_1686/DIODE 1.905 ns (at most 1.5)
+    capacitance/func/ss_100C_1v60: 3 pins over; worst u_fft_butterfly/_08209_/X 373.1 fF
+
+Hold is met in the functional mode at every corner, and the port-register skew is
+met. @@R42E_VERDICT@@
+
+What remains is small and has known causes: four slicer endpoints 55 ps short, slew
+at antenna diodes that the ECO's last antenna rounds added after its repair, the raw
+resets in shift mode, the clock-pin slew of six reset synchronizer flops, and the
+clock tree's insertion delay. The next ECO round should repair once more after its
+antenna rounds. The shift-mode reset paths need a constraint change (the reset ports'
+minimum input delay in shift mode, with its reason), which changes the synthesis hash
+and so needs a full run.
