@@ -222,6 +222,8 @@ signoff: $(RESULTS)/6_final.gds.hash
 		else echo "own-checks: FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
 	@if $(MAKE) --no-print-directory check-floorplan-final; then echo "check-floorplan (final): PASS"; \
 		else echo "check-floorplan (final): FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
+	@if $(MAKE) --no-print-directory handoff-check; then echo "handoff-check: PASS"; \
+		else echo "handoff-check: FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
 	@echo "== Verdicts"
 	@cat $(BUILD)/signoff/verdicts.txt
 	@grep -q '^signoff: SIGNOFF PASS$$' $(BUILD)/signoff/verdicts.txt

@@ -10,8 +10,9 @@ database of the layout flow (``6_final.odb`` and ``6_final.gds``) into
 again only when the final stage's hash or the hand-off scripts change, like every other
 stage of the flow.
 
-The views described here were written from run R39, which is not signed off (see
-Known limits below).
+The figures on this page were read from the views of run R39. The views of run R42E,
+the best routed database so far and not signed off either, pass the same 21 checks of
+``make handoff-check``, and their delays have not been read into this page yet.
 
 Views
 -----

@@ -99,6 +99,6 @@ at the slow, typical and fast corners, and the SDC of each mode) into
 ``build/handoff`` from the final database, each timing view in an OpenROAD session
 with one corner loaded, and ``make handoff-check`` checks them against each other.
 The Hand-off views page lists the files, what each SDC assumes and the known limits.
-The views of run R39 pass those checks, but run R39 itself is not signed off. The SRAM
+The views of runs R39 and R42E pass those checks, but neither run is signed off. The SRAM
 macros' Liberty is a typical view only, so timing figures that rest on it are
 estimates, and the SDC holds them with a 10% derate.

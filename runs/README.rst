@@ -271,6 +271,15 @@ routing, which run R39 is the first to finish.
      - 0 (37.41%)
      - 0 (detailed router and sign-off DRC)
      - 580,292 (taps and buffers in)
+   * - R42E
+     - cfadc80: R42 with the timing ECO
+     - GDS, whole sign-off run (``make signoff``, then ``--record``)
+     - -0.055 (sign-off, 4 endpoints)
+     - -0.101
+     - met in the functional mode (+0.050 at ff); -0.889 in shift (reset synchronizers)
+     - 0
+     - 0 (sign-off DRC), 0 antenna nets
+     - 582,844 (taps and buffers in)
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
@@ -282,5 +291,5 @@ of any clock at the fast corner, from an OpenSTA session on the placed database 
 ideal clocks.
 
 ``signoff.csv`` is written by ``signoff run signoff/ouray_mer.toml --record`` (generated,
-do not edit); its figures are from the whole run on R39 with the configuration of
-ecea7ef.
+do not edit); its figures are from the whole run on R42E with the configuration of
+cfadc80.

@@ -297,7 +297,13 @@ The whole sign-off run on R42E confirms it::
     capacitance/func/ss_100C_1v60: 3 pins over; worst u_fft_butterfly/_08209_/X 373.1 fF
 
 Hold is met in the functional mode at every corner, and the port-register skew is
-met. @@R42E_VERDICT@@
+met. The run gave ``SIGNOFF FAIL`` with 23 checks passed, and ``record`` failed only
+because the figures had moved from R39's. A second whole run with ``--record`` on the
+same database renewed ``runs/signoff.csv`` and ended ``SIGNOFF OPEN``: everything
+that failed is on the pending list. DRC, LVS, antennas, static IR drop (0.85%) and
+gate-level simulation pass. Of the project's checks, six of eight pass, with the
+clock tree's insertion delay and the spares as in R42, and ``make handoff-check``
+passes 21 of 21 on R42E's views.
 
 What remains is small and has known causes: four slicer endpoints 55 ps short, slew
 at antenna diodes that the ECO's last antenna rounds added after its repair, the raw

@@ -61,12 +61,29 @@ for {set index 0} {$index < $sets} {incr index} {
 }
 
 # Square clusters, each at the centre of its square's logic
+# A cluster's rows grow upward from its point and spread 10 um to each side, so the
+# point is held far enough inside the square for every spare to land in it. Without
+# that, clusters in the north strip put their scan flops in the square above.
+set cluster_width 0
+foreach cell $cluster_cells {
+    incr cluster_width [[spare_master $cell] getWidth]
+}
+set cluster_rows [expr {int(ceil($cluster_width / (20.0 * $dbu))) + 1}]
+set cluster_height [expr {$cluster_rows * round(2.72 * $dbu)}]
+set half_width [expr {round(10.0 * $dbu)}]
+set margin [expr {round(3.0 * $dbu)}]
 set spare_area 0.0
 foreach key $squares {
     lassign $key column row
     set count [dict get $square_cells $key]
     set x [expr {[dict get $square_x $key] / $count}]
     set y [expr {[dict get $square_y $key] / $count}]
+    set left [expr {[$core xMin] + $column * $step}]
+    set bottom [expr {[$core yMin] + $row * $step}]
+    set right [expr {min($left + $step, [$core xMax])}]
+    set top [expr {min($bottom + $step, [$core yMax])}]
+    set x [expr {max($left + $half_width + $margin, min($x, $right - $half_width - $margin))}]
+    set y [expr {max($bottom + $margin, min($y, $top - $cluster_height - $margin))}]
     set area [area_of [add_cluster spare_${column}_$row $cluster_cells $x $y $busy_clock]]
     set spare_area [expr {$spare_area + $area}]
 }

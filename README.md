@@ -7,102 +7,115 @@ pilots), rebuilds the ideal symbol, splits the error into a smoothed phase-noise
 and an additive residue, and accumulates the power spectrum of both per subcarrier.
 Every few symbols it sends a report with both spectra, the last symbol's decisions and
 a trailer of counters. It is one flat level, `ouray_mer`, in sky130hd at 75 MHz with
-nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,728 cells at synthesis of 898d66d).
+nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,805 standard cells at synthesis of the
+frozen RTL, run R41).
 
-![Run R39 routed: nine SRAMs in three columns, logic and wiring in the channels](runs/routed_r39.png)
+![Run R42 routed: nine SRAMs in three columns, logic and wiring in the channels](runs/routed_r42.png)
 
-The picture is run R39 after detailed routing (runs/congestion.rst, First routed run).
+The picture is run R42 after detailed routing (runs/closure.rst).
 
 ## Targets and results
 
-Figures come from the runs and commits named; runs are described in `runs/`. Run R39 is
-the flow of fdcc5c1 with the RTL of f3156f3, the first run routed to GDS; R28 is the
-same RTL at 40%, through the clock tree and a global routing that did not converge.
+Figures come from the runs and commits named; runs are described in `runs/`. Run
+R42E is the layout of commit cfadc80: the frozen RTL (7d4c4aa), R41's placement,
+the reworked clock tree, routing and the timing ECO on the routed database, with the whole `signoff run` on it.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **-3.81 ns**, 26 endpoints, TNS -31.25 ns, on extracted parasitics (flow's final report); -0.320 ns after repair on global-routing parasitics | run R39, fdcc5c1 |
-| hold | 50 ps margin | **-1.93 ns**, 234 endpoints in the final report (SRAM clock pins reached 7.67 ns after the pin) | run R39 |
-| cycles per symbol | at most 12,000 | 10,673 | bench run `workload`, 898d66d |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **-0.055 ns**, 4 endpoints, TNS -0.101 ns (u_eq_slicer/im_im_high[0] to grid_re[8]) on sign-off's extracted parasitics; -0.864 ns on R42 before the ECO | run R42E, whole `signoff run` |
+| hold, ss and ff | 50 ps margin in the flow, 0 at sign-off | met in the functional mode at ss, tt and ff (+0.050 ns at ff); **-0.889 ns** in shift mode at ss, at the reset synchronizers | run R42E |
+| cycles per symbol | at most 12,000 | 10,673 | bench run `workload` |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | runs/width.rst |
-| size | about 38,000 cells | 45,261 at synthesis at 14 bits (48,654 at 15, 52,295 at 16) | runs/width.rst |
+| size | about 38,000 cells | 45,805 standard cells at synthesis at 14 bits (the width table's 45,261 is the RTL of 76bc71c) | run R41 |
 | measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | `model/gen_cases.py --floor` |
-| starting utilization | 46% | **29.5%** at floorplan (the plan sizes for 30%, since at 46%, 40% and 32% global routing ran out of tracks); core 2,197 x 1,714 um, 16% more area than at 46% | run R39, runs/congestion.rst |
-| aspect ratio | at most 1.4 | 1.28 | run R39 |
-| signal layers | met1 to met4 | flow limits routing to met4 | flow/config.mk |
-| routing | no overflow, no DRC | global routing 0 overflow (4.26 m), detailed routing 0 violations and 0 antenna nets (3.41 m); sign-off DRC and LVS not yet read | run R39; R1 to R38 |
-| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.12 ns, 1.71 ns**; clk_demod 1.87 ns, 0.39 ns (placement parasitics, after the tree) | run R39, `make clock-tree` |
-| region density (plan) | at most 51% | 28.5% west, 36.5% centre, 31.2% east | run R39, `make density` |
-| static IR drop | 2% per rail | 0.84% (VGND), 0.81% (VPWR), at twiddle, 4 mW per SRAM (estimate: typical-only SRAM views) | run R39, whole `signoff run` |
-| idle standard-cell power | at most 15% of full load | 3.3% at placement with ideal clocks | run R28, `make idle-power` |
-| flops behind clock gates | at least 90% | 99.9% of 7,198 flops | run R39, `make gated-flops` |
-| spares | 3% of cell area, every type per 150 um square | 4.43%; **107 of 120 squares** have every type (the others lie at the core's edges and corners) | run R39, `make spares` |
-| scan chains | nine, each shifting | all nine shift in simulation | run R28, `make scan-shift` |
-| no unknown control output after reset | none | 0 X samples in 544, RTL and netlist | `make x-reset x-reset-netlist` |
-| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | `signoff run --only ...,coverage,mutants`, f3156f3 |
+| starting utilization | 46% | **29.9%** at floorplan (the plan sizes for 30%, since at 46%, 40% and 32% global routing ran out of tracks); core 2,199 x 1,716 um | run R41, runs/congestion.rst |
+| aspect ratio | at most 1.4 | 1.28 | run R41 |
+| signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | run R42E |
+| routing | no overflow, no DRC | global routing 0 overflow, detailed routing 0 violations, sign-off DRC, LVS and antennas pass | run R42E |
+| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.53 ns**, 0.65 ns; clk_demod 2.19 ns, 0.20 ns (placement parasitics, after the tree) | run R42, `make clock-tree` |
+| port-register skew (sign-off) | 0.5 ns | met | run R42E |
+| region density (plan) | at most 51% | 28.1% west, 36.7% centre, 30.7% east | run R42, `make density` |
+| static IR drop | 2% per rail | 0.85% (VPWR), 0.84% (VGND), at twiddle (estimate: typical-only SRAM views, 4 mW per SRAM) | run R42E |
+| idle standard-cell power | at most 15% of full load | 3.3% at placement | run R42, `make idle-power` |
+| flops behind clock gates | at least 90% | 99.9% of 7,212 flops | run R42, `make gated-flops` |
+| spares | 3% of cell area, every type per 150 um square | 4.53%; **117 of 118 squares** after placement have every type, and two squares of the north strip lack some in the final database | run R42, `make spares`, `make check-floorplan-final` |
+| scan chains | nine, each shifting | all nine shift in simulation | run R42, `make scan-shift` |
+| no unknown control output after reset | none | 0 X samples in 544, RTL and netlist | run R42, `make x-reset x-reset-netlist` |
+| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | run R42E |
 
 ## Status
 
-The block is **not signed off**. Run R39 is the first to reach GDS: global routing
-with no overflow and detailed routing with no violations, at 30% utilization. Its
-timing is far from closed. The whole `signoff run` on it (SIGNOFF FAIL) passes
-the bench on the netlist, equivalence, crossings, placement, the macros, the power
-grid and static IR drop, routing, antennas, DRC and LVS; it leaves open the slack,
-the clocks, the electrical limits, the SDC's scan port budgets and the mutants. A
-second whole run with `--record` on ecea7ef gave 24 passed and the same five open, and
-wrote its figures to `runs/signoff.csv` (generated by `signoff run --record`). The RTL (all review cases built), the
-specification, the reference model, the testbench (twelve runs, all passing) and the
-layout flow to GDS are in place. Open:
+The block is **not signed off**. Run R42E, the frozen RTL with the reworked clock tree and the
+timing ECO, is the best routed database. Its whole `signoff run` (SIGNOFF FAIL, 23
+checks passed) passes the bench on RTL and netlist, gate-level simulation, coverage,
+equivalence, crossings, structure, placement, the macros, the power grid, static IR
+drop, corners, routing, antennas, DRC and LVS, and the port-register skew. It leaves
+open the slack (four setup endpoints 55 ps short, and the raw resets in shift mode),
+the clocks (the clock-pin slew of six reset synchronizer flops at tt), 45 slew and 3
+capacitance pins at ss, the SDC's scan port budgets and the mutants. `record` failed
+in that run because the figures had moved from R39's, and a second whole run with
+`--record` on the same database wrote them to `runs/signoff.csv` (generated by
+`signoff run --record`). That run ended SIGNOFF OPEN: everything that failed is on the pending list. Of the project's own checks, six of eight pass;
+the clock tree's insertion delay and the spares fail. Each open item stands in
+`signoff/pending` with its figure, and each run in `runs/closure.rst`.
 
-- Utilization is 29.5% against the specification's starting 46% (16% more core
+The RTL is frozen at 7d4c4aa (doc/plan.rst, section RTL freeze). Its one change over
+the RTL of R39 keeps the nets that the respin needs (the butterfly's guard and lowest
+bit of each output part, and the slicer's overload rule in `overload_3`), after the
+respin's feasibility check on R40's netlist found them folded away. Later RTL changes
+need a reason from a report, a review finding or a failing test.
+
+Open:
+
+- Setup misses by 55 ps on four slicer endpoints after the ECO, and 45 pins at
+  antenna diodes on long nets break the slew limit at ss. Both come after the ECO's
+  repair, during its antenna rounds, so its next version repairs once more after them.
+- In shift mode the raw resets (which scan mode hands to the flops) miss hold and
+  removal by up to 0.89 ns at the clear synchronizers, since their input delay counts
+  from the mean clock arrival and these flops see the clock later. The fix is in the
+  shift-mode constraints and needs a full run.
+- Insertion delay on clk_core is 4.53 ns against 3.5 ns (skew 0.65 ns is met). The
+  latest sinks are the `busy` branch's east regions, whose gate drives six trunks to
+  scattered spare flops; another tree level must go on the far regions. Six reset
+  synchronizer flops on the tree builder's tree see 372 ps of clock slew at tt.
+- Utilization is 29.9% against the specification's starting 46% (about 16% more core
   area). The SRAMs block met1 to met4 over their whole area and met5 carries power, so
-  every signal passes through the channels, strips and margins. Half of the overflow
-  of the earlier runs came from the global router's tile row along each macro's top
-  edge, which lost its vertical tracks; the macro tops now sit 0.6 um above a tile
-  line (runs R33 to R38). With that, R28's placement at 40% still leaves 9,310
-  overflow and a placement at 32% 235, so the core is sized for 30%
-  (runs/congestion.rst). The design review of the 30% outline
-  (doc/design_review.rst) keeps the die cost and the clock root open as serious.
-- Timing on R39's extracted parasitics misses by 3.81 ns (setup, 26 endpoints, inside
-  the slicer's second stage) and 1.93 ns (hold, 234 endpoints, at the SRAM clock pins,
-  which the tree reaches 7.67 ns after the clock pin), with 1,438 slew and 110
-  capacitance violations on long routed wires. After repair on global-routing
-  parasitics setup was -0.320 ns. The timing ECO script on the routed database
-  (`make eco`, flow/scripts/eco_timing.tcl) does not work yet: it rerouted no net and
-  stopped at the detailed router's deprecated layer options (DRT-0509), so it is kept
-  out of the chain.
-- The project's clock tree misses the insertion delay and skew targets on clk_core
-  (4.12 and 1.71 ns in R39, 3.93 and 1.73 ns in R28 at 40%). Every root-gate enable is
-  an OR of flops, at most two gate levels deep (plan, section Clock gating). A root
-  nearer the die's centre is the next change to the clock plan.
-- Thirteen squares of 150 um at the core's edges and corners hold a root gate, pin
-  buffers or a few cells but lack some spare types (run R39).
-- RTL freeze is not declared. The slicer's second stage (a three-operand sum and the
-  grid index in one cycle) misses on routed parasitics and is the next RTL change.
-- The respin (round-half-even and the overload flag) is not started. Its stage-7
-  remainder-is-zero bits are in the layout. The overload flag needs low bits of Z and
-  an unclamped slicer index that the base revision does not keep, more than the
-  requirement's 15 gates; this must be settled before the spare groups are final.
-- The mutant check fails, with 25 of the 30 mutants drawn over all modules caught, one
-  fewer than the bar (`signoff run --only mutants`, f6e5788 and again on f3156f3), and is listed among the
-  open sign-off items. The RTL changes for the root gates redrew part of the sample.
-  The survivors are a clock-gate test pin that changes power only (5), a pointer
-  synchronizer stage whose reset is never needed (15), the clear's test-mode term in
-  the gate enable stuck at 1, which only keeps the FIFO's read gate and the parser's
-  gate open (17), `cfg_valid` dropped from the parser's admission guard (3), and a
-  butterfly tag bit stuck at 1 in the cycles in which its register holds (27). Mutant
-  3 only takes a first beat one cycle earlier after a configuration packet. That guard
-  is now redundant, since `fifo_ready` is a flop and `rx_free` stays high through a
-  configuration packet. Mutant 27 cannot show, because a tag is read only with its
-  valid flag. None of the five changes a port's data, so no bench run can catch them.
-  In the control draw, 17 of 20 are caught. The survivors are two SRAM accesses that
-  no output uses (102, 108) and `stream_valid_1` without a reset (103), which after a
-  reset feeds only `stream_valid_2` while EQS and SEP are off. Earlier, at 6f6798f,
-  the draw gave 28 of 30 and 17 of 20. A Yosys induction run on `eq_slicer` alone
-  proved that draw's slicer mutant equal to the design; those scripts are not in the
-  repository.
-- The bench checks the case of a reset crossing into the other domain at the ports
-  only; the FIFO's read side inside the block has no assertion.
+  every signal passes through the channels, strips and margins; at 46%, 40% and 32%
+  global routing ran out of tracks (runs/congestion.rst). The design review of the 30%
+  outline (doc/design_review.rst) keeps the die cost and the clock root open as
+  serious.
+- Spare types are missing in squares 6,10 and 7,10 of the north strip in the layout
+  runs (square 7,10 after placement, both in the final database). A spare cluster's
+  rows grew upward from the centre of its square's logic, which there lies a few um
+  below the square's top edge, so its last cells, the scan flops, landed in the square
+  above, and CI's floorplan check on the globally placed database of e9f0586 failed on
+  both squares. The clusters are now held inside their squares (flow/scripts/spares.tcl),
+  and with that change CI's floorplan check passes in 106 squares; no layout run has
+  been made with it yet. The spare share is 4.53% at placement and 3.77% in the final
+  database of R42E.
+- The mutant check fails, with 25 of 30 caught against 26. No behaviour that the
+  interface specifies tells the five survivors from the design (tb/README.rst,
+  Mutants that no run catches): a first beat taken a cycle sooner after a
+  configuration packet (3), two clock-gate test terms that only keep gates open (5,
+  17), a synchronizer stage whose reset the clock replaces within every reset (15),
+  and a tag bit that is never read (27). In the control draw, 17 of 20 are caught.
+- The bench checks a reset crossing into the other domain at the ports only; the
+  FIFO's read side inside the block has no assertion.
+- The respin's layout ECO is not written (see Respin below).
+
+## Hand-off views
+
+`make handoff` writes the netlist, SPEF and Liberty per corner, SDC per mode, LEF and
+GDS of the final database into `build/handoff`, and `make handoff-check` checks them
+against each other and the RTL (doc/handoff.rst). On R42E's views `make handoff-check` passes 21 of 21 checks. The views come from a database that is not signed off, and the SRAMs have a typical view only.
+
+## Respin
+
+The respin's two changes (round-half-even in the butterfly, the sticky slicer overload
+flag) are patches in `eco/`, applied by `make eco-rtl` to a copy of the RTL, with
+their own vectors, bench runs (`make respin-bench`, 12 runs, all passing) and sign-off
+configuration (`signoff/ouray_mer_respin.toml`); see doc/respin.rst. The layout ECO on
+the routed base, its equivalence and its sign-off are not done.
 
 ## Layout of the repository
 
@@ -111,13 +124,15 @@ layout flow to GDS are in place. Open:
 | `rtl/` | Verilog, one module per file; `ouray_mer.v` is the top |
 | `tb/` | self-checking testbench `ouray_mer_tb.sv` and quiet models of the two SRAM macros |
 | `model/` | bit-accurate reference model, test-case generator and the model's own tests |
-| `tests/cases/` | test vectors written by `model/gen_cases.py` (generated, do not edit) |
+| `tests/cases/` | test vectors written by `model/gen_cases.py` (generated, do not edit), the respin's in `respin/` |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the files they share |
-| `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
-| `scripts/` | the project's own checks (floorplan, density, scan shift, four-state start, clock gating, clock tree, idle power, spares), make include `checks.mk` |
-| `signoff/` | sign-off configuration, the locked limits and the list of open items |
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review |
-| `runs/` | table of layout runs, a record of each run that decided something, pictures |
+| `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks, the timing ECO included |
+| `eco/` | the respin's RTL patches and the feasibility check against a base netlist |
+| `scripts/` | the project's own checks (floorplan, density, scan shift, four-state start, clock gating, clock tree, idle power, spares, hand-off views), make include `checks.mk` |
+| `signoff/` | sign-off configurations of the base and the respin, the locked limits and the list of open items |
+| `designs/` | the respin's design file for sign-off |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, hand-off views, respin |
+| `runs/` | table of layout runs, a record of each run that decided something, pictures, `signoff.csv` |
 
 ## Tools
 
@@ -134,14 +149,15 @@ CI runs `bash .ci/run`, which installs the Python packages and runs
 
 That is the model's tests, a check that the committed test vectors equal the
 generator's output, `signoff run signoff/ouray_mer.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement with its
-constraint checks and `scripts/check_floorplan.tcl`, and `signoff run --early` on the
-placed database.
+lock,design,bench,coverage,mutants`, the respin's bench on the patched copy, the flow
+through global placement with its constraint checks and `scripts/check_floorplan.tcl`,
+and `signoff run --early` on the placed database. It takes about 13 minutes on 8
+cores.
 
-`make signoff` rebuilds the layout to GDS from a clean checkout, runs
-`signoff run signoff/ouray_mer.toml` whole and then the project's own checks
-(`make own-checks`: `x-reset`, `gated-flops`, `density`, `scan-shift`, `idle-power`,
-`clock-tree`, `spares`), and prints each verdict. It runs outside CI. Run R39 came
-from the same flow stages run by `make gds` in the build folder (about 3 h 20 min on
-8 threads, 1 h 37 min of it in detailed routing), followed by the whole
-`signoff run` by hand.
+`make signoff` rebuilds the layout to GDS from a clean checkout (the timing ECO
+included), runs `signoff run signoff/ouray_mer.toml` whole and then the project's own
+checks (`make own-checks`: `x-reset`, `x-reset-netlist`, `gated-flops`, `density`,
+`scan-shift`, `idle-power`, `clock-tree`, `spares`), `check-floorplan-final` and `handoff-check`, and prints each
+verdict (R42E's `handoff-check` was run by hand after its `make signoff`). It runs outside CI. On this machine with 8 threads the flow takes
+about 15 minutes to the tree, 20 in global routing, 60 to 80 in detailed routing and
+about 35 minutes in the ECO; the sign-off run takes about 25 minutes.
