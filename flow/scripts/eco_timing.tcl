@@ -191,11 +191,11 @@ proc route_details {drc_report} {
 
 set drc_report $::env(REPORTS)/5_4_eco_drc.rpt
 route_details $drc_report
-# Diodes are added with the flow's margin, since without it each round's reroute left a
-# few nets over the ratio again (three rounds in run R41).
+# No ratio margin here: it applies to every net of the routed block, and on run R42 a
+# margin of 30% added 704 diodes and a reroute with 22,663 violations.
 set round 0
 while {[check_antennas] && $round < 3} {
-    repair_antennas -iterations 5 -ratio_margin 30
+    repair_antennas
     route_details $drc_report
     incr round
 }
