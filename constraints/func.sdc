@@ -43,16 +43,18 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports m_res_tready]
 
 # Scan chain ports
 # The chains are closed by case analysis here, but the shift paths stay in the timing
-# graph, so their ports get 40% of the chain clock's period as in shift mode.
+# graph, so their ports keep 40% of their chain clock's period, as in shift mode.
+set core_chain_budget [expr {0.4 * [get_property [get_clocks clk_core] period]}]
+set demod_chain_budget [expr {0.4 * [get_property [get_clocks clk_demod] period]}]
 set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_clock -max 5.333 $core_chain_inputs
+set_input_delay {*}$core_clock -max $core_chain_budget $core_chain_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_chain_inputs
-set_output_delay {*}$core_clock -max 5.333 $core_chain_outputs
+set_output_delay {*}$core_clock -max $core_chain_budget $core_chain_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_chain_outputs
-set_input_delay {*}$demod_clock -max 7.812 [get_ports {scan_in[8]}]
+set_input_delay {*}$demod_clock -max $demod_chain_budget [get_ports {scan_in[8]}]
 set_input_delay {*}$demod_clock -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay {*}$demod_clock -max 7.812 [get_ports {scan_out[8]}]
+set_output_delay {*}$demod_clock -max $demod_chain_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$demod_clock -min 0.0 [get_ports {scan_out[8]}]
 
 # Asynchronous resets

@@ -15,6 +15,12 @@ set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/common.sdc
 
+# Resets held off
+# The tester holds rst_core_n and rst_demod_n high for the whole shift, because scan
+# mode hands the raw resets to the flops and a reset asserted during shift would clear
+# the chains. The scan shift testbench drives both resets high likewise.
+set_case_analysis 1 [get_ports {rst_core_n rst_demod_n}]
+
 # Port budgets, 40% of the shift period, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]

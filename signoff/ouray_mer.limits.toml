@@ -72,7 +72,23 @@ output_ns = [0.0, 6.7]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
-# Clocks, resets and scan pins in functional mode
+# Scan data pins in functional mode, where they carry no data but stay timed:
+# 40% of the chain clock's period, as in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 40.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# Clocks, resets and scan controls in functional mode
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -92,3 +108,11 @@ load_ff = 20
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 12000
+
+# Outline at the starting utilization of 46%: 446,700 um2 of standard cells at
+# synthesis of the frozen RTL (flops as their scan twins) over the core less the
+# 2,279,368 um2 of the nine macros gives a core of 3,250,500 um2 (about 2,080 by
+# 1,563 um), and a ring margin of about 20 um on each side gives the die
+[[goal]]
+figure = "die_area_um2"
+max = 3410000
