@@ -60,6 +60,8 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
+# The flow's wire estimates follow sign-off's extraction at each corner (set_rc.tcl).
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 # With 0.20 the channels were 90 to 100% full after placement (80 bins of 100 um), and
 # the clock tree's gates and buffers could no longer be legalized there.
 export PLACE_DENSITY_LB_ADDON = 0.05

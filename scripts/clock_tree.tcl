@@ -24,7 +24,7 @@ foreach file $liberty_files {
 }
 read_db $odb_file
 read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/scripts/set_rc.tcl
 
 # Clocks are propagated before the estimate, which leaves the nets of an ideal clock
 # without wire parasitics.

@@ -18,7 +18,7 @@ foreach liberty $::env(LIBERTY) {
 }
 read_db $::env(ODB)
 read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/scripts/set_rc.tcl
 
 # Wires from extraction once the layout is routed, else from placement
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {

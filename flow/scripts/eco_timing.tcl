@@ -19,7 +19,7 @@ set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 # guides, and on those the repair stopped on nets whose route missed a pin (RSZ-0074),
 # so every net is routed globally first, as the flow did. The SPEF of each corner then
 # replaces the estimates of the nets that the repair leaves alone.
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/set_rc.tcl
 source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
 global_route
 estimate_parasitics -global_routing
