@@ -23,9 +23,9 @@ PDK_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIBERTY = $(PDK_LIBERTY)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBERTY)
 FAST_LIBERTY = $(PDK_LIBERTY)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBERTY)
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,floorplan_start.tcl core_size.tcl floorplan_map.tcl pins.tcl \
-	scan_replace.tcl macros.tcl tapcell.tcl pdn.tcl supply_pins.tcl)
+	scan_replace.tcl macros.tcl tapcell.tcl pdn.tcl supply_pins.tcl set_rc.tcl)
 GLOBAL_PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl spares.tcl spare_cells.tcl \
-	clock_tree.tcl scan_stitch.tcl set_rc.tcl)
+	clock_tree.tcl scan_stitch.tcl)
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_finish.tcl clock_tree.tcl)
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/scripts/,global_route_prepare.tcl global_route_finish.tcl)
 ECO_SCRIPTS = $(addprefix flow/scripts/,eco_extract.tcl eco_report.tcl eco_timing.tcl eco_check.tcl eco_compare.tcl \

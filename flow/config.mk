@@ -39,6 +39,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 13333
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 
 # Floorplan
+# The flow's wire estimates follow sign-off's extraction at each corner (set_rc.tcl).
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+# Every setup repair of the flow, from this stage on, keeps 0.1 ns in hand for the
+# difference between its estimates and sign-off's extraction.
+export SETUP_SLACK_MARGIN = 0.1
 # At 46% and 40% the channels' routing tracks ran out in global routing, and 32% still
 # left 235 overflow, so the core is sized for 30% (runs/congestion.rst, R1 to R38).
 export CELL_UTILIZATION = 30
@@ -60,12 +65,14 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
-# The flow's wire estimates follow sign-off's extraction at each corner (set_rc.tcl).
-export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 # With 0.20 the channels were 90 to 100% full after placement (80 bins of 100 um), and
 # the clock tree's gates and buffers could no longer be legalized there.
 export PLACE_DENSITY_LB_ADDON = 0.05
 export GPL_TIMING_DRIVEN = 1
+# Repair of slew and capacitance keeps a fifth of each limit in hand for what the
+# estimates still miss: detours round full channels, and the diodes of antenna repair.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Routability-driven placement read 70% of the routing tiles as overflowed, raised the
 # target density to 0.96 and packed the channels to 90% and more, where the clock tree's
 # cells could then not be legalized (run I1).
