@@ -110,9 +110,11 @@ $(RESULTS)/5_route.odb.hash: $(RESULTS)/5_3_fillcell.odb.hash $(call stale,$(RES
 # Timing ECO on the routed database
 # Repair on parasitics extracted from the routed wires at both corners, and route again
 # what the repair changed. Extraction, timing at each corner and the checks of the
-# result run in sessions of their own. The stage fails if the result has routing or
+# result run in sessions of their own. A round fails if its result has routing or
 # antenna violations, if a cell that the repair left alone has moved, or if any timing
-# figure in 5_4_eco_timing.rpt got worse.
+# figure in its 5_4_eco_N_timing.rpt got worse. The antenna rounds at the end of a round
+# reroute nets and add diodes after its repair (45 slew violations at diodes in run
+# R42E), so a second round repairs on the first round's extraction.
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 ECO_ENV = SDC=constraints/flow.sdc FLOW_SCRIPTS=flow/scripts PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
 
@@ -120,37 +122,45 @@ ECO_ENV = SDC=constraints/flow.sdc FLOW_SCRIPTS=flow/scripts PLATFORM_DIR=$(FLOW
 ECO_SIDE = openroad -no_init -no_splash -threads 4 -exit
 # $(1) and $(2) commands, run side by side; fails if either fails
 eco_both = ($(1)) & first=$$!; ($(2)); second=$$?; wait $$first && test $$second -eq 0
-# $(1) database, $(2) SPEF prefix, $(3) before or after, $(4) corner, $(5) max or min
+# $(1) database, $(2) SPEF prefix, $(3) report name, $(4) corner, $(5) max or min
 eco_extract = ODB=$(1) RC_RULES=$(RC_RULES).$(5).calibre SPEF=$(2)_$(4).spef \
 	$(ECO_SIDE) flow/scripts/eco_extract.tcl > $(LOGS)/5_4_eco_extract_$(3)_$(4).log 2>&1 \
 	|| { tail -20 $(LOGS)/5_4_eco_extract_$(3)_$(4).log; exit 1; }
-# $(1) database, $(2) SPEF prefix, $(3) before or after, $(4) corner, $(5) Liberty
+# $(1) database, $(2) SPEF prefix, $(3) report name, $(4) corner, $(5) Liberty
 eco_report = $(ECO_ENV) ODB=$(1) SPEF=$(2)_$(4).spef CORNER=$(4) LIBERTY="$(5)" \
 	SUMMARY=$(REPORTS)/5_4_eco_$(3)_$(4).txt PATHS=$(REPORTS)/5_4_eco_$(3)_$(4).rpt \
 	$(ECO_SIDE) flow/scripts/eco_report.tcl > $(LOGS)/5_4_eco_$(3)_$(4).log 2>&1 \
 	|| { tail -20 $(LOGS)/5_4_eco_$(3)_$(4).log; exit 1; }
+# $(1) round, $(2) database in, whose extraction $(2:.odb=)_slow.spef and _fast.spef and
+# timing summaries 5_4_eco_$(3)_slow.txt and _fast.txt exist, $(3) their report name
+define eco_round
+	$(ECO_ENV) ODB=$(2) OUT=$(RESULTS)/5_4_eco_$(1).odb REPORTS=$(REPORTS) \
+	DRC_REPORT=$(REPORTS)/5_4_eco_$(1)_drc.rpt \
+	SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(FAST_LIBERTY)" \
+	SLOW_SPEF=$(2:.odb=)_slow.spef FAST_SPEF=$(2:.odb=)_fast.spef \
+	$(OPENROAD) flow/scripts/eco_timing.tcl > $(LOGS)/5_4_eco_$(1).log 2>&1 \
+		|| { tail -20 $(LOGS)/5_4_eco_$(1).log; exit 1; }
+	ODB=$(RESULTS)/5_4_eco_$(1).odb REFERENCE_ODB=$(2) \
+	DRC_REPORT=$(REPORTS)/5_4_eco_$(1)_drc.rpt ANTENNA_REPORT=$(REPORTS)/5_4_eco_$(1)_antennas.log \
+	$(OPENROAD) flow/scripts/eco_check.tcl > $(LOGS)/5_4_eco_$(1)_check.log 2>&1 \
+		|| { tail -20 $(LOGS)/5_4_eco_$(1)_check.log; exit 1; }
+	$(call eco_both,$(call eco_extract,$(RESULTS)/5_4_eco_$(1).odb,$(RESULTS)/5_4_eco_$(1),after_$(1),slow,max),\
+		$(call eco_extract,$(RESULTS)/5_4_eco_$(1).odb,$(RESULTS)/5_4_eco_$(1),after_$(1),fast,min))
+	$(call eco_both,$(call eco_report,$(RESULTS)/5_4_eco_$(1).odb,$(RESULTS)/5_4_eco_$(1),after_$(1),slow,$(SLOW_LIBERTY)),\
+		$(call eco_report,$(RESULTS)/5_4_eco_$(1).odb,$(RESULTS)/5_4_eco_$(1),after_$(1),fast,$(FAST_LIBERTY)))
+	tclsh flow/scripts/eco_compare.tcl $(REPORTS)/5_4_eco_$(1)_timing.rpt \
+		$(addprefix $(REPORTS)/5_4_eco_,$(3)_slow.txt after_$(1)_slow.txt $(3)_fast.txt after_$(1)_fast.txt)
+endef
 
 $(RESULTS)/5_4_eco.odb.hash: $(RESULTS)/5_route.odb.hash $(call stale,$(RESULTS)/5_4_eco.odb,$(ECO_HASH))
-	rm -f $(RESULTS)/5_4_eco.odb $(REPORTS)/5_4_eco_*
+	rm -f $(RESULTS)/5_4_eco*.odb $(RESULTS)/5_4_eco*.spef $(REPORTS)/5_4_eco_*
 	$(call eco_both,$(call eco_extract,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,slow,max),\
 		$(call eco_extract,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,fast,min))
 	$(call eco_both,$(call eco_report,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,slow,$(SLOW_LIBERTY)),\
 		$(call eco_report,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,fast,$(FAST_LIBERTY)))
-	$(ECO_ENV) ODB=$(RESULTS)/5_route.odb OUT=$(RESULTS)/5_4_eco.odb REPORTS=$(REPORTS) \
-	SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(FAST_LIBERTY)" \
-	SLOW_SPEF=$(RESULTS)/5_route_slow.spef FAST_SPEF=$(RESULTS)/5_route_fast.spef \
-	$(OPENROAD) flow/scripts/eco_timing.tcl > $(LOGS)/5_4_eco.log 2>&1 \
-		|| { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
-	ODB=$(RESULTS)/5_4_eco.odb REFERENCE_ODB=$(RESULTS)/5_route.odb \
-	DRC_REPORT=$(REPORTS)/5_4_eco_drc.rpt ANTENNA_REPORT=$(REPORTS)/5_4_eco_antennas.log \
-	$(OPENROAD) flow/scripts/eco_check.tcl > $(LOGS)/5_4_eco_check.log 2>&1 \
-		|| { tail -20 $(LOGS)/5_4_eco_check.log; exit 1; }
-	$(call eco_both,$(call eco_extract,$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_4_eco,after,slow,max),\
-		$(call eco_extract,$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_4_eco,after,fast,min))
-	$(call eco_both,$(call eco_report,$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_4_eco,after,slow,$(SLOW_LIBERTY)),\
-		$(call eco_report,$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_4_eco,after,fast,$(FAST_LIBERTY)))
-	tclsh flow/scripts/eco_compare.tcl $(REPORTS)/5_4_eco_timing.rpt \
-		$(addprefix $(REPORTS)/5_4_eco_,before_slow.txt after_slow.txt before_fast.txt after_fast.txt)
+	$(call eco_round,1,$(RESULTS)/5_route.odb,before)
+	$(call eco_round,2,$(RESULTS)/5_4_eco_1.odb,after_1)
+	cp $(RESULTS)/5_4_eco_2.odb $(RESULTS)/5_4_eco.odb
 	echo $(ECO_HASH) > $@
 
 # The finishing steps read the ECO's database in place of 5_route.odb. The platform

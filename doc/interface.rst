@@ -528,7 +528,9 @@ Test mode
 
 With ``scan_mode`` = 1 the reset synchronizers are bypassed, so each reset acts on
 its flops directly. With ``scan_en`` = 1 every clock gate is open and every flop
-shifts. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``; chains 0 to 7 are
+shifts. Both resets must be held high for the whole of a shift, since a reset
+asserted then would clear the chains, and the shift-mode constraints time the
+chains on that assumption. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``; chains 0 to 7 are
 clocked by ``clk_core`` and chain 8 by ``clk_demod``. In functional use both pins are
 held at 0. Test mode leaves every register in an arbitrary state, so both resets must
 be applied after ``scan_mode`` returns to 0 and before functional use. The chains'

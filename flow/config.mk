@@ -91,7 +91,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 
 # Global routing
-# Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin.
+# Repair and antennas are in POST_GLOBAL_ROUTE_TCL, which routes every net again after
+# the repair, and antennas get a ratio margin.
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_finish.tcl

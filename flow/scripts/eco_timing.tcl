@@ -1,6 +1,6 @@
 # Timing ECO on the routed database
 # Environment: ODB, OUT, SDC, SLOW_LIBERTY, FAST_LIBERTY, SLOW_SPEF, FAST_SPEF, PLATFORM_DIR,
-# FLOW_SCRIPTS, REPORTS
+# FLOW_SCRIPTS, REPORTS, DRC_REPORT
 
 define_corners slow fast
 foreach liberty $::env(SLOW_LIBERTY) {
@@ -14,15 +14,12 @@ set block [ord::get_db_block]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 # Parasitics
-# The repair estimates the nets it changes from global routes, and keeps those routes
-# up to date itself. A fresh session has no routes but what it rebuilds from the old
-# guides, and on those the repair stopped on nets whose route missed a pin (RSZ-0074),
-# so every net is routed globally first, as the flow did. The SPEF of each corner then
-# replaces the estimates of the nets that the repair leaves alone.
+# The repair reads each corner's SPEF and estimates the nets it changes from placement.
+# Estimates from the database's old global routes stopped the repair on the second
+# round's database with EST-0104 (the first round's diodes and rerouted nets), so the
+# global routes are loaded only after the repair, for the incremental route.
 source $::env(FLOW_SCRIPTS)/set_rc.tcl
-source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
-global_route
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
 
@@ -77,6 +74,9 @@ foreach corner {slow fast} {
 utl::report "Pins over the slew limit [sta::max_slew_violation_count],\
     over the capacitance limit [sta::max_capacitance_violation_count]"
 
+# The database's global routes, then the changed nets routed again on top of them
+source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
+global_route
 global_route -start_incremental
 
 # Legalize the new and resized cells alone
@@ -189,7 +189,7 @@ proc route_details {drc_report} {
     }
 }
 
-set drc_report $::env(REPORTS)/5_4_eco_drc.rpt
+set drc_report $::env(DRC_REPORT)
 route_details $drc_report
 # No ratio margin here: it applies to every net of the routed block, and on run R42 a
 # margin of 30% added 704 diodes and a reroute with 22,663 violations.
