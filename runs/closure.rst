@@ -312,3 +312,56 @@ clock tree's insertion delay. The next ECO round should repair once more after i
 antenna rounds. The shift-mode reset paths need a constraint change (the reset ports'
 minimum input delay in shift mode, with its reason), which changes the synthesis hash
 and so needs a full run.
+
+Wire parasitics: why repair missed R42's slews
+----------------------------------------------
+
+R42 reached sign-off with 2,346 pins over the slew limit at ss although repair at
+global routing had reported every slew fixed. The worst were long nets::
+
+    u_fft_agu/_0939_/A1        3.461 ns   (bank1_rd_data[10]: sdfxtp_4, 20 pins, 15 diodes)
+    _480_/A2                   3.130 ns   (net9184: buf_4 to one gate 1,005 um east, same row)
+    u_eq_slicer/_18899_/C1     2.941 ns   (u_eq_slicer/_09602_: nand2_2, 5 pins)
+
+Placement estimates with the platform's wire figures put these pins at 1.13, 0.79 and
+0.83 ns. Two things separate them from sign-off. First, detours: net9184 spans 1,005 um
+but its global route (and then its detailed route, 3,190 um) leaves the full
+horizontal channel above the twiddle SRAM, runs up the west margin to the north strip,
+east along the die's top edge and back down, and u_eq_slicer/_09602_ (HPWL 539 um)
+is routed 1,948 um through the south strip. Second, the wire figures: fitted by least squares
+over 50 of R42's routed nets (every 97th net, those over 150 um whose name the slow
+SPEF's name map gave, with ``report_wire_length`` by layer), the extracted resistance per micron on met1 and met2 is 2.55 ohm with vias and
+pin access, where the platform's figure is 0.89, and the capacitance is 1.22 times
+the platform's (0.199, 0.192, 0.235 and 0.190 fF/um on met1 to met4). Both the
+resistance and the capacitance that repair saw were too low, by about three times
+in their product on a long met1 and met2 net.
+
+The flow now reads ``flow/scripts/set_rc.tcl`` (``LAYER_PARASITICS_FILE``) in every
+stage from the floorplan on: the fitted figures at the slow corner, the maximum rules'
+resistance on met3 to met5 and sign-off's cut resistances, and at the fast corner the
+minimum rules' resistance. Placement estimates use 1.77 ohm and 0.203 fF a micron,
+the median of the 26 sampled nets over 300 um. Repair keeps a fifth of the slew and capacitance
+limits in hand (``SLEW_MARGIN``, ``CAP_MARGIN``) and 0.1 ns of setup
+(``SETUP_SLACK_MARGIN``). The ECO and the project's clock and power scripts read the
+same file.
+
+With the new figures, repair at global routing on R43 found 1,080 slew and 518
+capacitance violations (R42: 793 and 285) and inserted 1,733 buffers, after which the
+flow's incremental route of the repaired nets ran out of tracks::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The repair at global routing moved into the project's hook (``SKIP_INCREMENTAL_REPAIR``):
+its incremental routes may overflow, and every net is then routed again with the 50
+congestion iterations.
+
+The ECO's second round
+----------------------
+
+The ECO now runs two rounds, the second on the first round's database and extraction,
+so that the slews at the diodes and rerouted nets of the first round's antenna rounds
+are repaired. The first try of a second round on R42E's database stopped at the
+repair with ``[ERROR EST-0104] inconsistent parasitics state``. Probes narrowed it to
+``remove_fillers``: the fillers that the ECO itself places at its end, removed after
+the parasitics are set up, stop the repair, while the flow's fillers do not. The
+fillers now go right after the database is read.

@@ -13,13 +13,20 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
+# Fillers out before any timing: removed later in the session, those that an earlier
+# ECO round placed stopped the repair with EST-0104.
+remove_fillers
+
 # Parasitics
-# The repair reads each corner's SPEF and estimates the nets it changes from placement.
-# Estimates from the database's old global routes stopped the repair on the second
-# round's database with EST-0104 (the first round's diodes and rerouted nets), so the
-# global routes are loaded only after the repair, for the incremental route.
+# The repair estimates the nets it changes from global routes, and keeps those routes
+# up to date itself. A fresh session has no routes but what it rebuilds from the old
+# guides, and on those the repair stopped on nets whose route missed a pin (RSZ-0074),
+# so every net is routed globally first, as the flow did. The SPEF of each corner then
+# replaces the estimates of the nets that the repair leaves alone.
 source $::env(FLOW_SCRIPTS)/set_rc.tcl
-estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
+global_route
+estimate_parasitics -global_routing
 read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
 
@@ -27,8 +34,6 @@ read_spef -corner fast $::env(FAST_SPEF)
 # once the wires are known.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-
-remove_fillers
 
 # Pins of every net before the repair
 # A net is routed again when any of its pins differs afterwards: a new or removed
@@ -74,9 +79,6 @@ foreach corner {slow fast} {
 utl::report "Pins over the slew limit [sta::max_slew_violation_count],\
     over the capacitance limit [sta::max_capacitance_violation_count]"
 
-# The database's global routes, then the changed nets routed again on top of them
-source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
-global_route
 global_route -start_incremental
 
 # Legalize the new and resized cells alone
