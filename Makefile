@@ -207,6 +207,35 @@ handoff-check: $(HANDOFF)/manifest.txt.hash
 	HANDOFF=$(HANDOFF) NUM_CORES=$(NUM_CORES) RTL="$(RTL)" PDK_LIBERTY=$(PDK_LIBERTY) SRAM_LIBERTY="$(SRAM_LIBERTY)" \
 	$(PYTHON_EXE) scripts/check_handoff.py
 
+# Layer comparison of the two revisions
+# Everything below mcon must be the same in both GDS files, and every difference lie on
+# mcon, met1 to met5 or their vias. The report names each layer with the kit's name.
+RESPIN_RESULTS = $(FLOW_WORK)/results/sky130hd/ouray_mer/respin
+BASE_GDS ?= $(RESULTS)/6_final.gds
+RESPIN_GDS ?= $(RESPIN_RESULTS)/6_final.gds
+LAYER_CASES = $(BUILD)/layer_cases
+
+.PHONY: layer-compare layer-compare-cases
+layer-compare:
+	mkdir -p $(BUILD)/respin
+	$(PYTHON_EXE) scripts/compare_layers.py $(BASE_GDS) $(RESPIN_GDS) > $(BUILD)/respin/layer_compare.txt; \
+	status=$$?; cat $(BUILD)/respin/layer_compare.txt; exit $$status
+
+# The comparison against altered copies of BASE_GDS: a moved cell, a missing layer, an
+# unnamed layer and a file that is never written must fail, added met2 and via2 shapes
+# must pass.
+layer-compare-cases:
+	$(PYTHON_EXE) scripts/layer_compare_cases.py $(BASE_GDS) $(LAYER_CASES) > $(LAYER_CASES).txt
+	@cat $(LAYER_CASES).txt
+	@unexpected=0; \
+	for case in moved_cell:1 metal_only:0 missing_layer:1 unknown_layer:1 missing_file:1; do \
+		$(PYTHON_EXE) scripts/compare_layers.py $(BASE_GDS) $(LAYER_CASES)/$${case%%:*}.gds \
+			> $(LAYER_CASES)/$${case%%:*}.txt; status=$$?; \
+		echo "$${case%%:*}: exit $$status, $$(tail -1 $(LAYER_CASES)/$${case%%:*}.txt)"; \
+		test $$status -eq $${case##*:} || unexpected=$$((unexpected + 1)); \
+	done; \
+	echo "$$unexpected unexpected verdicts"; test $$unexpected -eq 0
+
 # Sign-off
 # The whole run from a clean checkout: every result to GDS, sign-off and the project's
 # own checks (own-checks, from scripts/checks.mk). Each verdict is printed at the end.
