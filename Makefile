@@ -166,51 +166,84 @@ $(RESULTS)/6_final.gds.hash: $(RESULTS)/6_final.odb.hash $(call stale,$(RESULTS)
 	echo $(FINAL_HASH) > $@
 
 # Hand-off views
-# Each timing view is written in a session with one corner loaded, since with several the
-# fast view takes the slow corner's delays. The views hang on the final stage's hash, so
-# they are written again only when the database's inputs or their own scripts change.
+# Both revisions get the same views, each in its own folder, the base's from the flow's
+# final database and the respin's from the layout ECO's. HANDOFF_BASE and HANDOFF_RESPIN
+# may name another build's results folder, and the flow is then not run for it. Each timing
+# view is written in a session with one corner loaded, since with several the fast view
+# takes the slow corner's delays. The views are written again when their database or
+# their own scripts change.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 HANDOFF_MODES = func shift
-HANDOFF_HASH := $(call content_hash,$(HANDOFF_SCRIPTS),,$(FINAL_HASH) $(HANDOFF_CORNERS) $(HANDOFF_MODES))
+RESPIN_RESULTS = $(FLOW_WORK)/results/sky130hd/ouray_mer/respin
+HANDOFF_BASE ?= $(RESULTS)
+HANDOFF_RESPIN ?= $(RESPIN_RESULTS)
+
+# $(1) results folder; the base's own final stage is named by its hash, any other
+# database by its folder and the hash file beside it, if there is one
+handoff_source = $(if $(filter $(RESULTS),$(1)),$(RESULTS)/6_final.gds.hash,$(1)/6_final.odb $(1)/6_final.gds)
+handoff_hash = $(call content_hash,$(HANDOFF_SCRIPTS),,$(if $(filter $(RESULTS),$(1)),$(FINAL_HASH),\
+	$(abspath $(1)) $(shell cat $(1)/6_final.gds.hash 2>/dev/null)) $(HANDOFF_CORNERS) $(HANDOFF_MODES))
+HANDOFF_HASH_base := $(call handoff_hash,$(HANDOFF_BASE))
+HANDOFF_HASH_respin := $(call handoff_hash,$(HANDOFF_RESPIN))
 
 # Extraction and timing give the same views on any thread count.
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-handoff: $(HANDOFF)/manifest.txt.hash
+.PHONY: handoff handoff-check handoff-check-base handoff-check-respin
+handoff: $(HANDOFF)/base/manifest.txt.hash $(HANDOFF)/respin/manifest.txt.hash
 
-$(HANDOFF)/manifest.txt.hash: $(RESULTS)/6_final.gds.hash $(call stale,$(HANDOFF)/manifest.txt,$(HANDOFF_HASH))
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/logs
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/ouray_mer.gds
-	ODB=$(RESULTS)/6_final.odb OUT=$(HANDOFF) \
-	$(HANDOFF_OPENROAD) flow/scripts/handoff_block.tcl > $(HANDOFF)/logs/block.log 2>&1
+$(HANDOFF)/base/manifest.txt.hash: SOURCE = $(HANDOFF_BASE)
+$(HANDOFF)/base/manifest.txt.hash: $(call handoff_source,$(HANDOFF_BASE)) \
+	$(call stale,$(HANDOFF)/base/manifest.txt,$(HANDOFF_HASH_base))
+$(HANDOFF)/respin/manifest.txt.hash: SOURCE = $(HANDOFF_RESPIN)
+$(HANDOFF)/respin/manifest.txt.hash: $(call handoff_source,$(HANDOFF_RESPIN)) \
+	$(call stale,$(HANDOFF)/respin/manifest.txt,$(HANDOFF_HASH_respin))
+
+$(HANDOFF)/%/manifest.txt.hash:
+	rm -rf $(@D)
+	mkdir -p $(@D)/logs
+	cp $(SOURCE)/6_final.gds $(@D)/ouray_mer.gds
+	ODB=$(SOURCE)/6_final.odb OUT=$(@D) \
+	$(HANDOFF_OPENROAD) flow/scripts/handoff_block.tcl > $(@D)/logs/block.log 2>&1
 	for corner in $(HANDOFF_CORNERS); do \
-		ODB=$(RESULTS)/6_final.odb OUT=$(HANDOFF) CORNER=$${corner%%:*} \
+		ODB=$(SOURCE)/6_final.odb OUT=$(@D) CORNER=$${corner%%:*} \
 		RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$${corner##*:}.calibre \
 		LIBERTY="$(PDK_LIBERTY)/sky130_fd_sc_hd__$${corner%%:*}.lib $(SRAM_LIBERTY)" \
-		$(HANDOFF_OPENROAD) flow/scripts/handoff_corner.tcl > $(HANDOFF)/logs/$${corner%%:*}.log 2>&1 || exit 1; \
+		$(HANDOFF_OPENROAD) flow/scripts/handoff_corner.tcl > $(@D)/logs/$${corner%%:*}.log 2>&1 || exit 1; \
 	done
 	for mode in $(HANDOFF_MODES); do \
-		ODB=$(RESULTS)/6_final.odb OUT=$(HANDOFF) MODE=$$mode SPEF=$(HANDOFF)/ouray_mer_ss_100C_1v60.spef \
+		ODB=$(SOURCE)/6_final.odb OUT=$(@D) MODE=$$mode SPEF=$(@D)/ouray_mer_ss_100C_1v60.spef \
 		LIBERTY="$(PDK_LIBERTY)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBERTY)" \
-		$(HANDOFF_OPENROAD) flow/scripts/handoff_mode.tcl > $(HANDOFF)/logs/$$mode.log 2>&1 || exit 1; \
+		$(HANDOFF_OPENROAD) flow/scripts/handoff_mode.tcl > $(@D)/logs/$$mode.log 2>&1 || exit 1; \
 	done
-	flow/scripts/handoff_manifest.sh $(HANDOFF) > $(HANDOFF)/manifest.txt
-	echo $(HANDOFF_HASH) > $@
+	flow/scripts/handoff_manifest.sh $(@D) $* $(abspath $(SOURCE))/6_final.odb > $(@D)/manifest.txt
+	echo $(HANDOFF_HASH_$*) > $@
 
-# Every view against the netlist, the RTL top and the other corners. The GDS is read with
-# the klayout module, which PYTHON_EXE must have.
+# Every view against the netlist, the RTL top and the other corners, the respin's against
+# the patched copy of the RTL. The GDS is read with the klayout module, which PYTHON_EXE
+# must have. Both revisions are checked even if the first fails.
 PYTHON_EXE ?= python3
-.PHONY: handoff-check
-handoff-check: $(HANDOFF)/manifest.txt.hash
-	HANDOFF=$(HANDOFF) NUM_CORES=$(NUM_CORES) RTL="$(RTL)" PDK_LIBERTY=$(PDK_LIBERTY) SRAM_LIBERTY="$(SRAM_LIBERTY)" \
-	$(PYTHON_EXE) scripts/check_handoff.py
+handoff_check = HANDOFF=$(HANDOFF)/$(1) NUM_CORES=$(NUM_CORES) RTL="$(2)" PDK_LIBERTY=$(PDK_LIBERTY) \
+	SRAM_LIBERTY="$(SRAM_LIBERTY)" $(PYTHON_EXE) scripts/check_handoff.py
+
+handoff-check:
+	@failed=0; \
+	for revision in base respin; do \
+		echo "== handoff-check-$$revision"; \
+		$(MAKE) --no-print-directory handoff-check-$$revision || { failed=$$((failed + 1)); echo "== $$revision failed"; }; \
+	done; \
+	test $$failed -eq 0
+
+handoff-check-base: $(HANDOFF)/base/manifest.txt.hash
+	$(call handoff_check,base,$(RTL))
+
+handoff-check-respin: $(HANDOFF)/respin/manifest.txt.hash eco-rtl
+	$(call handoff_check,respin,$(addprefix $(ECO_RTL)/,$(notdir $(RTL))))
 
 # Layer comparison of the two revisions
 # Everything below mcon must be the same in both GDS files, and every difference lie on
 # mcon, met1 to met5 or their vias. The report names each layer with the kit's name.
-RESPIN_RESULTS = $(FLOW_WORK)/results/sky130hd/ouray_mer/respin
 BASE_GDS ?= $(RESULTS)/6_final.gds
 RESPIN_GDS ?= $(RESPIN_RESULTS)/6_final.gds
 LAYER_CASES = $(BUILD)/layer_cases
@@ -221,14 +254,14 @@ layer-compare:
 	$(PYTHON_EXE) scripts/compare_layers.py $(BASE_GDS) $(RESPIN_GDS) > $(BUILD)/respin/layer_compare.txt; \
 	status=$$?; cat $(BUILD)/respin/layer_compare.txt; exit $$status
 
-# The comparison against altered copies of BASE_GDS: a moved cell, a missing layer, an
-# unnamed layer and a file that is never written must fail, added met2 and via2 shapes
-# must pass.
+# The comparison against altered copies of BASE_GDS: a moved cell, a label added inside a
+# cell, a missing layer, an unnamed layer and a file that is never written must fail,
+# added met2 and via2 shapes must pass.
 layer-compare-cases:
 	$(PYTHON_EXE) scripts/layer_compare_cases.py $(BASE_GDS) $(LAYER_CASES) > $(LAYER_CASES).txt
 	@cat $(LAYER_CASES).txt
 	@unexpected=0; \
-	for case in moved_cell:1 metal_only:0 missing_layer:1 unknown_layer:1 missing_file:1; do \
+	for case in moved_cell:1 changed_cell:1 metal_only:0 missing_layer:1 unknown_layer:1 missing_file:1; do \
 		$(PYTHON_EXE) scripts/compare_layers.py $(BASE_GDS) $(LAYER_CASES)/$${case%%:*}.gds \
 			> $(LAYER_CASES)/$${case%%:*}.txt; status=$$?; \
 		echo "$${case%%:*}: exit $$status, $$(tail -1 $(LAYER_CASES)/$${case%%:*}.txt)"; \
@@ -251,8 +284,8 @@ signoff: $(RESULTS)/6_final.gds.hash
 		else echo "own-checks: FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
 	@if $(MAKE) --no-print-directory check-floorplan-final; then echo "check-floorplan (final): PASS"; \
 		else echo "check-floorplan (final): FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
-	@if $(MAKE) --no-print-directory handoff-check; then echo "handoff-check: PASS"; \
-		else echo "handoff-check: FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
+	@if $(MAKE) --no-print-directory handoff-check-base; then echo "handoff-check (base): PASS"; \
+		else echo "handoff-check (base): FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
 	@echo "== Verdicts"
 	@cat $(BUILD)/signoff/verdicts.txt
 	@grep -q '^signoff: SIGNOFF PASS$$' $(BUILD)/signoff/verdicts.txt

@@ -30,6 +30,16 @@ def moved_cell(layout):
     return f"moved {name} ({instance.cell.name}) from {before} by {MOVE_UM} um in x"
 
 
+# A label added inside the buffer's own cell, so it shows at every instance
+def changed_cell(layout):
+    cell = layout.cell("sky130_fd_sc_hd__buf_12")
+    if cell is None:
+        raise RuntimeError("no sky130_fd_sc_hd__buf_12 cell")
+    cell.shapes(layout.layer(67, 5)).insert(db.DText("EXTRA", 0.5, 0.5))
+    count = sum(1 for instance in layout.top_cell().each_inst() if instance.cell_index == cell.cell_index())
+    return f"added the label EXTRA on 67/5 (li1.label) in {cell.name}, placed {count} times"
+
+
 # A met2 wire and a via2 cut in the top, clear of the other metal
 def metal_only(layout):
     top = layout.top_cell()
@@ -60,7 +70,7 @@ def unknown_layer(layout):
     return "added a box on 200/7"
 
 
-CASES = {"moved_cell": moved_cell, "metal_only": metal_only,
+CASES = {"moved_cell": moved_cell, "changed_cell": changed_cell, "metal_only": metal_only,
          "missing_layer": missing_layer, "unknown_layer": unknown_layer}
 
 

@@ -1,7 +1,9 @@
 #!/bin/bash
-# Manifest of the hand-off folder given as the argument
+# Manifest of a hand-off folder: handoff_manifest.sh FOLDER REVISION DATABASE
 set -euo pipefail
 cd "$1"
+revision=$2
+database=$3
 
 openroad_version=$(openroad -version | tr -d " ")
 klayout_version=$(klayout -v)
@@ -20,6 +22,8 @@ for mode in func shift; do
     views+=("ouray_mer_$mode.sdc|constraints with port budgets on leaf clock pins|$mode|OpenROAD $openroad_version write_sdc")
 done
 
+echo "ouray_mer, revision $revision, from $database"
+echo
 printf '%-28s %-50s %-20s %s\n' file content "corner, mode" "written by"
 for view in "${views[@]}"; do
     IFS='|' read -r file content scope tool <<< "$view"
