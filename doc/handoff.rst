@@ -3,16 +3,20 @@ Hand-off views
 
 The chip level receives ``ouray_mer`` as a hard block: its layout, an abstract for
 placement and routing, a gate netlist, parasitics and a Liberty timing model at each
-corner, and one SDC for each mode. ``make handoff`` writes all of them from the final
-database of the layout flow (``6_final.odb`` and ``6_final.gds``) into
-``build/handoff``, together with a manifest that names the tool that wrote each file.
-``make handoff-check`` then checks the views against each other. The views are written
-again only when the final stage's hash or the hand-off scripts change, like every other
-stage of the flow.
+corner, and one SDC for each mode. Both revisions are handed off, the base and the
+metal-only respin, with the same files written by the same scripts. ``make handoff``
+writes the base's views from the final database of the layout flow (``6_final.odb`` and
+``6_final.gds`` of the flow variant ``base``) into ``build/handoff/base``, and the
+respin's from the final database of the layout ECO (variant ``respin``) into
+``build/handoff/respin``. Each folder has a manifest that names the revision, the
+database and the tool that wrote each file. ``make handoff-check`` then checks the
+views of each revision against each other. The views are written again only when
+their database or the hand-off scripts change, like every other stage of the flow.
 
-The figures on this page were read from the views of run R39. The views of run R42E,
-the best routed database so far and not signed off either, pass the same 21 checks of
-``make handoff-check``, and their delays have not been read into this page yet.
+The figures on this page were read from the base views that ``make handoff`` wrote
+from run R42E's database with the constraints of 38b810a. R42E is the best routed
+database so far and is not signed off. The respin's database does not exist yet, so
+no respin view has been written from it.
 
 Views
 -----
@@ -59,8 +63,8 @@ names their pins. Only fill, tap and decap cells are left out. The flow's own
 off.
 
 The scan description lists each chain's length and its flops in shift order. In run
-R39 chains 0 to 6 hold 820 flops each, chain 7 holds 815 and chain 8 (``clk_demod``)
-holds 643.
+R39 chains 0 to 6 held 820 flops each, chain 7 held 815 and chain 8 (``clk_demod``)
+held 643.
 
 Corners
 -------
@@ -109,7 +113,7 @@ The model contains:
 - setup arcs only on ``rst_core_n`` and ``rst_demod_n`` (their hold is a false path),
 - no arcs on ``scan_en`` and ``scan_mode``, which the functional mode holds at 0.
 
-The models of run R39 give these insertion delays from the clock port to the
+The base models of run R42E give these insertion delays from the clock port to the
 registers and macros (rising edge, earliest to latest). The tree's targets are in the
 Integration notes, section Clocks.
 
@@ -121,13 +125,13 @@ Integration notes, section Clocks.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_core``
-     - 3.46 to 7.69 ns
-     - 1.91 to 4.42 ns
-     - 1.25 to 2.72 ns
+     - 3.24 to 4.10 ns
+     - 1.79 to 2.27 ns
+     - 1.17 to 1.46 ns
    * - ``clk_demod``
-     - 1.65 to 1.93 ns
-     - 0.95 to 1.04 ns
-     - 0.64 to 0.69 ns
+     - 1.68 to 1.91 ns
+     - 0.92 to 1.03 ns
+     - 0.60 to 0.68 ns
 
 There is no Liberty model of the shift mode. Scan is timed at the chip level with the
 shift SDC on the netlist and SPEF.
@@ -188,8 +192,10 @@ as the block. These are the run-time copies that the flow writes to
 Checks
 ------
 
-``make handoff-check`` runs ``scripts/check_handoff.py``, which fails on any mismatch
-and on anything it cannot read or run.
+``make handoff-check`` runs ``scripts/check_handoff.py`` on each revision's folder, the
+respin's against the patched copy of the RTL (``make eco-rtl``). It fails on any
+mismatch and on anything it cannot read or run, and on a revision whose database is
+missing. ``make signoff`` checks the base's views only.
 
 .. list-table::
    :header-rows: 1
@@ -213,25 +219,92 @@ and on anything it cannot read or run.
    * - the GDS top cell
      - exactly one top cell, ``ouray_mer``, with the LEF's outline
 
-On the views of run R39 all 21 checks pass. The worst clock-to-output delays into the
-smallest load are 11.89 ns (ss), 6.36 ns (tt) and 3.99 ns (ff), all on
-``scan_out[6]``. In every session 2,876 drivers have no parasitics. These are outputs
-that reach no other pin (spare cells, unused SRAM read bits and ``Q_N`` pins, clock
-tree dummy loads), which the check allows.
+On the base views of run R42E all 21 checks pass. The worst clock-to-output delays
+into the smallest load are 7.175 ns (ss), 3.821 ns (tt) and 2.425 ns (ff). In every
+session 2,928 drivers have no parasitics. These are outputs that reach no other pin
+(spare cells, unused SRAM read bits and ``Q_N`` pins, clock tree dummy loads), which
+the check allows. The same 21 checks passed on a respin folder written from a copy of
+R42E's database, which tried the targets and the check against the patched RTL but
+is not the respin (run record "Layer comparison and hand-off of the two revisions").
+
+Base and respin
+---------------
+
+The respin is made from the routed base by a metal-only ECO (Ouray-MER respin), so the
+chip level can treat it as the same block with new wiring inside. The respin's views
+replace the base's as a set. Mixing files of the two revisions is an error, because
+the netlist, the SPEF and the Liberty models describe different wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - respin against base
+   * - ``ouray_mer.gds``
+     - the same on every layer through li1; only mcon, met1 to met5 and via to via4 may
+       differ, which ``make layer-compare`` checks
+   * - ``ouray_mer.lef``
+     - the same outline, pins and pin order (held by the respin's sign-off); the
+       obstructions cover the whole block in both
+   * - ``ouray_mer.v``
+     - the same ports and cell instances, since the respin adds, moves and resizes no
+       cell; the spare cells that the ECO uses are connected, and nets change around
+       them
+   * - ``ouray_mer_<corner>.spef``
+     - new parasitics for every net that the ECO routed again
+   * - ``ouray_mer_<corner>.lib``
+     - the same pins; delays and insertion delays may move
+   * - ``ouray_mer_func.sdc``, ``ouray_mer_shift.sdc``
+     - the same mode files, resolved again on the respin's netlist
+   * - ``ouray_mer_scan.txt``
+     - written again from the respin's database
+
+Both revisions hold the same Liberty cell name, ``ouray_mer``, and the same library
+names, so only one revision's views can be loaded in a session.
+
+The timing figures that the chip level reads from the views will move with the ECO's
+wiring. The respin's column is to be filled from the respin's whole sign-off run and
+its hand-off views. None of it has been measured yet.
+
+.. list-table:: Timing of the two revisions (respin not yet measured)
+   :header-rows: 1
+
+   * - figure
+     - base, run R42E
+     - respin
+   * - insertion delays of both clocks at each corner, from the Liberty models
+     - section Timing models
+     - not yet run
+   * - worst clock-to-output delay into the smallest load at each corner
+     - section Checks
+     - not yet run
+   * - setup at ss, functional mode, sign-off
+     - -0.055 ns, 4 endpoints
+     - not yet run
+   * - hold in the functional mode, sign-off
+     - met at ss, tt and ff (+0.050 ns at ff)
+     - not yet run
+   * - port-register skew, sign-off
+     - met
+     - not yet run
 
 Known limits
 ------------
 
-- Run R39 is not signed off. In the hand-off session at ss, with the drive cells left
-  out, its worst setup slack is -4.18 ns and its worst hold slack -2.52 ns (at the SRAM
-  data inputs). A timing model hides paths inside the block, so these misses do not show at the
-  chip level and have to be closed in the block.
+- Run R42E is not signed off. In the hand-off session at ss, with the drive cells left
+  out, its worst setup slack is -0.05 ns (``u_eq_slicer/grid_re[8]``), and at ff its
+  worst hold slack is -0.01 ns, at the registers that take ``s_chn_tdata``
+  (``u_chn_ingest/recip_wr_data``).
+  A timing model hides paths inside the block, so these misses do not show at the chip
+  level and have to be closed in the block.
 - The SRAM macros have a typical view only (1.8 V, 25 C). Their delays are the same
   in all three models and carry a 10% derate instead of a characterized corner, so the
   ss and ff figures that pass through an SRAM are estimates.
-- Run R39's hold miss at ss in the hand-off session (-2.52 ns) differs from
-  sign-off's (-2.66 ns). The hand-off session leaves out the clock ports' driving
-  cell, and its extraction was not compared net by net with sign-off's.
+- The hand-off session's hold at ff (-0.01 ns) differs from sign-off's (+0.050 ns on
+  R42E). The hand-off session leaves out the ports' driving cells, and its extraction
+  was not compared net by net with sign-off's.
+- The respin's views have not been written from the respin's database, and the
+  respin has no sign-off run yet.
 - The netlist has no supply pins. A chip-level LVS needs a netlist with ``VPWR`` and
   ``VGND`` connections, which is not written yet.
 - The Liberty models cover the functional mode only.

@@ -95,10 +95,55 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the hand-off views (GDS, LEF, gate netlist, SPEF and Liberty
-at the slow, typical and fast corners, and the SDC of each mode) into
-``build/handoff`` from the final database, each timing view in an OpenROAD session
-with one corner loaded, and ``make handoff-check`` checks them against each other.
-The Hand-off views page lists the files, what each SDC assumes and the known limits.
-The views of runs R39 and R42E pass those checks, but neither run is signed off. The SRAM
-macros' Liberty is a typical view only, so timing figures that rest on it are
-estimates, and the SDC holds them with a 10% derate.
+at the slow, typical and fast corners, and the SDC of each mode) of each revision into
+its own folder, ``build/handoff/base`` and ``build/handoff/respin``, each timing view in
+an OpenROAD session with one corner loaded, and ``make handoff-check`` checks each
+folder's views against each other. The Hand-off views page lists the files, what each
+SDC assumes and the known limits. The base views of run R42E pass those checks, but
+R42E is not signed off. The SRAM macros' Liberty is a typical view only, so timing
+figures that rest on it are estimates, and the SDC holds them with a 10% derate.
+
+Revisions
+---------
+
+The block comes in two revisions, the base and the respin, a metal-only stepping of
+the base (Ouray-MER respin). For the chip level the respin is the same hard block:
+the outline, pins, pin order, supplies, clocks, resets, port budgets and mode files
+stay as they are, and the respin's GDS differs from the base's only on mcon, met1 to
+met5 and their vias. What the chip level has to change is the set of views, which it
+takes whole from the respin's folder, and what it expects in the reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - base
+     - respin
+   * - bit 0 of trailer word 2 (report word 1540), slicer overload
+     - always 0
+     - sticky flag, set when a data subcarrier's equalized point lies beyond 65 d in
+       either part (2,080 LSB of Z at 14 bits), cleared when trailer word 2 moves
+   * - rounding of every butterfly output part
+     - round half up
+     - round half to even
+   * - bits 1 and 2 of trailer word 2, the other trailer words, the report's length
+       and order
+     - as in the interface page
+     - the same
+
+Since EQS of the next interval waits for the end of the report, an overload is always
+reported in the trailer of its own interval, and a host can read the bit once per
+report. A host that must serve both revisions can ignore bit 0 on the base, where it
+never rises.
+
+Round-half-even takes away the half-LSB bias that round-half-up adds at every tie,
+which the inverse FFT's all-sum path grows stage by stage. For the same input the
+spectra, and near a decision boundary the decisions, can therefore differ from the
+base's. With both changes, 1,430 report words of the clean case, 2,045 of the workload
+case and 988 of the fullscale case differ from the base's. The measurement floor
+moves from 61.5 to 61.3 dB at 14 bits. A chip-level test that compares reports with
+stored values needs the respin's vectors (``tests/cases/respin``).
+
+The timing of the two revisions is compared on the Hand-off views page, section Base
+and respin. The respin's figures come from its own sign-off run, which has not been
+made yet, so that table's respin column is empty.

@@ -197,6 +197,8 @@ Open items
   netlist and database files do not exist yet.
 - Equivalence, ``frozen``, timing, coverage, mutants and gate-level simulation of
   the respin have not been run. Only its ``design`` and ``bench`` checks have.
+- The layer comparison of the respin's GDS with the base's (``make layer-compare``) and
+  the respin's hand-off views wait for the respin's database.
 - The base change's timing cost (the kept nets in stage 7, the new loads on the
   slicer's grid registers) was not measured, because the scratch base went only to
   the floorplan.

@@ -290,6 +290,9 @@ the width choice under "First synthesis and the choice of DATA_WIDTH". The pictu
 of any clock at the fast corner, from an OpenSTA session on the placed database with
 ideal clocks.
 
+The layer comparison of the two revisions and the hand-off of both are recorded in
+layer_compare.rst, on altered copies of R42E's GDS and on R42E's database.
+
 ``signoff.csv`` is written by ``signoff run signoff/ouray_mer.toml --record`` (generated,
 do not edit); its figures are from the whole run on R42E with the configuration of
 cfadc80.

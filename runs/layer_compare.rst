@@ -1,0 +1,184 @@
+Layer comparison and hand-off of the two revisions
+==================================================
+
+The respin may change only mcon, met1 to met5 and the vias between them (via, via2,
+via3, via4). ``make layer-compare`` holds its GDS to that. It runs
+``scripts/compare_layers.py`` on ``BASE_GDS`` and ``RESPIN_GDS``, by default the
+``6_final.gds`` of the base and of the respin, and writes
+``build/respin/layer_compare.txt``. The respin's GDS did not exist yet when this was
+written, so the check was shown on altered copies of run R42E's GDS. The real pair
+has not been compared.
+
+How layers are judged
+---------------------
+
+Every layer and datatype that holds a shape or a text below the top cell of either
+file is named from the KLayout layer properties of the sky130A PDK, which the script
+reads at run time. A pair whose name begins with mcon, met1 to met5 or via to via4
+(drawing, pin, label and every other purpose) may differ. Every other named pair is
+frozen and must be the same in both files. The check fails on a frozen layer that
+differs, on a layer that only one file has, on a pair that the layer properties do not
+name, on a missing or unreadable file, and on a top cell other than ``ouray_mer``.
+
+One layer in the flow's GDS is not in the kit's table. R42E's GDS holds 17 boxes on
+14/0, and they are the 17 placement blockages of its ``6_final.def``, which the flow's
+DEF reader puts on a layer called PLACEMENT_BLK with no GDS number. The stream-out
+numbers that layer, and the script names it by that number and treats it as frozen,
+since placement is frozen. If a later flow gives it another number, the check fails
+on an unnamed layer until the script is changed.
+
+R42E's GDS holds 53 pairs: 20 on metal layers and 33 frozen ones, from nwell to li1,
+the implants, the cell outlines, the mask-data layers of the SRAM bit cells (cfom,
+cp1m) and 14/0.
+
+Flat and windowed comparison
+----------------------------
+
+Flattened, the die holds about 125 million shapes and texts per file, many of them in
+the SRAM bit cells. We first tried a flat XOR of every layer in 250 um tiles (KLayout's
+tiling processor, one core):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - flat shapes
+     - time
+   * - prBoundary.boundary (235/4)
+     - 0.61 million
+     - 10.5 s
+   * - li1.drawing (67/20)
+     - 9.8 million
+     - 106.5 s
+   * - licon1.drawing (66/44)
+     - 11.8 million
+     - 100.6 s
+
+At that rate the 53 layers would take about 20 minutes for each comparison, so we
+stopped it after the third layer. The script now uses the hierarchy to find where the
+two tops can differ, and XORs flat only there. A cell below the top that has the same
+name, shapes, texts and instances in both files is the same. Each top instance that
+is in one file only, or whose cell changed, marks its bounding box on every layer, and
+so does every shape or text of the top's own that differs. Both files are flattened
+inside these windows, and the XOR area and the texts that differ (string and position)
+are counted there. Outside the windows the two tops hold the same cells at the same
+places and the same shapes of their own, so the result is the flat XOR of the whole
+layer. R42E's GDS against itself took 51 s and 1.6 GB on one core.
+
+Test inputs
+-----------
+
+``make layer-compare-cases`` writes altered copies of ``BASE_GDS`` with
+``scripts/layer_compare_cases.py``, compares each with the base and fails if a
+verdict is not the expected one. On R42E's ``6_final.gds`` it took 5 minutes on one
+core, and every verdict was the expected one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - verdict
+   * - ``moved_cell.gds``
+     - buffer ``wire10930`` (sky130_fd_sc_hd__buf_12) moved 5 um in x
+     - FAIL, 15 frozen layers differ
+   * - ``changed_cell.gds``
+     - a label on li1.label added inside sky130_fd_sc_hd__buf_12, placed 383 times
+     - FAIL, li1.label differs in 383 texts
+   * - ``metal_only.gds``
+     - a met2 wire of 3 x 0.14 um and a via2 cut of 0.2 x 0.2 um added in the top
+     - PASS, met2.drawing and via2.drawing differ
+   * - ``missing_layer.gds``
+     - every text on met5.label (72/5) removed
+     - FAIL, 72/5 missing in the respin
+   * - ``unknown_layer.gds``
+     - a box on 200/7
+     - FAIL, not in the kit's table and missing in the base
+   * - ``missing_file.gds``
+     - never written
+     - FAIL, cannot run
+
+The moved buffer, from ``build/layer_cases/moved_cell.txt``::
+
+    top instances only in the base or of a changed cell: 1: wire10930 (sky130_fd_sc_hd__buf_12 at 426.88,21.76)
+    top instances only in the respin or of a changed cell: 1: wire10930 (sky130_fd_sc_hd__buf_12 at 431.88,21.76)
+
+    layer    name                   class    XOR area (um2)   texts  result
+    65/20    diff.drawing           frozen           16.500       0  FAIL, frozen layer differs
+    66/20    poly.drawing           frozen           11.366       0  FAIL, frozen layer differs
+    67/5     li1.label              frozen            0.000       6  FAIL, frozen layer differs
+    67/20    li1.drawing            frozen           15.793       0  FAIL, frozen layer differs
+    67/44    mcon.drawing           metal             0.695       0  differs, allowed
+    68/16    met1.pin               metal             0.116       0  differs, allowed
+    ...
+    53 layers compared in 33 s
+    LAYER COMPARE FAIL
+
+The buffer's met1 rails lie on the row's own rail, so met1.drawing shows no
+difference, while its pin shapes on met1.pin do.
+
+The metal-only copy, from ``build/layer_cases/metal_only.txt``::
+
+    layer    name                   class    XOR area (um2)   texts  result
+    69/20    met2.drawing           metal             0.420       0  differs, allowed
+    69/44    via2.drawing           metal             0.040       0  differs, allowed
+
+    53 layers compared in 34 s
+    LAYER COMPARE PASS
+
+The missing layer, from ``build/layer_cases/missing_layer.txt``::
+
+    72/5     met5.label             metal                            FAIL, missing in the respin
+    ...
+    failed: 72/5 (met5.label): missing in the respin
+    LAYER COMPARE FAIL
+
+``make layer-compare`` with only ``BASE_GDS`` given stops at once, since the respin's
+GDS is not there::
+
+    layer compare: cannot run: .../results/sky130hd/ouray_mer/respin/6_final.gds does not exist
+    LAYER COMPARE FAIL
+
+Hand-off of both revisions
+--------------------------
+
+``make handoff`` now writes the views of each revision into its own folder,
+``build/handoff/base`` and ``build/handoff/respin``, and ``make handoff-check`` checks
+both. We ran both on a copy of R42E's ``6_final.odb`` and ``6_final.gds``
+(``HANDOFF_BASE``), and on a stand-in respin folder (``HANDOFF_RESPIN``) whose two
+files are links to the same copy. The respin's views therefore exercise the targets
+and the check against the patched RTL, but they are base views. The constraints are
+those of 38b810a, which differ from R42E's in the scan port budgets and the shift
+mode's resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, one thread on one core
+     - wall time
+     - result
+   * - ``make handoff``, both revisions
+     - 7 min 27 s
+     - views and manifests written
+   * - ``make handoff-check``, both revisions
+     - 4 min 32 s
+     - 21 of 21 checks pass in each folder
+   * - ``make handoff-check`` with ``HANDOFF_RESPIN`` on a folder without a database
+     - 1 min 55 s
+     - base 21 of 21, respin fails (no rule for its ``6_final.odb``), exit 2
+
+The base's figures equal those of R42E's own views: the worst clock-to-output delay
+into the smallest load is 7.175 ns (ss), 3.821 ns (tt) and 2.425 ns (ff), and 2,928
+drivers without parasitics drive nothing.
+
+Not run
+-------
+
+- The real pair, since the respin's GDS does not exist yet, and the pairs of the base
+  with ``respin_one`` and ``respin_two``. Each is ``make layer-compare
+  RESPIN_GDS=...``.
+- The hand-off of the real respin database, for the same reason.
+- GDS properties (the instance and net names that the flow writes) are not compared,
+  only shapes and texts.
+- The kit's table also names mask-data layers of the metals (cmm1 to cmm5, cviam to
+  cviam4), and the script counts them as frozen. The flow's GDS has none of them.

@@ -106,8 +106,13 @@ Open:
 ## Hand-off views
 
 `make handoff` writes the netlist, SPEF and Liberty per corner, SDC per mode, LEF and
-GDS of the final database into `build/handoff`, and `make handoff-check` checks them
-against each other and the RTL (doc/handoff.rst). On R42E's views `make handoff-check` passes 21 of 21 checks. The views come from a database that is not signed off, and the SRAMs have a typical view only.
+GDS of each revision's final database, the base's into `build/handoff/base` and the
+respin's into `build/handoff/respin`, and `make handoff-check` checks each folder's
+views against each other and the revision's RTL (doc/handoff.rst). On the base views
+of R42E `make handoff-check` passes 21 of 21 checks. The views come from a database
+that is not signed off, and the SRAMs have a typical view only. The respin's views
+have not been written, since its database does not exist yet, so `make handoff` and
+`make handoff-check` fail on the respin for now.
 
 ## Respin
 
@@ -116,6 +121,13 @@ flag) are patches in `eco/`, applied by `make eco-rtl` to a copy of the RTL, wit
 their own vectors, bench runs (`make respin-bench`, 12 runs, all passing) and sign-off
 configuration (`signoff/ouray_mer_respin.toml`); see doc/respin.rst. The layout ECO on
 the routed base, its equivalence and its sign-off are not done.
+
+`make layer-compare` compares the respin's GDS with the base's layer by layer and
+fails unless every layer below mcon is the same and every difference lies on mcon,
+met1 to met5 or their vias (`build/respin/layer_compare.txt`). It fails as it should
+on a moved cell, a missing and an unnamed layer, and passes added met2 and via2
+shapes (`make layer-compare-cases`, runs/layer_compare.rst). It has not been run on
+the real pair.
 
 ## Layout of the repository
 
@@ -128,7 +140,7 @@ the routed base, its equivalence and its sign-off are not done.
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the files they share |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks, the timing ECO included |
 | `eco/` | the respin's RTL patches and the feasibility check against a base netlist |
-| `scripts/` | the project's own checks (floorplan, density, scan shift, four-state start, clock gating, clock tree, idle power, spares, hand-off views), make include `checks.mk` |
+| `scripts/` | the project's own checks (floorplan, density, scan shift, four-state start, clock gating, clock tree, idle power, spares, hand-off views, layers of the two revisions), make include `checks.mk` |
 | `signoff/` | sign-off configurations of the base and the respin, the locked limits and the list of open items |
 | `designs/` | the respin's design file for sign-off |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, hand-off views, respin |
@@ -157,7 +169,7 @@ cores.
 `make signoff` rebuilds the layout to GDS from a clean checkout (the timing ECO
 included), runs `signoff run signoff/ouray_mer.toml` whole and then the project's own
 checks (`make own-checks`: `x-reset`, `x-reset-netlist`, `gated-flops`, `density`,
-`scan-shift`, `idle-power`, `clock-tree`, `spares`), `check-floorplan-final` and `handoff-check`, and prints each
+`scan-shift`, `idle-power`, `clock-tree`, `spares`), `check-floorplan-final` and `handoff-check-base`, and prints each
 verdict (R42E's `handoff-check` was run by hand after its `make signoff`). It runs outside CI. On this machine with 8 threads the flow takes
 about 15 minutes to the tree, 20 in global routing, 60 to 80 in detailed routing and
 about 35 minutes in the ECO; the sign-off run takes about 25 minutes.
