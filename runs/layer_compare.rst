@@ -70,8 +70,8 @@ Test inputs
 
 ``make layer-compare-cases`` writes altered copies of ``BASE_GDS`` with
 ``scripts/layer_compare_cases.py``, compares each with the base and fails if a
-verdict is not the expected one. On R42E's ``6_final.gds`` it took 5 minutes on one
-core, and every verdict was the expected one.
+verdict is not the expected one. On R42E's ``6_final.gds`` it took 4 to 5 minutes on
+one core, and every verdict was the expected one.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ The moved buffer, from ``build/layer_cases/moved_cell.txt``::
     67/44    mcon.drawing           metal             0.695       0  differs, allowed
     68/16    met1.pin               metal             0.116       0  differs, allowed
     ...
-    53 layers compared in 33 s
+    53 layers compared in 43 s
     LAYER COMPARE FAIL
 
 The buffer's met1 rails lie on the row's own rail, so met1.drawing shows no
@@ -123,7 +123,7 @@ The metal-only copy, from ``build/layer_cases/metal_only.txt``::
     69/20    met2.drawing           metal             0.420       0  differs, allowed
     69/44    via2.drawing           metal             0.040       0  differs, allowed
 
-    53 layers compared in 34 s
+    53 layers compared in 40 s
     LAYER COMPARE PASS
 
 The missing layer, from ``build/layer_cases/missing_layer.txt``::

@@ -134,14 +134,19 @@ def changed_instances(base, respin, changed):
         found[side] = collections.defaultdict(list)
         for instance in layout.top_cell().each_inst():
             found[side][instance_key(layout, instance)].append(instance)
-    result = {"base": [], "respin": []}
+    # grouped by cell, so that a layer skips the cells that have nothing on it
+    result = {"base": collections.defaultdict(list), "respin": collections.defaultdict(list)}
     for side, other in (("base", "respin"), ("respin", "base")):
         for key, group in found[side].items():
             surplus = len(group) - len(found[other].get(key, ()))
             if key[0] in changed:
-                result[side].extend(group)
+                chosen = group
             elif surplus > 0:
-                result[side].extend(group[:surplus])
+                chosen = group[:surplus]
+            else:
+                continue
+            for instance in chosen:
+                result[side][instance.cell_index].append(instance)
     return result
 
 
@@ -165,10 +170,11 @@ def compare_layer(base, respin, index_base, index_respin, moved):
             if texts_base[key] != texts_respin[key]:
                 window.insert(text.bbox().enlarged(1, 1))
     for layout, index, side in ((base, index_base, "base"), (respin, index_respin, "respin")):
-        for instance in moved[side]:
-            box = instance.cell_inst.bbox_per_layer(layout, index)
-            if not box.empty():
-                window.insert(box.enlarged(1, 1))
+        for cell_index, group in moved[side].items():
+            if layout.cell(cell_index).bbox(index).empty():
+                continue
+            for instance in group:
+                window.insert(instance.cell_inst.bbox_per_layer(layout, index).enlarged(1, 1))
     if window.is_empty():
         return 0.0, 0
     window.merge()
@@ -223,10 +229,11 @@ def main():
     print(f"cells changed below the top: {len(below)}"
           + (f" ({', '.join(below[:8])}{' ...' if len(below) > 8 else ''})" if below else ""))
     for side in ("base", "respin"):
+        instances_moved = [instance for group in moved[side].values() for instance in group]
         listed = ", ".join(f"{instance_name(instance)} ({instance.cell.name} at {instance.dcplx_trans.disp})"
-                           for instance in moved[side][:6])
-        print(f"top instances only in the {side} or of a changed cell: {len(moved[side])}"
-              + (f": {listed}{' ...' if len(moved[side]) > 6 else ''}" if moved[side] else ""))
+                           for instance in instances_moved[:6])
+        print(f"top instances only in the {side} or of a changed cell: {len(instances_moved)}"
+              + (f": {listed}{' ...' if len(instances_moved) > 6 else ''}" if instances_moved else ""))
     print()
     print(f"{'layer':<8} {'name':<22} {'class':<7} {'XOR area (um2)':>15} {'texts':>7}  result")
 
