@@ -26,7 +26,30 @@ remove_fillers
 source $::env(FLOW_SCRIPTS)/set_rc.tcl
 source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
 global_route
-estimate_parasitics -global_routing
+tee -variable estimate_log {estimate_parasitics -global_routing}
+
+# On an ECO database some nets' old guides miss a pin (the diodes of the antenna
+# rounds), and repair stops on them (RSZ-0074). Those nets get a fresh global route;
+# their wires stay as they are.
+set unguided_nets [lsort -unique [regexp -all -inline -- {in net \S+\.} $estimate_log]]
+if {[llength $unguided_nets]} {
+    global_route -start_incremental
+    foreach match $unguided_nets {
+        set net [$block findNet [string range $match 7 end-1]]
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm eq ""} {
+            continue
+        }
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $net setDoNotTouch $held
+    }
+    global_route -end_incremental
+    utl::report "Global routes renewed on [llength $unguided_nets] nets with a pin off their guides"
+    estimate_parasitics -global_routing
+}
 read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
 
