@@ -312,3 +312,62 @@ clock tree's insertion delay. The next ECO round should repair once more after i
 antenna rounds. The shift-mode reset paths need a constraint change (the reset ports'
 minimum input delay in shift mode, with its reason), which changes the synthesis hash
 and so needs a full run.
+
+Probe CT4: clock-pin slew at the reset synchronizers
+----------------------------------------------------
+
+Sign-off on R42E found six clock pins over the 150 ps limit at tt, worst
+``u_clear_core/other_reset_sync/stage2`` at 372 ps. These are the ungated registers of
+``clk_core``: the four reset synchronizer flops at the west edge and two flops of the
+sample ingest (``fifo_ready``, ``awake``) at x = 1,200 um. All six hung on one net below
+the port's register buffer, and the tree builder made one H-tree over them with its
+branch buffers at x = 314 and 868 um. The second of these clocked
+``other_reset_sync/stage2``, 840 um away.
+
+The tree script (``flow/scripts/cts_prepare.tcl``) now merges the nearest ungated
+registers into groups of up to 32 fF, the fine gates' load, and gives each group a
+clkbuf_16 at its centre and a net of its own for the tree builder. On R42's placement
+that makes three groups: the west synchronizers of each clock, and the two ingest
+flops. Only the tree stage's hash changes.
+
+CT4 ran the tree stage alone on a copy of R42's ``3_place.odb`` at 2 threads. The
+placement stages were not rebuilt: their ``.hash`` files were rewritten with this
+branch's hashes at ``FLOW_THREADS=2``, which differ from R42's because the thread
+count, the spare script of 424d998 and the constraints of 38b810a enter them. The
+same stage with the old script (row "before") reproduced R42's tree figures exactly.
+Slew is at tt and arrival at ss, both on placement estimates with propagated clocks.
+The port registers are the 138 registers of the probes' own port-skew script, which
+reports the largest distance from the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage on R42's placement
+     - before
+     - CT4
+   * - worst clock-pin slew at tt
+     - 284 ps (``other_reset_sync/stage2``), 3 pins over 150 ps
+     - 111 ps, none over
+   * - ``clk_core`` insertion delay, skew
+     - 3.88 to 4.53 ns, 0.65 ns
+     - 3.90 to 4.54 ns, 0.64 ns
+   * - ``clk_demod`` insertion delay, skew
+     - 1.99 to 2.19 ns, 0.20 ns
+     - 1.97 to 2.17 ns, 0.20 ns
+   * - port registers, worst off the mean
+     - 0.345 ns
+     - 0.354 ns
+   * - setup after the tree stage's repair
+     - -0.623 ns (``u_chn_ingest/_107_/GATE``)
+     - -0.599 ns (same endpoint)
+   * - hold after repair, hold buffers
+     - +0.052 ns, 137
+     - +0.051 ns, 133
+
+Placement estimates read less than routed wires: the same pin read 284 ps here and
+372 ps at sign-off. The new groups stand within 60 um of their flops, so the routed
+slew should stay close to the estimate, but that is not checked until a routed run.
+A first version halved the registers by place, as the fine gates' split does, and cut
+the four ``clk_core`` synchronizer flops three to one; it fixed the slew as well but
+left ``u_rst_core/stage2`` alone on its buffer, two buffer levels earlier than its
+first stage.

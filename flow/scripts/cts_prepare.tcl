@@ -206,8 +206,15 @@ utl::report "Register taps on root branches: $taps"
 
 # Ungated registers of each clock port
 # They hang from a buffer at the pin, so that the port net holds only the root gates
-# beside it and needs no tree of its own.
+# beside it and needs no tree of its own. Below that buffer the nearest registers are
+# merged into groups of up to the fine gates' load, and each group gets a clkbuf_16 at
+# its centre and a net of its own for the tree builder. Given them all on one net, the
+# tree builder made one tree over the reset synchronizers at the west edge and two
+# ingest flops 1,170 um away, and clocked a synchronizer from a buffer 840 um off
+# (372 ps of clock slew at tt in run R42E). Halving by place, as split_sinks does, cut
+# the four synchronizer flops three to one, so the few registers are merged instead.
 set tree_nets {}
+set register_groups 0
 foreach port_name [dict keys $stacked] {
     set port [$block findBTerm $port_name]
     set port_net [$port getNet]
@@ -226,14 +233,50 @@ foreach port_name [dict keys $stacked] {
     $register_net setSigType CLOCK
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm X] connect $register_net
-    foreach sink $registers {
-        $sink disconnect
-        $sink connect $register_net
-    }
     $buffer setLocation $column_x [$pin yMin]
     $buffer setPlacementStatus PLACED
-    lappend tree_nets [$register_net getName]
+
+    set groups [lmap sink $registers {list $sink}]
+    while {[llength $groups] > 1} {
+        set best ""
+        for {set first 0} {$first < [llength $groups]} {incr first} {
+            lassign [sink_centre [lindex $groups $first]] x0 y0
+            for {set second [expr {$first + 1}]} {$second < [llength $groups]} {incr second} {
+                lassign [sink_centre [lindex $groups $second]] x1 y1
+                set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+                if {($best eq "" || $distance < [lindex $best 0]) &&
+                    [group_load [concat [lindex $groups $first] [lindex $groups $second]]] <= $::max_load} {
+                    set best [list $distance $first $second]
+                }
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lassign $best distance first second
+        set merged [concat [lindex $groups $first] [lindex $groups $second]]
+        set groups [lreplace [lreplace $groups $second $second] $first $first $merged]
+    }
+
+    set index 0
+    foreach group $groups {
+        set name ${port_name}_registers_group[incr index]
+        set group_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+        set group_net [odb::dbNet_create $block ${name}_out]
+        $group_net setSigType CLOCK
+        foreach sink $group {
+            $sink disconnect
+            $sink connect $group_net
+        }
+        [$group_buffer findITerm A] connect $register_net
+        [$group_buffer findITerm X] connect $group_net
+        $group_buffer setLocation {*}[off_macros [sink_centre $group]]
+        $group_buffer setPlacementStatus PLACED
+        lappend tree_nets [$group_net getName]
+        incr register_groups
+    }
 }
+utl::report "Ungated register groups: $register_groups on [llength [dict keys $stacked]] clock ports"
 
 # Root branch trunks
 # The tree builder leaves the wire from a driver to the root of its tree unbuffered, and
