@@ -337,9 +337,11 @@ resistance and the capacitance that repair saw were too low, by about three time
 in their product on a long met1 and met2 net.
 
 The flow now reads ``flow/scripts/set_rc.tcl`` (``LAYER_PARASITICS_FILE``) in every
-stage from the floorplan on: the fitted figures at the slow corner, the maximum rules'
-resistance on met3 to met5 and sign-off's cut resistances, and at the fast corner the
-minimum rules' resistance. Placement estimates use 1.77 ohm and 0.203 fF a micron,
+stage from the floorplan on: at the slow corner the maximum rules' wire resistance
+(1.665 ohm a micron on met1 and met2), sign-off's cut resistances and the fitted
+capacitance, and at the fast corner the minimum rules' resistance. The fit's 2.55 ohm
+counts the vias, which the estimates add on their own, and a first try with it in R43
+started repair at global routing at -1.62 ns on 465 endpoints. Placement estimates use 1.77 ohm and 0.203 fF a micron,
 the median of the 26 sampled nets over 300 um. Repair keeps a fifth of the slew and capacitance
 limits in hand (``SLEW_MARGIN``, ``CAP_MARGIN``) and 0.1 ns of setup
 (``SETUP_SLACK_MARGIN``). The ECO and the project's clock and power scripts read the

@@ -4,16 +4,15 @@
 # corner they gave each routed net about a third of the resistance and four fifths of
 # the capacitance that sign-off's extraction finds. Repair then saw no slew violation
 # on nets that sign-off failed at 2 to 3.5 ns (run R42, runs/closure.rst, section
-# Wire parasitics). The slow corner now takes per-layer figures fitted to sign-off's
-# slow extraction of R42's routed nets (vias and pin access included in met1 and met2),
-# met3 to met5 the maximum rules' wire resistance, and the cuts sign-off's
-# resistances. The fast corner takes the minimum rules' wire resistance.
+# Wire parasitics). The slow corner now takes the maximum rules' wire resistance,
+# sign-off's cut resistances, and capacitance fitted to sign-off's slow extraction of
+# R42's routed nets. The fast corner takes the minimum rules' wire resistance.
 
 # Sign-off's slow corner
 set slow_layers {
     li1  1.499e-04 9.098e-02
-    met1 1.99e-04  2.55e-03
-    met2 1.92e-04  2.55e-03
+    met1 1.99e-04  1.665e-03
+    met2 1.92e-04  1.665e-03
     met3 2.35e-04  2.322e-04
     met4 1.90e-04  2.322e-04
     met5 1.54e-04  2.416e-05
