@@ -43,7 +43,7 @@ stale = $(if $(and $(wildcard $(1)),$(filter $(2),$(shell cat $(1).hash 2>/dev/n
 
 YOSYS_HASH := $(call content_hash,$(RTL) flow/scripts/synth.tcl flow/scripts/sram_views.tcl,Ouray-MER.*|Design|SRAM views|Corners|Synthesis)
 SYNTH_HASH := $(call content_hash,$(CONSTRAINTS),,$(YOSYS_HASH))
-FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_SCRIPTS),Floorplan|Routing layers,$(SYNTH_HASH))
+FLOORPLAN_HASH := $(call content_hash,$(FLOORPLAN_SCRIPTS),Floorplan|Routing layers,$(SYNTH_HASH) $(OUTLINE))
 GLOBAL_PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_SCRIPTS),Placement,$(FLOORPLAN_HASH) $(FLOW_THREADS))
 PLACE_HASH := $(call content_hash,flow/scripts/detail_place.tcl flow/scripts/spares_top_up.tcl,,$(GLOBAL_PLACE_HASH))
 CTS_HASH := $(call content_hash,$(CTS_SCRIPTS),Clock tree,$(PLACE_HASH))

@@ -1,5 +1,7 @@
 # Nets across cut lines through the macro array, against the tracks each cut leaves free
 # Usage: ODB=db [ADJ="met1 met2 met3 met4 adjustments"] openroad -exit scripts/cut_crossings.tcl
+# With a placed database it also lists the units behind the nets across each macro row and
+# how each unit's cells lie over the bands between the rows.
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -50,6 +52,14 @@ foreach y $cut_y {
     set crossing_y($y) 0
 }
 
+# Unit of an instance, the first level of its name
+proc unit_of {inst} {
+    if {[regexp {^(u_[a-z0-9_]+?)[./\\]} [$inst getName] -> unit]} {
+        return $unit
+    }
+    return top
+}
+
 # A net crosses a cut when its pins lie on both sides
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -77,9 +87,13 @@ foreach net [$block getNets] {
             incr crossing_x($x)
         }
     }
+    set units [lsort -unique [lmap iterm [$net getITerms] {unit_of [$iterm getInst]}]]
     foreach y $cut_y {
         if {[lindex $ys 0] < $y && [lindex $ys end] > $y} {
             incr crossing_y($y)
+            foreach unit $units {
+                incr unit_crossing($y,$unit)
+            }
         }
     }
 }
@@ -104,4 +118,67 @@ foreach y $cut_y {
     set free [free_length 0 $y $core_x0 $core_x1 $boxes]
     set tracks [expr {$free * $vertical_tracks}]
     puts [format "  %6s  %6d  %7.1f  %6.0f  %.2f" $y $crossing_y($y) $free $tracks [expr {$crossing_y($y) / $tracks}]]
+}
+
+# Units behind the nets across each macro row, at the row's middle
+# A net between two units counts for both.
+set rows {}
+foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set middle [format %.0f [expr {($y0 + $y1) / 2}]]
+    if {[lsearch $rows $middle] < 0} {
+        lappend rows $middle
+    }
+}
+foreach y [lsort -real -decreasing $rows] {
+    set counts {}
+    foreach key [array names unit_crossing $y,*] {
+        lappend counts [list [lindex [split $key ,] 1] $unit_crossing($key)]
+    }
+    puts "units across the row at y = $y um: [join [lmap entry [lsort -integer -decreasing -index 1 $counts] {join $entry " "}] {, }]"
+}
+
+# Cell area of each unit by band: the strips and channels between the macro rows, and
+# the gaps beside the macros within each row
+set edges [list $core_y1]
+foreach box [lsort -real -decreasing -index 3 $boxes] {
+    lassign $box x0 y0 x1 y1
+    if {$y1 < [lindex $edges end] - 1.0} {
+        lappend edges $y1 $y0
+    } else {
+        lset edges end [expr {min([lindex $edges end], $y0)}]
+    }
+}
+lappend edges $core_y0
+set band_names {}
+for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+    lappend band_names [expr {$index % 2 ? "row[expr {$index / 2 + 1}]" : "gap[expr {$index / 2 + 1}]"}]
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isFiller]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set y [expr {$y / double($dbu)}]
+    set band 0
+    while {$band < [llength $edges] - 2 && $y < [lindex $edges [expr {$band + 1}]]} {
+        incr band
+    }
+    set unit [unit_of $inst]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set unit_area($unit) [expr {[info exists unit_area($unit)] ? $unit_area($unit) + $area : $area}]
+    set band_area($unit,$band) [expr {[info exists band_area($unit,$band)] ? $band_area($unit,$band) + $area : $area}]
+}
+puts "cell area by band, north to south, % of the unit: unit, area (um2), [join $band_names { }]"
+foreach unit [lsort [array names unit_area]] {
+    if {$unit_area($unit) < 1000} {
+        continue
+    }
+    set shares {}
+    for {set band 0} {$band < [llength $band_names]} {incr band} {
+        set area [expr {[info exists band_area($unit,$band)] ? $band_area($unit,$band) : 0}]
+        lappend shares [format %3.0f [expr {100 * $area / $unit_area($unit)}]]
+    }
+    puts [format "  %-16s %7.0f  %s" $unit $unit_area($unit) [join $shares "  "]]
 }

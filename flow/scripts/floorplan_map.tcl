@@ -1,16 +1,38 @@
 # Macro map and floorplan geometry, shared by the floorplan hooks and the floorplan check
 
-# Macro map, rows north to south, columns west to east
-set ::macro_map {
-    {u_chan     u_bank0   u_spec_lo}
-    {u_decision u_twiddle u_rx}
-    {u_recip    u_bank1   u_spec_hi}
+# Macro map, rows north to south, columns west to east, and the side that each macro's
+# port 0 data edge (din0, dout0, wmask0) faces; port 1's read data (dout1) lies on the
+# opposite edge. The pin bands name the horizontal channel or strip whose mouth holds
+# each group of ports.
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "46"} {
+    # Bank writes and the spectra's writes face channel 1, where the engine, the
+    # accumulator and the report sit with the rx and decision reads. The estimate and
+    # sample writes, the decision writes and the twiddle reads face channel 2, and the
+    # strips take the reads that only one unit needs (runs/outline46.rst).
+    set ::macro_map {
+        {u_spec_lo u_bank1   u_spec_hi}
+        {u_rx      u_bank0   u_decision}
+        {u_chan    u_twiddle u_recip}
+    }
+    set ::data_edge_side {{S S S} {S N S} {N S N}}
+    set ::pin_bands {
+        estimate channel2 reciprocal channel2 samples channel1 scan_inputs south_strip
+        results channel1 scan_outputs channel2
+    }
+} else {
+    # The middle row keeps port 0 on channel 2, so channel 1 has one data edge a column
+    # and channel 2 has two. Port 1 (dout1) of the middle row faces channel 1.
+    set ::macro_map {
+        {u_chan     u_bank0   u_spec_lo}
+        {u_decision u_twiddle u_rx}
+        {u_recip    u_bank1   u_spec_hi}
+    }
+    set ::data_edge_side {{S S S} {S S S} {N N N}}
+    set ::pin_bands {
+        estimate channel1 reciprocal channel2 samples channel2 scan_inputs south_strip
+        results channel1 scan_outputs channel2
+    }
 }
-
-# Side faced by each row's port 0 data edge (din0, dout0, wmask0)
-# The middle row keeps port 0 on channel 2, so channel 1 has one data edge a column
-# and channel 2 has two. Port 1 (dout1) of the middle row faces channel 1.
-set ::data_edge_side {S S N}
 
 # Side faced by each column's port 0 control edge (addr0, csb0, web0), toward a vertical channel
 set ::control_edge_side {E W W}

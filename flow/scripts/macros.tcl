@@ -31,9 +31,9 @@ set top_grid 6.9
 set top_offset 0.6
 set x_grid 0.46
 
-foreach row $::macro_map data_side $::data_edge_side row_top [dict get $geometry row_top] \
+foreach row $::macro_map row_sides $::data_edge_side row_top [dict get $geometry row_top] \
     row_height [dict get $geometry row_heights] {
-    foreach wrapper $row control_side $::control_edge_side \
+    foreach wrapper $row data_side $row_sides control_side $::control_edge_side \
         column_x [dict get $geometry column_x] column_width [dict get $geometry column_widths] {
         set inst [dict get $macros $wrapper]
         set master [$inst getMaster]

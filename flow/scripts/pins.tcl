@@ -37,11 +37,13 @@ proc band {side low high} {
     return [format "%s:%.2f-%.2f" $side $low $high]
 }
 
-# Channel estimate in channel 1, beside chan
-set estimate_h [ports {^s_chn_tdata\[([0-9]|[12][0-9]|3[01])\]$}]
-set estimate_control [ports {^s_chn_t(valid|last|ready|user\[[0-3]\])$}]
-set_io_pin_constraint -pin_names [concat $estimate_h $estimate_control] -group -order \
-    -region [band left $middle_top $north_bottom]
+# Port groups
+set estimate [concat [ports {^s_chn_tdata\[([0-9]|[12][0-9]|3[01])\]$}] [ports {^s_chn_t(valid|last|ready|user\[[0-3]\])$}]]
+set reciprocal [ports {^s_chn_tdata\[(3[2-9]|[4-5][0-9]|6[0-3])\]$}]
+set samples [ports {^s_smp_}]
+set scan_inputs [ports {^scan_(en|mode|in\[[0-9]+\])$}]
+set results [ports {^m_res_}]
+set scan_outputs [ports {^scan_out\[[0-9]+\]$}]
 
 # Clocks and resets at mid-height, where the clock roots sit
 # In the mouth of channel 1 the root gates saw the clock later and the enables of
@@ -51,27 +53,28 @@ set clocks_and_resets [ports {^(clk_core|clk_demod|rst_core_n|rst_demod_n)$}]
 set_io_pin_constraint -pin_names $clocks_and_resets -group -order \
     -region [band left [expr {$mid_height - 20.0}] [expr {$mid_height + 20.0}]]
 
-# Reciprocal and sample stream in channel 2, beside recip and the sample FIFO
-set estimate_reciprocal [ports {^s_chn_tdata\[(3[2-9]|[4-5][0-9]|6[0-3])\]$}]
-set samples [ports {^s_smp_}]
-set_io_pin_constraint -pin_names [concat $estimate_reciprocal $samples] -group -order \
-    -region [band left $south_top $middle_bottom]
+# Every other group in the mouth of the band that the macro map names for it, inputs on
+# the west edge, results and scan outputs on the east edge
+set bands [dict create \
+    north_strip [list [lindex $row_top 0] [lindex $core_box 3]] \
+    channel1 [list $middle_top $north_bottom] \
+    channel2 [list $south_top $middle_bottom] \
+    south_strip [list [lindex $core_box 1] $south_bottom]]
+foreach {side groups} {left {estimate reciprocal samples scan_inputs} right {results scan_outputs}} {
+    foreach name [dict keys $bands] {
+        set pins {}
+        foreach group $groups {
+            if {[dict get $::pin_bands $group] eq $name} {
+                set pins [concat $pins [set $group]]
+            }
+        }
+        if {[llength $pins]} {
+            set_io_pin_constraint -pin_names $pins -group -order -region [band $side {*}[dict get $bands $name]]
+        }
+    }
+}
 
-# Scan inputs in the south strip
-set scan_inputs [ports {^scan_(en|mode|in\[[0-9]+\])$}]
-set_io_pin_constraint -pin_names $scan_inputs -group -order \
-    -region [band left [lindex $core_box 1] $south_bottom]
-
-# Results in channel 1 and scan outputs in channel 2 of the east edge
-set results [ports {^m_res_}]
-set scan_outputs [ports {^scan_out\[[0-9]+\]$}]
-set_io_pin_constraint -pin_names $results -group -order \
-    -region [band right $middle_top $north_bottom]
-set_io_pin_constraint -pin_names $scan_outputs -group -order \
-    -region [band right $south_top $middle_bottom]
-
-set placed [concat $estimate_h $estimate_control $estimate_reciprocal $samples $scan_inputs \
-    $clocks_and_resets $results $scan_outputs]
+set placed [concat $estimate $reciprocal $samples $scan_inputs $clocks_and_resets $results $scan_outputs]
 if {[llength $placed] != [llength [$block getBTerms]]} {
     error "[expr {[llength [$block getBTerms]] - [llength $placed]}] ports have no place on an edge"
 }
