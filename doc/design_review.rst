@@ -392,3 +392,101 @@ larger grid alone raising no static drop.
      - Kept, because in channel 1's mouth the root gates saw the clock later and
        the chn_ingest enables missed by 2.7 ns (R17). Stated as the exception.
      - CI floorplan check (pin sides).
+
+Review of the 46% outline
+-------------------------
+
+A third floorplan at the specification's 46% (``make OUTLINE=46``) keeps the 3 by 3
+grid, the gap shares and the tile alignment of the 30% outline, and changes the macro
+map and each macro's port 0 side. The spectra and bank1 form the north row, rx, bank0
+and decision the middle row, chan, twiddle and recip the south row. Both banks' write
+faces and the spectra's write faces meet in channel 1 with the rx and decision reads,
+and the estimate, sample and decision writes and the twiddle reads meet in channel 2.
+It was reviewed from its floorplan database, the SRAM LEFs and R42's placed database,
+by recomputing the outline, the pin bands, the tracks across each macro row against the
+nets that cross it, the clock distances and the power grid's connections, before the
+variant was placed.
+
+Found sound: the core of 2,082.4 by 1,561.3 um (3,251,241 um2, aspect 1.33) and the die
+of 2,122.9 by 1,604.8 um (3,406,832 um2, under the specification's 3,410,000 um2), the
+utilization of 46.0% (446,768 um2 of cells with scan flops over 971,873 um2), the gaps
+(margins 32.2 um, vertical channels 86.0 um, strips 43.0 um, horizontal channels
+112.8 um, every channel over 60 um), an orientation among R0, MX, MY and R180 for every
+slot, the pin bands (71 estimate pins in the 82 slots of channel 2, 40 sample pins in
+channel 1, 11 scan inputs in the south strip, 35 results in channel 1 and 9 scan outputs
+in channel 2 on the east edge, clocks and resets at mid-height), and the distance from
+the clock pins to the farthest SRAM clock pin (spec_hi's clk1, about 2,760 um of
+Manhattan wire from the core edge, as for the base map at 46%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - Each macro row leaves 236.4 um of free width at 46%, 707 vertical tracks at the
+       flow's adjustments (met2 0.10, met4 0.05). R42's placement has 434, 609 and 402
+       nets across the north, middle and south rows, which would be 0.61, 0.86 and 0.57
+       nets per track at 46%; no map has routed above 0.58. The unit that reads and
+       writes a macro crosses its row whatever the orientation, since port 0's and port
+       1's data lie on opposite edges: the accumulator across the spectra, the engine
+       across the banks, the separator across rx and the slicer across decision.
+     - serious
+     - The map puts the write faces that several units share (69 nets go to both
+       banks) into one channel and the reads that one unit needs into the strips. The
+       read-modify-write straddles have no fix in the floorplan, and registers on the
+       buses that cross a row would be an RTL change after the freeze.
+     - Cut crossings on the variant's global placement and its global routing (run
+       O46, runs/outline46.rst).
+   * - 2
+     - The SRAM clock gates group the macros by the base map's columns (``u_cg_west``:
+       chan, decision, recip; ``u_cg_east``: rx, spec_lo, spec_hi). In this map the
+       west gate's macros lie in the south-west, the middle east and the south-east,
+       and the east gate's in the middle west and both north corners, so each of these
+       branches spans about 2,000 um.
+     - moderate
+     - None in the floorplan. The gates and their enables are RTL after the freeze, and
+       the tree builder gives each region of a branch its own trunk.
+     - Clock tree of run O46 (insertion delay and skew, ``make clock-tree``).
+   * - 3
+     - Every row must hold two 32x512 macros and one 32x256 (three 32x512 take 2,049 um
+       of a 2,082 um core), so the three small macros share a column, and chan and
+       recip end at opposite ends of the south row. The estimate's reciprocal half (32
+       bits and the address) runs about 1,350 um along channel 2 from the west pins.
+     - minor
+     - None: the estimate is written once a symbol, and channel 2 has about 420
+       horizontal tracks.
+     - Global routing of run O46.
+   * - 4
+     - The plan's region limit of 51% holds on the 30% outline with room to spare. At
+       46% the three regions have 330,319, 311,235 and 330,319 um2 free, and the
+       engine, the accumulator and the report all read and write in channel 1, which
+       the centre region holds most of.
+     - moderate
+     - None before a run: a placement that keeps the units off the rows they would
+       cross is the aim of the map, and density is its side effect.
+     - ``scripts/density.tcl`` on the placed database of run O46.
+   * - 5
+     - CI's floorplan check holds the base: it reads the planned utilization from the
+       configuration (30) and wants every port 0 data edge toward another macro, while
+       this map turns twiddle's port 0 (configuration writes only) toward the south
+       strip.
+     - minor
+     - None while the base stays at 30%. The variant's floorplan database fails the
+       check on exactly these two rules; if the variant is adopted the check takes the
+       planned utilization and the data sides from the map.
+     - ``scripts/check_floorplan.tcl`` on the floorplan of run O46 (two failures, as
+       expected).
+   * - 6
+     - The SRAM grid drops the met5 straps onto each macro's met4 ring sides. The
+       power grid step reports four met4 to met5 vias not inserted on VGND at the
+       bottom corners of spec_lo and spec_hi, where a strap overlaps the ring's
+       corner by 0.04 um.
+     - minor
+     - None: every macro ring side still meets about 15 straps over its height, and
+       R42's grid had six such misses on the core grid.
+     - ``ir`` of a whole sign-off run, not run on this variant.
