@@ -441,7 +441,7 @@ Manhattan wire from the core edge, as for the base map at 46%).
        read-modify-write straddles have no fix in the floorplan, and registers on the
        buses that cross a row would be an RTL change after the freeze.
      - Cut crossings on the variant's global placement and its global routing (run
-       O46, runs/outline46.rst).
+       O46).
    * - 2
      - The SRAM clock gates group the macros by the base map's columns (``u_cg_west``:
        chan, decision, recip; ``u_cg_east``: rx, spec_lo, spec_hi). In this map the

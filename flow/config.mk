@@ -42,7 +42,7 @@ export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 # At 46% and 40% the channels' routing tracks ran out in global routing, and 32% still
 # left 235 overflow, so the core is sized for 30% (runs/congestion.rst, R1 to R38).
 # OUTLINE=46 sizes the core for the specification's 46% and places the macros by the
-# map of floorplan_map.tcl for it (runs/outline46.rst).
+# map of floorplan_map.tcl for it (run O46).
 export OUTLINE ?= 30
 ifeq ($(OUTLINE),46)
 export CELL_UTILIZATION = 46

@@ -280,11 +280,21 @@ routing, which run R39 is the first to finish.
      - 0
      - 0 (sign-off DRC), 0 antenna nets
      - 582,844 (taps and buffers in)
+   * - O46
+     - d0c3cea: the 46% outline (``OUTLINE=46``), macro map by unit faces, 4 threads
+     - global route (stopped in iteration 24, not converging)
+     - -0.275 after the tree
+     - -0.3
+     - +0.050 (132 buffers)
+     - at least 34,427 after 20 iterations (20,000 tiles)
+     - 
+     - 45,805 cells at synthesis
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
 ``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. C1, R40 to R42
-and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
+and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. O46, the third attempt at 46%, is recorded in outline46.rst, with
+``congestion_o46.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack
 of any clock at the fast corner, from an OpenSTA session on the placed database with

@@ -8,7 +8,7 @@ if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "46"} {
     # Bank writes and the spectra's writes face channel 1, where the engine, the
     # accumulator and the report sit with the rx and decision reads. The estimate and
     # sample writes, the decision writes and the twiddle reads face channel 2, and the
-    # strips take the reads that only one unit needs (runs/outline46.rst).
+    # strips take the reads that only one unit needs (run O46).
     set ::macro_map {
         {u_spec_lo u_bank1   u_spec_hi}
         {u_rx      u_bank0   u_decision}

@@ -81,9 +81,11 @@ Open:
 - Utilization is 29.9% against the specification's starting 46% (about 16% more core
   area). The SRAMs block met1 to met4 over their whole area and met5 carries power, so
   every signal passes through the channels, strips and margins; at 46%, 40% and 32%
-  global routing ran out of tracks (runs/congestion.rst). The design review of the 30%
-  outline (doc/design_review.rst) keeps the die cost and the clock root open as
-  serious.
+  global routing ran out of tracks (runs/congestion.rst). A third attempt at 46% with
+  the macros arranged by the faces each unit uses (`make OUTLINE=46`, run O46) left
+  0.70 to 0.73 nets per track across two macro rows and did not converge in global
+  routing (runs/outline46.rst). The design review of the 30% outline
+  (doc/design_review.rst) keeps the die cost and the clock root open as serious.
 - Spare types are missing in squares 6,10 and 7,10 of the north strip in the layout
   runs (square 7,10 after placement, both in the final database). A spare cluster's
   rows grew upward from the centre of its square's logic, which there lies a few um
