@@ -168,7 +168,13 @@ Unchecked and open
 
 * The run used 4 threads, and its placement differs from what 8 threads would give.
 * Global routing was stopped, so usage, routed length, repair at global routing and
-  antennas are not known for this map.
+  antennas are not known for this map. A router-alone probe on the tree database (20
+  iterations, ``-allow_congestion``, without the SDC) was meant to give the usage table,
+  but after each round it turned off one clock net's non-default rule and began
+  another, and it was stopped in its fourth round after 18 minutes.
+* Placement guides per unit were not tried. The placer's regions failed on this die
+  in R25 (a region's free area came out negative), and partial blockages on the
+  strips doubled the overflow in R26 and R27.
 * CI's floorplan check fails on this floorplan on two rules of the base (utilization
   30% in the configuration, twiddle's port 0 toward the south strip), as the review
   expected. The check was not changed.
