@@ -13,16 +13,17 @@ four cores, where the Makefile's layout runs use 8.
 Why the map changed
 -------------------
 
-Both data edges of an SRAM lie on opposite sides: port 0 (din0, dout0, wmask0) on one
-horizontal edge, port 1's read data (dout1) on the other. In the base map the engine
-reads bank0 in the north strip and bank1 in the south strip and writes both in the
-channels, so the butterfly, the slicer and the separator each touch all four
-horizontal regions. ``scripts/cut_crossings.tcl`` on R42's placed database (30%) counts
-the nets across the middle of each macro row and the units behind them::
+The two data edges of each SRAM face away from each other: port 0 (din0, dout0,
+wmask0) lies on one horizontal edge and port 1's read data (dout1) on the other. In
+the base map the engine reads bank0 in the north strip and bank1 in the south strip
+and writes both in the channels, so the butterfly, the slicer and the separator each
+touch all four horizontal regions. ``scripts/cut_crossings.tcl`` on R42's placed
+database (30%) counts the nets across the middle of each macro row and the units
+behind them::
 
     north row    434 nets   separator 175, butterfly 138, top 57, slicer 39, spec_lo 37 ...
     middle row   609 nets   top 236, separator 152, agu 121, accumulator 92, bank1 70 ...
-    south row    402 nets   separator 182, slicer 123, top 100, spec_hi 37 ...
+    south row    402 nets   separator 182, slicer 123, top 99, spec_hi 37 ...
 
 Each row leaves 352.8 um of free width at 30% (1,055 vertical tracks at the flow's
 adjustments) and 236.4 um at 46% (707 tracks). R42 routes with 0.58 nets per track
@@ -109,9 +110,9 @@ channels of 86.0 um, strips of 43.0 um and horizontal channels of 112.8 um.
 The clock figures are from ``make clock-tree`` on the tree database. The latest
 clk_core sink is a separator flop, so the SRAM branches that now span the die (review
 finding 2) are not the late ones. Setup after the tree is within 5% of the period
-(0.667 ns) on the repair's figure.
-The flow's own report after the tree (``4_cts_final.rpt``) reads -4.61 ns, on the clock
-gating check of a split fine gate (``_858__split9``), as R42's read -4.63 ns.
+(0.667 ns) on the repair's figure. The flow's own report after the tree
+(``4_cts_final.rpt``) reads -4.61 ns, on the clock gating check of a split fine gate
+(``_858__split9``), as R42's read -4.63 ns.
 
 The congestion reports at 10 and 20 iterations each hold the router's limit of 20,000
 tiles, and the overflow fell by 5% between them, so the run was stopped in extra
@@ -150,11 +151,11 @@ the units that straddle it than on the map.
 
 The overflow sits in the west and centre columns. The west column now holds both input
 groups and rx, chan and spec_lo. The sample FIFO was placed in channel 2 next to its
-reader, which writes rx there, while its 40 pins were in channel 1, so those wires
-run down the margin beside rx. The mouth of channel 2 also takes the 71 estimate pins and
+reader, which writes rx there, while its 40 pins were in channel 1, so those wires run
+down the margin beside rx. The mouth of channel 2 also takes the 71 estimate pins and
 the estimate ingest. The channel's overflow (2,400, nearly all horizontal) pushed the
-router over chan, which holds a third of the overflow. The east column
-(decision, recip, spec_hi) carries little.
+router over chan, which holds a third of the overflow. The east column (decision,
+recip, spec_hi) carries little.
 
 Most of the nets across the rows are the internal nets of spread units, not buses
 between them (at the north row 252 of the separator's and 211 of the accumulator's,
