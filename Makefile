@@ -285,12 +285,17 @@ layer-compare-cases:
 SIGNOFF = signoff run signoff/ouray_mer.toml -j $(NUM_CORES)
 
 .PHONY: signoff
+# The project's own checks read the final database, and the clock tree and idle power
+# sign-off's slow extraction of it.
+FINAL_CHECKS = PLACED_ODB=$(RESULTS)/6_final.odb TREE_ODB=$(RESULTS)/6_final.odb \
+	CHECK_SPEF=$(BUILD)/signoff/ouray_mer/parasitics/ss_100C_1v60.spef
+
 signoff: $(RESULTS)/6_final.gds.hash
 	@rm -f $(BUILD)/signoff/verdicts.txt
 	-$(SIGNOFF) --out $(BUILD)/signoff/ouray_mer
 	@echo "signoff: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 		$(BUILD)/signoff/ouray_mer/report.json 2>/dev/null || echo 'no report')" >> $(BUILD)/signoff/verdicts.txt
-	@if $(MAKE) --no-print-directory own-checks; then echo "own-checks: PASS"; \
+	@if $(MAKE) --no-print-directory own-checks $(FINAL_CHECKS); then echo "own-checks: PASS"; \
 		else echo "own-checks: FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
 	@if $(MAKE) --no-print-directory check-floorplan-final; then echo "check-floorplan (final): PASS"; \
 		else echo "check-floorplan (final): FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
