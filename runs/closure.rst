@@ -426,3 +426,28 @@ A first version halved the registers by place, as the fine gates' split does, an
 the four ``clk_core`` synchronizer flops three to one; it fixed the slew as well but
 left ``u_rst_core/stage2`` alone on its buffer, two buffer levels earlier than its
 first stage.
+
+R43: the wire figures on a clean build, stopped at global routing
+-----------------------------------------------------------------
+
+R43 built main from synthesis with the spare-square fix, the new shift-mode reset
+constraint and the first wire figures (met1 and met2 at the fitted 2.55 ohm a
+micron). Global routing converged with no overflow (39.22%); repair at global routing
+then found 1,080 slew and 518 capacitance violations and added 1,733 buffers, and its
+setup repair started at -1.618 ns on 465 endpoints and ended at -0.259 ns (with the
+0.1 ns margin) after 16 minutes. The flow's incremental route of the repaired nets
+stopped the first try with ``GRT-0116``. In the second, the project's hook let the
+incremental routes overflow and routed every net again with the congestion
+iterations: no overflow (38.89%), but the estimates on the new routes read::
+
+    After the repair at global routing, slow corner: setup -1.709 ns, hold -2.749 ns
+    After the repair at global routing, fast corner: setup 3.188 ns, hold -0.782 ns
+
+The worst hold path at ss had the busy branch's trunk2 at 3.48 ns behind a 0.84 pF
+trunk net, so the reroute had taken clock trunks round the channels. R43 was stopped
+there. The resistance on met1 and met2 went back to the maximum rules' figure, since
+the fit counted the vias twice, and the hook now keeps the incremental routes of the
+repaired nets and counts what they overflow. On R42E's routed and extracted database
+the project's clock check reads clk_core at 4.007 to 4.908 ns (skew 0.900 ns) and
+clk_demod at 2.018 to 2.249 ns (0.231 ns), against 4.53 and 0.65 ns on placement
+estimates after the tree.
