@@ -289,6 +289,24 @@ routing, which run R39 is the first to finish.
      - at least 34,427 after 20 iterations (20,000 tiles)
      - 
      - 45,805 cells at synthesis
+   * - R43
+     - aec9342: wire figures fitted to sign-off's extraction, repair margins, spare-square fix
+     - global route (stopped after the repair)
+     - -0.259 after repair at global route (0.1 ns margin); -1.709 after routing every net again
+     - -1.3
+     - -2.749 at ss after routing every net again (clock trunks rerouted)
+     - 0 (38.89%)
+     - 
+     - 
+   * - R44
+     - 33ac37a: R43 with the maximum rules' resistance on met1 and met2, ungated registers in local groups, incremental routes after repair
+     - running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures

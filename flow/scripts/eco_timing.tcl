@@ -18,38 +18,13 @@ set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 remove_fillers
 
 # Parasitics
-# The repair estimates the nets it changes from global routes, and keeps those routes
-# up to date itself. A fresh session has no routes but what it rebuilds from the old
-# guides, and on those the repair stopped on nets whose route missed a pin (RSZ-0074),
-# so every net is routed globally first, as the flow did. The SPEF of each corner then
-# replaces the estimates of the nets that the repair leaves alone.
+# The repair reads each corner's SPEF and estimates the nets it changes from placement.
+# On the second round's database, estimates from the old global routes stopped the
+# repair with RSZ-0074 (routes that miss the first round's diodes) and, once those
+# nets were routed again, with EST-0104, so the global routes are loaded only after
+# the repair, for the incremental route.
 source $::env(FLOW_SCRIPTS)/set_rc.tcl
-source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
-global_route
-tee -variable estimate_log {estimate_parasitics -global_routing}
-
-# On an ECO database some nets' old guides miss a pin (the diodes of the antenna
-# rounds), and repair stops on them (RSZ-0074). Those nets get a fresh global route;
-# their wires stay as they are.
-set unguided_nets [lsort -unique [regexp -all -inline -- {in net \S+\.} $estimate_log]]
-if {[llength $unguided_nets]} {
-    global_route -start_incremental
-    foreach match $unguided_nets {
-        set net [$block findNet [string range $match 7 end-1]]
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm eq ""} {
-            continue
-        }
-        set held [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $net
-        $net setDoNotTouch $held
-    }
-    global_route -end_incremental
-    utl::report "Global routes renewed on [llength $unguided_nets] nets with a pin off their guides"
-    estimate_parasitics -global_routing
-}
+estimate_parasitics -placement
 read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
 
@@ -102,6 +77,9 @@ foreach corner {slow fast} {
 utl::report "Pins over the slew limit [sta::max_slew_violation_count],\
     over the capacitance limit [sta::max_capacitance_violation_count]"
 
+# The database's global routes, then the changed nets routed again on top of them
+source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
+global_route
 global_route -start_incremental
 
 # Legalize the new and resized cells alone
