@@ -451,3 +451,196 @@ repaired nets and counts what they overflow. On R42E's routed and extracted data
 the project's clock check reads clk_core at 4.007 to 4.908 ns (skew 0.900 ns) and
 clk_demod at 2.018 to 2.249 ns (0.231 ns), against 4.53 and 0.65 ns on placement
 estimates after the tree.
+
+Insertion delay (probes CT5 to CT13)
+------------------------------------
+
+These probes ran on commit c8bb60a, which R44 does not contain: R44 was already past
+its tree stage, and its tree is CT4's (049fc59).
+
+After CT4 the latest sinks of ``clk_core`` on R42's placement were the far regions of
+the ``busy`` branch. That branch clocked the sequencer and all 336 spare flops of the
+square clusters, so it had six regions, each a full trunk, with two tree levels over
+scattered flops. In these probes the tree stage moves each square cluster's spare flop to the leaf
+of the nearest flop behind a fine gate of ``clk_core`` (CT5). The resettable flops
+beside the slicer and the trailer mux stay on the ``busy`` branch, since the respin's
+overload flag is built from them and must clear after a trailer whatever the slicer's
+gate does. Every gate is open in scan mode, so the chains still shift. The probes' floorplan check holds the slicer and trailer groups' flops to the busy gate and the other
+spare flops to its clock, and it was seen to fail on a database with one of each
+moved elsewhere.
+
+CT6 to CT8 were run on R42's placement with the platform's wire figures, as CT4 was.
+Then the flow took sign-off's slow-corner wire figures (``flow/scripts/set_rc.tcl``,
+586eb77), this branch was rebased on it, and the remaining probes ran on the new base
+placement R43 (main at 640ae77, clusters held inside their squares). The R43 copies
+had their placement hashes rewritten for ``FLOW_THREADS=2`` in the same way; at 8
+threads this branch's hashes equal R43's. "Before" on R43 is R43's own tree stage at
+8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - change
+     - ``clk_core`` (ns)
+     - skew (ns)
+     - setup after repair (ns)
+     - hold buffers
+   * - R42 before
+     - 
+     - 3.88 to 4.53
+     - 0.65
+     - -0.623
+     - 137
+   * - CT5
+     - CT4, spare flops on local leaves
+     - 3.72 to 4.31
+     - 0.59
+     - -0.583
+     - 98
+   * - CT6
+     - CT5, leaf buffers up to 300 fF
+     - 3.75 to 4.39
+     - 0.64
+     - -0.485
+     - 115
+   * - CT7
+     - CT5, trunk hops up to 2,200 um
+     - 3.42 to 3.93
+     - 0.51
+     - -0.560
+     - 74
+   * - CT8
+     - CT5, trunk hops up to 3,000 um
+     - 3.47 to 4.13
+     - 0.66
+     - -0.312
+     - 146
+   * - R43 before
+     - main's tree scripts
+     - 4.10 to 4.71
+     - 0.62
+     - -0.968
+     - 154
+   * - CT4
+     - ungated register groups
+     - 4.18 to 4.75
+     - 0.57
+     - -1.190
+     - 140
+   * - CT7
+     - as above
+     - 3.91 to 4.52
+     - 0.62
+     - -1.233
+     - 118
+   * - CT9
+     - CT5, balance target fixed
+     - 4.00 to 4.54
+     - 0.55
+     - -1.310
+     - 126
+   * - CT10
+     - CT9, trunk hops up to 1,800 um
+     - 3.97 to 4.54
+     - 0.56
+     - -1.384
+     - 100
+   * - CT11
+     - CT9, upper tree levels up to 500 fF over 1,600 um
+     - 4.03 to 4.57
+     - 0.54
+     - -1.319
+     - 103
+   * - CT12
+     - CT9, trunk hops up to 2,200 um
+     - 3.92 to 4.50
+     - 0.58
+     - -1.175
+     - 118
+   * - CT13
+     - CT9, regions split until each spans at most 900 um
+     - 3.96 to 4.42
+     - 0.46
+     - -1.360
+     - 99
+
+``clk_demod`` read 2.06 to 2.33 ns (0.27 ns) with CT9 and at most 2.36 ns in the other
+probes on R43, against 2.09 to 2.35 ns before. The worst setup endpoint after the tree stage's repair is in every
+row the same fine gate enable, ``u_chn_ingest/_107_/GATE``, on the path from
+``s_chn_tvalid``, whose 6 ns input delay counts from the mean clock arrival while the
+gate sees the clock a gate's delay before its flops. Its slack follows the small
+differences in region balance between the rows (-0.868 ns on R43's own tree and
+-1.341 ns with CT9, read in a session of our own). On R42E sign-off found no setup
+miss over 55 ps, so this path is no worse than that there; why the flow's figure is so
+much lower was not looked into.
+
+With the new wire figures a 2,200 um hop broke the slew limit, and the tree builder's
+clock net repair put a buffer into the two longest (CT7, CT12), which took most of
+the gain that CT7 showed on R42. CT10 and CT12 gain 0 and 0.04 ns over CT9 with
+longer hops that are closer to the slew limit before any detour of routing, so the
+hop length stays at 1,200 um. CT9 also shows the balance fix. Before it, each round
+padded toward the latest mean of that round, and a region that came out late raised
+every other region in the next round; on R43 the padded regions then ended up to
+0.15 ns above the latest bare region.
+
+CT13 gives each part of a wide region its own trunk, so that all but one region need
+a single tree level. It gains 0.12 ns over CT9 but builds 66 trunks with 160 buffers
+against 30 with 74, most of them through the channels, and was not taken without a
+routed run to show what the extra clock wire costs.
+
+CT9 is the result: 4.54 ns and 0.55 ns of skew against 4.71 and 0.62 ns before, on
+R43 at the tree stage. The port registers read 0.396 ns off the mean at most (0.432
+before), the worst clock-pin slew at tt is 116 ps with none over 150 ps (390 ps and six
+pins before, on the new wire figures), and hold is met after repair.
+
+The 3.5 ns target is not met. The latest bare region of CT9 is the ``u_cg_east``
+branch's east-north region, whose sinks are the north macro row's read capture
+registers. Its latest sink takes::
+
+    port to root gate     0.40 ns   (input transition and port net)
+    root gate             0.58 ns
+    three trunk buffers   1.87 ns   (beside the gate, then two hops of about 1,040 um)
+    two tree levels       1.11 ns
+    fine gate             0.40 ns   4.46 ns in all
+
+With root gates at the west edge, as the plan places them, a far region needs three
+trunk buffers with the present wire figures. Two tree levels follow, because a region
+of 730 by 860 um spans more than one clkbuf_16 drives within its load. The target
+needs about two of these stages fewer at the far regions, which would mean root gates
+nearer the die's centre or another division of the far regions into trunks, and
+neither was tried here. All figures are placement estimates at the tree stage, not
+routed.
+
+CT9 was taken on through global routing (``5_1_grt``, 2 threads, 38 minutes) and is
+compared with R43's own global routing at 8 threads, which started from the old tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routing on R43's placement
+     - R43
+     - CT9
+   * - overflow
+     - 0 (38.89%)
+     - 0 (38.35%)
+   * - wire length
+     - 4.32 m
+     - 4.28 m
+   * - setup after repair
+     - -0.259 ns (``u_eq_slicer/im_re_high[20]``)
+     - -0.139 ns (``u_power_acc/hi_wr_data[29]``)
+   * - hold after repair
+     - -0.369 ns (``u_rx/p1_rdata[11]/SCD``)
+     - +0.051 ns, 93 hold buffers
+   * - antenna nets left
+     - 3
+     - 2
+
+Not checked: detailed routing, extraction and sign-off's clock checks on a CT9 tree.
+The floorplan check on CT9's tree-stage database fails in squares 6,10 (no spare
+buffer) and 7,10 (no spare scan flop). Square 7,10 fails already on R43's
+``3_place.odb``. In 6,10 the cluster starts 3 um below the square's top edge and half
+of its spares, the buffers among them, stand above it. The one spare buffer left
+inside, from the top-up, stood 0.3 um below the edge and was moved 2.7 um upward by
+the tree stage's legalization.
