@@ -587,7 +587,10 @@ scan flop ``u_eq_slicer/im_re_low[15]`` (sdfxtp_1) drove 436 fF to loads about
 it fit the period with ordinary slews. The other misses of R39 came from the clock tree
 (SRAM clocks reached late over a detoured trunk net) and from long routed wires that
 repair on estimated parasitics did not see. Neither needs an RTL change, so those
-fixes went into the clock tree, global routing and the timing ECO.
+fixes went into the clock tree, global routing and the timing ECO. The flow's wire
+estimates take the resistance of sign-off's slow extraction rules and a capacitance
+fitted to sign-off's extraction (``flow/scripts/set_rc.tcl``), because with the
+platform's figures repair saw about a third of the RC of a long met1 or met2 net.
 
 The respin's feasibility check on run R40's netlist (Ouray-MER respin, section
 Feasibility on the base netlist) found that synthesis had folded away what the two
