@@ -644,3 +644,40 @@ buffer) and 7,10 (no spare scan flop). Square 7,10 fails already on R43's
 of its spares, the buffers among them, stand above it. The one spare buffer left
 inside, from the top-up, stood 0.3 um below the edge and was moved 2.7 um upward by
 the tree stage's legalization.
+
+Closure by class: setup, shift mode, spares
+-------------------------------------------
+
+Setup. The slicer's second stage (``im_im_high`` to ``grid_re`` in R42E) is a
+four-operand add of 32 bits and a rounding, about 20 cells deep, and at ss its cells
+alone take about 9.5 ns of the 13.3 ns period. In R42E's final database the path
+runs from (865, 324) down to the south strip at (876, 84) and (930, 79), back up to
+(841, 305) and (759, 340), and on to (736, 593) and (624, 642): five repair buffers
+carry it over these hops (2.3 ns between them). The slicer's 11,315 cells span
+145 to 868 um in x and 41 to 1,229 um in y, the whole west half, so the stage's
+cells sit wherever the placer found room beside three macros. The flow's repair did
+not see how long these wires are (section Wire parasitics); with the new figures and
+the 0.1 ns margin it works on the path before routing, and the ECO's second round
+again after the antenna rounds. No RTL change was made: retiming the stage would also
+move the respin's overload patch, which edits the same module.
+
+Shift mode. Scan mode hands the raw resets to the flops, and their input delay counts
+from the mean clock arrival, so R42E missed hold by 0.889 ns and removal by 0.610 ns
+from ``rst_demod_n`` and ``rst_core_n`` to the clear synchronizers. The tester holds
+both resets high for the whole shift, since a reset asserted then would clear the
+chains; ``constraints/shift.sdc`` now says so with ``set_case_analysis 1`` on both
+ports, the scan shift testbench drives them high, and the interface page states it
+(Test mode). Functional mode is unchanged.
+
+Spares. The clusters are now held inside their squares (424d998), but R44's placement
+still fails square 7,10::
+
+    [WARNING FLW-0954] square 7,10 has no free site for spare_topup1_7_10_2_sdfxtp_1
+        (43.7 um of free row, cell 9.66 um)
+    spares: 120 of 121 squares of 150 um that hold logic have every type
+    spares: square 7,10 lacks scan_flop
+
+The square is a sliver of rows beside bank0 with 28 logic cells, whose free row is in
+pieces shorter than a scan flop, so the top-up after detailed placement cannot place
+one there. The cure would be a site made free in that sliver before legalization,
+which needs a new placement; it was not run.
