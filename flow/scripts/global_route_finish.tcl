@@ -26,13 +26,6 @@ proc route_changed_nets {} {
             incr overflow $tiles
         }
         utl::report "Round $round: overflow $overflow in the incremental route, [llength $names] nets routed again"
-        # On R44 the same six horizontal tiles stayed one track over after every round,
-        # so from the second round the horizontal layers give up less of their capacity,
-        # as the router itself advises (GRT-0704).
-        if {$round == 2} {
-            set_global_routing_layer_adjustment met1 0.15
-            set_global_routing_layer_adjustment met3 0.02
-        }
         global_route -start_incremental
         foreach name $names {
             set net [$block findNet [string range $name 4 end]]
