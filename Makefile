@@ -264,20 +264,12 @@ clean-flow:
 # folder, so that rtl/ stays the base revision that the layout stages rebuild.
 ECO_PATCHES = eco/round_half_even.patch eco/overload_flag.patch
 ECO_RTL = $(BUILD)/eco/rtl
-ECO_RTL_HASH := $(call content_hash,$(RTL) $(ECO_PATCHES),,)
 RESPIN_SIGNOFF = signoff run signoff/ouray_mer_respin.toml -j $(NUM_CORES)
 
 .PHONY: eco-rtl respin-bench respin-function
 eco-rtl: $(ECO_RTL)/ouray_mer.v.hash
 
-$(ECO_RTL)/ouray_mer.v.hash: $(call stale,$(ECO_RTL)/ouray_mer.v,$(ECO_RTL_HASH))
-	rm -rf $(ECO_RTL)
-	mkdir -p $(ECO_RTL)
-	cp $(RTL) $(ECO_RTL)
-	for patch in $(ECO_PATCHES); do \
-		patch --batch --forward --no-backup-if-mismatch --quiet -p1 -d $(BUILD)/eco < $$patch || exit 1; \
-	done
-	echo $(ECO_RTL_HASH) > $@
+# Its rule is the respin's variant both, below.
 
 # Whether the base can carry the respin: the nets that the respin's logic reads, searched
 # in the netlist of a base floorplan after the dead-logic sweep, and the spare gates of
@@ -297,6 +289,98 @@ respin-bench: eco-rtl
 
 respin-function: eco-rtl
 	$(RESPIN_SIGNOFF) --only design,bench,coverage,mutants --out $(BUILD)/signoff/respin_function
+
+# Respin layout
+# Each variant is made from the base's final database by the change scripts in eco/,
+# in a results folder of its own, with a netlist synthesized from its own patched RTL
+# for equivalence. Both changes together are change two applied to change one's
+# database. Each variant's hash follows the base's final hash, so a new base rebuilds it.
+RESPIN ?= both
+RESPIN_VARIANTS = one two both
+RESPIN_PATCHES_one = eco/round_half_even.patch
+RESPIN_PATCHES_two = eco/overload_flag.patch
+RESPIN_PATCHES_both = $(ECO_PATCHES)
+RESPIN_SCRIPT_one = eco/round_half_even.tcl
+RESPIN_SCRIPT_two = eco/overload_flag.tcl
+RESPIN_SCRIPT_both = eco/overload_flag.tcl
+RESPIN_START_one = $(RESULTS)/6_final.odb
+RESPIN_START_two = $(RESULTS)/6_final.odb
+RESPIN_START_both = $(FLOW_WORK)/results/sky130hd/ouray_mer/respin_one/6_final.odb
+RESPIN_RTL_one = $(BUILD)/eco/one/rtl
+RESPIN_RTL_two = $(BUILD)/eco/two/rtl
+RESPIN_RTL_both = $(ECO_RTL)
+RESPIN_SCRIPTS = eco/respin.tcl flow/scripts/spare_cells.tcl flow/scripts/clock_tree.tcl \
+	flow/scripts/global_route_prepare.tcl flow/scripts/eco_check.tcl
+BASE_FINAL_HASH := $(shell cat $(RESULTS)/6_final.odb.hash 2>/dev/null)
+
+# $(1) variant
+define respin_variant
+RESPIN_RESULTS_$(1) = $(FLOW_WORK)/results/sky130hd/ouray_mer/respin_$(1)
+RESPIN_LOGS_$(1) = $(FLOW_WORK)/logs/sky130hd/ouray_mer/respin_$(1)
+RESPIN_REPORTS_$(1) = $(FLOW_WORK)/reports/sky130hd/ouray_mer/respin_$(1)
+RESPIN_RTL_HASH_$(1) := $$(call content_hash,$(RTL) $$(RESPIN_PATCHES_$(1)),,)
+RESPIN_SYNTH_HASH_$(1) := $$(call content_hash,flow/scripts/synth.tcl flow/scripts/sram_views.tcl,Ouray-MER.*|Design|SRAM views|Corners|Synthesis,$$(RESPIN_RTL_HASH_$(1)))
+RESPIN_HASH_$(1) := $$(call content_hash,$$(RESPIN_SCRIPT_$(1)) $(RESPIN_SCRIPTS),,$(if $(filter both,$(1)),$$(RESPIN_HASH_one),$(BASE_FINAL_HASH)))
+RESPIN_GDS_HASH_$(1) := $$(call content_hash,,Finishing,$$(RESPIN_HASH_$(1)))
+ORFS_$(1) = $(ORFS) FLOW_VARIANT=respin_$(1)
+
+$$(RESPIN_RTL_$(1))/ouray_mer.v.hash: $$(call stale,$$(RESPIN_RTL_$(1))/ouray_mer.v,$$(RESPIN_RTL_HASH_$(1)))
+	rm -rf $$(RESPIN_RTL_$(1))
+	mkdir -p $$(RESPIN_RTL_$(1))
+	cp $(RTL) $$(RESPIN_RTL_$(1))
+	for patch in $$(RESPIN_PATCHES_$(1)); do \
+		patch --batch --forward --no-backup-if-mismatch --quiet -p1 -d $$(dir $$(RESPIN_RTL_$(1))) < $$$$patch || exit 1; \
+	done
+	echo $$(RESPIN_RTL_HASH_$(1)) > $$@
+
+$$(RESPIN_RESULTS_$(1))/1_2_yosys.v.hash: $$(RESPIN_RTL_$(1))/ouray_mer.v.hash \
+		$$(call stale,$$(RESPIN_RESULTS_$(1))/1_2_yosys.v,$$(RESPIN_SYNTH_HASH_$(1)))
+	tclsh flow/scripts/sram_views.tcl $(FLOW_WORK)/views $(SRAM_MACROS)
+	$$(ORFS_$(1)) clean_synth
+	$$(ORFS_$(1)) VERILOG_FILES="$$(addprefix $$(abspath $$(RESPIN_RTL_$(1)))/,$(notdir $(RTL)))" do-yosys-canonicalize do-yosys
+	echo $$(RESPIN_SYNTH_HASH_$(1)) > $$@
+
+# The change scripts rewire spare cells and route the changed nets; the result is then
+# held to the base's placement, fill and routing rules by the timing ECO's own check.
+$$(RESPIN_RESULTS_$(1))/6_final.odb.hash: $$(RESPIN_START_$(1)) $$(call stale,$$(RESPIN_RESULTS_$(1))/6_final.odb,$$(RESPIN_HASH_$(1)))
+	mkdir -p $$(RESPIN_RESULTS_$(1)) $$(RESPIN_LOGS_$(1)) $$(RESPIN_REPORTS_$(1))
+	rm -f $$(RESPIN_RESULTS_$(1))/6_final.* $$(RESPIN_REPORTS_$(1))/7_*
+	ODB=$$(RESPIN_START_$(1)) OUT=$$(RESPIN_RESULTS_$(1))/6_final.odb DEF=$$(RESPIN_RESULTS_$(1))/6_final.def \
+	DRC_REPORT=$$(RESPIN_REPORTS_$(1))/7_eco_drc.rpt FLOW_SCRIPTS=flow/scripts \
+	$(OPENROAD) $$(RESPIN_SCRIPT_$(1)) > $$(RESPIN_LOGS_$(1))/7_eco.log 2>&1 \
+		|| { tail -20 $$(RESPIN_LOGS_$(1))/7_eco.log; exit 1; }
+	ODB=$$(RESPIN_RESULTS_$(1))/6_final.odb REFERENCE_ODB=$(RESULTS)/6_final.odb \
+	DRC_REPORT=$$(RESPIN_REPORTS_$(1))/7_eco_drc.rpt ANTENNA_REPORT=$$(RESPIN_REPORTS_$(1))/7_eco_antennas.log \
+	$(OPENROAD) flow/scripts/eco_check.tcl > $$(RESPIN_LOGS_$(1))/7_eco_check.log 2>&1 \
+		|| { tail -20 $$(RESPIN_LOGS_$(1))/7_eco_check.log; exit 1; }
+	echo $$(RESPIN_HASH_$(1)) > $$@
+
+$$(RESPIN_RESULTS_$(1))/6_final.gds.hash: $$(RESPIN_RESULTS_$(1))/6_final.odb.hash \
+		$$(call stale,$$(RESPIN_RESULTS_$(1))/6_final.gds,$$(RESPIN_GDS_HASH_$(1)))
+	$$(ORFS_$(1)) do-gds
+	echo $$(RESPIN_GDS_HASH_$(1)) > $$@
+
+.PHONY: respin-$(1)
+respin-$(1): $$(RESPIN_RESULTS_$(1))/6_final.gds.hash $$(RESPIN_RESULTS_$(1))/1_2_yosys.v.hash
+endef
+$(foreach variant,$(RESPIN_VARIANTS),$(eval $(call respin_variant,$(variant))))
+
+RESPIN_VARIANT_SIGNOFF = signoff run signoff/ouray_mer_respin.toml -j $(NUM_CORES)
+
+.PHONY: respin respin-signoff
+respin: respin-$(RESPIN)
+
+# Every variant in turn, each verdict in build/signoff/respin_verdicts.txt
+respin-signoff: $(addprefix respin-,$(RESPIN_VARIANTS))
+	@rm -f $(BUILD)/signoff/respin_verdicts.txt
+	@for variant in $(RESPIN_VARIANTS); do \
+		$(RESPIN_VARIANT_SIGNOFF) -D variant=$$variant --out $(BUILD)/signoff/respin_$$variant; \
+		echo "respin $$variant: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+			$(BUILD)/signoff/respin_$$variant/report.json 2>/dev/null || echo 'no report')" \
+			>> $(BUILD)/signoff/respin_verdicts.txt; \
+	done
+	@cat $(BUILD)/signoff/respin_verdicts.txt
+	@! grep -v -q 'SIGNOFF PASS$$' $(BUILD)/signoff/respin_verdicts.txt
 
 # CI
 # The README's test command. Each step runs even if an earlier one failed, and the

@@ -1,13 +1,17 @@
-# Sign-off configuration of the respin, the base revision's routed database with the
-# round-half-even and slicer-overload ECO, against the patched copy of the RTL (make eco-rtl)
+# Sign-off configuration of the respin: the base revision's routed database with the
+# round-half-even change (variant one), the slicer-overload change (two) or both, each
+# against its own patched copy of the RTL and the netlist synthesized from it
 include = "signoff/ouray_mer.limits.toml"
-design = "designs/ouray_mer_respin.json"
+design = "designs/ouray_mer_respin_$variant.json"
 patience = 4
 
+[vars]
+variant = "both"
+
 [files]
-synth = "build/flow/results/sky130hd/ouray_mer/respin/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/ouray_mer/respin/6_final.odb"
-gds = "build/flow/results/sky130hd/ouray_mer/respin/6_final.gds"
+synth = "build/flow/results/sky130hd/ouray_mer/respin_$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/ouray_mer/respin_$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/ouray_mer/respin_$variant/6_final.gds"
 
 # Metal-only change
 # Everything through li1 stays as the base revision built it, so only mcon, met1 to met5
@@ -20,6 +24,10 @@ reason = "both revisions ship, and the respin may change only mcon, met1 to met5
 
 [[goal]]
 figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
 max = 0
 
 [[goal]]
