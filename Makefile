@@ -209,7 +209,8 @@ handoff-check: $(HANDOFF)/manifest.txt.hash
 
 # Sign-off
 # The whole run from a clean checkout: every result to GDS, sign-off and the project's
-# own checks (own-checks, from scripts/checks.mk). Each verdict is printed at the end.
+# own checks (own-checks, from scripts/checks.mk), then the respin's variants on the new
+# base (respin-signoff). Each verdict is printed at the end.
 SIGNOFF = signoff run signoff/ouray_mer.toml -j $(NUM_CORES)
 
 .PHONY: signoff
@@ -224,10 +225,14 @@ signoff: $(RESULTS)/6_final.gds.hash
 		else echo "check-floorplan (final): FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
 	@if $(MAKE) --no-print-directory handoff-check; then echo "handoff-check: PASS"; \
 		else echo "handoff-check: FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
+	-@$(MAKE) --no-print-directory respin-signoff
+	@cat $(BUILD)/signoff/respin_verdicts.txt >> $(BUILD)/signoff/verdicts.txt 2>/dev/null \
+		|| echo "respin: FAIL" >> $(BUILD)/signoff/verdicts.txt
 	@echo "== Verdicts"
 	@cat $(BUILD)/signoff/verdicts.txt
 	@grep -q '^signoff: SIGNOFF PASS$$' $(BUILD)/signoff/verdicts.txt
 	@! grep -q ': FAIL$$' $(BUILD)/signoff/verdicts.txt
+	@test -z "$$(grep '^respin ' $(BUILD)/signoff/verdicts.txt | grep -v 'SIGNOFF PASS$$')"
 
 # Layout checks
 # CI runs the flow through global placement, held to its constraints and to the plan.
@@ -372,6 +377,7 @@ respin: respin-$(RESPIN)
 
 # Every variant in turn, each verdict in build/signoff/respin_verdicts.txt
 respin-signoff: $(addprefix respin-,$(RESPIN_VARIANTS))
+	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/respin_verdicts.txt
 	@for variant in $(RESPIN_VARIANTS); do \
 		$(RESPIN_VARIANT_SIGNOFF) -D variant=$$variant --out $(BUILD)/signoff/respin_$$variant; \

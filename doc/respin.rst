@@ -10,10 +10,15 @@ a sticky slicer overload flag in trailer word 2.
 
 The base RTL is frozen, so ``rtl/`` never changes for the respin. Each change is a
 patch against ``rtl/`` in ``eco/``, and ``make eco-rtl`` applies both to a copy in
-``build/eco/rtl``. The respin has its own sign-off configuration,
-``signoff/ouray_mer_respin.toml``, with the same locked limits, a ``[frozen]`` table
-against the base's final database and goals of no added, moved or resized cell. Its
-design file, ``designs/ouray_mer_respin.json``, points at the patched copy.
+``build/eco/rtl``. In the layout each change is an OpenROAD script on the base's
+routed database (section Layout ECO). We build three variants, change one alone, change
+two alone and both, since each change must also go in on its own. The respin has its
+own sign-off configuration, ``signoff/ouray_mer_respin.toml``, with the same locked
+limits, a ``[frozen]`` table against the base's final database and goals of no added,
+removed, moved or resized cell. Its variable ``variant`` (``one``, ``two`` or
+``both``) picks the results folder and the design file
+(``designs/ouray_mer_respin_both.json`` and its two siblings), which points at that
+variant's patched copy.
 
 Round-half-even
 ---------------
@@ -188,6 +193,82 @@ new flops, and 44 fewer in the butterfly, where the change is in ABC's choices).
 that floorplan ``make eco-feasibility`` found every net, the carry-in edit matched
 round-half-even on all 56 result bits, and the kept bits and ``overload_3`` matched
 their rules on every pattern.
+
+Layout ECO
+----------
+
+Each change is an OpenROAD script on the base's final database,
+``eco/round_half_even.tcl`` and ``eco/overload_flag.tcl``, with the procedures they
+share in ``eco/respin.tcl``. A script finds the base nets by name and the spares by
+query. A spare is a cell named ``spare_*`` whose logic inputs are still on a tie net
+and, for a gate, whose output is free. Each role takes the nearest such cell of the
+right type, so a spare used by one change is never taken by the other. The script
+moves the pins, destroys the wires of every net it touched, routes those nets with the
+incremental global route and the detailed router, and writes ``6_final.odb`` and its
+DEF. Antennas may be repaired only with metal (``repair_antennas -jumper_only``),
+never with a diode. ``make respin RESPIN=one|two|both`` builds a variant into
+``build/flow/results/sky130hd/ouray_mer/respin_<variant>/`` together with the
+netlist synthesized from the variant's patched RTL, and the GDS comes from the flow's
+``do-gds``. Variant ``both`` is change two applied to variant one's database.
+``flow/scripts/eco_check.tcl``, the timing ECO's own check, then holds each result
+against the base for routing violations, antennas, unrouted nets, fill, supplies and
+moved cells.
+
+We found the map onto spare gates by hand, from each patch and the base nets that
+``eco/base_nets.py`` had found, and checked it before any routing. The edits alone were
+written to a scratch database and sign-off's ``equiv`` compared it with the netlist
+synthesized from the patched RTL. That passed for both changes, and the unedited base
+against the same netlist failed on ``m_res_tdata[0]`` with ``slicer_overload`` left
+without a partner, as it should. In the terms of *Automated localization and
+correction of design errors* (section Explicit error model), each change is an extra
+gate and a few wrong connections, which the spares supply.
+
+Change one moves every load of a part's ``guard`` to an o21a that computes
+``guard & (~remainder_zero_7 | lowest)``, and the remainder bit is inverted by the
+nearest spare inverter, or a NAND2 or NOR2 with its inputs joined. Change two takes a
+resettable spare flop on the ``busy`` branch and on a scan chain for the flag. Its
+next state is ``finish ? overload_3 : (flag | overload_3)``, where ``finish`` is
+``u_res_out/finish``, the move of trailer word 2, and it is reset from the leaf of
+``core_rst_n``'s buffer tree nearest to it. The trailer bit ORs
+``flag & tlast_next & ~report_start`` into the D of the register behind
+``m_res_tdata[0]``, since that D is 0 whenever ``m_res_tlast``'s D is high and no
+report starts. ``overload_3`` stands in the slicer, 1,904 um from the flag on R42E, so
+the script cuts its net into pieces of at most 500 um with spare buffers.
+
+On R42E the scripts chose these spares. The names come from the query and will change
+with the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - role
+     - spares on R42E
+   * - one
+     - carry-in, parts 0 to 3
+     - ``spare_stage7_8_o21a_2``, ``spare_stage7_2_o21a_1``,
+       ``spare_stage7_4_o21a_1``, ``spare_stage7_3_o21a_1``
+   * - one
+     - remainder inverters, parts 0 to 3
+     - ``spare_stage7_14_inv_2``, ``spare_stage7_13_inv_2``,
+       ``spare_stage7_11_nor2_1``, ``spare_stage7_12_nor2_1``
+   * - two
+     - flag flop (``clk_busy_tap204_out``, reset from ``u_res_out/net9756``)
+     - ``spare_trailer_1_sdfrtp_1``
+   * - two
+     - repeaters on ``overload_3``
+     - ``spare_6_4_20_buf_1``, ``spare_9_5_13_buf_2``, ``spare_11_7_6_buf_1``
+   * - two
+     - flag's next state (NOR2, NAND2 as inverter, MUX2)
+     - ``spare_trailer_8_nor2_1``, ``spare_trailer_5_nand2_1``,
+       ``spare_trailer_4_mux2_1``
+   * - two
+     - trailer bit (NAND2, NOR2, MUX2)
+     - ``spare_topup1_14_6_1_nand2_1``, ``spare_topup1_14_6_2_nor2_1``,
+       ``spare_trailer_3_mux2_1``
+
+Change one uses 8 spare gates and change two 9 gates and one flop. In change one two
+NOR2 stand in for the NAND2 that the plan expected, since they lie nearer.
 
 Open items
 ----------
