@@ -298,8 +298,9 @@ respin-function: eco-rtl
 # Respin layout
 # Each variant is made from the base's final database by the change scripts in eco/,
 # in a results folder of its own, with a netlist synthesized from its own patched RTL
-# for equivalence. Both changes together are change two applied to change one's
-# database. Each variant's hash follows the base's final hash, so a new base rebuilds it.
+# for equivalence. Both changes together are change one applied to change two's
+# database, whose antenna repair is then already done. Each variant's hash follows the
+# base's final hash, so a new base rebuilds it.
 RESPIN ?= both
 RESPIN_VARIANTS = one two both
 RESPIN_PATCHES_one = eco/round_half_even.patch
@@ -307,10 +308,10 @@ RESPIN_PATCHES_two = eco/overload_flag.patch
 RESPIN_PATCHES_both = $(ECO_PATCHES)
 RESPIN_SCRIPT_one = eco/round_half_even.tcl
 RESPIN_SCRIPT_two = eco/overload_flag.tcl
-RESPIN_SCRIPT_both = eco/overload_flag.tcl
+RESPIN_SCRIPT_both = eco/round_half_even.tcl
 RESPIN_START_one = $(RESULTS)/6_final.odb
 RESPIN_START_two = $(RESULTS)/6_final.odb
-RESPIN_START_both = $(FLOW_WORK)/results/sky130hd/ouray_mer/respin_one/6_final.odb
+RESPIN_START_both = $(FLOW_WORK)/results/sky130hd/ouray_mer/respin_two/6_final.odb
 RESPIN_RTL_one = $(BUILD)/eco/one/rtl
 RESPIN_RTL_two = $(BUILD)/eco/two/rtl
 RESPIN_RTL_both = $(ECO_RTL)
@@ -325,7 +326,7 @@ RESPIN_LOGS_$(1) = $(FLOW_WORK)/logs/sky130hd/ouray_mer/respin_$(1)
 RESPIN_REPORTS_$(1) = $(FLOW_WORK)/reports/sky130hd/ouray_mer/respin_$(1)
 RESPIN_RTL_HASH_$(1) := $$(call content_hash,$(RTL) $$(RESPIN_PATCHES_$(1)),,)
 RESPIN_SYNTH_HASH_$(1) := $$(call content_hash,flow/scripts/synth.tcl flow/scripts/sram_views.tcl,Ouray-MER.*|Design|SRAM views|Corners|Synthesis,$$(RESPIN_RTL_HASH_$(1)))
-RESPIN_HASH_$(1) := $$(call content_hash,$$(RESPIN_SCRIPT_$(1)) $(RESPIN_SCRIPTS),,$(if $(filter both,$(1)),$$(RESPIN_HASH_one),$(BASE_FINAL_HASH)))
+RESPIN_HASH_$(1) := $$(call content_hash,$$(RESPIN_SCRIPT_$(1)) $(RESPIN_SCRIPTS),,$(if $(filter both,$(1)),$$(RESPIN_HASH_two),$(BASE_FINAL_HASH)))
 RESPIN_GDS_HASH_$(1) := $$(call content_hash,,Finishing,$$(RESPIN_HASH_$(1)))
 ORFS_$(1) = $(ORFS) FLOW_VARIANT=respin_$(1)
 
@@ -347,7 +348,8 @@ $$(RESPIN_RESULTS_$(1))/1_2_yosys.v.hash: $$(RESPIN_RTL_$(1))/ouray_mer.v.hash \
 
 # The change scripts rewire spare cells and route the changed nets; the result is then
 # held to the base's placement, fill and routing rules by the timing ECO's own check.
-$$(RESPIN_RESULTS_$(1))/6_final.odb.hash: $$(RESPIN_START_$(1)) $$(call stale,$$(RESPIN_RESULTS_$(1))/6_final.odb,$$(RESPIN_HASH_$(1)))
+$$(RESPIN_RESULTS_$(1))/6_final.odb.hash: $$(RESPIN_START_$(1)) $(if $(filter both,$(1)),$$(RESPIN_RESULTS_two)/6_final.odb.hash) \
+		$$(call stale,$$(RESPIN_RESULTS_$(1))/6_final.odb,$$(RESPIN_HASH_$(1)))
 	mkdir -p $$(RESPIN_RESULTS_$(1)) $$(RESPIN_LOGS_$(1)) $$(RESPIN_REPORTS_$(1))
 	rm -f $$(RESPIN_RESULTS_$(1))/6_final.* $$(RESPIN_REPORTS_$(1))/7_*
 	ODB=$$(RESPIN_START_$(1)) OUT=$$(RESPIN_RESULTS_$(1))/6_final.odb DEF=$$(RESPIN_RESULTS_$(1))/6_final.def \

@@ -209,7 +209,7 @@ DEF. Antennas may be repaired only with metal (``repair_antennas -jumper_only``)
 never with a diode. ``make respin RESPIN=one|two|both`` builds a variant into
 ``build/flow/results/sky130hd/ouray_mer/respin_<variant>/`` together with the
 netlist synthesized from the variant's patched RTL, and the GDS comes from the flow's
-``do-gds``. Variant ``both`` is change two applied to variant one's database.
+``do-gds``. Variant ``both`` is change one applied to variant two's database.
 ``flow/scripts/eco_check.tcl``, the timing ECO's own check, then holds each result
 against the base for routing violations, antennas, unrouted nets, fill, supplies and
 moved cells.

@@ -261,15 +261,38 @@ proc ::finish_eco {} {
         utl::error FLW 968 "$unguided changed nets have no global route"
     }
 
-    route_details $::env(DRC_REPORT)
-
     # Antennas by metal alone
-    # No diode may be added, so a violation is rerouted with jumpers to a higher layer.
-    set round 0
-    while {[check_antennas] && $round < 3} {
+    # No diode may be added, so jumpers to a higher layer go into the global routes of the
+    # changed nets before detailed routing. A jumper put in after detailed routing changes
+    # nothing, since the router keeps the wires it has (4 nets in the first run of
+    # change two), so a net that still breaks the rule loses its wires and is routed
+    # again the same way.
+    repair_antennas -jumper_only
+    route_details $::env(DRC_REPORT)
+    for {set round 1} {[check_antennas] && $round <= 3} {incr round} {
+        set violating {}
+        foreach net [dict values $::eco_nets] {
+            if {[check_antennas -net [$net getName]]} {
+                lappend violating $net
+            }
+        }
+        utl::report "Antenna round $round: [llength $violating] changed nets over the ratio"
+        if {![llength $violating]} {
+            break
+        }
+        global_route -start_incremental
+        foreach net $violating {
+            odb::dbWire_destroy [$net getWire]
+            set iterm [lindex [$net getITerms] 0]
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $net setDoNotTouch $held
+        }
+        global_route -end_incremental
         repair_antennas -jumper_only
         route_details $::env(DRC_REPORT)
-        incr round
     }
 
     write_db $::env(OUT)

@@ -16,10 +16,13 @@ gds = "build/flow/results/sky130hd/ouray_mer/respin_$variant/6_final.gds"
 # Metal-only change
 # Everything through li1 stays as the base revision built it, so only mcon, met1 to met5
 # and their vias may differ. The respin's logic comes from spare cells already placed.
+# li1 is not listed under layers. The base routes nothing on it (the detailed router
+# reports 0 um of li1 wire), the cells' li1 is held by base_layers, and frozen counts
+# the li1 landing of every new mcon as a li1 change, while each spare pin that the
+# respin connects needs one.
 [frozen]
 start = "build/flow/results/sky130hd/ouray_mer/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["li1"]
 reason = "both revisions ship, and the respin may change only mcon, met1 to met5 and their vias"
 
 [[goal]]
