@@ -205,8 +205,10 @@ and, for a gate, whose output is free. Each role takes the nearest such cell of 
 right type, so a spare used by one change is never taken by the other. The script
 moves the pins, destroys the wires of every net it touched, routes those nets with the
 incremental global route and the detailed router, and writes ``6_final.odb`` and its
-DEF. Antennas may be repaired only with metal (``repair_antennas -jumper_only``),
-never with a diode. ``make respin RESPIN=one|two|both`` builds a variant into
+DEF. Antennas may be repaired only with metal, never with a diode. Jumpers to a
+higher layer go into the changed nets' global routes before detailed routing
+(``repair_antennas -jumper_only``), and a changed net still over the ratio is routed
+again in the same way, up to three rounds. ``make respin RESPIN=one|two|both`` builds a variant into
 ``build/flow/results/sky130hd/ouray_mer/respin_<variant>/`` together with the
 netlist synthesized from the variant's patched RTL, and the GDS comes from the flow's
 ``do-gds``. Variant ``both`` is change one applied to variant two's database.
@@ -225,7 +227,9 @@ gate and a few wrong connections, which the spares supply.
 
 Change one moves every load of a part's ``guard`` to an o21a that computes
 ``guard & (~remainder_zero_7 | lowest)``, and the remainder bit is inverted by the
-nearest spare inverter, or a NAND2 or NOR2 with its inputs joined. Change two takes a
+nearest spare inverter, or a NAND2 or NOR2 with its inputs joined. The carry-in reaches
+its loads from the o21a, and the guard and lowest bit reach the o21a through a
+repeater when they come from far away. Change two takes a
 resettable spare flop on the ``busy`` branch and on a scan chain for the flag. Its
 next state is ``finish ? overload_3 : (flag | overload_3)``, where ``finish`` is
 ``u_res_out/finish``, the move of trailer word 2, and it is reset from the leaf of
@@ -252,6 +256,10 @@ with the base.
      - remainder inverters, parts 0 to 3
      - ``spare_stage7_14_inv_2``, ``spare_stage7_13_inv_2``,
        ``spare_stage7_11_nor2_1``, ``spare_stage7_12_nor2_1``
+   * - one
+     - repeaters of lowest and guard, parts 1 to 3
+     - ``spare_9_8_20_buf_1``, ``spare_9_8_13_buf_2``, ``spare_9_8_6_buf_1``,
+       ``spare_9_8_3_xor2_1``, ``spare_9_8_4_mux2_1``, ``spare_9_8_10_xor2_1``
    * - two
      - flag flop (``clk_busy_tap204_out``, reset from ``u_res_out/net9756``)
      - ``spare_trailer_1_sdfrtp_1``
@@ -267,19 +275,57 @@ with the base.
      - ``spare_topup1_14_6_1_nand2_1``, ``spare_topup1_14_6_2_nor2_1``,
        ``spare_trailer_3_mux2_1``
 
-Change one uses 8 spare gates and change two 9 gates and one flop. In change one two
-NOR2 stand in for the NAND2 that the plan expected, since they lie nearer.
+Change one uses 14 spare gates and change two 9 gates and one flop. In change one two
+NOR2 stand in for the NAND2 that the plan expected, since they lie nearer. The o21a
+gates stand only in the stage-7 group, 120 to 185 um from parts 1 to 3, and the first
+version of the script drove them straight from the parts' own small gates. Sign-off
+then found 2.48 ns of slew at ss on part 3's guard (an o21ai_0, limit 1.5 ns) and 2.20
+ns on its lowest bit, so a guard or lowest bit more than 50 um from its o21a now goes
+through the nearest spare that can pass it on. The cluster beside the butterfly had
+only three buffers, and its XOR2 (B tied low) and MUX2 (S tied low) serve as the
+others.
+
+Results on R42E
+---------------
+
+Sign-off ran on the first build of variant one (the script before the repeaters),
+with ``--only`` equivalence, structure, crossings, frozen, size, the layout checks
+(placement, grid, routing, antenna) and the timing checks, at two threads in 34
+minutes. Equivalence, structure, crossings, size, placement, grid, routing, antennas,
+parasitics, corners, constraints and the SDC passed, and the goals of no added,
+removed, moved or resized cell held. ``frozen`` failed on li1 alone (18 nets with a
+new mcon, see the configuration's comment), and ``slack``, ``clocks`` and
+``electrical`` failed with the base's own misses (setup -0.055 ns on the same four
+slicer endpoints, the reset synchronizers' clock slew). ``electrical`` also had five
+new slew pins and two new capacitance pins on part 3 of change one, which the
+repeaters now address. The worst setup slack of stage 7 at ss was 2.972 ns against
+3.008 ns in the base (sign-off's setup figures for the result registers), so change
+one takes 36 ps of the 1.5 ns that the plan reserves. The worst path of stage 7 still
+starts at ``scale_7``, not at the carry-in.
+
+The edits of each change, written to a scratch database before routing, passed
+sign-off's ``equiv`` against the netlist synthesized from the variant's patched RTL.
+``make respin-bench`` passes 16 of 16 items on the patched copy. The detailed routing
+of each build left no violation. The first build of variant one had no antenna
+violation, and change two had four on its changed nets, which a jumper put in after
+detailed routing did not change.
 
 Open items
 ----------
 
-- The layout ECO (the script on the routed base, its spare assignment and routing) is
-  not written, so neither is the respin's database, and the respin configuration's
-  netlist and database files do not exist yet.
-- Equivalence, ``frozen``, timing, coverage, mutants and gate-level simulation of
-  the respin have not been run. Only its ``design`` and ``bench`` checks have.
-- The base change's timing cost (the kept nets in stage 7, the new loads on the
-  slicer's grid registers) was not measured, because the scratch base went only to
-  the floorplan.
+- Only the first build of variant one was signed off, and only in part. Its second
+  build, with the repeaters and the antenna jumpers before detailed routing, routed
+  clean, but the router moved two untouched nets, which then broke the antenna rule.
+  The antenna rounds reroute only changed nets, so they stopped, and the ECO check
+  fails that build. The rounds must take every violating net.
+- Variant two was still in its detailed route at the time of writing (the router twice
+  found a spare pin without an access point and routed its tie net again), and
+  variant ``both`` was not built. Neither has been signed off, and the whole
+  ``signoff run`` (``make respin-signoff``) has not been run on any variant.
+- The flag's path from ``overload_3`` and the trailer bit's path from
+  ``m_res_tready`` (0.555 ns of setup slack in the base, now behind a MUX2) have not
+  been timed on a routed variant.
 - The bench checks Z = 65 d in ``no_overload`` and 65 d plus one LSB in ``boundary``
-  at 14 bits only. The model's tests check both at 14 and 16 bits.
+  at 14 bits only. The model's tests check both at 14 and 16 bits. The single-change
+  variants' design files keep only the bench runs that do not depend on the other
+  change (nine for change one, ten base runs for change two).

@@ -101,7 +101,9 @@ Open:
   and a tag bit that is never read (27). In the control draw, 17 of 20 are caught.
 - The bench checks a reset crossing into the other domain at the ports only; the
   FIFO's read side inside the block has no assertion.
-- The respin's layout ECO is not written (see Respin below).
+- The respin's layout ECO scripts are written but no variant is signed off: variant
+  one's second build fails the ECO check on two antenna nets that the router moved,
+  variant two was still routing and variant both was not built (doc/respin.rst).
 
 ## Hand-off views
 
@@ -114,8 +116,14 @@ against each other and the RTL (doc/handoff.rst). On R42E's views `make handoff-
 The respin's two changes (round-half-even in the butterfly, the sticky slicer overload
 flag) are patches in `eco/`, applied by `make eco-rtl` to a copy of the RTL, with
 their own vectors, bench runs (`make respin-bench`, 12 runs, all passing) and sign-off
-configuration (`signoff/ouray_mer_respin.toml`); see doc/respin.rst. The layout ECO on
-the routed base, its equivalence and its sign-off are not done.
+configuration (`signoff/ouray_mer_respin.toml`); see doc/respin.rst. In the layout
+each change is an OpenROAD script on the base's routed database
+(`eco/round_half_even.tcl`, `eco/overload_flag.tcl`) that rewires spare cells found by
+query and routes the changed nets with metal alone. `make respin RESPIN=one|two|both`
+builds a variant from the base's `6_final.odb`, with the netlist synthesized from its
+patched RTL, and `make respin-signoff` runs sign-off on each variant (`-D variant=...`).
+On R42E's database the edits of both changes are proved equivalent to the patched RTL;
+the partial sign-off of variant one and what is open are in doc/respin.rst.
 
 ## Layout of the repository
 
