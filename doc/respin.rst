@@ -207,8 +207,8 @@ moves the pins, destroys the wires of every net it touched, routes those nets wi
 incremental global route and the detailed router, and writes ``6_final.odb`` and its
 DEF. Antennas may be repaired only with metal, never with a diode. Jumpers to a
 higher layer go into the changed nets' global routes before detailed routing
-(``repair_antennas -jumper_only``), and a changed net still over the ratio is routed
-again in the same way, up to three rounds. ``make respin RESPIN=one|two|both`` builds a variant into
+(``repair_antennas -jumper_only``), and any net still over the ratio after detailed
+routing is routed again in the same way, up to three rounds. ``make respin RESPIN=one|two|both`` builds a variant into
 ``build/flow/results/sky130hd/ouray_mer/respin_<variant>/`` together with the
 netlist synthesized from the variant's patched RTL, and the GDS comes from the flow's
 ``do-gds``. Variant ``both`` is change one applied to variant two's database.
@@ -316,8 +316,10 @@ Open items
 - Only the first build of variant one was signed off, and only in part. Its second
   build, with the repeaters and the antenna jumpers before detailed routing, routed
   clean, but the router moved two untouched nets, which then broke the antenna rule.
-  The antenna rounds reroute only changed nets, so they stopped, and the ECO check
-  fails that build. The rounds must take every violating net.
+  The antenna rounds then rerouted only changed nets, so they stopped, and the ECO
+  check failed that build (``u_res_out/net9797``, ``u_spec_lo/net8883``). The rounds
+  now take every net in ``check_antennas``' report, which has not yet been run in a
+  build. On that second build ``frozen`` passes 7 of 7 without the li1 entry.
 - Variant two was still in its detailed route at the time of writing (the router twice
   found a spare pin without an access point and routed its tie net again), and
   variant ``both`` was not built. Neither has been signed off, and the whole

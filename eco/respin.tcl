@@ -269,19 +269,25 @@ proc ::finish_eco {} {
     # again the same way.
     repair_antennas -jumper_only
     route_details $::env(DRC_REPORT)
-    for {set round 1} {[check_antennas] && $round <= 3} {incr round} {
+    # The router also moves untouched neighbours (two nets in the second build of change
+    # one), so every net in the report is taken, not only the changed ones.
+    set report [file rootname $::env(DRC_REPORT)]_antennas.txt
+    for {set round 1} {[check_antennas -report_file $report] && $round <= 3} {incr round} {
         set violating {}
-        foreach net [dict values $::eco_nets] {
-            if {[check_antennas -net [$net getName]]} {
-                lappend violating $net
+        set channel [open $report r]
+        foreach name [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
+            if {![string match "Net: *" $name]} {
+                lappend violating [[ord::get_db_block] findNet $name]
             }
         }
-        utl::report "Antenna round $round: [llength $violating] changed nets over the ratio"
+        close $channel
+        utl::report "Antenna round $round: [llength $violating] nets over the ratio"
         if {![llength $violating]} {
             break
         }
         global_route -start_incremental
         foreach net $violating {
+            touch $net
             odb::dbWire_destroy [$net getWire]
             set iterm [lindex [$net getITerms] 0]
             set held [$net isDoNotTouch]
