@@ -10,10 +10,15 @@ a sticky slicer overload flag in trailer word 2.
 
 The base RTL is frozen, so ``rtl/`` never changes for the respin. Each change is a
 patch against ``rtl/`` in ``eco/``, and ``make eco-rtl`` applies both to a copy in
-``build/eco/rtl``. The respin has its own sign-off configuration,
-``signoff/ouray_mer_respin.toml``, with the same locked limits, a ``[frozen]`` table
-against the base's final database and goals of no added, moved or resized cell. Its
-design file, ``designs/ouray_mer_respin.json``, points at the patched copy.
+``build/eco/rtl``. In the layout each change is an OpenROAD script on the base's
+routed database (section Layout ECO). We build three variants, change one alone, change
+two alone and both, since each change must also go in on its own. The respin has its
+own sign-off configuration, ``signoff/ouray_mer_respin.toml``, with the same locked
+limits, a ``[frozen]`` table against the base's final database and goals of no added,
+removed, moved or resized cell. Its variable ``variant`` (``one``, ``two`` or
+``both``) picks the results folder and the design file
+(``designs/ouray_mer_respin_both.json`` and its two siblings), which points at that
+variant's patched copy.
 
 Round-half-even
 ---------------
@@ -189,18 +194,140 @@ that floorplan ``make eco-feasibility`` found every net, the carry-in edit match
 round-half-even on all 56 result bits, and the kept bits and ``overload_3`` matched
 their rules on every pattern.
 
+Layout ECO
+----------
+
+Each change is an OpenROAD script on the base's final database,
+``eco/round_half_even.tcl`` and ``eco/overload_flag.tcl``, with the procedures they
+share in ``eco/respin.tcl``. A script finds the base nets by name and the spares by
+query. A spare is a cell named ``spare_*`` whose logic inputs are still on a tie net
+and, for a gate, whose output is free. Each role takes the nearest such cell of the
+right type, so a spare used by one change is never taken by the other. The script
+moves the pins, destroys the wires of every net it touched, routes those nets with the
+incremental global route and the detailed router, and writes ``6_final.odb`` and its
+DEF. Antennas may be repaired only with metal, never with a diode. Jumpers to a
+higher layer go into the changed nets' global routes before detailed routing
+(``repair_antennas -jumper_only``), and any net still over the ratio after detailed
+routing is routed again in the same way, up to three rounds. ``make respin RESPIN=one|two|both`` builds a variant into
+``build/flow/results/sky130hd/ouray_mer/respin_<variant>/`` together with the
+netlist synthesized from the variant's patched RTL, and the GDS comes from the flow's
+``do-gds``. Variant ``both`` is change one applied to variant two's database.
+``flow/scripts/eco_check.tcl``, the timing ECO's own check, then holds each result
+against the base for routing violations, antennas, unrouted nets, fill, supplies and
+moved cells.
+
+We found the map onto spare gates by hand, from each patch and the base nets that
+``eco/base_nets.py`` had found, and checked it before any routing. The edits alone were
+written to a scratch database and sign-off's ``equiv`` compared it with the netlist
+synthesized from the patched RTL. That passed for both changes, and the unedited base
+against the same netlist failed on ``m_res_tdata[0]`` with ``slicer_overload`` left
+without a partner, as it should. In the terms of *Automated localization and
+correction of design errors* (section Explicit error model), each change is an extra
+gate and a few wrong connections, which the spares supply.
+
+Change one moves every load of a part's ``guard`` to an o21a that computes
+``guard & (~remainder_zero_7 | lowest)``, and the remainder bit is inverted by the
+nearest spare inverter, or a NAND2 or NOR2 with its inputs joined. The carry-in reaches
+its loads from the o21a, and the guard and lowest bit reach the o21a through a
+repeater when they come from far away. Change two takes a
+resettable spare flop on the ``busy`` branch and on a scan chain for the flag. Its
+next state is ``finish ? overload_3 : (flag | overload_3)``, where ``finish`` is
+``u_res_out/finish``, the move of trailer word 2, and it is reset from the leaf of
+``core_rst_n``'s buffer tree nearest to it. The trailer bit ORs
+``flag & tlast_next & ~report_start`` into the D of the register behind
+``m_res_tdata[0]``, since that D is 0 whenever ``m_res_tlast``'s D is high and no
+report starts. ``overload_3`` stands in the slicer, 1,904 um from the flag on R42E, so
+the script cuts its net into pieces of at most 500 um with spare buffers.
+
+On R42E the scripts chose these spares. The names come from the query and will change
+with the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - role
+     - spares on R42E
+   * - one
+     - carry-in, parts 0 to 3
+     - ``spare_stage7_8_o21a_2``, ``spare_stage7_2_o21a_1``,
+       ``spare_stage7_4_o21a_1``, ``spare_stage7_3_o21a_1``
+   * - one
+     - remainder inverters, parts 0 to 3
+     - ``spare_stage7_14_inv_2``, ``spare_stage7_13_inv_2``,
+       ``spare_stage7_11_nor2_1``, ``spare_stage7_12_nor2_1``
+   * - one
+     - repeaters of lowest and guard, parts 1 to 3
+     - ``spare_9_8_20_buf_1``, ``spare_9_8_13_buf_2``, ``spare_9_8_6_buf_1``,
+       ``spare_9_8_3_xor2_1``, ``spare_9_8_4_mux2_1``, ``spare_9_8_10_xor2_1``
+   * - two
+     - flag flop (``clk_busy_tap204_out``, reset from ``u_res_out/net9756``)
+     - ``spare_trailer_1_sdfrtp_1``
+   * - two
+     - repeaters on ``overload_3``
+     - ``spare_6_4_20_buf_1``, ``spare_9_5_13_buf_2``, ``spare_11_7_6_buf_1``
+   * - two
+     - flag's next state (NOR2, NAND2 as inverter, MUX2)
+     - ``spare_trailer_8_nor2_1``, ``spare_trailer_5_nand2_1``,
+       ``spare_trailer_4_mux2_1``
+   * - two
+     - trailer bit (NAND2, NOR2, MUX2)
+     - ``spare_topup1_14_6_1_nand2_1``, ``spare_topup1_14_6_2_nor2_1``,
+       ``spare_trailer_3_mux2_1``
+
+Change one uses 14 spare gates and change two 9 gates and one flop. In change one two
+NOR2 stand in for the NAND2 that the plan expected, since they lie nearer. The o21a
+gates stand only in the stage-7 group, 120 to 185 um from parts 1 to 3, and the first
+version of the script drove them straight from the parts' own small gates. Sign-off
+then found 2.48 ns of slew at ss on part 3's guard (an o21ai_0, limit 1.5 ns) and 2.20
+ns on its lowest bit, so a guard or lowest bit more than 50 um from its o21a now goes
+through the nearest spare that can pass it on. The cluster beside the butterfly had
+only three buffers, and its XOR2 (B tied low) and MUX2 (S tied low) serve as the
+others.
+
+Results on R42E
+---------------
+
+Sign-off ran on the first build of variant one (the script before the repeaters),
+with ``--only`` equivalence, structure, crossings, frozen, size, the layout checks
+(placement, grid, routing, antenna) and the timing checks, at two threads in 34
+minutes. Equivalence, structure, crossings, size, placement, grid, routing, antennas,
+parasitics, corners, constraints and the SDC passed, and the goals of no added,
+removed, moved or resized cell held. ``frozen`` failed on li1 alone (18 nets with a
+new mcon, see the configuration's comment), and ``slack``, ``clocks`` and
+``electrical`` failed with the base's own misses (setup -0.055 ns on the same four
+slicer endpoints, the reset synchronizers' clock slew). ``electrical`` also had five
+new slew pins and two new capacitance pins on part 3 of change one, which the
+repeaters now address. The worst setup slack of stage 7 at ss was 2.972 ns against
+3.008 ns in the base (sign-off's setup figures for the result registers), so change
+one takes 36 ps of the 1.5 ns that the plan reserves. The worst path of stage 7 still
+starts at ``scale_7``, not at the carry-in.
+
+The edits of each change, written to a scratch database before routing, passed
+sign-off's ``equiv`` against the netlist synthesized from the variant's patched RTL.
+``make respin-bench`` passes 16 of 16 items on the patched copy. The detailed routing
+of each build left no violation. The first build of variant one had no antenna
+violation, and change two had four on its changed nets, which a jumper put in after
+detailed routing did not change.
+
 Open items
 ----------
 
-- The layout ECO (the script on the routed base, its spare assignment and routing) is
-  not written, so neither is the respin's database, and the respin configuration's
-  netlist and database files do not exist yet.
-- Equivalence, ``frozen``, timing, coverage, mutants and gate-level simulation of
-  the respin have not been run. Only its ``design`` and ``bench`` checks have.
-- The layer comparison of the respin's GDS with the base's (``make layer-compare``) and
-  the respin's hand-off views wait for the respin's database.
-- The base change's timing cost (the kept nets in stage 7, the new loads on the
-  slicer's grid registers) was not measured, because the scratch base went only to
-  the floorplan.
+- Only the first build of variant one was signed off, and only in part. Its second
+  build, with the repeaters and the antenna jumpers before detailed routing, routed
+  clean, but the router moved two untouched nets, which then broke the antenna rule.
+  The antenna rounds then rerouted only changed nets, so they stopped, and the ECO
+  check failed that build (``u_res_out/net9797``, ``u_spec_lo/net8883``). The rounds
+  now take every net in ``check_antennas``' report, which has not yet been run in a
+  build. On that second build ``frozen`` passes 7 of 7 without the li1 entry.
+- Variant two was still in its detailed route at the time of writing (the router twice
+  found a spare pin without an access point and routed its tie net again), and
+  variant ``both`` was not built. Neither has been signed off, and the whole
+  ``signoff run`` (``make respin-signoff``) has not been run on any variant.
+- The flag's path from ``overload_3`` and the trailer bit's path from
+  ``m_res_tready`` (0.555 ns of setup slack in the base, now behind a MUX2) have not
+  been timed on a routed variant.
 - The bench checks Z = 65 d in ``no_overload`` and 65 d plus one LSB in ``boundary``
-  at 14 bits only. The model's tests check both at 14 and 16 bits.
+  at 14 bits only. The model's tests check both at 14 and 16 bits. The single-change
+  variants' design files keep only the bench runs that do not depend on the other
+  change (nine for change one, ten base runs for change two).
