@@ -667,7 +667,15 @@ from ``rst_demod_n`` and ``rst_core_n`` to the clear synchronizers. The tester h
 both resets high for the whole shift, since a reset asserted then would clear the
 chains; ``constraints/shift.sdc`` now says so with ``set_case_analysis 1`` on both
 ports, the scan shift testbench drives them high, and the interface page states it
-(Test mode). Functional mode is unchanged.
+(Test mode). Functional mode is unchanged. ``signoff run --only timing`` on R42E's
+database with the new constraints (commit 8610c47) passes ``sdc`` (the scan ports'
+functional budgets, now from the chain clock's period), ``constrained`` and
+``exceptions``, and in ``slack`` leaves only the functional setup miss of R42E::
+
+    fail setup/func/ss_100C_1v60: -0.054879 ns (at least 0), u_eq_slicer/im_im_high[0]
+        to u_eq_slicer/grid_re[8]; 4 of 16511 endpoints miss
+
+Hold and removal in shift mode pass at every corner.
 
 Spares. The clusters are now held inside their squares (424d998), but R44's placement
 still fails square 7,10::
