@@ -299,12 +299,12 @@ routing, which run R39 is the first to finish.
      - 
      - 
    * - R44
-     - 33ac37a: R43 with the maximum rules' resistance on met1 and met2, ungated registers in local groups, incremental routes after repair
-     - running
-     - 
-     - 
-     - 
-     - 
+     - 8610c47: R43 with the maximum rules' resistance on met1 and met2, ungated registers in local groups (CT4), repair at global routing in the project's hook, met1 and met3 adjustments 0.15 and 0.02
+     - detailed routing (running)
+     - -0.240 after repair at global route (0.1 ns margin)
+     - -0.5
+     - +0.141 ss, +0.037 ff (estimates)
+     - 0 (37.60%)
      - 
      - 
 

@@ -689,3 +689,25 @@ The square is a sliver of rows beside bank0 with 28 logic cells, whose free row 
 pieces shorter than a scan flop, so the top-up after detailed placement cannot place
 one there. The cure would be a site made free in that sliver before legalization,
 which needs a new placement; it was not run.
+
+R44: the closing build
+----------------------
+
+R44 was started from an empty build folder with ``make signoff`` at 6ea74bb and stopped
+at global routing twice: the first hook left six horizontal tiles one track over after
+the repair's incremental routes, and detailed routing refuses a database with any
+overflow (``grt::have_routes``); the second routed the nets through those tiles again
+five times with the overflow unchanged, and a change of the layer adjustments inside
+the session did not act. From 8610c47 (met1 and met3 adjustments 0.15 and 0.02 from
+the start, as the router advised with GRT-0704) the build was resumed at global
+routing; the stages before it are unchanged by the later commits, so a build from
+empty at 8610c47 repeats them. The tree stage read clk_core at 4.18 to 4.75 ns (skew
+0.57 ns) and clk_demod at 2.09 to 2.36 ns on placement estimates. Global routing::
+
+    Total          1243732        467596           37.60%             0 /  0 /  0
+    [INFO RSZ-0038] Inserted 1616 buffers in 940 nets.
+    After the repair at global routing, slow corner: setup -0.240 ns, hold 0.141 ns
+    After the repair at global routing, fast corner: setup 3.113 ns, hold 0.037 ns
+
+The repair's incremental routes left no overflow, and antenna repair with the ratio
+margin added 2,485 diodes in five rounds.
