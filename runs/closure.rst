@@ -710,4 +710,4 @@ empty at 8610c47 repeats them. The tree stage read clk_core at 4.18 to 4.75 ns (
     After the repair at global routing, fast corner: setup 3.113 ns, hold 0.037 ns
 
 The repair's incremental routes left no overflow, and antenna repair with the ratio
-margin added 2,485 diodes in five rounds.
+margin added 6,700 diodes and 720 jumpers in five rounds (R42: about 7,600 diodes).
