@@ -17,95 +17,84 @@ The picture is run R42 after detailed routing (runs/closure.rst).
 ## Targets and results
 
 Figures come from the runs and commits named; runs are described in `runs/`. Run
-R42E is the layout of commit cfadc80: the frozen RTL (7d4c4aa), R41's placement,
-the reworked clock tree, routing and the timing ECO on the routed database, with the whole `signoff run` on it.
+R42E (commit cfadc80: the frozen RTL 7d4c4aa, R41's placement, the reworked clock
+tree, routing and the timing ECO) is the latest layout with a whole `signoff run`.
+Run R44 rebuilds the layout from an empty folder with the closure fixes of this page's
+commit; it had reached detailed routing when this page was written, and its figures
+are those of the stages it has finished.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **-0.055 ns**, 4 endpoints, TNS -0.101 ns (u_eq_slicer/im_im_high[0] to grid_re[8]) on sign-off's extracted parasitics; -0.864 ns on R42 before the ECO | run R42E, whole `signoff run` |
-| hold, ss and ff | 50 ps margin in the flow, 0 at sign-off | met in the functional mode at ss, tt and ff (+0.050 ns at ff); **-0.889 ns** in shift mode at ss, at the reset synchronizers | run R42E |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **-0.055 ns**, 4 endpoints, TNS -0.101 ns (u_eq_slicer/im_im_high[0] to grid_re[8]) on sign-off's extracted parasitics; R44 after repair at global routing -0.240 ns on estimates with a 0.1 ns margin | run R42E, whole `signoff run`; run R44 |
+| hold, ss and ff | 50 ps margin in the flow, 0 at sign-off | met in both modes at ss, tt and ff on R42E's database with the present constraints (shift mode holds both resets high) | R42E, `signoff run --only timing` at 8610c47 |
 | cycles per symbol | at most 12,000 | 10,673 | bench run `workload` |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | runs/width.rst |
 | size | about 38,000 cells | 45,805 standard cells at synthesis at 14 bits (the width table's 45,261 is the RTL of 76bc71c) | run R41 |
 | measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | `model/gen_cases.py --floor` |
-| starting utilization | 46% | **29.9%** at floorplan (the plan sizes for 30%, since at 46%, 40% and 32% global routing ran out of tracks); core 2,199 x 1,716 um | run R41, runs/congestion.rst |
-| aspect ratio | at most 1.4 | 1.28 | run R41 |
+| die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,940,800 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | runs R42E and R44, runs/congestion.rst, runs/outline46.rst |
+| aspect ratio | at most 1.4 | 1.28 (core 2,199 x 1,716 um, die 2,239 x 1,760 um) | run R44 |
 | signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | run R42E |
-| routing | no overflow, no DRC | global routing 0 overflow, detailed routing 0 violations, sign-off DRC, LVS and antennas pass | run R42E |
-| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.53 ns**, 0.65 ns; clk_demod 2.19 ns, 0.20 ns (placement parasitics, after the tree) | run R42, `make clock-tree` |
+| routing | no overflow, no DRC | global routing 0 overflow (R44, 37.60%); detailed routing 0 violations, sign-off DRC, LVS and antennas pass (R42E) | runs R42E and R44 |
+| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.908 ns, skew 0.900 ns** on R42E's routed and extracted tree (4.53 and 0.65 ns on placement estimates); R44's tree 4.18 to 4.75 ns on placement estimates; clk_demod 2.249 ns, 0.231 ns | `make clock-tree` on R42E's final database; run R44 |
+| clock-pin slew at tt (sign-off) | 150 ps | **372 ps** at six reset synchronizer flops in R42E; 111 ps on the tree of CT4, which R44 uses, on placement estimates | run R42E, probe CT4 |
 | port-register skew (sign-off) | 0.5 ns | met | run R42E |
-| region density (plan) | at most 51% | 28.1% west, 36.7% centre, 30.7% east | run R42, `make density` |
+| region density (plan) | at most 51% | met in R42E's final database (`make density`) | run R42E |
 | static IR drop | 2% per rail | 0.85% (VPWR), 0.84% (VGND), at twiddle (estimate: typical-only SRAM views, 4 mW per SRAM) | run R42E |
-| idle standard-cell power | at most 15% of full load | 3.3% at placement | run R42, `make idle-power` |
+| idle standard-cell power | at most 15% of full load | 5.0% on R42E's final database with sign-off's slow extraction | `make idle-power` |
 | flops behind clock gates | at least 90% | 99.9% of 7,212 flops | run R42, `make gated-flops` |
-| spares | 3% of cell area, every type per 150 um square | 4.53%; **117 of 118 squares** after placement have every type, and two squares of the north strip lack some in the final database | run R42, `make spares`, `make check-floorplan-final` |
-| scan chains | nine, each shifting | all nine shift in simulation | run R42, `make scan-shift` |
-| no unknown control output after reset | none | 0 X samples in 544, RTL and netlist | run R42, `make x-reset x-reset-netlist` |
+| spares | 3% of cell area, every type per 150 um square | 4.55% at placement; **120 of 121 squares** have every type (square 7,10 has no room for a scan flop) | run R44, `make spares` |
+| scan chains | nine, each shifting | all nine shift in simulation on R42E's final database | `make scan-shift` |
+| no unknown control output after reset | none | 0 X samples in 544, RTL and netlist | `make x-reset x-reset-netlist` |
 | bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | run R42E |
+
+The project's own checks on R42E's final database with sign-off's slow extraction
+(`make own-checks` with the final database, as `make signoff` now runs them) pass six
+of eight; the clock tree and the spares fail.
 
 ## Status
 
-The block is **not signed off**. Run R42E, the frozen RTL with the reworked clock tree and the
-timing ECO, is the best routed database. Its whole `signoff run` (SIGNOFF FAIL, 23
-checks passed) passes the bench on RTL and netlist, gate-level simulation, coverage,
-equivalence, crossings, structure, placement, the macros, the power grid, static IR
-drop, corners, routing, antennas, DRC and LVS, and the port-register skew. It leaves
-open the slack (four setup endpoints 55 ps short, and the raw resets in shift mode),
-the clocks (the clock-pin slew of six reset synchronizer flops at tt), 45 slew and 3
-capacitance pins at ss, the SDC's scan port budgets and the mutants. `record` failed
-in that run because the figures had moved from R39's, and a second whole run with
-`--record` on the same database wrote them to `runs/signoff.csv` (generated by
-`signoff run --record`). That run ended SIGNOFF OPEN: everything that failed is on the pending list. Of the project's own checks, six of eight pass;
-the clock tree's insertion delay and the spares fail. Each open item stands in
-`signoff/pending` with its figure, and each run in `runs/closure.rst`.
+The block is **not signed off**. R42E remains the best database with a whole sign-off
+run (SIGNOFF OPEN with `--record`, 23 checks passed; runs/closure.rst). Since then:
 
-The RTL is frozen at 7d4c4aa (doc/plan.rst, section RTL freeze). Its one change over
-the RTL of R39 keeps the nets that the respin needs (the butterfly's guard and lowest
-bit of each output part, and the slicer's overload rule in `overload_3`), after the
-respin's feasibility check on R40's netlist found them folded away. Later RTL changes
+- The limits were copied again. The scan ports now have a functional budget, which
+  the functional SDC derives from the chain clock's period, and the outline is the
+  goal `die_area_um2`.
+- Shift mode holds both resets high, as the tester does and the scan shift testbench
+  drives them (constraints/shift.sdc, doc/interface.rst, Test mode). On R42E's
+  database this clears the shift-mode hold and removal misses, and `sdc` passes.
+- The flow's wire estimates follow sign-off's extraction (`flow/scripts/set_rc.tcl`):
+  with the platform's figures repair saw about a third of the RC of a long met1 or
+  met2 net, which is why R42 reached sign-off with 2,346 slew violations. Repair keeps
+  0.1 ns of setup and a fifth of the slew and capacitance limits in hand, and repair at
+  global routing runs in the project's hook, whose incremental routes must end with no
+  overflow.
+- The ECO runs two rounds, the second on the first's extraction, so what its antenna
+  rounds add is repaired. A second round on R42E's ECO database took setup from
+  -0.052 to -0.036 ns and the slew pins from 51 to 25 on its own extraction.
+- The ungated registers are split into local groups (probe CT4), which takes the
+  reset synchronizers' clock-pin slew from 372 to 111 ps on placement estimates.
+- A third attempt at the 46% outline (run O46, the macros arranged by the faces each
+  unit uses, `make OUTLINE=46`) did not converge in global routing, so the base stays
+  at 30% and the goal is listed with the three attempts.
+
+Open (each stands in `signoff/pending` with its figure):
+
+- R44 is not finished, so the slack, clocks and electrical rows still carry R42E's
+  figures, and the fixes above are not yet measured by a whole sign-off run.
+- Insertion delay is over 3.5 ns on clk_core, and on R42E's routed tree the skew is
+  0.90 ns. Probes CT5 to CT13 (commit c8bb60a, not in R44) moved the spare flops to
+  local leaves and reached 4.54 ns and 0.55 ns on R43's placement; the far regions
+  need about two fewer buffer stages, which means root gates nearer the die's centre.
+- Square 7,10 has no spare scan flop: it is a sliver of rows beside bank0 whose free
+  row is in pieces shorter than the flop. A free site must be made there before
+  legalization, which needs a new placement.
+- The mutant check: 25 of 30 against 26. No specified behaviour, test mode included,
+  tells the five survivors from the design (tb/README.rst).
+- The die-area goal: 3,940,800 against 3,410,000 um2.
+- The respin is not signed off (see Respin below).
+
+The RTL is frozen at 7d4c4aa (doc/plan.rst, section RTL freeze). Later RTL changes
 need a reason from a report, a review finding or a failing test.
-
-Open:
-
-- Setup misses by 55 ps on four slicer endpoints after the ECO, and 45 pins at
-  antenna diodes on long nets break the slew limit at ss. Both come after the ECO's
-  repair, during its antenna rounds, so its next version repairs once more after them.
-- In shift mode the raw resets (which scan mode hands to the flops) miss hold and
-  removal by up to 0.89 ns at the clear synchronizers, since their input delay counts
-  from the mean clock arrival and these flops see the clock later. The fix is in the
-  shift-mode constraints and needs a full run.
-- Insertion delay on clk_core is 4.53 ns against 3.5 ns (skew 0.65 ns is met). The
-  latest sinks are the `busy` branch's east regions, whose gate drives six trunks to
-  scattered spare flops; another tree level must go on the far regions. Six reset
-  synchronizer flops on the tree builder's tree see 372 ps of clock slew at tt.
-- Utilization is 29.9% against the specification's starting 46% (about 16% more core
-  area). The SRAMs block met1 to met4 over their whole area and met5 carries power, so
-  every signal passes through the channels, strips and margins; at 46%, 40% and 32%
-  global routing ran out of tracks (runs/congestion.rst). A third attempt at 46% with
-  the macros arranged by the faces each unit uses (`make OUTLINE=46`, run O46) left
-  0.70 to 0.73 nets per track across two macro rows and did not converge in global
-  routing (runs/outline46.rst). The design review of the 30% outline
-  (doc/design_review.rst) keeps the die cost and the clock root open as serious.
-- Spare types are missing in squares 6,10 and 7,10 of the north strip in the layout
-  runs (square 7,10 after placement, both in the final database). A spare cluster's
-  rows grew upward from the centre of its square's logic, which there lies a few um
-  below the square's top edge, so its last cells, the scan flops, landed in the square
-  above, and CI's floorplan check on the globally placed database of e9f0586 failed on
-  both squares. The clusters are now held inside their squares (flow/scripts/spares.tcl),
-  and with that change CI's floorplan check passes in 106 squares; no layout run has
-  been made with it yet. The spare share is 4.53% at placement and 3.77% in the final
-  database of R42E.
-- The mutant check fails, with 25 of 30 caught against 26. No behaviour that the
-  interface specifies tells the five survivors from the design (tb/README.rst,
-  Mutants that no run catches): a first beat taken a cycle sooner after a
-  configuration packet (3), two clock-gate test terms that only keep gates open (5,
-  17), a synchronizer stage whose reset the clock replaces within every reset (15),
-  and a tag bit that is never read (27). In the control draw, 17 of 20 are caught.
-- The bench checks a reset crossing into the other domain at the ports only; the
-  FIFO's read side inside the block has no assertion.
-- The respin's layout ECO scripts are written but no variant is signed off: variant
-  one's second build fails the ECO check on two antenna nets that the router moved,
-  variant two was still routing and variant both was not built (doc/respin.rst).
 
 ## Hand-off views
 
@@ -122,15 +111,20 @@ have not been written, since its database does not exist yet, so `make handoff` 
 
 The respin's two changes (round-half-even in the butterfly, the sticky slicer overload
 flag) are patches in `eco/`, applied by `make eco-rtl` to a copy of the RTL, with
-their own vectors, bench runs (`make respin-bench`, 12 runs, all passing) and sign-off
+their own vectors, bench runs (`make respin-bench`, 16 runs, all passing) and sign-off
 configuration (`signoff/ouray_mer_respin.toml`); see doc/respin.rst. In the layout
 each change is an OpenROAD script on the base's routed database
 (`eco/round_half_even.tcl`, `eco/overload_flag.tcl`) that rewires spare cells found by
 query and routes the changed nets with metal alone. `make respin RESPIN=one|two|both`
 builds a variant from the base's `6_final.odb`, with the netlist synthesized from its
 patched RTL, and `make respin-signoff` runs sign-off on each variant (`-D variant=...`).
-On R42E's database the edits of both changes are proved equivalent to the patched RTL;
-the partial sign-off of variant one and what is open are in doc/respin.rst.
+On R42E's database the edits of both changes are proved equivalent to the patched RTL,
+and a first build of variant one routed clean with no cell added, moved, resized or
+removed and used 36 ps of stage 7's 1.5 ns reserve (doc/respin.rst). No variant is
+signed off: a rebuild of variant two with the present scripts on R42E stopped in its
+detailed route with a net left open (DRT-0206 on u_res_out/net9756), variant both
+depends on it, and no whole `signoff run` has been made on a variant. The respin has
+not yet been built on R44.
 
 `make layer-compare` compares the respin's GDS with the base's layer by layer and
 fails unless every layer below mcon is the same and every difference lies on mcon,
