@@ -290,10 +290,14 @@ proc ::finish_eco {} {
             touch $net
             odb::dbWire_destroy [$net getWire]
             set iterm [lindex [$net getITerms] 0]
+            set inst [$iterm getInst]
             set held [$net isDoNotTouch]
+            set held_inst [$inst isDoNotTouch]
             $net setDoNotTouch 0
+            $inst setDoNotTouch 0
             $iterm disconnect
             $iterm connect $net
+            $inst setDoNotTouch $held_inst
             $net setDoNotTouch $held
         }
         global_route -end_incremental
