@@ -313,6 +313,14 @@ detailed routing did not change.
 Open items
 ----------
 
+- Rebuilt on R42E with the present scripts (``make respin-one``, 8 threads), variant
+  one routed with no violation, but three nets stayed over the antenna ratio through
+  three rounds of jumpers (``respin_guard_1``, ``respin_lowest_3`` and the untouched
+  ``u_spec_lo/net8883``), and the ECO check refused it. Jumpers alone do not mend
+  these, and no diode may be added, so the repeaters' nets need another route or
+  another spare. Variant two's rebuild stopped in its detailed route with a net left
+  open (``DRT-0206`` on ``u_res_out/net9756``, after the router twice found a spare
+  pin without an access point and routed its tie net again).
 - Only the first build of variant one was signed off, and only in part. Its second
   build, with the repeaters and the antenna jumpers before detailed routing, routed
   clean, but the router moved two untouched nets, which then broke the antenna rule.

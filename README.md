@@ -121,9 +121,12 @@ patched RTL, and `make respin-signoff` runs sign-off on each variant (`-D varian
 On R42E's database the edits of both changes are proved equivalent to the patched RTL,
 and a first build of variant one routed clean with no cell added, moved, resized or
 removed and used 36 ps of stage 7's 1.5 ns reserve (doc/respin.rst). No variant is
-signed off: a rebuild of variant two with the present scripts on R42E stopped in its
-detailed route with a net left open (DRT-0206 on u_res_out/net9756), variant both
-depends on it, and no whole `signoff run` has been made on a variant. The respin has
+signed off. Rebuilt with the present scripts on R42E, variant one routed with no
+routing violation but left three nets over the antenna ratio after three rounds of
+jumpers (respin_guard_1, respin_lowest_3 and the untouched u_spec_lo/net8883), which
+the ECO check refuses; variant two stopped in its detailed route with a net left open
+(DRT-0206 on u_res_out/net9756); variant both depends on it; and no whole
+`signoff run` has been made on a variant. The respin has
 not yet been built on R44.
 
 `make layer-compare` compares the respin's GDS with the base's layer by layer and
