@@ -21,9 +21,13 @@ remove_fillers
 # The repair reads each corner's SPEF and estimates the nets it changes from placement.
 # On the second round's database, estimates from the old global routes stopped the
 # repair with RSZ-0074 (routes that miss the first round's diodes) and, once those
-# nets were routed again, with EST-0104, so the global routes are loaded only after
-# the repair, for the incremental route.
+# nets were routed again, with EST-0104.
+# The database's global routes are loaded first, for the incremental route after the
+# repair: loaded once the repair's cells were in, they were routed again among
+# overlapping cells and ended in congestion (GRT-0116 on R44).
 source $::env(FLOW_SCRIPTS)/set_rc.tcl
+source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
+global_route
 estimate_parasitics -placement
 read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
@@ -77,9 +81,6 @@ foreach corner {slow fast} {
 utl::report "Pins over the slew limit [sta::max_slew_violation_count],\
     over the capacitance limit [sta::max_capacitance_violation_count]"
 
-# The database's global routes, then the changed nets routed again on top of them
-source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
-global_route
 global_route -start_incremental
 
 # Legalize the new and resized cells alone
