@@ -65,6 +65,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# The incremental route starts before the repair, so that the router takes in every net
+# that the repair makes or changes; started after it, 43 new nets of R44 got no route.
+global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -verbose
 
@@ -81,7 +84,6 @@ foreach corner {slow fast} {
 utl::report "Pins over the slew limit [sta::max_slew_violation_count],\
     over the capacitance limit [sta::max_capacitance_violation_count]"
 
-global_route -start_incremental
 
 # Legalize the new and resized cells alone
 # Every other placed cell is locked, so that only what the repair changed can move.
