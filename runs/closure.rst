@@ -711,3 +711,19 @@ empty at 8610c47 repeats them. The tree stage read clk_core at 4.18 to 4.75 ns (
 
 The repair's incremental routes left no overflow, and antenna repair with the ratio
 margin added 6,700 diodes and 720 jumpers in five rounds (R42: about 7,600 diodes).
+
+R44's routed database before the ECO (sign-off's rules, the ECO's own extraction)::
+
+    slow  setup -0.761 ns (5 endpoints), hold -2.050 ns (281), 106 slew and 6 capacitance violations
+    fast  hold -0.832 ns (285)
+
+The hold misses come from the clock tree. On the worst, the capture clock reaches
+``clock_delay_23`` 3.6 ns after ``clk_res_out_east_north_trunk1``: the trunk's net
+``clk_res_out_east_north_trunk2_in`` (24 pins, 1,170 um along the middle channel) was
+routed over 4,308 um, 2,463 um of it on met1, and its global route already had
+2,760 um of met1 guides (R42: 798 um). ``set_routing_layers -clock met3-met4`` does not
+keep the global router's clock nets off met1, and with met1 keeping more of its
+capacity in R44 the router took more of it for this trunk. The ECO's first round
+repaired setup and hold on the extraction (171 cells added, 6 resized) but cannot
+shorten the trunk. Clock nets need their own route before the signal nets, or a
+layer rule that the router keeps; this was not tried.
