@@ -727,3 +727,23 @@ capacity in R44 the router took more of it for this trunk. The ECO's first round
 repaired setup and hold on the extraction (171 cells added, 6 resized) but cannot
 shorten the trunk. Clock nets need their own route before the signal nets, or a
 layer rule that the router keeps; this was not tried.
+
+R44's ECO, its own extraction after each round::
+
+    figure (slow unless named)      before   round 1   round 2
+    setup worst slack (ns)          -0.761    +0.047    +0.047
+    setup violating endpoints            5         0         0
+    hold worst slack (ns)           -2.050    +0.011    +0.202
+    hold violating endpoints           281         0         0
+    fast hold worst slack (ns)      -0.832    +0.053    +0.053
+    pins over the slew limit           106        73        69
+    pins over the capacitance limit      6         2         0
+    fast pins over the slew limit       48        23        23
+
+Round 1 added 171 cells and resized 6; round 2 added 2 and resized 2. The slew pins
+that remain are ones that repair_design leaves alone. Three tries of the ECO stopped
+before it ran through, each on R44 itself: the database's global routes loaded after
+the repair were routed again among the unlegalized new cells (GRT-0116), and with the
+incremental route started after the repair, 43 new nets had no global route
+(FLW-0010). The incremental route now starts before the repair and the routes are
+loaded before it.
