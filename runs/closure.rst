@@ -747,3 +747,8 @@ the repair were routed again among the unlegalized new cells (GRT-0116), and wit
 incremental route started after the repair, 43 new nets had no global route
 (FLW-0010). The incremental route now starts before the repair and the routes are
 loaded before it.
+
+The worst of the slew pins left after round 2 are the input of ``clock_delay_23`` and
+21 antenna diodes on the same met1 clock trunk net, at 4.31 ns: the trunk's route
+broke the antenna rule where it ran on met1, antenna repair put diodes on it, and the
+repair leaves clock nets to the tree.
