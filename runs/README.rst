@@ -299,14 +299,14 @@ routing, which run R39 is the first to finish.
      - 
      - 
    * - R44
-     - 8610c47: R43 with the maximum rules' resistance on met1 and met2, ungated registers in local groups (CT4), repair at global routing in the project's hook, met1 and met3 adjustments 0.15 and 0.02
-     - detailed routing (running)
-     - -0.240 after repair at global route (0.1 ns margin)
-     - -0.5
-     - +0.141 ss, +0.037 ff (estimates)
+     - 1936ae8: wire figures from sign-off's rules, repair margins, repair at global routing in the project's hook, CT4's local groups, the ECO in two rounds
+     - GDS, whole sign-off run (``make signoff``, then ``--record``)
+     - +0.047 (sign-off)
+     - 0
+     - met in both modes at ss, tt and ff (+0.013 at tt)
      - 0 (37.60%)
-     - 
-     - 
+     - 0 (sign-off DRC), 0 antenna nets
+     - 605,667 (taps and buffers in)
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures

@@ -752,3 +752,36 @@ The worst of the slew pins left after round 2 are the input of ``clock_delay_23`
 21 antenna diodes on the same met1 clock trunk net, at 4.31 ns: the trunk's route
 broke the antenna rule where it ran on met1, antenna repair put diodes on it, and the
 repair leaves clock nets to the tree.
+
+R44's whole sign-off run
+------------------------
+
+``make signoff`` went on to the finishing steps, the whole ``signoff run`` and the
+project's checks. The run gave ``SIGNOFF FAIL`` with 23 checks passed::
+
+    PASS  slack items: setup/func/ss_100C_1v60 +0.046667 ns, every setup and hold item in
+          both modes at ss, tt and ff (worst hold +0.013389 ns at tt)
+    fail  pending/*: nothing fails under the pending row ouray_mer:slack: remove the row
+    fail  port_skew/func/ss_100C_1v60/clk_core: 2.4762 ns (at most 0.5),
+          u_res_out/m_res_tlast$_DFFE_PN0P_/CLK at 7.08, mean 4.603; 48 of 138 port registers over
+    fail  slew/func/ss_100C_1v60: 69 pins over; worst ANTENNA_5080/DIODE 4.313 ns (at most 1.5)
+    fail  all: 83.333 % (at least 85), 25 of 30 caught
+    fail  die_area_um2: 3.9408e+06 (at most 3.41e+06)
+
+The slack row left signoff/pending, and ``record`` failed only because the figures had
+moved from R42E's (hold -0.889 to +0.013 ns, cell area, one more exception). DRC, LVS,
+antennas, routing, IR drop (0.86%), equivalence, gate-level simulation and the clock-pin
+slew (105.6 ps at tt) pass. The project's checks on the final database with sign-off's
+slow SPEF::
+
+    clock_tree: clk_core 6594 sinks, arrival 4.265 to 7.493 ns, insertion delay 7.493 ns, skew 3.228 ns
+    clock_tree: clk_demod 643 sinks, arrival 2.018 to 2.344 ns, skew 0.326 ns
+    spares: 2416 spare cells, 3.62% of 605667 um2; 117 of 128 squares have every type
+    gated_flops: 99.9% of 7219 flops; idle_power: idle 5.1% of full load; scan_shift: PASS
+    density, x_reset (RTL and netlist): PASS
+
+R44 closes setup and hold, the shift-mode resets, the scan ports' budgets and the
+reset synchronizers' clock-pin slew. What it leaves open comes mostly from one clock
+trunk on met1 (port-register skew, the routed tree's insertion and skew, most slew
+pins), then the tree's insertion delay itself, the spares, the mutants and the die
+area. The worst setup path is in ``runs/worst_paths_r44.txt``.

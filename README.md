@@ -10,87 +10,93 @@ a trailer of counters. It is one flat level, `ouray_mer`, in sky130hd at 75 MHz 
 nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,805 standard cells at synthesis of the
 frozen RTL, run R41).
 
-![Run R42 routed: nine SRAMs in three columns, logic and wiring in the channels](runs/routed_r42.png)
+![Run R44 routed: nine SRAMs in three columns, logic and wiring in the channels](runs/routed_r44.png)
 
-The picture is run R42 after detailed routing (runs/closure.rst).
+The picture is run R44's final database (runs/closure.rst).
 
 ## Targets and results
 
 Figures come from the runs and commits named; runs are described in `runs/`. Run
-R42E (commit cfadc80: the frozen RTL 7d4c4aa, R41's placement, the reworked clock
-tree, routing and the timing ECO) is the latest layout with a whole `signoff run`.
-Run R44 rebuilds the layout from an empty folder with the closure fixes of this page's
-commit; it had reached detailed routing when this page was written, and its figures
-are those of the stages it has finished.
+R44 is the layout of commit 1936ae8, built with `make signoff` from an empty build
+folder at 8 threads (its stages from global routing on were run again as the commits
+named in runs/closure.rst fixed them), with the whole `signoff run` on it and the
+project's checks on its final database.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **-0.055 ns**, 4 endpoints, TNS -0.101 ns (u_eq_slicer/im_im_high[0] to grid_re[8]) on sign-off's extracted parasitics; R44 after repair at global routing -0.240 ns on estimates with a 0.1 ns margin | run R42E, whole `signoff run`; run R44 |
-| hold, ss and ff | 50 ps margin in the flow, 0 at sign-off | met in both modes at ss, tt and ff on R42E's database with the present constraints (shift mode holds both resets high) | R42E, `signoff run --only timing` at 8610c47 |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.047 ns (s_chn_tvalid to a clock gate of u_chn_ingest, runs/worst_paths_r44.txt); shift mode +4.71 ns | run R44, whole `signoff run` |
+| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.013 ns (tt) | run R44 |
 | cycles per symbol | at most 12,000 | 10,673 | bench run `workload` |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | runs/width.rst |
-| size | about 38,000 cells | 45,805 standard cells at synthesis at 14 bits (the width table's 45,261 is the RTL of 76bc71c) | run R41 |
+| size | about 38,000 cells | 45,805 standard cells at synthesis at 14 bits; 605,667 um2 of cells in the final database | run R44 |
 | measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | `model/gen_cases.py --floor` |
-| die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,940,800 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | runs R42E and R44, runs/congestion.rst, runs/outline46.rst |
+| die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,940,775 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | run R44, runs/congestion.rst, runs/outline46.rst |
 | aspect ratio | at most 1.4 | 1.28 (core 2,199 x 1,716 um, die 2,239 x 1,760 um) | run R44 |
-| signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | run R42E |
-| routing | no overflow, no DRC | global routing 0 overflow (R44, 37.60%); detailed routing 0 violations, sign-off DRC, LVS and antennas pass (R42E) | runs R42E and R44 |
-| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.908 ns, skew 0.900 ns** on R42E's routed and extracted tree (4.53 and 0.65 ns on placement estimates); R44's tree 4.18 to 4.75 ns on placement estimates; clk_demod 2.249 ns, 0.231 ns | `make clock-tree` on R42E's final database; run R44 |
-| clock-pin slew at tt (sign-off) | 150 ps | **372 ps** at six reset synchronizer flops in R42E; 111 ps on the tree of CT4, which R44 uses, on placement estimates | run R42E, probe CT4 |
-| port-register skew (sign-off) | 0.5 ns | met | run R42E |
-| region density (plan) | at most 51% | met in R42E's final database (`make density`) | run R42E |
-| static IR drop | 2% per rail | 0.85% (VPWR), 0.84% (VGND), at twiddle (estimate: typical-only SRAM views, 4 mW per SRAM) | run R42E |
-| idle standard-cell power | at most 15% of full load | 5.0% on R42E's final database with sign-off's slow extraction | `make idle-power` |
-| flops behind clock gates | at least 90% | 99.9% of 7,212 flops | run R42, `make gated-flops` |
-| spares | 3% of cell area, every type per 150 um square | 4.55% at placement; **120 of 121 squares** have every type (square 7,10 has no room for a scan flop) | run R44, `make spares` |
-| scan chains | nine, each shifting | all nine shift in simulation on R42E's final database | `make scan-shift` |
-| no unknown control output after reset | none | 0 X samples in 544, RTL and netlist | `make x-reset x-reset-netlist` |
-| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | run R42E |
-
-The project's own checks on R42E's final database with sign-off's slow extraction
-(`make own-checks` with the final database, as `make signoff` now runs them) pass six
-of eight; the clock tree and the spares fail.
+| signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | run R44 |
+| routing | no overflow, no DRC | global routing 0 overflow (37.60%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | run R44 |
+| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 7.49 ns, skew 3.23 ns** on the routed tree (one trunk on met1, see Status); 4.18 to 4.75 ns on placement estimates; clk_demod 2.34 ns, 0.33 ns | `make clock-tree` on R44's final database with sign-off's SPEF |
+| clock-pin slew at tt (sign-off) | 150 ps | met, 105.6 ps | run R44 |
+| port-register skew (sign-off) | 0.5 ns | **2.48 ns** at ss (the same trunk) | run R44 |
+| slew, capacitance (sign-off) | Liberty's and the SDC's | **69 slew pins** at ss, worst 4.31 ns on the same trunk; capacitance met | run R44 |
+| region density (plan) | at most 51% | met (`make density`) | run R44 |
+| static IR drop | 2% per rail | 0.86% (estimate: typical-only SRAM views, 4 mW per SRAM) | run R44 |
+| idle standard-cell power | at most 15% of full load | 5.1% with sign-off's slow extraction | run R44, `make idle-power` |
+| flops behind clock gates | at least 90% | 99.9% of 7,219 flops | run R44, `make gated-flops` |
+| spares | 3% of cell area, every type per 150 um square | 3.62%; **117 of 128 squares** have every type | run R44, `make spares` |
+| scan chains | nine, each shifting | all nine shift in simulation of the final netlist | run R44, `make scan-shift` |
+| no unknown control output after reset | none | 0 X samples, RTL and synthesized netlist | run R44, `make x-reset x-reset-netlist` |
+| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | run R44 |
 
 ## Status
 
-The block is **not signed off**. R42E remains the best database with a whole sign-off
-run (SIGNOFF OPEN with `--record`, 23 checks passed; runs/closure.rst). Since then:
+The block is **not signed off**. The whole `signoff run` on R44 passes 23 checks, and
+in slack every timing item passes (setup and hold in both modes at ss, tt and ff on
+sign-off's extraction; the check failed only on the pending row that it asked to be
+removed, which is now gone). The checks passed include sdc, constrained, exceptions, equivalence, the bench on RTL and netlist,
+gate-level simulation, coverage, crossings, DRC, LVS, antennas, routing, the power
+grid and IR drop. It leaves open the clocks (port-register skew), electrical (slew),
+the mutants and the die-area goal; `record` failed because the figures moved, and
+`signoff run --record` on the same database renewed `runs/signoff.csv`. Of the
+project's checks on the final database six of eight pass; the clock tree and the
+spares fail, as does the final floorplan check on the spares.
 
-- The limits were copied again. The scan ports now have a functional budget, which
-  the functional SDC derives from the chain clock's period, and the outline is the
-  goal `die_area_um2`.
+What this round of closure changed (runs/closure.rst):
+
+- The scan ports' functional budget and the die-area goal came with the limits copied
+  again; the functional SDC derives the scan budgets from the chain clock's period.
 - Shift mode holds both resets high, as the tester does and the scan shift testbench
-  drives them (constraints/shift.sdc, doc/interface.rst, Test mode). On R42E's
-  database this clears the shift-mode hold and removal misses, and `sdc` passes.
-- The flow's wire estimates follow sign-off's extraction (`flow/scripts/set_rc.tcl`):
+  drives them (doc/interface.rst, Test mode), which removed R42E's shift-mode hold and
+  removal misses.
+- The flow's wire estimates follow sign-off's extraction (`flow/scripts/set_rc.tcl`);
   with the platform's figures repair saw about a third of the RC of a long met1 or
-  met2 net, which is why R42 reached sign-off with 2,346 slew violations. Repair keeps
-  0.1 ns of setup and a fifth of the slew and capacitance limits in hand, and repair at
-  global routing runs in the project's hook, whose incremental routes must end with no
-  overflow.
-- The ECO runs two rounds, the second on the first's extraction, so what its antenna
-  rounds add is repaired. A second round on R42E's ECO database took setup from
-  -0.052 to -0.036 ns and the slew pins from 51 to 25 on its own extraction.
-- The ungated registers are split into local groups (probe CT4), which takes the
-  reset synchronizers' clock-pin slew from 372 to 111 ps on placement estimates.
-- A third attempt at the 46% outline (run O46, the macros arranged by the faces each
-  unit uses, `make OUTLINE=46`) did not converge in global routing, so the base stays
-  at 30% and the goal is listed with the three attempts.
+  met2 net. Repair keeps 0.1 ns of setup and a fifth of the slew and capacitance
+  limits in hand, and repair at global routing runs in the project's hook, whose
+  incremental routes must end with no overflow.
+- The ECO runs two rounds on extracted parasitics. On R44 it took setup from -0.761 to
+  +0.047 ns and hold from -2.050 to +0.011 ns at ss.
+- The ungated registers are split into local groups (probe CT4), which cleared the
+  reset synchronizers' clock-pin slew.
+- A third attempt at the 46% outline (run O46, `make OUTLINE=46`) did not converge in
+  global routing, so the base stays at 30%.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- R44 is not finished, so the slack, clocks and electrical rows still carry R42E's
-  figures, and the fixes above are not yet measured by a whole sign-off run.
-- Insertion delay is over 3.5 ns on clk_core, and on R42E's routed tree the skew is
-  0.90 ns. Probes CT5 to CT13 (commit c8bb60a, not in R44) moved the spare flops to
-  local leaves and reached 4.54 ns and 0.55 ns on R43's placement; the far regions
-  need about two fewer buffer stages, which means root gates nearer the die's centre.
-- Square 7,10 has no spare scan flop: it is a sliver of rows beside bank0 whose free
-  row is in pieces shorter than the flop. A free site must be made there before
-  legalization, which needs a new placement.
+- One clock trunk, `clk_res_out_east_north_trunk2_in`, was routed over 4,308 um with
+  2,463 um on met1, since `set_routing_layers -clock met3-met4` does not keep the
+  global router's clock nets off met1. It makes the port-register skew (2.48 ns), the
+  routed insertion delay and skew (7.49 and 3.23 ns) and most slew pins (worst 4.31
+  ns, the trunk and the antenna diodes on it). Clock nets need their own route ahead
+  of the signals; this was not tried.
+- Insertion delay is over 3.5 ns even without that trunk: 4.18 to 4.75 ns on
+  placement estimates, and 4.54 ns in the best probe (CT9, commit c8bb60a, not in
+  R44). The far regions need about two fewer buffer stages, which means root gates
+  nearer the die's centre.
+- Spares: square 7,10 has no free site long enough for a scan flop, 6,10 and 8,1 lack
+  one type each, and seven margin squares gained cells after placement without a
+  cluster.
 - The mutant check: 25 of 30 against 26. No specified behaviour, test mode included,
   tells the five survivors from the design (tb/README.rst).
-- The die-area goal: 3,940,800 against 3,410,000 um2.
+- The die-area goal: 3,940,775 against 3,410,000 um2.
 - The respin is not signed off (see Respin below).
 
 The RTL is frozen at 7d4c4aa (doc/plan.rst, section RTL freeze). Later RTL changes
