@@ -108,7 +108,7 @@ need a reason from a report, a review finding or a failing test.
 GDS of each revision's final database, the base's into `build/handoff/base` and the
 respin's into `build/handoff/respin`, and `make handoff-check` checks each folder's
 views against each other and the revision's RTL (doc/handoff.rst). On the base views
-of R42E `make handoff-check` passes 21 of 21 checks. The views come from a database
+of R44 `make handoff-check` passes 21 of 21 checks. The views come from a database
 that is not signed off, and the SRAMs have a typical view only. The respin's views
 have not been written, since its database does not exist yet, so `make handoff` and
 `make handoff-check` fail on the respin for now.
@@ -132,8 +132,9 @@ routing violation but left three nets over the antenna ratio after three rounds 
 jumpers (respin_guard_1, respin_lowest_3 and the untouched u_spec_lo/net8883), which
 the ECO check refuses; variant two stopped in its detailed route with a net left open
 (DRT-0206 on u_res_out/net9756); variant both depends on it; and no whole
-`signoff run` has been made on a variant. The respin has
-not yet been built on R44.
+`signoff run` has been made on a variant. `make signoff` on R44 went on to build the respin
+variants on R44's database, and that build had not finished when this page was
+written.
 
 `make layer-compare` compares the respin's GDS with the base's layer by layer and
 fails unless every layer below mcon is the same and every difference lies on mcon,
