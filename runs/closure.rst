@@ -785,3 +785,8 @@ reset synchronizers' clock-pin slew. What it leaves open comes mostly from one c
 trunk on met1 (port-register skew, the routed tree's insertion and skew, most slew
 pins), then the tree's insertion delay itself, the spares, the mutants and the die
 area. The worst setup path is in ``runs/worst_paths_r44.txt``.
+
+A second whole run with ``--record`` on the same database (4 threads, beside the first)
+renewed ``runs/signoff.csv`` and ended ``SIGNOFF FAIL`` on slack alone, for the same
+pending row, which that checkout (1936ae8) still had; ``record`` passed there, and
+every other verdict was as in the first run.
