@@ -181,9 +181,12 @@ and `signoff run --early` on the placed database. It takes about 13 minutes on 8
 cores.
 
 `make signoff` rebuilds the layout to GDS from a clean checkout (the timing ECO
-included), runs `signoff run signoff/ouray_mer.toml` whole and then the project's own
-checks (`make own-checks`: `x-reset`, `x-reset-netlist`, `gated-flops`, `density`,
-`scan-shift`, `idle-power`, `clock-tree`, `spares`), `check-floorplan-final` and `handoff-check-base`, and prints each
-verdict (R42E's `handoff-check` was run by hand after its `make signoff`). It runs outside CI. On this machine with 8 threads the flow takes
-about 15 minutes to the tree, 20 in global routing, 60 to 80 in detailed routing and
-about 35 minutes in the ECO; the sign-off run takes about 25 minutes.
+included), runs `signoff run signoff/ouray_mer.toml` whole, then the project's own
+checks on the final database with sign-off's slow extraction (`make own-checks`:
+`x-reset`, `x-reset-netlist`, `gated-flops`, `density`, `scan-shift`, `idle-power`,
+`clock-tree`, `spares`), `check-floorplan-final` and `handoff-check` of both
+revisions, and then builds and signs off the respin's variants (`respin-signoff`),
+and prints each verdict. It runs outside CI. In run R44 with 8 threads the flow took
+about 15 minutes to the tree, 35 in global routing, 60 in detailed routing and 25 in
+the ECO's two rounds; the sign-off run took about 27 minutes and the project's checks
+about 30.
