@@ -171,12 +171,34 @@ The base's figures equal those of R42E's own views: the worst clock-to-output de
 into the smallest load is 7.175 ns (ss), 3.821 ns (tt) and 2.425 ns (ff), and 2,928
 drivers without parasitics drive nothing.
 
+The real pair: R44 and variant one
+----------------------------------
+
+``make signoff`` on R44 built variant one (round-half-even) on R44's final database
+(0 routing and 0 antenna violations, no cell added, moved, resized or removed), and
+``make layer-compare`` on R44's base and variant one's GDS fails::
+
+    cells changed below the top: 0
+    67/20    li1.drawing            frozen            0.137       0  FAIL, frozen layer differs
+    67/44    mcon.drawing           metal            11.906       0  differs, allowed
+    68/20    met1.drawing           metal           938.815       0  differs, allowed
+    69/20    met2.drawing           metal           940.561       0  differs, allowed
+    70/20    met3.drawing           metal          1097.910       0  differs, allowed
+    53 layers compared in 39 s
+    failed: 67/20 (li1.drawing): frozen layer differs
+    LAYER COMPARE FAIL
+
+The respin's new li1-to-met1 vias (``VIA_L1M1_PR_MR``) put li1 enclosures that stand
+0.137 um2 in all outside the spares' li1 pins, so the respin changes the li1 mask, which
+the statement of work forbids. Sign-off's ``frozen`` check had counted the same landings
+as li1 changes. The change scripts must land on the spares' pins with vias whose li1
+lies inside the pin shapes; this was not done.
+
 Not run
 -------
 
-- The real pair, since the respin's GDS does not exist yet, and the pairs of the base
-  with ``respin_one`` and ``respin_two``. Each is ``make layer-compare
-  RESPIN_GDS=...``.
+- The pairs of the base with ``respin_two`` and ``respin`` (both), which were not built
+  when this record was written.
 - The hand-off of the real respin database, for the same reason.
 - GDS properties (the instance and net names that the flow writes) are not compared,
   only shapes and texts.

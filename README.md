@@ -133,15 +133,18 @@ jumpers (respin_guard_1, respin_lowest_3 and the untouched u_spec_lo/net8883), w
 the ECO check refuses; variant two stopped in its detailed route with a net left open
 (DRT-0206 on u_res_out/net9756); variant both depends on it; and no whole
 `signoff run` has been made on a variant. `make signoff` on R44 went on to build the respin
-variants on R44's database, and that build had not finished when this page was
-written.
+variants on R44's database. Variant one routed there with no routing or antenna
+violation and no cell added, moved, resized or removed, but the layer comparison with
+R44's GDS fails on li1: the new li1-to-met1 vias' li1 stands 0.137 um2 outside the
+spares' pins, which the respin may not change (runs/layer_compare.rst). Variants two
+and both had not finished when this page was written.
 
 `make layer-compare` compares the respin's GDS with the base's layer by layer and
 fails unless every layer below mcon is the same and every difference lies on mcon,
 met1 to met5 or their vias (`build/respin/layer_compare.txt`). It fails as it should
 on a moved cell, a missing and an unnamed layer, and passes added met2 and via2
-shapes (`make layer-compare-cases`, runs/layer_compare.rst). It has not been run on
-the real pair.
+shapes (`make layer-compare-cases`, runs/layer_compare.rst). On R44 and its variant
+one it fails on li1, as above.
 
 ## Layout of the repository
 
