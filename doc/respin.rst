@@ -313,6 +313,10 @@ detailed routing did not change.
 Open items
 ----------
 
+- On R44's final database variant one routed with no routing or antenna violation and
+  no cell added, moved, resized or removed, but the layer comparison with R44's GDS
+  finds li1 changed by 0.137 um2: the li1 enclosures of the new li1-to-met1 vias stand
+  outside the spares' pins. The scripts must land inside the pin shapes.
 - Rebuilt on R42E with the present scripts (``make respin-one``, 8 threads), variant
   one routed with no violation, but three nets stayed over the antenna ratio through
   three rounds of jumpers (``respin_guard_1``, ``respin_lowest_3`` and the untouched
