@@ -73,3 +73,8 @@ report_check_types -max_slew -max_capacitance -violators
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# Trunks back to the default rule, for the detailed router
+foreach name $::clock_trunks {
+    [[ord::get_db_block] findNet $name] setNonDefaultRule NULL
+}

@@ -33,11 +33,44 @@ foreach inst [$block getInsts] {
     dict incr square_y $key $y
     dict incr square_cells $key
 }
-set squares {}
-foreach key [lsort -dictionary [dict keys $square_area]] {
-    if {[dict get $square_area $key] >= $min_logic} {
-        lappend squares $key
+# Free rows in each square
+# Repair at global routing puts repeaters on long nets round the macros, and the tree
+# puts buffers in the margins, so squares that are empty now can hold logic at the end
+# (seven in R44). Every square with 200 um of row or more gets a cluster, at the
+# middle of its rows.
+set row_length [dict create]
+set row_x [dict create]
+set row_y [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row_index [expr {($y - [$core yMin]) / $step}]
+    for {set column [expr {([$box xMin] - [$core xMin]) / $step}]} {[$core xMin] + $column * $step < [$box xMax]} {incr column} {
+        set left [expr {max([$box xMin], [$core xMin] + $column * $step)}]
+        set right [expr {min([$box xMax], [$core xMin] + ($column + 1) * $step)}]
+        set key [list $column $row_index]
+        set length [expr {$right - $left}]
+        dict set row_length $key [expr {[dict exists $row_length $key] ? [dict get $row_length $key] + $length : $length}]
+        dict incr row_x $key [expr {$length * ($left + $right) / 2 / $dbu}]
+        dict incr row_y $key [expr {$length * $y / $dbu}]
     }
+}
+set min_row [expr {200.0 * $dbu}]
+set squares {}
+set empty_squares 0
+foreach key [lsort -dictionary [dict keys $row_length]] {
+    set logic [expr {[dict exists $square_area $key] && [dict get $square_area $key] >= $min_logic}]
+    if {!$logic && [dict get $row_length $key] < $min_row} {
+        continue
+    }
+    if {!$logic} {
+        set length [dict get $row_length $key]
+        dict set square_cells $key 1
+        dict set square_x $key [expr {round([dict get $row_x $key] * $dbu / $length)}]
+        dict set square_y $key [expr {round([dict get $row_y $key] * $dbu / $length)}]
+        incr empty_squares
+    }
+    lappend squares $key
 }
 
 # Spare area
@@ -151,6 +184,6 @@ set cells {sdfrtp_1 sdfrtp_1 mux2_1 mux2_1 nand2_1 nand2_1 nor2_1 nor2_1 inv_1}
 set spare_area [expr {$spare_area + [area_of [add_cluster spare_trailer $cells $x $y $busy_clock]]}]
 utl::report "Spare groups beside [llength $slicer] slicer output registers and [llength $trailer] result registers"
 
-utl::report [format "Spares: %d squares of %d with logic, %d sets each, %.0f um2, %.2f%% of %.0f um2 of cells" \
-    [llength $squares] [dict size $square_area] $sets $spare_area \
+utl::report [format "Spares: %d squares (%d without logic yet) of %d with cells, %d sets each, %.0f um2, %.2f%% of %.0f um2 of cells" \
+    [llength $squares] $empty_squares [dict size $square_area] $sets $spare_area \
     [expr {100 * $spare_area / ($cell_area + $spare_area)}] $cell_area]

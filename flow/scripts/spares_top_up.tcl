@@ -53,7 +53,7 @@ proc ::lacking_squares {} {
 # Occupied stretches of each row near the given squares, keyed by the row's bottom edge
 # Blockages count as occupied whether soft or hard, so that no spare lands in a pocket
 # that global placement was told to keep clear.
-proc ::row_occupancy {keys} {
+proc ::row_occupancy {keys {hard_only 0}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -65,9 +65,14 @@ proc ::row_occupancy {keys} {
     }
     set shapes {}
     foreach inst [$block getInsts] {
-        if {[$inst isPlaced]} {
-            lappend shapes [$inst getBBox]
+        if {![$inst isPlaced]} {
+            continue
         }
+        if {$hard_only && [$inst getPlacementStatus] ni {FIXED LOCKED COVER FIRM} &&
+            ![string match spare_* [$inst getName]]} {
+            continue
+        }
+        lappend shapes [$inst getBBox]
     }
     foreach blockage [$block getBlockages] {
         lappend shapes [$blockage getBBox]
@@ -139,6 +144,18 @@ proc ::free_spot {occupied key master x y} {
         }
     }
     return $best
+}
+
+proc ::overlaps {inst others} {
+    set box [$inst getBBox]
+    foreach other $others {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin] &&
+            [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Free row length in a square, for the report when no spot is found
@@ -221,6 +238,9 @@ set pass 0
 set lacking [lacking_squares]
 while {[dict size $lacking] && [incr pass] <= 3} {
     set occupied [row_occupancy [dict keys $lacking]]
+    set hard [row_occupancy [dict keys $lacking] 1]
+    set forced {}
+    set crowded {}
     set added 0
     foreach key [dict keys $lacking] {
         lassign [dict get $lacking $key] cells logic
@@ -244,6 +264,18 @@ while {[dict size $lacking] && [incr pass] <= 3} {
                 $inst setOrient [$row getOrient]
                 $inst setLocation $spot_x $row_y
                 dict lappend occupied $row_y [list $spot_x [expr {$spot_x + [$master getWidth]}]]
+            } elseif {[set spot [free_spot $hard $key $master $x $y]] ne ""} {
+                # No free site in a full square (7,10 beside bank0 in R44), so the spare
+                # is put over working cells and held there, and the legalizer moves
+                # those cells aside.
+                lassign $spot row spot_x
+                set row_y [[$row getBBox] yMin]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $spot_x $row_y
+                dict lappend hard $row_y [list $spot_x [expr {$spot_x + [$master getWidth]}]]
+                lappend forced $inst
+                lappend crowded $key
+                utl::report [format "square %s is full, %s placed over working cells" [join $key ,] [$inst getName]]
             } else {
                 # Left to the legalizer, and the next pass counts the square again
                 utl::warn FLW 954 [format "square %s has no free site for %s (%.1f um of free row, cell %.2f um)" \
@@ -266,7 +298,17 @@ while {[dict size $lacking] && [incr pass] <= 3} {
     # FIRM meanwhile.
     set held {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match spare_topup${pass}_* [$inst getName]]} {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set movable [string match spare_topup${pass}_* [$inst getName]]
+        if {[lsearch -exact $forced $inst] >= 0} {
+            set movable 0
+        } elseif {![string match spare_* [$inst getName]] && [is_logic $inst] &&
+                  ([lsearch -exact $crowded [square_of $inst]] >= 0 || [overlaps $inst $forced])} {
+            set movable 1
+        }
+        if {!$movable} {
             $inst setPlacementStatus FIRM
             lappend held $inst
         }
