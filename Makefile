@@ -116,7 +116,10 @@ $(RESULTS)/5_route.odb.hash: $(RESULTS)/5_3_fillcell.odb.hash $(call stale,$(RES
 # reroute nets and add diodes after its repair (45 slew violations at diodes in run
 # R42E), so a second round repairs on the first round's extraction.
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-ECO_ENV = SDC=constraints/flow.sdc FLOW_SCRIPTS=flow/scripts PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
+flow_setting = $(shell awk '$$1 == "export" && $$2 == "$(1)" {print $$4}' flow/config.mk)
+ECO_ENV = SDC=constraints/flow.sdc FLOW_SCRIPTS=flow/scripts PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	VIA_IN_PIN_MIN_LAYER=$(call flow_setting,VIA_IN_PIN_MIN_LAYER) \
+	VIA_IN_PIN_MAX_LAYER=$(call flow_setting,VIA_IN_PIN_MAX_LAYER)
 
 # Extraction and timing run for both corners at once, four threads each.
 ECO_SIDE = openroad -no_init -no_splash -threads 4 -exit

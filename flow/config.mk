@@ -106,6 +106,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_finish.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
+# Detailed routing
+# Every li1-to-met1 via lands inside its pin's li1 shape, so the respin, which may
+# change only mcon and the metals, leaves li1 as it is where it joins or leaves a spare.
+# Pin access on R44's tree found no pin without an access point that it had not
+# found without this rule (6 either way).
+export VIA_IN_PIN_MIN_LAYER = li1
+export VIA_IN_PIN_MAX_LAYER = li1
+
 # Finishing
 export PWR_NETS_VOLTAGES = VPWR 1.60
 export GND_NETS_VOLTAGES = VGND 0.0

@@ -180,7 +180,8 @@ if {$unguided} {
 proc route_details {drc_report} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
+        if {![catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1 \
+            -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)]} message]} {
             return
         }
         if {$attempt > 10 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
