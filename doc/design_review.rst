@@ -86,12 +86,13 @@ block).
      - The respin's overload flag sits on a spare flop under EQS's gate, so the
        clear after the trailer happens with the gate off and the flag never clears.
      - moderate
-     - Every spare flop hangs on the ``busy`` branch; resettable spare scan flops
-       beside the slicer and the trailer mux; the CI floorplan check reads each spare
-       flop's clock branch.
-     - CI floorplan check (``scripts/check_floorplan.tcl``: every spare flop on the
-       busy gate's branch and on a chain), which passes on the placed database of
-       every run since R39. The respin's bench run
+     - Resettable spare scan flops beside the slicer and the trailer mux, on the
+       ``busy`` branch; the other spare flops move to local leaves at the tree stage;
+       the floorplan check reads each spare flop's clock branch.
+     - Floorplan check (``scripts/check_floorplan.tcl``: the slicer and trailer
+       groups' spare flops on the busy gate's branch, the others on ``clk_core``, all
+       on a chain). With every spare flop on the busy branch it passed on the placed
+       database of every run since R39. The respin's bench run
        ``overload`` sets the flag in symbol 1 of a four-symbol interval and finds
        it clear in the next trailer.
    * - 9

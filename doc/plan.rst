@@ -376,7 +376,7 @@ per macro column, each enabled in every cycle with an access and in the cycle af
 it, for the read capture. The clear synchronizers run on the ungated clocks, and a clear
 opens the gates of its FIFO side and of the parser while it lasts. A ``busy`` gate,
 on whenever a symbol, a readout or a configuration packet is in progress, clocks the
-sequencer and every spare flop. Register enables add fine gates below the root gates
+sequencer and the spare flops beside the slicer and the trailer mux. Register enables add fine gates below the root gates
 at synthesis, and each fine gate drives its flops without a further buffer level.
 The plan keeps at least 97% of the flops behind a gate, against the specification's
 floor of 90%, because idle clock power with 90% would be about 28% of full load
@@ -481,19 +481,33 @@ Spare cells
 
 Spares are added right after global placement, before the scan chains are stitched.
 Every 150 um square whose logic covers at least 1% of it gets a cluster at the centre
-of that logic, with its own tie cell and one or more sets of NAND2, NOR2, XOR2, MUX2,
+of that logic, and every other square with at least 200 um of free row gets one at the
+middle of its rows. Repair at global routing and the clock tree later put repeaters and
+buffers into squares that were empty at placement (seven in the margins in run R44),
+so these squares hold spares before they hold logic. Each cluster has its own tie cell and one or more sets of NAND2, NOR2, XOR2, MUX2,
 inverter, buffer and scan flop. The clusters are sized so that the spares stay above
 3% of the cell area after repair and the clock tree have added about 15% more cells.
 Two dedicated groups stand beside the butterfly's stage 7 and beside the slicer and
 trailer mux. Spare gates have their inputs tied and are ``dont_touch``. Spare flops
-hang on the ``busy`` branch and are stitched into the scan chains with the other flops.
+are added on the ``busy`` branch and stitched into the scan chains with the other flops.
+
+The tree stage then moves each square cluster's flops to the leaf of the nearest flop
+behind a fine gate of ``clk_core``. On the ``busy`` branch they spread that branch over
+the whole die, and its far regions set the insertion delay (runs R40 to R42). The
+resettable flops beside the slicer and the trailer mux stay on the ``busy`` branch,
+because the respin's overload flag is built from them and must clear after a trailer
+whatever the slicer's own gate does. A spare flop on a local leaf is clocked only while
+that leaf's gate is open, which an ECO that uses it has to allow for. In scan mode every
+gate is open, so the chains shift as before.
 
 Legalization and the buffers that repair adds after global placement move cells across
 the squares, so a few squares at the core's edges and beside the macros end up with
 some logic but not every spare type (13 of 120 in run R39). After detailed placement
 we count the squares again and give each such square its missing types on the free
 sites nearest its logic (``flow/scripts/spares_top_up.tcl``). Only the new cells are
-legalized, so no other cell moves or loses its flip. A new flop goes into the chain
+legalized, so no other cell moves or loses its flip. In a square whose rows are full
+(square 7,10 beside bank0 in R44) a missing spare is put over the working cells nearest
+the square's logic and held there, and only those cells are legalized around it. A new flop goes into the chain
 right after the nearest chained spare flop. A spare flop's output feeds nothing but
 the chain, so no working net gets longer. In run R39 the stitch put every spare flop
 in chain 7, so that chain grows by the new flops (827 flops after the top-up, against

@@ -350,9 +350,12 @@ if {$stage in {place final}} {
         fail "$stitched scan chains, expected 9"
     }
 
-    # Spares: every flop on the busy gate's branch and on a chain, gates dont_touch
+    # Spares: the slicer and trailer groups' flops on the busy gate's branch, every other
+    # spare flop behind a gate of the busy gate's clock, every spare flop on a chain, gates
+    # dont_touch
     # The busy gate is the root gate that clocks the sequencer's registers. A root gate
-    # hangs from a clock port, through tree buffers only.
+    # hangs from a clock port, through tree buffers only. The tree stage moves the other
+    # spare flops to local leaves.
     proc clock_parent {iterm} {
         set net [$iterm getNet]
         while {$net ne "NULL"} {
@@ -423,8 +426,10 @@ if {$stage in {place final}} {
         set parent [clock_parent $clock]
         if {$parent eq "port" || $parent eq ""} {
             fail "spare flop $name is clocked from no gate"
-        } elseif {$busy_gate ne "" && $parent ne $busy_gate} {
+        } elseif {$busy_gate ne "" && [regexp {^spare_(slicer|trailer)_} $name] && $parent ne $busy_gate} {
             fail "spare flop $name hangs from [$parent getName], not from the busy gate"
+        } elseif {$busy_gate ne "" && [clock_root $clock] ne [clock_root [$busy_gate findITerm CLK]]} {
+            fail "spare flop $name is clocked from [clock_root $clock], not from the busy gate's clock"
         }
         if {![dict exists $chained $inst]} {
             fail "spare flop $name is on no scan chain"

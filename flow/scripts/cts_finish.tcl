@@ -82,24 +82,31 @@ proc ::insert_before {input cell name} {
 # at ss in a short chain in R40 (0.85 to 0.90 ns for clkdlybuf4s50_1, 0.53 ns for
 # clkdlybuf4s25_1, 0.16 ns for clkbuf_2), so that no round passes the latest region and
 # the rounds close in on it from below.
+#
+# The target of each clock is its latest region's mean before any delay cell, and it
+# stays fixed through the rounds. When it followed the latest mean of each round, a
+# region that overshot raised every other region in the next round. With the flow's
+# present wire figures a delay cell takes longer than counted here, and on R43's
+# placement the padded regions ended up to 0.15 ns above the latest bare region.
 set_propagated_clock [all_clocks]
 set added 0
+set target [dict create]
 foreach round {coarse coarse fine fine fine} {
     estimate_parasitics -placement
     set latencies [point_latencies]
     set port_of [dict create]
-    set latest [dict create]
+    set first [expr {![dict size $target]}]
     dict for {point values} $latencies {
         set port [point_port $point]
         dict set port_of $point $port
         set value [mean $values]
-        if {![dict exists $latest $port] || [dict get $latest $port] < $value} {
-            dict set latest $port $value
+        if {$first && (![dict exists $target $port] || [dict get $target $port] < $value)} {
+            dict set target $port $value
         }
     }
     set round_cells 0
     dict for {point values} $latencies {
-        set early [expr {[dict get $latest [dict get $port_of $point]] - [mean $values]}]
+        set early [expr {[dict get $target [dict get $port_of $point]] - [mean $values]}]
         set cells {}
         if {$round eq "coarse"} {
             for {} {$early > 1.0} {set early [expr {$early - 0.95}]} {

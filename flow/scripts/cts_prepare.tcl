@@ -58,6 +58,52 @@ foreach gate $root_gates {
 }
 utl::report "Root clock gates beside their clock pins: [dict values $stacked] on [dict keys $stacked]"
 
+# Spare flops on local leaves
+# The square clusters' spare flops leave the busy branch for the leaf of the nearest
+# flop behind a fine gate of the same clock. On the busy branch they spread that
+# branch over the whole die, and its far regions were the latest sinks of clk_core
+# (run R42). The slicer and trailer groups stay on the busy branch, which runs whenever
+# the slicer and the results trailer do, because the respin's overload flag is made
+# from them. Scan mode opens every gate, so the chains shift as before.
+set busy_gate [busy_clock_gate]
+set busy_port [lindex [clock_source [$busy_gate findITerm CLK]] 1]
+set leaf_pins {}
+foreach gate [clock_gates fine] {
+    set root [root_gate [$gate findITerm CLK]]
+    if {$root eq $busy_gate || [lindex [clock_source [$root findITerm CLK]] 1] ne $busy_port} {
+        continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    foreach sink [clock_sinks $net] {
+        if {![is_clock_gate [$sink getInst]]} {
+            lassign [$sink getAvgXY] found x y
+            lappend leaf_pins [list $x $y $net]
+        }
+    }
+}
+set moved 0
+foreach sink [clock_sinks [[$busy_gate findITerm GCLK] getNet]] {
+    set inst [$sink getInst]
+    if {![string match spare_* [$inst getName]] || [regexp {^spare_(slicer|trailer)_} [$inst getName]]} {
+        continue
+    }
+    lassign [$sink getAvgXY] found x y
+    set nearest ""
+    set best 0
+    foreach entry $leaf_pins {
+        lassign $entry leaf_x leaf_y net
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $net
+            set best $distance
+        }
+    }
+    $sink disconnect
+    $sink connect $nearest
+    incr moved
+}
+utl::report "Spare flops moved from the busy branch to local leaves: $moved"
+
 # Fine gates split by load
 # A fine gate drives its flops without a buffer level, and one gate can serve up to 255
 # flops. Sign-off allows 150 ps of clock slew at the typical corner, which a sdlclkp_4
