@@ -29,7 +29,7 @@ GLOBAL_PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl spares.tc
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_finish.tcl clock_tree.tcl)
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/scripts/,global_route_prepare.tcl global_route_finish.tcl)
 ECO_SCRIPTS = $(addprefix flow/scripts/,eco_extract.tcl eco_report.tcl eco_timing.tcl eco_check.tcl eco_compare.tcl \
-	global_route_prepare.tcl)
+	global_route_prepare.tcl routed_settings.tcl)
 HANDOFF_SCRIPTS = $(addprefix flow/scripts/,handoff_block.tcl handoff_mode.tcl handoff_corner.tcl handoff_manifest.sh)
 
 # Stage hashes
@@ -396,7 +396,7 @@ RESPIN_RTL_one = $(BUILD)/eco/one/rtl
 RESPIN_RTL_two = $(BUILD)/eco/two/rtl
 RESPIN_RTL_both = $(ECO_RTL)
 RESPIN_SCRIPTS = eco/respin.tcl flow/scripts/spare_cells.tcl flow/scripts/clock_tree.tcl \
-	flow/scripts/global_route_prepare.tcl flow/scripts/eco_check.tcl
+	flow/scripts/global_route_prepare.tcl flow/scripts/routed_settings.tcl flow/scripts/eco_check.tcl
 BASE_FINAL_HASH := $(shell cat $(RESULTS)/6_final.odb.hash 2>/dev/null)
 
 # $(1) variant

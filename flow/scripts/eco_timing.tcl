@@ -26,7 +26,7 @@ remove_fillers
 # repair: loaded once the repair's cells were in, they were routed again among
 # overlapping cells and ended in congestion (GRT-0116 on R44).
 source $::env(FLOW_SCRIPTS)/set_rc.tcl
-source $::env(FLOW_SCRIPTS)/global_route_prepare.tcl
+source $::env(FLOW_SCRIPTS)/routed_settings.tcl
 global_route
 estimate_parasitics -placement
 read_spef -corner slow $::env(SLOW_SPEF)
