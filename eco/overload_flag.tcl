@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] respin.tcl]
 
 read_db $::env(ODB)
-source [file join $::env(FLOW_SCRIPTS) global_route_prepare.tcl]
+source [file join $::env(FLOW_SCRIPTS) routed_settings.tcl]
 global_route -start_incremental
 
 # Base nets
