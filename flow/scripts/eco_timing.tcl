@@ -68,6 +68,54 @@ foreach inst [$block getInsts] {
 # The incremental route starts before the repair, so that the router takes in every net
 # that the repair makes or changes; started after it, 43 new nets of R44 got no route.
 global_route -start_incremental
+
+# Drivers of nets over the slew limit on the extraction
+# repair_design estimates the nets that it looks at from placement, so a net that
+# routing took round a macro passes there (u_res_out/net11646 in R45: a buf_6 into
+# 0.39 pF over a 600 um hop, 1.68 ns at its loads). Its buffer or inverter is sized up
+# one step at a time while the extraction shows the net over the limit. Clock nets are
+# left to the tree.
+set sizes {buf {1 2 4 6 8 12 16} inv {1 2 4 6 8 12 16} clkbuf {1 2 4 8 16}}
+set upsized 0
+for {set round 1} {$round <= 4} {incr round} {
+    tee -quiet -variable report {report_check_types -max_slew -violators}
+    set drivers [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {$net eq ""} {
+            continue
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] eq "CLOCK"} {
+            continue
+        }
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+    set changed 0
+    dict for {name inst} $drivers {
+        if {![regexp {^sky130_fd_sc_hd__(buf|inv|clkbuf)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+            continue
+        }
+        set steps [dict get $sizes $family]
+        set next [lindex $steps [expr {[lsearch -exact $steps $size] + 1}]]
+        if {$next eq "" || [$inst isDoNotTouch]} {
+            continue
+        }
+        replace_cell $name sky130_fd_sc_hd__${family}_$next
+        utl::report "Slew on the extraction: $name ${family}_$size to ${family}_$next"
+        incr changed
+    }
+    incr upsized $changed
+    if {!$changed} {
+        break
+    }
+}
+utl::report "Sizing steps for slew on the extraction: $upsized"
+
 repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -verbose
 
