@@ -28,7 +28,6 @@ remove_fillers
 source $::env(FLOW_SCRIPTS)/set_rc.tcl
 source $::env(FLOW_SCRIPTS)/routed_settings.tcl
 global_route
-estimate_parasitics -placement
 read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
 
@@ -115,6 +114,13 @@ for {set round 1} {$round <= 4} {incr round} {
     }
 }
 utl::report "Sizing steps for slew on the extraction: $upsized"
+
+# Placement estimates for what the repair changes, the extraction for the rest
+# Sized with the estimates in place, the repair stopped with EST-0104, so the sizing
+# above reads the extraction alone and the estimates come after it.
+estimate_parasitics -placement
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
 
 repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -verbose
