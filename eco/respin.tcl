@@ -220,10 +220,13 @@ proc ::port_register {port} {
 # Wires of the changed nets, incremental global route, detailed route and antennas
 # The router can stop with DRT-1231 on a pin without an access point, on a net that the
 # change did not touch. The wire of that pin's net is destroyed and the route run again.
+# Every li1-to-met1 via lands inside its pin's li1, as in the base, so that the li1 mask
+# stays as it is wherever a wire is taken up, moved or added.
 proc ::route_details {drc_report} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
+        if {![catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1 \
+            -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)]} message]} {
             return
         }
         if {$attempt > 10 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {

@@ -790,3 +790,109 @@ A second whole run with ``--record`` on the same database (4 threads, beside the
 renewed ``runs/signoff.csv`` and ended ``SIGNOFF FAIL`` on slack alone, for the same
 pending row, which that checkout (1936ae8) still had; ``record`` passed there, and
 every other verdict was as in the first run.
+
+Clock trunks in global routing (R44 read again)
+-----------------------------------------------
+
+R44's worst clock net did not come from repair or from its 22 antenna diodes alone. We
+ran the global router again on R44's ``4_cts.odb`` with the project's hook and the SDC
+loaded, so that it found its 2,837 clock nets as in the flow, and stopped before any
+repair. Its routes already took the 2-pin trunks through met1 and round the channels::
+
+    net                                   span (um)   guides (um)   met1 (um)
+    clk_centre_centre_north                    807          3,098      1,167
+    clk_fft_east_north_trunk2_in               897          3,892        794
+    clk_busy_east_north_trunk2_in            1,015          4,333        628
+    clk_res_out_east_north_trunk2_in         1,172          1,856        571
+
+So ``set_routing_layers -clock met3-met4`` does not hold the router's clock nets, and
+congestion alone sends a trunk round the macros. The antenna repair then put diodes at
+the far end, routed the net again, found it longer and added more (22 on
+``clk_res_out_east_north_trunk2_in`` in R44, 2,760 um of met1 in all).
+
+The fix gives each trunk a non-default rule before global routing: 1 um wide with
+0.6 um spacing on met1 and met2, the default on met3 and met4. A trunk is a clock net
+that drives no register or macro and spans at least 150 um. To the global router each
+met1 or met2 tile then costs such a net several tracks, so it keeps to met3 and met4.
+The hook takes the rule off again at the end of global routing, and the detailed
+router draws the trunks at the default width inside their guides. On R44's tree the
+rule halved the trunks' met1 and met2 at the same overflow (0) and wire length.
+
+We also tried OpenROAD's other global router (``global_route -use_cugr``) on the same
+tree. It ended with 58,875 overflow, so it was dropped.
+
+R45: trunk rule, CT9's tree, spares in every square, vias inside pins
+---------------------------------------------------------------------
+
+R45 was built with ``make signoff`` from an empty folder at 8 threads. Synthesis to
+placement ran on ac40088; make was then stopped and started again on f2fcb37, which
+brings CT9's tree scripts (c8bb60a: the square clusters' spare flops on local leaves,
+region balance toward a fixed target) and leaves the earlier stages' hashes as they
+were, so only the tree stage and what follows ran on it. It has four changes against
+R44:
+
+- the trunk rule in global routing (section above);
+- CT9's tree;
+- spare clusters also in every square with at least 200 um of free row, and spares
+  that a full square lacks are put over its working cells, which legalization then
+  moves aside (square 7,10: ``spare_topup1_7_10_2_sdfxtp_1``);
+- every li1-to-met1 via inside its pin's li1 (``VIA_IN_PIN_MIN_LAYER`` and
+  ``_MAX_LAYER`` = li1, in detailed routing and in the ECO), for the respin.
+
+Its first ECO try stopped at once with ODB-1005: the ECO read the global-routing hook,
+whose ``create_ndr`` met the rule already in the routed database. The ECO and the
+respin now read ``flow/scripts/routed_settings.tcl``, which skips the create and
+takes the rule off the trunks again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ss unless named)
+     - R44
+     - R45
+   * - ``clk_core`` at the tree stage (estimates)
+     - 4.18 to 4.75 ns, skew 0.57 ns
+     - 3.91 to 4.50 ns, skew 0.59 ns
+   * - global routing: overflow, time
+     - 0 (37.60%), 35 min
+     - 0 (36.64%), 16 min
+   * - trunks' met1 and met2 guides
+     - 28,573 and 32,189 um
+     - 10,985 and 15,139 um (worst net 417 um of met1)
+   * - setup, hold after the repair at global routing
+     - -0.240, met
+     - -0.154, +0.200 (fast +0.051)
+   * - detailed routing
+     - 0 violations
+     - 0 violations
+   * - before the ECO (extraction): setup, hold
+     - -0.761, -2.050 (281 endpoints)
+     - +0.190, +0.061 (fast -0.017, 1 endpoint)
+   * - before the ECO: slew pins at ss, at ff
+     - 106, 48
+     - 121, 0
+   * - after the ECO: setup, hold, slew pins
+     - +0.047, +0.011, 69
+     - +0.189, +0.233 (fast +0.050), 12
+
+The whole sign-off run on R45 (``SIGNOFF FAIL``, 24 checks passed) passed slack in all
+42 items (setup +0.188 ns at ss, worst hold +0.046 ns at ff) and, for the first time,
+every clock item: the port-register skew is 0.267 ns at ss against 0.5 ns (R44: 2.476),
+and the worst clock-pin slew at tt is 112 ps. ``clocks`` failed only on the pending row
+that asked to be removed. Still open were the 12 slew pins, the mutants and the
+die-area goal; ``record`` failed because the figures moved::
+
+    PASS  slack        42 of 42 items passed
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row ouray_mer:clocks: remove the row
+    OPEN  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 12 pins over; worst ANTENNA_2439/DIODE 1.681 ns (at most 1.5)
+
+The 12 pins are one net, ``u_res_out/net11646``: a placement buffer (``buf_6``) drives
+a 600 um hop with 0.39 pF of wire and eleven antenna diodes. The ECO's
+``repair_design`` estimates every net it reads from placement, so it never saw this
+one. The ECO now first sizes up the buffer or inverter of each non-clock net that the
+extraction shows over the limit, one step at a time, before the estimates are made (the
+first try, with the estimates already in place, stopped with EST-0104). On R45's
+database with sign-off's SPEF two steps to ``buf_12`` left no pin over. R45B is R45
+with this ECO, run again from R45's routed database.
