@@ -310,32 +310,41 @@ of each build left no violation. The first build of variant one had no antenna
 violation, and change two had four on its changed nets, which a jumper put in after
 detailed routing did not change.
 
+Results on R45B
+---------------
+
+The base is routed with every li1-to-met1 via inside its pin's li1 from R45 on, and
+the respin's detailed route asks for the same, so a via that the respin takes up,
+moves or adds leaves the li1 mask as it is. On R44, without that, the layer
+comparison of variant one failed on li1 (0.137 um2, runs/layer_compare.rst).
+
+Variant one on R45B's final database routed with no routing violation and no cell
+added, moved, resized or removed. Its layer comparison with the base passes (li1
+identical, mcon 9.957 um2 different), and sign-off's ``frozen`` passes every item but
+li1, which counts each new li1-to-met1 via as a li1 change (a ``tool:`` row in
+``signoff/pending``). Five nets stay over the antenna ratio after three rounds of
+jumpers: three stage-7 result nets of change one (``u_fft_butterfly/rounded[45]``,
+``[50]`` and ``[53]``, 423 to 426 against 400 on met2) and two base nets that the
+router moved (``rx_rd_data1[11]`` and ``u_spec_lo/net13762``). The ECO check refuses
+that database, so its GDS was written by hand for the comparison.
+
+Variant two on R45B stopped in its detailed route with ``DRT-0206`` on
+``u_res_out/net12126``, after the router found no access point on the select pins of
+``spare_6_4_4_mux2_1`` and ``spare_14_7_18_mux2_1`` and the script routed those
+clusters' tie nets again. Variant ``both`` starts from it and was not built.
+
 Open items
 ----------
 
-- On R44's final database variant one routed with no routing or antenna violation and
-  no cell added, moved, resized or removed, but the layer comparison with R44's GDS
-  finds li1 changed by 0.137 um2: the li1 enclosures of the new li1-to-met1 vias stand
-  outside the spares' pins. The scripts must land inside the pin shapes.
-- Rebuilt on R42E with the present scripts (``make respin-one``, 8 threads), variant
-  one routed with no violation, but three nets stayed over the antenna ratio through
-  three rounds of jumpers (``respin_guard_1``, ``respin_lowest_3`` and the untouched
-  ``u_spec_lo/net8883``), and the ECO check refused it. Jumpers alone do not mend
-  these, and no diode may be added, so the repeaters' nets need another route or
-  another spare. Variant two's rebuild stopped in its detailed route with a net left
-  open (``DRT-0206`` on ``u_res_out/net9756``, after the router twice found a spare
-  pin without an access point and routed its tie net again).
-- Only the first build of variant one was signed off, and only in part. Its second
-  build, with the repeaters and the antenna jumpers before detailed routing, routed
-  clean, but the router moved two untouched nets, which then broke the antenna rule.
-  The antenna rounds then rerouted only changed nets, so they stopped, and the ECO
-  check failed that build (``u_res_out/net9797``, ``u_spec_lo/net8883``). The rounds
-  now take every net in ``check_antennas``' report, which has not yet been run in a
-  build. On that second build ``frozen`` passes 7 of 7 without the li1 entry.
-- Variant two was still in its detailed route at the time of writing (the router twice
-  found a spare pin without an access point and routed its tie net again), and
-  variant ``both`` was not built. Neither has been signed off, and the whole
-  ``signoff run`` (``make respin-signoff``) has not been run on any variant.
+- No variant has a database that passes the ECO check, so none has been signed off,
+  and ``make respin-signoff`` has not been run. The respin's hand-off views have not
+  been written.
+- Variant one: five nets over the antenna ratio, as above. Jumpers alone do not mend
+  them, and no diode may be added, so these nets need another route or another spare.
+- Variant two: the open net after the tie nets were routed again. Routing a whole tie
+  net again sends the router to every spare pin of the cluster, and on R44 keeping the
+  tie wires and cutting them back at the pins that leave them (commits on the branch
+  ``respin2``, not merged) did not converge either.
 - The flag's path from ``overload_3`` and the trailer bit's path from
   ``m_res_tready`` (0.555 ns of setup slack in the base, now behind a MUX2) have not
   been timed on a routed variant.

@@ -307,11 +307,30 @@ routing, which run R39 is the first to finish.
      - 0 (37.60%)
      - 0 (sign-off DRC), 0 antenna nets
      - 605,667 (taps and buffers in)
+   * - R45
+     - f2fcb37 (from an empty folder): trunk rule in global routing, CT9's tree, spares in every square, vias inside pins
+     - GDS, whole sign-off run
+     - +0.188 (sign-off)
+     - 0
+     - met in both modes at ss, tt and ff (+0.046 at ff)
+     - 0 (36.64%)
+     - 0 (sign-off DRC), 0 antenna nets; 12 slew pins on one net
+     - 603,053 (taps and buffers in)
+   * - R45B
+     - e3dc414: R45 with the ECO's slew sizing, from R45's routed database
+     - GDS, whole sign-off run, ``--record``, the project's checks
+     - +0.189 (sign-off)
+     - 0
+     - met in both modes at ss, tt and ff (+0.046 at ff)
+     - 0 (36.64%)
+     - 0 (sign-off DRC), 0 antenna nets, no slew pin over
+     - 603,075 (taps and buffers in)
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
 ``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. C1, R40 to R42
-and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. O46, the third attempt at 46%, is recorded in outline46.rst, with
+and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R45B are recorded in closure.rst, with ``routed_r44.png`` and
+``routed_r45b.png``. O46, the third attempt at 46%, is recorded in outline46.rst, with
 ``congestion_o46.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack
@@ -322,5 +341,4 @@ The layer comparison of the two revisions and the hand-off of both are recorded 
 layer_compare.rst, on altered copies of R42E's GDS and on R42E's database.
 
 ``signoff.csv`` is written by ``signoff run signoff/ouray_mer.toml --record`` (generated,
-do not edit); its figures are from the whole run on R42E with the configuration of
-cfadc80.
+do not edit); its figures are from the whole run on R45B's final database.

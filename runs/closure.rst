@@ -896,3 +896,37 @@ extraction shows over the limit, one step at a time, before the estimates are ma
 first try, with the estimates already in place, stopped with EST-0104). On R45's
 database with sign-off's SPEF two steps to ``buf_12`` left no pin over. R45B is R45
 with this ECO, run again from R45's routed database.
+
+R45B: the closing base
+----------------------
+
+R45B (e3dc414) ran the ECO again on R45's routed database. The ECO's first round sized
+``u_res_out/place11647`` from ``buf_4`` (``buf_6`` after repair) to ``buf_8``, and the
+second round, on the first round's extraction, to ``buf_12``; ``scan_in5_buffer`` and
+``place9454`` were sized too. After the second round no pin was over the slew limit at
+ss or ff, with setup +0.189 ns and hold +0.233 ns (ff +0.050 ns).
+
+The whole sign-off run on R45B passed every check but four: ``clocks`` and
+``electrical``, whose every item passed, failed only on their pending rows (removed
+since); ``record``, since the figures moved; and the open mutants and die-area goal.
+A second run with ``--record`` and the new pending list renewed ``runs/signoff.csv``.
+
+The project's checks on R45B's final database with sign-off's slow SPEF::
+
+    clock_tree: clk_core 6636 sinks, arrival 3.863 to 4.702 ns, insertion delay 4.702 ns, skew 0.839 ns
+    clock_tree: clk_demod 643 sinks, arrival 1.953 to 2.301 ns, skew 0.348 ns
+    spares: 2727 spare cells, 4.10% of 603075 um2; 125 of 128 squares have every type
+    gated_flops: 99.9% of 7261 flops; idle_power: idle 6.3% of full load
+    scan_shift, density, x_reset (RTL and netlist): PASS
+
+``make handoff-check-base`` passed 21 of 21 checks on R45B's views.
+
+The clock tree is much closer than R44's (7.49 ns and 3.23 ns), but 3.5 ns and 0.7 ns
+are not met; the cause is the one found with CT9 (section Insertion delay). The three
+spare squares that fail each held every type after placement (``make spares`` on
+``3_place.odb``: 121 of 121). Reading the stage databases showed one spare of each
+moved across the square's edge by the tree stage's or global routing's legalization:
+``spare_6_10_21_sdfxtp_1`` (6,10 to 6,11), ``spare_7_10_1_nand2_1`` (7,10 to 7,11) and
+``spare_8_2_8_nand2_2`` (8,2 to 9,2). Holding the spares in place after the top-up
+(placement status FIRM) would keep them there; that was not run. The worst setup path
+is in ``runs/worst_paths_r45b.txt``.

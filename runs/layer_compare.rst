@@ -194,11 +194,47 @@ the statement of work forbids. Sign-off's ``frozen`` check had counted the same 
 as li1 changes. The change scripts must land on the spares' pins with vias whose li1
 lies inside the pin shapes; this was not done.
 
+R45B and its variant one: vias inside the pins
+----------------------------------------------
+
+Reading R44's pair again showed where its 45 li1 pieces came from: each is the li1
+pad of a li1-to-met1 via that one revision has and the other lacks, and 17,883 of
+R44's 198,878 such vias stand partly outside their cell's li1. So any via that the
+respin's router takes up, moves or adds can change li1: on a spare, on a tie net
+routed again, or on an untouched net that the router moves while it mends its own
+violations (25 of the 45 pieces). The respin cannot avoid that on such a base.
+
+From R45 on, the base's detailed routing and its ECO land every li1-to-met1 via inside
+its pin's li1 (``VIA_IN_PIN_MIN_LAYER`` and ``_MAX_LAYER`` = li1), and so does the
+respin. Pin access on R44's tree found 6 pins without an access point either way, and
+R45 routed with no violation. ``make respin-one`` on R45B's database routed with no
+routing violation and no cell added, moved, resized or removed, but left 5 nets over
+the antenna ratio, so the ECO check refused it; its GDS was then written by hand
+(the flow's ``do-gds`` for ``FLOW_VARIANT=respin_one``) for this comparison::
+
+    cells changed below the top: 0
+    67/5     li1.label              frozen            0.000       0  same
+    67/16    li1.pin                frozen            0.000       0  same
+    67/20    li1.drawing            frozen            0.000       0  same
+    67/44    mcon.drawing           metal             9.957       0  differs, allowed
+    68/20    met1.drawing           metal           701.331       0  differs, allowed
+    68/44    via.drawing            metal            32.130       0  differs, allowed
+    70/20    met3.drawing           metal           829.477       0  differs, allowed
+    71/20    met4.drawing           metal           733.908       0  differs, allowed
+    53 layers compared in 27 s
+    LAYER COMPARE PASS
+
+Sign-off's ``frozen`` on the same variant (``--only frozen``) passes 7 of 8 items and
+fails ``layer/li1`` with 126 changes, each a new or moved ``L1M1_PR_MR``: it counts
+the via's li1 pad as a li1 change even where the pad lies inside the pin, so it cannot
+tell a metal-only change from a li1 change. That item is listed with a ``tool:``
+reason, and this comparison stands in for it.
+
 Not run
 -------
 
-- The pairs of the base with ``respin_two`` and ``respin`` (both), which were not built
-  when this record was written.
+- The pairs of the base with ``respin_two`` and ``respin_both``: variant two stopped in
+  its detailed route on R45B (DRT-0206), and variant both starts from it.
 - The hand-off of the real respin database, for the same reason.
 - GDS properties (the instance and net names that the flow writes) are not compared,
   only shapes and texts.

@@ -10,94 +10,91 @@ a trailer of counters. It is one flat level, `ouray_mer`, in sky130hd at 75 MHz 
 nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,805 standard cells at synthesis of the
 frozen RTL, run R41).
 
-![Run R44 routed: nine SRAMs in three columns, logic and wiring in the channels](runs/routed_r44.png)
+![Run R45B routed: nine SRAMs in three columns, logic and wiring in the channels](runs/routed_r45b.png)
 
-The picture is run R44's final database (runs/closure.rst).
+The picture is run R45B's final database (runs/closure.rst).
 
 ## Targets and results
 
-Figures come from the runs and commits named; runs are described in `runs/`. Run
-R44 is the layout of commit 1936ae8, built with `make signoff` from an empty build
-folder at 8 threads (its stages from global routing on were run again as the commits
-named in runs/closure.rst fixed them), with the whole `signoff run` on it and the
-project's checks on its final database.
+Both revisions ship: the base, and the respin with round-half-even rounding and the
+slicer-overload flag (doc/respin.rst). Base figures come from run R45B, the layout of
+commit e3dc414 (runs/closure.rst, sections R45 and R45B), with the whole `signoff run`
+on its final database and the project's checks on it. R45 was built with `make signoff`
+from an empty build folder at 8 threads; R45B is R45 with the ECO's slew sizing, run
+again from R45's routed database. The respin column says what exists of the respin's
+layout on R45B.
 
-| target (specification) | limit | measured | source |
+| target (specification) | limit | base, run R45B | respin |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.047 ns (s_chn_tvalid to a clock gate of u_chn_ingest, runs/worst_paths_r44.txt); shift mode +4.71 ns | run R44, whole `signoff run` |
-| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.013 ns (tt) | run R44 |
-| cycles per symbol | at most 12,000 | 10,673 | bench run `workload` |
-| datapath width | 14 to 16 | 14, the width nearest 38,000 cells | runs/width.rst |
-| size | about 38,000 cells | 45,805 standard cells at synthesis at 14 bits; 605,667 um2 of cells in the final database | run R44 |
-| measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | `model/gen_cases.py --floor` |
-| die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,940,775 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | run R44, runs/congestion.rst, runs/outline46.rst |
-| aspect ratio | at most 1.4 | 1.28 (core 2,199 x 1,716 um, die 2,239 x 1,760 um) | run R44 |
-| signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | run R44 |
-| routing | no overflow, no DRC | global routing 0 overflow (37.60%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | run R44 |
-| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 7.49 ns, skew 3.23 ns** on the routed tree (one trunk on met1, see Status); 4.18 to 4.75 ns on placement estimates; clk_demod 2.34 ns, 0.33 ns | `make clock-tree` on R44's final database with sign-off's SPEF |
-| clock-pin slew at tt (sign-off) | 150 ps | met, 105.6 ps | run R44 |
-| port-register skew (sign-off) | 0.5 ns | **2.48 ns** at ss (the same trunk) | run R44 |
-| slew, capacitance (sign-off) | Liberty's and the SDC's | **69 slew pins** at ss, worst 4.31 ns on the same trunk; capacitance met | run R44 |
-| region density (plan) | at most 51% | met (`make density`) | run R44 |
-| static IR drop | 2% per rail | 0.86% (estimate: typical-only SRAM views, 4 mW per SRAM) | run R44 |
-| idle standard-cell power | at most 15% of full load | 5.1% with sign-off's slow extraction | run R44, `make idle-power` |
-| flops behind clock gates | at least 90% | 99.9% of 7,219 flops | run R44, `make gated-flops` |
-| spares | 3% of cell area, every type per 150 um square | 3.62%; **117 of 128 squares** have every type | run R44, `make spares` |
-| scan chains | nine, each shifting | all nine shift in simulation of the final netlist | run R44, `make scan-shift` |
-| no unknown control output after reset | none | 0 X samples, RTL and synthesized netlist | run R44, `make x-reset x-reset-netlist` |
-| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | run R44 |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.189 ns (slicer, runs/worst_paths_r45b.txt); shift mode +4.72 ns | no layout |
+| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.046 ns (ff) | no layout |
+| port-register skew (sign-off) | 0.5 ns | met, 0.267 ns at ss | no layout |
+| clock-pin slew at tt (sign-off) | 150 ps | met, 112 ps | no layout |
+| slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | no layout |
+| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.70 ns, skew 0.84 ns** on the routed tree; clk_demod 2.30 ns, 0.35 ns | no layout |
+| cycles per symbol | at most 12,000 | 10,673 | 10,673 (respin bench) |
+| datapath width | 14 to 16 | 14, the width nearest 38,000 cells | 14 |
+| size | about 38,000 cells | 45,805 standard cells at synthesis at 14 bits; 603,075 um2 of cells in the final database | no layout |
+| measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | not measured |
+| die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,940,775 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | same die |
+| aspect ratio | at most 1.4 | 1.28 (core 2,199 x 1,716 um, die 2,239 x 1,760 um) | same die |
+| signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | no layout |
+| routing | no overflow, no DRC | global routing 0 overflow (36.64%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | no layout |
+| region density (plan) | at most 51% | met (`make density`) | no layout |
+| static IR drop | 2% per rail | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | no layout |
+| idle standard-cell power | at most 15% of full load | 6.3% with sign-off's slow extraction | no layout |
+| flops behind clock gates | at least 90% | 99.9% of 7,261 flops | no layout |
+| spares | 3% of cell area, every type per 150 um square | 4.10%; **125 of 128 squares** have every type | no layout |
+| scan chains | nine, each shifting | all nine shift in simulation of the final netlist | no layout |
+| no unknown control output after reset | none | 0 X samples, RTL and synthesized netlist | RTL bench only |
+| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | respin bench 16 runs pass |
+| layers below mcon unchanged | identical | | not shown (no clean respin GDS) |
 
 ## Status
 
-The block is **not signed off**. The whole `signoff run` on R44 passes 23 checks, and
-in slack every timing item passes (setup and hold in both modes at ss, tt and ff on
-sign-off's extraction; the check failed only on the pending row that it asked to be
-removed, which is now gone). The checks passed include sdc, constrained, exceptions, equivalence, the bench on RTL and netlist,
-gate-level simulation, coverage, crossings, DRC, LVS, antennas, routing, the power
-grid and IR drop. It leaves open the clocks (port-register skew), electrical (slew),
-the mutants and the die-area goal; `record` failed because the figures moved, and
-`signoff run --record` on the same database renewed `runs/signoff.csv`. Of the
-project's checks on the final database six of eight pass; the clock tree and the
-spares fail, as does the final floorplan check on the spares.
+Neither revision is signed off, and release 1.0 has not been made: the respin has no
+layout that passes its own ECO check, so there is nothing to release for it yet.
 
-What this round of closure changed (runs/closure.rst):
+The base's whole `signoff run` on R45B passes every timing, clock and electrical item
+(setup and hold in both modes at ss, tt and ff on sign-off's extraction, port-register
+skew, clock-pin slew, slew, capacitance and fanout), DRC, LVS, antennas, routing, the
+power grid, IR drop, equivalence, the bench on RTL and netlist, gate-level simulation,
+coverage and crossings. It failed `clocks` and `electrical` only because their pending
+rows were no longer needed (they are gone now), and `record` because the figures had
+moved. Left open are the mutants and the die-area goal. Of the project's checks on the
+final database six of eight pass; the clock tree (insertion delay and skew) and the
+spares fail, as does the final floorplan check on the same three spare squares.
 
-- The scan ports' functional budget and the die-area goal came with the limits copied
-  again; the functional SDC derives the scan budgets from the chain clock's period.
-- Shift mode holds both resets high, as the tester does and the scan shift testbench
-  drives them (doc/interface.rst, Test mode), which removed R42E's shift-mode hold and
-  removal misses.
-- The flow's wire estimates follow sign-off's extraction (`flow/scripts/set_rc.tcl`);
-  with the platform's figures repair saw about a third of the RC of a long met1 or
-  met2 net. Repair keeps 0.1 ns of setup and a fifth of the slew and capacitance
-  limits in hand, and repair at global routing runs in the project's hook, whose
-  incremental routes must end with no overflow.
-- The ECO runs two rounds on extracted parasitics. On R44 it took setup from -0.761 to
-  +0.047 ns and hold from -2.050 to +0.011 ns at ss.
-- The ungated registers are split into local groups (probe CT4), which cleared the
-  reset synchronizers' clock-pin slew.
-- A third attempt at the 46% outline (run O46, `make OUTLINE=46`) did not converge in
-  global routing, so the base stays at 30%.
+What this round of closure changed (runs/closure.rst, R45 and R45B):
+
+- The global router does not keep clock nets to the `-clock` layers, and in R44 it
+  put a trunk on 2,760 um of met1. Clock trunks now carry a wide non-default rule on
+  met1 and met2 during global routing only, which keeps them on met3 and met4; the
+  port-register skew went from 2.48 to 0.27 ns.
+- The tree of probe CT9: the square clusters' spare flops on local leaves, and region
+  balance toward a fixed target (clk_core 4.70 ns, skew 0.84 ns routed, against 7.49
+  and 3.23 ns in R44).
+- Spare clusters in every square with free rows, and spares put over working cells in
+  a full square.
+- Every li1-to-met1 via lands inside its pin's li1, in the base and in the respin, so
+  that a metal-only change cannot change the li1 mask.
+- The ECO first sizes up the driver of each net that the extraction shows over the
+  slew limit, since its `repair_design` reads placement estimates and missed one
+  detoured net (12 pins in R45, none in R45B).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- One clock trunk, `clk_res_out_east_north_trunk2_in`, was routed over 4,308 um with
-  2,463 um on met1, since `set_routing_layers -clock met3-met4` does not keep the
-  global router's clock nets off met1. It makes the port-register skew (2.48 ns), the
-  routed insertion delay and skew (7.49 and 3.23 ns) and most slew pins (worst 4.31
-  ns, the trunk and the antenna diodes on it). Clock nets need their own route ahead
-  of the signals; this was not tried.
-- Insertion delay is over 3.5 ns even without that trunk: 4.18 to 4.75 ns on
-  placement estimates, and 4.54 ns in the best probe (CT9, commit c8bb60a, not in
-  R44). The far regions need about two fewer buffer stages, which means root gates
-  nearer the die's centre.
-- Spares: square 7,10 has no free site long enough for a scan flop, 6,10 and 8,1 lack
-  one type each, and seven margin squares gained cells after placement without a
-  cluster.
+- Insertion delay and skew: 4.70 ns and 0.84 ns at ss against 3.5 and 0.7 ns. The far
+  regions need about two fewer buffer stages, which means root gates nearer the die's
+  centre; this was not tried (runs/closure.rst, Insertion delay).
+- Spares: squares 6,10, 7,10 and 8,2 each lack one type. All three held every type
+  after placement; the tree stage's and global routing's legalization moved three
+  spares of clusters near a square's edge into the next square. Holding the spares in
+  place after the top-up would keep them; this was not run.
 - The mutant check: 25 of 30 against 26. No specified behaviour, test mode included,
   tells the five survivors from the design (tb/README.rst).
 - The die-area goal: 3,940,775 against 3,410,000 um2.
-- The respin is not signed off (see Respin below).
+- The respin (see Respin below).
 
 The RTL is frozen at 7d4c4aa (doc/plan.rst, section RTL freeze). Later RTL changes
 need a reason from a report, a review finding or a failing test.
@@ -107,11 +104,11 @@ need a reason from a report, a review finding or a failing test.
 `make handoff` writes the netlist, SPEF and Liberty per corner, SDC per mode, LEF and
 GDS of each revision's final database, the base's into `build/handoff/base` and the
 respin's into `build/handoff/respin`, and `make handoff-check` checks each folder's
-views against each other and the revision's RTL (doc/handoff.rst). On the base views
-of R44 `make handoff-check` passes 21 of 21 checks. The views come from a database
-that is not signed off, and the SRAMs have a typical view only. The respin's views
-have not been written, since its database does not exist yet, so `make handoff` and
-`make handoff-check` fail on the respin for now.
+views against each other and the revision's RTL (doc/handoff.rst). Each corner's
+Liberty and SPEF are written in a session of their own. On the base views of R45B
+`make handoff-check` passes 21 of 21 checks. The views come from a database that is not signed off, and the SRAMs have a typical view
+only. The respin's views have not been written, since no respin database passes its
+ECO check, so `make handoff` and `make handoff-check` fail on the respin.
 
 ## Respin
 
@@ -121,30 +118,38 @@ their own vectors, bench runs (`make respin-bench`, 16 runs, all passing) and si
 configuration (`signoff/ouray_mer_respin.toml`); see doc/respin.rst. In the layout
 each change is an OpenROAD script on the base's routed database
 (`eco/round_half_even.tcl`, `eco/overload_flag.tcl`) that rewires spare cells found by
-query and routes the changed nets with metal alone. `make respin RESPIN=one|two|both`
-builds a variant from the base's `6_final.odb`, with the netlist synthesized from its
-patched RTL, and `make respin-signoff` runs sign-off on each variant (`-D variant=...`).
-On R42E's database the edits of both changes are proved equivalent to the patched RTL,
-and a first build of variant one routed clean with no cell added, moved, resized or
-removed and used 36 ps of stage 7's 1.5 ns reserve (doc/respin.rst). No variant is
-signed off. Rebuilt with the present scripts on R42E, variant one routed with no
-routing violation but left three nets over the antenna ratio after three rounds of
-jumpers (respin_guard_1, respin_lowest_3 and the untouched u_spec_lo/net8883), which
-the ECO check refuses; variant two stopped in its detailed route with a net left open
-(DRT-0206 on u_res_out/net9756); variant both depends on it; and no whole
-`signoff run` has been made on a variant. `make signoff` on R44 went on to build the respin
-variants on R44's database. Variant one routed there with no routing or antenna
-violation and no cell added, moved, resized or removed, but the layer comparison with
-R44's GDS fails on li1: the new li1-to-met1 vias' li1 stands 0.137 um2 outside the
-spares' pins, which the respin may not change (runs/layer_compare.rst). Variants two
-and both had not finished when this page was written.
+query and routes the changed nets with metal alone. `make respin-one`, `respin-two`
+and `respin-both` build a variant from the base's `6_final.odb`, with the netlist
+synthesized from its patched RTL, and `make respin-signoff` runs sign-off on each
+variant (`-D variant=...`). No variant is signed off, and no whole `signoff run` has
+been made on one.
+
+On R44 the layer comparison of variant one failed on li1 (0.137 um2): vias that the
+respin took up, moved or added had li1 outside their pins, on spares, on tie nets
+routed again and on untouched nets that the router moved (runs/layer_compare.rst).
+Since R45 the base and the respin land every li1-to-met1 via inside its pin's li1, so
+that no via can change the li1 mask. On R45B:
+
+- Variant one (round-half-even) routed with no routing violation, and no cell was
+  added, moved, resized or removed. The layer comparison of its GDS with the base's
+  passes: li1 is identical, and mcon, met1 to met4 and their vias differ
+  (runs/layer_compare.rst). Sign-off's `frozen` check passes placement, the base
+  layers, the clock tree, pins and outline, but counts each new li1-to-met1 via as a
+  li1 change (126); that is a fault of the check for a metal-only change, listed with
+  a `tool:` reason, and the layer comparison stands in for it. Five nets stay over the
+  antenna ratio after three rounds of jumpers (three of change one's stage-7 nets and
+  two base nets that the router moved), so the ECO check refuses the database and its
+  GDS was written by hand for the comparison.
+- Variant two (the overload flag) stopped in its detailed route with an open net
+  (DRT-0206), after the router found no access point on two spare MUX2 select pins and
+  the script routed their tie nets again.
+- Variant both starts from variant two and was not built.
 
 `make layer-compare` compares the respin's GDS with the base's layer by layer and
 fails unless every layer below mcon is the same and every difference lies on mcon,
 met1 to met5 or their vias (`build/respin/layer_compare.txt`). It fails as it should
 on a moved cell, a missing and an unnamed layer, and passes added met2 and via2
-shapes (`make layer-compare-cases`, runs/layer_compare.rst). On R44 and its variant
-one it fails on li1, as above.
+shapes (`make layer-compare-cases`, runs/layer_compare.rst).
 
 ## Layout of the repository
 
@@ -168,7 +173,11 @@ one it fails on li1, as above.
 The project needs the installed OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD,
 Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest, the sky130A PDK
 with the sky130 SRAM macros (`$PDK_ROOT`), and the machine's `signoff` command, which
-is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
+is the project's sign-off: only its `SIGNOFF PASS` counts as signed off. One of its
+items cannot serve the respin: `frozen` counts every new li1-to-met1 via as a li1
+change, though such a via is an mcon with its pads and the specification lets mcon
+change. That item stands in `signoff/pending` with a `tool:` reason, and the
+project's layer comparison (`make layer-compare`) stands in for it.
 
 ## Test
 
@@ -189,7 +198,7 @@ checks on the final database with sign-off's slow extraction (`make own-checks`:
 `x-reset`, `x-reset-netlist`, `gated-flops`, `density`, `scan-shift`, `idle-power`,
 `clock-tree`, `spares`), `check-floorplan-final` and `handoff-check` of both
 revisions, and then builds and signs off the respin's variants (`respin-signoff`),
-and prints each verdict. It runs outside CI. In run R44 with 8 threads the flow took
-about 15 minutes to the tree, 35 in global routing, 60 in detailed routing and 25 in
-the ECO's two rounds; the sign-off run took about 27 minutes and the project's checks
-about 30.
+and prints each verdict. It runs outside CI. In runs R45 and R45B with 8 threads the
+flow took about 15 minutes to the tree, 16 in global routing, 78 in detailed routing
+with its antenna rounds and 17 in the ECO's two rounds; the sign-off run took about 23
+minutes, the project's checks 7 and the base's hand-off views and their check 12.
