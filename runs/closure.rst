@@ -909,7 +909,10 @@ ss or ff, with setup +0.189 ns and hold +0.233 ns (ff +0.050 ns).
 The whole sign-off run on R45B passed every check but four: ``clocks`` and
 ``electrical``, whose every item passed, failed only on their pending rows (removed
 since); ``record``, since the figures moved; and the open mutants and die-area goal.
-A second run with ``--record`` and the new pending list renewed ``runs/signoff.csv``.
+A second whole run with ``--record`` and the new pending list (4 threads) renewed
+``runs/signoff.csv`` and ended::
+
+    SIGNOFF OPEN ouray_mer (not signed off): 26 passed; open: mutants, goals
 
 The project's checks on R45B's final database with sign-off's slow SPEF::
 

@@ -21,34 +21,34 @@ slicer-overload flag (doc/respin.rst). Base figures come from run R45B, the layo
 commit e3dc414 (runs/closure.rst, sections R45 and R45B), with the whole `signoff run`
 on its final database and the project's checks on it. R45 was built with `make signoff`
 from an empty build folder at 8 threads; R45B is R45 with the ECO's slew sizing, run
-again from R45's routed database. The respin column says what exists of the respin's
-layout on R45B.
+again from R45's routed database. The respin column gives what was measured on the
+respin's variants built on R45B.
 
 | target (specification) | limit | base, run R45B | respin |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.189 ns (slicer, runs/worst_paths_r45b.txt); shift mode +4.72 ns | no layout |
-| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.046 ns (ff) | no layout |
-| port-register skew (sign-off) | 0.5 ns | met, 0.267 ns at ss | no layout |
-| clock-pin slew at tt (sign-off) | 150 ps | met, 112 ps | no layout |
-| slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | no layout |
-| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.70 ns, skew 0.84 ns** on the routed tree; clk_demod 2.30 ns, 0.35 ns | no layout |
-| cycles per symbol | at most 12,000 | 10,673 | 10,673 (respin bench) |
-| datapath width | 14 to 16 | 14, the width nearest 38,000 cells | 14 |
-| size | about 38,000 cells | 45,805 standard cells at synthesis at 14 bits; 603,075 um2 of cells in the final database | no layout |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.189 ns (slicer, runs/worst_paths_r45b.txt); shift mode +4.72 ns | not measured |
+| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.046 ns (ff) | not measured |
+| port-register skew (sign-off) | 0.5 ns | met, 0.267 ns at ss | not measured |
+| clock-pin slew at tt (sign-off) | 150 ps | met, 112 ps | not measured |
+| slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | not measured |
+| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.70 ns, skew 0.84 ns** on the routed tree; clk_demod 2.30 ns, 0.35 ns | not measured |
+| cycles per symbol | at most 12,000 | 10,673 | not measured |
+| datapath width | 14 to 16 | 14, the width nearest 38,000 cells | 14 (same RTL with two patches) |
+| size | about 38,000 cells | 45,805 standard cells at synthesis at 14 bits; 603,075 um2 of cells in the final database | not measured |
 | measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | not measured |
 | die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,940,775 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | same die |
 | aspect ratio | at most 1.4 | 1.28 (core 2,199 x 1,716 um, die 2,239 x 1,760 um) | same die |
-| signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | no layout |
-| routing | no overflow, no DRC | global routing 0 overflow (36.64%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | no layout |
-| region density (plan) | at most 51% | met (`make density`) | no layout |
-| static IR drop | 2% per rail | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | no layout |
-| idle standard-cell power | at most 15% of full load | 6.3% with sign-off's slow extraction | no layout |
-| flops behind clock gates | at least 90% | 99.9% of 7,261 flops | no layout |
-| spares | 3% of cell area, every type per 150 um square | 4.10%; **125 of 128 squares** have every type | no layout |
-| scan chains | nine, each shifting | all nine shift in simulation of the final netlist | no layout |
-| no unknown control output after reset | none | 0 X samples, RTL and synthesized netlist | RTL bench only |
+| signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | not measured |
+| routing | no overflow, no DRC | global routing 0 overflow (36.64%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | variant one: 0 routing violations, **5 nets over the antenna ratio**; variant two stops in detailed routing |
+| region density (plan) | at most 51% | met (`make density`) | not measured |
+| static IR drop | 2% per rail | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | not measured |
+| idle standard-cell power | at most 15% of full load | 6.3% with sign-off's slow extraction | not measured |
+| flops behind clock gates | at least 90% | 99.9% of 7,261 flops | not measured |
+| spares | 3% of cell area, every type per 150 um square | 4.10%; **125 of 128 squares** have every type | not measured |
+| scan chains | nine, each shifting | all nine shift in simulation of the final netlist | not measured |
+| no unknown control output after reset | none | 0 X samples, RTL and synthesized netlist | not run |
 | bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | respin bench 16 runs pass |
-| layers below mcon unchanged | identical | | not shown (no clean respin GDS) |
+| layers below mcon unchanged (respin) | identical | | variant one: li1 and every layer below mcon identical (`make layer-compare`, GDS written by hand) |
 
 ## Status
 
@@ -61,7 +61,9 @@ skew, clock-pin slew, slew, capacitance and fanout), DRC, LVS, antennas, routing
 power grid, IR drop, equivalence, the bench on RTL and netlist, gate-level simulation,
 coverage and crossings. It failed `clocks` and `electrical` only because their pending
 rows were no longer needed (they are gone now), and `record` because the figures had
-moved. Left open are the mutants and the die-area goal. Of the project's checks on the
+moved. A second whole run on the same database with `--record` and the present
+pending list ended `SIGNOFF OPEN` with 26 checks passed, leaving open the mutants and
+the die-area goal, and renewed `runs/signoff.csv`. Of the project's checks on the
 final database six of eight pass; the clock tree (insertion delay and skew) and the
 spares fail, as does the final floorplan check on the same three spare squares.
 
