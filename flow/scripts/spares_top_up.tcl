@@ -325,3 +325,13 @@ foreach key [dict keys $lacking] {
 }
 
 check_placement -verbose
+
+# Spares held in their squares
+# The tree stage's and global routing's legalization moved three spares of R45B across
+# a square's edge (6,10, 7,10 and 8,2), so every spare is FIRM from here on and later
+# legalization places other cells round it.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+    }
+}
