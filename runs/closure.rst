@@ -931,5 +931,22 @@ spare squares that fail each held every type after placement (``make spares`` on
 moved across the square's edge by the tree stage's or global routing's legalization:
 ``spare_6_10_21_sdfxtp_1`` (6,10 to 6,11), ``spare_7_10_1_nand2_1`` (7,10 to 7,11) and
 ``spare_8_2_8_nand2_2`` (8,2 to 9,2). Holding the spares in place after the top-up
-(placement status FIRM) would keep them there; that was not run. The worst setup path
+(placement status FIRM) keeps them there through global routing (probe SF, below). The worst setup path
 is in ``runs/worst_paths_r45b.txt``.
+
+Probe SF: spares held after the top-up
+--------------------------------------
+
+SF (branch ``spares_firm``) sets every spare FIRM at the end of the top-up, so that
+the tree stage's and global routing's legalization place other cells round them. It
+ran on R45B's global placement (the stages to ``3_3_place_gp`` copied, same hashes)
+through global routing at 8 threads. ``make spares`` on its databases::
+
+    4_cts.odb:   128 of 128 squares of 150 um that hold logic have every type, 4.54%
+    5_1_grt.odb: 128 of 128 squares of 150 um that hold logic have every type, 4.10%
+
+Global routing ended with 0 overflow (36.71%, 4.14 m), and after its repair setup was
+-0.117 ns and hold +0.225 ns at ss (R45: -0.154 and +0.200 ns). The tree read
+3.87 to 4.47 ns and 0.60 ns of skew at the tree stage (R45: 3.91 to 4.50 ns). SF was
+not routed in detail, so the spares of a final database with this change are not yet
+measured; the ECO legalizes only the cells that it adds or resizes.

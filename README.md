@@ -91,8 +91,9 @@ Open (each stands in `signoff/pending` with its figure):
   centre; this was not tried (runs/closure.rst, Insertion delay).
 - Spares: squares 6,10, 7,10 and 8,2 each lack one type. All three held every type
   after placement; the tree stage's and global routing's legalization moved three
-  spares of clusters near a square's edge into the next square. Holding the spares in
-  place after the top-up would keep them; this was not run.
+  spares of clusters near a square's edge into the next square. The spares are now
+  held FIRM after the top-up; a probe through global routing on R45B's placement (SF)
+  kept all 128 squares complete, but no final database with it exists yet.
 - The mutant check: 25 of 30 against 26. No specified behaviour, test mode included,
   tells the five survivors from the design (tb/README.rst).
 - The die-area goal: 3,940,775 against 3,410,000 um2.
