@@ -507,7 +507,9 @@ we count the squares again and give each such square its missing types on the fr
 sites nearest its logic (``flow/scripts/spares_top_up.tcl``). Only the new cells are
 legalized, so no other cell moves or loses its flip. In a square whose rows are full
 (square 7,10 beside bank0 in R44) a missing spare is put over the working cells nearest
-the square's logic and held there, and only those cells are legalized around it. A new flop goes into the chain
+the square's logic and held there, and only those cells are legalized around it.
+Every spare is then held (FIRM), so that the tree stage's and global routing's
+legalization place other cells round it and no spare leaves its square. A new flop goes into the chain
 right after the nearest chained spare flop. A spare flop's output feeds nothing but
 the chain, so no working net gets longer. In run R39 the stitch put every spare flop
 in chain 7, so that chain grows by the new flops (827 flops after the top-up, against

@@ -325,11 +325,20 @@ routing, which run R39 is the first to finish.
      - 0 (36.64%)
      - 0 (sign-off DRC), 0 antenna nets, no slew pin over
      - 603,075 (taps and buffers in)
+   * - SF
+     - f5cc5cd: spares FIRM after the top-up, on R45B's global placement
+     - global route (after repair and antennas)
+     - -0.117 after repair at global route (0.1 ns margin)
+     - -0.1
+     - +0.225 (fast +0.042)
+     - 0 (36.71%)
+     - 
+     - 602,085 (taps and buffers in)
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
 ``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. C1, R40 to R42
-and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R45B are recorded in closure.rst, with ``routed_r44.png`` and
+and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R45B and SF are recorded in closure.rst, with ``routed_r44.png`` and
 ``routed_r45b.png``. O46, the third attempt at 46%, is recorded in outline46.rst, with
 ``congestion_o46.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
