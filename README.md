@@ -22,7 +22,9 @@ commit e3dc414 (runs/closure.rst, sections R45 and R45B), with the whole `signof
 on its final database and the project's checks on it. R45 was built with `make signoff`
 from an empty build folder at 8 threads; R45B is R45 with the ECO's slew sizing, run
 again from R45's routed database. The respin column gives what was measured on the
-respin's variants built on R45B.
+respin's variants built on R45B. Since e3dc414 the flow has one change, which no full
+run has taken yet: the spares are held in place after the top-up (probe SF,
+runs/closure.rst).
 
 | target (specification) | limit | base, run R45B | respin |
 |---|---|---|---|
