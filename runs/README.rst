@@ -334,12 +334,21 @@ routing, which run R39 is the first to finish.
      - 0 (36.71%)
      - 
      - 602,085 (taps and buffers in)
+   * - R46
+     - d966e3f (from an empty folder): R45B's flow with the spares held after the top-up
+     - GDS, whole sign-off run, ``--record``, the project's checks
+     - +0.355 (sign-off)
+     - 0
+     - met in both modes at ss, tt and ff (+0.048 at ff)
+     - 0 (36.71%)
+     - 0 (sign-off DRC), 0 antenna nets, no slew pin over
+     - 603,658 (taps and buffers in)
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
 ``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. C1, R40 to R42
-and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R45B and SF are recorded in closure.rst, with ``routed_r44.png`` and
-``routed_r45b.png``. O46, the third attempt at 46%, is recorded in outline46.rst, with
+and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R46 and SF are recorded in closure.rst, with ``routed_r44.png``,
+``routed_r45b.png`` and ``routed_r46.png``. O46, the third attempt at 46%, is recorded in outline46.rst, with
 ``congestion_o46.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack
@@ -350,4 +359,4 @@ The layer comparison of the two revisions and the hand-off of both are recorded 
 layer_compare.rst, on altered copies of R42E's GDS and on R42E's database.
 
 ``signoff.csv`` is written by ``signoff run signoff/ouray_mer.toml --record`` (generated,
-do not edit); its figures are from the whole run on R45B's final database.
+do not edit); its figures are from the whole run on R46's final database.

@@ -950,3 +950,62 @@ Global routing ended with 0 overflow (36.71%, 4.14 m), and after its repair setu
 3.87 to 4.47 ns and 0.60 ns of skew at the tree stage (R45: 3.91 to 4.50 ns). SF was
 not routed in detail, so the spares of a final database with this change are not yet
 measured; the ECO legalizes only the cells that it adds or resizes.
+
+R46: the closing base
+---------------------
+
+R46 was built with ``make signoff`` from an empty build folder at 8 threads on d966e3f,
+which is R45B's flow with the spares held in place after the top-up (probe SF). Its
+stages up to global routing reproduced SF's figures exactly, as they should at a fixed
+thread count: 0 overflow (36.71%), setup -0.117 ns and hold +0.225 ns at ss after the
+repair at global routing. Detailed routing reached 0 violations in 37 minutes, and the
+whole stage, with two antenna rounds that added 21 diodes, took 60 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ss unless named)
+     - R45B
+     - R46
+   * - ``clk_core`` at the tree stage (estimates)
+     - 3.91 to 4.50 ns, skew 0.59 ns
+     - 3.87 to 4.47 ns, skew 0.60 ns
+   * - before the ECO (extraction): setup, hold
+     - +0.190, +0.061 (fast -0.017)
+     - +0.353, +0.081 (fast -0.013, 11 endpoints)
+   * - before the ECO: slew, capacitance pins at ss
+     - 121, 0
+     - 57, 2
+   * - after the ECO: setup, hold, slew pins
+     - +0.189, +0.233 (fast +0.050), 0
+     - +0.353, +0.213 (fast +0.046), 0
+
+The whole sign-off run passed every check but the open mutants and the die-area goal::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    OPEN  mutants      1 of 2 items passed
+    OPEN  goals        1 of 2 items passed
+    SIGNOFF OPEN ouray_mer (not signed off): 27 passed; open: mutants, goals
+
+Setup is +0.355 ns and hold +0.048 ns (ff). The worst setup path is now the input
+budget of ``m_res_tready`` into the result register (``runs/worst_paths_r46.txt``),
+and the slicer's second stage is no longer the worst.
+
+The project's checks on R46's final database, with sign-off's slow SPEF::
+
+    clock_tree: clk_core 6636 sinks, arrival 3.880 to 4.621 ns, insertion delay 4.621 ns, skew 0.741 ns
+    clock_tree: clk_demod 643 sinks, arrival 1.967 to 2.271 ns, skew 0.304 ns
+    spares: 2727 spare cells, 4.09% of 603658 um2; 128 of 128 squares have every type
+    gated_flops: 99.9% of 7261 flops; idle_power: idle 6.4% of full load
+    scan_shift (nine chains), density, x_reset (RTL and netlist): PASS
+    check_floorplan (final database): all passed
+
+Holding the spares closed the spare squares in a final database. The clock tree fails
+its own check, at 4.62 ns of insertion delay and 0.74 ns of skew against 3.5 ns and
+0.7 ns. The latest sink is a separator register of the east regions and the earliest
+a read capture flop beside ``spec_lo``, as in R45B, and the cause is the one found
+with CT9 (section Insertion delay).

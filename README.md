@@ -10,43 +10,40 @@ a trailer of counters. It is one flat level, `ouray_mer`, in sky130hd at 75 MHz 
 nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,805 standard cells at synthesis of the
 frozen RTL, run R41).
 
-![Run R45B routed: nine SRAMs in three columns, logic and wiring in the channels](runs/routed_r45b.png)
+![Run R46 routed: nine SRAMs in three columns, logic and wiring in the channels](runs/routed_r46.png)
 
-The picture is run R45B's final database (runs/closure.rst).
+The picture is run R46's final database (runs/closure.rst).
 
 ## Targets and results
 
 Both revisions ship: the base, and the respin with round-half-even rounding and the
-slicer-overload flag (doc/respin.rst). Base figures come from run R45B, the layout of
-commit e3dc414 (runs/closure.rst, sections R45 and R45B), with the whole `signoff run`
-on its final database and the project's checks on it. R45 was built with `make signoff`
-from an empty build folder at 8 threads; R45B is R45 with the ECO's slew sizing, run
-again from R45's routed database. The respin column gives what was measured on the
-respin's variants built on R45B. Since e3dc414 the flow has one change, which no full
-run has taken yet: the spares are held in place after the top-up (probe SF,
-runs/closure.rst).
+slicer-overload flag (doc/respin.rst). Base figures come from run R46, built with
+`make signoff` from an empty build folder at 8 threads on commit d966e3f
+(runs/closure.rst, section R46), with the whole `signoff run` on its final database and
+the project's checks on it. The respin column gives what was measured on the
+respin's variants.
 
-| target (specification) | limit | base, run R45B | respin |
+| target (specification) | limit | base, run R46 | respin |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.189 ns (slicer, runs/worst_paths_r45b.txt); shift mode +4.72 ns | not measured |
-| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.046 ns (ff) | not measured |
-| port-register skew (sign-off) | 0.5 ns | met, 0.267 ns at ss | not measured |
-| clock-pin slew at tt (sign-off) | 150 ps | met, 112 ps | not measured |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.355 ns (input budget of `m_res_tready`, runs/worst_paths_r46.txt) | not measured |
+| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.048 ns (ff) | not measured |
+| port-register skew (sign-off) | 0.5 ns | met, 0.265 ns at ss | not measured |
+| clock-pin slew at tt (sign-off) | 150 ps | met, 108 ps | not measured |
 | slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | not measured |
-| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.70 ns, skew 0.84 ns** on the routed tree; clk_demod 2.30 ns, 0.35 ns | not measured |
+| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.62 ns, skew 0.74 ns** on the routed tree; clk_demod 2.27 ns, 0.30 ns | not measured |
 | cycles per symbol | at most 12,000 | 10,673 | not measured |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | 14 (same RTL with two patches) |
-| size | about 38,000 cells | 45,805 standard cells at synthesis at 14 bits; 603,075 um2 of cells in the final database | not measured |
+| size | about 38,000 cells | 45,805 standard cells at synthesis at 14 bits; 603,658 um2 of cells in the final database | not measured |
 | measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | not measured |
 | die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,940,775 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | same die |
 | aspect ratio | at most 1.4 | 1.28 (core 2,199 x 1,716 um, die 2,239 x 1,760 um) | same die |
 | signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | not measured |
-| routing | no overflow, no DRC | global routing 0 overflow (36.64%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | variant one: 0 routing violations, **5 nets over the antenna ratio**; variant two stops in detailed routing |
+| routing | no overflow, no DRC | global routing 0 overflow (36.71%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | variant one: 0 routing violations, **5 nets over the antenna ratio**; variant two stops in detailed routing |
 | region density (plan) | at most 51% | met (`make density`) | not measured |
 | static IR drop | 2% per rail | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | not measured |
-| idle standard-cell power | at most 15% of full load | 6.3% with sign-off's slow extraction | not measured |
+| idle standard-cell power | at most 15% of full load | 6.4% with sign-off's slow extraction | not measured |
 | flops behind clock gates | at least 90% | 99.9% of 7,261 flops | not measured |
-| spares | 3% of cell area, every type per 150 um square | 4.10%; **125 of 128 squares** have every type | not measured |
+| spares | 3% of cell area, every type per 150 um square | 4.09%; 128 of 128 squares have every type | not measured |
 | scan chains | nine, each shifting | all nine shift in simulation of the final netlist | not measured |
 | no unknown control output after reset | none | 0 X samples, RTL and synthesized netlist | not run |
 | bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | respin bench 16 runs pass |
@@ -57,45 +54,38 @@ runs/closure.rst).
 Neither revision is signed off, and release 1.0 has not been made: the respin has no
 layout that passes its own ECO check, so there is nothing to release for it yet.
 
-The base's whole `signoff run` on R45B passes every timing, clock and electrical item
-(setup and hold in both modes at ss, tt and ff on sign-off's extraction, port-register
-skew, clock-pin slew, slew, capacitance and fanout), DRC, LVS, antennas, routing, the
-power grid, IR drop, equivalence, the bench on RTL and netlist, gate-level simulation,
-coverage and crossings. It failed `clocks` and `electrical` only because their pending
-rows were no longer needed (they are gone now), and `record` because the figures had
-moved. A second whole run on the same database with `--record` and the present
-pending list ended `SIGNOFF OPEN` with 26 checks passed, leaving open the mutants and
-the die-area goal, and renewed `runs/signoff.csv`. Of the project's checks on the
-final database six of eight pass; the clock tree (insertion delay and skew) and the
-spares fail, as does the final floorplan check on the same three spare squares.
+The base's whole `signoff run` on R46 passes every check but two: setup and hold in
+both modes at ss, tt and ff on sign-off's extraction, port-register skew, clock-pin
+slew, slew, capacitance and fanout, DRC, LVS, antennas, routing, the power grid, IR
+drop, equivalence, the bench on RTL and netlist, gate-level simulation, coverage and
+crossings. It ends `SIGNOFF OPEN` with 27 checks passed, and the two open ones are the
+mutants and the die-area goal. Of the project's checks on the final database seven of
+eight pass, and the final floorplan check and the base's hand-off check (21 of 21)
+pass too. The clock tree's insertion delay and skew fail.
 
-What this round of closure changed (runs/closure.rst, R45 and R45B):
+What this round of closure changed (runs/closure.rst, R45, R45B and R46):
 
 - The global router does not keep clock nets to the `-clock` layers, and in R44 it
   put a trunk on 2,760 um of met1. Clock trunks now carry a wide non-default rule on
   met1 and met2 during global routing only, which keeps them on met3 and met4; the
   port-register skew went from 2.48 to 0.27 ns.
 - The tree of probe CT9: the square clusters' spare flops on local leaves, and region
-  balance toward a fixed target (clk_core 4.70 ns, skew 0.84 ns routed, against 7.49
-  and 3.23 ns in R44).
-- Spare clusters in every square with free rows, and spares put over working cells in
-  a full square.
+  balance toward a fixed target (clk_core 4.62 ns, skew 0.74 ns routed in R46, against
+  7.49 and 3.23 ns in R44).
+- Spare clusters in every square with free rows, spares put over working cells in a
+  full square, and every spare held in place after that, so that later legalization
+  keeps it in its square (128 of 128 squares in R46).
 - Every li1-to-met1 via lands inside its pin's li1, in the base and in the respin, so
   that a metal-only change cannot change the li1 mask.
 - The ECO first sizes up the driver of each net that the extraction shows over the
   slew limit, since its `repair_design` reads placement estimates and missed one
-  detoured net (12 pins in R45, none in R45B).
+  detoured net (12 pins in R45, none in R45B and R46).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Insertion delay and skew: 4.70 ns and 0.84 ns at ss against 3.5 and 0.7 ns. The far
+- Insertion delay and skew: 4.62 ns and 0.74 ns at ss against 3.5 and 0.7 ns. The far
   regions need about two fewer buffer stages, which means root gates nearer the die's
   centre; this was not tried (runs/closure.rst, Insertion delay).
-- Spares: squares 6,10, 7,10 and 8,2 each lack one type. All three held every type
-  after placement; the tree stage's and global routing's legalization moved three
-  spares of clusters near a square's edge into the next square. The spares are now
-  held FIRM after the top-up; a probe through global routing on R45B's placement (SF)
-  kept all 128 squares complete, but no final database with it exists yet.
 - The mutant check: 25 of 30 against 26. No specified behaviour, test mode included,
   tells the five survivors from the design (tb/README.rst).
 - The die-area goal: 3,940,775 against 3,410,000 um2.
@@ -110,8 +100,8 @@ need a reason from a report, a review finding or a failing test.
 GDS of each revision's final database, the base's into `build/handoff/base` and the
 respin's into `build/handoff/respin`, and `make handoff-check` checks each folder's
 views against each other and the revision's RTL (doc/handoff.rst). Each corner's
-Liberty and SPEF are written in a session of their own. On the base views of R45B
-`make handoff-check` passes 21 of 21 checks. The views come from a database that is not signed off, and the SRAMs have a typical view
+Liberty and SPEF are written in a session of their own. On the base views of R46
+`make handoff-check-base` passes 21 of 21 checks. The views come from a database that is not signed off, and the SRAMs have a typical view
 only. The respin's views have not been written, since no respin database passes its
 ECO check, so `make handoff` and `make handoff-check` fail on the respin.
 
@@ -203,7 +193,7 @@ checks on the final database with sign-off's slow extraction (`make own-checks`:
 `x-reset`, `x-reset-netlist`, `gated-flops`, `density`, `scan-shift`, `idle-power`,
 `clock-tree`, `spares`), `check-floorplan-final` and `handoff-check` of both
 revisions, and then builds and signs off the respin's variants (`respin-signoff`),
-and prints each verdict. It runs outside CI. In runs R45 and R45B with 8 threads the
-flow took about 15 minutes to the tree, 16 in global routing, 78 in detailed routing
-with its antenna rounds and 17 in the ECO's two rounds; the sign-off run took about 23
+and prints each verdict. It runs outside CI. In run R46 with 8 threads the flow took
+about 15 minutes to the tree, 13 in global routing, 60 in detailed routing with its
+antenna rounds and 17 in the ECO's two rounds; the sign-off run took about 20
 minutes, the project's checks 7 and the base's hand-off views and their check 12.
