@@ -188,13 +188,14 @@ $(RESULTS)/6_final.gds.hash: $(RESULTS)/6_final.odb.hash $(call stale,$(RESULTS)
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 HANDOFF_MODES = func shift
-RESPIN_RESULTS = $(FLOW_WORK)/results/sky130hd/ouray_mer/respin
+# The respin that ships is variant both.
+RESPIN_RESULTS = $(FLOW_WORK)/results/sky130hd/ouray_mer/respin_both
 HANDOFF_BASE ?= $(RESULTS)
 HANDOFF_RESPIN ?= $(RESPIN_RESULTS)
 
-# $(1) results folder; the base's own final stage is named by its hash, any other
+# $(1) results folder; the flow's own final stages are named by their hashes, any other
 # database by its folder and the hash file beside it, if there is one
-handoff_source = $(if $(filter $(RESULTS),$(1)),$(RESULTS)/6_final.gds.hash,$(1)/6_final.odb $(1)/6_final.gds)
+handoff_source = $(if $(filter $(RESULTS) $(RESPIN_RESULTS),$(1)),$(1)/6_final.gds.hash,$(1)/6_final.odb $(1)/6_final.gds)
 handoff_hash = $(call content_hash,$(HANDOFF_SCRIPTS),,$(if $(filter $(RESULTS),$(1)),$(FINAL_HASH),\
 	$(abspath $(1)) $(shell cat $(1)/6_final.gds.hash 2>/dev/null)) $(HANDOFF_CORNERS) $(HANDOFF_MODES))
 HANDOFF_HASH_base := $(call handoff_hash,$(HANDOFF_BASE))
@@ -428,7 +429,7 @@ $$(RESPIN_RESULTS_$(1))/1_2_yosys.v.hash: $$(RESPIN_RTL_$(1))/ouray_mer.v.hash \
 
 # The change scripts rewire spare cells and route the changed nets; the result is then
 # held to the base's placement, fill and routing rules by the timing ECO's own check.
-$$(RESPIN_RESULTS_$(1))/6_final.odb.hash: $$(RESPIN_START_$(1)) $(if $(filter both,$(1)),$$(RESPIN_RESULTS_two)/6_final.odb.hash) \
+$$(RESPIN_RESULTS_$(1))/6_final.odb.hash: $$(RESPIN_START_$(1)).hash \
 		$$(call stale,$$(RESPIN_RESULTS_$(1))/6_final.odb,$$(RESPIN_HASH_$(1)))
 	mkdir -p $$(RESPIN_RESULTS_$(1)) $$(RESPIN_LOGS_$(1)) $$(RESPIN_REPORTS_$(1))
 	rm -f $$(RESPIN_RESULTS_$(1))/6_final.* $$(RESPIN_REPORTS_$(1))/7_*
