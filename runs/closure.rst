@@ -991,7 +991,9 @@ The whole sign-off run passed every check but the open mutants and the die-area 
     OPEN  goals        1 of 2 items passed
     SIGNOFF OPEN ouray_mer (not signed off): 27 passed; open: mutants, goals
 
-Setup is +0.355 ns and hold +0.048 ns (ff). The worst setup path is now the input
+A second whole run on the same database with ``--record`` (8 threads) renewed
+``runs/signoff.csv`` and ended the same way (``SIGNOFF OPEN``, 26 passed, with
+``record`` then not applicable). Setup is +0.355 ns and hold +0.048 ns (ff). The worst setup path is now the input
 budget of ``m_res_tready`` into the result register (``runs/worst_paths_r46.txt``),
 and the slicer's second stage is no longer the worst.
 
@@ -1003,6 +1005,7 @@ The project's checks on R46's final database, with sign-off's slow SPEF::
     gated_flops: 99.9% of 7261 flops; idle_power: idle 6.4% of full load
     scan_shift (nine chains), density, x_reset (RTL and netlist): PASS
     check_floorplan (final database): all passed
+    handoff-check-base: 21 passed, 0 failed
 
 Holding the spares closed the spare squares in a final database. The clock tree fails
 its own check, at 4.62 ns of insertion delay and 0.74 ns of skew against 3.5 ns and

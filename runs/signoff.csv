@@ -4,16 +4,16 @@ ouray_mer,bench_busy_start_ns,50463
 ouray_mer,bench_idle_end_ns,1.31043e+06
 ouray_mer,bench_idle_start_ns,1.21043e+06
 ouray_mer,bench_symbol_cycles,10673
-ouray_mer,cell_area_um2,603075
+ouray_mer,cell_area_um2,603658
 ouray_mer,core_area_um2,3.77384e+06
 ouray_mer,die_area_um2,3.94077e+06
 ouray_mer,excepted_endpoints,502
 ouray_mer,exceptions,12
-ouray_mer,hold_slack_ns,0.045835
+ouray_mer,hold_slack_ns,0.047871
 ouray_mer,max_delays_ns,23.333
 ouray_mer,period_ns,13.333
-ouray_mer,power_mw,69.5504
-ouray_mer,setup_slack_ns,0.18885
+ouray_mer,power_mw,69.5815
+ouray_mer,setup_slack_ns,0.355314
 ouray_mer,synth_cells,45805
 ouray_mer,timed_endpoints,33821
-ouray_mer,wire_length_um,3.2949e+06
+ouray_mer,wire_length_um,3.29557e+06

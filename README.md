@@ -59,7 +59,8 @@ both modes at ss, tt and ff on sign-off's extraction, port-register skew, clock-
 slew, slew, capacitance and fanout, DRC, LVS, antennas, routing, the power grid, IR
 drop, equivalence, the bench on RTL and netlist, gate-level simulation, coverage and
 crossings. It ends `SIGNOFF OPEN` with 27 checks passed, and the two open ones are the
-mutants and the die-area goal. Of the project's checks on the final database seven of
+mutants and the die-area goal. A second whole run on the same database with
+`--record` renewed `runs/signoff.csv`. Of the project's checks on the final database seven of
 eight pass, and the final floorplan check and the base's hand-off check (21 of 21)
 pass too. The clock tree's insertion delay and skew fail.
 
