@@ -117,9 +117,14 @@ $(RESULTS)/5_route.odb.hash: $(RESULTS)/5_3_fillcell.odb.hash $(call stale,$(RES
 # R42E), so a second round repairs on the first round's extraction.
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 flow_setting = $(shell awk '$$1 == "export" && $$2 == "$(1)" {print $$4}' flow/config.mk)
+# The respin routes its changed nets in a session of its own, read from DEF with the
+# same LEF files as the flow.
 ECO_ENV = SDC=constraints/flow.sdc FLOW_SCRIPTS=flow/scripts PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	VIA_IN_PIN_MIN_LAYER=$(call flow_setting,VIA_IN_PIN_MIN_LAYER) \
-	VIA_IN_PIN_MAX_LAYER=$(call flow_setting,VIA_IN_PIN_MAX_LAYER)
+	VIA_IN_PIN_MAX_LAYER=$(call flow_setting,VIA_IN_PIN_MAX_LAYER) \
+	TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	SC_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	ADDITIONAL_LEFS="$(foreach macro,$(SRAM_MACROS),$(FLOW_WORK)/views/$(macro).lef)"
 
 # Extraction and timing run for both corners at once, four threads each.
 ECO_SIDE = openroad -no_init -no_splash -threads 4 -exit
@@ -395,7 +400,7 @@ RESPIN_START_both = $(FLOW_WORK)/results/sky130hd/ouray_mer/respin_two/6_final.o
 RESPIN_RTL_one = $(BUILD)/eco/one/rtl
 RESPIN_RTL_two = $(BUILD)/eco/two/rtl
 RESPIN_RTL_both = $(ECO_RTL)
-RESPIN_SCRIPTS = eco/respin.tcl flow/scripts/spare_cells.tcl flow/scripts/clock_tree.tcl \
+RESPIN_SCRIPTS = eco/respin.tcl eco/route_changed.tcl flow/scripts/spare_cells.tcl flow/scripts/clock_tree.tcl \
 	flow/scripts/global_route_prepare.tcl flow/scripts/routed_settings.tcl flow/scripts/eco_check.tcl
 BASE_FINAL_HASH := $(shell cat $(RESULTS)/6_final.odb.hash 2>/dev/null)
 

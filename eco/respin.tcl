@@ -4,6 +4,14 @@ source [file join $::env(FLOW_SCRIPTS) spare_cells.tcl]
 
 set ::eco_nets [dict create]
 set ::eco_used {}
+# Nets of the base and the pins that the change takes off them, and the nets that the
+# change makes
+set ::cuts [dict create]
+set ::new_nets [dict create]
+# Pins that the change joins to a net
+set ::joined {}
+# Held shapes left out, by net: the taps of branches (eco/route_changed.tcl)
+set ::hold_skip [dict create]
 
 proc ::location {inst} {
     lassign [centre $inst] x y
@@ -126,8 +134,11 @@ proc ::touch {net} {
 proc ::rewire {iterm net} {
     set inst [$iterm getInst]
     set old [$iterm getNet]
-    touch $old
+    if {$old ne "NULL"} {
+        dict lappend ::cuts [$old getName] $iterm
+    }
     touch $net
+    lappend ::joined $iterm
     set held_inst [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     set held_old 0
@@ -160,6 +171,7 @@ proc ::new_net {name} {
         utl::error FLW 963 "net $name exists already"
     }
     set net [odb::dbNet_create $block $name]
+    dict set ::new_nets $name 1
     touch $net
     return $net
 }
@@ -217,41 +229,548 @@ proc ::port_register {port} {
     }
 }
 
-# Wires of the changed nets, incremental global route, detailed route and antennas
+# Nets outside the change held as fixed shapes
+# The detailed router repairs every violation that it finds near its work and takes up
+# untouched neighbours to do it (two base nets on R45B's variant one, one of them then
+# 974.6 over the antenna ratio, and thousands of violations on variant two). A special
+# net is fixed for the router. So, for the detailed route only, every routed signal net
+# that the change does not touch becomes special, with a copy of its wire's shapes as
+# special wires; afterwards the copies go and the net is a signal net again, its own
+# wire untouched.
+proc ::hold_nets {} {
+    set ::held_nets {}
+    set ::held_guides [dict create]
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set shapes 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [dict exists $::eco_nets [$net getName]] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbWirePathItr_begin $itr [$net getWire]
+        while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+            while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set point [odb::dbWirePathShape_point_get $path_shape]
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    odb::dbSBox_create $swire $via [$point x] [$point y] NONE
+                } else {
+                    set box [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
+                        [$shape xMax] [$shape yMax]]
+                    if {[dict exists $::hold_skip [$net getName]] && $box in [dict get $::hold_skip [$net getName]]} {
+                        continue
+                    }
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                        [$shape xMax] [$shape yMax] NONE
+                }
+                incr shapes
+            }
+        }
+        # The router reads every net's global route and stops (DRT-0218) on a special
+        # net that has one, so the guides are kept aside until the net is released.
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+            odb::dbGuide_destroy $guide
+        }
+        dict set ::held_guides [$net getName] $guides
+        $net setSpecial
+        lappend ::held_nets $net
+    }
+    utl::report "Nets held [llength $::held_nets], shapes $shapes"
+}
+
+proc ::release_nets {} {
+    foreach net $::held_nets {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        foreach guide [dict get $::held_guides [$net getName]] {
+            lassign $guide layer via_layer box congested jumper term
+            set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $restored setIsJumper $jumper
+            $restored setIsConnectedToTerm $term
+        }
+    }
+    set ::held_nets {}
+    set ::held_guides [dict create]
+}
+
+# Nets of the base keep their wires, less the stubs to the pins taken off them
+# A net routed again from nothing needs an access point on every pin that it joins. In
+# the ECO session the router found none on the S pins of two spare MUX2s on a tie net
+# (DRT-1231), and none that it could reach on the driver of the reset net that the
+# overload flag joins (DRT-0206), both on variant two of R45B. Letting the router take
+# up only a stub failed the same way, since it takes up the net's whole piece of its
+# routing window. So the script cuts the stubs itself: the li1-to-met1 via on each pin
+# taken off the net goes, and then each wire shape or via that is left joined to at most
+# one other, none of them on a pin of the net, until none is. The net's wire is then
+# written again from the shapes that are left, each as a path of its own. A net that
+# only loses pins is then held like every untouched net; one that also gains pins keeps
+# the rest of its wire, and the router only joins the new pins to it.
+
+# Boxes of a via placed at x y, as {layer x1 y1 x2 y2}
+proc ::via_boxes {via x y} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+    }
+    return $boxes
+}
+
+# Shapes of a net's wire: {rect LAYER x1 y1 x2 y2} or {via VIA x y BOXES}
+proc ::wire_items {net} {
+    set items {}
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $itr [$net getWire]
+    while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+        while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    utl::error FLW 978 "[$net getName] has a block via, which the stub cut does not handle"
+                }
+                set point [odb::dbWirePathShape_point_get $path_shape]
+                lappend items [list via $via [$point x] [$point y] [via_boxes $via [$point x] [$point y]]]
+            } else {
+                lappend items [list rect [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $items
+}
+
+proc ::item_boxes {item} {
+    if {[lindex $item 0] eq "via"} {
+        return [lindex $item 4]
+    }
+    return [list [lrange $item 1 5]]
+}
+
+proc ::boxes_touch {a b} {
+    foreach p $a {
+        lassign $p layer ax1 ay1 ax2 ay2
+        foreach q $b {
+            lassign $q other bx1 by1 bx2 by2
+            if {$layer eq $other && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Pin's shapes as {layer x1 y1 x2 y2}
+proc ::pin_boxes {iterm} {
+    set boxes {}
+    foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    return $boxes
+}
+
+# Net's wire written from shapes as wire_items gives them, each as a path of its own:
+# a rectangle one layer width across as a segment, any other as a patch on a point.
+proc ::write_wire {net items} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::new_dbWireEncoder]
+    odb::dbWireEncoder_begin $encoder $wire
+    set tech [ord::get_db_tech]
+    foreach item $items {
+        if {[lindex $item 0] eq "via"} {
+            lassign $item kind via x y
+            if {[string match _*_p_odb__dbTechVia $via]} {
+                set via_object $via
+            } else {
+                set via_object [$tech findVia $via]
+                if {$via_object eq "NULL"} {
+                    utl::error FLW 972 "no via $via in the technology"
+                }
+            }
+            odb::dbWireEncoder_newPath $encoder [$via_object getBottomLayer] ROUTED
+            odb::dbWireEncoder_addPoint $encoder $x $y
+            odb::dbWireEncoder_addTechVia $encoder $via_object
+            continue
+        }
+        lassign $item kind layer_name x1 y1 x2 y2
+        set layer [$tech findLayer $layer_name]
+        set width [$layer getWidth]
+        set half [expr {$width / 2}]
+        odb::dbWireEncoder_newPath $encoder $layer ROUTED
+        if {$y2 - $y1 == $width && $x2 - $x1 > $width} {
+            set y [expr {($y1 + $y2) / 2}]
+            odb::dbWireEncoder_addPoint $encoder [expr {$x1 + $half}] $y
+            odb::dbWireEncoder_addPoint $encoder [expr {$x2 - $half}] $y
+        } elseif {$x2 - $x1 == $width && $y2 - $y1 > $width} {
+            set x [expr {($x1 + $x2) / 2}]
+            odb::dbWireEncoder_addPoint $encoder $x [expr {$y1 + $half}]
+            odb::dbWireEncoder_addPoint $encoder $x [expr {$y2 - $half}]
+        } else {
+            odb::dbWireEncoder_addPoint $encoder $x1 $y1
+            odb::dbWireEncoder_addRect $encoder 0 0 [expr {$x2 - $x1}] [expr {$y2 - $y1}]
+        }
+    }
+    odb::dbWireEncoder_end $encoder
+}
+
+# Shapes of a wire with via names in place of objects, to pass between sessions
+proc ::named_items {items} {
+    set named {}
+    foreach item $items {
+        if {[lindex $item 0] eq "via"} {
+            lassign $item kind via x y
+            lappend named [list via [$via getName] $x $y]
+        } else {
+            lappend named $item
+        }
+    }
+    return $named
+}
+
+proc ::cut_stubs {net lost} {
+    set items [wire_items $net]
+    set count [llength $items]
+    set boxes {}
+    foreach item $items {
+        lappend boxes [item_boxes $item]
+    }
+    # Shapes on a pin that the net keeps, and those on a pin taken off it
+    # Pins that the change joins to the net have no wire yet.
+    set kept_pins {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ni $::joined} {
+            lappend kept_pins [pin_boxes $iterm]
+        }
+    }
+    set anchored {}
+    set removed {}
+    foreach iterm $lost {
+        set on_pin 0
+        set lost_boxes [pin_boxes $iterm]
+        for {set i 0} {$i < $count} {incr i} {
+            if {[boxes_touch [lindex $boxes $i] $lost_boxes]} {
+                lappend removed $i
+                set on_pin 1
+            }
+        }
+        if {!$on_pin} {
+            utl::error FLW 970 "[$net getName]: no wire on [$iterm getName], which the change takes off it"
+        }
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        foreach pin $kept_pins {
+            if {[boxes_touch [lindex $boxes $i] $pin]} {
+                if {$i in $removed} {
+                    utl::error FLW 976 "[$net getName]: one wire shape on a pin taken off and on one kept"
+                }
+                lappend anchored $i
+            }
+        }
+    }
+    set neighbours [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+        dict set neighbours $i {}
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            if {[boxes_touch [lindex $boxes $i] [lindex $boxes $j]]} {
+                dict lappend neighbours $i $j
+                dict lappend neighbours $j $i
+            }
+        }
+    }
+    # Stubs, from the vias taken out
+    set gone [dict create]
+    set queue {}
+    foreach i $removed {
+        dict set gone $i 1
+        lappend queue {*}[dict get $neighbours $i]
+    }
+    while {[llength $queue]} {
+        set i [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $gone $i] || $i in $anchored} {
+            continue
+        }
+        # A patch hangs on this shape alone and goes with it
+        set others {}
+        set hanging {}
+        foreach j [dict get $neighbours $i] {
+            if {[dict exists $gone $j]} {
+                continue
+            }
+            set alive 0
+            foreach k [dict get $neighbours $j] {
+                if {$k != $i && ![dict exists $gone $k]} {
+                    set alive 1
+                }
+            }
+            if {$alive || $j in $anchored} {
+                lappend others $j
+            } else {
+                lappend hanging $j
+            }
+        }
+        if {[llength $others] <= 1} {
+            dict set gone $i 1
+            foreach j $hanging {
+                dict set gone $j 1
+            }
+            lappend queue {*}$others
+        }
+    }
+
+    # The shapes left must still join every pin that the net keeps, or the net is
+    # routed again whole. A net that keeps one pin alone, its driver, keeps no wire;
+    # any pins that it gains are routed as for a new net.
+    set left {}
+    for {set i 0} {$i < $count} {incr i} {
+        if {![dict exists $gone $i] && [llength $kept_pins] > 1} {
+            lappend left $i
+        }
+    }
+    # The router may join two pieces of a wire through a pin's own li1, so a pin that
+    # the net keeps joins every shape on it.
+    if {[llength $kept_pins] > 1} {
+        set on_pin [dict create]
+        foreach i $left {
+            dict set on_pin $i {}
+        }
+        foreach pin $kept_pins {
+            set shapes {}
+            foreach i $left {
+                if {[boxes_touch [lindex $boxes $i] $pin]} {
+                    lappend shapes $i
+                }
+            }
+            foreach i $shapes {
+                dict lappend on_pin $i {*}$shapes
+            }
+        }
+        set reached [dict create]
+        set queue [lrange $left 0 0]
+        while {[llength $queue]} {
+            set i [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {[dict exists $reached $i]} {
+                continue
+            }
+            dict set reached $i 1
+            foreach j [concat [dict get $neighbours $i] [dict get $on_pin $i]] {
+                if {![dict exists $gone $j]} {
+                    lappend queue $j
+                }
+            }
+        }
+        foreach pin $kept_pins {
+            set joined 0
+            foreach i [dict keys $reached] {
+                if {[boxes_touch [lindex $boxes $i] $pin]} {
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                utl::warn FLW 977 "[$net getName]: its wire less the stubs no longer joins its pins; routed again whole"
+                return 0
+            }
+        }
+    }
+
+    # The wire written again from the shapes that are left
+    set kept {}
+    foreach i $left {
+        lappend kept [lindex $items $i]
+    }
+    if {[llength $kept]} {
+        write_wire $net $kept
+    } else {
+        odb::dbWire_destroy [$net getWire]
+    }
+
+    # The written wire must hold exactly the shapes that were kept
+    set written {}
+    if {[$net getWire] ne "NULL"} {
+        set written [lsort [wire_items $net]]
+    }
+    if {$written ne [lsort $kept]} {
+        utl::error FLW 971 "[$net getName]: the wire written again differs from the shapes kept"
+    }
+    utl::report "Net [$net getName]: [llength $lost] pins taken off, [expr {$count - [llength $kept]}] of $count shapes cut"
+    return 1
+}
+
+# Net by the name that the router prints, with or without its escapes
+proc ::report_net {name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {\\ ""} $name]] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    utl::error FLW 980 "no net $name, which the router names"
+}
+
+# Nets of the base whose met1 lies within a spacing of a pin
+proc ::nets_over_pins {iterms} {
+    set block [ord::get_db_block]
+    set margin [[[ord::get_db_tech] findLayer met1] getSpacing]
+    set pins {}
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        lappend pins [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set found {}
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set over 0
+        odb::dbWirePathItr_begin $itr $wire
+        while {!$over && [odb::dbWirePathItr_getNextPath $itr $path]} {
+            while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    continue
+                }
+                set x1 [$shape xMin]
+                set y1 [$shape yMin]
+                set x2 [$shape xMax]
+                set y2 [$shape yMax]
+                foreach pin $pins {
+                    lassign $pin px1 py1 px2 py2
+                    if {$x1 <= $px2 && $px1 <= $x2 && $y1 <= $py2 && $py1 <= $y2 \
+                            && [[$shape getTechLayer] getName] eq "met1"} {
+                        set over 1
+                        break
+                    }
+                }
+                if {$over} {
+                    break
+                }
+            }
+        }
+        if {$over} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+
+# Net's global route made again, for a net whose wire was taken up
+# A pin taken off and put back marks the net for the incremental global route.
+proc ::route_again {net} {
+    global_route -start_incremental
+    touch $net
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    set held [$net isDoNotTouch]
+    set held_inst [$inst isDoNotTouch]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $held_inst
+    $net setDoNotTouch $held
+    global_route -end_incremental
+}
+
+# Detailed route of the changed nets, with every other net held
 # The router can stop with DRT-1231 on a pin without an access point, on a net that the
-# change did not touch. The wire of that pin's net is destroyed and the route run again.
-# Every li1-to-met1 via lands inside its pin's li1, as in the base, so that the li1 mask
-# stays as it is wherever a wire is taken up, moved or added.
-proc ::route_details {drc_report} {
+# change did not touch. That net's wire is then taken up, it joins the changed nets and
+# the route runs again. Every li1-to-met1 via lands inside its pin's li1, as in the
+# base, so that the li1 mask stays as it is wherever a wire is taken up, moved or added.
+# Access points a pin, more than the router's default
+# A tie net keeps its met1 over the spare pins that it ties, with the via on a pin that
+# the change takes cut away, and a held net of the base may cross a pin that the change
+# joins. With the default the router often had no access point on such a pin that it
+# could reach (DRT-0206, R45B); with more it finds one beside the held metal.
+set ::min_access_points 8
+
+proc ::route_held {drc_report} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1 \
-            -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)]} message]} {
+        hold_nets
+        set failed [catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1 \
+            -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) \
+            -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) -min_access_points $::min_access_points]} message]
+        release_nets
+        if {!$failed} {
             return
         }
         if {$attempt > 10 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
             error $message
         }
         set iterm [$block findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error $message
         }
         utl::warn FLW 967 "no access point on $pin_name, net [[$iterm getNet] getName] routed again"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
+        route_again [$iterm getNet]
     }
 }
 
 proc ::finish_eco {} {
-    set destroyed 0
-    foreach net [dict values $::eco_nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
+    set block [ord::get_db_block]
+    dict for {name lost} $::cuts {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL" && ![cut_stubs $net $lost]} {
+            odb::dbWire_destroy [$net getWire]
+            touch $net
         }
     }
-    utl::report "Nets changed [dict size $::eco_nets], wires destroyed $destroyed"
+    set kept 0
+    foreach net [dict values $::eco_nets] {
+        if {[$net getWire] ne "NULL"} {
+            incr kept
+        }
+    }
+    utl::report "Nets changed [dict size $::eco_nets]: [dict size $::new_nets] new, $kept with a wire kept"
+    # The incremental global route takes up the wire of every net whose pins changed,
+    # so the wires that the nets of the base keep are put back after it.
+    set saved [dict create]
+    foreach name [lsort -unique [concat [dict keys $::cuts] [dict keys $::eco_nets]]] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            dict set saved $name [wire_items $net]
+        }
+    }
     global_route -end_incremental
+    set restored 0
+    dict for {name items} $saved {
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL"} {
+            write_wire $net $items
+            incr restored
+        }
+    }
+    utl::report "Wires put back after the incremental global route: $restored"
 
     set unguided 0
     foreach net [dict values $::eco_nets] {
@@ -264,49 +783,122 @@ proc ::finish_eco {} {
         utl::error FLW 968 "$unguided changed nets have no global route"
     }
 
-    # Antennas by metal alone
-    # No diode may be added, so jumpers to a higher layer go into the global routes of the
-    # changed nets before detailed routing. A jumper put in after detailed routing changes
-    # nothing, since the router keeps the wires it has (4 nets in the first run of
-    # change two), so a net that still breaks the rule loses its wires and is routed
-    # again the same way.
-    repair_antennas -jumper_only
-    route_details $::env(DRC_REPORT)
-    # The router also moves untouched neighbours (two nets in the second build of change
-    # one), so every net in the report is taken, not only the changed ones.
-    set report [file rootname $::env(DRC_REPORT)]_antennas.txt
-    for {set round 1} {[check_antennas -report_file $report] && $round <= 3} {incr round} {
-        set violating {}
-        set channel [open $report r]
-        foreach name [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
-            if {![string match "Net: *" $name]} {
-                lappend violating [[ord::get_db_block] findNet $name]
+    # Routing in a session of its own
+    # With the other nets held in this session's database, the detailed router crashed
+    # while it wrote the access points back (dbITerm::setAccessPoint, variant one on
+    # R45B). So the changed design goes out as DEF, eco/route_changed.tcl routes the
+    # changed nets there with every other net held, and their wires come back here.
+    # A held net can stand where the router must go: over the only place for a pin's
+    # via (five shorts on met1 at two pins of new nets, variant one on R45B), or near a
+    # driver that the router cannot reach again (DRT-0206 on the reset net that change
+    # two joins). Such nets, those that the router's report names beside a changed net
+    # and those with met1 over the pin that it could not reach, join the routed nets,
+    # and the routing session runs again, at most four times.
+    set scratch [file rootname $::env(OUT)]_scratch
+    # A net of the base that gains pins keeps its wire and stays held. Each pin that it
+    # gains is routed as a branch to that wire (eco/route_changed.tcl), and the
+    # branch's wire joins the net's. So no wire of the base is routed again.
+    set routed {}
+    set branches {}
+    foreach net [dict values $::eco_nets] {
+        if {[dict exists $::new_nets [$net getName]] || [$net getWire] eq "NULL"} {
+            lappend routed [$net getName]
+            continue
+        }
+        set pins {}
+        foreach iterm $::joined {
+            if {[$iterm getNet] eq $net} {
+                lappend pins [$iterm getName]
             }
         }
+        lappend branches [list [$net getName] $pins]
+    }
+    set channel [open $scratch.branches w]
+    puts $channel $branches
+    close $channel
+    write_def $scratch.def
+    for {set attempt 1} {1} {incr attempt} {
+        set channel [open $scratch.nets w]
+        puts $channel [join $routed "\n"]
         close $channel
-        utl::report "Antenna round $round: [llength $violating] nets over the ratio"
-        if {![llength $violating]} {
+        set log ${scratch}_$attempt.log
+        file delete -force $scratch.wires
+        set failed [catch {exec env SCRATCH=$scratch openroad -no_init -no_splash -threads [thread_count] -exit \
+            [file join [file dirname [info script]] route_changed.tcl] > $log 2>@1} message]
+        set channel [open $log r]
+        set output [read $channel]
+        close $channel
+        set more {}
+        if {$failed} {
+            set unreached {}
+            foreach net_name [regexp -all -inline {Error: \S+ \d+ pin not visited} $output] {
+                regexp {Error: (\S+) } $net_name -> net_name
+                foreach line [split $output "\n"] {
+                    if {[regexp {^INSTTERM: \(INST/CELL/TERM/NET\) (\S+) \S+ (\S+) (\S+)$} $line -> inst_name pin_name name]
+                            && $name eq $net_name} {
+                        set inst [$block findInst $inst_name]
+                        if {$inst eq "NULL"} {
+                            set inst [$block findInst [string map {\\ ""} $inst_name]]
+                        }
+                        lappend unreached [$inst findITerm $pin_name]
+                    }
+                }
+            }
+            if {![llength $unreached]} {
+                utl::error FLW 973 "routing of the changed nets failed ($log): $message"
+            }
+            set more [nets_over_pins $unreached]
+            utl::report "Attempt $attempt: [llength $unreached] pins not reached"
+        } else {
+            set channel [open $::env(DRC_REPORT) r]
+            foreach {all names} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $channel]] {
+                foreach source [regexp -all -inline {net:\S+} $names] {
+                    if {![string match respin_branch_* [string range $source 4 end]]} {
+                        lappend more [[report_net [string range $source 4 end]] getName]
+                    }
+                }
+            }
+            close $channel
+            utl::report "Attempt $attempt: [llength [lsort -unique $more]] nets in the router's violations"
+        }
+        set new_names {}
+        set gaining {}
+        foreach branch $branches {
+            lappend gaining [lindex $branch 0]
+        }
+        foreach name [lsort -unique $more] {
+            if {$name ni $routed && $name ni $gaining} {
+                lappend new_names $name
+            }
+        }
+        set more $new_names
+        if {!$failed && ![llength $more]} {
             break
         }
-        global_route -start_incremental
-        foreach net $violating {
-            touch $net
-            odb::dbWire_destroy [$net getWire]
-            set iterm [lindex [$net getITerms] 0]
-            set inst [$iterm getInst]
-            set held [$net isDoNotTouch]
-            set held_inst [$inst isDoNotTouch]
-            $net setDoNotTouch 0
-            $inst setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $net
-            $inst setDoNotTouch $held_inst
-            $net setDoNotTouch $held
+        if {$attempt == 4 || ![llength $more]} {
+            if {$failed} {
+                utl::error FLW 973 "routing of the changed nets failed ($log): $message"
+            }
+            utl::warn FLW 979 "violations left after $attempt routing sessions"
+            break
         }
-        global_route -end_incremental
-        repair_antennas -jumper_only
-        route_details $::env(DRC_REPORT)
+        utl::report "Routed with the changed nets from now on: [join $more {, }]"
+        lappend routed {*}$more
     }
+    set channel [open $scratch.wires r]
+    lassign [read $channel] wires branch_wires
+    close $channel
+    dict for {name items} $branch_wires {
+        dict lappend wires $name {*}$items
+    }
+    dict for {name items} $wires {
+        set net [$block findNet $name]
+        if {[dict exists $branch_wires $name]} {
+            set items [concat [named_items [wire_items $net]] $items]
+        }
+        write_wire $net $items
+    }
+    utl::report "Wires of [dict size $wires] nets taken from the routing session"
 
     write_db $::env(OUT)
     if {[info exists ::env(DEF)]} {
