@@ -10,8 +10,6 @@ set ::cuts [dict create]
 set ::new_nets [dict create]
 # Pins that the change joins to a net
 set ::joined {}
-# Held shapes left out, by net: the taps of branches (eco/route_changed.tcl)
-set ::hold_skip [dict create]
 
 proc ::location {inst} {
     lassign [centre $inst] x y
@@ -261,11 +259,6 @@ proc ::hold_nets {} {
                     }
                     odb::dbSBox_create $swire $via [$point x] [$point y] NONE
                 } else {
-                    set box [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
-                        [$shape xMax] [$shape yMax]]
-                    if {[dict exists $::hold_skip [$net getName]] && $box in [dict get $::hold_skip [$net getName]]} {
-                        continue
-                    }
                     odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
                         [$shape xMax] [$shape yMax] NONE
                 }
@@ -304,18 +297,12 @@ proc ::release_nets {} {
     set ::held_guides [dict create]
 }
 
-# Nets of the base keep their wires, less the stubs to the pins taken off them
-# A net routed again from nothing needs an access point on every pin that it joins. In
-# the ECO session the router found none on the S pins of two spare MUX2s on a tie net
-# (DRT-1231), and none that it could reach on the driver of the reset net that the
-# overload flag joins (DRT-0206), both on variant two of R45B. Letting the router take
-# up only a stub failed the same way, since it takes up the net's whole piece of its
-# routing window. So the script cuts the stubs itself: the li1-to-met1 via on each pin
-# taken off the net goes, and then each wire shape or via that is left joined to at most
-# one other, none of them on a pin of the net, until none is. The net's wire is then
-# written again from the shapes that are left, each as a path of its own. A net that
-# only loses pins is then held like every untouched net; one that also gains pins keeps
-# the rest of its wire, and the router only joins the new pins to it.
+# Nets of the base that only lose pins keep their wires, less the stubs to those pins
+# Such a net is held in the routing session like every untouched net. The li1-to-met1
+# via on each pin taken off the net goes, and then each wire shape or via that is left
+# joined to at most one other, none of them on a pin of the net, until none is. The
+# net's wire is then written again from the shapes that are left, each as a path of its
+# own.
 
 # Boxes of a via placed at x y, as {layer x1 y1 x2 y2}
 proc ::via_boxes {via x y} {
@@ -546,6 +533,27 @@ proc ::cut_stubs {net lost} {
             lappend left $i
         }
     }
+    # No met1 may stay over a pin taken off the net
+    # A tie net's met1 often runs on over a spare's input, or turns on it, to reach the
+    # next spare, so that more than the via lies on the pin (spare_9_8_low over
+    # spare_9_8_20_buf_1/A, variant one on R46). Held, that metal covers the only place
+    # for the via of the pin's new net, which must land inside the pin's li1, and the
+    # router shorts to it or does not reach the pin (DRT-0206). Such a net is routed
+    # again whole.
+    set margin [[[ord::get_db_tech] findLayer met1] getSpacing]
+    foreach iterm $lost {
+        foreach pin [pin_boxes $iterm] {
+            lassign $pin layer x1 y1 x2 y2
+            set area [list met1 [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+                [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+            foreach i $left {
+                if {[boxes_touch [lindex $boxes $i] [list $area]]} {
+                    utl::warn FLW 982 "[$net getName]: its met1 stays over [$iterm getName], which it loses; routed again whole"
+                    return 0
+                }
+            }
+        }
+    }
     # The router may join two pieces of a wire through a pin's own li1, so a pin that
     # the net keeps joins every shape on it.
     if {[llength $kept_pins] > 1} {
@@ -706,11 +714,8 @@ proc ::route_again {net} {
 # change did not touch. That net's wire is then taken up, it joins the changed nets and
 # the route runs again. Every li1-to-met1 via lands inside its pin's li1, as in the
 # base, so that the li1 mask stays as it is wherever a wire is taken up, moved or added.
-# Access points a pin, more than the router's default
-# A tie net keeps its met1 over the spare pins that it ties, with the via on a pin that
-# the change takes cut away, and a held net of the base may cross a pin that the change
-# joins. With the default the router often had no access point on such a pin that it
-# could reach (DRT-0206, R45B); with more it finds one beside the held metal.
+# Eight access points a pin, more than the router's default, give a pin among held
+# wires more places for its via.
 set ::min_access_points 8
 
 proc ::route_held {drc_report} {
@@ -738,24 +743,28 @@ proc ::route_held {drc_report} {
 
 proc ::finish_eco {} {
     set block [ord::get_db_block]
+    # Nets of the base that gain pins are routed again whole
+    # A gained pin was first routed as a branch to the net's kept wire, through a port
+    # drawn over the wire in the routing session. The router did not reach the ports, or
+    # the spare pins behind them (DRT-0206, both variants on R45B and on R46), whereas
+    # the same pins routed clean with the whole net (variant one on R46).
     dict for {name lost} $::cuts {
         set net [$block findNet $name]
-        if {[$net getWire] ne "NULL" && ![cut_stubs $net $lost]} {
+        if {[$net getWire] ne "NULL" && ![dict exists $::eco_nets $name] && ![cut_stubs $net $lost]} {
             odb::dbWire_destroy [$net getWire]
             touch $net
         }
     }
-    set kept 0
     foreach net [dict values $::eco_nets] {
         if {[$net getWire] ne "NULL"} {
-            incr kept
+            odb::dbWire_destroy [$net getWire]
         }
     }
-    utl::report "Nets changed [dict size $::eco_nets]: [dict size $::new_nets] new, $kept with a wire kept"
+    utl::report "Nets changed [dict size $::eco_nets]: [dict size $::new_nets] new"
     # The incremental global route takes up the wire of every net whose pins changed,
     # so the wires that the nets of the base keep are put back after it.
     set saved [dict create]
-    foreach name [lsort -unique [concat [dict keys $::cuts] [dict keys $::eco_nets]]] {
+    foreach name [dict keys $::cuts] {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
             dict set saved $name [wire_items $net]
@@ -795,27 +804,10 @@ proc ::finish_eco {} {
     # and those with met1 over the pin that it could not reach, join the routed nets,
     # and the routing session runs again, at most four times.
     set scratch [file rootname $::env(OUT)]_scratch
-    # A net of the base that gains pins keeps its wire and stays held. Each pin that it
-    # gains is routed as a branch to that wire (eco/route_changed.tcl), and the
-    # branch's wire joins the net's. So no wire of the base is routed again.
     set routed {}
-    set branches {}
     foreach net [dict values $::eco_nets] {
-        if {[dict exists $::new_nets [$net getName]] || [$net getWire] eq "NULL"} {
-            lappend routed [$net getName]
-            continue
-        }
-        set pins {}
-        foreach iterm $::joined {
-            if {[$iterm getNet] eq $net} {
-                lappend pins [$iterm getName]
-            }
-        }
-        lappend branches [list [$net getName] $pins]
+        lappend routed [$net getName]
     }
-    set channel [open $scratch.branches w]
-    puts $channel $branches
-    close $channel
     write_def $scratch.def
     for {set attempt 1} {1} {incr attempt} {
         set channel [open $scratch.nets w]
@@ -853,21 +845,15 @@ proc ::finish_eco {} {
             set channel [open $::env(DRC_REPORT) r]
             foreach {all names} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $channel]] {
                 foreach source [regexp -all -inline {net:\S+} $names] {
-                    if {![string match respin_branch_* [string range $source 4 end]]} {
-                        lappend more [[report_net [string range $source 4 end]] getName]
-                    }
+                    lappend more [[report_net [string range $source 4 end]] getName]
                 }
             }
             close $channel
             utl::report "Attempt $attempt: [llength [lsort -unique $more]] nets in the router's violations"
         }
         set new_names {}
-        set gaining {}
-        foreach branch $branches {
-            lappend gaining [lindex $branch 0]
-        }
         foreach name [lsort -unique $more] {
-            if {$name ni $routed && $name ni $gaining} {
+            if {$name ni $routed} {
                 lappend new_names $name
             }
         }
@@ -886,17 +872,10 @@ proc ::finish_eco {} {
         lappend routed {*}$more
     }
     set channel [open $scratch.wires r]
-    lassign [read $channel] wires branch_wires
+    set wires [read $channel]
     close $channel
-    dict for {name items} $branch_wires {
-        dict lappend wires $name {*}$items
-    }
     dict for {name items} $wires {
-        set net [$block findNet $name]
-        if {[dict exists $branch_wires $name]} {
-            set items [concat [named_items [wire_items $net]] $items]
-        }
-        write_wire $net $items
+        write_wire [$block findNet $name] $items
     }
     utl::report "Wires of [dict size $wires] nets taken from the routing session"
 

@@ -40,68 +40,6 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
-# Branches
-# A net of the base that gains a pin stays held, and the pin is routed to its wire as a
-# branch: the pin goes onto a net of its own, whose other pin is a port drawn over the
-# wire's segment nearest to the pin, on the segment's layer. The segment is left out of
-# the held shapes, so that the branch may land on it. Back in the change session the
-# pin is on the net again and the branch's wire joins the net's.
-set channel [open $::env(SCRATCH).branches r]
-set branches [read $channel]
-close $channel
-set ::branch_of [dict create]
-set count 0
-set tech [ord::get_db_tech]
-foreach branch $branches {
-    lassign $branch name pins
-    set net [$block findNet $name]
-    set segments {}
-    foreach item [wire_items $net] {
-        if {[lindex $item 0] eq "rect" && [lindex $item 1] in {met1 met2 met3 met4}} {
-            lappend segments [lrange $item 1 5]
-        }
-    }
-    if {![llength $segments]} {
-        utl::error FLW 981 "$name has no wire segment for a branch"
-    }
-    # The segment nearest to the pins, by the sum of distances
-    set best ""
-    foreach segment $segments {
-        lassign $segment layer x1 y1 x2 y2
-        set d 0
-        foreach pin_name $pins {
-            set box [[$block findITerm $pin_name] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            set d [expr {$d + max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2)}]
-        }
-        if {$best eq "" || $d < $best_distance} {
-            set best $segment
-            set best_distance $d
-        }
-    }
-    lassign $best layer x1 y1 x2 y2
-    incr count
-    set branch [odb::dbNet_create $block respin_branch_$count]
-    $branch setSigType SIGNAL
-    foreach pin_name $pins {
-        set iterm [$block findITerm $pin_name]
-        $iterm disconnect
-        $iterm connect $branch
-    }
-    set port [odb::dbBTerm_create $branch respin_branch_${count}_tap]
-    $port setIoType INPUT
-    $port setSigType SIGNAL
-    set port_pin [odb::dbBPin_create $port]
-    odb::dbBox_create $port_pin [$tech findLayer $layer] $x1 $y1 $x2 $y2
-    $port_pin setPlacementStatus FIRM
-    dict lappend ::hold_skip $name $best
-    dict set ::branch_of [$branch getName] $name
-    touch $branch
-    utl::report [format "Branch %s: %s to %s on %s, %.1f um away in all" [$branch getName] [join $pins {, }] \
-        $name $layer [expr {$best_distance / double([$tech getDbUnitsPerMicron])}]]
-}
-
 # Global routes of the changed nets
 # Held nets are special for the global router too, which routes the changed nets alone
 # and counts the held wires as obstacles.
@@ -138,22 +76,14 @@ for {set round 1} {[check_antennas -report_file $report] && $round <= 3} {incr r
     route_held $::env(DRC_REPORT)
 }
 
-# Wires of the changed nets and of the branches, by the net that each branch joins,
-# for the change session
+# Wires of the changed nets for the change session
 set wires [dict create]
-set branch_wires [dict create]
 foreach net [dict values $::eco_nets] {
-    if {[$net getWire] eq "NULL"} {
-        continue
-    }
-    set items [named_items [wire_items $net]]
-    if {[dict exists $::branch_of [$net getName]]} {
-        dict lappend branch_wires [dict get $::branch_of [$net getName]] {*}$items
-    } else {
-        dict set wires [$net getName] $items
+    if {[$net getWire] ne "NULL"} {
+        dict set wires [$net getName] [named_items [wire_items $net]]
     }
 }
 set channel [open $::env(SCRATCH).wires w]
-puts $channel [list $wires $branch_wires]
+puts $channel $wires
 close $channel
-utl::report "Wires of [dict size $wires] changed nets and branches to [dict size $branch_wires] nets written"
+utl::report "Wires of [dict size $wires] changed nets written"
