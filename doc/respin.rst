@@ -333,18 +333,58 @@ Variant two on R45B stopped in its detailed route with ``DRT-0206`` on
 ``spare_6_4_4_mux2_1`` and ``spare_14_7_18_mux2_1`` and the script routed those
 clusters' tie nets again. Variant ``both`` starts from it and was not built.
 
+Routing on R46
+--------------
+
+On R46 both variants first stopped in the routing session with ``DRT-0206``, as on
+R45B. Probes on the session's DEF found three causes.
+
+- A tie net that loses a spare's input keeps its met1 over that pin when the wire runs
+  on across the pin or turns on it to reach the next spare (``spare_9_8_low`` over
+  ``spare_9_8_20_buf_1/A``, ``spare_stage7_low`` with a via on
+  ``spare_stage7_14_inv_2/A``). Cutting the via leaves that metal, held, over the only
+  place for the new net's via inside the pin's li1, and the router shorts to it or does
+  not reach the pin. Such a tie net is now routed again whole.
+- The branch ports drawn over a held wire were not reached, nor the spare pins behind
+  them (``spare_stage7_13_inv_2/A``, ``spare_stage7_14_inv_2/A`` and
+  ``spare_stage7_15_buf_2/A``), with the tie nets held or routed. Routed whole with
+  every other net held, the same nets reached those pins. A net that gains pins is now
+  routed again whole. Only where the router then leaves one of its pins unconnected
+  does the net keep its wire, with its new pins routed as a branch from its driver.
+- The detailed router takes up the wires of special nets when it writes its result
+  (all 51,621 held nets), and the incremental global route took up every held net's
+  wire. The antenna rounds of the routing session therefore ran without any held net.
+  The session now holds the nets once and never releases them, and global routing
+  there is no longer incremental.
+
+The detailed route stops at its twelfth iteration, and the nets that its report
+names are routed in the next session.
+
+Variant one, built with the change before the branch fallback, the session fix and the
+iteration limit, passes the ECO check: no routing violation, no net over the antenna
+ratio, no cell added, moved, resized or removed, after two routing sessions and 9
+minutes at four threads. Sixteen nets of the base have other wires than in the base:
+the twelve nets that the change rewires, the three tie nets routed again whole and one
+neighbour (``u_fft_butterfly/_00038_``). Built with the iteration limit, variant one
+kept two violations after four sessions.
+
+Variant two does not route yet. Routed whole, the reset net that change two joins
+(``u_res_out/net12126``) leaves its driver ``u_res_out/place12127`` apart from the
+rest, and the branch from that driver to the flag's reset pin is not reached either
+(``DRT-0206``). The change session then stops (``FLW-0980``), since it looks up the
+branch's name among its own nets. Variant ``both`` was not built.
+
 Open items
 ----------
 
-- No variant has a database that passes the ECO check, so none has been signed off,
-  and ``make respin-signoff`` has not been run. The respin's hand-off views have not
-  been written.
-- Variant one: five nets over the antenna ratio, as above. Jumpers alone do not mend
-  them, and no diode may be added, so these nets need another route or another spare.
-- Variant two: the open net after the tie nets were routed again. Routing a whole tie
-  net again sends the router to every spare pin of the cluster, and on R44 keeping the
-  tie wires and cutting them back at the pins that leave them (commits on the branch
-  ``respin2``, not merged) did not converge either.
+- Only variant one has a database that passes the ECO check (R46, see above). None
+  has been signed off, and ``make respin-signoff`` has not been run. The respin's
+  hand-off views have not been written.
+- Variant two on R46: the reset net's driver, which the router reaches neither with
+  the whole net nor with a branch from it. A branch from the nearest load pin
+  (``u_res_out/sequence_number[29]$_DFFE_PN0P_/RESET_B``, 44 um) passed the router's
+  connectivity check in an earlier build that was stopped before its end, and the
+  nets around the driver have not yet been routed with the reset net.
 - The flag's path from ``overload_3`` and the trailer bit's path from
   ``m_res_tready`` (0.555 ns of setup slack in the base, now behind a MUX2) have not
   been timed on a routed variant.

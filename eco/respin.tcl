@@ -227,20 +227,20 @@ proc ::port_register {port} {
     }
 }
 
-# Nets outside the change held as fixed shapes
+# Nets outside the change held as fixed shapes, in the routing session
 # The detailed router repairs every violation that it finds near its work and takes up
 # untouched neighbours to do it (two base nets on R45B's variant one, one of them then
 # 974.6 over the antenna ratio, and thousands of violations on variant two). A special
-# net is fixed for the router. So, for the detailed route only, every routed signal net
-# that the change does not touch becomes special, with a copy of its wire's shapes as
-# special wires; afterwards the copies go and the net is a signal net again, its own
-# wire untouched.
+# net is fixed for the router. So every routed signal net that the change does not
+# touch becomes special for the rest of the session, with a copy of its wire's shapes
+# as special wires. The detailed router takes up the own wires of special nets when it
+# writes its result (all 51,621 held nets, variant one on R46), so the nets are never
+# released: only the changed nets' wires leave the session.
 proc ::hold_nets {} {
-    set ::held_nets {}
-    set ::held_guides [dict create]
     set itr [odb::new_dbWirePathItr]
     set path [odb::new_dbWirePath]
     set path_shape [odb::new_dbWirePathShape]
+    set held 0
     set shapes 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [dict exists $::eco_nets [$net getName]] || [$net getWire] eq "NULL"} {
@@ -266,35 +266,26 @@ proc ::hold_nets {} {
             }
         }
         # The router reads every net's global route and stops (DRT-0218) on a special
-        # net that has one, so the guides are kept aside until the net is released.
-        set guides {}
+        # net that has one.
         foreach guide [$net getGuides] {
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
             odb::dbGuide_destroy $guide
         }
-        dict set ::held_guides [$net getName] $guides
         $net setSpecial
-        lappend ::held_nets $net
+        incr held
     }
-    utl::report "Nets held [llength $::held_nets], shapes $shapes"
+    utl::report "Nets held $held, shapes $shapes"
 }
 
-proc ::release_nets {} {
-    foreach net $::held_nets {
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
-        }
-        $net clearSpecial
-        foreach guide [dict get $::held_guides [$net getName]] {
-            lassign $guide layer via_layer box congested jumper term
-            set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-            $restored setIsJumper $jumper
-            $restored setIsConnectedToTerm $term
-        }
+# Held net routed again whole
+proc ::release_net {net} {
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
     }
-    set ::held_nets {}
-    set ::held_guides [dict create]
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    touch $net
 }
 
 # Nets of the base that only lose pins keep their wires, less the stubs to those pins
@@ -688,25 +679,13 @@ proc ::nets_over_pins {iterms} {
     return $found
 }
 
-# Net's global route made again, for a net whose wire was taken up
-# A pin taken off and put back marks the net for the incremental global route.
-proc ::route_again {net} {
-    global_route -start_incremental
-    touch $net
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    set iterm [lindex [$net getITerms] 0]
-    set inst [$iterm getInst]
-    set held [$net isDoNotTouch]
-    set held_inst [$inst isDoNotTouch]
-    $net setDoNotTouch 0
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $held_inst
-    $net setDoNotTouch $held
-    global_route -end_incremental
+# Global routes of the changed nets, in the routing session
+# The global router routes the changed nets alone and counts the held wires as
+# obstacles. No diode may be added, so jumpers to a higher layer go into the global
+# routes before detailed routing.
+proc ::route_globally {} {
+    global_route
+    repair_antennas -jumper_only
 }
 
 # Detailed route of the changed nets, with every other net held
@@ -717,15 +696,18 @@ proc ::route_again {net} {
 # Eight access points a pin, more than the router's default, give a pin among held
 # wires more places for its via.
 set ::min_access_points 8
+# The violations left beside held wires hardly fell after the tenth iteration (from 14
+# to 10 in 54 iterations, variant one on R46), so the route stops at the twelfth and
+# the nets that its report names are routed in the next session.
+set ::end_iteration 12
 
 proc ::route_held {drc_report} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
-        hold_nets
         set failed [catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1 \
             -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) \
-            -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) -min_access_points $::min_access_points]} message]
-        release_nets
+            -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) -min_access_points $::min_access_points \
+            -droute_end_iter $::end_iteration]} message]
         if {!$failed} {
             return
         }
@@ -737,17 +719,13 @@ proc ::route_held {drc_report} {
             error $message
         }
         utl::warn FLW 967 "no access point on $pin_name, net [[$iterm getNet] getName] routed again"
-        route_again [$iterm getNet]
+        release_net [$iterm getNet]
+        route_globally
     }
 }
 
 proc ::finish_eco {} {
     set block [ord::get_db_block]
-    # Nets of the base that gain pins are routed again whole
-    # A gained pin was first routed as a branch to the net's kept wire, through a port
-    # drawn over the wire in the routing session. The router did not reach the ports, or
-    # the spare pins behind them (DRT-0206, both variants on R45B and on R46), whereas
-    # the same pins routed clean with the whole net (variant one on R46).
     dict for {name lost} $::cuts {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL" && ![dict exists $::eco_nets $name] && ![cut_stubs $net $lost]} {
@@ -755,10 +733,29 @@ proc ::finish_eco {} {
             touch $net
         }
     }
+    # Nets of the base that gain pins are routed again whole
+    # If the router does not reach a pin of such a net, the net keeps its wire instead
+    # and is held, and its new pins are routed as a branch (eco/route_changed.tcl) whose
+    # wire joins the net's here (the reset net that change two joins, whose driver the
+    # router left unconnected when the net was routed whole, R46). Ports drawn over the
+    # held wire as branch ends were not reached (DRT-0206, both variants on R45B and on
+    # R46), whereas the same pins routed clean with the whole net (variant one on R46).
+    set gains [dict create]
     foreach net [dict values $::eco_nets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        set name [$net getName]
+        if {[$net getWire] eq "NULL" || [dict exists $::new_nets $name]} {
+            continue
         }
+        if {![dict exists $::cuts $name]} {
+            set pins {}
+            foreach iterm $::joined {
+                if {[$iterm getNet] eq $net} {
+                    lappend pins [$iterm getName]
+                }
+            }
+            dict set gains $name [list $pins [wire_items $net]]
+        }
+        odb::dbWire_destroy [$net getWire]
     }
     utl::report "Nets changed [dict size $::eco_nets]: [dict size $::new_nets] new"
     # The incremental global route takes up the wire of every net whose pins changed,
@@ -804,14 +801,15 @@ proc ::finish_eco {} {
     # and those with met1 over the pin that it could not reach, join the routed nets,
     # and the routing session runs again, at most four times.
     set scratch [file rootname $::env(OUT)]_scratch
-    set routed {}
-    foreach net [dict values $::eco_nets] {
-        lappend routed [$net getName]
-    }
+    set routed [dict keys $::eco_nets]
+    set branches {}
     write_def $scratch.def
     for {set attempt 1} {1} {incr attempt} {
         set channel [open $scratch.nets w]
         puts $channel [join $routed "\n"]
+        close $channel
+        set channel [open $scratch.branches w]
+        puts $channel $branches
         close $channel
         set log ${scratch}_$attempt.log
         file delete -force $scratch.wires
@@ -821,10 +819,16 @@ proc ::finish_eco {} {
         set output [read $channel]
         close $channel
         set more {}
+        set branched {}
         if {$failed} {
             set unreached {}
             foreach net_name [regexp -all -inline {Error: \S+ \d+ pin not visited} $output] {
                 regexp {Error: (\S+) } $net_name -> net_name
+                set name [[report_net $net_name] getName]
+                if {[dict exists $gains $name] && $name in $routed} {
+                    lappend branched $name
+                    continue
+                }
                 foreach line [split $output "\n"] {
                     if {[regexp {^INSTTERM: \(INST/CELL/TERM/NET\) (\S+) \S+ (\S+) (\S+)$} $line -> inst_name pin_name name]
                             && $name eq $net_name} {
@@ -836,24 +840,44 @@ proc ::finish_eco {} {
                     }
                 }
             }
-            if {![llength $unreached]} {
+            if {![llength $unreached] && ![llength $branched]} {
                 utl::error FLW 973 "routing of the changed nets failed ($log): $message"
             }
-            set more [nets_over_pins $unreached]
-            utl::report "Attempt $attempt: [llength $unreached] pins not reached"
+            if {[llength $unreached]} {
+                set more [nets_over_pins $unreached]
+            }
+            utl::report "Attempt $attempt: [llength $unreached] pins not reached, [llength $branched] nets to branch"
         } else {
             set channel [open $::env(DRC_REPORT) r]
             foreach {all names} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $channel]] {
                 foreach source [regexp -all -inline {net:\S+} $names] {
-                    lappend more [[report_net [string range $source 4 end]] getName]
+                    set name [string range $source 4 end]
+                    if {![string match respin_branch_* $name]} {
+                        lappend more [[report_net $name] getName]
+                    }
                 }
             }
             close $channel
             utl::report "Attempt $attempt: [llength [lsort -unique $more]] nets in the router's violations"
         }
+        # Nets to branch keep their wires of the base, and the DEF is written again
+        foreach name [lsort -unique $branched] {
+            lassign [dict get $gains $name] pins items
+            write_wire [$block findNet $name] $items
+            lappend branches [list $name $pins]
+            set routed [lsearch -all -inline -not -exact $routed $name]
+            utl::report "Net $name keeps its wire, its new pins routed as a branch"
+        }
+        if {[llength $branched]} {
+            write_def $scratch.def
+        }
+        set gaining {}
+        foreach branch $branches {
+            lappend gaining [lindex $branch 0]
+        }
         set new_names {}
         foreach name [lsort -unique $more] {
-            if {$name ni $routed} {
+            if {$name ni $routed && $name ni $gaining} {
                 lappend new_names $name
             }
         }
@@ -861,22 +885,29 @@ proc ::finish_eco {} {
         if {!$failed && ![llength $more]} {
             break
         }
-        if {$attempt == 4 || ![llength $more]} {
+        if {$attempt == 4 || (![llength $more] && ![llength $branched])} {
             if {$failed} {
                 utl::error FLW 973 "routing of the changed nets failed ($log): $message"
             }
             utl::warn FLW 979 "violations left after $attempt routing sessions"
             break
         }
-        utl::report "Routed with the changed nets from now on: [join $more {, }]"
+        if {[llength $more]} {
+            utl::report "Routed with the changed nets from now on: [join $more {, }]"
+        }
         lappend routed {*}$more
     }
     set channel [open $scratch.wires r]
-    set wires [read $channel]
+    lassign [read $channel] wires branch_wires
     close $channel
     dict for {name items} $wires {
         write_wire [$block findNet $name] $items
     }
+    dict for {name items} $branch_wires {
+        set net [$block findNet $name]
+        write_wire $net [concat [named_items [wire_items $net]] $items]
+    }
+    utl::report "Branches joined to [dict size $branch_wires] nets"
     utl::report "Wires of [dict size $wires] nets taken from the routing session"
 
     write_db $::env(OUT)

@@ -40,20 +40,67 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
-# Global routes of the changed nets
-# Held nets are special for the global router too, which routes the changed nets alone
-# and counts the held wires as obstacles.
+# Branches
+# A net of the base that the change session routes as a branch (finish_eco) stays held,
+# and its new pins go onto a branch net with the net's driver, or with its pin nearest
+# to them if a port drives it. The router lands on that pin's li1 beside the held via.
+# Back in the change session every pin is on the net again and the branch's wire joins
+# the net's. The antenna check sees the branch's metal apart from the net's, so a
+# branch to a load had no diffusion and broke the ratio (remainder_zero_7[3], variant
+# one on R46).
+set channel [open $::env(SCRATCH).branches r]
+set branches [read $channel]
+close $channel
+set ::branch_of [dict create]
+set count 0
+foreach branch $branches {
+    lassign $branch name pins
+    set net [$block findNet $name]
+    set xs 0
+    set ys 0
+    foreach pin_name $pins {
+        set box [[$block findITerm $pin_name] getBBox]
+        incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$xs / [llength $pins]}]
+    set y [expr {$ys / [llength $pins]}]
+    set nearest ""
+    set driver [net_driver $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getName] in $pins || ($driver ne "" && $iterm ne $driver)} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$nearest eq "" || $d < $nearest_distance} {
+            set nearest $iterm
+            set nearest_distance $d
+        }
+    }
+    if {$nearest eq ""} {
+        utl::error FLW 981 "$name has no pin of its own for a branch"
+    }
+    incr count
+    set branch [odb::dbNet_create $block respin_branch_$count]
+    $branch setSigType SIGNAL
+    foreach iterm [concat [lmap pin_name $pins {$block findITerm $pin_name}] [list $nearest]] {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    dict set ::branch_of [$branch getName] $name
+    touch $branch
+    utl::report [format "Branch %s: %s to %s of %s, %.1f um" [$branch getName] [join $pins {, }] \
+        [$nearest getName] $name [expr {$nearest_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+}
+
 hold_nets
-global_route
-release_nets
 
 # Antennas by metal alone
-# No diode may be added, so jumpers to a higher layer go into the global routes of the
-# changed nets before detailed routing. A jumper put in after detailed routing changes
-# nothing, since the router keeps the wires it has (4 nets in the first run of change
-# two), so a net that still breaks the rule loses its wires and is routed again the
-# same way.
-repair_antennas -jumper_only
+# A jumper put in after detailed routing changes nothing, since the router keeps the
+# wires it has (4 nets in the first run of change two), so a changed net that still
+# breaks the rule loses its wires and is routed again with new jumpers.
+route_globally
 route_held $::env(DRC_REPORT)
 set report [file rootname $::env(DRC_REPORT)]_antennas.txt
 for {set round 1} {[check_antennas -report_file $report] && $round <= 3} {incr round} {
@@ -70,20 +117,28 @@ for {set round 1} {[check_antennas -report_file $report] && $round <= 3} {incr r
         if {![dict exists $::eco_nets [$net getName]]} {
             utl::error FLW 975 "held net [$net getName] over the antenna ratio"
         }
-        route_again $net
+        odb::dbWire_destroy [$net getWire]
     }
-    repair_antennas -jumper_only
+    route_globally
     route_held $::env(DRC_REPORT)
 }
 
-# Wires of the changed nets for the change session
+# Wires of the changed nets and of the branches, by the net that each branch joins,
+# for the change session
 set wires [dict create]
+set branch_wires [dict create]
 foreach net [dict values $::eco_nets] {
-    if {[$net getWire] ne "NULL"} {
-        dict set wires [$net getName] [named_items [wire_items $net]]
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    set items [named_items [wire_items $net]]
+    if {[dict exists $::branch_of [$net getName]]} {
+        dict lappend branch_wires [dict get $::branch_of [$net getName]] {*}$items
+    } else {
+        dict set wires [$net getName] $items
     }
 }
 set channel [open $::env(SCRATCH).wires w]
-puts $channel $wires
+puts $channel [list $wires $branch_wires]
 close $channel
-utl::report "Wires of [dict size $wires] changed nets written"
+utl::report "Wires of [dict size $wires] changed nets and branches to [dict size $branch_wires] nets written"
