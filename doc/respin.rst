@@ -371,8 +371,9 @@ kept two violations after four sessions.
 Variant two does not route yet. Routed whole, the reset net that change two joins
 (``u_res_out/net12126``) leaves its driver ``u_res_out/place12127`` apart from the
 rest, and the branch from that driver to the flag's reset pin is not reached either
-(``DRT-0206``). The change session then stops (``FLW-0980``), since it looks up the
-branch's name among its own nets. Variant ``both`` was not built.
+(``DRT-0206``). The change session then stopped (``FLW-0980``), since it looked up the
+branch's name among its own nets. It now takes the unreached pin's neighbours into the
+routed nets instead, which has not been run. Variant ``both`` was not built.
 
 Open items
 ----------

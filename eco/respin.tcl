@@ -824,10 +824,12 @@ proc ::finish_eco {} {
             set unreached {}
             foreach net_name [regexp -all -inline {Error: \S+ \d+ pin not visited} $output] {
                 regexp {Error: (\S+) } $net_name -> net_name
-                set name [[report_net $net_name] getName]
-                if {[dict exists $gains $name] && $name in $routed} {
-                    lappend branched $name
-                    continue
+                if {![string match respin_branch_* $net_name]} {
+                    set name [[report_net $net_name] getName]
+                    if {[dict exists $gains $name] && $name in $routed} {
+                        lappend branched $name
+                        continue
+                    }
                 }
                 foreach line [split $output "\n"] {
                     if {[regexp {^INSTTERM: \(INST/CELL/TERM/NET\) (\S+) \S+ (\S+) (\S+)$} $line -> inst_name pin_name name]
