@@ -357,16 +357,15 @@ R45B. Probes on the session's DEF found three causes.
   The session now holds the nets once and never releases them, and global routing
   there is no longer incremental.
 
-The detailed route stops at its twelfth iteration, and the nets that its report
-names are routed in the next session.
+The nets that the router's report names are routed in the next session, at most four
+sessions in all. Stopped at the twelfth iteration, variant one kept two violations
+after four sessions, so the router runs its 64 iterations.
 
-Variant one, built with the change before the branch fallback, the session fix and the
-iteration limit, passes the ECO check: no routing violation, no net over the antenna
-ratio, no cell added, moved, resized or removed, after two routing sessions and 9
-minutes at four threads. Sixteen nets of the base have other wires than in the base:
-the twelve nets that the change rewires, the three tie nets routed again whole and one
-neighbour (``u_fft_butterfly/_00038_``). Built with the iteration limit, variant one
-kept two violations after four sessions.
+Variant one passes the ECO check: no routing violation, no net over the antenna ratio,
+no cell added, moved, resized or removed, after two routing sessions and 10 minutes at
+three threads. Sixteen nets of the base have other wires than in the base: the twelve
+nets that the change rewires, the three tie nets routed again whole and one neighbour
+(``u_fft_butterfly/_00038_``).
 
 Variant two does not route yet. Routed whole, the reset net that change two joins
 (``u_res_out/net12126``) leaves its driver ``u_res_out/place12127`` apart from the

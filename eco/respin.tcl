@@ -696,10 +696,10 @@ proc ::route_globally {} {
 # Eight access points a pin, more than the router's default, give a pin among held
 # wires more places for its via.
 set ::min_access_points 8
-# The violations left beside held wires hardly fell after the tenth iteration (from 14
-# to 10 in 54 iterations, variant one on R46), so the route stops at the twelfth and
-# the nets that its report names are routed in the next session.
-set ::end_iteration 12
+# Stopped at the twelfth iteration, variant one on R46 kept two violations after four
+# routing sessions; with all 64 it routed clean in two, where the fourteenth iteration
+# cleared the last one.
+set ::end_iteration 64
 
 proc ::route_held {drc_report} {
     set block [ord::get_db_block]
