@@ -125,6 +125,37 @@ for {set round 1} {[check_antennas -report_file $report] && $round <= 3} {incr r
 
 # Wires of the changed nets and of the branches, by the net that each branch joins,
 # for the change session
+# The wire's path iterator leaves out the router's patches (the RECT entries of its
+# DEF, most of them for met3's minimum area), so they are read from a DEF of this
+# session. Without them sign-off found 8 met3 areas under the minimum on variant one
+# of R46.
+write_def $::env(SCRATCH).routed.def
+set patches [dict create]
+set channel [open $::env(SCRATCH).routed.def r]
+set in_nets 0
+set name ""
+while {[gets $channel line] >= 0} {
+    if {[string match "NETS *" $line]} {
+        set in_nets 1
+        continue
+    }
+    if {!$in_nets} {
+        continue
+    }
+    if {[string match "END NETS*" $line]} {
+        break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> net_name]} {
+        set name [expr {[dict exists $::eco_nets $net_name] ? $net_name : ""}]
+    }
+    if {$name ne "" && [regexp {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+            $line -> layer x y x1 y1 x2 y2]} {
+        dict lappend patches $name [list rect $layer [expr {$x + $x1}] [expr {$y + $y1}] \
+            [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+}
+close $channel
+
 set wires [dict create]
 set branch_wires [dict create]
 foreach net [dict values $::eco_nets] {
@@ -132,6 +163,9 @@ foreach net [dict values $::eco_nets] {
         continue
     }
     set items [named_items [wire_items $net]]
+    if {[dict exists $patches [$net getName]]} {
+        lappend items {*}[dict get $patches [$net getName]]
+    }
     if {[dict exists $::branch_of [$net getName]]} {
         dict lappend branch_wires [dict get $::branch_of [$net getName]] {*}$items
     } else {

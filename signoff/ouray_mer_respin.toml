@@ -7,6 +7,9 @@ patience = 4
 
 [vars]
 variant = "both"
+# The sustained workload's run: with the respin's vectors in variants one and both, and
+# with the base's in variant two (-D workload=test=workload)
+workload = "test=workload,cases=respin"
 
 [files]
 synth = "build/flow/results/sky130hd/ouray_mer/respin_$variant/1_2_yosys.v"
@@ -102,6 +105,6 @@ reason = "FIFO words, read only after the synchronized write pointer shows them 
 
 # Activity for power from the sustained workload
 [power]
-workload = "test=workload"
+workload = "$workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
