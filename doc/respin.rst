@@ -203,9 +203,12 @@ share in ``eco/respin.tcl``. A script finds the base nets by name and the spares
 query. A spare is a cell named ``spare_*`` whose logic inputs are still on a tie net
 and, for a gate, whose output is free. Each role takes the nearest such cell of the
 right type, so a spare used by one change is never taken by the other. The script
-moves the pins, destroys the wires of every net it touched, routes those nets with the
-incremental global route and the detailed router, and writes ``6_final.odb`` and its
-DEF. Antennas may be repaired only with metal, never with a diode. Jumpers to a
+moves the pins, cuts the wire of each net that loses a pin back to the pins it keeps,
+and writes the design as DEF for a routing session of its own
+(``eco/route_changed.tcl``). There every net that the change does not route is held as
+a special net, and only the changed nets are routed; their wires then come back to the
+change session, which writes ``6_final.odb`` and its DEF (section Routing on R46).
+Antennas may be repaired only with metal, never with a diode. Jumpers to a
 higher layer go into the changed nets' global routes before detailed routing
 (``repair_antennas -jumper_only``), and any net still over the ratio after detailed
 routing is routed again in the same way, up to three rounds. ``make respin RESPIN=one|two|both`` builds a variant into
@@ -374,17 +377,73 @@ rest, and the branch from that driver to the flag's reset pin is not reached eit
 branch's name among its own nets. It now takes the unreached pin's neighbours into the
 routed nets instead, which has not been run. Variant ``both`` was not built.
 
+Sign-off of variant one on R46
+------------------------------
+
+``make respin-one`` on R46 (57ff4b5, 8 threads) built variant one in two routing
+sessions and passed its ECO check, and a whole ``signoff run`` of the respin's
+configuration with ``-D variant=one`` followed at 8 threads (24 minutes). A first run
+on the merge before it (7458b4f) had also found 8 met3 areas under the minimum on
+``respin_lowest_*`` in ``routing`` and ``drc``. The wire's path iterator, which takes
+the routing session's wires back, leaves out the router's patches, so they are now
+read from a DEF of that session, and the second run has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks
+     - variant one on R46
+   * - design, size, structure, crossings, equivalence, rtl, placement, macros, grid,
+       routing, DRC, LVS, power, IR drop, parasitics, corners, constraints, SDC,
+       exceptions, clocks, coverage
+     - pass
+   * - slack
+     - 42 of 42, setup +0.355 ns (the base's ``m_res_tready`` path), hold +0.046 ns
+   * - bench on RTL, gate-level simulation of the netlist
+     - 13 of 13, 18 of 18
+   * - antenna
+     - no net over the ratio
+   * - frozen
+     - 7 of 8, li1 counts 28 new li1-to-met1 vias (``tool:`` row)
+   * - electrical
+     - 5 slew pins and 2 capacitance pins over at ss, see below
+   * - mutants
+     - 23 of 30 against 26
+   * - goals
+     - the base's die area
+   * - record
+     - no row for the respin in ``runs/signoff.csv``
+
+Stage 7's worst setup slack at ss is 3.938 ns against 3.955 ns in the base (sign-off's
+figures for the ``result_x*`` registers, worst path from ``scale_7``), so change one
+takes 17 ps of the 1.5 ns that the plan reserves.
+
+The electrical misses are on part 1 of change one. Its o21a is
+``spare_stage7_7_o21a_2``, 219 um from the guard's loads, and the nearest spare that
+could pass the guard on was an XOR2 with B tied low (``spare_9_9_10_xor2_1``). That
+XOR2 drives 63.6 fF against 45.8 fF with 2.0 ns of slew against 1.49 ns, and the
+guard's own driver (``u_fft_butterfly/_06145_``) sees 28.7 fF against 26.6 fF. The
+script takes the nearest spare of a usable type whatever its drive, which is the
+cause, and the stage-7 group holds too few o21a gates nearer the parts. Sign-off's
+mutants miss two more than the base's because variant one's design file keeps only
+the 9 bench runs that do not depend on change two. The layer comparison of this pair
+passes (runs/layer_compare.rst).
+
 Open items
 ----------
 
-- Only variant one has a database that passes the ECO check (R46, see above). None
-  has been signed off, and ``make respin-signoff`` has not been run. The respin's
-  hand-off views have not been written.
+- Variant one on R46 fails sign-off's ``electrical`` on part 1's repeater and
+  ``mutants``, as above. No variant is signed off, and no ``--record`` run was made.
 - Variant two on R46: the reset net's driver, which the router reaches neither with
   the whole net nor with a branch from it. A branch from the nearest load pin
   (``u_res_out/sequence_number[29]$_DFFE_PN0P_/RESET_B``, 44 um) passed the router's
   connectivity check in an earlier build that was stopped before its end, and the
-  nets around the driver have not yet been routed with the reset net.
+  nets around the driver have not yet been routed with the reset net. The routing
+  session also reported about 17 violations between pairs of held ``u_power_acc``
+  nets, where the base has none. The held copies leave out the router's patches too,
+  which may be their cause, and this was not checked.
+- Variant both starts from variant two and was not built, so the respin has no
+  hand-off views.
 - The flag's path from ``overload_3`` and the trailer bit's path from
   ``m_res_tready`` (0.555 ns of setup slack in the base, now behind a MUX2) have not
   been timed on a routed variant.

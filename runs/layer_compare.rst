@@ -240,3 +240,31 @@ Not run
   only shapes and texts.
 - The kit's table also names mask-data layers of the metals (cmm1 to cmm5, cviam to
   cviam4), and the script counts them as frozen. The flow's GDS has none of them.
+
+R46 and its variant one
+-----------------------
+
+Variant one of R46 was built by ``make respin-one`` at 57ff4b5, the changed nets
+routed in a session of their own with every other net held (doc/respin.rst, Routing
+on R46), and ``make layer-compare`` compared its GDS with R46's. All 45 layers that
+are the same include every frozen one, and the differences lie on mcon, met1 to met4
+and their vias (excerpt of ``build/respin/layer_compare.txt``)::
+
+    cells changed below the top: 0
+    67/20    li1.drawing            frozen            0.000       0  same
+    67/44    mcon.drawing           metal             2.225       0  differs, allowed
+    68/20    met1.drawing           metal           132.199       0  differs, allowed
+    68/44    via.drawing            metal             3.780       0  differs, allowed
+    69/20    met2.drawing           metal           186.683       0  differs, allowed
+    69/44    via2.drawing           metal             4.000       0  differs, allowed
+    70/20    met3.drawing           metal           222.301       0  differs, allowed
+    70/44    via3.drawing           metal             2.320       0  differs, allowed
+    71/20    met4.drawing           metal           475.320       0  differs, allowed
+    53 layers compared in 25 s
+    LAYER COMPARE PASS
+
+The respin drops 63 via instances of the base and places 354, all of them vias of the
+routing layers. Sign-off's ``frozen`` passed placement, the clock tree, pins, outline
+and every base layer but li1, on which it counts the 28 new li1-to-met1 vias (a
+``tool:`` row in ``signoff/pending``).
+

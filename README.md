@@ -20,16 +20,16 @@ Both revisions ship: the base, and the respin with round-half-even rounding and 
 slicer-overload flag (doc/respin.rst). Base figures come from run R46, built with
 `make signoff` from an empty build folder at 8 threads on commit d966e3f
 (runs/closure.rst, section R46), with the whole `signoff run` on its final database and
-the project's checks on it. The respin column gives what was measured on the
-respin's variants.
+the project's checks on it. The respin column gives what was measured on
+variant one built on R46 at 57ff4b5, with a whole `signoff run` on it.
 
 | target (specification) | limit | base, run R46 | respin |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.355 ns (input budget of `m_res_tready`, runs/worst_paths_r46.txt) | not measured |
-| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.048 ns (ff) | not measured |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.355 ns (input budget of `m_res_tready`, runs/worst_paths_r46.txt) | variant one: met, +0.355 ns |
+| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.048 ns (ff) | variant one: met, +0.046 ns |
 | port-register skew (sign-off) | 0.5 ns | met, 0.265 ns at ss | not measured |
 | clock-pin slew at tt (sign-off) | 150 ps | met, 108 ps | not measured |
-| slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | not measured |
+| slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | variant one: **5 slew, 2 capacitance pins over** (part 1's repeater) |
 | insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.62 ns, skew 0.74 ns** on the routed tree; clk_demod 2.27 ns, 0.30 ns | not measured |
 | cycles per symbol | at most 12,000 | 10,673 | not measured |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | 14 (same RTL with two patches) |
@@ -38,21 +38,22 @@ respin's variants.
 | die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,940,775 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | same die |
 | aspect ratio | at most 1.4 | 1.28 (core 2,199 x 1,716 um, die 2,239 x 1,760 um) | same die |
 | signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | not measured |
-| routing | no overflow, no DRC | global routing 0 overflow (36.71%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | variant one: 0 routing violations, **5 nets over the antenna ratio**; variant two stops in detailed routing |
+| routing | no overflow, no DRC | global routing 0 overflow (36.71%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | variant one: 0 routing violations, 0 antenna nets, sign-off DRC and LVS pass; **variant two does not route** |
 | region density (plan) | at most 51% | met (`make density`) | not measured |
-| static IR drop | 2% per rail | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | not measured |
+| static IR drop | 2% per rail | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | variant one: 0.81% |
 | idle standard-cell power | at most 15% of full load | 6.4% with sign-off's slow extraction | not measured |
 | flops behind clock gates | at least 90% | 99.9% of 7,261 flops | not measured |
 | spares | 3% of cell area, every type per 150 um square | 4.09%; 128 of 128 squares have every type | not measured |
 | scan chains | nine, each shifting | all nine shift in simulation of the final netlist | not measured |
 | no unknown control output after reset | none | 0 X samples, RTL and synthesized netlist | not run |
-| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | respin bench 16 runs pass |
-| layers below mcon unchanged (respin) | identical | | variant one: li1 and every layer below mcon identical (`make layer-compare`, GDS written by hand) |
+| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | variant one: bench 13 runs and gate-level 18 runs pass, **mutants 23 of 30** |
+| layers below mcon unchanged (respin) | identical | | variant one: every layer below mcon identical (`make layer-compare`, R46) |
 
 ## Status
 
-Neither revision is signed off, and release 1.0 has not been made: the respin has no
-layout that passes its own ECO check, so there is nothing to release for it yet.
+Neither revision is signed off, and release 1.0 has not been made. The base's
+sign-off is open on the mutants and the die-area goal; the respin's variant one fails
+sign-off's electrical and mutant checks, and variants two and both have no layout.
 
 The base's whole `signoff run` on R46 passes every check but two: setup and hold in
 both modes at ss, tt and ff on sign-off's extraction, port-register skew, clock-pin
@@ -103,8 +104,9 @@ respin's into `build/handoff/respin`, and `make handoff-check` checks each folde
 views against each other and the revision's RTL (doc/handoff.rst). Each corner's
 Liberty and SPEF are written in a session of their own. On the base views of R46
 `make handoff-check-base` passes 21 of 21 checks. The views come from a database that is not signed off, and the SRAMs have a typical view
-only. The respin's views have not been written, since no respin database passes its
-ECO check, so `make handoff` and `make handoff-check` fail on the respin.
+only. The respin's views have not been written, since variant both, the revision that
+ships, has not been built, so `make handoff` and `make handoff-check` fail on the
+respin.
 
 ## Respin
 
@@ -117,29 +119,32 @@ each change is an OpenROAD script on the base's routed database
 query and routes the changed nets with metal alone. `make respin-one`, `respin-two`
 and `respin-both` build a variant from the base's `6_final.odb`, with the netlist
 synthesized from its patched RTL, and `make respin-signoff` runs sign-off on each
-variant (`-D variant=...`). No variant is signed off, and no whole `signoff run` has
-been made on one.
+variant (`-D variant=...`). No variant is signed off.
 
-On R44 the layer comparison of variant one failed on li1 (0.137 um2): vias that the
-respin took up, moved or added had li1 outside their pins, on spares, on tie nets
-routed again and on untouched nets that the router moved (runs/layer_compare.rst).
 Since R45 the base and the respin land every li1-to-met1 via inside its pin's li1, so
-that no via can change the li1 mask. On R45B:
+that no via can change the li1 mask. From 7458b4f the changed nets are routed in a
+session of their own in which every other net is held, so that the router cannot move
+the base's wires (doc/respin.rst, Routing on R46). On R46:
 
-- Variant one (round-half-even) routed with no routing violation, and no cell was
-  added, moved, resized or removed. The layer comparison of its GDS with the base's
-  passes: li1 is identical, and mcon, met1 to met4 and their vias differ
-  (runs/layer_compare.rst). Sign-off's `frozen` check passes placement, the base
-  layers, the clock tree, pins and outline, but counts each new li1-to-met1 via as a
-  li1 change (126); that is a fault of the check for a metal-only change, listed with
-  a `tool:` reason, and the layer comparison stands in for it. Five nets stay over the
-  antenna ratio after three rounds of jumpers (three of change one's stage-7 nets and
-  two base nets that the router moved), so the ECO check refuses the database and its
-  GDS was written by hand for the comparison.
-- Variant two (the overload flag) stopped in its detailed route with an open net
-  (DRT-0206), after the router found no access point on two spare MUX2 select pins and
-  the script routed their tie nets again.
-- Variant both starts from variant two and was not built.
+- Variant one (round-half-even), built by `make respin-one` at 57ff4b5: no routing
+  violation, no net over the antenna ratio, no cell added, moved, resized or removed,
+  and 16 base nets with other wires. Its whole `signoff run` (`-D variant=one`) ends
+  `SIGNOFF FAIL` with 24 checks passed, among them slack (setup +0.355 ns, hold
+  +0.046 ns), DRC, LVS, routing, antennas, equivalence with the patched RTL, the bench
+  (13 runs) and gate-level simulation (18 runs). It fails `electrical`, 5 slew and 2
+  capacitance pins on the spare XOR2 that repeats part 1's guard over 219 um, and
+  `mutants` (23 of 30, since its design file keeps 9 of the bench's runs). `frozen`
+  passes every item but li1, which counts each new li1-to-met1 via as a li1 change
+  (28); that is a fault of the check for a metal-only change, listed with a `tool:`
+  reason, and the layer comparison stands in for it. Change one takes 17 ps of stage
+  7's slack (3.938 against 3.955 ns).
+- The layer comparison of R46 and its variant one passes: every layer below mcon is
+  identical, and mcon, met1 to met4 and their vias differ (runs/layer_compare.rst).
+- Variant two (the overload flag) does not route: the router reaches the driver of the
+  reset net that the flag joins neither with the whole net routed again nor with a
+  branch from it (DRT-0206).
+- Variant both starts from variant two and was not built, so the respin has no
+  hand-off views and no release.
 
 `make layer-compare` compares the respin's GDS with the base's layer by layer and
 fails unless every layer below mcon is the same and every difference lies on mcon,
@@ -173,7 +178,8 @@ is the project's sign-off: only its `SIGNOFF PASS` counts as signed off. One of 
 items cannot serve the respin: `frozen` counts every new li1-to-met1 via as a li1
 change, though such a via is an mcon with its pads and the specification lets mcon
 change. That item stands in `signoff/pending` with a `tool:` reason, and the
-project's layer comparison (`make layer-compare`) stands in for it.
+project's layer comparison (`make layer-compare`) stands in for it. It was tried again
+with signoff 1.6d and counts the same.
 
 ## Test
 
@@ -185,8 +191,8 @@ That is the model's tests, a check that the committed test vectors equal the
 generator's output, `signoff run signoff/ouray_mer.toml --only
 lock,design,bench,coverage,mutants`, the respin's bench on the patched copy, the flow
 through global placement with its constraint checks and `scripts/check_floorplan.tcl`,
-and `signoff run --early` on the placed database. It takes about 13 minutes on 8
-cores.
+and `signoff run --early` on the placed database. It took 8 minutes on 8
+cores (bfcc026).
 
 `make signoff` rebuilds the layout to GDS from a clean checkout (the timing ECO
 included), runs `signoff run signoff/ouray_mer.toml` whole, then the project's own
@@ -198,3 +204,8 @@ and prints each verdict. It runs outside CI. In run R46 with 8 threads the flow 
 about 15 minutes to the tree, 13 in global routing, 60 in detailed routing with its
 antenna rounds and 17 in the ECO's two rounds; the sign-off run took about 20
 minutes, the project's checks 7 and the base's hand-off views and their check 12.
+R46's `make signoff` printed `signoff: OPEN`, `own-checks: FAIL` (the clock tree),
+`check-floorplan (final): PASS`, `handoff-check: FAIL` (the respin's views) and
+`respin: FAIL`: with the scripts of d966e3f variant one kept two nets over the antenna
+ratio, and the other variants were not built. The respin figures above come from
+`make respin-one` and its sign-off run afterwards on the same build folder.
