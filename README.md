@@ -51,7 +51,8 @@ variant one built on R46 at 57ff4b5, with a whole `signoff run` on it.
 
 ## Status
 
-Neither revision is signed off, and release 1.0 has not been made. The base's
+The figures and this status are from the commits named in each section; CI passed on
+940d9d9. Neither revision is signed off, and release 1.0 has not been made. The base's
 sign-off is open on the mutants and the die-area goal; the respin's variant one fails
 sign-off's electrical and mutant checks, and variants two and both have no layout.
 
@@ -192,7 +193,7 @@ generator's output, `signoff run signoff/ouray_mer.toml --only
 lock,design,bench,coverage,mutants`, the respin's bench on the patched copy, the flow
 through global placement with its constraint checks and `scripts/check_floorplan.tcl`,
 and `signoff run --early` on the placed database. It took 8 minutes on 8
-cores (bfcc026).
+cores (940d9d9).
 
 `make signoff` rebuilds the layout to GDS from a clean checkout (the timing ECO
 included), runs `signoff run signoff/ouray_mer.toml` whole, then the project's own
