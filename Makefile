@@ -439,7 +439,7 @@ $$(RESPIN_RESULTS_$(1))/6_final.odb.hash: $$(RESPIN_START_$(1)).hash \
 	mkdir -p $$(RESPIN_RESULTS_$(1)) $$(RESPIN_LOGS_$(1)) $$(RESPIN_REPORTS_$(1))
 	rm -f $$(RESPIN_RESULTS_$(1))/6_final.* $$(RESPIN_REPORTS_$(1))/7_*
 	ODB=$$(RESPIN_START_$(1)) OUT=$$(RESPIN_RESULTS_$(1))/6_final.odb DEF=$$(RESPIN_RESULTS_$(1))/6_final.def \
-	DRC_REPORT=$$(RESPIN_REPORTS_$(1))/7_eco_drc.rpt $(ECO_ENV) \
+	DRC_REPORT=$$(RESPIN_REPORTS_$(1))/7_eco_drc.rpt $(ECO_ENV) LIBERTY="$(SLOW_LIBERTY)" \
 	$(OPENROAD) $$(RESPIN_SCRIPT_$(1)) > $$(RESPIN_LOGS_$(1))/7_eco.log 2>&1 \
 		|| { tail -20 $$(RESPIN_LOGS_$(1))/7_eco.log; exit 1; }
 	ODB=$$(RESPIN_RESULTS_$(1))/6_final.odb REFERENCE_ODB=$(RESULTS)/6_final.odb \

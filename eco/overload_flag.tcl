@@ -82,23 +82,6 @@ proc ::reset_leaf {root inst} {
 }
 set reset [reset_leaf [find_net core_rst_n] $flag]
 
-# Repeaters on the overload net
-# overload_3 stands in the slicer, which can be 2 mm from the trailer, so the net is cut
-# into pieces of at most 500 um, each driven by the spare buffer nearest its start.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-lassign [location [[net_driver $overload] getInst]] from_x from_y
-lassign [location $flag] to_x to_y
-set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
-set pieces [expr {max(1, int(ceil($length / 500.0)))}]
-set overload_far $overload
-for {set piece 1} {$piece < $pieces} {incr piece} {
-    set buffer [take_spare {buf_*} [expr {$from_x + ($to_x - $from_x) * $piece / $pieces}] \
-        [expr {$from_y + ($to_y - $from_y) * $piece / $pieces}]]
-    connect $buffer A $overload_far
-    set overload_far [drive $buffer respin_overload_$piece]
-}
-utl::report [format "Overload net: %.0f um from overload_3 to the flag, %d repeaters" $length [expr {$pieces - 1}]]
-
 # Trailer bit
 # Word 2 is loaded when m_res_tlast's D is high, and m_res_tdata[0]'s D is 0 then, so
 # the flag is ORed in, except when a report starts, which takes priority.
@@ -118,10 +101,14 @@ connect $mux A1 [tie_high $mux]
 connect $data_register D $data_edited
 
 # Sticky flag: set by overload_3, cleared when trailer word 2 moves
+# overload_3 stands in the slicer, about 2 mm from the trailer, so it reaches the flag
+# through spare repeaters (repeat_to).
 lassign [location $flag] x y
 set hold_nor [take_spare {nor2_*} $x $y]
 set hold_inv [take_spare {inv_* nand2_* nor2_*} $x $y]
 set next_mux [take_spare {mux2_*} $x $y]
+set overload_load [expr {[pin_load [$hold_nor findITerm B]] + [pin_load [$next_mux findITerm A1]]}]
+set overload_far [repeat_to $overload $x $y $overload_load respin_overload]
 set hold_n [drive $hold_nor respin_overload_hold_n]
 set hold [drive $hold_inv respin_overload_hold]
 set next [drive $next_mux respin_overload_next]

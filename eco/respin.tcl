@@ -106,6 +106,172 @@ proc ::take_spare {patterns x y {accept ""}} {
     return $best
 }
 
+# Drive limits at the slow corner, from the cell Liberty (LIBERTY, its first file)
+proc ::liberty_cell {master} {
+    if {[info exists ::liberty_cells($master)]} {
+        return $::liberty_cells($master)
+    }
+    if {![info exists ::liberty_text]} {
+        set channel [open [lindex $::env(LIBERTY) 0] r]
+        set ::liberty_text [read $channel]
+        close $channel
+    }
+    set start [string first "cell (\"$master\")" $::liberty_text]
+    if {$start < 0} {
+        utl::error FLW 983 "no cell $master in [lindex $::env(LIBERTY) 0]"
+    }
+    set end [string first "\n    cell (" $::liberty_text [expr {$start + 1}]]
+    set text [string range $::liberty_text $start [expr {$end < 0 ? "end" : $end}]]
+    set values [dict create]
+    if {![regexp {max_capacitance : ([0-9.eE+-]+)} $text -> limit]} {
+        utl::error FLW 984 "$master has no max_capacitance"
+    }
+    dict set values limit [expr {$limit * 1000.0}]
+    set at 0
+    while {[regexp -start $at -indices {\n        pin \("(\w+)"\) \{} $text whole name]} {
+        set pin [string range $text {*}$name]
+        set at [lindex $whole 1]
+        if {[regexp -start $at {\n            capacitance : ([0-9.eE+-]+)} $text -> capacitance]} {
+            dict set values $pin [expr {$capacitance * 1000.0}]
+        }
+    }
+    set ::liberty_cells($master) $values
+    return $values
+}
+
+# Limit of an instance's output, and the load of one of its pins, in fF
+proc ::drive_limit {inst} {
+    return [dict get [liberty_cell [[$inst getMaster] getName]] limit]
+}
+
+proc ::pin_load {iterm} {
+    set values [liberty_cell [[[$iterm getInst] getMaster] getName]]
+    set pin [[$iterm getMTerm] getName]
+    if {![dict exists $values $pin]} {
+        utl::error FLW 985 "no capacitance for [$iterm getName] in the Liberty"
+    }
+    return [dict get $values $pin]
+}
+
+# Repeaters
+# A long net is planned from each driver's max_capacitance at the slow corner and the
+# wire capacitance that sign-off's extraction gave the respin's long nets, 0.20 to
+# 0.24 fF/um on variant one of R46. Each segment may take 80% of its driver's limit.
+# No diode may be added, so a segment is also kept to 200 um for the antenna rule. The
+# router runs long segments on met3 and met4, and one gate at the end of 387 to 687 um
+# broke met3's side-area ratio of 400 (435 to 1,000) where jumpers could not help,
+# since met4 is the top signal layer.
+set ::wire_load 0.22
+set ::load_share 0.8
+set ::segment_length 300.0
+
+proc ::microns {dbu} {
+    return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Pin loads and wire estimate of a driver's loads, by half perimeter
+proc ::loads_of {inst loads} {
+    set total 0.0
+    lassign [location $inst] x1 y1
+    set x2 $x1
+    set y2 $y1
+    foreach iterm $loads {
+        set total [expr {$total + [pin_load $iterm]}]
+        lassign [location [$iterm getInst]] x y
+        set x1 [expr {min($x1, $x)}]
+        set y1 [expr {min($y1, $y)}]
+        set x2 [expr {max($x2, $x)}]
+        set y2 [expr {max($y2, $y)}]
+    }
+    return [expr {$total + [microns [expr {$x2 - $x1 + $y2 - $y1}]] * $::wire_load}]
+}
+
+proc ::repeater_input {inst} {
+    return [expr {[string match *mux2* [[$inst getMaster] getName]] ? "A0" : "A"}]
+}
+
+# Net carried to a load of pin_load fF at x y, through spare repeaters where its driver
+# cannot reach: a buffer, an XOR2 with B tied low or a MUX2 with S tied low. Each hop
+# goes to the free repeater within its driver's share and the segment length that lies
+# nearest the load. If there is none, the hop goes to the one that exceeds them least,
+# or the net runs straight on if that exceeds them less. The driver's own loads move
+# behind a repeater when they are what keeps the driver over (part 3's lowest bit, an
+# o21ai_0, R46). Returns the net at the far end.
+proc ::repeat_to {net x y load name} {
+    set inst [[net_driver $net] getInst]
+    set loads [input_loads $net]
+    for {set hop 1} {1} {incr hop} {
+        if {$hop > 20} {
+            utl::error FLW 988 "[$net getName]: no chain of 20 repeaters reaches its load"
+        }
+        set limit [expr {[drive_limit $inst] * $::load_share}]
+        set base [loads_of $inst $loads]
+        set reach [microns [distance $inst $x $y]]
+        set straight [expr {max(($base + $reach * $::wire_load + $load) / $limit, $reach / $::segment_length)}]
+        if {$straight <= 1.0} {
+            return $net
+        }
+        set best ""
+        set least ""
+        foreach candidate [[ord::get_db_block] getInsts] {
+            set cell [string map {sky130_fd_sc_hd__ ""} [[$candidate getMaster] getName]]
+            if {![string match buf_* $cell] && ![string match xor2_* $cell] && ![string match mux2_* $cell]} {
+                continue
+            }
+            if {![free_spare $candidate]} {
+                continue
+            }
+            set left [microns [distance $candidate $x $y]]
+            if {$left >= $reach} {
+                continue
+            }
+            set input [pin_load [$candidate findITerm [repeater_input $candidate]]]
+            set length [microns [distance $candidate {*}[location $inst]]]
+            set hop_load [expr {$length * $::wire_load + $input}]
+            set over [expr {max(($base + $hop_load) / $limit, $length / $::segment_length)}]
+            if {$over <= 1.0 && ($best eq "" || $left < $best_left)} {
+                set best $candidate
+                set best_left $left
+            }
+            # Without the driver's own loads, when they are few
+            if {[llength $loads] && [llength $loads] <= 2} {
+                set over [expr {min($over, max($hop_load / $limit, $length / $::segment_length))}]
+            }
+            if {$least eq "" || $over < $least_over} {
+                set least $candidate
+                set least_over $over
+            }
+        }
+        set moved {}
+        if {$best eq ""} {
+            if {$least eq "" || $straight <= $least_over} {
+                utl::warn FLW 987 [format "%s: runs straight %.0f um to its load, %.2f of its limits" \
+                    [$net getName] $reach $straight]
+                return $net
+            }
+            set best $least
+            set length [microns [distance $best {*}[location $inst]]]
+            set hop_load [expr {$length * $::wire_load + [pin_load [$best findITerm [repeater_input $best]]]}]
+            if {$base + $hop_load > $limit && [llength $loads] <= 2} {
+                set moved $loads
+            }
+            utl::warn FLW 987 [format "%s: repeater %s %.0f um away, %.2f of its limits" \
+                [$net getName] [$best getName] $length $least_over]
+        }
+        lappend ::eco_used $best
+        connect $best [repeater_input $best] $net
+        set net [drive $best ${name}_$hop]
+        foreach iterm $moved {
+            rewire $iterm $net
+        }
+        utl::report [format "Repeater %s (%s) on hop %d, %.1f um from %s, %d loads moved" [$best getName] \
+            [[$best getMaster] getName] $hop [microns [distance $best {*}[location $inst]]] [$inst getName] \
+            [llength $moved]]
+        set inst $best
+        set loads $moved
+    }
+}
+
 # High tie of a spare's own cluster
 proc ::tie_high {inst} {
     foreach iterm [signal_iterms $inst in] {
@@ -236,7 +402,7 @@ proc ::port_register {port} {
 # as special wires. The detailed router takes up the own wires of special nets when it
 # writes its result (all 51,621 held nets, variant one on R46), so the nets are never
 # released: only the changed nets' wires leave the session.
-proc ::hold_nets {} {
+proc ::hold_nets {patches} {
     set itr [odb::new_dbWirePathItr]
     set path [odb::new_dbWirePath]
     set path_shape [odb::new_dbWirePathShape]
@@ -262,6 +428,13 @@ proc ::hold_nets {} {
                     odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
                         [$shape xMax] [$shape yMax] NONE
                 }
+                incr shapes
+            }
+        }
+        if {[dict exists $patches [$net getName]]} {
+            foreach patch [dict get $patches [$net getName]] {
+                lassign $patch kind layer x1 y1 x2 y2
+                odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 NONE
                 incr shapes
             }
         }
@@ -616,6 +789,39 @@ proc ::cut_stubs {net lost} {
     return 1
 }
 
+# Patches of every net in a DEF, as {rect LAYER x1 y1 x2 y2}
+# The wire's path iterator leaves out the router's patches (the RECT entries of its
+# DEF, most of them for met3's minimum area), so they are read from the DEF.
+proc ::def_patches {file} {
+    set patches [dict create]
+    set channel [open $file r]
+    set in_nets 0
+    set name ""
+    while {[gets $channel line] >= 0} {
+        if {[string match "NETS *" $line]} {
+            set in_nets 1
+            continue
+        }
+        if {!$in_nets} {
+            continue
+        }
+        if {[string match "END NETS*" $line]} {
+            break
+        }
+        regexp {^\s*- (\S+)} $line -> name
+        if {[regexp {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+                $line -> layer x y x1 y1 x2 y2]} {
+            dict lappend patches $name [list rect $layer [expr {$x + $x1}] [expr {$y + $y1}] \
+                [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+    }
+    close $channel
+    if {!$in_nets} {
+        utl::error FLW 989 "no NETS section in $file"
+    }
+    return $patches
+}
+
 # Net by the name that the router prints, with or without its escapes
 proc ::report_net {name} {
     set block [ord::get_db_block]
@@ -644,7 +850,7 @@ proc ::nets_over_pins {iterms} {
     set path_shape [odb::new_dbWirePathShape]
     foreach net [$block getNets] {
         set wire [$net getWire]
-        if {$wire eq "NULL" || [$net isSpecial]} {
+        if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
             continue
         }
         set over 0
@@ -820,10 +1026,27 @@ proc ::finish_eco {} {
         close $channel
         set more {}
         set branched {}
+        set reanchored {}
         if {$failed} {
             set unreached {}
+            set anchors [dict create]
+            foreach {line branch_name base_name} [regexp -all -inline -line \
+                    {^Branch (respin_branch_\d+): .* of (\S+), [0-9.]+ um$} $output] {
+                dict set anchors $branch_name $base_name
+            }
             foreach net_name [regexp -all -inline {Error: \S+ \d+ pin not visited} $output] {
                 regexp {Error: (\S+) } $net_name -> net_name
+                # A branch whose driver end is not reached starts from the net's nearest
+                # load instead
+                if {[dict exists $anchors $net_name]} {
+                    set index [lsearch -index 0 -exact $branches [dict get $anchors $net_name]]
+                    if {$index >= 0 && [llength [lindex $branches $index]] == 2} {
+                        lset branches $index [concat [lindex $branches $index] load]
+                        lappend reanchored [dict get $anchors $net_name]
+                        utl::report "Branch of [dict get $anchors $net_name] to start from its nearest load"
+                        continue
+                    }
+                }
                 if {![string match respin_branch_* $net_name]} {
                     set name [[report_net $net_name] getName]
                     if {[dict exists $gains $name] && $name in $routed} {
@@ -842,7 +1065,7 @@ proc ::finish_eco {} {
                     }
                 }
             }
-            if {![llength $unreached] && ![llength $branched]} {
+            if {![llength $unreached] && ![llength $branched] && ![llength $reanchored]} {
                 utl::error FLW 973 "routing of the changed nets failed ($log): $message"
             }
             if {[llength $unreached]} {
@@ -854,7 +1077,8 @@ proc ::finish_eco {} {
             foreach {all names} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $channel]] {
                 foreach source [regexp -all -inline {net:\S+} $names] {
                     set name [string range $source 4 end]
-                    if {![string match respin_branch_* $name]} {
+                    # The clock tree's wires stay as built
+                    if {![string match respin_branch_* $name] && [[report_net $name] getSigType] ne "CLOCK"} {
                         lappend more [[report_net $name] getName]
                     }
                 }
@@ -887,7 +1111,7 @@ proc ::finish_eco {} {
         if {!$failed && ![llength $more]} {
             break
         }
-        if {$attempt == 4 || (![llength $more] && ![llength $branched])} {
+        if {$attempt == 4 || (![llength $more] && ![llength $branched] && ![llength $reanchored])} {
             if {$failed} {
                 utl::error FLW 973 "routing of the changed nets failed ($log): $message"
             }

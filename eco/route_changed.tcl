@@ -43,7 +43,8 @@ close $channel
 # Branches
 # A net of the base that the change session routes as a branch (finish_eco) stays held,
 # and its new pins go onto a branch net with the net's driver, or with its pin nearest
-# to them if a port drives it. The router lands on that pin's li1 beside the held via.
+# to them if a port drives it or the router did not reach the driver (the reset net
+# that change two joins, R46). The router lands on that pin's li1 beside the held via.
 # Back in the change session every pin is on the net again and the branch's wire joins
 # the net's. The antenna check sees the branch's metal apart from the net's, so a
 # branch to a load had no diffusion and broke the ratio (remainder_zero_7[3], variant
@@ -54,7 +55,7 @@ close $channel
 set ::branch_of [dict create]
 set count 0
 foreach branch $branches {
-    lassign $branch name pins
+    lassign $branch name pins anchor
     set net [$block findNet $name]
     set xs 0
     set ys 0
@@ -68,7 +69,7 @@ foreach branch $branches {
     set nearest ""
     set driver [net_driver $net]
     foreach iterm [$net getITerms] {
-        if {[$iterm getName] in $pins || ($driver ne "" && $iterm ne $driver)} {
+        if {[$iterm getName] in $pins || ($driver ne "" && ($anchor eq "load") == ($iterm eq $driver))} {
             continue
         }
         set box [$iterm getBBox]
@@ -94,7 +95,9 @@ foreach branch $branches {
         [$nearest getName] $name [expr {$nearest_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 }
 
-hold_nets
+# The held copies take the patches too, or the router counts every held net whose
+# minimum area rests on a patch as a violation and takes its neighbours up.
+hold_nets [def_patches $::env(SCRATCH).def]
 
 # Antennas by metal alone
 # A jumper put in after detailed routing changes nothing, since the router keeps the
@@ -125,36 +128,10 @@ for {set round 1} {[check_antennas -report_file $report] && $round <= 3} {incr r
 
 # Wires of the changed nets and of the branches, by the net that each branch joins,
 # for the change session
-# The wire's path iterator leaves out the router's patches (the RECT entries of its
-# DEF, most of them for met3's minimum area), so they are read from a DEF of this
-# session. Without them sign-off found 8 met3 areas under the minimum on variant one
-# of R46.
+# The router's patches go with them. Without them sign-off found 8 met3 areas under the
+# minimum on variant one of R46.
 write_def $::env(SCRATCH).routed.def
-set patches [dict create]
-set channel [open $::env(SCRATCH).routed.def r]
-set in_nets 0
-set name ""
-while {[gets $channel line] >= 0} {
-    if {[string match "NETS *" $line]} {
-        set in_nets 1
-        continue
-    }
-    if {!$in_nets} {
-        continue
-    }
-    if {[string match "END NETS*" $line]} {
-        break
-    }
-    if {[regexp {^\s*- (\S+)} $line -> net_name]} {
-        set name [expr {[dict exists $::eco_nets $net_name] ? $net_name : ""}]
-    }
-    if {$name ne "" && [regexp {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
-            $line -> layer x y x1 y1 x2 y2]} {
-        dict lappend patches $name [list rect $layer [expr {$x + $x1}] [expr {$y + $y1}] \
-            [expr {$x + $x2}] [expr {$y + $y2}]]
-    }
-}
-close $channel
+set patches [def_patches $::env(SCRATCH).routed.def]
 
 set wires [dict create]
 set branch_wires [dict create]
