@@ -100,10 +100,10 @@ def make_samples(rng, points, channel, fwd1_schedule, impairments):
 
 
 class Case:
-    def __init__(self, name, description, seed, respin=False):
+    def __init__(self, name, description, seed, options=None):
         self.name = name
         self.description = description
-        self.respin = respin
+        self.options = dict(options or {})
         self.rng = np.random.default_rng(seed)
         self.classes = class_map()
         self.channel, self.reciprocal = make_channel(self.rng)
@@ -186,8 +186,8 @@ class Case:
             self.channel_beats.append((int(k == estimate_count - 1), (reciprocal_word << 32) | channel_word))
 
 
-def clean_case(respin=False):
-    case = Case("clean", "two symbols without noise, channel ripple, SYMBOLS_PER_REPORT 1", 11, respin)
+def clean_case(options=None):
+    case = Case("clean", "two symbols without noise, channel ripple, SYMBOLS_PER_REPORT 1", 11, options)
     case.tables()
     case.registers([(model.SYMBOLS_PER_REPORT, 1)])
     case.symbol()
@@ -195,16 +195,16 @@ def clean_case(respin=False):
     return case
 
 
-def workload_case(respin=False):
-    case = Case("workload", "eight symbols, additive and phase noise, reset registers", 12, respin)
+def workload_case(options=None):
+    case = Case("workload", "eight symbols, additive and phase noise, reset registers", 12, options)
     case.tables()
     for _ in range(8):
         case.symbol(snr_db=45, phase_rms=0.005)
     return case
 
 
-def fullscale_case(respin=False):
-    case = Case("fullscale", "one symbol 18 dB above the nominal level, clipped samples", 13, respin)
+def fullscale_case(options=None):
+    case = Case("fullscale", "one symbol 18 dB above the nominal level, clipped samples", 13, options)
     case.overdriven = True
     case.tables()
     case.registers([(model.SYMBOLS_PER_REPORT, 1)])
@@ -214,9 +214,9 @@ def fullscale_case(respin=False):
     return case
 
 
-def registers_case():
+def registers_case(options=None):
     case = Case("regs", "every register changed, then ACC_SHIFT and SYMBOLS_PER_REPORT mid-interval; "
-                "no guard band at the top, so the last decision words differ", 14)
+                "no guard band at the top, so the last decision words differ", 14, options)
 
     # The report's last decision word is read last of all, and with both ends excluded
     # it equals the one before it, so a lost last read would not show.
@@ -245,10 +245,10 @@ def registers_case():
     return case
 
 
-def numbers_case():
+def numbers_case(options=None):
     case = Case("numbers", "nine symbols numbered 0 to 8, each with its own channel, SYMBOLS_PER_REPORT 2; "
                 "sample packet 1 has 511 beats, estimate 4 ends at beat 300, symbol 4 clips in FWD1 "
-                "and is discarded, the bench cuts packet 7 with rst_demod_n", 15)
+                "and is discarded, the bench cuts packet 7 with rst_demod_n", 15, options)
     case.lossy = True
     case.overdriven = True
     case.cut = {7}
@@ -261,11 +261,11 @@ def numbers_case():
     return case
 
 
-def counters_case():
+def counters_case(options=None):
     case = Case("counters", "four symbols 18 dB above the nominal level, each clipping in FWD1, "
                 "SYMBOLS_PER_REPORT 1; then 33 clean symbols with tones on subcarriers 8 and 500, "
                 "SCHED_FWD3 0 and SYMBOLS_PER_REPORT 33, whose additive spectrum stops at 2^32-1 "
-                "in the last", 16)
+                "in the last", 16, options)
     case.overdriven = True
     case.tables()
     case.registers([(model.SYMBOLS_PER_REPORT, 1)])
@@ -283,6 +283,26 @@ def counters_case():
 CASES = [clean_case, workload_case, fullscale_case, registers_case, numbers_case, counters_case]
 
 
+# Respin variants
+CHANGES = {
+    "round_half_even": "round-half-even in the butterfly",
+    "overload_flag": "slicer overload in trailer word 2",
+}
+VARIANTS = {
+    "both": ("respin", {"round_half_even": True, "overload_flag": True}),
+    "one": ("respin_one", {"round_half_even": True}),
+    "two": ("respin_two", {"overload_flag": True}),
+}
+BOTH = VARIANTS["both"][1]
+
+# These cases set no overload bit, so the flag alone changes none of their words. Variant
+# two reads them from the base's folder and variant one from variant both's, and their
+# design files point those runs there. stall reads clean and counters from one folder,
+# so clean is written for every variant.
+LENDERS = {(variant, name): lender for variant, lender in (("one", "both"), ("two", "base"))
+           for name in ("workload", "regs", "numbers")}
+
+
 # Respin cases
 # Z_re and Z_im are compared with 65 d, which is 2,080 at 14 bits. The points below are
 # in units of d, and impulse probes give R, which is 32 Z / d at every width.
@@ -291,10 +311,10 @@ def data_subcarriers(case):
     return [k for k in range(N) if case.classes[k] == model.DATA]
 
 
-def overload_case():
+def overload_case(options=BOTH):
     case = Case("overload", "eight symbols without noise, SYMBOLS_PER_REPORT 4; symbol 1 has a data point at "
                 "-65.5 d in its imaginary part, symbols 4 to 7 data points at 64.75 d in either part and sign",
-                17, respin=True)
+                17, options)
     case.overloads = [1, 0]
     case.tables()
     for number in range(8):
@@ -307,10 +327,10 @@ def overload_case():
     return case
 
 
-def no_overload_case():
+def no_overload_case(options=BOTH):
     case = Case("no_overload", "an impulse symbol with SCHED_FWD1 0 whose data subcarriers put Z at 65 d "
                 "and just inside it, pilots and excluded subcarriers far beyond, then a symbol without "
-                "noise with data points at 64.75 d, SYMBOLS_PER_REPORT 2", 18, respin=True)
+                "noise with data points at 64.75 d, SYMBOLS_PER_REPORT 2", 18, options)
     case.overloads = [0]
     case.tables()
     case.registers([(model.SCHED_FWD1, 0), (model.SYMBOLS_PER_REPORT, 2)])
@@ -332,10 +352,10 @@ def no_overload_case():
     return case
 
 
-def boundary_case():
+def boundary_case(options=BOTH):
     case = Case("boundary", "six impulse symbols with SCHED_FWD1 0 and SYMBOLS_PER_REPORT 1, each with one "
                 "data subcarrier just beyond 65 d: Z_re and Z_im one LSB above 65 d and below -65 d at 14 bits, "
-                "then Z_re at 66 d and Z_im one LSB below -66 d", 19, respin=True)
+                "then Z_re at 66 d and Z_im one LSB below -66 d", 19, options)
     case.overloads = [1] * 6
     case.tables()
     case.registers([(model.SCHED_FWD1, 0), (model.SYMBOLS_PER_REPORT, 1)])
@@ -345,14 +365,7 @@ def boundary_case():
     return case
 
 
-RESPIN_CASES = [
-    lambda: clean_case(respin=True),
-    lambda: workload_case(respin=True),
-    lambda: fullscale_case(respin=True),
-    overload_case,
-    no_overload_case,
-    boundary_case,
-]
+RESPIN_CASES = [overload_case, no_overload_case, boundary_case]
 
 
 def discard_symbol(block, beats):
@@ -371,7 +384,7 @@ def play_lossy(case, width):
     oldest complete estimate left: an older one is discarded, a newer one keeps
     the symbol from being measured.
     """
-    block = model.OurayMer(width)
+    block = model.OurayMer(width, **case.options)
     estimates = [(number, beats) for number, beats in enumerate(model.split_packets(case.channel_beats))
                  if len(beats) == N]
     users = [user for user, _, _ in case.sample_beats]
@@ -402,8 +415,7 @@ def play_lossy(case, width):
 def play(case, width):
     if case.lossy:
         return play_lossy(case, width)
-    return model.run_streams(width, case.sample_beats, case.channel_beats,
-                             round_half_even=case.respin, overload_flag=case.respin)
+    return model.run_streams(width, case.sample_beats, case.channel_beats, **case.options)
 
 
 def check_model_pairing(case, block, width):
@@ -412,7 +424,7 @@ def check_model_pairing(case, block, width):
     Only the dropped-packet half of trailer word 1 may differ, since the model
     counts its discards there and the bench counts every drop itself.
     """
-    paired = model.OurayMer(width)
+    paired = model.OurayMer(width, **case.options)
     for number, beats in enumerate(model.split_packets(case.channel_beats)):
         if len(beats) == N:
             paired.add_estimate(beats, number)
@@ -462,11 +474,12 @@ def floor_db(case, block, width):
     return 10 * math.log10(signal / np.mean(errors))
 
 
-def write_case(folder, case, block, width):
-    folder.mkdir(parents=True, exist_ok=True)
+def case_files(case, block, width):
+    """The banner and the vector lines of each file of a case."""
     banner = [BANNER, "// case %s: %s, DATA_WIDTH %d" % (case.name, case.description, width)]
-    if case.respin:
-        banner.append("// respin: round-half-even in the butterfly, slicer overload in trailer word 2")
+    changes = [text for option, text in CHANGES.items() if case.options.get(option)]
+    if changes:
+        banner.append("// respin: " + ", ".join(changes))
     reports = [beat for report in block.reports for beat in report]
     files = {
         "smp.hex": ["%09x" % ((user << 33) | (last << 32) | word) for user, last, word in case.sample_beats],
@@ -474,30 +487,65 @@ def write_case(folder, case, block, width):
         "report.hex": ["%09x" % ((last << 32) | word) for word, last in reports],
     }
     files["lengths.hex"] = ["%08x" % len(files[name]) for name in ("smp.hex", "chn.hex", "report.hex")]
+    return banner, files
+
+
+def write_case(folder, banner, files):
+    folder.mkdir(parents=True, exist_ok=True)
     for name, lines in files.items():
         (folder / name).write_text("\n".join(banner + lines) + "\n")
 
 
-def summary(case, block, width):
+def summary(label, case, block, width):
     full = 2 ** (width - 1)
     levels = ["sample %d" % case.sample_peak]
     for name in ("FWD1", "EQS", "INV", "SEP", "FWD2", "FWD3"):
         peak = block.datapath.peaks.get(name, 0)
         levels.append("%s %d (%.1f dBFS)" % (name, peak, 20 * math.log10(max(peak, 1) / full)))
-    print("%s peaks: %s" % (case.name, ", ".join(levels)))
+    print("%s peaks: %s" % (label, ", ".join(levels)))
 
     for number, report in enumerate(block.reports):
         words = [word for word, _ in report]
         trailer = words[model.REPORT_WORDS - 3:]
         print("%s report %d: %d symbols, FFT %d, separator %d, accumulator %d saturations" % (
-            case.name, number, words[0] & 0xFF, trailer[0] & 0xFFFF, trailer[0] >> 16, trailer[1] & 0xFFFF))
+            label, number, words[0] & 0xFF, trailer[0] & 0xFFFF, trailer[0] >> 16, trailer[1] & 0xFFFF))
 
     data = case.classes == model.DATA
     decisions = [word for word, _ in block.reports[-1][1026:1538]]
     real = np.array([model.signed(word, 8) for word in decisions])
     imag = np.array([model.signed(word >> 8, 8) for word in decisions])
     wrong = int(np.sum((real + 1j * imag)[data] != case.points[-1][data]))
-    print("%s: %d wrong data decisions in the last symbol" % (case.name, wrong))
+    print("%s: %d wrong data decisions in the last symbol" % (label, wrong))
+
+
+def make_case(builder, options, width):
+    case = builder(options)
+    block = play(case, width)
+    if not case.overdriven and case.sample_peak > 0.9 * 32768:
+        raise RuntimeError("%s: sample peak %d is too close to full scale" % (case.name, case.sample_peak))
+    if case.name == "counters" and not all(log["FWD1"] for log in block.symbol_log[:4]):
+        raise RuntimeError("counters: a symbol of the first intervals does not clip in FWD1")
+    if case.name == "counters" and not block.reports[-1][model.REPORT_WORDS - 2][0] & 0xFFFF:
+        raise RuntimeError("counters: no accumulator saturation in the last interval")
+    if case.lossy:
+        check_model_pairing(case, block, width)
+    if case.overloads is not None:
+        flags = [report[-1][0] & 1 for report in block.reports]
+        if flags != case.overloads:
+            raise RuntimeError("%s: overload bits %s, expected %s" % (case.name, flags, case.overloads))
+    return case, block
+
+
+def check_flag_alone(label, flagged, plain):
+    """The overload flag may change bit 0 of trailer word 2 and nothing else."""
+    if len(flagged.reports) != len(plain.reports):
+        raise RuntimeError("%s: %d reports with the overload flag, %d without"
+                           % (label, len(flagged.reports), len(plain.reports)))
+    for number, (ours, theirs) in enumerate(zip(flagged.reports, plain.reports)):
+        last = [(ours[-1][0] & ~1, ours[-1][1]), (theirs[-1][0] & ~1, theirs[-1][1])]
+        if ours[:-1] != theirs[:-1] or last[0] != last[1]:
+            raise RuntimeError("%s: the overload flag changes report %d beyond trailer word 2 bit 0"
+                               % (label, number))
 
 
 def main():
@@ -506,47 +554,53 @@ def main():
     parser.add_argument("--floor", action="store_true", help="print the measurement floor at 14, 15 and 16 bits only")
     parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
     arguments = parser.parse_args()
+    width = arguments.width
 
     if arguments.floor:
         for width in (14, 15, 16):
-            for respin in (False, True):
-                case = clean_case(respin)
-                print("floor %.1f dB at DATA_WIDTH %d%s" % (floor_db(case, play(case, width), width), width,
-                                                            ", respin" if respin else ""))
+            for options, note in (({}, ""), (BOTH, ", respin")):
+                case = clean_case(options)
+                print("floor %.1f dB at DATA_WIDTH %d%s" % (floor_db(case, play(case, width), width), width, note))
         return
 
-    base_reports = {}
-    for builder in CASES + RESPIN_CASES:
-        case = builder()
-        block = play(case, arguments.width)
-        if not case.overdriven and case.sample_peak > 0.9 * 32768:
-            raise RuntimeError("%s: sample peak %d is too close to full scale" % (case.name, case.sample_peak))
-        if case.name == "counters" and not all(log["FWD1"] for log in block.symbol_log[:4]):
-            raise RuntimeError("counters: a symbol of the first intervals does not clip in FWD1")
-        if case.name == "counters" and not block.reports[-1][model.REPORT_WORDS - 2][0] & 0xFFFF:
-            raise RuntimeError("counters: no accumulator saturation in the last interval")
-        if case.lossy:
-            check_model_pairing(case, block, arguments.width)
-        if case.overloads is not None:
-            flags = [report[-1][0] & 1 for report in block.reports]
-            if flags != case.overloads:
-                raise RuntimeError("%s: overload bits %s, expected %s" % (case.name, flags, case.overloads))
+    # every case of the base and of each variant
+    made = {}
+    for builder in CASES:
+        case, block = make_case(builder, {}, width)
+        made["base", case.name] = case, block
+    for variant, (_, options) in VARIANTS.items():
+        for builder in CASES + (RESPIN_CASES if options.get("overload_flag") else []):
+            case, block = make_case(builder, options, width)
+            made[variant, case.name] = case, block
+            if options.get("overload_flag"):
+                without = {option: value for option, value in options.items() if option != "overload_flag"}
+                check_flag_alone("%s, variant %s" % (case.name, variant), block, play(builder(without), width))
 
-        folder = arguments.out / "respin" if case.respin else arguments.out
-        write_case(folder / case.name, case, block, arguments.width)
-        summary(case, block, arguments.width)
-        if case.name == "clean":
-            print("floor %.1f dB at DATA_WIDTH %d" % (floor_db(case, block, arguments.width), arguments.width))
+    # the rounding must show in the cases that the base revision has too
+    for (variant, name), (case, block) in made.items():
+        if variant == "base" or ("base", name) not in made:
+            continue
+        changed = sum(ours != theirs for report, base in zip(block.reports, made["base", name][1].reports)
+                      for ours, theirs in zip(report, base))
+        print("%s, variant %s: %d report words differ from the base revision" % (name, variant, changed))
+        if case.options.get("round_half_even") and name in ("clean", "fullscale") and changed == 0:
+            raise RuntimeError("%s: round-half-even changes no report word" % name)
 
-        # the respin's rounding must show in the cases that the base revision has too
-        if not case.respin:
-            base_reports[case.name] = block.reports
-        elif case.name in base_reports:
-            changed = sum(ours != theirs for report, base in zip(block.reports, base_reports[case.name])
-                          for ours, theirs in zip(report, base))
-            print("%s, respin: %d report words differ from the base revision" % (case.name, changed))
-            if case.name in ("clean", "fullscale") and changed == 0:
-                raise RuntimeError("%s: round-half-even changes no report word" % case.name)
+    folders = {variant: folder for variant, (folder, _) in VARIANTS.items()}
+    rendered = {key: case_files(case, block, width) for key, (case, block) in made.items()}
+    for (variant, name), (banner, files) in rendered.items():
+        lender = LENDERS.get((variant, name))
+        if lender is not None:
+            if files != rendered[lender, name][1]:
+                raise RuntimeError("%s: variant %s reads it from the folder of %s, whose vectors differ"
+                                   % (name, variant, lender))
+            continue
+        label = name if variant == "base" else "%s/%s" % (folders[variant], name)
+        write_case(arguments.out / label, banner, files)
+        case, block = made[variant, name]
+        summary(label, case, block, width)
+        if name == "clean" and variant in ("base", "both"):
+            print("floor %.1f dB at DATA_WIDTH %d" % (floor_db(case, block, width), width))
 
 
 if __name__ == "__main__":

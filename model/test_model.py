@@ -208,6 +208,6 @@ def test_overload_flag_is_sticky_until_its_report():
     respin = gen_cases.play(case, 14)
     assert [report[-1][0] for report in respin.reports] == [0b111, 0b110]
     assert [log["overloads"] for log in respin.symbol_log] == [0, 1, 0, 0, 0, 0, 0, 0]
-    case.respin = False
+    case.options = {}
     base = gen_cases.play(case, 14)
     assert [report[-1][0] for report in base.reports] == [0b110, 0b110]
