@@ -59,14 +59,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +cases=tests/cases/respin",
-      "+test=clean +cases=tests/cases/respin",
-      "+test=no_overload +cases=tests/cases/respin",
-      "+test=reset_core +cases=tests/cases/respin",
-      "+test=reset_demod +cases=tests/cases/respin",
-      "+test=reset_both +cases=tests/cases/respin",
-      "+test=order +cases=tests/cases/respin",
-      "+test=badpkt +cases=tests/cases/respin",
-      "+test=chn +cases=tests/cases/respin"
+      "+test=clean +cases=tests/cases/respin_one",
+      "+test=fullscale +cases=tests/cases/respin_one",
+      "+test=regs +cases=tests/cases/respin",
+      "+test=reset_core +cases=tests/cases/respin_one",
+      "+test=reset_demod +cases=tests/cases/respin_one",
+      "+test=reset_both +cases=tests/cases/respin_one",
+      "+test=order +cases=tests/cases/respin_one",
+      "+test=badpkt +cases=tests/cases/respin_one",
+      "+test=chn +cases=tests/cases/respin_one",
+      "+test=stall +cases=tests/cases/respin_one",
+      "+test=numbers +cases=tests/cases/respin"
     ]
   },
   "spec": "doc/interface.rst",

@@ -58,16 +58,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=clean",
-      "+test=regs",
-      "+test=reset_core",
-      "+test=reset_demod",
-      "+test=reset_both",
-      "+test=order",
-      "+test=badpkt",
-      "+test=chn",
-      "+test=numbers"
+      "+test=workload +cases=tests/cases",
+      "+test=regs +cases=tests/cases",
+      "+test=reset_core +cases=tests/cases/respin_two",
+      "+test=reset_demod +cases=tests/cases/respin_two",
+      "+test=reset_both +cases=tests/cases/respin_two",
+      "+test=order +cases=tests/cases/respin_two",
+      "+test=badpkt +cases=tests/cases/respin_two",
+      "+test=chn +cases=tests/cases/respin_two",
+      "+test=stall +cases=tests/cases/respin_two",
+      "+test=overload +cases=tests/cases/respin_two",
+      "+test=no_overload +cases=tests/cases/respin_two",
+      "+test=boundary +cases=tests/cases/respin_two"
     ]
   },
   "spec": "doc/interface.rst",
