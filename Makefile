@@ -468,8 +468,7 @@ respin-signoff: $(addprefix respin-,$(RESPIN_VARIANTS))
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/respin_verdicts.txt
 	@for variant in $(RESPIN_VARIANTS); do \
-		$(RESPIN_VARIANT_SIGNOFF) -D variant=$$variant $$(test $$variant = two && echo -D workload=test=workload) \
-			--out $(BUILD)/signoff/respin_$$variant; \
+		$(RESPIN_VARIANT_SIGNOFF) -D variant=$$variant --out $(BUILD)/signoff/respin_$$variant; \
 		echo "respin $$variant: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 			$(BUILD)/signoff/respin_$$variant/report.json 2>/dev/null || echo 'no report')" \
 			>> $(BUILD)/signoff/respin_verdicts.txt; \

@@ -7,9 +7,6 @@ patience = 4
 
 [vars]
 variant = "both"
-# The sustained workload's run: with the respin's vectors in variants one and both, and
-# with the base's in variant two (-D workload=test=workload)
-workload = "test=workload,cases=respin"
 
 [files]
 synth = "build/flow/results/sky130hd/ouray_mer/respin_$variant/1_2_yosys.v"
@@ -104,7 +101,8 @@ from = ["u_cdc_fifo.storage*"]
 reason = "FIFO words, read only after the synchronized write pointer shows them written"
 
 # Activity for power from the sustained workload
+# No run is named here. Each variant's design file has one workload run, whose cases
+# folder follows the variant, and sign-off takes the run named *workload* by default.
 [power]
-workload = "$workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
