@@ -60,13 +60,13 @@
     "plusargs": [
       "+test=workload +cases=tests/cases/respin",
       "+test=regs +cases=tests/cases/respin",
-      "+test=reset_core +cases=tests/cases/respin",
       "+test=reset_demod +cases=tests/cases/respin",
       "+test=reset_both +cases=tests/cases/respin",
       "+test=order +cases=tests/cases/respin",
       "+test=badpkt +cases=tests/cases/respin",
       "+test=chn +cases=tests/cases/respin",
       "+test=stall +cases=tests/cases/respin",
+      "+test=numbers +cases=tests/cases/respin",
       "+test=overload +cases=tests/cases/respin",
       "+test=no_overload +cases=tests/cases/respin",
       "+test=boundary +cases=tests/cases/respin"

@@ -60,13 +60,13 @@
     "plusargs": [
       "+test=workload +cases=tests/cases",
       "+test=regs +cases=tests/cases",
-      "+test=reset_core +cases=tests/cases/respin_two",
       "+test=reset_demod +cases=tests/cases/respin_two",
       "+test=reset_both +cases=tests/cases/respin_two",
       "+test=order +cases=tests/cases/respin_two",
       "+test=badpkt +cases=tests/cases/respin_two",
       "+test=chn +cases=tests/cases/respin_two",
       "+test=stall +cases=tests/cases/respin_two",
+      "+test=numbers +cases=tests/cases",
       "+test=overload +cases=tests/cases/respin_two",
       "+test=no_overload +cases=tests/cases/respin_two",
       "+test=boundary +cases=tests/cases/respin_two"
