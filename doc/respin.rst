@@ -18,7 +18,7 @@ limits, a ``[frozen]`` table against the base's final database and goals of no a
 removed, moved or resized cell. Its variable ``variant`` (``one``, ``two`` or
 ``both``) picks the results folder and the design file
 (``designs/ouray_mer_respin_both.json`` and its two siblings), which points at that
-variant's patched copy.
+variant's patched copy and its test vectors.
 
 Round-half-even
 ---------------
@@ -86,17 +86,186 @@ Verification
 ------------
 
 The reference model has an option for each change (``round_half_even`` and
-``overload_flag``), and ``model/gen_cases.py`` writes the respin's vectors to
-``tests/cases/respin`` with both on. The clean, workload and fullscale cases are the
-base ones replayed through the respin model, and 1,430, 2,045 and 988 of their report
-words differ from the base. The testbench has three new runs for the flag
-(``overload``, ``no_overload`` and ``boundary``), described in the testbench notes.
+``overload_flag``). ``model/gen_cases.py`` writes every base case once more for each
+variant, with that variant's options on, and the flag's three cases (``overload``,
+``no_overload`` and ``boundary``) for the two variants that have the flag. The
+testbench has a run for each of the flag's cases, described in the testbench notes.
 
-``make respin-bench`` runs the respin configuration's twelve bench runs on the
-patched copy. On 07a4997 all twelve pass (16 of 16 items, ``signoff run --only
-bench``), and ``--only design`` passes too. ``make bench`` still passes all twelve
-base runs on ``rtl/``. We also built the bench by hand on ``rtl/`` and on a copy with
-the rounding patch alone. On ``rtl/`` the respin's clean, fullscale, workload,
+.. list-table::
+   :header-rows: 1
+
+   * - folder under ``tests/cases``
+     - changes
+     - cases stored
+   * - ``respin``
+     - both
+     - the six base cases and the flag's three
+   * - ``respin_one``
+     - round-half-even
+     - clean, fullscale, counters
+   * - ``respin_two``
+     - overload flag
+     - clean, fullscale, counters and the flag's three
+
+Workload, regs and numbers set no overload bit, so the flag alone changes none of
+their words. Variant one reads them from ``respin`` and variant two from the base's
+folder, and the generator stops with an error if those vectors ever differ. It also
+checks, for every case of a variant with the flag, that the flag changes nothing but
+bit 0 of trailer word 2. Fullscale and the four overdriven symbols of counters set the
+bit. Clean sets none but is stored in every folder, because ``stall`` reads clean and
+counters from one folder. Both checks were seen to fail, once with fullscale lent to
+variant two from the base and once with the flag check given a block with the rounding
+on. The rounding shows in every case.
+
+.. list-table:: Report words that differ from the base's
+   :header-rows: 1
+
+   * - case
+     - variant one
+     - variant two
+     - variant both
+   * - clean
+     - 1,430
+     - 0
+     - 1,430
+   * - workload
+     - 2,045
+     - 0
+     - 2,045
+   * - fullscale
+     - 987
+     - 1
+     - 988
+   * - regs
+     - 3,973
+     - 0
+     - 3,973
+   * - numbers
+     - 3,058
+     - 0
+     - 3,058
+   * - counters
+     - 4,966
+     - 4
+     - 4,970
+
+Each variant's design file runs the base's bench runs on that variant's vectors, and
+variants two and both add the flag's three runs. Sign-off's design check takes at most
+twelve runs in a design file, and a list of fifteen fails it ("15 runs (at most 12)").
+Variants two and both therefore leave out three base runs, ``clean``, ``fullscale``
+and ``reset_core``. We chose them from a scratch coverage run of all fifteen runs on
+variant two, in which these three reached no RTL line or branch that another run
+missed. ``numbers`` alone reached the branch of a symbol discarded for a newer
+estimate (``sequencer.v``, ``symbol_discard``), and a first choice that left it out
+instead of ``reset_core`` lost that branch. The clean case is still played by six
+runs, and stall's counters case has four overdriven symbols that set the flag and
+then clear it.
+
+.. list-table:: Cases folder of each run
+   :header-rows: 1
+
+   * - run
+     - cases read
+     - variant one
+     - variant two
+     - variant both
+   * - ``workload``
+     - workload
+     - ``respin``
+     - base
+     - ``respin``
+   * - ``clean``
+     - clean
+     - ``respin_one``
+     - not run
+     - not run
+   * - ``fullscale``
+     - fullscale
+     - ``respin_one``
+     - not run
+     - not run
+   * - ``regs``
+     - regs
+     - ``respin``
+     - base
+     - ``respin``
+   * - ``reset_core``
+     - clean
+     - ``respin_one``
+     - not run
+     - not run
+   * - ``reset_demod``, ``reset_both``, ``order``, ``badpkt``, ``chn``
+     - clean
+     - ``respin_one``
+     - ``respin_two``
+     - ``respin``
+   * - ``stall``
+     - clean, counters
+     - ``respin_one``
+     - ``respin_two``
+     - ``respin``
+   * - ``numbers``
+     - numbers
+     - ``respin``
+     - base
+     - ``respin``
+   * - ``overload``, ``no_overload``, ``boundary``
+     - their own
+     - not run
+     - ``respin_two``
+     - ``respin``
+
+On 087b606 ``signoff run --only design,bench,coverage`` passes on each variant's
+patched copy, with 16 of 16 bench items. Coverage reaches 99.46% of lines and 98.75%
+of branches on variant one and 99.46% and 98.91% on two and both, against 99.5% and
+98.7% on the base. A scratch design file that listed all fifteen runs passed 19 of 19
+bench items on variants two and both, so the three runs left out would pass there
+too. A run pointed at the wrong folder fails at trailer word 2. On variant two,
+fullscale and stall on the base's vectors read the bit set where the vectors expect
+it clear, and on variant one the same two runs on ``respin``'s vectors read it clear.
+``make respin-bench`` runs variant both, and ``make bench`` still runs the base's
+twelve on ``rtl/``.
+
+``signoff run --only mutants`` on the patched RTL of each variant (4 threads, about 5
+minutes each) gave the same figures for variants two and both with the first choice
+of runs (d15abbc, without ``numbers``) and with the present one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+     - survivors of the 30
+   * - one
+     - 25
+     - 17
+     - 3, 5, 15, 17, 27
+   * - two
+     - 25
+     - 17
+     - 3, 5, 15, 17, 27
+   * - both
+     - 25
+     - 17
+     - 3, 5, 15, 17, 27
+
+The survivors are the base's five, and the testbench notes give for each why no
+specified behaviour tells it from the design. ``u_power_acc.sat_count[1]`` stuck at 1
+and ``u_cfg_regs.sched_inv[2]`` stuck at 1, which variant one's nine runs on R46 let
+through, are now caught by ``stall`` and ``regs`` on every variant. In variants two and
+both the draw also takes one mutant in the flag's clear (``m_res_tlast`` stuck at 1),
+which ``boundary`` catches.
+
+The ``[power]`` table of the respin's configuration names no run, so sign-off takes
+the run named after the workload, whose cases folder follows the variant. With the
+database and netlist of variant one read from the build of R46, ``--only power`` took
+``test=workload,cases=respin`` and gave 69.61 mW, as the whole run on R46 did.
+Variants two and both have no layout, so their workload runs have not been through
+the power check.
+
+On 07a4997 we also built the bench by hand on ``rtl/`` and on a copy with the
+rounding patch alone. On ``rtl/`` the respin's clean, fullscale, workload,
 overload, no_overload and boundary runs each fail at the first report, and with the
 rounding alone fullscale, overload and boundary fail at trailer word 2. Three faults
 planted by hand in the flag logic are each caught: i >= 32 in place of i > 32 (by
@@ -425,15 +594,18 @@ XOR2 drives 63.6 fF against 45.8 fF with 2.0 ns of slew against 1.49 ns, and the
 guard's own driver (``u_fft_butterfly/_06145_``) sees 28.7 fF against 26.6 fF. The
 script takes the nearest spare of a usable type whatever its drive, which is the
 cause, and the stage-7 group holds too few o21a gates nearer the parts. Sign-off's
-mutants miss two more than the base's because variant one's design file keeps only
-the 9 bench runs that do not depend on change two. The layer comparison of this pair
-passes (runs/layer_compare.rst).
+mutants missed two more than the base's because variant one's design file then kept
+only the 9 bench runs that do not depend on change two. With all twelve base runs on
+its own vectors the mutant check catches 25 of 30, as on the base (section
+Verification), but the whole run has not been repeated. The layer comparison of this
+pair passes (runs/layer_compare.rst).
 
 Open items
 ----------
 
-- Variant one on R46 fails sign-off's ``electrical`` on part 1's repeater and
-  ``mutants``, as above. No variant is signed off, and no ``--record`` run was made.
+- Variant one on R46 fails sign-off's ``electrical`` on part 1's repeater, as above,
+  and every variant's bench catches 25 of 30 mutants against 26, like the base's. No
+  variant is signed off, and no ``--record`` run was made.
 - Variant two on R46: the reset net's driver, which the router reaches neither with
   the whole net nor with a branch from it. A branch from the nearest load pin
   (``u_res_out/sequence_number[29]$_DFFE_PN0P_/RESET_B``, 44 um) passed the router's
@@ -448,6 +620,10 @@ Open items
   ``m_res_tready`` (0.555 ns of setup slack in the base, now behind a MUX2) have not
   been timed on a routed variant.
 - The bench checks Z = 65 d in ``no_overload`` and 65 d plus one LSB in ``boundary``
-  at 14 bits only. The model's tests check both at 14 and 16 bits. The single-change
-  variants' design files keep only the bench runs that do not depend on the other
-  change (nine for change one, ten base runs for change two).
+  at 14 bits only. The model's tests check both at 14 and 16 bits.
+- Variants two and both leave out the base's ``clean``, ``fullscale`` and
+  ``reset_core`` runs, since sign-off's design check takes at most twelve runs and
+  the flag needs three of its own. Their mutant figures match variant one's, which
+  runs all twelve, and the three runs pass on them in a scratch design file.
+- The testbench notes still describe the respin's runs as twelve on
+  ``tests/cases/respin`` alone, and variant both's design file as the only one.

@@ -46,7 +46,7 @@ variant one built on R46 at 57ff4b5, with a whole `signoff run` on it.
 | spares | 3% of cell area, every type per 150 um square | 4.09%; 128 of 128 squares have every type | not measured |
 | scan chains | nine, each shifting | all nine shift in simulation of the final netlist | not measured |
 | no unknown control output after reset | none | 0 X samples, RTL and synthesized netlist | not run |
-| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | variant one: bench 13 runs and gate-level 18 runs pass, **mutants 23 of 30** |
+| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | variant one on R46: bench (9 runs) and gate-level pass, **mutants 23 of 30**; every variant on RTL with the design files of 087b606: bench and coverage pass, **mutants 25 of 30** |
 | layers below mcon unchanged (respin) | identical | | variant one: every layer below mcon identical (`make layer-compare`, R46) |
 
 ## Status
@@ -113,8 +113,9 @@ respin.
 
 The respin's two changes (round-half-even in the butterfly, the sticky slicer overload
 flag) are patches in `eco/`, applied by `make eco-rtl` to a copy of the RTL, with
-their own vectors, bench runs (`make respin-bench`, 16 runs, all passing) and sign-off
-configuration (`signoff/ouray_mer_respin.toml`); see doc/respin.rst. In the layout
+their own vectors for each variant, bench runs (`make respin-bench`, variant both's 12
+runs, all passing) and sign-off configuration (`signoff/ouray_mer_respin.toml`); see
+doc/respin.rst. In the layout
 each change is an OpenROAD script on the base's routed database
 (`eco/round_half_even.tcl`, `eco/overload_flag.tcl`) that rewires spare cells found by
 query and routes the changed nets with metal alone. `make respin-one`, `respin-two`
@@ -134,7 +135,8 @@ the base's wires (doc/respin.rst, Routing on R46). On R46:
   +0.046 ns), DRC, LVS, routing, antennas, equivalence with the patched RTL, the bench
   (13 runs) and gate-level simulation (18 runs). It fails `electrical`, 5 slew and 2
   capacitance pins on the spare XOR2 that repeats part 1's guard over 219 um, and
-  `mutants` (23 of 30, since its design file keeps 9 of the bench's runs). `frozen`
+  `mutants` (23 of 30, since its design file then kept 9 of the bench's runs; with all
+  twelve base runs on its own vectors the mutant check now catches 25 of 30). `frozen`
   passes every item but li1, which counts each new li1-to-met1 via as a li1 change
   (28); that is a fault of the check for a metal-only change, listed with a `tool:`
   reason, and the layer comparison stands in for it. Change one takes 17 ps of stage
@@ -160,7 +162,7 @@ shapes (`make layer-compare-cases`, runs/layer_compare.rst).
 | `rtl/` | Verilog, one module per file; `ouray_mer.v` is the top |
 | `tb/` | self-checking testbench `ouray_mer_tb.sv` and quiet models of the two SRAM macros |
 | `model/` | bit-accurate reference model, test-case generator and the model's own tests |
-| `tests/cases/` | test vectors written by `model/gen_cases.py` (generated, do not edit), the respin's in `respin/` |
+| `tests/cases/` | test vectors written by `model/gen_cases.py` (generated, do not edit), the respin's in `respin/` (both changes), `respin_one/` and `respin_two/` |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the files they share |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks, the timing ECO included |
 | `eco/` | the respin's RTL patches and the feasibility check against a base netlist |
