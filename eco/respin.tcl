@@ -157,10 +157,10 @@ proc ::pin_load {iterm} {
 # A long net is planned from each driver's max_capacitance at the slow corner and the
 # wire capacitance that sign-off's extraction gave the respin's long nets, 0.20 to
 # 0.24 fF/um on variant one of R46. Each segment may take 80% of its driver's limit.
-# No diode may be added, so a segment is also kept to 200 um for the antenna rule. The
-# router runs long segments on met3 and met4, and one gate at the end of 387 to 687 um
-# broke met3's side-area ratio of 400 (435 to 1,000) where jumpers could not help,
-# since met4 is the top signal layer.
+# No diode may be added, so a segment is also kept to 300 um for the antenna rule. One
+# gate at the end of 387 to 687 um broke met3's side-area ratio of 400 (435 to 1,000),
+# and met4, the top signal layer, over 687 um broke its own. Shorter segments are left
+# to the jumpers (route_globally).
 set ::wire_load 0.22
 set ::load_share 0.8
 set ::segment_length 300.0
@@ -888,10 +888,14 @@ proc ::nets_over_pins {iterms} {
 # Global routes of the changed nets, in the routing session
 # The global router routes the changed nets alone and counts the held wires as
 # obstacles. No diode may be added, so jumpers to a higher layer go into the global
-# routes before detailed routing.
+# routes before detailed routing. The global router underrates what the detailed router
+# builds: it found no violation on part 1's guard of variant one (R46), which the
+# detailed route then left at 575 against met3's 400, with 85 um of met3 on the gate
+# before the met4 run. With a margin of 60% its jumpers kept that net, and every other,
+# under the ratio.
 proc ::route_globally {} {
     global_route
-    repair_antennas -jumper_only
+    repair_antennas -jumper_only -ratio_margin 60
 }
 
 # Detailed route of the changed nets, with every other net held
