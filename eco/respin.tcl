@@ -889,10 +889,12 @@ proc ::nets_over_pins {iterms} {
 # The global router routes the changed nets alone and counts the held wires as
 # obstacles. No diode may be added, so jumpers to a higher layer go into the global
 # routes before detailed routing. The global router underrates what the detailed router
-# builds: it found no violation on part 1's guard of variant one (R46), which the
-# detailed route then left at 575 against met3's 400, with 85 um of met3 on the gate
-# before the met4 run. With a margin of 60% its jumpers kept that net, and every other,
-# under the ratio.
+# builds, so it looks for them with a margin of 60%. Without the margin it found no
+# violation on variant one (R46), where the detailed route then left part 1's guard at
+# 575 against met3's 400, with 85 um of met3 on the gate before the met4 run. With it,
+# it finds 3 nets there and 8 on variant two, and puts in jumpers where it can (on 2
+# nets of variant two). Part 1's guard came under the ratio only in the second routing
+# session, routed with its neighbour u_fft_butterfly/_00038_.
 proc ::route_globally {} {
     global_route
     repair_antennas -jumper_only -ratio_margin 60
