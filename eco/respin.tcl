@@ -157,10 +157,10 @@ proc ::pin_load {iterm} {
 # A long net is planned from each driver's max_capacitance at the slow corner and the
 # wire capacitance that sign-off's extraction gave the respin's long nets, 0.20 to
 # 0.24 fF/um on variant one of R46. Each segment may take 80% of its driver's limit.
-# No diode may be added, so a segment is also kept to 300 um for the antenna rule. The
-# changed nets are routed on met1 to met3 (eco/route_changed.tcl), where the driver's
-# diffusion protects each gate, and over 687 um of met4 one repeater's gate broke even
-# that limit (4,729 against 2,778).
+# No diode may be added, so a segment is also kept to 300 um for the antenna rule. One
+# gate at the end of 387 to 687 um broke met3's side-area ratio of 400 (435 to 1,000),
+# and met4, the top signal layer, over 687 um broke its own. Shorter segments are left
+# to the jumpers (route_globally).
 set ::wire_load 0.22
 set ::load_share 0.8
 set ::segment_length 300.0
@@ -889,9 +889,12 @@ proc ::nets_over_pins {iterms} {
 # The global router routes the changed nets alone and counts the held wires as
 # obstacles. No diode may be added, so jumpers to a higher layer go into the global
 # routes before detailed routing. The global router underrates what the detailed router
-# builds, so it looks for them with a margin of 60%. On R46 it then found 3 nets on
-# variant one and 8 on variant two, and put in jumpers on 2, while the detailed route
-# broke the ratio on others (eco/route_changed.tcl, met1 to met3).
+# builds, so it looks for them with a margin of 60%. Without the margin it found no
+# violation on variant one (R46), where the detailed route then left part 1's guard at
+# 575 against met3's 400, with 85 um of met3 on the gate before the met4 run. With it,
+# it finds 3 nets there and 8 on variant two, and puts in jumpers where it can (on 2
+# nets of variant two). Part 1's guard came under the ratio only in the second routing
+# session, routed with its neighbour u_fft_butterfly/_00038_.
 proc ::route_globally {} {
     global_route
     repair_antennas -jumper_only -ratio_margin 60
@@ -916,7 +919,6 @@ proc ::route_held {drc_report} {
         set failed [catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1 \
             -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) \
             -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) -min_access_points $::min_access_points \
-            -top_routing_layer met3 \
             -droute_end_iter $::end_iteration]} message]
         if {!$failed} {
             return

@@ -29,14 +29,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::report "Fillers left out of the routing session: $fillers"
 source [file join $::env(FLOW_SCRIPTS) routed_settings.tcl]
 
-# Changed nets on met1 to met3
-# Every antenna violation of the respin's routing sessions on R46 was a small gate whose
-# met3 reached it before a met4 run joined the driver (575 on part 1's guard of variant
-# one, 514 and 631 on two of the overload net's repeaters, against met3's 400), and the
-# global router's jumpers did not find them. Without met4 a changed net is whole at
-# met3, where its driver's diffusion already protects every gate on it.
-set_routing_layers -signal met1-met3 -clock met3-met4
-
 set block [ord::get_db_block]
 set channel [open $::env(SCRATCH).nets r]
 foreach name [split [string trim [read $channel]] "\n"] {
