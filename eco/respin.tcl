@@ -157,13 +157,24 @@ proc ::pin_load {iterm} {
 # A long net is planned from each driver's max_capacitance at the slow corner and the
 # wire capacitance that sign-off's extraction gave the respin's long nets, 0.20 to
 # 0.24 fF/um on variant one of R46. Each segment may take 80% of its driver's limit.
-# No diode may be added, so a segment is also kept to 300 um for the antenna rule. One
-# gate at the end of 387 to 687 um broke met3's side-area ratio of 400 (435 to 1,000),
-# and met4, the top signal layer, over 687 um broke its own. Shorter segments are left
-# to the jumpers (route_globally).
+# No diode may be added, so a segment is also kept short enough for the antenna rule.
+# The router runs long segments on met3 and met4, and where met3 reaches a small gate
+# before a met4 run joins the driver, met3's side-area ratio of 400 binds. On R46 that
+# gave 514 over 133 um onto a MUX2's A0 (1.51 fF) and 631 over 268 um onto a buf_1
+# (2.06 fF), that is about 5.8 per um per fF of the gate's input. A segment into a
+# repeater is held to 55 um per fF of its inputs, and every segment to 300 um. A MUX2
+# repeater takes the net on A0 and A1 together, which doubles its gate. The last
+# segment ends on the change's own gate, which is given. On variant one those reach
+# up to 223 um onto an o21a input (2.4 fF) and routed within the ratio, though part
+# 1's guard only in the second routing session.
 set ::wire_load 0.22
 set ::load_share 0.8
 set ::segment_length 300.0
+set ::antenna_length 55.0
+
+proc ::segment_limit {input_load} {
+    return [expr {min($::segment_length, $::antenna_length * $input_load)}]
+}
 
 proc ::microns {dbu} {
     return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -186,8 +197,16 @@ proc ::loads_of {inst loads} {
     return [expr {$total + [microns [expr {$x2 - $x1 + $y2 - $y1}]] * $::wire_load}]
 }
 
-proc ::repeater_input {inst} {
-    return [expr {[string match *mux2* [[$inst getMaster] getName]] ? "A0" : "A"}]
+proc ::repeater_inputs {inst} {
+    return [expr {[string match *mux2* [[$inst getMaster] getName]] ? {A0 A1} : {A}}]
+}
+
+proc ::repeater_load {inst} {
+    set total 0.0
+    foreach pin [repeater_inputs $inst] {
+        set total [expr {$total + [pin_load [$inst findITerm $pin]]}]
+    }
+    return $total
 }
 
 # Net carried to a load of pin_load fF at x y, through spare repeaters where its driver
@@ -225,17 +244,17 @@ proc ::repeat_to {net x y load name} {
             if {$left >= $reach} {
                 continue
             }
-            set input [pin_load [$candidate findITerm [repeater_input $candidate]]]
+            set input [repeater_load $candidate]
             set length [microns [distance $candidate {*}[location $inst]]]
             set hop_load [expr {$length * $::wire_load + $input}]
-            set over [expr {max(($base + $hop_load) / $limit, $length / $::segment_length)}]
+            set over [expr {max(($base + $hop_load) / $limit, $length / [segment_limit $input])}]
             if {$over <= 1.0 && ($best eq "" || $left < $best_left)} {
                 set best $candidate
                 set best_left $left
             }
             # Without the driver's own loads, when they are few
             if {[llength $loads] && [llength $loads] <= 2} {
-                set over [expr {min($over, max($hop_load / $limit, $length / $::segment_length))}]
+                set over [expr {min($over, max($hop_load / $limit, $length / [segment_limit $input]))}]
             }
             if {$least eq "" || $over < $least_over} {
                 set least $candidate
@@ -251,7 +270,7 @@ proc ::repeat_to {net x y load name} {
             }
             set best $least
             set length [microns [distance $best {*}[location $inst]]]
-            set hop_load [expr {$length * $::wire_load + [pin_load [$best findITerm [repeater_input $best]]]}]
+            set hop_load [expr {$length * $::wire_load + [repeater_load $best]}]
             if {$base + $hop_load > $limit && [llength $loads] <= 2} {
                 set moved $loads
             }
@@ -259,7 +278,9 @@ proc ::repeat_to {net x y load name} {
                 [$net getName] [$best getName] $length $least_over]
         }
         lappend ::eco_used $best
-        connect $best [repeater_input $best] $net
+        foreach pin [repeater_inputs $best] {
+            connect $best $pin $net
+        }
         set net [drive $best ${name}_$hop]
         foreach iterm $moved {
             rewire $iterm $net
