@@ -400,16 +400,30 @@ gate and a few wrong connections, which the spares supply.
 Change one moves every load of a part's ``guard`` to an o21a that computes
 ``guard & (~remainder_zero_7 | lowest)``, and the remainder bit is inverted by the
 nearest spare inverter, or a NAND2 or NOR2 with its inputs joined. The carry-in reaches
-its loads from the o21a, and the guard and lowest bit reach the o21a through a
-repeater when they come from far away. Change two takes a
+its loads from the o21a. Change two takes a
 resettable spare flop on the ``busy`` branch and on a scan chain for the flag. Its
 next state is ``finish ? overload_3 : (flag | overload_3)``, where ``finish`` is
 ``u_res_out/finish``, the move of trailer word 2, and it is reset from the leaf of
 ``core_rst_n``'s buffer tree nearest to it. The trailer bit ORs
 ``flag & tlast_next & ~report_start`` into the D of the register behind
 ``m_res_tdata[0]``, since that D is 0 whenever ``m_res_tlast``'s D is high and no
-report starts. ``overload_3`` stands in the slicer, 1,904 um from the flag on R42E, so
-the script cuts its net into pieces of at most 500 um with spare buffers.
+report starts. ``overload_3`` stands in the slicer, about 1,940 um from the flag.
+
+Long nets go through spare repeaters, planned by ``repeat_to`` in ``eco/respin.tcl``: a
+buffer, an XOR2 with B tied low, or a MUX2 with S tied low and the net on both A0 and
+A1. Each segment is estimated at 0.22 fF/um, the wire capacitance that sign-off's
+extraction gave the respin's long nets on R46, and may load its driver to 80% of the
+driver's max_capacitance in the slow Liberty. It is also held to 300 um, and a
+segment into a repeater to 55 um per fF of the repeater's input, for the antenna rule
+(section Routing on R46). Each hop goes to the free repeater within those limits that
+lies nearest the load. Where none is within them, the hop takes the one that exceeds
+them least, and a driver's own loads, when there are one or two, move behind that
+repeater if they are what keeps it over. The script prints a warning (``FLW-0987``)
+for every such hop. For example, part 3's lowest bit is driven by an o21ai_0 (26.6 fF
+limit), 190 um from its o21a, and the nearest spare of any kind is 85 um away. Its
+loads therefore move behind a buf_1 93 um away, and a second buf_1 carries the bit on
+to the o21a. In change one every other input of the o21a gates is driven straight,
+since its driver can carry the wire.
 
 On R42E the scripts chose these spares. The names come from the query and will change
 with the base.

@@ -1035,6 +1035,7 @@ proc ::finish_eco {} {
     # and the routing session runs again, at most four times.
     set scratch [file rootname $::env(OUT)]_scratch
     set routed [dict keys $::eco_nets]
+    set last_session 0
     set branches {}
     write_def $scratch.def
     for {set attempt 1} {1} {incr attempt} {
@@ -1046,7 +1047,7 @@ proc ::finish_eco {} {
         close $channel
         set log ${scratch}_$attempt.log
         file delete -force $scratch.wires
-        set failed [catch {exec env SCRATCH=$scratch openroad -no_init -no_splash -threads [thread_count] -exit \
+        set failed [catch {exec env SCRATCH=$scratch LAST_SESSION=[expr {$attempt == 4 || $last_session}] openroad -no_init -no_splash -threads [thread_count] -exit \
             [file join [file dirname [info script]] route_changed.tcl] > $log 2>@1} message]
         set channel [open $log r]
         set output [read $channel]
@@ -1101,7 +1102,9 @@ proc ::finish_eco {} {
             utl::report "Attempt $attempt: [llength $unreached] pins not reached, [llength $branched] nets to branch"
         } else {
             set channel [open $::env(DRC_REPORT) r]
-            foreach {all names} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $channel]] {
+            set drc [read $channel]
+            set clean [expr {[regexp -all {violation type} $drc] == 0}]
+            foreach {all names} [regexp -all -inline -line {^\s*srcs: (.*)$} $drc] {
                 foreach source [regexp -all -inline {net:\S+} $names] {
                     set name [string range $source 4 end]
                     # The clock tree's wires stay as built
@@ -1136,6 +1139,16 @@ proc ::finish_eco {} {
         }
         set more $new_names
         if {!$failed && ![llength $more]} {
+            # Violations left among the routed nets alone: the antenna rounds, which a
+            # session skips on an unclean route, run in one more session
+            if {$clean} {
+                break
+            }
+            if {!$last_session && $attempt < 4} {
+                set last_session 1
+                continue
+            }
+            utl::warn FLW 979 "violations left after $attempt routing sessions"
             break
         }
         if {$attempt == 4 || (![llength $more] && ![llength $branched] && ![llength $reanchored])} {

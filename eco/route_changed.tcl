@@ -105,8 +105,18 @@ hold_nets [def_patches $::env(SCRATCH).def]
 # breaks the rule loses its wires and is routed again with new jumpers.
 route_globally
 route_held $::env(DRC_REPORT)
+
+# Antenna rounds on a clean route only
+# Each round is a whole detailed route of the changed nets, and with violations left
+# around held nets the router ran all 64 iterations at up to 6 minutes each (variant two
+# on R46). While more routing sessions may follow, a route with violations goes back to
+# the change session as it is, and the antenna rounds wait for a clean one or the last.
+set channel [open $::env(DRC_REPORT) r]
+set clean [expr {[regexp -all {violation type} [read $channel]] == 0}]
+close $channel
+set last [expr {[info exists ::env(LAST_SESSION)] && $::env(LAST_SESSION)}]
 set report [file rootname $::env(DRC_REPORT)]_antennas.txt
-for {set round 1} {[check_antennas -report_file $report] && $round <= 3} {incr round} {
+for {set round 1} {[check_antennas -report_file $report] && $round <= 3 && ($clean || $last)} {incr round} {
     set violating {}
     set channel [open $report r]
     foreach name [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
