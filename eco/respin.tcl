@@ -930,9 +930,10 @@ proc ::route_globally {} {
 # wires more places for its via.
 set ::min_access_points 8
 # Stopped at the twelfth iteration, variant one on R46 kept two violations after four
-# routing sessions; with all 64 it routed clean in two, where the fourteenth iteration
-# cleared the last one.
-set ::end_iteration 64
+# routing sessions; with more it routed clean in two, where the fourteenth iteration
+# cleared the last one. Variant two kept 32 to 38 from its twentieth iteration to its
+# 64th, which took 45 minutes, and the nets in them are routed in the next session.
+set ::end_iteration 24
 
 proc ::route_held {drc_report} {
     set block [ord::get_db_block]
