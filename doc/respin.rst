@@ -425,51 +425,53 @@ loads therefore move behind a buf_1 93 um away, and a second buf_1 carries the b
 to the o21a. In change one every other input of the o21a gates is driven straight,
 since its driver can carry the wire.
 
-On R42E the scripts chose these spares. The names come from the query and will change
-with the base.
+On R46 the scripts chose these spares (``make respin-one`` and ``make respin-two`` at
+1f34eaa). The names come from the query and will change with the base.
 
 .. list-table::
    :header-rows: 1
 
    * - change
      - role
-     - spares on R42E
+     - spares on R46
    * - one
      - carry-in, parts 0 to 3
-     - ``spare_stage7_8_o21a_2``, ``spare_stage7_2_o21a_1``,
-       ``spare_stage7_4_o21a_1``, ``spare_stage7_3_o21a_1``
+     - ``spare_stage7_4_o21a_1``, ``spare_stage7_7_o21a_2``,
+       ``spare_stage7_5_o21a_2``, ``spare_stage7_1_o21a_1``
    * - one
      - remainder inverters, parts 0 to 3
-     - ``spare_stage7_14_inv_2``, ``spare_stage7_13_inv_2``,
-       ``spare_stage7_11_nor2_1``, ``spare_stage7_12_nor2_1``
+     - ``spare_stage7_13_inv_2``, ``spare_stage7_9_nand2_1``,
+       ``spare_stage7_10_nand2_1``, ``spare_stage7_14_inv_2``
    * - one
-     - repeaters of lowest and guard, parts 1 to 3
-     - ``spare_9_8_20_buf_1``, ``spare_9_8_13_buf_2``, ``spare_9_8_6_buf_1``,
-       ``spare_9_8_3_xor2_1``, ``spare_9_8_4_mux2_1``, ``spare_9_8_10_xor2_1``
+     - repeaters of part 3's lowest bit and guard
+     - ``spare_9_8_20_buf_1`` and ``spare_9_8_6_buf_1``, ``spare_9_8_13_buf_2``
    * - two
-     - flag flop (``clk_busy_tap204_out``, reset from ``u_res_out/net9756``)
+     - flag flop (reset from ``u_res_out/net12126``)
      - ``spare_trailer_1_sdfrtp_1``
    * - two
-     - repeaters on ``overload_3``
-     - ``spare_6_4_20_buf_1``, ``spare_9_5_13_buf_2``, ``spare_11_7_6_buf_1``
-   * - two
-     - flag's next state (NOR2, NAND2 as inverter, MUX2)
-     - ``spare_trailer_8_nor2_1``, ``spare_trailer_5_nand2_1``,
-       ``spare_trailer_4_mux2_1``
+     - flag's next state (NOR2, NOR2 as inverter, MUX2)
+     - ``spare_trailer_8_nor2_1``, ``spare_trailer_7_nor2_1``,
+       ``spare_trailer_3_mux2_1``
    * - two
      - trailer bit (NAND2, NOR2, MUX2)
-     - ``spare_topup1_14_6_1_nand2_1``, ``spare_topup1_14_6_2_nor2_1``,
-       ``spare_trailer_3_mux2_1``
+     - ``spare_trailer_6_nand2_1``, ``spare_14_7_16_nor2_1``,
+       ``spare_trailer_4_mux2_1``
+   * - two
+     - twelve repeaters on ``overload_3``, from the slicer
+     - ``spare_5_4_3_xor2_1``, ``spare_5_4_6_buf_1``, ``spare_5_5_17_xor2_1``,
+       ``spare_5_6_4_mux2_1``, ``spare_5_7_3_xor2_1``, ``spare_6_7_4_mux2_1``,
+       ``spare_7_7_4_mux2_1``, ``spare_8_7_4_mux2_1``, ``spare_9_7_3_xor2_1``,
+       ``spare_10_7_4_mux2_1``, ``spare_11_7_10_xor2_1``, ``spare_12_7_4_mux2_1``
 
-Change one uses 14 spare gates and change two 9 gates and one flop. In change one two
-NOR2 stand in for the NAND2 that the plan expected, since they lie nearer. The o21a
-gates stand only in the stage-7 group, 120 to 185 um from parts 1 to 3, and the first
-version of the script drove them straight from the parts' own small gates. Sign-off
-then found 2.48 ns of slew at ss on part 3's guard (an o21ai_0, limit 1.5 ns) and 2.20
-ns on its lowest bit, so a guard or lowest bit more than 50 um from its o21a now goes
-through the nearest spare that can pass it on. The cluster beside the butterfly had
-only three buffers, and its XOR2 (B tied low) and MUX2 (S tied low) serve as the
-others.
+Change one uses 11 spare gates and change two 18 gates and one flop, of which 12 are
+repeaters on the 1.9 mm from the slicer to the trailer. In change one two NAND2 with
+joined inputs stand in for inverters, since they lie nearer. The o21a gates stand only
+in the stage-7 group, 60 to 220 um from the parts. Before the repeaters were planned
+from the drive limits, the script drove the o21a gates straight from the parts' own
+small gates (sign-off on R42E found 2.48 ns of slew at ss on part 3's guard, an
+o21ai_0), and then through the nearest spare that could pass a bit on, whatever its
+drive (an XOR2 drove 63.6 fF against 45.8 fF on part 1 of R46, section Sign-off on
+R46).
 
 Results on R42E
 ---------------
@@ -545,7 +547,8 @@ R45B. Probes on the session's DEF found three causes.
 
 The nets that the router's report names are routed in the next session, at most four
 sessions in all. Stopped at the twelfth iteration, variant one kept two violations
-after four sessions, so the router runs its 64 iterations.
+after four sessions, so the router first ran its 64 iterations (24 from 01e66cb, see
+below).
 
 Variant one passes the ECO check: no routing violation, no net over the antenna ratio,
 no cell added, moved, resized or removed, after two routing sessions and 10 minutes at
@@ -553,66 +556,119 @@ three threads. Sixteen nets of the base have other wires than in the base: the t
 nets that the change rewires, the three tie nets routed again whole and one neighbour
 (``u_fft_butterfly/_00038_``).
 
-Variant two does not route yet. Routed whole, the reset net that change two joins
-(``u_res_out/net12126``) leaves its driver ``u_res_out/place12127`` apart from the
-rest, and the branch from that driver to the flag's reset pin is not reached either
-(``DRT-0206``). The change session then stopped (``FLW-0980``), since it looked up the
-branch's name among its own nets. It now takes the unreached pin's neighbours into the
-routed nets instead, which has not been run. Variant ``both`` was not built.
+Variant two did not route at 57ff4b5. Routed whole, the reset net that change two
+joins (``u_res_out/net12126``) leaves its driver ``u_res_out/place12127`` apart from
+the rest, and the branch from that driver to the flag's reset pin is not reached
+either (``DRT-0206``).
 
-Sign-off of variant one on R46
-------------------------------
+Repeaters and antennas on R46
+-----------------------------
 
-``make respin-one`` on R46 (57ff4b5, 8 threads) built variant one in two routing
-sessions and passed its ECO check, and a whole ``signoff run`` of the respin's
-configuration with ``-D variant=one`` followed at 8 threads (24 minutes). A first run
-on the merge before it (7458b4f) had also found 8 met3 areas under the minimum on
-``respin_lowest_*`` in ``routing`` and ``drc``. The wire's path iterator, which takes
-the routing session's wires back, leaves out the router's patches, so they are now
-read from a DEF of that session, and the second run has none.
+Sign-off of variant one at 57ff4b5 failed ``electrical`` on part 1 (section Sign-off
+on R46). The script then took the nearest spare that could pass a bit on, an XOR2 86
+um from the guard's driver but on the far side from the o21a, which left it 310 um of
+wire. The repeaters are now planned from the drive limits (section Layout ECO), and on
+the same base variant one's only repeaters are the three on part 3, whose drivers are
+o21ai_0 cells. Part 1's guard and lowest bit now run straight, 223 um, from a nand2_1
+and a mux2_1.
+
+That made part 1's guard the first antenna violation of the respin: 575 against met3's
+side-area ratio of 400 on the o21a's B1, with 85 um of met3 on the gate before a met4
+run. The global router's own check had found nothing there, so no jumper went in. The
+overload net of variant two, cut first into pieces of up to 687 um, broke the ratio on
+three repeaters (met3 435 and 1,000, met4 4,729 against 2,778), and at up to 268 um on
+two more (met3 514 onto a MUX2's A0 and 631 onto a buf_1). These are the figures behind
+the segment limits of ``repeat_to``. We tried three more remedies.
+
+- Jumpers found with a margin of 60% (``repair_antennas -jumper_only -ratio_margin
+  60``). The global router then finds 3 nets on variant one and 8 on variant two and
+  puts in jumpers on 2 of variant two's. It is kept, though it cured none of the nets
+  above.
+- The changed nets on met1 to met3 alone, so that each is whole at met3 under its
+  driver's diffusion. The global router stops on the SRAM pins below met4
+  (``GRT-0029``), and with no room left on met4 it overflows (``GRT-0116``), so this
+  was withdrawn.
+- The next routing session. Part 1's guard came under the ratio when the second
+  session routed it together with its neighbour ``u_fft_butterfly/_00038_``, which the
+  router's report named. This is a result of the router's choices, not of a rule.
+
+Three more faults of the routing session were fixed on the way. The held copies of the
+base nets left out the router's patches, which the router then counted as min-area
+violations of held nets and answered by taking their neighbours up, so the patches are
+now read from the session's DEF for the held nets too. A branch whose driver end is
+not reached now starts from the base net's nearest load instead. And a clock net that
+the router's report names is never taken up, since the clock tree's wires stay as built
+(``clk_power_acc_east_north_tree1_4_out`` was, on variant two at 2c38181).
+
+On variant two the router left 32 to 38 violations from its twentieth iteration to its
+64th, which took 45 minutes, and each antenna round is another such route. Held nets
+of ``u_power_acc`` stand in about a dozen of them in pairs, with the patches held too,
+and the cause is not known. The router now stops at its 24th iteration, the nets in its
+report are routed in the next session, and the antenna rounds run only on a clean route
+or in the last session.
+
+Sign-off on R46
+---------------
+
+``make respin-one`` on R46 built variant one twice, at 57ff4b5 and at 1f34eaa, each
+in two routing sessions and each passing its ECO check (no routing violation, no net
+over the antenna ratio, no cell added, moved, resized or removed). A whole ``signoff
+run`` of the respin's configuration with ``-D variant=one`` followed each (24 minutes
+at 7 or 8 threads). The first run on the merge before 57ff4b5 (7458b4f) had also found
+8 met3 areas under the minimum on ``respin_lowest_*``, because the wire's path
+iterator, which takes the routing session's wires back, leaves out the router's
+patches. They are read from a DEF of that session since 57ff4b5.
 
 .. list-table::
    :header-rows: 1
 
    * - checks
-     - variant one on R46
+     - variant one, 57ff4b5
+     - variant one, 1f34eaa
    * - design, size, structure, crossings, equivalence, rtl, placement, macros, grid,
-       routing, DRC, LVS, power, IR drop, parasitics, corners, constraints, SDC,
-       exceptions, clocks, coverage
+       routing, antenna, DRC, LVS, power, IR drop, parasitics, corners, constraints,
+       SDC, exceptions, clocks, coverage
+     - pass
      - pass
    * - slack
      - 42 of 42, setup +0.355 ns (the base's ``m_res_tready`` path), hold +0.046 ns
+     - 42 of 42, setup +0.356 ns, hold +0.046 ns
    * - bench on RTL, gate-level simulation of the netlist
-     - 13 of 13, 18 of 18
-   * - antenna
-     - no net over the ratio
+     - 13 of 13, 18 of 18 (9 runs)
+     - 16 of 16, 24 of 24 (12 runs)
+   * - electrical
+     - 5 slew pins and 2 capacitance pins over at ss
+     - every pin within its limits; worst capacitance 24.66 fF against 26.56 fF on
+       part 3's guard driver (``u_fft_butterfly/_07462_``)
    * - frozen
      - 7 of 8, li1 counts 28 new li1-to-met1 vias (``tool:`` row)
-   * - electrical
-     - 5 slew pins and 2 capacitance pins over at ss, see below
+     - 7 of 8, li1 counts 23 (``tool:`` row)
    * - mutants
      - 23 of 30 against 26
+     - 25 of 30 against 26, the base's five survivors
    * - goals
      - the base's die area
-   * - record
-     - no row for the respin in ``runs/signoff.csv``
+     - the base's die area
+   * - verdict
+     - SIGNOFF FAIL, 24 passed
+     - SIGNOFF FAIL, 25 passed: ``electrical`` fails only because its pending row
+       had nothing left to hold, and the row is gone
 
-Stage 7's worst setup slack at ss is 3.938 ns against 3.955 ns in the base (sign-off's
-figures for the ``result_x*`` registers, worst path from ``scale_7``), so change one
-takes 17 ps of the 1.5 ns that the plan reserves.
+Stage 7's worst setup slack at ss is 3.937 ns against 3.955 ns in the base on
+1f34eaa (3.938 ns on 57ff4b5; sign-off's figures for the ``result_x*`` registers,
+worst path from ``scale_7``), so change one takes 18 ps of the 1.5 ns that the plan
+reserves.
 
-The electrical misses are on part 1 of change one. Its o21a is
-``spare_stage7_7_o21a_2``, 219 um from the guard's loads, and the nearest spare that
-could pass the guard on was an XOR2 with B tied low (``spare_9_9_10_xor2_1``). That
-XOR2 drives 63.6 fF against 45.8 fF with 2.0 ns of slew against 1.49 ns, and the
-guard's own driver (``u_fft_butterfly/_06145_``) sees 28.7 fF against 26.6 fF. The
-script takes the nearest spare of a usable type whatever its drive, which is the
-cause, and the stage-7 group holds too few o21a gates nearer the parts. Sign-off's
-mutants missed two more than the base's because variant one's design file then kept
-only the 9 bench runs that do not depend on change two. With all twelve base runs on
-its own vectors the mutant check catches 25 of 30, as on the base (section
-Verification), but the whole run has not been repeated. The layer comparison of this
-pair passes (runs/layer_compare.rst).
+On 57ff4b5 the electrical misses were on part 1. Its o21a is
+``spare_stage7_7_o21a_2``, 219 um from the guard's loads, and the XOR2 with B tied low
+that repeated the guard (``spare_9_9_10_xor2_1``) drove 63.6 fF against 45.8 fF with
+2.0 ns of slew against 1.49 ns. Part 3's lowest-bit driver (``u_fft_butterfly/_06145_``)
+saw 28.7 fF against 26.6 fF. On 1f34eaa both are gone (section Repeaters and antennas
+on R46), and that driver's loads sit behind a buf_1.
+
+The layer comparison of the 1f34eaa pair passes (``make layer-compare``): every layer
+below mcon is identical, mcon differs by 1.675 um2 and met1 to met4 by 118 to 414
+um2 (runs/layer_compare.rst).
 
 Open items
 ----------

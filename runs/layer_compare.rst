@@ -268,3 +268,23 @@ routing layers. Sign-off's ``frozen`` passed placement, the clock tree, pins, ou
 and every base layer but li1, on which it counts the 28 new li1-to-met1 vias (a
 ``tool:`` row in ``signoff/pending``).
 
+
+At 1f34eaa, with the repeaters planned from the drive limits, variant one was built
+again and compared in the same way::
+
+    cells changed below the top: 0
+    67/20    li1.drawing            frozen            0.000       0  same
+    67/44    mcon.drawing           metal             1.675       0  differs, allowed
+    68/20    met1.drawing           metal           118.422       0  differs, allowed
+    68/44    via.drawing            metal             3.172       0  differs, allowed
+    69/20    met2.drawing           metal           181.706       0  differs, allowed
+    69/44    via2.drawing           metal             3.160       0  differs, allowed
+    70/20    met3.drawing           metal           194.798       0  differs, allowed
+    70/44    via3.drawing           metal             2.600       0  differs, allowed
+    71/20    met4.drawing           metal           413.862       0  differs, allowed
+    71/44    via4.drawing           metal             0.000       0  same
+    53 layers compared in 29 s
+    LAYER COMPARE PASS
+
+It drops 41 via instances of the base and places 307. Sign-off's ``frozen`` counts 23
+new li1-to-met1 vias on li1 there.
