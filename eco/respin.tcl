@@ -993,22 +993,33 @@ proc ::finish_eco {} {
     }
     utl::report "Nets changed [dict size $::eco_nets]: [dict size $::new_nets] new"
     # The incremental global route takes up the wire of every net whose pins changed,
-    # so the wires that the nets of the base keep are put back after it.
+    # so the wires that the nets of the base keep are put back after it. It also took up
+    # the wire of a clock net that no change touches (clk_power_acc_east_north_tree1_4_out,
+    # variant two on R46), which the router then could not route again, so every clock
+    # net's wire is kept too, and any other routed net that loses its wire stops the
+    # script.
     set saved [dict create]
-    foreach name [dict keys $::cuts] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            dict set saved $name [wire_items $net]
+    set wired {}
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" || [dict exists $::eco_nets [$net getName]]} {
+            continue
+        }
+        lappend wired $net
+        if {[dict exists $::cuts [$net getName]] || [$net getSigType] eq "CLOCK"} {
+            dict set saved [$net getName] [wire_items $net]
         }
     }
     global_route -end_incremental
     set restored 0
-    dict for {name items} $saved {
-        set net [$block findNet $name]
-        if {[$net getWire] eq "NULL"} {
-            write_wire $net $items
-            incr restored
+    foreach net $wired {
+        if {[$net getWire] ne "NULL"} {
+            continue
         }
+        if {![dict exists $saved [$net getName]]} {
+            utl::error FLW 990 "the incremental global route took up the wire of [$net getName]"
+        }
+        write_wire $net [dict get $saved [$net getName]]
+        incr restored
     }
     utl::report "Wires put back after the incremental global route: $restored"
 
