@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] respin.tcl]
 
 read_db $::env(ODB)
 source [file join $::env(FLOW_SCRIPTS) routed_settings.tcl]
-global_route -start_incremental
 
 # Base nets
 set overload [find_net u_eq_slicer/overload_3]

@@ -992,47 +992,10 @@ proc ::finish_eco {} {
         odb::dbWire_destroy [$net getWire]
     }
     utl::report "Nets changed [dict size $::eco_nets]: [dict size $::new_nets] new"
-    # The incremental global route takes up the wire of every net whose pins changed,
-    # so the wires that the nets of the base keep are put back after it. It also took up
-    # the wire of a clock net that no change touches (clk_power_acc_east_north_tree1_4_out,
-    # variant two on R46), which the router then could not route again, so every clock
-    # net's wire is kept too, and any other routed net that loses its wire stops the
-    # script.
-    set saved [dict create]
-    set wired {}
-    foreach net [$block getNets] {
-        if {[$net getWire] eq "NULL" || [dict exists $::eco_nets [$net getName]]} {
-            continue
-        }
-        lappend wired $net
-        if {[dict exists $::cuts [$net getName]] || [$net getSigType] eq "CLOCK"} {
-            dict set saved [$net getName] [wire_items $net]
-        }
-    }
-    global_route -end_incremental
-    set restored 0
-    foreach net $wired {
-        if {[$net getWire] ne "NULL"} {
-            continue
-        }
-        if {![dict exists $saved [$net getName]]} {
-            utl::error FLW 990 "the incremental global route took up the wire of [$net getName]"
-        }
-        write_wire $net [dict get $saved [$net getName]]
-        incr restored
-    }
-    utl::report "Wires put back after the incremental global route: $restored"
-
-    set unguided 0
-    foreach net [dict values $::eco_nets] {
-        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-        if {$pins > 1 && [llength [$net getGuides]] == 0} {
-            incr unguided
-        }
-    }
-    if {$unguided} {
-        utl::error FLW 968 "$unguided changed nets have no global route"
-    }
+    # The change session makes no global route. The incremental one took up the wires
+    # of nets that no change touches (a clock net and nets of u_power_acc on variant two
+    # of R46), which the routing session then routed again among held nets, and that
+    # session makes a global route of its own.
 
     # Routing in a session of its own
     # With the other nets held in this session's database, the detailed router crashed

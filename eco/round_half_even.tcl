@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] respin.tcl]
 
 read_db $::env(ODB)
 source [file join $::env(FLOW_SCRIPTS) routed_settings.tcl]
-global_route -start_incremental
 
 # Carry-in of each output part
 # The base rounds half up, with the guard bit as the increment's carry-in. Every load
