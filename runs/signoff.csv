@@ -17,3 +17,21 @@ ouray_mer,setup_slack_ns,0.355314
 ouray_mer,synth_cells,45805
 ouray_mer,timed_endpoints,33821
 ouray_mer,wire_length_um,3.29557e+06
+ouray_mer_respin,bench_busy_end_ns,1.20943e+06
+ouray_mer_respin,bench_busy_start_ns,50463
+ouray_mer_respin,bench_idle_end_ns,1.31043e+06
+ouray_mer_respin,bench_idle_start_ns,1.21043e+06
+ouray_mer_respin,bench_symbol_cycles,10673
+ouray_mer_respin,cell_area_um2,603658
+ouray_mer_respin,core_area_um2,3.77384e+06
+ouray_mer_respin,die_area_um2,3.94077e+06
+ouray_mer_respin,excepted_endpoints,502
+ouray_mer_respin,exceptions,12
+ouray_mer_respin,hold_slack_ns,0.046388
+ouray_mer_respin,max_delays_ns,23.333
+ouray_mer_respin,period_ns,13.333
+ouray_mer_respin,power_mw,69.6019
+ouray_mer_respin,setup_slack_ns,0.356252
+ouray_mer_respin,synth_cells,45984
+ouray_mer_respin,timed_endpoints,33821
+ouray_mer_respin,wire_length_um,3.2993e+06
