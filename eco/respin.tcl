@@ -916,13 +916,55 @@ proc ::nets_over_pins {iterms} {
 # it finds 3 nets there and 8 on variant two, and puts in jumpers where it can (on 2
 # nets of variant two). Part 1's guard came under the ratio only in the second routing
 # session, routed with its neighbour u_fft_butterfly/_00038_.
-# The held wires take most of the tracks along variant two's overload net, and its global
-# route ends with some overflow (GRT-0116 on R46). The detailed router works from the
-# real shapes and is not held to the global router's capacities, so the overflow is let
-# stand.
+# Where the held wires leave a changed net no room, the global route ends with overflow
+# (GRT-0116, then DRT-0352 in the detailed router: one gcell of spare_11_7_low on variant
+# two of R46). The held nets over each such gcell are then taken up and routed with the
+# changed nets, and the global route runs again.
 proc ::route_globally {} {
-    global_route -allow_congestion
-    repair_antennas -jumper_only -ratio_margin 60
+    set report [file rootname $::env(DRC_REPORT)]_congestion.rpt
+    for {set round 1} {$round <= 3} {incr round} {
+        file delete -force $report
+        global_route -allow_congestion -congestion_report_file $report
+        set boxes {}
+        if {[file exists $report]} {
+            set channel [open $report r]
+            foreach {all x1 y1 x2 y2} [regexp -all -inline \
+                    {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $channel]] {
+                lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * 1000)}}]
+            }
+            close $channel
+        }
+        if {![llength $boxes]} {
+            repair_antennas -jumper_only -ratio_margin 60
+            return
+        }
+        set released {}
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial] || [$net getSigType] ni {SIGNAL}} {
+                continue
+            }
+            set over 0
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    foreach area $boxes {
+                        lassign $area x1 y1 x2 y2
+                        if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+                            set over 1
+                        }
+                    }
+                }
+            }
+            if {$over} {
+                lappend released [$net getName]
+                release_net $net
+            }
+        }
+        if {![llength $released]} {
+            utl::error FLW 991 "global route overflow with no held net to take up ($report)"
+        }
+        utl::report "Global route overflow in [llength $boxes] gcells, held nets routed again: [join $released {, }]"
+    }
+    utl::error FLW 992 "global route overflow left after three rounds ($report)"
 }
 
 # Detailed route of the changed nets, with every other net held
