@@ -29,6 +29,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::report "Fillers left out of the routing session: $fillers"
 source [file join $::env(FLOW_SCRIPTS) routed_settings.tcl]
 
+# No capacity held back
+# The flow's layer adjustments keep room for the detailed router in a full route. Here
+# every other wire is a real obstacle already, and with 10% held back on met2 a gcell
+# with one free track had none (GRT-0116 on spare_11_7_low, variant two of R46).
+foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0
+}
+
 set block [ord::get_db_block]
 set channel [open $::env(SCRATCH).nets r]
 foreach name [split [string trim [read $channel]] "\n"] {
