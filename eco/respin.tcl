@@ -918,8 +918,8 @@ proc ::nets_over_pins {iterms} {
 # session, routed with its neighbour u_fft_butterfly/_00038_.
 # Where the held wires leave a changed net no room, the global route ends with overflow
 # (GRT-0116, then DRT-0352 in the detailed router: one gcell of spare_11_7_low on variant
-# two of R46). The held nets over each such gcell are then taken up and routed with the
-# changed nets, and the global route runs again.
+# two of R46). The held nets over each such gcell and its neighbours are then taken up
+# and routed with the changed nets, and the global route runs again.
 proc ::route_globally {} {
     set report [file rootname $::env(DRC_REPORT)]_congestion.rpt
     for {set round 1} {$round <= 3} {incr round} {
@@ -930,7 +930,9 @@ proc ::route_globally {} {
             set channel [open $report r]
             foreach {all x1 y1 x2 y2} [regexp -all -inline \
                     {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $channel]] {
-                lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * 1000)}}]
+                # with the gcells around it, whose edges it shares
+                lappend boxes [list [expr {round($x1 * 1000) - 7000}] [expr {round($y1 * 1000) - 7000}] \
+                    [expr {round($x2 * 1000) + 7000}] [expr {round($y2 * 1000) + 7000}]]
             }
             close $channel
         }
