@@ -601,11 +601,27 @@ the router's report names is never taken up, since the clock tree's wires stay a
 (``clk_power_acc_east_north_tree1_4_out`` was, on variant two at 2c38181).
 
 On variant two the router left 32 to 38 violations from its twentieth iteration to its
-64th, which took 45 minutes, and each antenna round is another such route. Held nets
-of ``u_power_acc`` stand in about a dozen of them in pairs, with the patches held too,
-and the cause is not known. The router now stops at its 24th iteration, the nets in its
+64th, which took 45 minutes, and each antenna round is another such route. Pairs of
+``u_power_acc`` nets stood in about a dozen of them, with the patches held too. The
+cause was in the change session: its incremental global route (``global_route
+-end_incremental``) took up the wires of nets that no change touches, a clock net
+(``clk_power_acc_east_north_tree1_4_out``, which the router then could not route
+again) and nets of ``u_power_acc`` among them, so that the routing session routed them
+anew among held wires. The change session now makes no global route, since the routing
+session makes its own. The router also stops at its 24th iteration, the nets in its
 report are routed in the next session, and the antenna rounds run only on a clean route
 or in the last session.
+
+With those wires kept, variant two's routing session stops in its global route. The
+tie net of the 11,7 cluster (``spare_11_7_low``), which is routed again whole because
+its met1 runs on over the input of ``spare_11_7_10_xor2_1``, the overload net's eleventh
+repeater, needs a vertical track in the gcell at (1738.8, 1152.3) um, where a met4
+VGND strap and its via stack stand. The global router finds none there (``GRT-0116``),
+and with its overflow let stand the detailed router refuses the guides (``DRT-0352``).
+We gave the session's global route the whole capacity of every layer, and took up
+every held signal net over that gcell and the eight around it (87 nets), and the
+gcell still had no track. Held clock nets were not taken up. That is where variant two
+stands (``FLW-0991``, e7a5a45).
 
 Sign-off on R46
 ---------------
@@ -673,17 +689,15 @@ um2 (runs/layer_compare.rst).
 Open items
 ----------
 
-- Variant one on R46 fails sign-off's ``electrical`` on part 1's repeater, as above,
-  and every variant's bench catches 25 of 30 mutants against 26, like the base's. No
-  variant is signed off, and no ``--record`` run was made.
-- Variant two on R46: the reset net's driver, which the router reaches neither with
-  the whole net nor with a branch from it. A branch from the nearest load pin
-  (``u_res_out/sequence_number[29]$_DFFE_PN0P_/RESET_B``, 44 um) passed the router's
-  connectivity check in an earlier build that was stopped before its end, and the
-  nets around the driver have not yet been routed with the reset net. The routing
-  session also reported about 17 violations between pairs of held ``u_power_acc``
-  nets, where the base has none. The held copies leave out the router's patches too,
-  which may be their cause, and this was not checked.
+- No variant is signed off. Variant one on R46 passes every check of a whole sign-off
+  run but three: the mutant check (25 of 30 against 26, as on the base), ``frozen``
+  li1 (a ``tool:`` row) and the die-area goal (section Sign-off on R46).
+- Variant two on R46 stops in the global route of its routing session (section
+  Repeaters and antennas on R46). The next steps would be to route only the pin that
+  a tie net gives up rather than the whole tie net, or to keep repeaters off pins that
+  their tie net's met1 runs over. The reset net's driver, which the router did not
+  reach at 57ff4b5, has not been tried since, and a branch from the nearest load now
+  follows a failed branch from the driver.
 - Variant both starts from variant two and was not built, so the respin has no
   hand-off views.
 - The flag's path from ``overload_3`` and the trailer bit's path from

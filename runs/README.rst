@@ -343,12 +343,49 @@ routing, which run R39 is the first to finish.
      - 0 (36.71%)
      - 0 (sign-off DRC), 0 antenna nets, no slew pin over
      - 603,658 (taps and buffers in)
+   * - V1a
+     - respin variant one on R46's final database, 57ff4b5
+     - metal-only ECO, whole sign-off run
+     - +0.355 (sign-off)
+     - 0
+     - +0.046 (ff)
+     - 
+     - 0; 5 slew and 2 capacitance pins over
+     - R46's cells, 16 base nets rewired
+   * - V1b
+     - variant one, 1f34eaa (repeaters from drive limits)
+     - metal-only ECO, whole sign-off run, ``--record``
+     - +0.356 (sign-off)
+     - 0
+     - +0.046 (ff)
+     - 
+     - 0, 0 antenna nets, no slew or capacitance pin over
+     - R46's cells
+   * - V1c
+     - variant one, e7a5a45
+     - metal-only ECO, whole sign-off run, ``--record``
+     - see respin.rst
+     - 
+     - 
+     - 
+     - 0, 0 antenna nets
+     - R46's cells
+   * - V2
+     - respin variant two on R46, e7a5a45
+     - stopped in the routing session's global route (FLW-0991)
+     - 
+     - 
+     - 
+     - 1 gcell
+     - 
+     - R46's cells
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
 ``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. C1, R40 to R42
 and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R46 and SF are recorded in closure.rst, with ``routed_r44.png``,
-``routed_r45b.png`` and ``routed_r46.png``. O46, the third attempt at 46%, is recorded in outline46.rst, with
+``routed_r45b.png`` and ``routed_r46.png``. The respin's runs V1a to V2 are recorded in
+respin.rst. O46, the third attempt at 46%, is recorded in outline46.rst, with
 ``congestion_o46.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack
