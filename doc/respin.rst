@@ -626,11 +626,13 @@ stands (``FLW-0991``, e7a5a45).
 Sign-off on R46
 ---------------
 
-``make respin-one`` on R46 built variant one twice, at 57ff4b5 and at 1f34eaa, each
-in two routing sessions and each passing its ECO check (no routing violation, no net
-over the antenna ratio, no cell added, moved, resized or removed). A whole ``signoff
-run`` of the respin's configuration with ``-D variant=one`` followed each (24 minutes
-at 7 or 8 threads). The first run on the merge before 57ff4b5 (7458b4f) had also found
+``make respin-one`` on R46 built variant one three times, at 57ff4b5, 1f34eaa and
+e7a5a45, each in two routing sessions and each passing its ECO check (no routing
+violation, no net over the antenna ratio, no cell added, moved, resized or removed). A
+whole ``signoff run`` of the respin's configuration with ``-D variant=one`` followed
+each (19 to 24 minutes at 7 to 13 threads), with ``--record`` on the last two. The
+build at e7a5a45 is the variant one of record (run V1c), and its row is the
+respin's in ``runs/signoff.csv``. The first run on the merge before 57ff4b5 (7458b4f) had also found
 8 met3 areas under the minimum on ``respin_lowest_*``, because the wire's path
 iterator, which takes the routing session's wires back, leaves out the router's
 patches. They are read from a DEF of that session since 57ff4b5.
@@ -640,7 +642,7 @@ patches. They are read from a DEF of that session since 57ff4b5.
 
    * - checks
      - variant one, 57ff4b5
-     - variant one, 1f34eaa
+     - variant one, 1f34eaa and e7a5a45
    * - design, size, structure, crossings, equivalence, rtl, placement, macros, grid,
        routing, antenna, DRC, LVS, power, IR drop, parasitics, corners, constraints,
        SDC, exceptions, clocks, coverage
@@ -648,17 +650,18 @@ patches. They are read from a DEF of that session since 57ff4b5.
      - pass
    * - slack
      - 42 of 42, setup +0.355 ns (the base's ``m_res_tready`` path), hold +0.046 ns
-     - 42 of 42, setup +0.356 ns, hold +0.046 ns
+     - 42 of 42, setup +0.356 ns, hold +0.046 and +0.047 ns
    * - bench on RTL, gate-level simulation of the netlist
      - 13 of 13, 18 of 18 (9 runs)
      - 16 of 16, 24 of 24 (12 runs)
    * - electrical
      - 5 slew pins and 2 capacitance pins over at ss
-     - every pin within its limits; worst capacitance 24.66 fF against 26.56 fF on
-       part 3's guard driver (``u_fft_butterfly/_07462_``)
+     - every pin within its limits; on 1f34eaa the worst capacitance was 24.66 fF
+       against 26.56 fF on part 3's guard driver (``u_fft_butterfly/_07462_``), on
+       e7a5a45 no respin pin is among the worst (22.85 fF on a base cell, as in R46)
    * - frozen
      - 7 of 8, li1 counts 28 new li1-to-met1 vias (``tool:`` row)
-     - 7 of 8, li1 counts 23 (``tool:`` row)
+     - 7 of 8, li1 counts 23 on both (``tool:`` row)
    * - mutants
      - 23 of 30 against 26
      - 25 of 30 against 26, the base's five survivors
@@ -667,13 +670,15 @@ patches. They are read from a DEF of that session since 57ff4b5.
      - the base's die area
    * - verdict
      - SIGNOFF FAIL, 24 passed
-     - SIGNOFF FAIL, 25 passed: ``electrical`` fails only because its pending row
-       had nothing left to hold, and the row is gone
+     - 1f34eaa: SIGNOFF FAIL, 25 passed (``electrical`` failed only because its
+       pending row had nothing left to hold, and the row is gone), then 26 with
+       ``--record``; e7a5a45: SIGNOFF OPEN, 26 passed, open on mutants, frozen and
+       goals
 
-Stage 7's worst setup slack at ss is 3.937 ns against 3.955 ns in the base on
-1f34eaa (3.938 ns on 57ff4b5; sign-off's figures for the ``result_x*`` registers,
-worst path from ``scale_7``), so change one takes 18 ps of the 1.5 ns that the plan
-reserves.
+Stage 7's worst setup slack at ss is 3.939 ns against 3.955 ns in the base on
+e7a5a45 (3.937 ns on 1f34eaa, 3.938 ns on 57ff4b5; sign-off's figures for the
+``result_x*`` registers, worst path from ``scale_7``), so change one takes 16 ps of
+the 1.5 ns that the plan reserves.
 
 On 57ff4b5 the electrical misses were on part 1. Its o21a is
 ``spare_stage7_7_o21a_2``, 219 um from the guard's loads, and the XOR2 with B tied low
@@ -682,9 +687,9 @@ that repeated the guard (``spare_9_9_10_xor2_1``) drove 63.6 fF against 45.8 fF 
 saw 28.7 fF against 26.6 fF. On 1f34eaa both are gone (section Repeaters and antennas
 on R46), and that driver's loads sit behind a buf_1.
 
-The layer comparison of the 1f34eaa pair passes (``make layer-compare``): every layer
-below mcon is identical, mcon differs by 1.675 um2 and met1 to met4 by 118 to 414
-um2 (runs/layer_compare.rst).
+The layer comparison passes on the 1f34eaa pair and on the e7a5a45 pair (``make
+layer-compare``): every layer below mcon is identical, mcon differs by 1.675 and 1.549
+um2, and met1 to met4 by 108 to 414 um2 (runs/layer_compare.rst).
 
 Open items
 ----------

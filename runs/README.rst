@@ -362,13 +362,13 @@ routing, which run R39 is the first to finish.
      - 0, 0 antenna nets, no slew or capacitance pin over
      - R46's cells
    * - V1c
-     - variant one, e7a5a45
-     - metal-only ECO, whole sign-off run, ``--record``
-     - see respin.rst
+     - variant one, e7a5a45 (global route in the routing session only)
+     - metal-only ECO, whole sign-off run, ``--record`` (SIGNOFF OPEN)
+     - +0.356 (sign-off)
+     - 0
+     - +0.047 (ff)
      - 
-     - 
-     - 
-     - 0, 0 antenna nets
+     - 0, 0 antenna nets, no slew or capacitance pin over
      - R46's cells
    * - V2
      - respin variant two on R46, e7a5a45

@@ -288,3 +288,21 @@ again and compared in the same way::
 
 It drops 41 via instances of the base and places 307. Sign-off's ``frozen`` counts 23
 new li1-to-met1 vias on li1 there.
+
+At e7a5a45 (run V1c, the variant one of record) the pair gives::
+
+    cells changed below the top: 0
+    67/20    li1.drawing            frozen            0.000       0  same
+    67/44    mcon.drawing           metal             1.549       0  differs, allowed
+    68/20    met1.drawing           metal           108.112       0  differs, allowed
+    68/44    via.drawing            metal             3.091       0  differs, allowed
+    69/20    met2.drawing           metal           190.984       0  differs, allowed
+    69/44    via2.drawing           metal             3.560       0  differs, allowed
+    70/20    met3.drawing           metal           199.192       0  differs, allowed
+    70/44    via3.drawing           metal             2.160       0  differs, allowed
+    71/20    met4.drawing           metal           399.355       0  differs, allowed
+    71/44    via4.drawing           metal             0.000       0  same
+    53 layers compared in 28 s
+    LAYER COMPARE PASS
+
+It drops 42 via instances of the base and places 303.

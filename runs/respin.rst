@@ -57,6 +57,19 @@ named (``u_fft_butterfly/_00038_``), was clean. Sign-off then passed ``electrica
      - 24
      - 25, and 26 in the ``--record`` run
 
+V1c: the variant one of record (e7a5a45)
+----------------------------------------
+
+With the fixes that variant two needed (below), variant one was built once more. Its
+plan is V1b's, and its routing sessions differ in the global route's capacity and in
+stopping at the 24th iteration. The second session was clean again, and the whole
+sign-off run with ``--record`` ends::
+
+    SIGNOFF OPEN ouray_mer_respin (not signed off): 26 passed; open: mutants, frozen, goals
+
+with setup +0.356 ns, hold +0.047 ns, stage 7 at 3.939 ns, IR drop 0.81%, and ``frozen``
+li1 counting 23 new li1-to-met1 vias.
+
 V2: the overload net of variant two
 -----------------------------------
 

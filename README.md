@@ -21,15 +21,16 @@ slicer-overload flag (doc/respin.rst). Base figures come from run R46, built wit
 `make signoff` from an empty build folder at 8 threads on commit d966e3f
 (runs/closure.rst, section R46), with the whole `signoff run` on its final database and
 the project's checks on it. The respin column gives what was measured on
-variant one built on R46 at 57ff4b5, with a whole `signoff run` on it.
+variant one (round-half-even) built on R46 at e7a5a45, with a whole `signoff run
+--record` on it (run V1c, runs/respin.rst); variant two does not route yet.
 
 | target (specification) | limit | base, run R46 | respin |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.355 ns (input budget of `m_res_tready`, runs/worst_paths_r46.txt) | variant one: met, +0.355 ns |
-| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.048 ns (ff) | variant one: met, +0.046 ns |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.355 ns (input budget of `m_res_tready`, runs/worst_paths_r46.txt) | variant one: met, +0.356 ns (V1c) |
+| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.048 ns (ff) | variant one: met, +0.047 ns |
 | port-register skew (sign-off) | 0.5 ns | met, 0.265 ns at ss | not measured |
 | clock-pin slew at tt (sign-off) | 150 ps | met, 108 ps | not measured |
-| slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | variant one: **5 slew, 2 capacitance pins over** (part 1's repeater) |
+| slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | variant one: met |
 | insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.62 ns, skew 0.74 ns** on the routed tree; clk_demod 2.27 ns, 0.30 ns | not measured |
 | cycles per symbol | at most 12,000 | 10,673 | not measured |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | 14 (same RTL with two patches) |
@@ -38,7 +39,7 @@ variant one built on R46 at 57ff4b5, with a whole `signoff run` on it.
 | die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,940,775 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | same die |
 | aspect ratio | at most 1.4 | 1.28 (core 2,199 x 1,716 um, die 2,239 x 1,760 um) | same die |
 | signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | not measured |
-| routing | no overflow, no DRC | global routing 0 overflow (36.71%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | variant one: 0 routing violations, 0 antenna nets, sign-off DRC and LVS pass; **variant two does not route** |
+| routing | no overflow, no DRC | global routing 0 overflow (36.71%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | variant one: 0 routing violations, 0 antenna nets, sign-off DRC and LVS pass; **variant two does not route** (global route of its routing session) |
 | region density (plan) | at most 51% | met (`make density`) | not measured |
 | static IR drop | 2% per rail | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | variant one: 0.81% |
 | idle standard-cell power | at most 15% of full load | 6.4% with sign-off's slow extraction | not measured |
@@ -46,15 +47,16 @@ variant one built on R46 at 57ff4b5, with a whole `signoff run` on it.
 | spares | 3% of cell area, every type per 150 um square | 4.09%; 128 of 128 squares have every type | not measured |
 | scan chains | nine, each shifting | all nine shift in simulation of the final netlist | not measured |
 | no unknown control output after reset | none | 0 X samples, RTL and synthesized netlist | not run |
-| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | variant one on R46: bench (9 runs) and gate-level pass, **mutants 23 of 30**; every variant on RTL with the design files of 087b606: bench and coverage pass, **mutants 25 of 30** |
+| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | variant one on R46: bench (12 runs) and gate-level pass, **mutants 25 of 30**; every variant on RTL: bench and coverage pass, **mutants 25 of 30** |
 | layers below mcon unchanged (respin) | identical | | variant one: every layer below mcon identical (`make layer-compare`, R46) |
 
 ## Status
 
 The figures and this status are from the commits named in each section; CI passed on
-940d9d9. Neither revision is signed off, and release 1.0 has not been made. The base's
-sign-off is open on the mutants and the die-area goal; the respin's variant one fails
-sign-off's electrical and mutant checks, and variants two and both have no layout.
+CI_COMMIT. Neither revision is signed off, and release 1.0 has not been made. The base's
+sign-off is open on the mutants and the die-area goal. The respin's variant one is open
+on the same two and on a `tool:` row of the frozen-layer check, and variants two and
+both have no layout.
 
 The base's whole `signoff run` on R46 passes every check but two: setup and hold in
 both modes at ss, tt and ff on sign-off's extraction, port-register skew, clock-pin
@@ -124,28 +126,29 @@ synthesized from its patched RTL, and `make respin-signoff` runs sign-off on eac
 variant (`-D variant=...`). No variant is signed off.
 
 Since R45 the base and the respin land every li1-to-met1 via inside its pin's li1, so
-that no via can change the li1 mask. From 7458b4f the changed nets are routed in a
-session of their own in which every other net is held, so that the router cannot move
-the base's wires (doc/respin.rst, Routing on R46). On R46:
+that no via can change the li1 mask. The changed nets are routed in a session of their
+own in which every other net is held, so that the router cannot move the base's wires,
+and long nets go through spare repeaters planned from the drivers' Liberty limits and
+the antenna rule (doc/respin.rst, Routing on R46 and Repeaters and antennas on R46). On
+R46:
 
-- Variant one (round-half-even), built by `make respin-one` at 57ff4b5: no routing
-  violation, no net over the antenna ratio, no cell added, moved, resized or removed,
-  and 16 base nets with other wires. Its whole `signoff run` (`-D variant=one`) ends
-  `SIGNOFF FAIL` with 24 checks passed, among them slack (setup +0.355 ns, hold
-  +0.046 ns), DRC, LVS, routing, antennas, equivalence with the patched RTL, the bench
-  (13 runs) and gate-level simulation (18 runs). It fails `electrical`, 5 slew and 2
-  capacitance pins on the spare XOR2 that repeats part 1's guard over 219 um, and
-  `mutants` (23 of 30, since its design file then kept 9 of the bench's runs; with all
-  twelve base runs on its own vectors the mutant check now catches 25 of 30). `frozen`
-  passes every item but li1, which counts each new li1-to-met1 via as a li1 change
-  (28); that is a fault of the check for a metal-only change, listed with a `tool:`
-  reason, and the layer comparison stands in for it. Change one takes 17 ps of stage
-  7's slack (3.938 against 3.955 ns).
+- Variant one (round-half-even), built by `make respin-one` at e7a5a45 (run V1c): no
+  routing violation, no net over the antenna ratio, no cell added, moved, resized or
+  removed. Its whole `signoff run --record` (`-D variant=one`) is given in
+  doc/respin.rst, section Sign-off on R46, and renewed the respin's row of
+  `runs/signoff.csv`. It ends `SIGNOFF OPEN` with 26 checks
+  passed (setup +0.356 ns, hold +0.047 ns, slew, capacitance, DRC, LVS, antennas,
+  equivalence with the patched RTL, the bench and gate-level simulation of its 12 runs,
+  IR drop 0.81%). It is open on the mutants (25 of 30 against 26, the base's five
+  survivors), the die-area goal and `frozen` li1, which counts each new li1-to-met1 via
+  as a li1 change (23). That last one is a fault of the check for a metal-only change,
+  listed with a `tool:` reason, and the layer comparison stands in for it. Change one
+  takes 16 ps of stage 7's slack (3.939 against 3.955 ns).
 - The layer comparison of R46 and its variant one passes: every layer below mcon is
   identical, and mcon, met1 to met4 and their vias differ (runs/layer_compare.rst).
-- Variant two (the overload flag) does not route: the router reaches the driver of the
-  reset net that the flag joins neither with the whole net routed again nor with a
-  branch from it (DRT-0206).
+- Variant two (the overload flag) does not route. Its routing session's global route
+  finds no vertical track for a spare cluster's tie net in one gcell beside a met4 VGND
+  strap (runs/respin.rst, V2).
 - Variant both starts from variant two and was not built, so the respin has no
   hand-off views and no release.
 
