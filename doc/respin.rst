@@ -620,8 +620,10 @@ VGND strap and its via stack stand. The global router finds none there (``GRT-01
 and with its overflow let stand the detailed router refuses the guides (``DRT-0352``).
 We gave the session's global route the whole capacity of every layer, and took up
 every held signal net over that gcell and the eight around it (87 nets), and the
-gcell still had no track. Held clock nets were not taken up. That is where variant two
-stands (``FLW-0991``, e7a5a45).
+gcell still had no track. A probe that took up the held clock nets there as well (two,
+not kept, since the clock tree's wires stay as built) found none either, so what
+fills the gcell is the power grid. That is where variant two stands (``FLW-0991``,
+e7a5a45).
 
 Sign-off on R46
 ---------------

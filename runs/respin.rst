@@ -92,6 +92,7 @@ gcell on the tie net ``spare_11_7_low``::
         bbox = (1738.8000, 1152.3000) - (1745.7000, 1159.2000) on Layer -
 
 Giving the global route every layer's whole capacity and taking up the 87 held signal
-nets over that gcell and its neighbours did not give it a track, and the detailed
-router refuses overflowing guides (``DRT-0352``). Variant two is not built, and variant
+nets over that gcell and its neighbours did not give it a track, nor did a probe that
+also took up the two clock nets there, and the detailed router refuses overflowing
+guides (``DRT-0352``). The gcell holds a met4 VGND strap and its via stack. Variant two is not built, and variant
 both, which starts from it, was not run.
