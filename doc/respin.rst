@@ -700,9 +700,11 @@ Open items
   run but three: the mutant check (25 of 30 against 26, as on the base), ``frozen``
   li1 (a ``tool:`` row) and the die-area goal (section Sign-off on R46).
 - Variant two on R46 stops in the global route of its routing session (section
-  Repeaters and antennas on R46). The next steps would be to route only the pin that
-  a tie net gives up rather than the whole tie net, or to keep repeaters off pins that
-  their tie net's met1 runs over. The reset net's driver, which the router did not
+  Repeaters and antennas on R46). The next step would be to route only the pin that a
+  tie net gives up rather than the whole tie net. Keeping repeaters off pins that their
+  tie net's met1 runs over does not serve: in a trial of the plan (not kept), the test
+  refused nearly every spare input, and the overload net's chain ran out at twenty
+  repeaters within 600 um of the slicer. The reset net's driver, which the router did not
   reach at 57ff4b5, has not been tried since, and a branch from the nearest load now
   follows a failed branch from the driver.
 - Variant both starts from variant two and was not built, so the respin has no
