@@ -45,6 +45,12 @@ foreach name [split [string trim [read $channel]] "\n"] {
         utl::error FLW 974 "no changed net $name in $::env(SCRATCH).def"
     }
     touch $net
+    # A net of the base that joins the routed nets after a session is routed again
+    # whole. Left in place, its wire met the new one (spacing violations inside
+    # spare_7_7_low that four sessions did not clear, variant two on R46).
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
 }
 close $channel
 
