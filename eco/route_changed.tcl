@@ -130,7 +130,7 @@ set clean [expr {[regexp -all {violation type} [read $channel]] == 0}]
 close $channel
 set last [expr {[info exists ::env(LAST_SESSION)] && $::env(LAST_SESSION)}]
 set report [file rootname $::env(DRC_REPORT)]_antennas.txt
-for {set round 1} {[check_antennas -report_file $report] && $round <= 5 && ($clean || $last)} {incr round} {
+for {set round 1} {[check_antennas -report_file $report] && $round <= 3 && ($clean || $last)} {incr round} {
     set violating {}
     set channel [open $report r]
     foreach name [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
@@ -146,14 +146,22 @@ for {set round 1} {[check_antennas -report_file $report] && $round <= 5 && ($cle
         }
         odb::dbWire_destroy [$net getWire]
     }
-    # Each round's global route is perturbed by a seed of its own. Unperturbed, every
-    # round gave the violating nets the same route again (respin_overload_5 at 493
-    # against met3's 400 and net14390 at 413 on met2, three rounds on variant two of
-    # R46).
-    set_global_routing_random -seed $round
     route_globally
     route_held $::env(DRC_REPORT)
 }
+
+# Nets still over the ratio, for the change session
+set over {}
+if {[file exists $report]} {
+    set channel [open $report r]
+    foreach {line name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
+        lappend over $name
+    }
+    close $channel
+}
+set channel [open $::env(SCRATCH).antenna w]
+puts $channel [join $over "\n"]
+close $channel
 
 # Wires of the changed nets and of the branches, by the net that each branch joins,
 # for the change session
