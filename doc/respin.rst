@@ -410,8 +410,12 @@ next state is ``finish ? overload_3 : (flag | overload_3)``, where ``finish`` is
 report starts. ``overload_3`` stands in the slicer, about 1,940 um from the flag.
 
 Long nets go through spare repeaters, planned by ``repeat_to`` in ``eco/respin.tcl``: a
-buffer, an XOR2 with B tied low, or a MUX2 with S tied low and the net on both A0 and
-A1. Each segment is estimated at 0.22 fF/um, the wire capacitance that sign-off's
+buffer, an XOR2 with one input tied low, or a MUX2 with the net on A0, A1 and S. An
+XOR2 takes the net on A, or on B where its tie net's met1 leaves no room for a via on
+A. A MUX2 with A0 and A1 alike follows them whatever S is, and S adds its gate to the
+area that the antenna rule counts. S's load (3.3 fF at ss) is left out of the plan,
+within the 20% that each segment leaves of its driver's limit, and sign-off's
+electrical check measures it. Each segment is estimated at 0.22 fF/um, the wire capacitance that sign-off's
 extraction gave the respin's long nets on R46, and may load its driver to 80% of the
 driver's max_capacitance in the slow Liberty. It is also held to 300 um, and a
 segment into a repeater to 55 um per fF of the repeater's input, for the antenna rule
@@ -625,16 +629,75 @@ not kept, since the clock tree's wires stay as built) found none either, so what
 fills the gcell is the power grid. That is where variant two stands (``FLW-0991``,
 e7a5a45).
 
+Variant two, second round on R46
+--------------------------------
+
+The next round of variant two started from the tie net of the 11,7 cluster, which the
+routing session could not route again whole (section Repeaters and antennas on R46).
+Each change below answers one stop of the run before it, with the script at the
+commit named.
+
+- Room for the via (3d03981). A tie net used to be routed again whole whenever any
+  of its met1 lay within a spacing of a pin that it lost. The script now looks for a
+  place for the new net's via inside the pin's li1, on a 5 nm grid and with the pad
+  of the via that the pin had, turned either way, clear of the met1 that the tie net
+  keeps. Where there is one, the tie net keeps its wire. An XOR2 repeater takes the
+  net on B where A has no such place. On R46 this left 4 tie nets of variant two to
+  be routed whole instead of 13, and ``spare_11_7_10_xor2_1`` took the overload net
+  on B. The session's global route then passed.
+- Old wires of nets taken up (b5e0c67). A net of the base that joins the routed nets
+  after a session kept its wire in the next, and the router left spacing violations
+  between its old and new wire (``spare_7_7_low``, 16 violations after four sessions,
+  of 3,377 at the start of the session). The routing session now takes that wire
+  up first, and the change session may run six routing sessions instead of four.
+  The third session then routed clean, and two nets stayed over the antenna ratio
+  after three rounds: the overload net's segment into the sixth repeater (``respin_overload_5``, 493
+  against met3's 400 onto the MUX2's A0 and A1) and a net of the base that had been
+  taken up for a violation (``net14390``, 53 clock-gate SCE pins, 413 against met2's
+  400).
+- The MUX2 repeaters take S as well (fdce86d), for ``respin_overload_5``, which the router
+  took 280 um around held wires between cells 145 um apart.
+- Pinned nets (c8a140c, 3e9b94b and a1480ae). A net of the base that was taken up for a violation and then breaks
+  the antenna ratio goes back to its own wire and stays held, since no diode can be
+  added; so does one that stands in an overflow of a later global route. A net that
+  gains pins and meets a pinned net keeps its own wire, and its new pins go as a
+  branch (``u_res_out/finish`` beside ``net14390``).
+
+Three trials were withdrawn. Perturbing each antenna round's global route by a seed
+of its own gave both nets the same route three times. A limit of 16 pins on the nets
+that may be taken up kept the MUX2 clusters' tie nets held beside the new vias, with 9
+violations left after four sessions. Counting S's load in the plan made the chain
+sixteen repeaters long, with a buffer in the 11,7 cluster, whose tie net then had to
+be routed whole again.
+
+With all of these, variant two at a1480ae (run V2i) ran all six routing sessions. The
+sixth left one violation, a met1 spacing at (1609.3, 1151.9) um between the via of
+``respin_overload_9`` on ``spare_10_7_4_mux2_1`` and the cut wire of that cluster's
+tie net ``spare_10_7_low``, which had gone back to its own wire after an overflow
+beside ``bfly_x0_re[3]``. Its three antenna rounds left ``respin_overload_6`` at 457
+against met3's 400 onto the seventh repeater's A0, A1 and S. The ECO check refuses the
+database::
+
+    ECO check: 4 routing violations, 1 antenna nets, 0 unrouted nets, 131165 fillers, 0 cells without supply
+    ECO cells: 0 added, 0 resized, 0 removed, 0 unchanged cells moved, 79772 in place
+
+so variant two has no GDS, and variant both, which starts from it, was not built. Two
+causes stand. A tie net that goes back to its cut wire keeps met1 where the router
+puts the new via, although the via would fit elsewhere on the pin. And the segment
+limit of 55 um per fF assumes about 5.8 of ratio per um per fF, while the overload
+net's segments, routed around held wires at up to twice the distance between their
+cells, reached 11 (``respin_overload_5``, 493 over 145 um onto 3.3 fF of A0 and A1).
+
 Sign-off on R46
 ---------------
 
-``make respin-one`` on R46 built variant one three times, at 57ff4b5, 1f34eaa and
-e7a5a45, each in two routing sessions and each passing its ECO check (no routing
+``make respin-one`` on R46 built variant one four times, at 57ff4b5, 1f34eaa,
+e7a5a45 and a1480ae, each in two routing sessions and each passing its ECO check (no routing
 violation, no net over the antenna ratio, no cell added, moved, resized or removed). A
 whole ``signoff run`` of the respin's configuration with ``-D variant=one`` followed
-each (19 to 24 minutes at 7 to 13 threads), with ``--record`` on the last two. The
-build at e7a5a45 is the variant one of record (run V1c), and its row is the
-respin's in ``runs/signoff.csv``. The first run on the merge before 57ff4b5 (7458b4f) had also found
+each (19 to 24 minutes at 7 to 13 threads), with ``--record`` on the last three. The
+build at a1480ae, with the routing session of variant two's second round, is the
+variant one of record (run V1d), and its row is the respin's in ``runs/signoff.csv``. The first run on the merge before 57ff4b5 (7458b4f) had also found
 8 met3 areas under the minimum on ``respin_lowest_*``, because the wire's path
 iterator, which takes the routing session's wires back, leaves out the router's
 patches. They are read from a DEF of that session since 57ff4b5.
@@ -644,7 +707,7 @@ patches. They are read from a DEF of that session since 57ff4b5.
 
    * - checks
      - variant one, 57ff4b5
-     - variant one, 1f34eaa and e7a5a45
+     - variant one, 1f34eaa, e7a5a45 and a1480ae
    * - design, size, structure, crossings, equivalence, rtl, placement, macros, grid,
        routing, antenna, DRC, LVS, power, IR drop, parasitics, corners, constraints,
        SDC, exceptions, clocks, coverage
@@ -652,7 +715,7 @@ patches. They are read from a DEF of that session since 57ff4b5.
      - pass
    * - slack
      - 42 of 42, setup +0.355 ns (the base's ``m_res_tready`` path), hold +0.046 ns
-     - 42 of 42, setup +0.356 ns, hold +0.046 and +0.047 ns
+     - 42 of 42, setup +0.356 ns, hold +0.046 to +0.047 ns
    * - bench on RTL, gate-level simulation of the netlist
      - 13 of 13, 18 of 18 (9 runs)
      - 16 of 16, 24 of 24 (12 runs)
@@ -663,7 +726,7 @@ patches. They are read from a DEF of that session since 57ff4b5.
        e7a5a45 no respin pin is among the worst (22.85 fF on a base cell, as in R46)
    * - frozen
      - 7 of 8, li1 counts 28 new li1-to-met1 vias (``tool:`` row)
-     - 7 of 8, li1 counts 23 on both (``tool:`` row)
+     - 7 of 8, li1 counts 23 on each (``tool:`` row)
    * - mutants
      - 23 of 30 against 26
      - 25 of 30 against 26, the base's five survivors
@@ -674,13 +737,13 @@ patches. They are read from a DEF of that session since 57ff4b5.
      - SIGNOFF FAIL, 24 passed
      - 1f34eaa: SIGNOFF FAIL, 25 passed (``electrical`` failed only because its
        pending row had nothing left to hold, and the row is gone), then 26 with
-       ``--record``; e7a5a45: SIGNOFF OPEN, 26 passed, open on mutants, frozen and
-       goals
+       ``--record``; e7a5a45 and a1480ae: SIGNOFF OPEN, 26 passed, open on
+       mutants, frozen and goals
 
-Stage 7's worst setup slack at ss is 3.939 ns against 3.955 ns in the base on
-e7a5a45 (3.937 ns on 1f34eaa, 3.938 ns on 57ff4b5; sign-off's figures for the
-``result_x*`` registers, worst path from ``scale_7``), so change one takes 16 ps of
-the 1.5 ns that the plan reserves.
+Stage 7's worst setup slack at ss is 3.938 ns against 3.955 ns in the base on
+a1480ae (3.939 ns on e7a5a45, 3.937 ns on 1f34eaa, 3.938 ns on 57ff4b5; sign-off's
+figures for the ``result_x*`` registers, worst path from ``scale_7``), so change one
+takes 17 ps of the 1.5 ns that the plan reserves.
 
 On 57ff4b5 the electrical misses were on part 1. Its o21a is
 ``spare_stage7_7_o21a_2``, 219 um from the guard's loads, and the XOR2 with B tied low
@@ -689,9 +752,9 @@ that repeated the guard (``spare_9_9_10_xor2_1``) drove 63.6 fF against 45.8 fF 
 saw 28.7 fF against 26.6 fF. On 1f34eaa both are gone (section Repeaters and antennas
 on R46), and that driver's loads sit behind a buf_1.
 
-The layer comparison passes on the 1f34eaa pair and on the e7a5a45 pair (``make
-layer-compare``): every layer below mcon is identical, mcon differs by 1.675 and 1.549
-um2, and met1 to met4 by 108 to 414 um2 (runs/layer_compare.rst).
+The layer comparison passes on the 1f34eaa, e7a5a45 and a1480ae pairs (``make
+layer-compare``): every layer below mcon is identical, mcon differs by 1.675, 1.549
+and 1.789 um2, and met1 to met4 by 56 to 495 um2 (runs/layer_compare.rst).
 
 Open items
 ----------
@@ -699,14 +762,15 @@ Open items
 - No variant is signed off. Variant one on R46 passes every check of a whole sign-off
   run but three: the mutant check (25 of 30 against 26, as on the base), ``frozen``
   li1 (a ``tool:`` row) and the die-area goal (section Sign-off on R46).
-- Variant two on R46 stops in the global route of its routing session (section
-  Repeaters and antennas on R46). The next step would be to route only the pin that a
-  tie net gives up rather than the whole tie net. Keeping repeaters off pins that their
-  tie net's met1 runs over does not serve: in a trial of the plan (not kept), the test
-  refused nearly every spare input, and the overload net's chain ran out at twenty
-  repeaters within 600 um of the slicer. The reset net's driver, which the router did not
-  reach at 57ff4b5, has not been tried since, and a branch from the nearest load now
-  follows a failed branch from the driver.
+- Variant two on R46 does not pass its ECO check (section Variant two, second round
+  on R46, run V2i at a1480ae): one met1 spacing between ``respin_overload_9`` and
+  the cut wire of the tie net ``spare_10_7_low`` at ``spare_10_7_4_mux2_1``, and
+  ``respin_overload_6`` at 457 against met3's antenna ratio of 400. Two next steps
+  follow from the causes. A tie net should never go back to a cut wire that covers a
+  new via's place, and the repeater plan needs a segment limit for routes that detour
+  around held wires (a ratio of 11 per um per fF rather than 5.8, that is about 28 um
+  per fF with the same margin instead of 55), or a check of each planned segment
+  against the global route before detailed routing.
 - Variant both starts from variant two and was not built, so the respin has no
   hand-off views.
 - The flag's path from ``overload_3`` and the trailer bit's path from

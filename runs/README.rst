@@ -379,12 +379,57 @@ routing, which run R39 is the first to finish.
      - 1 gcell
      - 
      - R46's cells
+   * - V2b
+     - variant two, 3d03981 (room for the via, XOR2 on B)
+     - four routing sessions, ECO check not reached
+     - 
+     - 
+     - 
+     - 0
+     - 32 (old and new wires of nets taken up)
+     - R46's cells
+   * - V2c
+     - variant two, b5e0c67 (old wires taken up, six sessions)
+     - routed clean in the third session, ECO check failed
+     - 
+     - 
+     - 
+     - 0
+     - 0, 2 antenna nets (493 and 413 against 400)
+     - R46's cells
+   * - V2d to V2h
+     - variant two, b49503c to 3e9b94b (trials, runs/respin.rst)
+     - stopped in routing sessions or on FLW-0980
+     - 
+     - 
+     - 
+     - 0 to 1 gcell
+     - 9 to 10, or 2 antenna nets
+     - R46's cells
+   * - V2i
+     - variant two, a1480ae (pinned nets)
+     - six routing sessions, ECO check failed
+     - 
+     - 
+     - 
+     - 0
+     - 4 (one place), 1 antenna net (457 against 400)
+     - R46's cells
+   * - V1d
+     - variant one, a1480ae
+     - metal-only ECO, whole sign-off run, ``--record`` (SIGNOFF OPEN)
+     - +0.356 (sign-off)
+     - 0
+     - +0.046 (ff)
+     - 
+     - 0, 0 antenna nets, no slew or capacitance pin over
+     - R46's cells
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
 ``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. C1, R40 to R42
 and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R46 and SF are recorded in closure.rst, with ``routed_r44.png``,
-``routed_r45b.png`` and ``routed_r46.png``. The respin's runs V1a to V2 are recorded in
+``routed_r45b.png`` and ``routed_r46.png``. The respin's runs V1a to V2i are recorded in
 respin.rst. O46, the third attempt at 46%, is recorded in outline46.rst, with
 ``congestion_o46.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture

@@ -306,3 +306,22 @@ At e7a5a45 (run V1c, the variant one of record) the pair gives::
     LAYER COMPARE PASS
 
 It drops 42 via instances of the base and places 303.
+
+At a1480ae (run V1d, variant one with the routing session of the second round of
+variant two) the pair gives::
+
+    cells changed below the top: 0
+    67/20    li1.drawing            frozen            0.000       0  same
+    67/44    mcon.drawing           metal             1.789       0  differs, allowed
+    68/20    met1.drawing           metal            56.059       0  differs, allowed
+    68/44    via.drawing            metal             2.880       0  differs, allowed
+    69/20    met2.drawing           metal           144.085       0  differs, allowed
+    69/44    via2.drawing           metal             3.800       0  differs, allowed
+    70/20    met3.drawing           metal           316.880       0  differs, allowed
+    70/44    via3.drawing           metal             1.920       0  differs, allowed
+    71/20    met4.drawing           metal           494.503       0  differs, allowed
+    71/44    via4.drawing           metal             0.000       0  same
+    53 layers compared in 25 s
+    LAYER COMPARE PASS
+
+It drops 48 via instances of the base and places 290.

@@ -96,3 +96,100 @@ nets over that gcell and its neighbours did not give it a track, nor did a probe
 also took up the two clock nets there, and the detailed router refuses overflowing
 guides (``DRT-0352``). The gcell holds a met4 VGND strap and its via stack. Variant two is not built, and variant
 both, which starts from it, was not run.
+
+V2b: room for the via (3d03981)
+-------------------------------
+
+The tie net test now looks for a place for the new net's via inside the lost pin's
+li1, clear of the met1 that the tie net keeps, and an XOR2 repeater takes B where A
+has none. Tie nets routed again whole went from 13 to 4, and the routing session's
+global route passed. The four sessions then left 32 violations::
+
+    violation type: Metal Spacing
+        srcs: net:spare_7_7_low
+        bbox = (1137.0500, 1154.3550) - (1137.0800, 1154.5850) on Layer met1
+
+A net of the base that joined the routed nets after a session (``spare_7_7_low`` here)
+kept its old wire in the next session, and the router built a new one beside it.
+Sessions 2 to 4 started from 3,377 to 3,543 violations for that reason. Two of the four
+sessions also went on the reset net's branch (driver, then nearest load).
+
+Fix: the routing session takes up the old wire of every net that joins the routed
+nets, and the change session may run six sessions.
+
+V2c: old wires taken up (b5e0c67)
+---------------------------------
+
+The third session routed clean (255, 111, 125, 31, 15, 15, 0 violations by
+iteration), the first clean detailed route of variant two. Three antenna rounds left
+two nets::
+
+    Net: respin_overload_5   spare_6_7_4_mux2_1/A0   met3   Partial area ratio: 493.33   Required ratio: 400.00 (Side area) (VIOLATED)
+    Net: net14390            u_res_out/_1882__split4/SCE   met2   Partial area ratio: 413.22   Required ratio: 400.00 (Side area) (VIOLATED)
+
+``respin_overload_5`` ran 280 um (met2 121, met3 119, met4 32) around held wires
+between cells 145 um apart. ``net14390`` (a buf_16 into 53 clock-gate SCE pins) is a
+net of the base, taken up in the first session for a violation beside a changed net.
+The ECO check refused the database on those two nets.
+
+V2d to V2h: trials toward V2i (b49503c to 3e9b94b)
+--------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - V2d
+     - each antenna round's global route perturbed by a seed
+     - the same two nets over the ratio after four rounds; withdrawn
+   * - V2e
+     - MUX2 repeaters take S, with S's load in the plan; nets of more than 16 pins
+       never taken up
+     - sixteen repeaters, one a buffer in the 11,7 cluster, whose tie net overflowed
+       the global route again (``FLW-0991``); S's load left out of the plan from then on
+   * - V2f
+     - S's load out of the plan (twelve repeaters as in V2c)
+     - the MUX2 clusters' tie nets, over 16 pins, stayed held beside the new vias, 9
+       violations after three sessions; the pin limit withdrawn
+   * - V2g
+     - a base net over the antenna ratio after being taken up goes back to its own wire
+     - ``net14390`` and ``u_res_out/net13764`` went back, then the fourth session's
+       global route overflowed one gcell on ``bfly_x0_re[3]`` and ``spare_10_7_low``
+   * - V2h
+     - those two go back to their own wires too
+     - 10 violations after five sessions, then ``FLW-0980`` on a branch net named in
+       the router's report, a fault of the script fixed in a1480ae
+
+V2i: variant two at a1480ae
+---------------------------
+
+All six routing sessions ran (26, 7, 4, overflow, 10 and 1 violations at the end of
+each). The ECO check refuses the database::
+
+    ECO check: 4 routing violations, 1 antenna nets, 0 unrouted nets, 131165 fillers, 0 cells without supply
+    violation type: Metal Spacing
+        srcs: net:respin_overload_9 net:spare_10_7_low
+        bbox = (1609.2950, 1151.8800) - (1609.4700, 1151.9750) on Layer met1
+    Net: respin_overload_6   spare_7_7_4_mux2_1/A0   met3   Partial area ratio: 457.06   Required ratio: 400.00 (Side area) (VIOLATED)
+
+The spacing lies at ``spare_10_7_4_mux2_1``, whose tie net went back to its cut wire
+after V2g's overflow and keeps met1 where the router puts the via of
+``respin_overload_9``. ``respin_overload_6`` runs 167 um between its cells and breaks
+met3's ratio with S joined. The segment limit of 55 um per fF assumes about 5.8 of
+ratio per um per fF of the gate, and these detoured segments reach 11 or more.
+Variant two has no GDS, and variant both was not built.
+
+V1d: variant one at a1480ae
+---------------------------
+
+``make respin-one`` with the scripts of V2i: the same plan as V1c, two routing sessions,
+ECO check clean. The whole sign-off run with ``--record`` ends::
+
+    SIGNOFF OPEN ouray_mer_respin (not signed off): 26 passed; open: mutants, frozen, goals
+
+with setup +0.356 ns (``m_res_tready`` into ``m_res_tdata[28]``, as in the base), hold
++0.046 ns at ff, stage 7 at 3.938 ns against the base's 3.955 ns, ``frozen`` li1
+counting 23 new li1-to-met1 vias, and the layer comparison passing with mcon different
+by 1.789 um2 (runs/layer_compare.rst).

@@ -27,11 +27,11 @@ ouray_mer_respin,core_area_um2,3.77384e+06
 ouray_mer_respin,die_area_um2,3.94077e+06
 ouray_mer_respin,excepted_endpoints,502
 ouray_mer_respin,exceptions,12
-ouray_mer_respin,hold_slack_ns,0.047248
+ouray_mer_respin,hold_slack_ns,0.04577
 ouray_mer_respin,max_delays_ns,23.333
 ouray_mer_respin,period_ns,13.333
-ouray_mer_respin,power_mw,69.6022
-ouray_mer_respin,setup_slack_ns,0.355925
+ouray_mer_respin,power_mw,69.6014
+ouray_mer_respin,setup_slack_ns,0.356195
 ouray_mer_respin,synth_cells,45984
 ouray_mer_respin,timed_endpoints,33821
 ouray_mer_respin,wire_length_um,3.29926e+06

@@ -21,13 +21,14 @@ slicer-overload flag (doc/respin.rst). Base figures come from run R46, built wit
 `make signoff` from an empty build folder at 8 threads on commit d966e3f
 (runs/closure.rst, section R46), with the whole `signoff run` on its final database and
 the project's checks on it. The respin column gives what was measured on
-variant one (round-half-even) built on R46 at e7a5a45, with a whole `signoff run
---record` on it (run V1c, runs/respin.rst); variant two does not route yet.
+variant one (round-half-even) built on R46 at a1480ae, with a whole `signoff run
+--record` on it (run V1d, runs/respin.rst); variant two does not pass its ECO check
+yet (run V2i, a1480ae).
 
 | target (specification) | limit | base, run R46 | respin |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.355 ns (input budget of `m_res_tready`, runs/worst_paths_r46.txt) | variant one: met, +0.356 ns (V1c) |
-| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.048 ns (ff) | variant one: met, +0.047 ns |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.355 ns (input budget of `m_res_tready`, runs/worst_paths_r46.txt) | variant one: met, +0.356 ns (V1d) |
+| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.048 ns (ff) | variant one: met, +0.046 ns (ff) |
 | port-register skew (sign-off) | 0.5 ns | met, 0.265 ns at ss | not measured |
 | clock-pin slew at tt (sign-off) | 150 ps | met, 108 ps | not measured |
 | slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | variant one: met |
@@ -39,7 +40,7 @@ variant one (round-half-even) built on R46 at e7a5a45, with a whole `signoff run
 | die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,940,775 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | same die |
 | aspect ratio | at most 1.4 | 1.28 (core 2,199 x 1,716 um, die 2,239 x 1,760 um) | same die |
 | signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | not measured |
-| routing | no overflow, no DRC | global routing 0 overflow (36.71%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | variant one: 0 routing violations, 0 antenna nets, sign-off DRC and LVS pass; **variant two does not route** (global route of its routing session) |
+| routing | no overflow, no DRC | global routing 0 overflow (36.71%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | variant one: 0 routing violations, 0 antenna nets, sign-off DRC and LVS pass; **variant two fails its ECO check**: 4 routing violations at one place, 1 antenna net (V2i) |
 | region density (plan) | at most 51% | met (`make density`) | not measured |
 | static IR drop | 2% per rail | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | variant one: 0.81% |
 | idle standard-cell power | at most 15% of full load | 6.4% with sign-off's slow extraction | not measured |
@@ -56,7 +57,7 @@ The figures and this status are from the commits named in each section; CI passe
 fa24aad in 9 minutes (6 of 6 steps). Neither revision is signed off, and release 1.0 has not been made. The base's
 sign-off is open on the mutants and the die-area goal. The respin's variant one is open
 on the same two and on a `tool:` row of the frozen-layer check, and variants two and
-both have no layout.
+both have no layout that passes the ECO check.
 
 The base's whole `signoff run` on R46 passes every check but two: setup and hold in
 both modes at ss, tt and ff on sign-off's extraction, port-register skew, clock-pin
@@ -132,23 +133,26 @@ and long nets go through spare repeaters planned from the drivers' Liberty limit
 the antenna rule (doc/respin.rst, Routing on R46 and Repeaters and antennas on R46). On
 R46:
 
-- Variant one (round-half-even), built by `make respin-one` at e7a5a45 (run V1c): no
+- Variant one (round-half-even), built by `make respin-one` at a1480ae (run V1d): no
   routing violation, no net over the antenna ratio, no cell added, moved, resized or
   removed. Its whole `signoff run --record` (`-D variant=one`) is given in
   doc/respin.rst, section Sign-off on R46, and renewed the respin's row of
   `runs/signoff.csv`. It ends `SIGNOFF OPEN` with 26 checks
-  passed (setup +0.356 ns, hold +0.047 ns, slew, capacitance, DRC, LVS, antennas,
+  passed (setup +0.356 ns, hold +0.046 ns, slew, capacitance, DRC, LVS, antennas,
   equivalence with the patched RTL, the bench and gate-level simulation of its 12 runs,
   IR drop 0.81%). It is open on the mutants (25 of 30 against 26, the base's five
   survivors), the die-area goal and `frozen` li1, which counts each new li1-to-met1 via
   as a li1 change (23). That last one is a fault of the check for a metal-only change,
   listed with a `tool:` reason, and the layer comparison stands in for it. Change one
-  takes 16 ps of stage 7's slack (3.939 against 3.955 ns).
+  takes 17 ps of stage 7's slack (3.938 against 3.955 ns).
 - The layer comparison of R46 and its variant one passes: every layer below mcon is
   identical, and mcon, met1 to met4 and their vias differ (runs/layer_compare.rst).
-- Variant two (the overload flag) does not route. Its routing session's global route
-  finds no vertical track for a spare cluster's tie net in one gcell beside a met4 VGND
-  strap (runs/respin.rst, V2).
+- Variant two (the overload flag) does not pass its ECO check (run V2i at a1480ae).
+  Its routing now gets through the global route and, after six routing sessions, leaves
+  one met1 spacing between an overload repeater's new via and the cut wire of that
+  spare cluster's tie net, and one overload segment at 457 against met3's antenna ratio
+  of 400, routed around held wires. Both causes and the next steps are in
+  doc/respin.rst, section Variant two, second round on R46, and runs/respin.rst.
 - Variant both starts from variant two and was not built, so the respin has no
   hand-off views and no release.
 
