@@ -782,5 +782,3 @@ Open items
   ``reset_core`` runs, since sign-off's design check takes at most twelve runs and
   the flag needs three of its own. Their mutant figures match variant one's, which
   runs all twelve, and the three runs pass on them in a scratch design file.
-- The testbench notes still describe the respin's runs as twelve on
-  ``tests/cases/respin`` alone, and variant both's design file as the only one.
