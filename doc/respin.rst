@@ -768,9 +768,11 @@ Open items
   ``respin_overload_6`` at 457 against met3's antenna ratio of 400. Two next steps
   follow from the causes. A tie net should never go back to a cut wire that covers a
   new via's place, and the repeater plan needs a segment limit for routes that detour
-  around held wires (a ratio of 11 per um per fF rather than 5.8, that is about 28 um
-  per fF with the same margin instead of 55), or a check of each planned segment
-  against the global route before detailed routing.
+  around held wires (a ratio of 11 per um per fF rather than 5.8), or a check of each
+  planned segment against the global route before detailed routing. A limit of 28 um
+  per fF, tried in run V2j (not kept), ran the overload chain out at twenty repeaters,
+  since the spare clusters stand about 150 um apart, so the ratio has to be met in the
+  routing of the present segments.
 - Variant both starts from variant two and was not built, so the respin has no
   hand-off views.
 - The flag's path from ``overload_3`` and the trailer bit's path from

@@ -193,3 +193,21 @@ with setup +0.356 ns (``m_res_tready`` into ``m_res_tdata[28]``, as in the base)
 +0.046 ns at ff, stage 7 at 3.938 ns against the base's 3.955 ns, ``frozen`` li1
 counting 23 new li1-to-met1 vias, and the layer comparison passing with mcon different
 by 1.789 um2 (runs/layer_compare.rst).
+
+V2j: segment limit of 28 um per fF (269be5f, not kept)
+------------------------------------------------------
+
+From V2i's figures, segments into repeaters were held to 28 um per fF of their data
+inputs (400 over 11, with the margin that 55 had over 5.8), and a tie net was never
+to go back to its cut wire. The plan of the overload net ran out before any routing::
+
+    [WARNING FLW-0987] respin_overload_1: repeater spare_5_4_3_xor2_1 199 um away, 1.61 of its limits
+    ...
+    [ERROR FLW-0988] respin_overload_20: no chain of 20 repeaters reaches its load
+
+Ten of its twenty hops went over the limits, by 1.06 to 1.61, since the spare clusters
+stand about 150 um apart and an XOR2's input allows 123 um at that limit. Variant one's
+plan changed as well (XOR2s in place of part 3's first buf_1 and its buf_2). The
+change was not kept. A tighter segment limit needs spare repeaters closer together
+than the base places them, which a metal-only change cannot add, so the antenna ratio
+has to be met in the routing of the segments that the plan has now.
