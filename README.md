@@ -54,7 +54,7 @@ yet (run V2i, a1480ae).
 ## Status
 
 The figures and this status are from the commits named in each section; CI passed on
-fa24aad in 9 minutes (6 of 6 steps). Neither revision is signed off, and release 1.0 has not been made. The base's
+23a080a in 9 minutes (6 of 6 steps). Neither revision is signed off, and release 1.0 has not been made. The base's
 sign-off is open on the mutants and the die-area goal. The respin's variant one is open
 on the same two and on a `tool:` row of the frozen-layer check, and variants two and
 both have no layout that passes the ECO check.
