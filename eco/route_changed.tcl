@@ -144,10 +144,44 @@ for {set round 1} {[check_antennas -report_file $report] && $round <= 3 && ($cle
         if {![dict exists $::eco_nets [$net getName]]} {
             utl::error FLW 975 "held net [$net getName] over the antenna ratio"
         }
+    }
+
+    # Rounds on met1 to met3
+    # A net over the ratio runs on met3 onto its gate while met4 joins it to its driver
+    # (respin_overload_6 at 457 against 400, routed around held wires, run V2i). Routed
+    # on met1 to met3 alone, its metal meets the driver's diffusion by met3. Every other
+    # changed net is held for the round with its wire and patches and given back after
+    # it, and met4's capacity is taken away in the global route. A routing layer range
+    # of met1 to met3 is refused, since the SRAM pins on met4 lie above it (GRT-0029).
+    write_def $::env(SCRATCH).round.def
+    set round_patches [def_patches $::env(SCRATCH).round.def]
+    set ::round_held [dict create]
+    foreach net [dict values $::eco_nets] {
+        if {$net ni $violating && [$net getWire] ne "NULL"} {
+            set items [named_items [wire_items $net]]
+            if {[dict exists $round_patches [$net getName]]} {
+                lappend items {*}[dict get $round_patches [$net getName]]
+            }
+            dict set ::round_held [$net getName] $items
+            hold_net $net $round_patches
+        }
+    }
+    foreach net $violating {
         odb::dbWire_destroy [$net getWire]
     }
+    set_global_routing_layer_adjustment met4 1.0
     route_globally
     route_held $::env(DRC_REPORT)
+    set_global_routing_layer_adjustment met4 0
+    dict for {name items} $::round_held {
+        set net [$block findNet $name]
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        write_wire $net $items
+    }
+    set ::round_held [dict create]
 }
 
 # Nets still over the ratio, for the change session
