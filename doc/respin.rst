@@ -663,6 +663,16 @@ commit named.
   gains pins and meets a pinned net keeps its own wire, and its new pins go as a
   branch (``u_res_out/finish`` beside ``net14390``).
 
+- Antenna rounds below met4 and no tie net back on its cut wire (6e1923d), for run
+  V2i's two misses. In an antenna round the nets over the ratio are routed again
+  with met4's capacity taken away in the global route, and every other changed net is
+  held for the round with its wire and patches. A route on met1 to met3 joins the
+  gate's metal to the driver's diffusion by met3. A layer range of met1 to met3 is
+  refused, since the SRAM pins of held nets lie on met4 (``GRT-0029``). One round on
+  V2i's last routed session, with ``respin_overload_6`` named, gave it no violation
+  and no ratio over the limit (it kept 36 um of met4 from a jumper). A tie net no
+  longer goes back to its cut wire after an overflow.
+
 Three trials were withdrawn. Perturbing each antenna round's global route by a seed
 of its own gave both nets the same route three times. A limit of 16 pins on the nets
 that may be taken up kept the MUX2 clusters' tie nets held beside the new vias, with 9
@@ -670,23 +680,29 @@ violations left after four sessions. Counting S's load in the plan made the chai
 sixteen repeaters long, with a buffer in the 11,7 cluster, whose tie net then had to
 be routed whole again.
 
-With all of these, variant two at a1480ae (run V2i) ran all six routing sessions. The
-sixth left one violation, a met1 spacing at (1609.3, 1151.9) um between the via of
+At a1480ae (run V2i) variant two ran all six routing sessions. The sixth left one
+violation, a met1 spacing at (1609.3, 1151.9) um between the via of
 ``respin_overload_9`` on ``spare_10_7_4_mux2_1`` and the cut wire of that cluster's
 tie net ``spare_10_7_low``, which had gone back to its own wire after an overflow
 beside ``bfly_x0_re[3]``. Its three antenna rounds left ``respin_overload_6`` at 457
-against met3's 400 onto the seventh repeater's A0, A1 and S. The ECO check refuses the
-database::
+against met3's 400 onto the seventh repeater's A0, A1 and S.
 
-    ECO check: 4 routing violations, 1 antenna nets, 0 unrouted nets, 131165 fillers, 0 cells without supply
+At 6e1923d (run V2k) the antenna misses are gone, and the routing is not clean. The
+sixth session ended its own route with 3 violations, and one antenna round routed its
+two nets over the ratio under it, which raised the violations to 9. The ECO check
+refuses the database::
+
+    ECO check: 9 routing violations, 0 antenna nets, 0 unrouted nets, 131165 fillers, 0 cells without supply
     ECO cells: 0 added, 0 resized, 0 removed, 0 unchanged cells moved, 79772 in place
 
-so variant two has no GDS, and variant both, which starts from it, was not built. Two
-causes stand. A tie net that goes back to its cut wire keeps met1 where the router
-puts the new via, although the via would fit elsewhere on the pin. And the segment
-limit of 55 um per fF assumes about 5.8 of ratio per um per fF, while the overload
-net's segments, routed around held wires at up to twice the distance between their
-cells, reached 11 (``respin_overload_5``, 493 over 145 um onto 3.3 fF of A0 and A1).
+The violations lie at three places, each between two nets of the base that the
+sessions took up or gave back: ``bfly_x0_re[3]``, back on its own wire, beside the tie
+net ``spare_10_7_low``, routed whole, in the gcell at (1587.0, 1159.2) um where the
+two overflowed in the fourth session, and two pairs of ``u_fft_agu`` nets taken up in
+the fifth. Variant two therefore has no GDS, and variant both, which starts from it,
+was not built. Each session takes up the neighbours that the router names, and from
+the fourth session on that chain spreads to nets that the change never touched
+(sessions ending with 26, 7, 4, an overflow, 10 and 3 violations).
 
 Sign-off on R46
 ---------------
@@ -697,7 +713,9 @@ violation, no net over the antenna ratio, no cell added, moved, resized or remov
 whole ``signoff run`` of the respin's configuration with ``-D variant=one`` followed
 each (19 to 24 minutes at 7 to 13 threads), with ``--record`` on the last three. The
 build at a1480ae, with the routing session of variant two's second round, is the
-variant one of record (run V1d), and its row is the respin's in ``runs/signoff.csv``. The first run on the merge before 57ff4b5 (7458b4f) had also found
+variant one of record (run V1d), and its row is the respin's in ``runs/signoff.csv``.
+Built again at 6e1923d, whose antenna rounds it never enters, variant one gives the
+same layer comparison to the last um2. The first run on the merge before 57ff4b5 (7458b4f) had also found
 8 met3 areas under the minimum on ``respin_lowest_*``, because the wire's path
 iterator, which takes the routing session's wires back, leaves out the router's
 patches. They are read from a DEF of that session since 57ff4b5.
@@ -763,16 +781,14 @@ Open items
   run but three: the mutant check (25 of 30 against 26, as on the base), ``frozen``
   li1 (a ``tool:`` row) and the die-area goal (section Sign-off on R46).
 - Variant two on R46 does not pass its ECO check (section Variant two, second round
-  on R46, run V2i at a1480ae): one met1 spacing between ``respin_overload_9`` and
-  the cut wire of the tie net ``spare_10_7_low`` at ``spare_10_7_4_mux2_1``, and
-  ``respin_overload_6`` at 457 against met3's antenna ratio of 400. Two next steps
-  follow from the causes. A tie net should never go back to a cut wire that covers a
-  new via's place, and the repeater plan needs a segment limit for routes that detour
-  around held wires (a ratio of 11 per um per fF rather than 5.8), or a check of each
-  planned segment against the global route before detailed routing. A limit of 28 um
-  per fF, tried in run V2j (not kept), ran the overload chain out at twenty repeaters,
-  since the spare clusters stand about 150 um apart, so the ratio has to be met in the
-  routing of the present segments.
+  on R46, run V2k at 6e1923d): 9 routing violations at three places between nets of
+  the base that the routing sessions took up or gave back, and no net over the
+  antenna ratio. The cause is the search itself: each session takes up the
+  neighbours that the router names, and the chain spreads. The next step would be
+  to let the router repair the last few violations with every net in place, rather
+  than to take more nets up. A segment limit tighter than 55 um per fF, tried in run
+  V2j (not kept), ran the overload chain out at twenty repeaters, since the spare
+  clusters stand about 150 um apart.
 - Variant both starts from variant two and was not built, so the respin has no
   hand-off views.
 - The flag's path from ``overload_3`` and the trailer bit's path from

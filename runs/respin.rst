@@ -211,3 +211,29 @@ plan changed as well (XOR2s in place of part 3's first buf_1 and its buf_2). The
 change was not kept. A tighter segment limit needs spare repeaters closer together
 than the base places them, which a metal-only change cannot add, so the antenna ratio
 has to be met in the routing of the segments that the plan has now.
+
+V2k: antenna rounds below met4 (6e1923d)
+----------------------------------------
+
+After V2j, the plan of V2i was kept, and two changes answered V2i's misses. An antenna
+round routes the nets over the ratio again with met4's capacity taken away in the
+global route, every other changed net held for the round (a layer range of met1 to
+met3 stops on the SRAM pins, ``GRT-0029``), and a tie net no longer goes back to its
+cut wire. One round on V2i's last routed session, with ``respin_overload_6`` named,
+routed it with 0 violations and no net over the ratio. The whole run::
+
+    sessions:  26, 7, 4, overflow, 10, 3 violations at the end of each route
+    session 6: Antenna round 1: 2 nets over the ratio, then 9 violations
+    ECO check: 9 routing violations, 0 antenna nets, 0 unrouted nets, 131165 fillers, 0 cells without supply
+    violation type: Metal Spacing
+        srcs: net:bfly_x0_re\[3\] net:spare_10_7_low
+        bbox = (1590.8800, 1162.7000) - (1591.0200, 1162.8200) on Layer met1
+    violation type: Short
+        srcs: net:u_fft_agu/_0142_ net:u_fft_agu/_0201_
+        bbox = (1559.1000, 1110.2000) - (1559.2400, 1110.3400) on Layer met1
+
+The antenna misses are gone. The three places left are between nets of the base that
+the sessions took up (``spare_10_7_low`` in the first, ``u_fft_agu/_0201_`` and
+``bfly_x1_im[2]`` in the fifth) or gave back (``bfly_x0_re[3]``, after the overflow of
+the fourth). Variant one built with the same scripts gives V1d's layer comparison to
+the last um2, since it never enters an antenna round.

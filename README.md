@@ -23,7 +23,7 @@ slicer-overload flag (doc/respin.rst). Base figures come from run R46, built wit
 the project's checks on it. The respin column gives what was measured on
 variant one (round-half-even) built on R46 at a1480ae, with a whole `signoff run
 --record` on it (run V1d, runs/respin.rst); variant two does not pass its ECO check
-yet (run V2i, a1480ae).
+yet (run V2k, 6e1923d).
 
 | target (specification) | limit | base, run R46 | respin |
 |---|---|---|---|
@@ -40,7 +40,7 @@ yet (run V2i, a1480ae).
 | die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,940,775 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | same die |
 | aspect ratio | at most 1.4 | 1.28 (core 2,199 x 1,716 um, die 2,239 x 1,760 um) | same die |
 | signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | not measured |
-| routing | no overflow, no DRC | global routing 0 overflow (36.71%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | variant one: 0 routing violations, 0 antenna nets, sign-off DRC and LVS pass; **variant two fails its ECO check**: 4 routing violations at one place, 1 antenna net (V2i) |
+| routing | no overflow, no DRC | global routing 0 overflow (36.71%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | variant one: 0 routing violations, 0 antenna nets, sign-off DRC and LVS pass; **variant two fails its ECO check**: 9 routing violations at three places, 0 antenna nets (V2k) |
 | region density (plan) | at most 51% | met (`make density`) | not measured |
 | static IR drop | 2% per rail | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | variant one: 0.81% |
 | idle standard-cell power | at most 15% of full load | 6.4% with sign-off's slow extraction | not measured |
@@ -133,7 +133,8 @@ and long nets go through spare repeaters planned from the drivers' Liberty limit
 the antenna rule (doc/respin.rst, Routing on R46 and Repeaters and antennas on R46). On
 R46:
 
-- Variant one (round-half-even), built by `make respin-one` at a1480ae (run V1d): no
+- Variant one (round-half-even), built by `make respin-one` at a1480ae (run V1d), and
+  again at 6e1923d with the same layer comparison to the last um2: no
   routing violation, no net over the antenna ratio, no cell added, moved, resized or
   removed. Its whole `signoff run --record` (`-D variant=one`) is given in
   doc/respin.rst, section Sign-off on R46, and renewed the respin's row of
@@ -147,12 +148,12 @@ R46:
   takes 17 ps of stage 7's slack (3.938 against 3.955 ns).
 - The layer comparison of R46 and its variant one passes: every layer below mcon is
   identical, and mcon, met1 to met4 and their vias differ (runs/layer_compare.rst).
-- Variant two (the overload flag) does not pass its ECO check (run V2i at a1480ae).
-  Its routing now gets through the global route and, after six routing sessions, leaves
-  one met1 spacing between an overload repeater's new via and the cut wire of that
-  spare cluster's tie net, and one overload segment at 457 against met3's antenna ratio
-  of 400, routed around held wires. Both causes and the next steps are in
-  doc/respin.rst, section Variant two, second round on R46, and runs/respin.rst.
+- Variant two (the overload flag) does not pass its ECO check (run V2k at 6e1923d).
+  Its routing now gets through the global route, and antenna rounds below met4 leave no
+  net over the ratio, but after six routing sessions 9 violations remain at three
+  places, each between nets of the base that the sessions took up around the changed
+  nets. The cause and the next step are in doc/respin.rst, section Variant two, second
+  round on R46, and runs/respin.rst.
 - Variant both starts from variant two and was not built, so the respin has no
   hand-off views and no release.
 
