@@ -54,7 +54,7 @@ yet (run V2k, 6e1923d).
 ## Status
 
 The figures and this status are from the commits named in each section; CI passed on
-23a080a in 9 minutes (6 of 6 steps). Neither revision is signed off, and release 1.0 has not been made. The base's
+fccbc40 in 10 minutes (6 of 6 steps). Neither revision is signed off, and release 1.0 has not been made. The base's
 sign-off is open on the mutants and the die-area goal. The respin's variant one is open
 on the same two and on a `tool:` row of the frozen-layer check, and variants two and
 both have no layout that passes the ECO check.
