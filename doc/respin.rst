@@ -786,7 +786,8 @@ Open items
   antenna ratio. The cause is the search itself: each session takes up the
   neighbours that the router names, and the chain spreads. The next step would be
   to let the router repair the last few violations with every net in place, rather
-  than to take more nets up. A segment limit tighter than 55 um per fF, tried in run
+  than to take more nets up. Taking up only the neighbours of the change's own nets,
+  tried in run V2l (not kept), left 9 to 10 violations from the third session on. A segment limit tighter than 55 um per fF, tried in run
   V2j (not kept), ran the overload chain out at twenty repeaters, since the spare
   clusters stand about 150 um apart.
 - Variant both starts from variant two and was not built, so the respin has no

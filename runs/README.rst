@@ -433,6 +433,15 @@ routing, which run R39 is the first to finish.
      - 0 (one gcell in the fourth session)
      - 9 at three places, 0 antenna nets
      - R46's cells
+   * - V2l
+     - variant two, 98ba062 (neighbours taken up only beside changed nets), not kept
+     - stopped in the fifth routing session
+     - 
+     - 
+     - 
+     - 0
+     - 9 to 10 from the third session on
+     - R46's cells
    * - V1d
      - variant one, a1480ae
      - metal-only ECO, whole sign-off run, ``--record`` (SIGNOFF OPEN)
@@ -447,7 +456,7 @@ I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` an
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
 ``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. C1, R40 to R42
 and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R46 and SF are recorded in closure.rst, with ``routed_r44.png``,
-``routed_r45b.png`` and ``routed_r46.png``. The respin's runs V1a to V2k are recorded in
+``routed_r45b.png`` and ``routed_r46.png``. The respin's runs V1a to V2l are recorded in
 respin.rst. O46, the third attempt at 46%, is recorded in outline46.rst, with
 ``congestion_o46.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture

@@ -237,3 +237,18 @@ the sessions took up (``spare_10_7_low`` in the first, ``u_fft_agu/_0201_`` and
 ``bfly_x1_im[2]`` in the fifth) or gave back (``bfly_x0_re[3]``, after the overflow of
 the fourth). Variant one built with the same scripts gives V1d's layer comparison to
 the last um2, since it never enters an antenna round.
+
+V2l: neighbours taken up only beside nets of the change (98ba062, not kept)
+--------------------------------------------------------------------------
+
+To stop the spread seen in V2k, a violation took its nets up only if one of them was
+a net of the change or a branch. The sessions ended with 26, 7, 9 and 10 violations,
+and from the third session on the violations lay between nets of the base taken up
+in the first and their held neighbours, which were no longer taken up::
+
+    srcs: net:spare_10_7_low net:u_power_acc/_02236_
+    srcs: net:twiddle_rd_data\[18\] net:u_fft_butterfly/net13368
+    srcs: net:net12443 net:u_fft_butterfly/tag_3\[0\]
+
+The run was stopped in its fifth session and the change was not kept. In V2k the
+same sessions had come down to 4 by taking those neighbours up.
