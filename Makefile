@@ -401,7 +401,7 @@ RESPIN_START_both = $(FLOW_WORK)/results/sky130hd/ouray_mer/respin_two/6_final.o
 RESPIN_RTL_one = $(BUILD)/eco/one/rtl
 RESPIN_RTL_two = $(BUILD)/eco/two/rtl
 RESPIN_RTL_both = $(ECO_RTL)
-RESPIN_SCRIPTS = eco/respin.tcl eco/route_changed.tcl flow/scripts/spare_cells.tcl flow/scripts/clock_tree.tcl \
+RESPIN_SCRIPTS = eco/respin.tcl eco/route_changed.tcl eco/repair_routes.tcl flow/scripts/spare_cells.tcl flow/scripts/clock_tree.tcl \
 	flow/scripts/global_route_prepare.tcl flow/scripts/routed_settings.tcl flow/scripts/eco_check.tcl
 BASE_FINAL_HASH := $(shell cat $(RESULTS)/6_final.odb.hash 2>/dev/null)
 
