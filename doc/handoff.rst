@@ -14,9 +14,8 @@ views of each revision against each other. The views are written again only when
 their database or the hand-off scripts change, like every other stage of the flow.
 
 The figures on this page were read from the base views that ``make handoff`` wrote
-from run R42E's database with the constraints of 38b810a. R42E is the best routed
-database so far and is not signed off. The respin's database does not exist yet, so
-no respin view has been written from it.
+from run R46's database (commit d966e3f) and from the respin views that it wrote from
+variant both on R46 at 64ec659. Neither database is signed off (README).
 
 Views
 -----
@@ -113,8 +112,9 @@ The model contains:
 - setup arcs only on ``rst_core_n`` and ``rst_demod_n`` (their hold is a false path),
 - no arcs on ``scan_en`` and ``scan_mode``, which the functional mode holds at 0.
 
-The base models of run R42E give these insertion delays from the clock port to the
-registers and macros (rising edge, earliest to latest). The tree's targets are in the
+The base models of run R46 give these insertion delays from the clock port to the
+registers and macros (rising edge, earliest to latest). The respin's models give the
+same figures to 10 ps. The tree's targets are in the
 Integration notes, section Clocks.
 
 .. list-table::
@@ -125,13 +125,13 @@ Integration notes, section Clocks.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_core``
-     - 3.24 to 4.10 ns
-     - 1.79 to 2.27 ns
-     - 1.17 to 1.46 ns
+     - 3.14 to 3.85 ns
+     - 1.74 to 2.14 ns
+     - 1.14 to 1.40 ns
    * - ``clk_demod``
-     - 1.68 to 1.91 ns
-     - 0.92 to 1.03 ns
-     - 0.60 to 0.68 ns
+     - 1.65 to 1.93 ns
+     - 0.89 to 1.10 ns
+     - 0.58 to 0.74 ns
 
 There is no Liberty model of the shift mode. Scan is timed at the chip level with the
 shift SDC on the netlist and SPEF.
@@ -219,13 +219,13 @@ missing. ``make signoff`` checks the base's views only.
    * - the GDS top cell
      - exactly one top cell, ``ouray_mer``, with the LEF's outline
 
-On the base views of run R42E all 21 checks pass. The worst clock-to-output delays
-into the smallest load are 7.175 ns (ss), 3.821 ns (tt) and 2.425 ns (ff). In every
-session 2,928 drivers have no parasitics. These are outputs that reach no other pin
+On the base views of run R46 all 21 checks pass. The worst clock-to-output delays
+into the smallest load are 5.735 ns (ss), 3.110 ns (tt) and 2.014 ns (ff). In every
+session 3,245 drivers have no parasitics. These are outputs that reach no other pin
 (spare cells, unused SRAM read bits and ``Q_N`` pins, clock tree dummy loads), which
-the check allows. The same 21 checks passed on a respin folder written from a copy of
-R42E's database, which tried the targets and the check against the patched RTL but
-is not the respin (run record "Layer comparison and hand-off of the two revisions").
+the check allows. On the respin views of variant both at 64ec659 all 21 checks pass
+too, with 5.735 ns, 3.111 ns and 2.014 ns, and 3,216 drivers without parasitics, since
+the ECO connects some spare outputs.
 
 Base and respin
 ---------------
@@ -262,49 +262,44 @@ the netlist, the SPEF and the Liberty models describe different wiring.
 Both revisions hold the same Liberty cell name, ``ouray_mer``, and the same library
 names, so only one revision's views can be loaded in a session.
 
-The timing figures that the chip level reads from the views will move with the ECO's
-wiring. The respin's column is to be filled from the respin's whole sign-off run and
-its hand-off views. None of it has been measured yet.
+The timing figures that the chip level reads from the views move with the ECO's
+wiring. The respin's column comes from variant both on R46 at 64ec659, its hand-off
+views and its whole sign-off run.
 
-.. list-table:: Timing of the two revisions (respin not yet measured)
+.. list-table:: Timing of the two revisions
    :header-rows: 1
 
    * - figure
-     - base, run R42E
-     - respin
+     - base, run R46
+     - respin, variant both at 64ec659
    * - insertion delays of both clocks at each corner, from the Liberty models
      - section Timing models
-     - not yet run
+     - the base's figures to 10 ps
    * - worst clock-to-output delay into the smallest load at each corner
-     - section Checks
-     - not yet run
+     - 5.735, 3.110 and 2.014 ns
+     - 5.735, 3.111 and 2.014 ns
    * - setup at ss, functional mode, sign-off
-     - -0.055 ns, 4 endpoints
-     - not yet run
+     - +0.355 ns
+     - -5.631 ns, 1 endpoint (the overload flag, Ouray-MER respin, section Open items)
    * - hold in the functional mode, sign-off
-     - met at ss, tt and ff (+0.050 ns at ff)
-     - not yet run
+     - met at ss, tt and ff (+0.048 ns at ff)
+     - met at ss, tt and ff (+0.045 ns at ff)
    * - port-register skew, sign-off
-     - met
-     - not yet run
+     - met, 0.265 ns at ss
+     - met, 0.265 ns at ss
 
 Known limits
 ------------
 
-- Run R42E is not signed off. In the hand-off session at ss, with the drive cells left
-  out, its worst setup slack is -0.05 ns (``u_eq_slicer/grid_re[8]``), and at ff its
-  worst hold slack is -0.01 ns, at the registers that take ``s_chn_tdata``
-  (``u_chn_ingest/recip_wr_data``).
-  A timing model hides paths inside the block, so these misses do not show at the chip
+- Neither revision is signed off. The respin misses setup inside the block by 5.63 ns
+  at ss, on the overload flag's set path (Ouray-MER respin, section Open items). A
+  timing model hides paths inside the block, so such misses do not show at the chip
   level and have to be closed in the block.
 - The SRAM macros have a typical view only (1.8 V, 25 C). Their delays are the same
   in all three models and carry a 10% derate instead of a characterized corner, so the
   ss and ff figures that pass through an SRAM are estimates.
-- The hand-off session's hold at ff (-0.01 ns) differs from sign-off's (+0.050 ns on
-  R42E). The hand-off session leaves out the ports' driving cells, and its extraction
-  was not compared net by net with sign-off's.
-- The respin's views have not been written from the respin's database, and the
-  respin has no sign-off run yet.
+- The hand-off session leaves out the ports' driving cells, and its extraction was not
+  compared net by net with sign-off's.
 - The netlist has no supply pins. A chip-level LVS needs a netlist with ``VPWR`` and
   ``VGND`` connections, which is not written yet.
 - The Liberty models cover the functional mode only.

@@ -99,8 +99,8 @@ at the slow, typical and fast corners, and the SDC of each mode) of each revisio
 its own folder, ``build/handoff/base`` and ``build/handoff/respin``, each timing view in
 an OpenROAD session with one corner loaded, and ``make handoff-check`` checks each
 folder's views against each other. The Hand-off views page lists the files, what each
-SDC assumes and the known limits. The base views of run R42E pass those checks, but
-R42E is not signed off. The SRAM macros' Liberty is a typical view only, so timing
+SDC assumes and the known limits. The base views of run R46 and the respin views of
+variant both at 64ec659 pass those checks, but neither database is signed off. The SRAM macros' Liberty is a typical view only, so timing
 figures that rest on it are estimates, and the SDC holds them with a 10% derate.
 
 Revisions
@@ -145,5 +145,7 @@ moves from 61.5 to 61.3 dB at 14 bits. A chip-level test that compares reports w
 stored values needs the respin's vectors (``tests/cases/respin``).
 
 The timing of the two revisions is compared on the Hand-off views page, section Base
-and respin. The respin's figures come from its own sign-off run, which has not been
-made yet, so that table's respin column is empty.
+and respin. At the ports the respin's views give the base's figures, with insertion
+delays within 10 ps and the same worst clock-to-output delays. Inside the block the
+respin misses setup at ss on the overload flag's set path (Ouray-MER respin, section
+Open items), so it is not signed off.

@@ -704,6 +704,59 @@ was not built. Each session takes up the neighbours that the router names, and f
 the fourth session on that chain spreads to nets that the change never touched
 (sessions ending with 26, 7, 4, an overflow, 10 and 3 violations).
 
+Repair with every net in place
+------------------------------
+
+The violations that V2k left were reported by the routing session, in which every net
+outside the change is held as a special copy of its own wire. Such a copy is not a
+faithful obstacle. With only the clock nets held that way, the detailed router found
+2,848 spacing violations on R46's base, most of them between two other nets. With
+nothing held it finds nine there, all on the root rule described below, and none once
+that rule is cleared. So the last sessions were taking up neighbours for violations
+that the copies made.
+
+Since 64ec659 the change session ends with a repair session
+(``eco/repair_routes.tcl``) whenever the last routing session leaves violations. It
+reads the change session's whole database, takes the fillers out, clears the tree
+builder's double-spacing rule from the six clock root nets, and runs the detailed
+router with no net held. The router checks every net and reroutes only where it finds
+a violation. The wires of each net whose DEF entry changed go back to the change
+session, whose report the ECO check then reads. The root rule is cleared because the
+base's router left nine places where a neighbour or a rail stands closer than double
+spacing, which the kit's rules allow; under the rule the repair had rerouted three
+clock nets and two signal nets on the clean base.
+
+In run V2m (64ec659) the six routing sessions ended as in V2k (26, 7, 4, an overflow,
+10 and 9 violations). The repair session's first iteration found no violation in the
+whole database, so the router moved no wire, and the variant passed its ECO check::
+
+    Violations left by the sessions 9, nets rerouted in the repair 26
+    ECO check: 0 routing violations, 0 antenna nets, 0 unrouted nets, 131165 fillers, 0 cells without supply
+
+The 26 nets in the first line are those whose DEF entry differs, the six root nets by
+their rule and the rest by the router's encoding of the same shapes, so their wires
+went back unchanged. The same commit files the router's patches under the database's
+net names. Filed under the DEF's escaped names, the patches of bus bits (1,725 of the
+4,482 nets with patches on variant two) were missing from the held copies and from the
+wires sent back.
+
+The whole sign-off run of V2m passes routing, DRC, LVS, antennas, equivalence with the
+patched RTL and the bench, and fails on the flag's set path::
+
+    fail setup/func/ss_100C_1v60: -5.6314 ns, u_eq_slicer/overload_3$_DFF_PN0_/Q to spare_trailer_1_sdfrtp_1/D
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst spare_5_7_3_xor2_1/X 67.06 fF (at most 45.79)
+
+The flag stands beside the trailer, and overload_3 reaches it through the 12 spare
+repeaters of the table in section Layout ECO, 0.89 to 1.90 ns each at ss, 16.4 ns in
+all. A register halfway along would cut the path in two (run V2n). With a reset, as
+the flag has, the nearest free spare was beside the slicer, since the only resettable
+spare flops on the ``busy`` branch are those of the slicer and trailer groups. Without
+one, the flag moved beside the slicer and the flag and the report's last beat crossed
+through registers of their own, and the patched RTL passed the bench, but no spare
+flop halfway hangs on the ``busy`` branch, which the last beat's single cycle needs.
+The squares' 385 free spare flops stand on 259 clock gates of the logic around them.
+That is a finding for the base (section Open items).
+
 Sign-off on R46
 ---------------
 
@@ -720,35 +773,59 @@ same layer comparison to the last um2. The first run on the merge before 57ff4b5
 iterator, which takes the routing session's wires back, leaves out the router's
 patches. They are read from a DEF of that session since 57ff4b5.
 
+At 64ec659 ``make respin-two`` and ``make respin-both`` built the other two variants
+on R46, variant two in six routing sessions and the repair session (run V2m, 38
+minutes at 8 threads), and variant both, change one's script on variant two's
+database, in two routing sessions (10 minutes). Both passed their ECO checks, and a
+whole ``signoff run`` followed each. Variant one was built again there too (run V1e).
+
 .. list-table::
    :header-rows: 1
 
    * - checks
      - variant one, 57ff4b5
-     - variant one, 1f34eaa, e7a5a45 and a1480ae
+     - variant one, 1f34eaa, e7a5a45, a1480ae and 64ec659
+     - variant two, 64ec659 (run V2m)
+     - variant both, 64ec659
    * - design, size, structure, crossings, equivalence, rtl, placement, macros, grid,
        routing, antenna, DRC, LVS, power, IR drop, parasitics, corners, constraints,
        SDC, exceptions, clocks, coverage
      - pass
      - pass
+     - pass
+     - pass
    * - slack
      - 42 of 42, setup +0.355 ns (the base's ``m_res_tready`` path), hold +0.046 ns
      - 42 of 42, setup +0.356 ns, hold +0.046 to +0.047 ns
+     - 41 of 42, setup -5.631 ns at ss (``overload_3`` to the flag), +3.195 ns at tt;
+       hold +0.048 ns
+     - 41 of 42, setup -5.631 ns at ss on the same path; hold +0.045 ns
    * - bench on RTL, gate-level simulation of the netlist
      - 13 of 13, 18 of 18 (9 runs)
+     - 16 of 16, 24 of 24 (12 runs)
+     - 16 of 16, 24 of 24 (12 runs)
      - 16 of 16, 24 of 24 (12 runs)
    * - electrical
      - 5 slew pins and 2 capacitance pins over at ss
      - every pin within its limits; on 1f34eaa the worst capacitance was 24.66 fF
        against 26.56 fF on part 3's guard driver (``u_fft_butterfly/_07462_``), on
        e7a5a45 no respin pin is among the worst (22.85 fF on a base cell, as in R46)
+     - 4 slew pins (2.11 ns against 1.486 ns) and 1 capacitance pin (67.06 fF against
+       45.79 fF) at ss, on ``spare_5_7_3_xor2_1`` and its load
+     - the same as variant two
    * - frozen
      - 7 of 8, li1 counts 28 new li1-to-met1 vias (``tool:`` row)
      - 7 of 8, li1 counts 23 on each (``tool:`` row)
+     - 7 of 8, li1 counts 46 (``tool:`` row)
+     - 7 of 8, li1 counts 69 (``tool:`` row)
    * - mutants
      - 23 of 30 against 26
      - 25 of 30 against 26, the base's five survivors
+     - 25 of 30 against 26
+     - 25 of 30 against 26
    * - goals
+     - the base's die area
+     - the base's die area
      - the base's die area
      - the base's die area
    * - verdict
@@ -756,12 +833,17 @@ patches. They are read from a DEF of that session since 57ff4b5.
      - 1f34eaa: SIGNOFF FAIL, 25 passed (``electrical`` failed only because its
        pending row had nothing left to hold, and the row is gone), then 26 with
        ``--record``; e7a5a45 and a1480ae: SIGNOFF OPEN, 26 passed, open on
-       mutants, frozen and goals
+       mutants, frozen and goals; 64ec659: SIGNOFF OPEN, 27 passed
+     - SIGNOFF FAIL, 24 passed, failed on slack, electrical and ``record`` (setup
+       against the recorded figure)
+     - SIGNOFF FAIL, 24 passed, failed on slack, electrical and ``record``
 
 Stage 7's worst setup slack at ss is 3.938 ns against 3.955 ns in the base on
-a1480ae (3.939 ns on e7a5a45, 3.937 ns on 1f34eaa, 3.938 ns on 57ff4b5; sign-off's
-figures for the ``result_x*`` registers, worst path from ``scale_7``), so change one
-takes 17 ps of the 1.5 ns that the plan reserves.
+a1480ae and on 64ec659 (3.939 ns on e7a5a45, 3.937 ns on 1f34eaa, 3.938 ns on
+57ff4b5; sign-off's figures for the ``result_x*`` registers, worst path from
+``scale_7``), so change one takes 17 ps of the 1.5 ns that the plan reserves. On
+variant both at 64ec659 it is 3.939 ns, and on variant two, which leaves the butterfly
+as it is, 3.955 ns.
 
 On 57ff4b5 the electrical misses were on part 1. Its o21a is
 ``spare_stage7_7_o21a_2``, 219 um from the guard's loads, and the XOR2 with B tied low
@@ -779,22 +861,28 @@ Open items
 
 - No variant is signed off. Variant one on R46 passes every check of a whole sign-off
   run but three: the mutant check (25 of 30 against 26, as on the base), ``frozen``
-  li1 (a ``tool:`` row) and the die-area goal (section Sign-off on R46).
-- Variant two on R46 does not pass its ECO check (section Variant two, second round
-  on R46, run V2k at 6e1923d): 9 routing violations at three places between nets of
-  the base that the routing sessions took up or gave back, and no net over the
-  antenna ratio. The cause is the search itself: each session takes up the
-  neighbours that the router names, and the chain spreads. The next step would be
-  to let the router repair the last few violations with every net in place, rather
-  than to take more nets up. Taking up only the neighbours of the change's own nets,
-  tried in run V2l (not kept), left 9 to 10 violations from the third session on. A segment limit tighter than 55 um per fF, tried in run
-  V2j (not kept), ran the overload chain out at twenty repeaters, since the spare
-  clusters stand about 150 um apart.
-- Variant both starts from variant two and was not built, so the respin has no
-  hand-off views.
-- The flag's path from ``overload_3`` and the trailer bit's path from
-  ``m_res_tready`` (0.555 ns of setup slack in the base, now behind a MUX2) have not
-  been timed on a routed variant.
+  li1 (a ``tool:`` row) and the die-area goal (section Sign-off on R46), at a1480ae
+  and again at 64ec659.
+- Variant two on R46 passes its ECO check (run V2m at 64ec659, section Repair with
+  every net in place) and fails sign-off on the flag's set path. overload_3 reaches
+  the flag beside the trailer through 12 spare repeaters over 1.9 mm in 16.4 ns at ss,
+  which misses setup by 5.63 ns, and the XOR2 repeater at 5,7 drives 67.06 fF against
+  45.79 fF with 2.11 ns of slew. No spare register can cut the path. The only
+  resettable spare flops on the ``busy`` branch are the two beside the slicer and the
+  two beside the trailer, and the squares' spare flops stand on the gates of the
+  logic around them, so a register that must see the report's last beat cannot be
+  one of them (run V2n). This is a finding for the base: it needs spare flops on the
+  ``busy`` branch along the way from the slicer to the trailer, or stronger spare
+  repeaters there. Two ways within R46's spares were not tried. The repeaters could
+  be chosen for delay, buffers and inverters before MUX2 and XOR2 gates, though at
+  about 0.9 ns a hop the 12 hops would still take about 11 ns. Or the flag could stand
+  beside the slicer on ``spare_slicer_1_sdfrtp_1``, read in the trailer over a
+  multicycle path (it is stable for thousands of cycles before word 2 is loaded) and
+  cleared by a signal near the slicer that marks the report's end, which would need
+  a proof that the ports see the same flag.
+- Variant both starts from variant two and carries the same miss.
+- The trailer bit's path from ``m_res_tready`` (0.555 ns of setup slack in the base,
+  now behind a MUX2) meets setup on variant two.
 - The bench checks Z = 65 d in ``no_overload`` and 65 d plus one LSB in ``boundary``
   at 14 bits only. The model's tests check both at 14 and 16 bits.
 - Variants two and both leave out the base's ``clean``, ``fullscale`` and

@@ -451,12 +451,48 @@ routing, which run R39 is the first to finish.
      - 
      - 0, 0 antenna nets, no slew or capacitance pin over
      - R46's cells
+   * - V2m
+     - variant two, 64ec659 (repair with every net in place)
+     - metal-only ECO, whole sign-off run (SIGNOFF FAIL)
+     - -5.631 (sign-off, overload_3 to the flag)
+     - -5.631
+     - +0.048 (ff)
+     - 0 (one gcell in the fourth session)
+     - 0, 0 antenna nets; 4 slew pins and 1 capacitance pin over
+     - R46's cells
+   * - V2n
+     - variant two, 3668bf3 (registers halfway), not kept
+     - stopped in the plan (FLW-0960, no spare flop on the busy branch halfway)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - R46's cells
+   * - VB1
+     - variant both, 64ec659
+     - metal-only ECO, whole sign-off run (SIGNOFF FAIL)
+     - -5.631 (sign-off, overload_3 to the flag)
+     - -5.631
+     - +0.045 (ff)
+     - 
+     - 0, 0 antenna nets; 4 slew pins and 1 capacitance pin over
+     - R46's cells
+   * - V1e
+     - variant one, 64ec659
+     - metal-only ECO, whole sign-off run (SIGNOFF OPEN)
+     - +0.356 (sign-off)
+     - 0
+     - +0.046 (ff)
+     - 
+     - 0, 0 antenna nets, no slew or capacitance pin over
+     - R46's cells
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
 ``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. C1, R40 to R42
 and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R46 and SF are recorded in closure.rst, with ``routed_r44.png``,
-``routed_r45b.png`` and ``routed_r46.png``. The respin's runs V1a to V2l are recorded in
+``routed_r45b.png`` and ``routed_r46.png``. The respin's runs V1a to V2n, V1e and VB1 are recorded in
 respin.rst. O46, the third attempt at 46%, is recorded in outline46.rst, with
 ``congestion_o46.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture

@@ -325,3 +325,37 @@ variant two) the pair gives::
     LAYER COMPARE PASS
 
 It drops 48 via instances of the base and places 290.
+
+At 64ec659 variant one (run V1e) gives a1480ae's figures to the last um2. Variant two
+(run V2m) and variant both, the revision that ships, give::
+
+    variant two
+    cells changed below the top: 0
+    67/20    li1.drawing            frozen            0.000       0  same
+    67/44    mcon.drawing           metal             5.343       0  differs, allowed
+    68/20    met1.drawing           metal           632.443       0  differs, allowed
+    68/44    via.drawing            metal            19.561       0  differs, allowed
+    69/20    met2.drawing           metal           779.168       0  differs, allowed
+    69/44    via2.drawing           metal            15.080       0  differs, allowed
+    70/20    met3.drawing           metal          1108.336       0  differs, allowed
+    70/44    via3.drawing           metal             2.120       0  differs, allowed
+    71/20    met4.drawing           metal           495.696       0  differs, allowed
+    71/44    via4.drawing           metal             0.000       0  same
+    LAYER COMPARE PASS
+
+    variant both
+    cells changed below the top: 0
+    67/20    li1.drawing            frozen            0.000       0  same
+    67/44    mcon.drawing           metal             7.213       0  differs, allowed
+    68/20    met1.drawing           metal           685.325       0  differs, allowed
+    68/44    via.drawing            metal            22.374       0  differs, allowed
+    69/20    met2.drawing           metal           913.343       0  differs, allowed
+    69/44    via2.drawing           metal            18.800       0  differs, allowed
+    70/20    met3.drawing           metal          1423.391       0  differs, allowed
+    70/44    via3.drawing           metal             4.040       0  differs, allowed
+    71/20    met4.drawing           metal          1004.419       0  differs, allowed
+    71/44    via4.drawing           metal             0.000       0  same
+    LAYER COMPARE PASS
+
+Variant two drops 563 via instances of the base and places 971, variant both 614 and
+1,259. Every layer below mcon is identical on all three pairs.

@@ -252,3 +252,83 @@ in the first and their held neighbours, which were no longer taken up::
 
 The run was stopped in its fifth session and the change was not kept. In V2k the
 same sessions had come down to 4 by taking those neighbours up.
+
+V2m: repair with every net in place (64ec659)
+---------------------------------------------
+
+V2k's last violations came from the routing session's report, in which every other
+net is held as a special copy of its wire. Two probes on R46's clean base with the
+detailed router showed what those copies do::
+
+    nothing held, tree root rules kept     9 violations (met1, met2 spacing at three CTS_NDR_* root nets)
+    nothing held, tree root rules cleared  0
+    clock nets held as special copies      2,848 (2,036 met1, 754 met3 spacing), mostly between other nets
+
+So ``eco/repair_routes.tcl`` now ends the change session whenever the last routing
+session leaves violations. It reads the whole database, takes the fillers out, clears
+the root rules and runs the detailed router with no net held. The six sessions ran as
+in V2k (26, 7, 4, an overflow, 10 and 9 violations), and the repair's first iteration
+found none in the whole database::
+
+    Violations left by the sessions 9, nets rerouted in the repair 26
+    ECO check: 0 routing violations, 0 antenna nets, 0 unrouted nets, 131165 fillers, 0 cells without supply
+    ECO cells: 0 added, 0 resized, 0 removed, 0 unchanged cells moved, 79772 in place
+
+The 26 nets are those whose DEF entry differs after the router wrote them out (the
+six root nets by their rule, the rest by the encoding of the same shapes). The router
+moved no wire. The same commit files the router's patches under the database's net
+names, which bus bits had missed.
+
+The whole ``signoff run -D variant=two`` then failed on timing and drive::
+
+    fail setup/func/ss_100C_1v60: -5.6314 ns, u_eq_slicer/overload_3$_DFF_PN0_/Q to spare_trailer_1_sdfrtp_1/D
+    fail slew/func/ss_100C_1v60: 4 pins over; worst spare_5_7_3_xor2_1/X 2.11 ns (at most 1.486)
+    fail capacitance/func/ss_100C_1v60: 1 pins over; worst spare_5_7_3_xor2_1/X 67.06 fF (at most 45.79)
+
+overload_3 leaves the slicer at 5.37 ns and reaches the flag at 21.78 ns, through 12
+spare repeaters of 0.89 to 1.90 ns each over the 1.9 mm to the trailer. The XOR2 at
+5,7 drives the MUX2 at 6,7, whose A0, A1 and S add 6 fF, over a route that is longer
+than the 145 um between the cells, so its segment reached 67 fF against the 80% of
+45.8 fF that the plan allows.
+
+V2n: a register halfway to the trailer (3668bf3 on branch respin8, not kept)
+-----------------------------------------------------------------------------
+
+To cut V2m's path, the patched RTL took a register between overload_3 and the flag.
+With a reset, like the flag, the nearest free spare to the midpoint was
+``spare_slicer_1_sdfrtp_1``, beside the slicer, since the only resettable spare flops
+on the ``busy`` branch are the four of the slicer and trailer groups. The run was
+stopped in its first session. Then the flag moved beside the slicer, and the flag and
+the report's last beat crossed the die through registers without a reset
+(``overload_to_trailer`` and ``trailer_sent``). The bench passed on that RTL (16 of
+16 items on variant two), but the script found no such spare halfway::
+
+    [ERROR FLW-0960] no free spare of type sdfxtp_*
+
+The squares' 385 free spare flops hang on 259 clock gates of the logic around them
+(the tree of probe CT9), none on the ``busy`` branch, and ``trailer_sent`` must see the
+last beat's single cycle. So R46 has no spare register that can cut the path, which is a finding
+for the base and not one for the script.
+
+V1e: variant one at 64ec659
+---------------------------
+
+Variant one never leaves violations to the repair session, so only the patches filed
+under the database's names changed for it. Its ECO check and its whole sign-off run
+give V1d's figures (SIGNOFF OPEN, 27 passed, setup +0.356 ns, hold +0.046 ns, IR drop
+0.81%), open on the mutants, the die-area goal and ``frozen`` li1 (23 vias, the
+``tool:`` row).
+
+VB1: variant both at 64ec659
+----------------------------
+
+Variant both is change one's script run on V2m's database. It routed clean in two
+sessions, passed its ECO check, the layer comparison (mcon 7.213 um2) and ``make
+handoff-check-respin`` (21 of 21), and its whole sign-off run ended like V2m's::
+
+    SIGNOFF FAIL ouray_mer_respin (not signed off): 24 passed; failed: slack, electrical, record; open: mutants, frozen, goals
+    fail setup/func/ss_100C_1v60: -5.6308 ns (at least 0), u_eq_slicer/overload_3$_DFF_PN0_/Q to spare_trailer_1_sdfrtp_1/D
+
+Hold is +0.045 ns at ff, ``frozen`` li1 counts 69 vias, and stage 7 keeps 3.939 ns of
+setup slack at ss. Its only misses of its own would be change one's, and there are
+none.

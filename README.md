@@ -20,18 +20,18 @@ Both revisions ship: the base, and the respin with round-half-even rounding and 
 slicer-overload flag (doc/respin.rst). Base figures come from run R46, built with
 `make signoff` from an empty build folder at 8 threads on commit d966e3f
 (runs/closure.rst, section R46), with the whole `signoff run` on its final database and
-the project's checks on it. The respin column gives what was measured on
-variant one (round-half-even) built on R46 at a1480ae, with a whole `signoff run
---record` on it (run V1d, runs/respin.rst); variant two does not pass its ECO check
-yet (run V2k, 6e1923d).
+the project's checks on it. The respin column gives what was measured on R46 at
+64ec659, with a whole `signoff run` on each variant: variant one (round-half-even, run
+V1e, the figures of run V1d at a1480ae), variant two (the overload flag, run V2m) and
+variant both, the revision that ships (runs/respin.rst).
 
 | target (specification) | limit | base, run R46 | respin |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.355 ns (input budget of `m_res_tready`, runs/worst_paths_r46.txt) | variant one: met, +0.356 ns (V1d) |
-| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.048 ns (ff) | variant one: met, +0.046 ns (ff) |
-| port-register skew (sign-off) | 0.5 ns | met, 0.265 ns at ss | not measured |
-| clock-pin slew at tt (sign-off) | 150 ps | met, 108 ps | not measured |
-| slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | variant one: met |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.355 ns (input budget of `m_res_tready`, runs/worst_paths_r46.txt) | variant one: met, +0.356 ns (V1e); **two and both: -5.631 ns** on the overload flag's set path (V2m) |
+| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.048 ns (ff) | met: one +0.046 ns, two +0.048 ns, both +0.045 ns (ff) |
+| port-register skew (sign-off) | 0.5 ns | met, 0.265 ns at ss | met, 0.264 to 0.265 ns on each variant |
+| clock-pin slew at tt (sign-off) | 150 ps | met, 108 ps | met, 108 ps on each variant |
+| slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | variant one: met; **two and both: 4 slew pins and 1 capacitance pin over** (67.06 fF against 45.79 fF on a spare XOR2 repeater) |
 | insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.62 ns, skew 0.74 ns** on the routed tree; clk_demod 2.27 ns, 0.30 ns | not measured |
 | cycles per symbol | at most 12,000 | 10,673 | not measured |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | 14 (same RTL with two patches) |
@@ -39,25 +39,27 @@ yet (run V2k, 6e1923d).
 | measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | not measured |
 | die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,940,775 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | same die |
 | aspect ratio | at most 1.4 | 1.28 (core 2,199 x 1,716 um, die 2,239 x 1,760 um) | same die |
-| signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | not measured |
-| routing | no overflow, no DRC | global routing 0 overflow (36.71%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | variant one: 0 routing violations, 0 antenna nets, sign-off DRC and LVS pass; **variant two fails its ECO check**: 9 routing violations at three places, 0 antenna nets (V2k) |
+| signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | met1 to met4 on each variant |
+| routing | no overflow, no DRC | global routing 0 overflow (36.71%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | each variant: 0 routing violations, 0 antenna nets, sign-off DRC, LVS and antennas pass |
 | region density (plan) | at most 51% | met (`make density`) | not measured |
-| static IR drop | 2% per rail | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | variant one: 0.81% |
+| static IR drop | 2% per rail | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | 0.81% on each variant |
 | idle standard-cell power | at most 15% of full load | 6.4% with sign-off's slow extraction | not measured |
 | flops behind clock gates | at least 90% | 99.9% of 7,261 flops | not measured |
 | spares | 3% of cell area, every type per 150 um square | 4.09%; 128 of 128 squares have every type | not measured |
 | scan chains | nine, each shifting | all nine shift in simulation of the final netlist | not measured |
 | no unknown control output after reset | none | 0 X samples, RTL and synthesized netlist | not run |
-| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | variant one on R46: bench (12 runs) and gate-level pass, **mutants 25 of 30**; every variant on RTL: bench and coverage pass, **mutants 25 of 30** |
-| layers below mcon unchanged (respin) | identical | | variant one: every layer below mcon identical (`make layer-compare`, R46) |
+| bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | each variant: bench and gate-level simulation pass, coverage passes, **mutants 25 of 30** |
+| layers below mcon unchanged (respin) | identical | | each variant: every layer below mcon identical, mcon differs by 1.789, 5.343 and 7.213 um2 (`make layer-compare`, runs/layer_compare.rst) |
 
 ## Status
 
 The figures and this status are from the commits named in each section; CI passed on
-fccbc40 in 10 minutes (6 of 6 steps). Neither revision is signed off, and release 1.0 has not been made. The base's
+64ec659 in 12 minutes (6 of 6 steps), and later commits change records only. Neither revision is signed off, and release 1.0 has not been made. The base's
 sign-off is open on the mutants and the die-area goal. The respin's variant one is open
-on the same two and on a `tool:` row of the frozen-layer check, and variants two and
-both have no layout that passes the ECO check.
+on the same two and on a `tool:` row of the frozen-layer check. Variants two and both
+now have layouts that pass the ECO check and the layer comparison, variant both's
+hand-off views pass their check, and their sign-off fails on setup and drive on the overload flag's path across the die,
+which no spare register of the base can cut.
 
 The base's whole `signoff run` on R46 passes every check but two: setup and hold in
 both modes at ss, tt and ff on sign-off's extraction, port-register skew, clock-pin
@@ -107,10 +109,10 @@ GDS of each revision's final database, the base's into `build/handoff/base` and 
 respin's into `build/handoff/respin`, and `make handoff-check` checks each folder's
 views against each other and the revision's RTL (doc/handoff.rst). Each corner's
 Liberty and SPEF are written in a session of their own. On the base views of R46
-`make handoff-check-base` passes 21 of 21 checks. The views come from a database that is not signed off, and the SRAMs have a typical view
-only. The respin's views have not been written, since variant both, the revision that
-ships, has not been built, so `make handoff` and `make handoff-check` fail on the
-respin.
+`make handoff-check-base` passes 21 of 21 checks, and on the respin's views,
+written from variant both at 64ec659, `make handoff-check-respin` passes 21 of 21. The
+views come from databases that are not signed off, and the SRAMs have a typical view
+only.
 
 ## Respin
 
@@ -129,12 +131,13 @@ variant (`-D variant=...`). No variant is signed off.
 Since R45 the base and the respin land every li1-to-met1 via inside its pin's li1, so
 that no via can change the li1 mask. The changed nets are routed in a session of their
 own in which every other net is held, so that the router cannot move the base's wires,
-and long nets go through spare repeaters planned from the drivers' Liberty limits and
-the antenna rule (doc/respin.rst, Routing on R46 and Repeaters and antennas on R46). On
+then checked and repaired with every net in place, and long nets go through spare
+repeaters planned from the drivers' Liberty limits and the antenna rule (doc/respin.rst, Routing on R46 and Repeaters and antennas on R46). On
 R46:
 
 - Variant one (round-half-even), built by `make respin-one` at a1480ae (run V1d), and
-  again at 6e1923d with the same layer comparison to the last um2: no
+  again at 6e1923d and 64ec659 (run V1e) with the same layer comparison to the last
+  um2 and, at 64ec659, the same sign-off figures (`SIGNOFF OPEN`, 27 passed): no
   routing violation, no net over the antenna ratio, no cell added, moved, resized or
   removed. Its whole `signoff run --record` (`-D variant=one`) is given in
   doc/respin.rst, section Sign-off on R46, and renewed the respin's row of
@@ -146,16 +149,23 @@ R46:
   as a li1 change (23). That last one is a fault of the check for a metal-only change,
   listed with a `tool:` reason, and the layer comparison stands in for it. Change one
   takes 17 ps of stage 7's slack (3.938 against 3.955 ns).
-- The layer comparison of R46 and its variant one passes: every layer below mcon is
+- The layer comparison of R46 and each variant passes: every layer below mcon is
   identical, and mcon, met1 to met4 and their vias differ (runs/layer_compare.rst).
-- Variant two (the overload flag) does not pass its ECO check (run V2k at 6e1923d).
-  Its routing now gets through the global route, and antenna rounds below met4 leave no
-  net over the ratio, but after six routing sessions 9 violations remain at three
-  places, each between nets of the base that the sessions took up around the changed
-  nets. The cause and the next step are in doc/respin.rst, section Variant two, second
-  round on R46, and runs/respin.rst.
-- Variant both starts from variant two and was not built, so the respin has no
-  hand-off views and no release.
+- Variant two (the overload flag) passes its ECO check since 64ec659 (run V2m). The
+  routing sessions, which hold every other net as a special copy of its wire, left 9
+  violations that came from those copies. A repair session with every net in place
+  (`eco/repair_routes.tcl`) found none in the whole database. Its whole `signoff run`
+  passes routing, DRC, LVS, antennas, equivalence, the bench and gate-level
+  simulation, and fails on setup (-5.631 ns at ss) and drive (4 slew pins, 1
+  capacitance pin). overload_3 crosses 1.9 mm from the slicer to the flag beside the
+  trailer through 12 spare repeaters in 16.4 ns. No spare register can cut that path,
+  since the only resettable spare flops on the `busy` branch stand beside the slicer
+  and the trailer (run V2n). This is a finding for the base (doc/respin.rst, Open
+  items).
+- Variant both, the revision that ships, built from variant two at 64ec659, passes its
+  ECO check and carries the same misses (SIGNOFF FAIL, 24 passed). Its
+  hand-off views pass `make handoff-check-respin`, and stage 7 keeps 3.939 ns of
+  setup slack at ss against 3.955 ns in the base.
 
 `make layer-compare` compares the respin's GDS with the base's layer by layer and
 fails unless every layer below mcon is the same and every difference lies on mcon,
