@@ -874,8 +874,9 @@ Open items
   one of them (run V2n). This is a finding for the base: it needs spare flops on the
   ``busy`` branch along the way from the slicer to the trailer, or stronger spare
   repeaters there. Two ways within R46's spares were not tried. The repeaters could
-  be chosen for delay, buffers and inverters before MUX2 and XOR2 gates, though at
-  about 0.9 ns a hop the 12 hops would still take about 11 ns. Or the flag could stand
+  be chosen for delay, buffers and inverters before MUX2 and XOR2 gates, though with
+  every hop a buf_1 at about 0.9 ns the path would still miss by about 1.3 ns, and
+  each square holds one buffer. Or the flag could stand
   beside the slicer on ``spare_slicer_1_sdfrtp_1``, read in the trailer over a
   multicycle path (it is stable for thousands of cycles before word 2 is loaded) and
   cleared by a signal near the slicer that marks the report's end, which would need

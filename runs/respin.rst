@@ -1,8 +1,8 @@
 Respin runs on R46
 ==================
 
-Every run here starts from R46's ``6_final.odb`` and is built by ``make respin-one`` or
-``make respin-two`` at 8 threads. The change scripts and the routing session are
+Every run here starts from R46's ``6_final.odb`` and is built by ``make respin-one``,
+``make respin-two`` or ``make respin-both`` at 8 threads. The change scripts and the routing session are
 described in doc/respin.rst, sections Layout ECO, Routing on R46 and Repeaters and
 antennas on R46, which also give the full sign-off tables.
 
