@@ -1012,3 +1012,22 @@ its own check, at 4.62 ns of insertion delay and 0.74 ns of skew against 3.5 ns 
 0.7 ns. The latest sink is a separator register of the east regions and the earliest
 a read capture flop beside ``spec_lo``, as in R45B, and the cause is the one found
 with CT9 (section Insertion delay).
+
+R46 rebuilt at 64ec659
+----------------------
+
+``make signoff`` ran again from an empty build folder at 8 threads on 64ec659, whose
+base scripts are d966e3f's. Its final GDS equals R46's on every layer
+(``scripts/compare_layers.py`` on the two files: no cell or top instance differs, and
+all 53 layers are the same), and its detailed routing took the same antenna rounds
+with the same violation counts. Sign-off and the project's checks give R46's figures::
+
+    SIGNOFF OPEN ouray_mer (not signed off): 27 passed; open: mutants, goals
+    PASS  record       20 of 20 items passed
+    setup +0.355 ns, hold +0.048 ns (ff), port skew 0.265 ns, clock slew 108 ps, IR drop 0.81%
+    own-checks: 7 passed, 1 failed (clock_tree: clk_core insertion delay 4.621 ns, skew 0.741 ns)
+    check-floorplan (final): PASS
+
+The flow took 2 hours 15 minutes to the final database, sharing the machine with the
+respin runs. The run then went on to the hand-off views and the respin's variants,
+which the respin records give from their own builds at the same commit.

@@ -20,7 +20,9 @@ Both revisions ship: the base, and the respin with round-half-even rounding and 
 slicer-overload flag (doc/respin.rst). Base figures come from run R46, built with
 `make signoff` from an empty build folder at 8 threads on commit d966e3f
 (runs/closure.rst, section R46), with the whole `signoff run` on its final database and
-the project's checks on it. The respin column gives what was measured on R46 at
+the project's checks on it. A second `make signoff` from an empty build folder at
+64ec659 rebuilt the same GDS, every layer equal, with the same sign-off figures
+(runs/closure.rst, section R46 rebuilt at 64ec659). The respin column gives what was measured on R46 at
 64ec659, with a whole `signoff run` on each variant: variant one (round-half-even, run
 V1e, the figures of run V1d at a1480ae), variant two (the overload flag, run V2m) and
 variant both, the revision that ships (runs/respin.rst).
