@@ -92,6 +92,15 @@ set cluster_cells {}
 for {set index 0} {$index < $sets} {incr index} {
     set cluster_cells [concat $cluster_cells [expr {$index % 2 ? $large_set : $small_set}]]
 }
+# Each cluster also holds one buf_8, a repeater for a long net of a later change. A
+# chain of the sets' weak gates took 16.4 ns over the 1.9 mm from the slicer to the
+# trailer at ss (respin variant two on R46: 12 hops of 0.9 to 1.9 ns, a MUX2_1 or
+# XOR2_1 driving 42 to 72 fF), and a buf_2, whose 1.7 fF input keeps a segment into it
+# to about 90 um under the antenna rule (eco/respin.tcl, Repeaters), is no faster
+# there. A buf_8 takes 0.38 to 0.42 ns at 60 fF and ss, and its 6.9 fF input lets a
+# segment into it reach 300 um. It is left out of the sets' sizing, so that the sets
+# stay those of R46.
+lappend cluster_cells buf_8
 
 # Square clusters, each at the centre of its square's logic
 # A cluster's rows grow upward from its point and spread 10 um to each side, so the
