@@ -115,6 +115,74 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 utl::report "Sizing steps for slew on the extraction: $upsized"
 
+# Loads split off nets that stay over the slew limit
+# Where the driver is already at its largest size, or is not a buffer or inverter, the
+# cause is the wire. In run R47 the global router took net12713 (a buf_16 into 26 slicer
+# pins over 460 by 250 um) over 2.5 mm, 1 mm of it on met1 and 0.95 mm on met2, and
+# u_eq_slicer/net14472 (a buf_16 into one pin 330 um away) over 2.4 mm, which left 1.88
+# and 1.60 ns of slew at their far pins against 1.5 ns. The net's pins over the limit
+# get a buf_8 of their own, at the over-limit pin nearest the midpoint between the
+# driver and those pins, so that each of the two nets is shorter and routed again. The
+# new buffers are held from the repair below, whose estimates could take them out again.
+set split_buffers {}
+tee -quiet -variable report {report_check_types -max_slew -violators}
+set split_loads [dict create]
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq "" || [get_property $sta_pin direction] ne "input"} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $sta_pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+    }
+    dict lappend split_loads [get_full_name $net] $pin
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+dict for {name pins} $split_loads {
+    set db_net [sta::sta_to_db_net [get_nets $name]]
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch]} {
+        continue
+    }
+    set sx 0.0
+    set sy 0.0
+    set points {}
+    foreach pin $pins {
+        set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+        lassign [$inst getLocation] x y
+        lappend points [list $x $y]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    lassign [$driver getLocation] dx dy
+    set mx [expr {($dx + $sx / [llength $pins]) / 2}]
+    set my [expr {($dy + $sy / [llength $pins]) / 2}]
+    set best ""
+    foreach point $points {
+        lassign $point x y
+        set d [expr {abs($x - $mx) + abs($y - $my)}]
+        if {$best eq "" || $d < $best_d} {
+            set best $point
+            set best_d $d
+        }
+    }
+    lassign $best x y
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $name] \
+        -load_pins [get_pins $pins] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name slew_split -net_name slew_split_net]]
+    $buffer setDoNotTouch 1
+    lappend split_buffers $buffer
+    utl::report [format "Slew on the extraction: %d pins of %s split off to %s at %.1f %.1f" \
+        [llength $pins] $name [$buffer getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+utl::report "Buffers that split loads for slew on the extraction: [llength $split_buffers]"
+
 # Placement estimates for what the repair changes, the extraction for the rest
 # Sized with the estimates in place, the repair stopped with EST-0104, so the sizing
 # above reads the extraction alone and the estimates come after it.
@@ -129,6 +197,9 @@ repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -verbose
 # tree (2.7 ns into the SRAM data inputs in run R39) is for the tree to fix, so it is
 # reported rather than padded with hundreds of buffers.
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -verbose
+foreach buffer $split_buffers {
+    $buffer setDoNotTouch 0
+}
 
 # On estimates for the changed nets; the Makefile times the result again once extracted
 foreach corner {slow fast} {
