@@ -121,9 +121,12 @@ utl::report "Sizing steps for slew on the extraction: $upsized"
 # pins over 460 by 250 um) over 2.5 mm, 1 mm of it on met1 and 0.95 mm on met2, and
 # u_eq_slicer/net14472 (a buf_16 into one pin 330 um away) over 2.4 mm, which left 1.88
 # and 1.60 ns of slew at their far pins against 1.5 ns. The net's pins over the limit
-# get a buf_8 of their own, at the over-limit pin nearest the midpoint between the
-# driver and those pins, so that each of the two nets is shorter and routed again. The
-# new buffers are held from the repair below, whose estimates could take them out again.
+# get a buf_8 of their own halfway between the driver and those pins' centre, so that
+# each of the two nets is about half as long and routed again. Set at the pin nearest
+# that point instead, the buffer of stream_word[17] stood at its loads, 1 mm from its
+# MUX2_4, and its own input was over the limit (1.58 ns, R47 with that rule). A point
+# on a macro moves to the nearest point 3 um outside it. The new buffers are held from
+# the repair below, whose estimates could take them out again.
 set split_buffers {}
 tee -quiet -variable report {report_check_types -max_slew -violators}
 set split_loads [dict create]
@@ -144,35 +147,50 @@ dict for {name pins} $split_loads {
     set driver ""
     foreach iterm [$db_net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+            set driver $iterm
         }
     }
-    if {$driver eq "" || [$driver isDoNotTouch]} {
+    if {$driver eq "" || [[$driver getInst] isDoNotTouch]} {
         continue
     }
+    # Pin centres, since a driver can be an SRAM
     set sx 0.0
     set sy 0.0
-    set points {}
     foreach pin $pins {
-        set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
-        lassign [$inst getLocation] x y
-        lappend points [list $x $y]
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
+        set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
+        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
     }
-    lassign [$driver getLocation] dx dy
-    set mx [expr {($dx + $sx / [llength $pins]) / 2}]
-    set my [expr {($dy + $sy / [llength $pins]) / 2}]
-    set best ""
-    foreach point $points {
-        lassign $point x y
-        set d [expr {abs($x - $mx) + abs($y - $my)}]
-        if {$best eq "" || $d < $best_d} {
-            set best $point
-            set best_d $d
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {round(($dx + $sx / [llength $pins]) / 2)}]
+    set y [expr {round(($dy + $sy / [llength $pins]) / 2)}]
+    set margin [expr {3 * $dbu}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
         }
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+            continue
+        }
+        set moves [list [list [expr {[$box xMin] - $margin}] $y] [list [expr {[$box xMax] + $margin}] $y] \
+            [list $x [expr {[$box yMin] - $margin}]] [list $x [expr {[$box yMax] + $margin}]]]
+        set best ""
+        foreach move $moves {
+            lassign $move mx my
+            set d [expr {abs($mx - $x) + abs($my - $y)}]
+            if {$best eq "" || $d < $best_d} {
+                set best $move
+                set best_d $d
+            }
+        }
+        lassign $best x y
     }
-    lassign $best x y
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin] + $margin, min($x, [$core xMax] - $margin))}]
+    set y [expr {max([$core yMin] + $margin, min($y, [$core yMax] - $margin))}]
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $name] \
         -load_pins [get_pins $pins] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name slew_split -net_name slew_split_net]]
