@@ -344,8 +344,11 @@ check-floorplan-final: $(RESULTS)/6_final.odb.hash
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # Small picture of a database for runs/, e.g. make layout-picture ODB=... PNG=runs/routed.png
+# The viewer's image is brought down to 640 pixels and 256 colours (ImageMagick), so that
+# the committed picture stays small.
 layout-picture:
 	ODB=$(ODB) PNG=$(PNG) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+	convert $(PNG) -resize 640x -colors 256 PNG8:$(PNG)
 
 clean-flow:
 	rm -rf $(FLOW_WORK) $(HANDOFF)
