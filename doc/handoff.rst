@@ -14,8 +14,9 @@ views of each revision against each other. The views are written again only when
 their database or the hand-off scripts change, like every other stage of the flow.
 
 The figures on this page were read from the base views that ``make handoff`` wrote
-from run R46's database (commit d966e3f) and from the respin views that it wrote from
-variant both on R46 at 64ec659. Neither database is signed off (README).
+from run R47E's database (commit d2b475c) and from the respin views that it wrote from
+variant both on R47E (run VB2, scripts of 0af6cbd). Neither database is signed off
+(README).
 
 Views
 -----
@@ -112,9 +113,9 @@ The model contains:
 - setup arcs only on ``rst_core_n`` and ``rst_demod_n`` (their hold is a false path),
 - no arcs on ``scan_en`` and ``scan_mode``, which the functional mode holds at 0.
 
-The base models of run R46 give these insertion delays from the clock port to the
+The base models of run R47E give these insertion delays from the clock port to the
 registers and macros (rising edge, earliest to latest). The respin's models give the
-same figures to 10 ps. The tree's targets are in the
+same figures to 1 ps. The tree's targets are in the
 Integration notes, section Clocks.
 
 .. list-table::
@@ -125,13 +126,13 @@ Integration notes, section Clocks.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_core``
-     - 3.14 to 3.85 ns
-     - 1.74 to 2.14 ns
-     - 1.14 to 1.40 ns
+     - 3.11 to 4.01 ns
+     - 1.73 to 2.19 ns
+     - 1.13 to 1.42 ns
    * - ``clk_demod``
-     - 1.65 to 1.93 ns
-     - 0.89 to 1.10 ns
-     - 0.58 to 0.74 ns
+     - 1.67 to 1.93 ns
+     - 0.90 to 1.10 ns
+     - 0.59 to 0.74 ns
 
 There is no Liberty model of the shift mode. Scan is timed at the chip level with the
 shift SDC on the netlist and SPEF.
@@ -219,12 +220,12 @@ missing. ``make signoff`` checks the base's views only.
    * - the GDS top cell
      - exactly one top cell, ``ouray_mer``, with the LEF's outline
 
-On the base views of run R46 all 21 checks pass. The worst clock-to-output delays
-into the smallest load are 5.735 ns (ss), 3.110 ns (tt) and 2.014 ns (ff). In every
-session 3,245 drivers have no parasitics. These are outputs that reach no other pin
+On the base views of run R47E all 21 checks pass. The worst clock-to-output delays
+into the smallest load are 5.667 ns (ss), 3.085 ns (tt) and 2.001 ns (ff). In every
+session 3,380 drivers have no parasitics. These are outputs that reach no other pin
 (spare cells, unused SRAM read bits and ``Q_N`` pins, clock tree dummy loads), which
-the check allows. On the respin views of variant both at 64ec659 all 21 checks pass
-too, with 5.735 ns, 3.111 ns and 2.014 ns, and 3,216 drivers without parasitics, since
+the check allows. On the respin views of variant both on R47E all 21 checks pass
+too, with 5.667 ns, 3.088 ns and 2.003 ns, and 3,355 drivers without parasitics, since
 the ECO connects some spare outputs.
 
 Base and respin
@@ -263,38 +264,39 @@ Both revisions hold the same Liberty cell name, ``ouray_mer``, and the same libr
 names, so only one revision's views can be loaded in a session.
 
 The timing figures that the chip level reads from the views move with the ECO's
-wiring. The respin's column comes from variant both on R46 at 64ec659, its hand-off
-views and its whole sign-off run.
+wiring. The respin's column comes from variant both on R47E, its hand-off views and
+its whole sign-off run.
 
 .. list-table:: Timing of the two revisions
    :header-rows: 1
 
    * - figure
-     - base, run R46
-     - respin, variant both at 64ec659
+     - base, run R47E
+     - respin, variant both on R47E
    * - insertion delays of both clocks at each corner, from the Liberty models
      - section Timing models
-     - the base's figures to 10 ps
+     - the base's figures to 1 ps
    * - worst clock-to-output delay into the smallest load at each corner
-     - 5.735, 3.110 and 2.014 ns
-     - 5.735, 3.111 and 2.014 ns
+     - 5.667, 3.085 and 2.001 ns
+     - 5.667, 3.088 and 2.003 ns
    * - setup at ss, functional mode, sign-off
-     - +0.355 ns
-     - -5.631 ns, 1 endpoint (the overload flag, Ouray-MER respin, section Open items)
+     - +0.300 ns
+     - +0.221 ns (``m_res_tready`` to the trailer bit, now behind a MUX2)
    * - hold in the functional mode, sign-off
-     - met at ss, tt and ff (+0.048 ns at ff)
-     - met at ss, tt and ff (+0.045 ns at ff)
+     - met at ss, tt and ff (+0.050 ns at ff)
+     - met at ss, tt and ff (+0.050 ns at ff)
    * - port-register skew, sign-off
-     - met, 0.265 ns at ss
-     - met, 0.265 ns at ss
+     - met, 0.191 ns at ss
+     - met, 0.191 ns at ss
 
 Known limits
 ------------
 
-- Neither revision is signed off. The respin misses setup inside the block by 5.63 ns
-  at ss, on the overload flag's set path (Ouray-MER respin, section Open items). A
-  timing model hides paths inside the block, so such misses do not show at the chip
-  level and have to be closed in the block.
+- Neither revision is signed off. Both meet every timing and electrical target of
+  sign-off inside the block, and stay open on the mutant check, the die-area goal and,
+  for the respin, a fault of the frozen-layer check (README). The clock tree's
+  insertion delay (4.79 ns at ss on the routed tree) is over the plan's 3.5 ns, which
+  the models above carry.
 - The SRAM macros have a typical view only (1.8 V, 25 C). Their delays are the same
   in all three models and carry a 10% derate instead of a characterized corner, so the
   ss and ff figures that pass through an SRAM are estimates.

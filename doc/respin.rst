@@ -856,34 +856,119 @@ The layer comparison passes on the 1f34eaa, e7a5a45 and a1480ae pairs (``make
 layer-compare``): every layer below mcon is identical, mcon differs by 1.675, 1.549
 and 1.789 um2, and met1 to met4 by 56 to 495 um2 (runs/layer_compare.rst).
 
+Strong repeaters in the base (R47E)
+-----------------------------------
+
+The finding of V2m and V2n went to the base (f17b423): every square cluster of spares
+holds one buf_8 on top of its sets, and ``repeat_to`` takes a strong buffer (buf_4 and
+up) within its limits before any other repeater. At ss a buf_8 passes a net on in
+about 0.4 ns at 60 fF, where the sets' MUX2_1, XOR2_1 and buf_1 took 0.9 to 1.9 ns a
+hop on R46, and its 6.9 fF input lets a segment into it reach 300 um under the plan's
+antenna rule (section Repeaters and antennas on R46). A buf_2, the strongest buffer of
+the sets, keeps a segment into it to about 90 um by that rule. The base was then built
+again, run R47, and its timing ECO changed once more, run R47E (runs/closure.rst).
+
+On R47 the overload net took nine buf_8 hops from the slicer to the trailer::
+
+    spare_5_4_22_buf_8    244 um from overload_3
+    spare_5_5_22_buf_8    179 um
+    spare_5_6_22_buf_8    153 um
+    spare_5_7_22_buf_8    200 um
+    spare_7_7_22_buf_8    282 um
+    spare_8_7_22_buf_8    136 um
+    spare_9_7_22_buf_8    212 um
+    spare_11_7_22_buf_8   296 um
+    spare_12_7_22_buf_8   151 um, then the flag's next-state gates beside the trailer
+
+The first routing session of variant two on R47 stopped with a crash: the DEF writes
+a router patch of a net with a non-default rule as ``met1 TAPER ( x y ) RECT ...``,
+``def_patches`` took the word TAPER for the layer, and the held copy got a box on no
+layer. The tree's root nets carry such a rule, and R46 had no patch on them. Since
+0af6cbd the layer is the word before TAPER, and a patch on a layer that the technology
+lacks stops the session with FLW-0959. Variant two then routed clean in four sessions
+(run V2o, 14 minutes at 8 threads), with no repair session needed, and passed its ECO
+check. On sign-off's slow extraction ``scripts/path_timing.tcl`` reads +6.639 ns of
+setup slack from overload_3 to the flag (-5.631 ns on R46), and ``signoff run --only
+slack,electrical`` passed slack (42 of 42, worst setup +0.221 ns) and failed
+electrical only on R47's own 19 slicer pins, which R47E mends.
+
+On R47E the three variants were built by ``make respin-one``, ``respin-two`` and
+``respin-both`` at 0af6cbd's scripts (the commit of the records names them), with the
+same spares as on R47 for change two and R46's names for change one
+(``spare_stage7_*``, ``spare_9_8_20_buf_1`` and ``spare_9_8_13_buf_2``).
+
+Each variant passed its ECO check (0 routing violations, 0 antenna nets, no cell
+added, moved, resized or removed). Variant two routed in four sessions, as V2o, and
+variant both, change one's script on variant two's database, in two. A whole ``signoff
+run`` followed each, the one of variant both with ``--record``, which renewed the
+respin's rows of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks on R47E
+     - variant one (run V1f)
+     - variant two (run V2p)
+     - variant both (run VB2)
+   * - design, size, structure, crossings, equivalence, rtl, placement, macros, grid,
+       routing, antenna, DRC, LVS, power, IR drop, parasitics, corners, constraints,
+       SDC, exceptions, clocks, coverage, bench, gate-level simulation
+     - pass
+     - pass
+     - pass
+   * - slack
+     - 42 of 42, setup +0.300 ns (the base's worst path), hold +0.050 ns
+     - 42 of 42, setup +0.219 ns (``m_res_tready`` to the trailer bit), hold +0.050 ns;
+       overload_3 to the flag +6.628 ns
+     - 42 of 42, setup +0.221 ns on the same path, hold +0.050 ns; overload_3 to the
+       flag +6.628 ns
+   * - electrical
+     - every pin within its limits
+     - every pin within its limits
+     - every pin within its limits
+   * - frozen
+     - 7 of 8, li1 counts 23 (``tool:`` row)
+     - 7 of 8, li1 counts 34 (``tool:`` row)
+     - 7 of 8, li1 counts 57 (``tool:`` row)
+   * - mutants
+     - 25 of 30 against 26, the base's five survivors
+     - 25 of 30 against 26
+     - 25 of 30 against 26
+   * - goals
+     - the base's die area
+     - the base's die area
+     - the base's die area
+   * - verdict
+     - SIGNOFF OPEN, 27 passed
+     - SIGNOFF OPEN, 27 passed
+     - SIGNOFF OPEN, 26 passed (``record`` not applicable in a run that writes it)
+
+The overload flag's set path figures are from ``scripts/path_timing.tcl`` on each
+variant's database with sign-off's slow SPEF and the functional SDC. Stage 7 keeps
+3.954 ns of setup slack at ss on variants one and both, against 3.982 ns in the base,
+so change one takes 28 ps of the plan's reserve of 1.5 ns. The layer comparison
+passes on all three pairs, with mcon different by 2.295, 3.109 and 5.404 um2
+(runs/layer_compare.rst), and ``make handoff-check-respin`` passes 21 of 21 on
+variant both's views.
+
 Open items
 ----------
 
-- No variant is signed off. Variant one on R46 passes every check of a whole sign-off
-  run but three: the mutant check (25 of 30 against 26, as on the base), ``frozen``
-  li1 (a ``tool:`` row) and the die-area goal (section Sign-off on R46), at a1480ae
-  and again at 64ec659.
-- Variant two on R46 passes its ECO check (run V2m at 64ec659, section Repair with
-  every net in place) and fails sign-off on the flag's set path. overload_3 reaches
-  the flag beside the trailer through 12 spare repeaters over 1.9 mm in 16.4 ns at ss,
-  which misses setup by 5.63 ns, and the XOR2 repeater at 5,7 drives 67.06 fF against
-  45.79 fF with 2.11 ns of slew. No spare register can cut the path. The only
-  resettable spare flops on the ``busy`` branch are the two beside the slicer and the
-  two beside the trailer, and the squares' spare flops stand on the gates of the
-  logic around them, so a register that must see the report's last beat cannot be
-  one of them (run V2n). This is a finding for the base: it needs spare flops on the
-  ``busy`` branch along the way from the slicer to the trailer, or stronger spare
-  repeaters there. Two ways within R46's spares were not tried. The repeaters could
-  be chosen for delay, buffers and inverters before MUX2 and XOR2 gates, though with
-  every hop a buf_1 at about 0.9 ns the path would still miss by about 1.3 ns, and
-  each square holds one buffer. Or the flag could stand
-  beside the slicer on ``spare_slicer_1_sdfrtp_1``, read in the trailer over a
-  multicycle path (it is stable for thousands of cycles before word 2 is loaded) and
-  cleared by a signal near the slicer that marks the report's end, which would need
-  a proof that the ports see the same flag.
-- Variant both starts from variant two and carries the same miss.
-- The trailer bit's path from ``m_res_tready`` (0.555 ns of setup slack in the base,
-  now behind a MUX2) meets setup on variant two.
+- No variant is signed off. On R47E each variant passes every check of a whole
+  sign-off run but three: the mutant check (25 of 30 against 26, as on the base),
+  ``frozen`` li1 (a ``tool:`` row) and the die-area goal (section Strong repeaters
+  in the base).
+- The figures on R47E come from builds on a folder whose base stages were copied from
+  R46's (equal hashes) and then run at 8 threads; one ``make signoff`` from an empty
+  build folder has not yet reproduced them.
+- Variant two on R46 (run V2m) missed setup by 5.63 ns on the flag's set path, through
+  12 weak spare repeaters, and no spare register of R46 could cut it (run V2n). The
+  base's buf_8 in every spare cluster closed that path with 6.63 ns of slack; the
+  other way that was considered, a flag beside the slicer read over a multicycle
+  path, was not needed and not tried.
+- The trailer bit's path from ``m_res_tready`` (+0.300 ns worst setup in the base,
+  where another path binds) is the worst path of variants two and both, +0.219 and
+  +0.221 ns, now behind a MUX2.
 - The bench checks Z = 65 d in ``no_overload`` and 65 d plus one LSB in ``boundary``
   at 14 bits only. The model's tests check both at 14 and 16 bits.
 - Variants two and both leave out the base's ``clean``, ``fullscale`` and

@@ -343,6 +343,24 @@ routing, which run R39 is the first to finish.
      - 0 (36.71%)
      - 0 (sign-off DRC), 0 antenna nets, no slew pin over
      - 603,658 (taps and buffers in)
+   * - R47
+     - f17b423: R46's flow with a buf_8 in every spare cluster (synthesis and floorplan copied from R46, equal hashes)
+     - GDS, ``signoff run --only slack,electrical`` through variant two
+     - +0.254 after the timing ECO (flow's extraction)
+     - 0
+     - +0.239 at ss, +0.050 at ff
+     - 0 (36.79%)
+     - 0, 0 antenna nets; 19 slew pins over on two slicer nets
+     - 
+   * - R47E
+     - d2b475c: R47's routed database through the timing ECO with loads split off long nets
+     - GDS, whole sign-off run with ``--record``, the project's checks
+     - +0.300 (sign-off)
+     - 0
+     - met in both modes at ss, tt and ff (+0.050 at ff)
+     - 0 (36.79%, R47's)
+     - 0 (sign-off DRC), 0 antenna nets, no slew pin over
+     - 606,643 (taps and buffers in)
    * - V1a
      - respin variant one on R46's final database, 57ff4b5
      - metal-only ECO, whole sign-off run
@@ -487,12 +505,48 @@ routing, which run R39 is the first to finish.
      - 
      - 0, 0 antenna nets, no slew or capacitance pin over
      - R46's cells
+   * - V2o
+     - variant two on R47 (f17b423 with 0af6cbd's scripts)
+     - metal-only ECO, ``signoff run --only slack,electrical``
+     - +0.221 (sign-off); flag path +6.639
+     - 0
+     - +0.050 (ff)
+     - 
+     - 0, 0 antenna nets; R47's 19 slicer slew pins
+     - R47's cells
+   * - V1f
+     - variant one on R47E (0af6cbd's scripts)
+     - metal-only ECO, whole sign-off run (SIGNOFF OPEN)
+     - +0.300 (sign-off)
+     - 0
+     - +0.050 (ff)
+     - 
+     - 0, 0 antenna nets, no slew or capacitance pin over
+     - R47E's cells
+   * - V2p
+     - variant two on R47E (0af6cbd's scripts)
+     - metal-only ECO, whole sign-off run (SIGNOFF OPEN)
+     - +0.219 (sign-off); flag path +6.628
+     - 0
+     - +0.050 (ff)
+     - 
+     - 0, 0 antenna nets, no slew or capacitance pin over
+     - R47E's cells
+   * - VB2
+     - variant both on R47E (0af6cbd's scripts)
+     - metal-only ECO, whole sign-off run with ``--record`` (SIGNOFF OPEN)
+     - +0.221 (sign-off); flag path +6.628
+     - 0
+     - +0.050 (ff)
+     - 
+     - 0, 0 antenna nets, no slew or capacitance pin over
+     - R47E's cells
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
 ``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. C1, R40 to R42
-and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R46 and SF are recorded in closure.rst, with ``routed_r44.png``,
-``routed_r45b.png`` and ``routed_r46.png``. The respin's runs V1a to V2n, V1e and VB1 are recorded in
+and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R47E and SF are recorded in closure.rst, with ``routed_r44.png``,
+``routed_r45b.png``, ``routed_r46.png`` and ``routed_r47e.png``. The respin's runs V1a to V2p, V1e, V1f, VB1 and VB2 are recorded in
 respin.rst. O46, the third attempt at 46%, is recorded in outline46.rst, with
 ``congestion_o46.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
@@ -504,4 +558,5 @@ The layer comparison of the two revisions and the hand-off of both are recorded 
 layer_compare.rst, on altered copies of R42E's GDS and on R42E's database.
 
 ``signoff.csv`` is written by ``signoff run signoff/ouray_mer.toml --record`` (generated,
-do not edit); its figures are from the whole run on R46's final database.
+do not edit); its base figures are from the whole run on R47E's final database and
+its respin figures from the whole run on variant both of R47E (run VB2).

@@ -359,3 +359,56 @@ At 64ec659 variant one (run V1e) gives a1480ae's figures to the last um2. Varian
 
 Variant two drops 563 via instances of the base and places 971, variant both 614 and
 1,259. Every layer below mcon is identical on all three pairs.
+
+R47E and its three variants
+---------------------------
+
+The base with a buf_8 in every spare cluster (R47E, d2b475c) and its variants, built
+by ``make respin-one``, ``respin-two`` and ``respin-both`` on it with 0af6cbd's
+scripts, compared by ``scripts/compare_layers.py`` (the command of ``make
+layer-compare``) pair by pair. Every layer below mcon is identical on all three pairs::
+
+    variant one
+    cells changed below the top: 0
+    67/20    li1.drawing            frozen            0.000       0  same
+    67/44    mcon.drawing           metal             2.295       0  differs, allowed
+    68/20    met1.drawing           metal           117.503       0  differs, allowed
+    68/44    via.drawing            metal             4.320       0  differs, allowed
+    69/20    met2.drawing           metal           138.178       0  differs, allowed
+    69/44    via2.drawing           metal             3.200       0  differs, allowed
+    70/20    met3.drawing           metal           216.938       0  differs, allowed
+    70/44    via3.drawing           metal             1.280       0  differs, allowed
+    71/20    met4.drawing           metal           499.469       0  differs, allowed
+    71/44    via4.drawing           metal             0.000       0  same
+    LAYER COMPARE PASS
+
+    variant two
+    cells changed below the top: 0
+    67/20    li1.drawing            frozen            0.000       0  same
+    67/44    mcon.drawing           metal             3.109       0  differs, allowed
+    68/20    met1.drawing           metal           375.805       0  differs, allowed
+    68/44    via.drawing            metal             9.835       0  differs, allowed
+    69/20    met2.drawing           metal           255.053       0  differs, allowed
+    69/44    via2.drawing           metal             7.920       0  differs, allowed
+    70/20    met3.drawing           metal           572.591       0  differs, allowed
+    70/44    via3.drawing           metal             1.400       0  differs, allowed
+    71/20    met4.drawing           metal           217.202       0  differs, allowed
+    71/44    via4.drawing           metal             0.000       0  same
+    LAYER COMPARE PASS
+
+    variant both
+    cells changed below the top: 0
+    67/20    li1.drawing            frozen            0.000       0  same
+    67/44    mcon.drawing           metal             5.404       0  differs, allowed
+    68/20    met1.drawing           metal           493.309       0  differs, allowed
+    68/44    via.drawing            metal            14.155       0  differs, allowed
+    69/20    met2.drawing           metal           393.232       0  differs, allowed
+    69/44    via2.drawing           metal            11.120       0  differs, allowed
+    70/20    met3.drawing           metal           789.529       0  differs, allowed
+    70/44    via3.drawing           metal             2.680       0  differs, allowed
+    71/20    met4.drawing           metal           716.670       0  differs, allowed
+    71/44    via4.drawing           metal             0.000       0  same
+    LAYER COMPARE PASS
+
+Variant one drops 96 via instances of the base and places 290, variant two 238 and
+558, variant both 334 and 848.

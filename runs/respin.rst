@@ -332,3 +332,46 @@ handoff-check-respin`` (21 of 21), and its whole sign-off run ended like V2m's::
 Hold is +0.045 ns at ff, ``frozen`` li1 counts 69 vias, and stage 7 keeps 3.939 ns of
 setup slack at ss. Its only misses of its own would be change one's, and there are
 none.
+
+V2o: variant two on R47, nine buf_8 repeaters (f17b423 with 0af6cbd's scripts)
+-------------------------------------------------------------------------------
+
+R47 is the base with a buf_8 in every spare cluster (runs/closure.rst, R47 and R47E),
+and ``repeat_to`` takes such a buffer first. The overload net went from the slicer to
+the trailer through nine of them, 136 to 296 um apart (doc/respin.rst, Strong
+repeaters in the base). The first routing session crashed on a patch that the DEF
+writes with the word TAPER, which 0af6cbd reads. Then four routing sessions left 8, 2,
+3 and 0 violations, no repair session was needed, and the variant passed its ECO
+check in 14 minutes at 8 threads::
+
+    ECO check: 0 routing violations, 0 antenna nets, 0 unrouted nets, 130834 fillers, 0 cells without supply
+    ECO cells: 0 added, 0 resized, 0 removed, 0 unchanged cells moved, 80013 in place
+
+On sign-off's slow extraction, ``scripts/path_timing.tcl`` from overload_3's clock
+pin to the flag's D gives +6.639 ns (-5.631 ns in V2m): overload_3's Q switches at
+5.494 ns, the nine buf_8 take 0.26 to 0.34 ns each (0.56 ns for the first, behind the
+flop's slow edge), and the flag's D settles at 9.614 ns.
+``signoff run --only slack,electrical`` passed slack (42 of 42, worst setup
++0.221 ns, hold +0.050 ns) and failed electrical only on R47's own 19 slicer pins,
+which the base's timing ECO of R47E removes.
+
+V1f, V2p and VB2: the three variants on R47E (0af6cbd's scripts)
+----------------------------------------------------------------
+
+R47E is R47 with the timing ECO that splits loads off long nets (d2b475c); its cells
+where the respin works are R47's. ``make respin-two``, ``respin-both`` and
+``respin-one`` built the variants on it, 15, 8 and 8 minutes at 8 threads. Variant
+two took the same nine buf_8 and routed in the same four sessions as V2o; variant both
+routed change one in two more. Each passed its ECO check with no cell changed. The
+whole sign-off runs::
+
+    V2p  SIGNOFF OPEN ouray_mer_respin (not signed off): 27 passed; open: mutants, frozen, goals
+    VB2  SIGNOFF OPEN ouray_mer_respin (not signed off): 26 passed; open: mutants, frozen, goals (with --record)
+    V1f  SIGNOFF OPEN ouray_mer_respin (not signed off): 27 passed; open: mutants, frozen, goals
+
+Setup is +0.219 ns (V2p) and +0.221 ns (VB2) at ss, on ``m_res_tready`` into the
+trailer bit's MUX2, and the flag's set path has +6.628 ns on both
+(``scripts/path_timing.tcl``). Hold is +0.050 ns at ff, and no pin is over its slew
+or capacitance limit. ``frozen`` li1 counts 23, 34 and 57 new li1-to-met1 vias (the
+``tool:`` row), and the layer comparison passes on all three pairs
+(runs/layer_compare.rst).

@@ -4,34 +4,34 @@ ouray_mer,bench_busy_start_ns,50463
 ouray_mer,bench_idle_end_ns,1.31043e+06
 ouray_mer,bench_idle_start_ns,1.21043e+06
 ouray_mer,bench_symbol_cycles,10673
-ouray_mer,cell_area_um2,603658
+ouray_mer,cell_area_um2,606643
 ouray_mer,core_area_um2,3.77384e+06
 ouray_mer,die_area_um2,3.94077e+06
 ouray_mer,excepted_endpoints,502
 ouray_mer,exceptions,12
-ouray_mer,hold_slack_ns,0.047871
+ouray_mer,hold_slack_ns,0.050212
 ouray_mer,max_delays_ns,23.333
 ouray_mer,period_ns,13.333
-ouray_mer,power_mw,69.5815
-ouray_mer,setup_slack_ns,0.355314
+ouray_mer,power_mw,69.6502
+ouray_mer,setup_slack_ns,0.300263
 ouray_mer,synth_cells,45805
-ouray_mer,timed_endpoints,33821
-ouray_mer,wire_length_um,3.29557e+06
+ouray_mer,timed_endpoints,33815
+ouray_mer,wire_length_um,3.30605e+06
 ouray_mer_respin,bench_busy_end_ns,1.20943e+06
 ouray_mer_respin,bench_busy_start_ns,50463
 ouray_mer_respin,bench_idle_end_ns,1.31043e+06
 ouray_mer_respin,bench_idle_start_ns,1.21043e+06
 ouray_mer_respin,bench_symbol_cycles,10673
-ouray_mer_respin,cell_area_um2,603658
+ouray_mer_respin,cell_area_um2,606643
 ouray_mer_respin,core_area_um2,3.77384e+06
 ouray_mer_respin,die_area_um2,3.94077e+06
 ouray_mer_respin,excepted_endpoints,502
 ouray_mer_respin,exceptions,12
-ouray_mer_respin,hold_slack_ns,0.04577
+ouray_mer_respin,hold_slack_ns,0.05054
 ouray_mer_respin,max_delays_ns,23.333
 ouray_mer_respin,period_ns,13.333
-ouray_mer_respin,power_mw,69.6014
-ouray_mer_respin,setup_slack_ns,0.356195
-ouray_mer_respin,synth_cells,45984
-ouray_mer_respin,timed_endpoints,33821
-ouray_mer_respin,wire_length_um,3.29926e+06
+ouray_mer_respin,power_mw,69.6693
+ouray_mer_respin,setup_slack_ns,0.221027
+ouray_mer_respin,synth_cells,45992
+ouray_mer_respin,timed_endpoints,33818
+ouray_mer_respin,wire_length_um,3.31267e+06

@@ -10,96 +10,95 @@ a trailer of counters. It is one flat level, `ouray_mer`, in sky130hd at 75 MHz 
 nine OpenRAM macros, at `DATA_WIDTH` = 14 (45,805 standard cells at synthesis of the
 frozen RTL, run R41).
 
-![Run R46 routed: nine SRAMs in three columns, logic and wiring in the channels](runs/routed_r46.png)
+![Run R47E routed: nine SRAMs in three columns, logic and wiring in the channels](runs/routed_r47e.png)
 
-The picture is run R46's final database (runs/closure.rst).
+The picture is run R47E's final database (runs/closure.rst, section R47 and R47E).
 
 ## Targets and results
 
 Both revisions ship: the base, and the respin with round-half-even rounding and the
-slicer-overload flag (doc/respin.rst). Base figures come from run R46, built with
-`make signoff` from an empty build folder at 8 threads on commit d966e3f
-(runs/closure.rst, section R46), with the whole `signoff run` on its final database and
-the project's checks on it. A second `make signoff` from an empty build folder at
-64ec659 rebuilt the same GDS, every layer equal, with the same sign-off figures
-(runs/closure.rst, section R46 rebuilt at 64ec659). The respin column gives what was measured on R46 at
-64ec659, with a whole `signoff run` on each variant: variant one (round-half-even, run
-V1e, the figures of run V1d at a1480ae), variant two (the overload flag, run V2m) and
-variant both, the revision that ships (runs/respin.rst).
+slicer-overload flag (doc/respin.rst). The base is run R47E: R46's flow with a buf_8
+in every spare cluster (f17b423), built at 8 threads as run R47, and its routed
+database taken through the timing ECO again with loads split off long nets (d2b475c);
+R47 reused R46's synthesis and floorplan, whose stage hashes were equal. The base
+column gives the whole `signoff run --record` on R47E's final database and the
+project's checks on it (runs/closure.rst, section R47 and R47E). The respin column
+gives a whole `signoff run` on each variant built on R47E with the scripts of 0af6cbd
+by `make respin-one`, `respin-two` and `respin-both`: variant one (round-half-even,
+run V1f), variant two (the overload flag, run V2p) and variant both, the revision that
+ships (run VB2, runs/respin.rst). These figures were not yet reproduced by one `make
+signoff` from an empty build folder; the last such run was at 64ec659, on R46.
 
-| target (specification) | limit | base, run R46 | respin |
+| target (specification) | limit | base, run R47E | respin on R47E |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.355 ns (input budget of `m_res_tready`, runs/worst_paths_r46.txt) | variant one: met, +0.356 ns (V1e); **two and both: -5.631 ns** on the overload flag's set path (V2m) |
-| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.048 ns (ff) | met: one +0.046 ns, two +0.048 ns, both +0.045 ns (ff) |
-| port-register skew (sign-off) | 0.5 ns | met, 0.265 ns at ss | met, 0.264 to 0.265 ns on each variant |
-| clock-pin slew at tt (sign-off) | 150 ps | met, 108 ps | met, 108 ps on each variant |
-| slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | variant one: met; **two and both: 4 slew pins and 1 capacitance pin over** (67.06 fF against 45.79 fF on a spare XOR2 repeater) |
-| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.62 ns, skew 0.74 ns** on the routed tree; clk_demod 2.27 ns, 0.30 ns | not measured |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.300 ns (runs/worst_paths_r47e.txt) | met: one +0.300 ns (the base's path), two +0.219 ns, both +0.221 ns (`m_res_tready` to the trailer bit); the overload flag's set path +6.628 ns (-5.631 ns on R46) |
+| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.050 ns (ff) | met: one +0.050 ns, two and both +0.050 ns (ff) |
+| port-register skew (sign-off) | 0.5 ns | met, 0.191 ns at ss | met, 0.191 ns on each variant |
+| clock-pin slew at tt (sign-off) | 150 ps | met, 107 ps | met, 107 ps on each variant |
+| slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | met on each variant |
+| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.79 ns, skew 0.94 ns** on the routed tree (R46: 4.62, 0.74); clk_demod 2.28 ns, 0.27 ns | the base's tree |
 | cycles per symbol | at most 12,000 | 10,673 | not measured |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | 14 (same RTL with two patches) |
-| size | about 38,000 cells | 45,805 standard cells at synthesis at 14 bits; 603,658 um2 of cells in the final database | not measured |
+| size | about 38,000 cells | 45,805 standard cells at synthesis at 14 bits; 606,643 um2 of cells in the final database | the base's cells |
 | measurement floor (plan) | at least 50 dB | 61.5 dB at 14 bits | not measured |
 | die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,940,775 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | same die |
 | aspect ratio | at most 1.4 | 1.28 (core 2,199 x 1,716 um, die 2,239 x 1,760 um) | same die |
 | signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | met1 to met4 on each variant |
-| routing | no overflow, no DRC | global routing 0 overflow (36.71%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | each variant: 0 routing violations, 0 antenna nets, sign-off DRC, LVS and antennas pass |
-| region density (plan) | at most 51% | met (`make density`) | not measured |
+| routing | no overflow, no DRC | global routing 0 overflow (36.79%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | each variant: 0 routing violations, 0 antenna nets, sign-off DRC, LVS and antennas pass |
+| region density (plan) | at most 51% | met, 47.2% at most (`make density`) | not measured |
 | static IR drop | 2% per rail | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | 0.81% on each variant |
-| idle standard-cell power | at most 15% of full load | 6.4% with sign-off's slow extraction | not measured |
+| idle standard-cell power | at most 15% of full load | 6.2% with sign-off's slow extraction | not measured |
 | flops behind clock gates | at least 90% | 99.9% of 7,261 flops | not measured |
-| spares | 3% of cell area, every type per 150 um square | 4.09%; 128 of 128 squares have every type | not measured |
+| spares | 3% of cell area, every type per 150 um square | 4.39%; 128 of 128 squares have every type | not measured |
 | scan chains | nine, each shifting | all nine shift in simulation of the final netlist | not measured |
 | no unknown control output after reset | none | 0 X samples, RTL and synthesized netlist | not run |
 | bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | each variant: bench and gate-level simulation pass, coverage passes, **mutants 25 of 30** |
-| layers below mcon unchanged (respin) | identical | | each variant: every layer below mcon identical, mcon differs by 1.789, 5.343 and 7.213 um2 (`make layer-compare`, runs/layer_compare.rst) |
+| layers below mcon unchanged (respin) | identical | | each variant: every layer below mcon identical, mcon differs by 2.295, 3.109 and 5.404 um2 (runs/layer_compare.rst) |
 
 ## Status
 
 The figures and this status are from the commits named in each section; CI passed on
-64ec659 in 12 minutes (6 of 6 steps), and later commits change records only. Neither revision is signed off, and release 1.0 has not been made. The base's
-sign-off is open on the mutants and the die-area goal. The respin's variant one is open
-on the same two and on a `tool:` row of the frozen-layer check. Variants two and both
-now have layouts that pass the ECO check and the layer comparison, variant both's
-hand-off views pass their check, and their sign-off fails on setup and drive on the overload flag's path across the die,
-which no spare register of the base can cut.
+8dbf4e7 in 9 minutes (6 of 6 steps), and the later commits change records only. Neither revision is
+signed off, and release 1.0 has not been made.
 
-The base's whole `signoff run` on R46 passes every check but two: setup and hold in
-both modes at ss, tt and ff on sign-off's extraction, port-register skew, clock-pin
-slew, slew, capacitance and fanout, DRC, LVS, antennas, routing, the power grid, IR
-drop, equivalence, the bench on RTL and netlist, gate-level simulation, coverage and
-crossings. It ends `SIGNOFF OPEN` with 27 checks passed, and the two open ones are the
-mutants and the die-area goal. A second whole run on the same database with
-`--record` renewed `runs/signoff.csv`. Of the project's checks on the final database seven of
-eight pass, and the final floorplan check and the base's hand-off check (21 of 21)
-pass too. The clock tree's insertion delay and skew fail.
+Both revisions now meet every timing, electrical and layout target of sign-off. The
+base's whole sign-off run on R47E ends `SIGNOFF OPEN` with 26 checks passed, open on
+the mutants and the die-area goal. Each respin variant on R47E ends `SIGNOFF OPEN`
+(one 27, two 27 and both 26 passed), open on the same two and on the `tool:`
+row of `frozen` li1. Of the project's checks on the base seven of eight pass, and the
+final floorplan check and both hand-off checks (21 of 21 each) pass. The clock tree's
+insertion delay and skew fail.
 
-What this round of closure changed (runs/closure.rst, R45, R45B and R46):
+What this round changed (runs/closure.rst, R47 and R47E; doc/respin.rst, Strong
+repeaters in the base):
 
-- The global router does not keep clock nets to the `-clock` layers, and in R44 it
-  put a trunk on 2,760 um of met1. Clock trunks now carry a wide non-default rule on
-  met1 and met2 during global routing only, which keeps them on met3 and met4; the
-  port-register skew went from 2.48 to 0.27 ns.
-- The tree of probe CT9: the square clusters' spare flops on local leaves, and region
-  balance toward a fixed target (clk_core 4.62 ns, skew 0.74 ns routed in R46, against
-  7.49 and 3.23 ns in R44).
-- Spare clusters in every square with free rows, spares put over working cells in a
-  full square, and every spare held in place after that, so that later legalization
-  keeps it in its square (128 of 128 squares in R46).
-- Every li1-to-met1 via lands inside its pin's li1, in the base and in the respin, so
-  that a metal-only change cannot change the li1 mask.
-- The ECO first sizes up the driver of each net that the extraction shows over the
-  slew limit, since its `repair_design` reads placement estimates and missed one
-  detoured net (12 pins in R45, none in R45B and R46).
+- Variant two on R46 missed setup by 5.63 ns on the overload flag's path across the
+  die, through 12 weak spare repeaters. The base's spare clusters now each hold a
+  buf_8, and the respin's repeater plan takes a strong buffer first: the overload net
+  crosses the die through nine buf_8 and the path has 6.63 ns of slack.
+- The timing ECO now splits the loads of a net that stays over the slew limit off to
+  a buf_8 halfway, where the driver cannot be sized up. On R47 two slicer nets, which
+  the router had taken over 2.4 and 2.5 mm mostly on met1 and met2, left 19 pins over
+  the limit; on R47E the ECO split five nets and left none.
+- The respin's routing session read a router patch written with the word TAPER as a
+  layer and crashed; it now reads the layer before it.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Insertion delay and skew: 4.62 ns and 0.74 ns at ss against 3.5 and 0.7 ns. The far
-  regions need about two fewer buffer stages, which means root gates nearer the die's
-  centre; this was not tried (runs/closure.rst, Insertion delay).
-- The mutant check: 25 of 30 against 26. No specified behaviour, test mode included,
-  tells the five survivors from the design (tb/README.rst).
-- The die-area goal: 3,940,775 against 3,410,000 um2.
-- The respin (see Respin below).
+- Insertion delay and skew: 4.79 ns and 0.94 ns at ss against 3.5 and 0.7 ns (R46:
+  4.62 and 0.74 ns). The far regions need about two fewer buffer stages, which means
+  root gates nearer the die's centre; this was not tried (runs/closure.rst, Insertion
+  delay). On R47E the latest sink sits below a routed tree net with 0.33 pF of wire;
+  why the routed tree came out 0.17 ns later than R46's was not looked into.
+- The mutant check: 25 of 30 against 26, on the base and on each variant. No
+  specified behaviour, test mode included, tells the five survivors from the design
+  (tb/README.rst).
+- The die-area goal: 3,940,775 against 3,410,000 um2, after three attempts at the 46%
+  outline.
+- `frozen` li1 on the respin: a fault of the check for a metal-only change, with the
+  layer comparison standing in for it.
+- The closing figures have not been reproduced by one `make signoff` from an empty
+  build folder since the base changed.
 
 The RTL is frozen at 7d4c4aa (doc/plan.rst, section RTL freeze). Later RTL changes
 need a reason from a report, a review finding or a failing test.
@@ -110,11 +109,10 @@ need a reason from a report, a review finding or a failing test.
 GDS of each revision's final database, the base's into `build/handoff/base` and the
 respin's into `build/handoff/respin`, and `make handoff-check` checks each folder's
 views against each other and the revision's RTL (doc/handoff.rst). Each corner's
-Liberty and SPEF are written in a session of their own. On the base views of R46
-`make handoff-check-base` passes 21 of 21 checks, and on the respin's views,
-written from variant both at 64ec659, `make handoff-check-respin` passes 21 of 21. The
-views come from databases that are not signed off, and the SRAMs have a typical view
-only.
+Liberty and SPEF are written in a session of their own. On R47E's base views `make
+handoff-check-base` passes 21 of 21 checks, and on the respin's views, written from
+variant both on R47E, `make handoff-check-respin` passes 21 of 21. The views come from
+databases that are not signed off, and the SRAMs have a typical view only.
 
 ## Respin
 
@@ -134,40 +132,24 @@ Since R45 the base and the respin land every li1-to-met1 via inside its pin's li
 that no via can change the li1 mask. The changed nets are routed in a session of their
 own in which every other net is held, so that the router cannot move the base's wires,
 then checked and repaired with every net in place, and long nets go through spare
-repeaters planned from the drivers' Liberty limits and the antenna rule (doc/respin.rst, Routing on R46 and Repeaters and antennas on R46). On
-R46:
+repeaters planned from the drivers' Liberty limits and the antenna rule, strong
+buffers first (doc/respin.rst). On R47E:
 
-- Variant one (round-half-even), built by `make respin-one` at a1480ae (run V1d), and
-  again at 6e1923d and 64ec659 (run V1e) with the same layer comparison to the last
-  um2 and, at 64ec659, the same sign-off figures (`SIGNOFF OPEN`, 27 passed): no
-  routing violation, no net over the antenna ratio, no cell added, moved, resized or
-  removed. Its whole `signoff run --record` (`-D variant=one`) is given in
-  doc/respin.rst, section Sign-off on R46, and renewed the respin's row of
-  `runs/signoff.csv`. It ends `SIGNOFF OPEN` with 26 checks
-  passed (setup +0.356 ns, hold +0.046 ns, slew, capacitance, DRC, LVS, antennas,
-  equivalence with the patched RTL, the bench and gate-level simulation of its 12 runs,
-  IR drop 0.81%). It is open on the mutants (25 of 30 against 26, the base's five
-  survivors), the die-area goal and `frozen` li1, which counts each new li1-to-met1 via
-  as a li1 change (23). That last one is a fault of the check for a metal-only change,
-  listed with a `tool:` reason, and the layer comparison stands in for it. Change one
-  takes 17 ps of stage 7's slack (3.938 against 3.955 ns).
-- The layer comparison of R46 and each variant passes: every layer below mcon is
-  identical, and mcon, met1 to met4 and their vias differ (runs/layer_compare.rst).
-- Variant two (the overload flag) passes its ECO check since 64ec659 (run V2m). The
-  routing sessions, which hold every other net as a special copy of its wire, left 9
-  violations that came from those copies. A repair session with every net in place
-  (`eco/repair_routes.tcl`) found none in the whole database. Its whole `signoff run`
-  passes routing, DRC, LVS, antennas, equivalence, the bench and gate-level
-  simulation, and fails on setup (-5.631 ns at ss) and drive (4 slew pins, 1
-  capacitance pin). overload_3 crosses 1.9 mm from the slicer to the flag beside the
-  trailer through 12 spare repeaters in 16.4 ns. No spare register can cut that path,
-  since the only resettable spare flops on the `busy` branch stand beside the slicer
-  and the trailer (run V2n). This is a finding for the base (doc/respin.rst, Open
-  items).
-- Variant both, the revision that ships, built from variant two at 64ec659, passes its
-  ECO check and carries the same misses (SIGNOFF FAIL, 24 passed). Its
-  hand-off views pass `make handoff-check-respin`, and stage 7 keeps 3.939 ns of
-  setup slack at ss against 3.955 ns in the base.
+- Every variant passes its ECO check: no routing violation, no net over the antenna
+  ratio, no cell added, moved, resized or removed. Variant two routed in four
+  sessions and variant both, change one's script on variant two's database, in two.
+- Variant one (round-half-even, V1f): `SIGNOFF OPEN`, 27 passed, open on the
+  mutants, the die-area goal and `frozen` li1 (23 new li1-to-met1 vias).
+- Variant two (the overload flag, V2p): `SIGNOFF OPEN`, 27 passed. overload_3 reaches
+  the flag beside the trailer through nine spare buf_8 in 4.1 ns, with 6.63 ns of
+  slack at ss. `frozen` li1 counts 34 vias.
+- Variant both, the revision that ships (VB2): `SIGNOFF OPEN`, 26 passed, with
+  `--record`, which renewed the respin's rows of `runs/signoff.csv`. `frozen` li1
+  counts 57 vias. Stage 7 keeps 3.954 ns of setup slack at ss against 3.982 ns in the
+  base (the plan reserves 1.5 ns), and its hand-off views pass their check.
+- The `frozen` li1 count is a fault of the check for a metal-only change, listed with
+  a `tool:` reason; the layer comparison stands in for it. On each pair every layer
+  below mcon is identical (runs/layer_compare.rst).
 
 `make layer-compare` compares the respin's GDS with the base's layer by layer and
 fails unless every layer below mcon is the same and every difference lies on mcon,
@@ -186,7 +168,7 @@ shapes (`make layer-compare-cases`, runs/layer_compare.rst).
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the files they share |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks, the timing ECO included |
 | `eco/` | the respin's RTL patches and the feasibility check against a base netlist |
-| `scripts/` | the project's own checks (floorplan, density, scan shift, four-state start, clock gating, clock tree, idle power, spares, hand-off views, layers of the two revisions), make include `checks.mk` |
+| `scripts/` | the project's own checks (floorplan, density, scan shift, four-state start, clock gating, clock tree, idle power, spares, hand-off views, layers of the two revisions), a setup path report between two pins (`path_timing.tcl`), make include `checks.mk` |
 | `signoff/` | sign-off configurations of the base and the respin, the locked limits and the list of open items |
 | `designs/` | the respin's design file for sign-off |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, hand-off views, respin |
@@ -195,14 +177,15 @@ shapes (`make layer-compare-cases`, runs/layer_compare.rst).
 ## Tools
 
 The project needs the installed OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD,
-Verilator, Icarus Verilog, KLayout, Python 3 with numpy and pytest, the sky130A PDK
+Verilator, Icarus Verilog, KLayout, ImageMagick (`convert`, for the layout picture only),
+Python 3 with numpy and pytest, the sky130A PDK
 with the sky130 SRAM macros (`$PDK_ROOT`), and the machine's `signoff` command, which
 is the project's sign-off: only its `SIGNOFF PASS` counts as signed off. One of its
 items cannot serve the respin: `frozen` counts every new li1-to-met1 via as a li1
 change, though such a via is an mcon with its pads and the specification lets mcon
 change. That item stands in `signoff/pending` with a `tool:` reason, and the
 project's layer comparison (`make layer-compare`) stands in for it. It was tried again
-with signoff 1.6d and counts the same.
+with signoff 1.6d, last on V1e at 64ec659, and counts the same.
 
 ## Test
 
@@ -223,12 +206,11 @@ checks on the final database with sign-off's slow extraction (`make own-checks`:
 `x-reset`, `x-reset-netlist`, `gated-flops`, `density`, `scan-shift`, `idle-power`,
 `clock-tree`, `spares`), `check-floorplan-final` and `handoff-check` of both
 revisions, and then builds and signs off the respin's variants (`respin-signoff`),
-and prints each verdict. It runs outside CI. In run R46 with 8 threads the flow took
-about 15 minutes to the tree, 13 in global routing, 60 in detailed routing with its
-antenna rounds and 17 in the ECO's two rounds; the sign-off run took about 20
-minutes, the project's checks 7 and the base's hand-off views and their check 12.
-R46's `make signoff` printed `signoff: OPEN`, `own-checks: FAIL` (the clock tree),
-`check-floorplan (final): PASS`, `handoff-check: FAIL` (the respin's views) and
-`respin: FAIL`: with the scripts of d966e3f variant one kept two nets over the antenna
-ratio, and the other variants were not built. The respin figures above come from
-`make respin-one` and its sign-off run afterwards on the same build folder.
+and prints each verdict. It runs outside CI. In run R47 with 8 threads the flow took
+about 10 minutes from global placement to the tree, 15 in global routing, 71 in
+detailed routing with its antenna rounds and 12 in the ECO's two rounds; for R47E the
+ECO's two rounds took 20 minutes. The base's sign-off run took 27 minutes at 6 threads, the project's checks 6,
+the base's hand-off views and their check 4, and each variant 8 to 15 minutes to build
+and 40 to 50 minutes to sign off at 4 or 5 threads. The last `make signoff` from an
+empty build folder ran at 64ec659, on R46: it rebuilt R46's GDS with every layer
+equal and the base's sign-off figures (runs/closure.rst, R46 rebuilt at 64ec659).
