@@ -88,8 +88,8 @@ Open (each stands in `signoff/pending` with its figure):
 - Insertion delay and skew: 4.79 ns and 0.94 ns at ss against 3.5 and 0.7 ns (R46:
   4.62 and 0.74 ns). The far regions need about two fewer buffer stages, which means
   root gates nearer the die's centre; this was not tried (runs/closure.rst, Insertion
-  delay). On R47E the latest sink sits below a routed tree net with 0.33 pF of wire;
-  why the routed tree came out 0.17 ns later than R46's was not looked into.
+  delay). On R47E the region that holds the latest sink got a second tree level,
+  which R46's did not need (runs/closure.rst, R47 and R47E).
 - The mutant check: 25 of 30 against 26, on the base and on each variant. No
   specified behaviour, test mode included, tells the five survivors from the design
   (tb/README.rst).
