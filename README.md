@@ -62,8 +62,9 @@ The figures and this status are from the commits named in each section; CI passe
 signed off, and release 1.0 has not been made.
 
 Both revisions now meet every timing, electrical and layout target of sign-off. The
-base's whole sign-off run on R47E ends `SIGNOFF OPEN` with 26 checks passed, open on
-the mutants and the die-area goal. Each respin variant on R47E ends `SIGNOFF OPEN`
+base's whole sign-off run on R47E ends `SIGNOFF OPEN`, open on the mutants and the
+die-area goal: 26 checks passed in the run with `--record`, and 27 in a second run
+without it, whose `record` check passed 20 of 20. Each respin variant on R47E ends `SIGNOFF OPEN`
 (one 27, two 27 and both 26 passed), open on the same two and on the `tool:`
 row of `frozen` li1. Of the project's checks on the base seven of eight pass, and the
 final floorplan check and both hand-off checks (21 of 21 each) pass. The clock tree's
