@@ -26,8 +26,10 @@ project's checks on it (runs/closure.rst, section R47 and R47E). The respin colu
 gives a whole `signoff run` on each variant built on R47E with the scripts of 0af6cbd
 by `make respin-one`, `respin-two` and `respin-both`: variant one (round-half-even,
 run V1f), variant two (the overload flag, run V2p) and variant both, the revision that
-ships (run VB2, runs/respin.rst). These figures were not yet reproduced by one `make
-signoff` from an empty build folder; the last such run was at 64ec659, on R46.
+ships (run VB2, runs/respin.rst). One `make signoff` from an empty build folder at
+ce86875 rebuilt R47E's GDS with every layer equal (runs/closure.rst, R47E rebuilt from
+an empty folder at ce86875); its sign-off verdicts and the respin part of that run are
+not recorded yet.
 
 | target (specification) | limit | base, run R47E | respin on R47E |
 |---|---|---|---|
@@ -98,8 +100,8 @@ Open (each stands in `signoff/pending` with its figure):
   outline.
 - `frozen` li1 on the respin: a fault of the check for a metal-only change, with the
   layer comparison standing in for it.
-- The closing figures have not been reproduced by one `make signoff` from an empty
-  build folder since the base changed.
+- One `make signoff` from an empty build folder has rebuilt R47E's GDS, every layer
+  equal, but has not yet run to its verdicts, so release 1.0 waits for it.
 
 The RTL is frozen at 7d4c4aa (doc/plan.rst, section RTL freeze). Later RTL changes
 need a reason from a report, a review finding or a failing test.
