@@ -215,5 +215,6 @@ detailed routing with its antenna rounds and 12 in the ECO's two rounds; for R47
 ECO's two rounds took 20 minutes. The base's sign-off run took 27 minutes at 6 threads, the project's checks 6,
 the base's hand-off views and their check 4, and each variant 8 to 15 minutes to build
 and 40 to 50 minutes to sign off at 4 or 5 threads. The last `make signoff` from an
-empty build folder ran at 64ec659, on R46: it rebuilt R46's GDS with every layer
-equal and the base's sign-off figures (runs/closure.rst, R46 rebuilt at 64ec659).
+empty build folder started at ce86875 and rebuilt R47E's GDS with every layer equal
+in 1 hour 50 minutes; its verdicts are not recorded yet (runs/closure.rst, R47E
+rebuilt from an empty folder at ce86875).
