@@ -294,6 +294,9 @@ layer-compare-cases:
 # base (respin-signoff). Each verdict is printed at the end.
 SIGNOFF = signoff run signoff/ouray_mer.toml -j $(NUM_CORES)
 
+# The verdict word of a sign-off report, as the run's last line gives it
+VERDICT = python3 scripts/verdict.py
+
 .PHONY: signoff
 # The project's own checks read the final database, and the clock tree and idle power
 # sign-off's slow extraction of it.
@@ -303,14 +306,13 @@ FINAL_CHECKS = PLACED_ODB=$(RESULTS)/6_final.odb TREE_ODB=$(RESULTS)/6_final.odb
 signoff: $(RESULTS)/6_final.gds.hash
 	@rm -f $(BUILD)/signoff/verdicts.txt
 	-$(SIGNOFF) --out $(BUILD)/signoff/ouray_mer
-	@echo "signoff: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
-		$(BUILD)/signoff/ouray_mer/report.json 2>/dev/null || echo 'no report')" >> $(BUILD)/signoff/verdicts.txt
-	@if $(MAKE) --no-print-directory own-checks $(FINAL_CHECKS); then echo "own-checks: PASS"; \
-		else echo "own-checks: FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
-	@if $(MAKE) --no-print-directory check-floorplan-final; then echo "check-floorplan (final): PASS"; \
-		else echo "check-floorplan (final): FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
-	@if $(MAKE) --no-print-directory handoff-check; then echo "handoff-check: PASS"; \
-		else echo "handoff-check: FAIL"; fi >> $(BUILD)/signoff/verdicts.txt
+	@echo "signoff: $$($(VERDICT) $(BUILD)/signoff/ouray_mer/report.json)" >> $(BUILD)/signoff/verdicts.txt
+	@if $(MAKE) --no-print-directory own-checks $(FINAL_CHECKS); then verdict=PASS; else verdict=FAIL; fi; \
+		echo "own-checks: $$verdict" >> $(BUILD)/signoff/verdicts.txt
+	@if $(MAKE) --no-print-directory check-floorplan-final; then verdict=PASS; else verdict=FAIL; fi; \
+		echo "check-floorplan (final): $$verdict" >> $(BUILD)/signoff/verdicts.txt
+	@if $(MAKE) --no-print-directory handoff-check; then verdict=PASS; else verdict=FAIL; fi; \
+		echo "handoff-check: $$verdict" >> $(BUILD)/signoff/verdicts.txt
 	-@$(MAKE) --no-print-directory respin-signoff
 	@cat $(BUILD)/signoff/respin_verdicts.txt >> $(BUILD)/signoff/verdicts.txt 2>/dev/null \
 		|| echo "respin: FAIL" >> $(BUILD)/signoff/verdicts.txt
@@ -472,8 +474,7 @@ respin-signoff: $(addprefix respin-,$(RESPIN_VARIANTS))
 	@rm -f $(BUILD)/signoff/respin_verdicts.txt
 	@for variant in $(RESPIN_VARIANTS); do \
 		$(RESPIN_VARIANT_SIGNOFF) -D variant=$$variant --out $(BUILD)/signoff/respin_$$variant; \
-		echo "respin $$variant: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
-			$(BUILD)/signoff/respin_$$variant/report.json 2>/dev/null || echo 'no report')" \
+		echo "respin $$variant: $$($(VERDICT) $(BUILD)/signoff/respin_$$variant/report.json)" \
 			>> $(BUILD)/signoff/respin_verdicts.txt; \
 	done
 	@cat $(BUILD)/signoff/respin_verdicts.txt
