@@ -138,9 +138,9 @@ block).
      - moderate
      - Latency budget per branch; fine gates drive their flops directly; one gate
        level on branches over about 1,500 um; trunk repeated on met3 and met4.
-     - Clock tree run with insertion delay and skew (``make clock-tree``). Run R42
-       meets the skew and misses the insertion delay on clk_core: 4.53 ns and
-       0.65 ns (the tree reworked in probes CT1 to CT3, runs/closure.rst).
+     - Clock tree run with insertion delay and skew (``make clock-tree``). The
+       routed tree of run R47E misses both on clk_core: 4.79 ns and 0.94 ns (R42:
+       4.53 and 0.65 ns; the tree reworked in probes CT1 to CT13, runs/closure.rst).
 
 Second review
 -------------
@@ -250,8 +250,9 @@ edge), and the SRAM obstructions on met1 to met4 over at least 97% of each macro
        to 5.54 ns in R23). The output budget is not lost to the latency as the
        case feared, since the constraints count port budgets from the mean clock
        arrival at the registers (``at_mean_arrival``). A root nearer the die's
-       centre with the root gates beside it, and the root-gate enable budgets
-       derived again from it, is the next change to the clock plan.
+       centre was weighed on probe CT9's stage delays and not taken. The clock pin
+       stays on the west edge with the other inputs, so the far east regions would
+       keep as many trunk stages. Still open with run R47E's 4.79 and 0.94 ns.
      - Clock tree runs with the project's clock script (``clock_tree`` in
        ``signoff/pending``).
    * - 2
@@ -333,8 +334,8 @@ larger grid alone raising no static drop.
        missed insertion delay and skew of the earlier runs grow by another 0.11
        to 0.14 ns of wire.
      - serious
-     - Open, as finding 1 of the 40% review: a budget from pin to leaf that meets
-       3.5 and 0.7 ns needs a root nearer the die's centre.
+     - Open, as finding 1 of the 40% review, with run R47E's 4.79 and 0.94 ns at
+       this outline.
      - Clock tree of run R39 (``clock_tree`` in ``signoff/pending``).
    * - 3
      - With the result registers at the late end of a 6 ns tree, the 6.7 ns output
