@@ -273,6 +273,18 @@ layer-compare:
 	$(PYTHON_EXE) scripts/compare_layers.py $(BASE_GDS) $(RESPIN_GDS) > $(BUILD)/respin/layer_compare.txt; \
 	status=$$?; cat $(BUILD)/respin/layer_compare.txt; exit $$status
 
+# Each variant against the base, one report each
+.PHONY: layer-compare-variants
+layer-compare-variants: $(RESULTS)/6_final.gds.hash $(addprefix respin-,$(RESPIN_VARIANTS))
+	@mkdir -p $(BUILD)/respin
+	@failed=0; for variant in $(RESPIN_VARIANTS); do \
+		report=$(BUILD)/respin/layer_compare_$$variant.txt; \
+		if $(PYTHON_EXE) scripts/compare_layers.py $(RESULTS)/6_final.gds \
+			$(FLOW_WORK)/results/sky130hd/ouray_mer/respin_$$variant/6_final.gds > $$report; \
+		then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		echo "layer-compare $$variant: $$verdict ($$report)"; \
+	done; test $$failed -eq 0
+
 # The comparison against altered copies of BASE_GDS: a moved cell, a label added inside a
 # cell, a missing layer, an unnamed layer and a file that is never written must fail,
 # added met2 and via2 shapes must pass.
@@ -291,7 +303,7 @@ layer-compare-cases:
 # Sign-off
 # The whole run from a clean checkout: every result to GDS, sign-off and the project's
 # own checks (own-checks, from scripts/checks.mk), then the respin's variants on the new
-# base (respin-signoff). Each verdict is printed at the end.
+# base (respin-signoff) and their layer comparison. Each verdict is printed at the end.
 SIGNOFF = signoff run signoff/ouray_mer.toml -j $(NUM_CORES)
 
 # The verdict word of a sign-off report, as the run's last line gives it
@@ -316,6 +328,8 @@ signoff: $(RESULTS)/6_final.gds.hash
 	-@$(MAKE) --no-print-directory respin-signoff
 	@cat $(BUILD)/signoff/respin_verdicts.txt >> $(BUILD)/signoff/verdicts.txt 2>/dev/null \
 		|| echo "respin: FAIL" >> $(BUILD)/signoff/verdicts.txt
+	@if $(MAKE) --no-print-directory layer-compare-variants; then verdict=PASS; else verdict=FAIL; fi; \
+		echo "layer-compare (one, two, both): $$verdict" >> $(BUILD)/signoff/verdicts.txt
 	@echo "== Verdicts"
 	@cat $(BUILD)/signoff/verdicts.txt
 	@grep -q '^signoff: SIGNOFF PASS$$' $(BUILD)/signoff/verdicts.txt
