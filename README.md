@@ -26,10 +26,9 @@ project's checks on it (runs/closure.rst, section R47 and R47E). The respin colu
 gives a whole `signoff run` on each variant built on R47E with the scripts of 0af6cbd
 by `make respin-one`, `respin-two` and `respin-both`: variant one (round-half-even,
 run V1f), variant two (the overload flag, run V2p) and variant both, the revision that
-ships (run VB2, runs/respin.rst). One `make signoff` from an empty build folder at
-ce86875 rebuilt R47E's GDS with every layer equal (runs/closure.rst, R47E rebuilt from
-an empty folder at ce86875); its sign-off verdicts and the respin part of that run are
-not recorded yet.
+ships (run VB2, runs/respin.rst). `make signoff` from an empty build folder (run M47,
+ce86875 and d8bbbbb) rebuilt the base and the three variants with every GDS layer equal
+to these runs' and gave the same verdicts and figures (runs/closure.rst, M47).
 
 | target (specification) | limit | base, run R47E | respin on R47E |
 |---|---|---|---|
@@ -60,17 +59,18 @@ not recorded yet.
 ## Status
 
 The figures and this status are from the commits named in each section; CI passed on
-8dbf4e7 in 9 minutes (6 of 6 steps), and the later commits change records only. Neither revision is
-signed off, and release 1.0 has not been made.
+dc5d655 in 11 minutes (6 of 6 steps), and the later commits change records only.
+Neither revision is signed off. Release 1.0 has not been made yet: it waits for run
+M48, a second `make signoff` from an empty build folder that runs without a stop.
 
-Both revisions now meet every timing, electrical and layout target of sign-off. The
-base's whole sign-off run on R47E ends `SIGNOFF OPEN`, open on the mutants and the
-die-area goal: 26 checks passed in the run with `--record`, and 27 in a second run
-without it, whose `record` check passed 20 of 20. Each respin variant on R47E ends `SIGNOFF OPEN`
-(one 27, two 27 and both 26 passed), open on the same two and on the `tool:`
-row of `frozen` li1. Of the project's checks on the base seven of eight pass, and the
-final floorplan check and both hand-off checks (21 of 21 each) pass. The clock tree's
-insertion delay and skew fail.
+Both revisions meet every timing, electrical and layout target of sign-off. The
+base's whole sign-off run ends `SIGNOFF OPEN`, open on the mutants and the die-area
+goal, with 27 checks passed in run M47 (26 in R47E's run with `--record`, where
+`record` does not apply). Each respin variant ends `SIGNOFF OPEN` with 27 passed in
+M47, open on the same two and on the `tool:` row of `frozen` li1. Of the project's
+checks on the base seven of eight pass, and the final floorplan check, both hand-off
+checks (21 of 21 each) and the layer comparison of each variant pass. The clock
+tree's insertion delay and skew fail.
 
 What this round changed (runs/closure.rst, R47 and R47E; doc/respin.rst, Strong
 repeaters in the base):
@@ -89,10 +89,14 @@ repeaters in the base):
 Open (each stands in `signoff/pending` with its figure):
 
 - Insertion delay and skew: 4.79 ns and 0.94 ns at ss against 3.5 and 0.7 ns (R46:
-  4.62 and 0.74 ns). The far regions need about two fewer buffer stages, which means
-  root gates nearer the die's centre; this was not tried (runs/closure.rst, Insertion
-  delay). On R47E the region that holds the latest sink got a second tree level,
-  which R46's did not need (runs/closure.rst, R47 and R47E).
+  4.62 and 0.74 ns). Three kinds of tree change missed 3.5 ns (spare flops on local
+  leaves, longer trunk hops, far regions split into trunks of their own), since a far
+  region needs a root gate, three trunk buffers over about 2,400 um from the clock pin
+  on the west edge and one or two tree levels (runs/closure.rst, Insertion delay). Root
+  gates at the die's centre were weighed and not run: with the clock pin on the west
+  edge they would move a trunk hop ahead of the gates. On R47E the region that holds
+  the latest sink got a second tree level, which R46's did not need (runs/closure.rst,
+  R47 and R47E).
 - The mutant check: 25 of 30 against 26, on the base and on each variant. No
   specified behaviour, test mode included, tells the five survivors from the design
   (tb/README.rst).
@@ -100,8 +104,6 @@ Open (each stands in `signoff/pending` with its figure):
   outline.
 - `frozen` li1 on the respin: a fault of the check for a metal-only change, with the
   layer comparison standing in for it.
-- One `make signoff` from an empty build folder has rebuilt R47E's GDS, every layer
-  equal, but has not yet run to its verdicts, so release 1.0 waits for it.
 
 The RTL is frozen at 7d4c4aa (doc/plan.rst, section RTL freeze). Later RTL changes
 need a reason from a report, a review finding or a failing test.
@@ -188,7 +190,7 @@ items cannot serve the respin: `frozen` counts every new li1-to-met1 via as a li
 change, though such a via is an mcon with its pads and the specification lets mcon
 change. That item stands in `signoff/pending` with a `tool:` reason, and the
 project's layer comparison (`make layer-compare`) stands in for it. It was tried again
-with signoff 1.6d, last on V1e at 64ec659, and counts the same.
+with signoff 1.6d, last on the three variants of run M47, and counts the same.
 
 ## Test
 
@@ -200,21 +202,19 @@ That is the model's tests, a check that the committed test vectors equal the
 generator's output, `signoff run signoff/ouray_mer.toml --only
 lock,design,bench,coverage,mutants`, the respin's bench on the patched copy, the flow
 through global placement with its constraint checks and `scripts/check_floorplan.tcl`,
-and `signoff run --early` on the placed database. It took 8 minutes on 8
-cores (940d9d9).
+and `signoff run --early` on the placed database. It passed 6 of 6 steps in 11
+minutes on dc5d655.
 
 `make signoff` rebuilds the layout to GDS from a clean checkout (the timing ECO
 included), runs `signoff run signoff/ouray_mer.toml` whole, then the project's own
 checks on the final database with sign-off's slow extraction (`make own-checks`:
 `x-reset`, `x-reset-netlist`, `gated-flops`, `density`, `scan-shift`, `idle-power`,
 `clock-tree`, `spares`), `check-floorplan-final` and `handoff-check` of both
-revisions, and then builds and signs off the respin's variants (`respin-signoff`),
-and prints each verdict. It runs outside CI. In run R47 with 8 threads the flow took
-about 10 minutes from global placement to the tree, 15 in global routing, 71 in
-detailed routing with its antenna rounds and 12 in the ECO's two rounds; for R47E the
-ECO's two rounds took 20 minutes. The base's sign-off run took 27 minutes at 6 threads, the project's checks 6,
-the base's hand-off views and their check 4, and each variant 8 to 15 minutes to build
-and 40 to 50 minutes to sign off at 4 or 5 threads. The last `make signoff` from an
-empty build folder started at ce86875 and rebuilt R47E's GDS with every layer equal
-in 1 hour 50 minutes; its verdicts are not recorded yet (runs/closure.rst, R47E
-rebuilt from an empty folder at ce86875).
+revisions, then builds and signs off the respin's variants (`respin-signoff`) and
+compares each variant's GDS with the base's (`layer-compare-variants`), and prints
+each verdict. It ends with a non-zero status unless every verdict is a pass. It runs
+outside CI. Run M47 with `NUM_CORES=7` (the flow at 8 threads) took 1 hour 50
+minutes to the base's GDS (detailed routing with its antenna rounds about 70 of them
+and the ECO's two rounds 20), 21 minutes for the base's sign-off run, and 2 hours 17
+minutes for the rest, most of it in the three variants' sign-off runs
+(runs/closure.rst, M47).
