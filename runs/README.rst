@@ -370,6 +370,15 @@ routing, which run R39 is the first to finish.
      - 0 (36.79%)
      - 0 (sign-off DRC), 0 antenna nets; GDS equal to R47E's and its variants' on all 53 layers
      - 606,643 (taps and buffers in)
+   * - M48
+     - ``make signoff`` from an empty folder on d8bbbbb, without a stop (4 hours 31 minutes)
+     - GDS of the base and three variants, every sign-off run, the project's checks, hand-off views
+     - +0.300 (sign-off; variants +0.300, +0.219, +0.221)
+     - 0
+     - met in both modes at ss, tt and ff (+0.050 at ff)
+     - 0 (36.79%)
+     - 0 (sign-off DRC), 0 antenna nets; GDS equal to R47E's and its variants' on all 53 layers
+     - 606,643 (taps and buffers in)
    * - V1a
      - respin variant one on R46's final database, 57ff4b5
      - metal-only ECO, whole sign-off run

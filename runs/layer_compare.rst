@@ -412,3 +412,12 @@ layer-compare``) pair by pair. Every layer below mcon is identical on all three 
 
 Variant one drops 96 via instances of the base and places 290, variant two 238 and
 558, variant both 334 and 848.
+
+Runs M47 and M48
+----------------
+
+``make layer-compare-variants`` compares each variant's GDS with the base's in one
+step, and ``make signoff`` runs it since dc5d655. On the build folders of M47 and M48,
+both ``make signoff`` from an empty folder, it passes for all three variants, with
+mcon different by 2.295, 3.109 and 5.404 um2 as on R47E. The same script finds M48's
+base and variants equal to R47E's on all 53 layers, with no cell changed.
