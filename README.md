@@ -26,9 +26,10 @@ project's checks on it (runs/closure.rst, section R47 and R47E). The respin colu
 gives a whole `signoff run` on each variant built on R47E with the scripts of 0af6cbd
 by `make respin-one`, `respin-two` and `respin-both`: variant one (round-half-even,
 run V1f), variant two (the overload flag, run V2p) and variant both, the revision that
-ships (run VB2, runs/respin.rst). `make signoff` from an empty build folder (run M47,
-ce86875 and d8bbbbb) rebuilt the base and the three variants with every GDS layer equal
-to these runs' and gave the same verdicts and figures (runs/closure.rst, M47).
+ships (run VB2, runs/respin.rst). `make signoff` from an empty build folder rebuilt
+the base and the three variants twice, in runs M47 (ce86875, run on at d8bbbbb after a
+stop) and M48 (d8bbbbb, without a stop), each time with every GDS layer equal to these
+runs' and with the same verdicts and figures (runs/closure.rst, M47 and M48).
 
 | target (specification) | limit | base, run R47E | respin on R47E |
 |---|---|---|---|
@@ -56,24 +57,25 @@ to these runs' and gave the same verdicts and figures (runs/closure.rst, M47).
 | bench, coverage, mutants | sign-off bars | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | each variant: bench and gate-level simulation pass, coverage passes, **mutants 25 of 30** |
 | layers below mcon unchanged (respin) | identical | | each variant: every layer below mcon identical, mcon differs by 2.295, 3.109 and 5.404 um2 (runs/layer_compare.rst) |
 
-## Status
+## Status and release 1.0
 
-The figures and this status are from the commits named in each section; CI passed on
-dc5d655 in 11 minutes (6 of 6 steps), and the later commits change records only.
-Neither revision is signed off. Release 1.0 has not been made yet: it waits for run
-M48, a second `make signoff` from an empty build folder that runs without a stop.
+Release 1.0 is the commit tagged `v1.0`, which brings this README. Its RTL,
+constraints, flow and ECO scripts and sign-off configuration are those that runs M47
+and M48 built from an empty build folder at d8bbbbb. The commits after d8bbbbb change
+how `make signoff` words its verdict lines and add its layer comparison step (ddf4fcb,
+dc5d655, on which CI passed 6 of 6 steps in 11 minutes), and otherwise records only.
 
-Both revisions meet every timing, electrical and layout target of sign-off. The
-base's whole sign-off run ends `SIGNOFF OPEN`, open on the mutants and the die-area
-goal, with 27 checks passed in run M47 (26 in R47E's run with `--record`, where
-`record` does not apply). Each respin variant ends `SIGNOFF OPEN` with 27 passed in
-M47, open on the same two and on the `tool:` row of `frozen` li1. Of the project's
-checks on the base seven of eight pass, and the final floorplan check, both hand-off
-checks (21 of 21 each) and the layer comparison of each variant pass. The clock
-tree's insertion delay and skew fail.
+**Neither revision is signed off.** The base ends `SIGNOFF OPEN` with 27 checks passed,
+open on the mutants and the die-area goal. The respin, variant both, ends `SIGNOFF
+OPEN` with 27 passed, open on the same two and on the `tool:` row of `frozen` li1, and
+so do variants one and two. `signoff run --release` was not run, since it needs
+`SIGNOFF PASS` on both revisions. Both revisions meet every timing, electrical and
+layout target of sign-off. Of the project's checks on the base seven of eight pass;
+the clock tree's insertion delay and skew fail. The final floorplan check, both
+hand-off checks (21 of 21 each) and the layer comparison of each variant pass.
 
-What this round changed (runs/closure.rst, R47 and R47E; doc/respin.rst, Strong
-repeaters in the base):
+What changed for the release (runs/closure.rst, R47 and R47E, M47 and M48;
+doc/respin.rst, Strong repeaters in the base):
 
 - Variant two on R46 missed setup by 5.63 ns on the overload flag's path across the
   die, through 12 weak spare repeaters. The base's spare clusters now each hold a
@@ -85,6 +87,10 @@ repeaters in the base):
   the limit; on R47E the ECO split five nets and left none.
 - The respin's routing session read a router patch written with the word TAPER as a
   layer and crashed; it now reads the layer before it.
+- `make signoff` took the report's bare verdict word, so its last test could never
+  pass, and it did not compare the layers. It now writes `SIGNOFF PASS` or `SIGNOFF
+  OPEN` per revision and runs `layer-compare-variants`. For M47 and M48 that step
+  ran as its own `make layer-compare-variants` on the same folders.
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -96,7 +102,9 @@ Open (each stands in `signoff/pending` with its figure):
   gates at the die's centre were weighed and not run: with the clock pin on the west
   edge they would move a trunk hop ahead of the gates. On R47E the region that holds
   the latest sink got a second tree level, which R46's did not need (runs/closure.rst,
-  R47 and R47E).
+  R47 and R47E). That region was padded by 0.75 ns at the tree stage, but a probe with
+  the pad taken out gains only 0.1 ns, since its sinks spread over more than 1 ns
+  inside its two-level tree (runs/closure.rst, M47).
 - The mutant check: 25 of 30 against 26, on the base and on each variant. No
   specified behaviour, test mode included, tells the five survivors from the design
   (tb/README.rst).
