@@ -36,7 +36,7 @@ overload_3) and cleared when trailer word 2 moves.
      wire [7:0]  pilot_re = grid_re[11] ? -pilot : pilot;
 --- a/rtl/ouray_mer.v
 +++ b/rtl/ouray_mer.v
-@@ -193,6 +193,7 @@
+@@ -196,6 +196,7 @@
      wire [W-1:0] eqs_yi_im;
      wire [15:0]  eqs_decision;
      wire [8:0]   eqs_out_tag;
@@ -44,7 +44,7 @@ overload_3) and cleared when trailer word 2 moves.
  
      wire         sep_out_valid;
      wire [W-1:0] sep_epn_re;
-@@ -733,7 +734,8 @@
+@@ -743,7 +744,8 @@
          .yi_re       (eqs_yi_re),
          .yi_im       (eqs_yi_im),
          .decision    (eqs_decision),
@@ -54,7 +54,7 @@ overload_3) and cleared when trailer word 2 moves.
      );
  
      separator #(
-@@ -791,6 +793,21 @@
+@@ -801,6 +803,21 @@
          .busy_next  (acc_busy_next)
      );
  
@@ -76,7 +76,7 @@ overload_3) and cleared when trailer word 2 moves.
      // report
      res_out u_res_out (
          .clk               (clk_res_out),
-@@ -816,6 +833,7 @@
+@@ -826,6 +843,7 @@
          .pair_drop         (pair_drop),
          .twiddle_loaded    (twiddle_loaded),
          .class_loaded      (class_loaded),

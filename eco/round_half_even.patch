@@ -4,7 +4,7 @@ stage 7.
 
 --- a/rtl/fft_butterfly.v
 +++ b/rtl/fft_butterfly.v
-@@ -340,7 +340,7 @@
+@@ -342,7 +342,7 @@
          end
      end
  
@@ -13,7 +13,7 @@ stage 7.
      // They are taken from the operands of the adds above rather than from their sums,
      // so they add no depth to this stage. Bit i of a match is set when bit i of the sum
      // or difference is zero given that every bit below it is, and a + b has its low k
-@@ -362,8 +362,8 @@
+@@ -364,8 +364,8 @@
          end
      endgenerate
  
@@ -24,7 +24,7 @@ stage 7.
      (* keep *) reg [3:0] remainder_zero_7;
  
      always @(posedge clk) begin
-@@ -383,14 +383,12 @@
+@@ -385,14 +385,12 @@
              wire [W+1:0]  truncated = scale_7 ? {value[UW-1], value[UW-1:16]} : value[UW-1:15];
              wire [W-1:0]  incremented = truncated[W-1:0] + {{(W-1){1'b0}}, 1'b1};
  

@@ -6,7 +6,8 @@
 // by the other domain's reset, and takes no beat in a cycle in which it is cleared.
 module cdc_fifo #(
     parameter WIDTH = 38,
-    parameter ADDR = 4
+    parameter ADDR = 4,
+    parameter LAST = 32
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst_n,
@@ -22,6 +23,9 @@ module cdc_fifo #(
     output wire             rd_valid_next,
     input  wire             rd_ready,
     output wire [WIDTH-1:0] rd_data,
+    output reg  [ADDR:0]    rd_held_lasts,
+    output reg              rd_held_open,
+    output wire             rd_held_any,
     output wire             rd_clock_enable
 );
 
@@ -45,12 +49,16 @@ module cdc_fifo #(
     wire [ADDR:0]    read_binary_next;
     wire [ADDR:0]    read_gray_next;
     wire [ADDR:0]    write_gray_seen;
+    wire [ADDR:0]    write_binary_seen;
+    reg  [ADDR:0]    shown_binary;
+    wire             shown_step;
+    wire             shown_last;
     wire             full_seen_by_reader;
     wire             pop;
 
     // write side
     // The other side's reset clears its pointer at once, and the pointer
-    // synchronizer is one stage longer than the clear's, so a pointer caught in
+    // synchronizer is two stages longer than the clear's, so a pointer caught in
     // that jump shows here no earlier than the cycle in which wr_clear does.
     sync_4ff #(
         .WIDTH (ADDR + 1)
@@ -114,6 +122,44 @@ module cdc_fifo #(
         end else if (pop) begin
             read_binary <= read_binary_next;
             read_gray <= read_binary_next ^ (read_binary_next >> 1);
+        end
+    end
+
+    // words held for the reader
+    // The reader keeps its own count of the words that the synchronized write pointer
+    // shows and it has not read, and of the tlast flags among them, so that the
+    // parser can count the packets that a clear removes. shown_binary follows the
+    // synchronized pointer one word a cycle. The writer is the slower side, so the
+    // pointer never moves by more than one word between two read clocks. A clear
+    // holds shown_binary at zero while it lasts, because the other side's reset may
+    // have zeroed the write pointer out of Gray order before the clear acts.
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index <= ADDR; bit_index = bit_index + 1) begin : gray_to_binary
+            assign write_binary_seen[bit_index] = ^write_gray_seen[ADDR:bit_index];
+        end
+    endgenerate
+
+    assign shown_step = shown_binary != write_binary_seen;
+    assign shown_last = storage[shown_binary[ADDR-1:0]][LAST];
+    assign rd_held_any = shown_binary != read_binary;
+
+    always @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            shown_binary <= {(ADDR + 1){1'b0}};
+            rd_held_lasts <= {(ADDR + 1){1'b0}};
+            rd_held_open <= 1'b0;
+        end else if (rd_clear) begin
+            shown_binary <= {(ADDR + 1){1'b0}};
+            rd_held_lasts <= {(ADDR + 1){1'b0}};
+            rd_held_open <= 1'b0;
+        end else begin
+            if (shown_step) begin
+                shown_binary <= shown_binary + 1'b1;
+                rd_held_open <= ~shown_last;
+            end
+            rd_held_lasts <= rd_held_lasts + {{ADDR{1'b0}}, shown_step & shown_last}
+                           - {{ADDR{1'b0}}, pop & rd_data[LAST]};
         end
     end
 

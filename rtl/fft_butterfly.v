@@ -107,10 +107,9 @@ module fft_butterfly #(
 
     // Multiplier operands. A DIT butterfly loads b and w at cycle 2. A DIF butterfly loads
     // its clipped difference and conj(w) at cycle 3, which is when the address generator
-    // has its twiddle arrive. The twiddles stay within +-32767, so -w_im never overflows.
-    // The engine drains between passes, so the two orders never meet here.
+    // has its twiddle arrive. The engine drains between passes, so the two orders never
+    // meet here.
     wire        load_operands = (in_valid & ~inverse) | inverse_3;
-    wire [15:0] conjugate_im = inverse_3 ? -w_im : w_im;
     reg [W-1:0] factor_re;
     reg [W-1:0] factor_im;
 
@@ -123,8 +122,11 @@ module fft_butterfly #(
 
     // Twiddle register, in radix-4 Booth digits. Digit j of a part y is
     // -2 y[2j+1] + y[2j] + y[2j-1], held as a magnitude of one or two and a sign.
+    // DIF conjugates w by flipping the sign of every digit of w_im rather than by
+    // negating w_im itself, since the table may hold -1.0 (-32768), whose 16-bit
+    // negation overflows. A zero digit with its sign flipped still adds zero.
     wire [16:0] window_re = {w_re, 1'b0};
-    wire [16:0] window_im = {conjugate_im, 1'b0};
+    wire [16:0] window_im = {w_im, 1'b0};
     reg  [7:0]  twiddle_re_one;
     reg  [7:0]  twiddle_re_two;
     reg  [7:0]  twiddle_re_negative;
@@ -145,7 +147,7 @@ module fft_butterfly #(
                     twiddle_re_negative[digit] <= bits_re[2] & ~(bits_re[1] & bits_re[0]);
                     twiddle_im_one[digit] <= bits_im[1] ^ bits_im[0];
                     twiddle_im_two[digit] <= (bits_im == 3'b100) | (bits_im == 3'b011);
-                    twiddle_im_negative[digit] <= bits_im[2] & ~(bits_im[1] & bits_im[0]);
+                    twiddle_im_negative[digit] <= (bits_im[2] & ~(bits_im[1] & bits_im[0])) ^ inverse_3;
                 end
             end
         end

@@ -82,6 +82,9 @@ module ouray_mer #(
     wire        fifo_valid_next;
     wire        fifo_ready;
     wire [37:0] fifo_data;
+    wire [4:0]  fifo_held_lasts;
+    wire        fifo_held_open;
+    wire        fifo_held_any;
 
     wire        rx_wr_en;
     wire [8:0]  rx_wr_addr;
@@ -96,7 +99,7 @@ module ouray_mer #(
     wire [31:0] cfg_data;
     wire        cfg_abort;
     wire        cfg_busy;
-    wire        smp_drop;
+    wire [4:0]  smp_drop;
     wire        smp_clock_enable;
 
     wire        twd_wr_en;
@@ -437,7 +440,8 @@ module ouray_mer #(
     // sample ingest
     cdc_fifo #(
         .WIDTH (38),
-        .ADDR  (4)
+        .ADDR  (4),
+        .LAST  (32)
     ) u_cdc_fifo (
         .wr_clk          (clk_fifo_demod),
         .wr_rst_n        (demod_rst_n),
@@ -453,6 +457,9 @@ module ouray_mer #(
         .rd_valid_next   (fifo_valid_next),
         .rd_ready        (fifo_ready),
         .rd_data         (fifo_data),
+        .rd_held_lasts   (fifo_held_lasts),
+        .rd_held_open    (fifo_held_open),
+        .rd_held_any     (fifo_held_any),
         .rd_clock_enable (fifo_rd_clock_enable)
     );
 
@@ -466,6 +473,9 @@ module ouray_mer #(
         .fifo_valid      (fifo_valid),
         .fifo_valid_next (fifo_valid_next),
         .fifo_data       (fifo_data),
+        .fifo_held_lasts (fifo_held_lasts),
+        .fifo_held_open  (fifo_held_open),
+        .fifo_held_any   (fifo_held_any),
         .fifo_ready      (fifo_ready),
         .rx_wr_en        (rx_wr_en),
         .rx_wr_addr      (rx_wr_addr),

@@ -25,7 +25,7 @@ module res_out (
     input  wire        fft_sat,
     input  wire        sep_sat,
     input  wire [1:0]  acc_sat,
-    input  wire        smp_drop,
+    input  wire [4:0]  smp_drop,
     input  wire        cfg_drop,
     input  wire        chn_drop,
     input  wire        pair_drop,
@@ -60,10 +60,10 @@ module res_out (
     // saturating counter step
     function [15:0] count_up;
         input [15:0] base;
-        input [2:0]  increment;
+        input [5:0]  increment;
         reg   [16:0] sum;
         begin
-            sum = {1'b0, base} + {14'd0, increment};
+            sum = {1'b0, base} + {11'd0, increment};
             count_up = sum[16] ? 16'hFFFF : sum[15:0];
         end
     endfunction
@@ -193,7 +193,7 @@ module res_out (
     reg  [15:0] sep_held;
     reg  [15:0] acc_held;
     reg  [15:0] drop_held;
-    wire [2:0]  drops = {2'd0, smp_drop} + {2'd0, cfg_drop} + {2'd0, chn_drop} + {2'd0, pair_drop};
+    wire [5:0]  drops = {1'd0, smp_drop} + {5'd0, cfg_drop} + {5'd0, chn_drop} + {5'd0, pair_drop};
 
     // An event in the cycle of start already counts toward the next report.
     always @(posedge clk or negedge rst_n) begin
@@ -206,16 +206,16 @@ module res_out (
             fft_count <= {15'd0, fft_sat};
             sep_count <= {15'd0, sep_sat};
             acc_count <= {14'd0, acc_sat};
-            drop_count <= {13'd0, drops};
+            drop_count <= {10'd0, drops};
         end else begin
             if (fft_sat) begin
-                fft_count <= count_up(fft_count, 3'd1);
+                fft_count <= count_up(fft_count, 6'd1);
             end
             if (sep_sat) begin
-                sep_count <= count_up(sep_count, 3'd1);
+                sep_count <= count_up(sep_count, 6'd1);
             end
             if (|acc_sat) begin
-                acc_count <= count_up(acc_count, {1'b0, acc_sat});
+                acc_count <= count_up(acc_count, {4'd0, acc_sat});
             end
             if (|drops) begin
                 drop_count <= count_up(drop_count, drops);
@@ -296,7 +296,7 @@ module res_out (
                         | sep_sat
                         | acc_sat[0]
                         | acc_sat[1]
-                        | smp_drop
+                        | (|smp_drop)
                         | cfg_drop
                         | chn_drop
                         | pair_drop;

@@ -14,6 +14,9 @@ module smp_ingest #(
     input  wire        fifo_valid,
     input  wire        fifo_valid_next,
     input  wire [37:0] fifo_data,
+    input  wire [4:0]  fifo_held_lasts,
+    input  wire        fifo_held_open,
+    input  wire        fifo_held_any,
     output reg         fifo_ready,
     output reg         rx_wr_en,
     output reg  [8:0]  rx_wr_addr,
@@ -29,7 +32,7 @@ module smp_ingest #(
     output reg  [31:0] cfg_data,
     output reg         cfg_abort,
     output reg         cfg_busy,
-    output reg         drop,
+    output reg  [4:0]  drop,
     output wire        clock_enable
 );
 
@@ -68,14 +71,34 @@ module smp_ingest #(
     wire        sample_done;
     wire        sample_error;
 
+    // W-bit sample part
+    // The dropped bits are rounded half to even, saturating at the top, because a
+    // truncation would add a mean of -1.5 LSB of the 16-bit input to every sample at
+    // W = 14, which the error e = r - s carries into subcarrier 0 alone.
+    localparam [15:0] REMAINDER_MASK = (16'd1 << SHIFT) - 16'd1;
+    localparam [15:0] HALF = (16'd1 << SHIFT) >> 1;
+    localparam [15:0] TOP = (16'd1 << (W - 1)) - 16'd1;
+
+    function [15:0] reduced(input [15:0] part);
+        reg [15:0] truncated;
+        reg [15:0] remainder;
+        reg        round_up;
+        begin
+            truncated = $signed(part) >>> SHIFT;
+            remainder = part & REMAINDER_MASK;
+            round_up = (SHIFT != 0) & ((remainder > HALF) | ((remainder == HALF) & truncated[0]));
+            reduced = truncated + {15'd0, round_up & (truncated != TOP)};
+        end
+    endfunction
+
     // head beat
     assign head_user = fifo_data[37:33];
     assign head_config = head_user[0];
     assign head_last = fifo_data[32];
     assign head_real = fifo_data[15:0];
     assign head_imag = fifo_data[31:16];
-    assign real_kept = head_real >>> SHIFT;
-    assign imag_kept = head_imag >>> SHIFT;
+    assign real_kept = reduced(head_real);
+    assign imag_kept = reduced(head_imag);
 
     // first beat admission
     // A first beat also waits one cycle behind symbol_accepted or a configuration
@@ -195,14 +218,26 @@ module smp_ingest #(
     end
 
     // drop counting
-    // The clear counts a cut packet once, because it also moves mode to DISCARD.
-    // A dropped configuration packet is counted by cfg_regs when it sees the abort.
+    // The clear removes the packet in progress and every packet with a word that the
+    // FIFO still holds. The held words split into groups at their tlast flags, one
+    // packet each, and the first group belongs to the packet in progress or in
+    // discard unless the parser is idle. A cut configuration packet is counted by
+    // cfg_regs when it sees the abort. The clear counts once, because it also moves
+    // mode to DISCARD, and no beat moves while it lasts.
+    wire [4:0] held_packets = fifo_held_lasts + {4'd0, fifo_held_any & fifo_held_open};
+    wire [4:0] held_cut = held_packets - {4'd0, fifo_held_any & (mode != IDLE)};
+    wire [4:0] clear_drops = held_cut + {4'd0, mode == SAMPLE};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            drop <= 1'b0;
+            drop <= 5'd0;
             cfg_abort <= 1'b0;
         end else begin
-            drop <= (move & sample_error) | (fifo_clear & (mode == SAMPLE));
+            if (fifo_clear) begin
+                drop <= clear_drops;
+            end else begin
+                drop <= {4'd0, move & sample_error};
+            end
             cfg_abort <= (move & config_abort) | (fifo_clear & (mode == CONFIG));
         end
     end
