@@ -39,11 +39,13 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_demod_n`` are active low and may be asserted at any time,
-without a clock. Each must stay low for at least 78.1 ns. They are released inside
-the block through two-stage synchronizers. After either reset the block discards the
-first packet on ``s_smp_`` (a one-beat packet with ``tlast`` is enough), and after
-``rst_core_n`` it discards the first estimate on ``s_chn_`` and needs the twiddle and
-class tables again before it accepts samples.
+without a clock. Each must stay low for at least four cycles of ``clk_demod``,
+78.125 ns. They are released inside the block through two-stage synchronizers. After
+either reset the block discards the first packet on ``s_smp_``, so the demodulator
+sends a one-beat packet with ``tlast`` first, after the reset is released. A beat that
+moves on ``s_smp_`` while ``rst_core_n`` is low is lost with the FIFO. After
+``rst_core_n`` the block also discards the first estimate on ``s_chn_`` and needs the
+twiddle and class tables again before it accepts samples.
 
 Port budgets
 ------------

@@ -151,7 +151,7 @@ part in bits [31:16], both two's complement.
      - format of each part
      - value
    * - sample r(n)
-     - 16-bit integer, the block keeps the upper ``W`` bits (``x >>> (16 - W)``)
+     - 16-bit integer, rounded to ``W`` bits as below
      - sample units
    * - channel estimate H(k)
      - Q2.14
@@ -163,6 +163,10 @@ part in bits [31:16], both two's complement.
      - Q1.15
      - integer / 32768
 
+The block rounds each 16-bit sample part to ``W`` bits, half to even, and saturates
+at the top (2^(W-1) - 1), so the reduction adds no mean. At ``W`` = 14, for example,
+6, 2, -6 and 32767 become 2, 0, -2 and 8191. At ``W`` = 16 the word is taken as it is.
+
 Sample packets
 --------------
 
@@ -170,7 +174,8 @@ A packet with ``s_smp_tuser[0]`` = 0 on its first beat is a sample packet. It ha
 exactly 512 beats, r(0) to r(511) in time order, with ``tlast`` on the last beat
 and only there. ``s_smp_tuser[4:1]`` carries the symbol number, which the source
 counts up by one for each symbol modulo 16 and holds over the packet. The symbol is
-accepted when its 512th beat moves, and it is measured with the estimate of the same
+accepted when its 512th beat leaves the 16-word sample FIFO into the core, and from then on
+``rst_demod_n`` does not affect it. It is measured with the estimate of the same
 number (section Symbol numbers).
 
 Configuration packets
@@ -203,6 +208,8 @@ ignored and should be zero.
 
 The twiddle table the bench and the model use rounds to nearest, with
 ``w_re = round(32767 cos(2 pi k / 512))`` and ``w_im = round(-32767 sin(2 pi k / 512))``.
+Any Q1.15 value, -32768 included, is a legal twiddle part, so w(128) can also be sent
+as (0, -32768), which is exactly -1.0.
 
 Subcarrier classes:
 
@@ -280,9 +287,10 @@ below are in force after ``rst_core_n``. Writes to an unlisted address are ignor
      - 104
      - pilot amplitude in decision steps d (see below)
 
-ACC_SHIFT and SYMBOLS_PER_REPORT are taken at the start of each report interval, so
-a write takes effect at the next interval. The others take effect with the next
-symbol. The schedules are the customer's to tune. The forward and inverse reset
+ACC_SHIFT and SYMBOLS_PER_REPORT are taken when the first measured symbol of a report
+interval starts, so a write takes effect at the next interval. A discarded symbol
+starts no interval. The others take effect with the next symbol. The schedules are
+the customer's to tune. The forward and inverse reset
 values halve nine times together, so the inverse FFT comes back in sample units.
 With them, a symbol of about 9,500 LSB RMS (-10.8 dBFS) stays in range through every
 pass when its pilot signs keep the peaks low, as the test cases' fixed pattern does.
@@ -315,11 +323,11 @@ the reference model in ``model/`` computes it bit for bit.
 3. INV: s = IFFT(Yi) with SCHED_INV, in the units of r.
 4. SEP: e = r - s, theta = smoothed phase-noise estimate, e_pn = j theta s,
    e_add = e - e_pn.
-5. FWD2: E_pn = FFT(e_pn) with SCHED_FWD2, |E_pn(k)|^2 accumulated.
-6. FWD3: E_add = FFT(e_add) with SCHED_FWD3, |E_add(k)|^2 accumulated.
+5. FWD2: E_pn = FFT(e_pn) with SCHED_FWD2, \|E_pn(k)\|^2 accumulated.
+6. FWD3: E_add = FFT(e_add) with SCHED_FWD3, \|E_add(k)\|^2 accumulated.
 
 A symbol takes about 10,700 core cycles when nothing waits. The next symbol's samples are
-accepted once FWD3 has read the received symbol in its first stage, about 2,100
+written to the received-symbol memory once FWD3 has read the received symbol in its first stage, about 2,100
 cycles before the symbol ends.
 
 Reports
@@ -350,7 +358,7 @@ first symbol of each interval starts the sums afresh.
      - trailer 1: [15:0] accumulator saturations, [31:16] dropped packets
    * - 1540
      - trailer 2, status: [0] slicer overload, [1] twiddle table loaded, [2] class table
-       loaded, other bits 0
+       loaded, both flags as they stand when the word is offered, other bits 0
 
 Decision word:
 
@@ -391,11 +399,13 @@ host's stalls.
    * - FFT saturations
      - butterflies in which any output part, or the DIF difference, was clipped to W bits
    * - separator saturations
-     - samples in which any part of e, e_pn or e_add was clipped to W bits
+     - samples n = 0 to 511 in which any part of e, e_pn or e_add was clipped to W bits
+       (the warm-up walk over n = 448 to 511 counts none)
    * - accumulator saturations
-     - spectrum words that stopped at 2^32-1
+     - accumulations that stopped at 2^32-1, one for a word each time it clips
    * - dropped packets
-     - sample and configuration packets dropped on ``s_smp_``, and estimates dropped on ``s_chn_``
+     - sample and configuration packets dropped on ``s_smp_`` or cut by ``rst_demod_n``,
+       and estimates dropped on ``s_chn_``
 
 Packet checks and ordering
 --------------------------
@@ -473,7 +483,7 @@ demodulator side of the FIFO and ``s_smp_tready``, ``rst_demod_n`` the core side
 the FIFO and the sample parser), it passes a synchronizer of that domain's clock for
 both edges and acts there as a synchronous clear. Logic that keeps running in the
 other domain therefore never sees a reset change between its clock edges. Each reset
-must be held low for at least 78.1 ns, four cycles of ``clk_demod``, the slower clock.
+must be held low for at least four cycles of ``clk_demod``, the slower clock, 78.125 ns.
 That covers the two-stage synchronizers in both domains (two cycles of the clock that
 they run on) with two cycles to spare, and a reset of that length always clears the
 FIFO on both sides.
@@ -490,8 +500,8 @@ FIFO on both sides.
        progress; and both sides of the sample FIFO
      - memory contents, which are never read before being written again
    * - ``rst_demod_n``
-     - both sides of the sample FIFO (the core side by a synchronous clear) and the
-       packet in progress on ``s_smp_``
+     - both sides of the sample FIFO (the core side by a synchronous clear) and every
+       packet on ``s_smp_`` that has not wholly left the FIFO
      - all core state: a symbol in progress, its report and the counters
 
 While a reset or its synchronizer holds a side in reset, no port behind it accepts a
@@ -503,14 +513,26 @@ cycles after ``rst_core_n`` is released.
 
 After either reset the block discards ``s_smp_`` beats up to and including the next
 ``tlast``, because the FIFO may have lost the start of a packet. This holds even when
-the first packet after the reset is complete, so a source that starts cleanly sends
-a one-beat packet with ``tlast`` first, which is discarded without a count. After ``rst_core_n``
-it does the same on ``s_chn_``. The first packet after that is handled normally. A
-packet cut off by ``rst_demod_n`` alone is dropped and counted like a bad one, with
-the same effect on the loaded flags; a sample packet so cut is never measured.
+the first packet after the reset is complete, so a source that starts cleanly sends,
+after the reset is released, a one-beat packet with ``tlast`` first, which is discarded
+without a count. A beat that moves on ``s_smp_`` while ``rst_core_n`` is low is lost
+with the FIFO, and ``s_smp_tready`` can stay high for up to five ``clk_demod`` edges
+after the fall. After ``rst_core_n`` the block also discards ``s_chn_`` beats up to and
+including the next ``tlast``. On either stream the first packet after that is handled
+normally.
+
+``rst_demod_n`` alone drops every packet that has not wholly left the sample FIFO
+into the core, and counts each of them once as a dropped packet, like a bad one. A
+sample packet so cut is never measured, even when its 512th beat has moved on
+``s_smp_``. A packet whose beats all moved in the last four cycles of ``clk_demod``
+before the fall of ``rst_demod_n`` (78.125 ns) can be lost without a count, because
+those beats can still be inside the pointer synchronizer when the core-side clear
+acts. A twiddle or class packet cut after its first beat has left the FIFO clears
+that table's loaded flag, as a dropped one does. One whose first beat is still in the
+FIFO at the clear leaves the loaded flags as they are.
 
 A report that ``rst_core_n`` cuts off ends without ``tlast``. The host must drop it.
-After ``rst_core_n`` the first report interval begins with the next accepted symbol,
+After ``rst_core_n`` the first report interval begins with the next measured symbol,
 and the first report is numbered 0. The twiddle and class tables must be sent again
 after ``rst_core_n``, since sample packets are dropped until both are loaded.
 

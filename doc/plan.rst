@@ -109,6 +109,16 @@ read and written at one address in one cycle.
 Numerics
 --------
 
+Sample input
+~~~~~~~~~~~~
+
+Each 16-bit part x of a sample becomes r = x / 2^(16-W) rounded to the nearest
+integer, a tie going to the even one, and limited to 2^(W-1) - 1 at the top. The
+bottom needs no limit, since -32768 divides exactly. At W = 16, r = x. We round
+because a truncation (x >>> (16 - W)) adds a mean of -1.5 LSB of the 16-bit input at
+W = 14, which e = r - s carries into subcarrier 0 alone and which puts a floor of
+about 46 dB under its MER, against 60 dB elsewhere with the respin's rounding.
+
 Butterfly
 ~~~~~~~~~
 
@@ -171,8 +181,9 @@ With r from rx and s from the working store::
     e_add   = sat_W(e - e_pn)
 
 P and Q are 0 when the pass starts at n = 448, and theta for sample n uses P and Q
-after sample n has been taken in. A sample in which any part of e, e_pn or e_add
-clips adds one to the separator saturation count.
+after sample n has been taken in. A sample n = 0 to 511 in which any part of e, e_pn
+or e_add clips adds one to the separator saturation count. The warm-up walk counts
+none.
 
 Power accumulator
 ~~~~~~~~~~~~~~~~~
@@ -249,9 +260,11 @@ From bank read to bank write the pipeline is nine cycles in both orders.
 The SRAM macros latch their inputs at the rising edge and give read data after the
 falling edge, so each read is captured in a register beside its macro at the next
 rising edge. Every multiply starts from registers alone. The multiplier's operand
-register is loaded a cycle ahead in either order, and conj(w) is taken on its way in by
-negating w_im, which cannot overflow because the twiddles stay within +-32767. A DIF
-butterfly therefore reads its twiddle a cycle after its operands.
+register is loaded a cycle ahead in either order, so a DIF butterfly reads its twiddle
+a cycle after its operands. The register holds each twiddle part as radix-4 Booth
+digits, each a magnitude of one or two and a sign, and the inverse pass forms conj(w)
+by flipping the signs of the w_im digits. The conjugate of w_im = -32768 is then
+exactly +32768, which a 16-bit negation could not give, and every product stays exact.
 
 Stage 6 also forms, for each of the four output parts, a bit that is set when the
 part's remainder below the rounding bit (bits 13 to 0, or 14 to 0 in a halving stage)
@@ -313,7 +326,8 @@ Clocks and resets
 ``clk_core`` (75 MHz) clocks everything but the write side of the sample FIFO,
 which runs on ``clk_demod`` (51.2 MHz). The clocks are asynchronous. The crossings
 are the 16-word sample FIFO, whose Gray-coded pointers pass four-stage
-synchronizers (``sync_4ff``), and the two resets.
+synchronizers (``sync_4ff``, two stages longer than the clears' ``sync_2ff``), and the
+two resets.
 
 Each reset is asserted asynchronously in its own domain and released through a
 two-stage synchronizer there (``rst_sync``). It reaches the other domain only
@@ -323,6 +337,13 @@ clears the write side of the FIFO, and with it ``s_smp_tready``, on a ``clk_demo
 edge, and ``rst_demod_n`` clears the read side and the sample parser on a
 ``clk_core`` edge. While a clear is seen, that side's clock gate is open and the
 side moves no beat, because ``s_smp_tready`` and the read valid are held low.
+
+The core counts the packets that ``rst_demod_n`` cuts. The FIFO's read side keeps,
+for the words that its synchronized write pointer shows and the core has not read,
+the number that carry ``tlast`` and whether the newest of them lacks it. At the clear
+the parser counts one packet for each group of words so delimited, less the group
+that continues the packet it is in, and one more for a sample packet in progress,
+while ``cfg_regs`` counts a configuration packet in progress when it sees the abort.
 
 The stages of ``clear_sync`` take their own domain's raw reset, as those of
 ``rst_sync`` do, and start from the other reset released. A clear therefore never
@@ -341,28 +362,36 @@ functional constraints set, so it arrives before c2 less the setup time. In the
 worst case the clear's first stage resolves to the old level at c1 and again, inside
 its setup window, at c2; it surely sees the reset at c3 and its second stage at c4,
 so the clear is seen in the cycle after c4. The pointer passes four stages
-(``sync_4ff``), so a mix caught at c1 shows only in that same cycle, in which the
-pop is blocked, and at c5 the clear zeroes the read pointer. The read side's valid
+(``sync_4ff``), two more than the clear's, so a mix caught at c1 shows only in that
+same cycle, in which the pop is blocked, and at c5 the clear zeroes the read
+pointer. The read side's valid
 flag takes the pointer a cycle later still, while the clear holds. If the reset comes
 earlier, the clear comes earlier too. The clear lasts as long as the reset and two
 cycles more, so the pointer synchronizer holds a clean zero long before it ends. A
 falling ``rst_core_n`` works the same way on ``clk_demod`` edges e1 to e5, with the
 read pointer and the push.
 
-Each reset must be held low for four cycles of the slower clock,
-4 x 19.531 = 78.1 ns. The other domain's clear catches the reset by its third edge,
-at most 3 x 19.531 = 58.6 ns after the fall, which leaves a cycle to spare. The
-side behind the clear must be cleared before the side that was reset moves its
-pointer again. On ``clk_demod`` the clear acts by the fifth edge, at most 97.7 ns
-after ``rst_core_n`` falls, and the core side samples the write pointer again no
-earlier than its third edge after the release, 78.1 + 26.7 = 104.8 ns after the
-fall. On ``clk_core`` the clear acts within 5 x 13.333 = 66.7 ns of the fall of
-``rst_demod_n``, and the write side pushes no earlier than its fourth edge after the
-release (two for ``rst_sync``, one to open, one to push). Even a push seen while the
-core-side clear still holds would be kept, since that clear zeroes only the read
-pointer and leaves the synchronizer alone. ``s_smp_tready`` rises at the third
-``clk_demod`` edge after the later of the two releases, or at the fourth if a first
-stage resolves late.
+Each reset must be held low for four cycles of ``clk_demod``, 78.125 ns. The other
+domain's clear catches the reset by its third edge, at most 3 x 19.531 = 58.6 ns after
+the fall, which leaves a cycle to spare. The side behind the clear must be cleared
+before the side that was reset moves its pointer again. On ``clk_demod`` the clear
+acts by the fifth edge, at most 5 x 19.531 = 97.656 ns after ``rst_core_n`` falls, and
+the core side samples the write pointer again no earlier than its third edge after the
+release, 78.125 + 26.667 = 104.792 ns after the fall. The zeroed write pointer must
+therefore reach the core's first synchronizer stage within 104.792 - 97.656 = 7.1 ns
+of its launch edge, and the constraints hold that path at 7.0 ns with both clock
+latencies counted (a ``set_max_delay`` to the D pins of the first stage, without
+``-ignore_clock_latency``). On ``clk_core`` the clear acts within 5 x 13.333 = 66.7 ns
+of the fall of ``rst_demod_n``, and the write side pushes no earlier than its fourth
+edge after the release (two for ``rst_sync``, one to open, one to push). The write
+side's synchronizer samples the read pointer again from its third edge after the
+release, 78.125 + 2 x 19.531 = 117.2 ns after the fall, which leaves that pointer
+117.2 - 66.7 = 50.5 ns. Its path into ``clk_demod`` is therefore held only for the
+Gray-code skew, at 13.333 ns with the latencies ignored, so that its bits arrive
+within one sampling edge of each other. Even a push seen while the core-side clear
+still holds would be kept, since that clear zeroes only the read pointer and leaves
+the synchronizer alone. ``s_smp_tready`` rises at the third ``clk_demod`` edge after
+the later of the two releases, or at the fourth if a first stage resolves late.
 
 Clock gating
 ------------
