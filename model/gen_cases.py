@@ -31,11 +31,15 @@ def class_map(last_used=487):
     return np.array(classes)
 
 
-def make_channel(rng):
+def make_channel(rng, tilted=False):
+    """A smooth channel and its reciprocal: a ripple of 0.8 to 1.2, or a gain tilted from 0.6 to 1.4."""
     k = np.arange(N)
-    ripple = 1 + 0.2 * np.cos(2 * np.pi * k / 97 + rng.uniform(0, 2 * np.pi))
+    if tilted:
+        gain = 1 + 0.4 * rng.choice([-1, 1]) * (k - N // 2) / (N // 2)
+    else:
+        gain = 1 + 0.2 * np.cos(2 * np.pi * k / 97 + rng.uniform(0, 2 * np.pi))
     phase = rng.uniform(-np.pi, np.pi) + rng.uniform(-0.003, 0.003) * (k - N // 2)
-    channel = np.round(16384 * ripple * np.exp(1j * phase))
+    channel = np.round(16384 * gain * np.exp(1j * phase))
     reciprocal = np.round(4096 * 16384 / channel)
     return channel, reciprocal
 
@@ -115,6 +119,7 @@ class Case:
         self.lossy = False
         self.cut = set()
         self.overloads = None
+        self.centre_bound = None
         self.fwd1_schedule = model.REGISTERS[model.SCHED_FWD1][1]
         self.pilot_level = model.REGISTERS[model.PILOT_LEVEL][1]
 
@@ -123,8 +128,8 @@ class Case:
         for index, word in enumerate(beats):
             self.sample_beats.append((1, int(index == len(beats) - 1), word))
 
-    def tables(self):
-        self._configuration(model.TWIDDLE_PACKET, model.twiddle_words())
+    def tables(self, twiddle_scale=32767):
+        self._configuration(model.TWIDDLE_PACKET, model.twiddle_words(twiddle_scale))
         self._configuration(model.CLASS_PACKET, [int(kind) for kind in self.classes])
 
     def registers(self, writes):
@@ -135,7 +140,14 @@ class Case:
             if address == model.PILOT_LEVEL:
                 self.pilot_level = value
 
-    def symbol(self, sample_count=N, estimate_count=N, new_channel=False, outliers=None, **impairments):
+    def every_register(self, symbols_per_report):
+        """All eight registers at their reset values but SYMBOLS_PER_REPORT, so that no earlier write carries over."""
+        writes = {address: reset for address, (_, reset) in model.REGISTERS.items()}
+        writes[model.SYMBOLS_PER_REPORT] = symbols_per_report
+        self.registers(sorted(writes.items()))
+
+    def symbol(self, sample_count=N, estimate_count=N, new_channel=False, tilted=False, outliers=None,
+               **impairments):
         """One sample packet and its estimate, either of them cut short to make a bad packet.
 
         A new channel for the symbol makes its estimate its own, so that a symbol
@@ -143,7 +155,7 @@ class Case:
         the points of some subcarriers, in units of d.
         """
         if new_channel:
-            self.channel, self.reciprocal = make_channel(self.rng)
+            self.channel, self.reciprocal = make_channel(self.rng, tilted)
         points = make_points(self.rng, self.classes, self.pilot_level)
         for k, point in (outliers or {}).items():
             points[k] = point
@@ -280,7 +292,54 @@ def counters_case(options=None):
     return case
 
 
-CASES = [clean_case, workload_case, fullscale_case, registers_case, numbers_case, counters_case]
+def twiddle_case(options=None):
+    case = Case("twiddle", "the first symbol of clean with a twiddle table of round(32768 cos) and "
+                "round(-32768 sin), clipped to 16 bits, so w(128) = (0, -32768); every register written, "
+                "SYMBOLS_PER_REPORT 1", 11, options)
+    case.tables(twiddle_scale=32768)
+    case.every_register(symbols_per_report=1)
+    case.symbol()
+    return case
+
+
+# Bound on the error power at subcarrier 0 over the mean of the other data subcarriers, in
+# every report of the centre case, without and with round_half_even. One symbol's error at
+# one subcarrier is close to exponential, so a bound of 3 would fail about one report in
+# twenty of a design that adds no mean. The base's round-half-up butterfly adds a mean of
+# its own in FWD2 and FWD3, where the small error values often land on a tie, so its bound
+# is looser. The model gives at most 8.6 and 4.0 here, and a truncating input reduction
+# 41 to 66 and 16 to 35.
+CENTRE_BOUNDS = {False: 24, True: 6}
+
+
+def centre_ratios(case, block):
+    data = [k for k in range(1, N) if case.classes[k] == model.DATA]
+    ratios = []
+    for report in block.reports:
+        words = [word for word, _ in report]
+        power = [words[2 + k] + words[2 + N + k] for k in range(N)]
+        ratios.append(power[0] * len(data) / max(sum(power[k] for k in data), 1))
+    return ratios
+
+
+def centre_case(options=None):
+    case = Case("centre", "twelve symbols without noise, each through its own channel tilted from 0.6 to 1.4 "
+                "across the window, subcarrier 0 a data subcarrier, data up to 400; every register written, "
+                "SYMBOLS_PER_REPORT 1", 20, options)
+    case.centre_bound = CENTRE_BOUNDS[bool(case.options.get("round_half_even"))]
+
+    # The band ends at 400, so that the pilot comb stays inside W bits in FWD1 and INV at a gain of 1.4.
+    case.classes = class_map(last_used=400)
+    case.classes[0] = model.DATA
+    case.tables()
+    case.every_register(symbols_per_report=1)
+    for _ in range(12):
+        case.symbol(new_channel=True, tilted=True)
+    return case
+
+
+CASES = [clean_case, workload_case, fullscale_case, registers_case, numbers_case, counters_case,
+         twiddle_case, centre_case]
 
 
 # Respin variants
@@ -297,10 +356,10 @@ BOTH = VARIANTS["both"][1]
 
 # These cases set no overload bit, so the flag alone changes none of their words. Variant
 # two reads them from the base's folder and variant one from variant both's, and their
-# design files point those runs there. stall reads clean and counters from one folder,
-# so clean is written for every variant.
+# design files point those runs there (centre is read by the regs run). stall reads clean
+# and counters from one folder, so clean is written for every variant.
 LENDERS = {(variant, name): lender for variant, lender in (("one", "both"), ("two", "base"))
-           for name in ("workload", "regs", "numbers")}
+           for name in ("workload", "regs", "numbers", "centre")}
 
 
 # Respin cases
@@ -370,8 +429,7 @@ RESPIN_CASES = [overload_case, no_overload_case, boundary_case]
 
 def discard_symbol(block, beats):
     """A symbol discarded for a newer estimate runs FWD1 alone, and its saturations count."""
-    drop = 16 - block.width
-    rx = [(real >> drop, imag >> drop) for real, imag in map(model.unpack_complex, beats)]
+    rx = model.reduce_beats(beats, block.width)
     store = [(0, 0)] * N
     events = block.datapath.forward("FWD1", store, block.registers[model.SCHED_FWD1], source=rx)
     block.fft_saturations = min(block.fft_saturations + events, model.COUNTER_MAX)
@@ -452,9 +510,13 @@ def check_model_pairing(case, block, width):
                            % (case.name, len(block.reports), len(paired.reports)))
 
 
-def floor_db(case, block, width):
-    """Ideal data-point power over the error power that both spectra report, in FWD1 units."""
+def floor_db(case, block, width, subcarriers=None):
+    """Ideal data-point power over the error power that both spectra report, in FWD1 units.
+
+    The error is the mean over the data subcarriers, or over the subcarriers given.
+    """
     data = case.classes == model.DATA
+    measured = data if subcarriers is None else list(subcarriers)
     step = 2 ** (width - 9)
     signal = np.mean([np.mean(np.abs(points[data] * step) ** 2) for points in case.points])
 
@@ -470,7 +532,7 @@ def floor_db(case, block, width):
         symbols = words[0] & 0xFF
         spectra = np.array(words[2:2 + 2 * N], dtype=float).reshape(2, N)
         power = (gains[0] * spectra[0] + gains[1] * spectra[1]) * 2 ** registers[model.ACC_SHIFT] / symbols
-        errors.append(np.mean(power[data]))
+        errors.append(np.mean(power[measured]))
     return 10 * math.log10(signal / np.mean(errors))
 
 
@@ -487,6 +549,8 @@ def case_files(case, block, width):
         "report.hex": ["%09x" % ((last << 32) | word) for word, last in reports],
     }
     files["lengths.hex"] = ["%08x" % len(files[name]) for name in ("smp.hex", "chn.hex", "report.hex")]
+    if case.centre_bound is not None:
+        files["centre.hex"] = ["%08x" % case.centre_bound]
     return banner, files
 
 
@@ -533,6 +597,14 @@ def make_case(builder, options, width):
         flags = [report[-1][0] & 1 for report in block.reports]
         if flags != case.overloads:
             raise RuntimeError("%s: overload bits %s, expected %s" % (case.name, flags, case.overloads))
+    if case.centre_bound is not None:
+        trailers = [report[-3][0] | report[-2][0] & 0xFFFF for report in block.reports]
+        ratios = centre_ratios(case, block)
+        if any(trailers):
+            raise RuntimeError("%s: a symbol saturates, trailers %s" % (case.name, trailers))
+        if max(ratios) > case.centre_bound:
+            raise RuntimeError("%s: subcarrier 0 at %.2f times the mean of the others, above %d"
+                               % (case.name, max(ratios), case.centre_bound))
     return case, block
 
 
@@ -551,7 +623,8 @@ def check_flag_alone(label, flagged, plain):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--width", type=int, default=14, help="DATA_WIDTH, 14 to 16")
-    parser.add_argument("--floor", action="store_true", help="print the measurement floor at 14, 15 and 16 bits only")
+    parser.add_argument("--floor", action="store_true",
+                        help="print the measurement floor at 14, 15 and 16 bits, and at subcarrier 0, only")
     parser.add_argument("--out", type=pathlib.Path, default=REPOSITORY / "tests" / "cases")
     arguments = parser.parse_args()
     width = arguments.width
@@ -561,6 +634,11 @@ def main():
             for options, note in (({}, ""), (BOTH, ", respin")):
                 case = clean_case(options)
                 print("floor %.1f dB at DATA_WIDTH %d%s" % (floor_db(case, play(case, width), width), width, note))
+                case = centre_case(options)
+                block = play(case, width)
+                print("centre case: floor %.1f dB over the data subcarriers, %.1f dB at subcarrier 0, "
+                      "at DATA_WIDTH %d%s" % (floor_db(case, block, width), floor_db(case, block, width, [0]),
+                                              width, note))
         return
 
     # every case of the base and of each variant

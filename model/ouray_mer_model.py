@@ -66,11 +66,14 @@ def unpack_complex(word):
     return signed(word, 16), signed(word >> 16, 16)
 
 
-def twiddle_words():
+def twiddle_words(scale=32767):
+    """The twiddle packet's 256 words. A scale of 32768 gives w(128) = (0, -32768), the only -1.0."""
     words = []
     for k in range(FFT_SIZE // 2):
         angle = 2 * math.pi * k / FFT_SIZE
-        words.append(pack_complex(round(32767 * math.cos(angle)), round(-32767 * math.sin(angle))))
+        real = min(round(scale * math.cos(angle)), 32767)
+        imag = min(round(-scale * math.sin(angle)), 32767)
+        words.append(pack_complex(real, imag))
     return words
 
 
@@ -84,6 +87,17 @@ def round_shift(value, shift, half_even):
     if half_even and value & ((1 << shift) - 1) == 1 << (shift - 1):
         rounded &= ~1
     return rounded
+
+
+def reduce_sample(value, width):
+    """A 16-bit sample part kept to width bits, rounded half to even and held below the top."""
+    if width == 16:
+        return value
+    return min(round_shift(value, 16 - width, True), (1 << (width - 1)) - 1)
+
+
+def reduce_beats(beats, width):
+    return [(reduce_sample(real, width), reduce_sample(imag, width)) for real, imag in map(unpack_complex, beats)]
 
 
 class Datapath:
@@ -368,8 +382,7 @@ class OurayMer:
 
         registers = self.registers
         datapath = self.datapath
-        drop = 16 - self.width
-        self.rx = [(real >> drop, imag >> drop) for real, imag in map(unpack_complex, beats)]
+        self.rx = reduce_beats(beats, self.width)
         fwd1 = datapath.forward("FWD1", self.store, registers[SCHED_FWD1], source=self.rx)
         self.fft_saturations = min(self.fft_saturations + fwd1, COUNTER_MAX)
 

@@ -12,6 +12,7 @@ import ouray_mer_model as model  # noqa: E402
 
 N = model.FFT_SIZE
 TWIDDLES = [model.unpack_complex(word) for word in model.twiddle_words()]
+FULL_SCALE_TWIDDLES = [model.unpack_complex(word) for word in model.twiddle_words(32768)]
 
 
 def random_symbol(seed, rms):
@@ -53,11 +54,12 @@ def test_forward_from_store_matches_numpy():
     assert error.max() < 12
 
 
+@pytest.mark.parametrize("twiddles", [TWIDDLES, FULL_SCALE_TWIDDLES], ids=["32767", "32768"])
 @pytest.mark.parametrize("schedule", [0x055, 0x11D])
-def test_inverse_matches_numpy(schedule):
+def test_inverse_matches_numpy(schedule, twiddles):
     spectrum = random_symbol(3, 2000)
     store = list(spectrum)
-    saturations = model.Datapath(16, TWIDDLES).inverse("INV", store, schedule)
+    saturations = model.Datapath(16, twiddles).inverse("INV", store, schedule)
     expected = N * np.fft.ifft(as_complex(spectrum)) / 2 ** model.schedule_halvings(schedule)
     error = np.abs(as_complex([store[model.BITREV[n]] for n in range(N)]) - expected)
     assert saturations == 0
@@ -92,6 +94,61 @@ def test_round_half_even_removes_the_bias(schedule):
 def test_round_shift_ties(value, shift, up, even):
     assert model.round_shift(value, shift, False) == up
     assert model.round_shift(value, shift, True) == even
+
+
+# twiddle table at full scale
+
+def test_full_scale_table_holds_minus_one():
+    assert FULL_SCALE_TWIDDLES[0] == (32767, 0)
+    assert FULL_SCALE_TWIDDLES[128] == (0, -32768)
+    assert all(-32768 <= part <= 32767 for pair in FULL_SCALE_TWIDDLES for part in pair)
+    assert [pair for pair in FULL_SCALE_TWIDDLES if -32768 in pair] == [(0, -32768)]
+
+
+def test_inverse_conjugates_minus_one_exactly():
+    # One value at 128 meets w(128) alone in stage 1, whose DIF product is then
+    # d conj(w(128)) = d (0, +1.0), exact at every stage below it.
+    store = [(0, 0)] * N
+    store[128] = (4096, 0)
+    model.Datapath(16, FULL_SCALE_TWIDDLES).inverse("INV", store, 0x1FF)
+    expected = 4096 / 512 * np.exp(2j * np.pi * 128 * np.arange(N) / N)
+    assert np.array_equal(as_complex([store[model.BITREV[n]] for n in range(N)]), np.round(expected))
+
+
+def test_inverse_with_minus_one_wrapped_is_far_off():
+    # conj(w(128)) taken as (0, -1.0), as a 16-bit negation of -32768 gives
+    wrapped = list(FULL_SCALE_TWIDDLES)
+    wrapped[128] = (0, 32767)
+    spectrum = random_symbol(3, 2000)
+    store = list(spectrum)
+    model.Datapath(16, wrapped).inverse("INV", store, 0x055)
+    expected = N * np.fft.ifft(as_complex(spectrum)) / 2 ** model.schedule_halvings(0x055)
+    error = np.abs(as_complex([store[model.BITREV[n]] for n in range(N)]) - expected)
+    assert np.sqrt(np.mean(error ** 2)) > 100
+
+
+# input reduction
+
+@pytest.mark.parametrize("value, kept", [
+    (2, 0), (6, 2), (-2, 0), (-6, -2), (3, 1), (1, 0), (5, 1), (-1, 0), (-3, -1),
+    (32767, 8191), (32765, 8191), (32762, 8190), (-32768, -8192), (-32767, -8192),
+])
+def test_reduce_sample_rounds_half_to_even(value, kept):
+    assert model.reduce_sample(value, 14) == kept
+
+
+def test_reduce_sample_other_widths():
+    assert [model.reduce_sample(value, 15) for value in (1, 3, -1, -3, 32767, -32768)] == [0, 2, 0, -2, 16383, -16384]
+    values = range(-32768, 32768, 7)
+    assert [model.reduce_sample(value, 16) for value in values] == list(values)
+
+
+def test_reduce_sample_adds_no_mean():
+    rng = np.random.default_rng(6)
+    values = rng.integers(-30000, 30000, size=20000)
+    kept = np.array([model.reduce_sample(int(value), 14) for value in values])
+    assert abs(np.mean(4 * kept - values)) < 0.05
+    assert abs(np.mean(4 * (values >> 2) - values) + 1.5) < 0.05
 
 
 def test_inverse_counts_a_clipped_difference():

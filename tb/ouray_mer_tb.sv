@@ -7,10 +7,10 @@ module ouray_mer_tb;
   localparam int REPORT_WORDS = 1541;
   localparam int SMP_DEPTH = 32768;
   localparam int CHN_DEPTH = 32768;
-  localparam int REPORT_DEPTH = 16384;
+  localparam int REPORT_DEPTH = 32768;
 
   localparam real DEMOD_PERIOD_NS = 19.531;
-  localparam real RESET_NS = 78.1;
+  localparam real RESET_NS = 78.125;
   localparam real DRIVE_NS = 1.0;
   localparam real GUARD_NS = 0.1;
   localparam real EDGE_MARGIN_NS = 0.3;
@@ -21,6 +21,13 @@ module ouray_mer_tb;
   localparam int HOLD_CYCLES = 4000;
   localparam int STORM_PACKETS = 600;
   localparam int COUNTER_STOP_PACKETS = 65540;
+  localparam longint PASS_CYCLES = 3000;
+
+  // A packet whose beats all moved in the last four clk_demod cycles before rst_demod_n
+  // may still sit in the pointer synchronizer when the clear acts, and then it is lost
+  // without a count. The bench keeps its packets out of that window with a cycle to
+  // spare and fails a run that puts a packet end there.
+  localparam real END_WINDOW_NS = 5 * DEMOD_PERIOD_NS;
 
   // Two synchronizer stages and the synchronous clear behind them. A first stage
   // that resolves late adds an edge in silicon, never in a zero-delay simulation.
@@ -126,6 +133,7 @@ module ouray_mer_tb;
   // Sample stream source and monitor
   typedef struct packed {
     logic measured;
+    logic held;
     logic [4:0] tuser;
     logic tlast;
     logic [31:0] data;
@@ -146,6 +154,17 @@ module ouray_mer_tb;
   int demod_edges = 0;
   int core_reset_demod_edges = 0;
   bit smp_frozen = 1'b0;
+  realtime smp_end_time = -1.0e9;
+
+  // The ports do not show a beat leaving the FIFO. A run marks the packets that it
+  // sends while it knows the block keeps the FIFO head waiting (a configuration packet
+  // behind a symbol's passes, a sample packet while rx is in use), and rst_demod_n
+  // counts each of them whose tlast has moved. Every other packet that has ended
+  // before the window has left the FIFO.
+  bit smp_holding = 1'b0;
+  int smp_held_packets = 0;
+  int held_symbols = 0;
+  bit smp_restart = 1'b0;
 
   // Estimate stream source and monitor
   typedef struct packed {
@@ -196,6 +215,8 @@ module ouray_mer_tb;
   int case_report_base = 0;
   bit result_waiting = 1'b0;
   logic [32:0] result_held = '0;
+  logic [31:0] report_seen [0:REPORT_WORDS-1];
+  int centre_bound = 0;
 
   function automatic void fail(string reason);
     if (!failed) begin
@@ -313,6 +334,10 @@ module ouray_mer_tb;
       quiet_since = core_cycle;
       if (beat.tlast) begin
         smp_position = 0;
+        smp_end_time = smp_move_time;
+        if (beat.held) begin
+          smp_held_packets = smp_held_packets + 1;
+        end
 
         // a packet that ends while rst_core_n crosses over is lost with the FIFO
         if (beat.measured && rst_core_n) begin
@@ -401,6 +426,37 @@ module ouray_mer_tb;
     end
   endfunction
 
+  // The error power at subcarrier 0, phase-noise and additive word together, against
+  // the mean of the other data subcarriers, from the words as they arrived. A mean that
+  // the input reduction adds to r, or the butterfly's rounding to the error, shows at
+  // subcarrier 0 alone.
+  function automatic void check_centre();
+    real centre;
+    real others;
+    real ratio;
+    int count;
+    if (report_seen[1026][31:24] != 8'd1) begin
+      fail("scenario, subcarrier 0 is not a data subcarrier");
+      return;
+    end
+    centre = real'(longint'(report_seen[2])) + real'(longint'(report_seen[2 + SYMBOL_BEATS]));
+    others = 0.0;
+    count = 0;
+    for (int k = 1; k < SYMBOL_BEATS; k++) begin
+      if (report_seen[1026 + k][31:24] == 8'd1) begin
+        others = others + real'(longint'(report_seen[2 + k])) + real'(longint'(report_seen[2 + SYMBOL_BEATS + k]));
+        count = count + 1;
+      end
+    end
+    ratio = (others > 0.0) ? centre * count / others : 1.0e9;
+    $display("report %0d: error power at subcarrier 0 is %0.2f times the mean of %0d other data subcarriers, bound %0d",
+             reports_done, ratio, count, centre_bound);
+    if (ratio > centre_bound) begin
+      fail($sformatf("report %0d: error power at subcarrier 0 is %0.2f times the mean of the other data subcarriers, above %0d",
+                     reports_done, ratio, centre_bound));
+    end
+  endfunction
+
   function automatic void check_word();
     int index;
     logic [31:0] expected;
@@ -427,10 +483,14 @@ module ouray_mer_tb;
                      expected, expected_last, m_res_tdata, m_res_tlast));
       return;
     end
+    report_seen[report_word] = m_res_tdata;
     report_word = report_word + 1;
     if (report_word == REPORT_WORDS) begin
       $display("%0.3f ns: report %0d matches model report %0d, sequence %0d, %0d dropped",
                $realtime, reports_done, expected_reports[0], report_sequence, drops_sampled);
+      if (centre_bound > 0) begin
+        check_centre();
+      end
       void'(expected_reports.pop_front());
       report_word = 0;
       report_open = 1'b0;
@@ -614,6 +674,7 @@ module ouray_mer_tb;
   function automatic void push_smp(logic [4:0] tuser, bit tlast, logic [31:0] data, bit measured);
     smp_beat_t beat;
     beat.measured = measured;
+    beat.held = smp_holding;
     beat.tuser = tuser;
     beat.tlast = tlast;
     beat.data = data;
@@ -891,17 +952,23 @@ module ouray_mer_tb;
   endfunction
 
   // The block discards beats through the next tlast after a reset, so only the
-  // packet in progress stays queued, or a single flush beat when none is. This runs
-  // at the release, since beats can still move while rst_core_n crosses over.
+  // packet in progress stays queued, or a single flush beat when none is. A source
+  // that restarts gives up the packet in progress and sends the flush beat alone.
+  // This runs at the release, since beats can still move while rst_core_n crosses over.
   function automatic void trim_smp();
     int keep;
     smp_beat_t beat;
     keep = 0;
-    while (keep < smp_queue.size() && !smp_queue[keep].tlast) begin
-      keep = keep + 1;
-    end
-    if (keep < smp_queue.size()) begin
-      keep = keep + 1;
+    smp_held_packets = 0;
+    if (smp_restart) begin
+      smp_position = 0;
+    end else begin
+      while (keep < smp_queue.size() && !smp_queue[keep].tlast) begin
+        keep = keep + 1;
+      end
+      if (keep < smp_queue.size()) begin
+        keep = keep + 1;
+      end
     end
     while (smp_queue.size() > keep) begin
       void'(smp_queue.pop_back());
@@ -946,9 +1013,13 @@ module ouray_mer_tb;
     string which;
     wait_safe_point();
 
-    // a packet cut by rst_demod_n alone counts once
-    if (demod && !core && smp_position > 0) begin
-      drops_pending = drops_pending + 1;
+    // rst_demod_n alone counts the packet in progress and each one held whole in the
+    // FIFO once. With rst_core_n the counters clear, so the count does not show.
+    if (demod && !core) begin
+      if ($realtime - smp_end_time < END_WINDOW_NS) begin
+        fail($sformatf("scenario, a packet ended %0.3f ns before rst_demod_n", $realtime - smp_end_time));
+      end
+      drops_pending = drops_pending + (smp_position > 0) + smp_held_packets;
     end
 
     which = core ? "rst_core_n" : "rst_demod_n";
@@ -964,6 +1035,10 @@ module ouray_mer_tb;
       assert_demod_reset();
     end
     smp_frozen = 1'b1;
+    if (smp_restart) begin
+      s_smp_tvalid = 1'b0;
+      smp_presented = 1'b0;
+    end
     if (core) begin
       forget_core();
       trim_chn();
@@ -1079,6 +1154,33 @@ module ouray_mer_tb;
     wait_expected();
   endtask
 
+  // The bound comes with the vectors, since the base's rounding leaves a floor of its
+  // own at subcarrier 0. A missing bound stops the run.
+  task automatic load_centre_bound();
+    logic [31:0] bound [0:0];
+    bound[0] = '0;
+    $readmemh({case_root, "/centre/centre.hex"}, bound);
+    if (bound[0] == 0 || bound[0] > 1000) begin
+      fail($sformatf("case %s/centre: no bound for subcarrier 0 in centre.hex", case_root));
+    end
+    centre_bound = bound[0];
+  endtask
+
+  // The centre case after the register case. It writes every register, so nothing of
+  // regs carries over, and each of its reports must keep subcarrier 0 near the others.
+  task automatic run_regs();
+    int symbols;
+    smp_gap_max = 1;
+    ready_mode = 1;
+    run_case("regs");
+    symbols = sample_packets.size();
+    load_case("centre");
+    load_centre_bound();
+    play_case(symbols);
+    wait_expected();
+    centre_bound = 0;
+  endtask
+
   // Respin runs, on the vectors of tests/cases/respin. The slicer overload bit that a
   // case's reports expect is checked first, so that a case without the event fails.
   function automatic void expect_overload(int report, bit value);
@@ -1150,6 +1252,40 @@ module ouray_mer_tb;
     end
   endtask
 
+  // Clean symbol 0 as symbol number, and what the run pushes next is held in the FIFO
+  // while the block runs its passes
+  task automatic hold_behind_symbol(int number);
+    held_symbols = symbol_cycle.size();
+    push_estimate(0, number);
+    push_symbol(0, number, 1'b1);
+    expected_reports.push_back(0);
+    smp_holding = 1'b1;
+  endtask
+
+  // rst_demod_n about 3,000 cycles into the passes, before the symbol's report begins,
+  // then a source that restarts with a flush beat and clean symbol 1 as symbol number.
+  // At the cut, held packets have ended whole and the packet in progress has moved
+  // between first and last of its beats.
+  task automatic cut_held(int number, int first, int last, int held);
+    smp_holding = 1'b0;
+    while (symbol_cycle.size() <= held_symbols) begin
+      @(posedge clk_core);
+    end
+    wait_core_cycles(PASS_CYCLES);
+    if (report_open || expected_reports.size() != 1 || smp_held_packets != held
+        || smp_position < first || smp_position > last || (smp_queue.size() > 0 && s_smp_tready)) begin
+      fail($sformatf("scenario, %0d packets held and beat %0d in progress at the cut, expected %0d and %0d to %0d",
+                     smp_held_packets, smp_position, held, first, last));
+    end
+    smp_restart = 1'b1;
+    reset_pulse(1'b0, 1'b1);
+    smp_restart = 1'b0;
+    push_estimate(1, number);
+    push_symbol(1, number, 1'b1);
+    expected_reports.push_back(1);
+    wait_expected();
+  endtask
+
   task automatic run_reset_demod();
     load_case("clean");
     push_config();
@@ -1195,6 +1331,31 @@ module ouray_mer_tb;
     expected_reports.push_back(1);
     wait_expected();
 
+    // a sample packet whose first beat waits at the FIFO head while rx is in use
+    hold_behind_symbol(4);
+    push_symbol(1, 5, 1'b0);
+    cut_held(5, 16, 17, 0);
+
+    // a register packet held whole, whose writes must not be applied
+    hold_behind_symbol(6);
+    push_smp(1'b1, 1'b0, 32'h0300_0000, 1'b0);
+    push_smp(1'b1, 1'b0, 32'h0700_000B, 1'b0);
+    push_smp(1'b1, 1'b1, 32'h0600_0009, 1'b0);
+    cut_held(7, 0, 0, 1);
+
+    // Four short configuration packets held whole, two of them bad, and a class table
+    // whose first beat has not left the FIFO. Each counts once, and the class table
+    // stays loaded, so symbol 9 is measured.
+    hold_behind_symbol(8);
+    push_smp(1'b1, 1'b0, 32'h0300_0000, 1'b0);
+    push_smp(1'b1, 1'b1, 32'h0700_000B, 1'b0);
+    push_smp(1'b1, 1'b1, 32'h0300_0000, 1'b0);
+    push_smp(1'b1, 1'b1, 32'h0900_0000, 1'b0);
+    push_smp(1'b1, 1'b0, 32'h0300_0000, 1'b0);
+    push_smp(1'b1, 1'b1, 32'h0600_0009, 1'b0);
+    push_packet(class_packet, 1'b0);
+    cut_held(9, 1, packet_length[class_packet] - 1, 4);
+
     // With no packet in progress the flush beat after the reset is discarded
     // without a count, also in test mode, where the reset reaches the core side
     // without its synchronizer. The symbol after it runs in test mode as well,
@@ -1205,8 +1366,8 @@ module ouray_mer_tb;
     scan_mode = 1'b1;
     wait_core_cycles(random_between(50, 200));
     reset_pulse(1'b0, 1'b1);
-    push_estimate(1, 4);
-    push_symbol(1, 4, 1'b1);
+    push_estimate(1, 10);
+    push_symbol(1, 10, 1'b1);
     expected_reports.push_back(1);
     wait_expected();
     scan_mode = 1'b0;
@@ -1293,6 +1454,14 @@ module ouray_mer_tb;
     push_estimate(0, 3);
     push_symbol(0, 3, 1'b1);
     expected_reports.push_back(0);
+    wait_expected();
+
+    // a twiddle table that holds -1.0 at w(128)
+    load_case("twiddle");
+    if (smp_file[packet_start[twiddle_packet] + 129][31:0] != 32'h8000_0000) begin
+      fail("scenario, w(128) of the twiddle case is not (0, -32768)");
+    end
+    play_case(4);
     wait_expected();
   endtask
 
@@ -1570,11 +1739,7 @@ module ouray_mer_tb;
         run_case("clean");
       end
       "fullscale": run_case("fullscale");
-      "regs": begin
-        smp_gap_max = 1;
-        ready_mode = 1;
-        run_case("regs");
-      end
+      "regs": run_regs();
       "reset_core": run_reset_core();
       "reset_demod": run_reset_demod();
       "reset_both": run_reset_both();
