@@ -315,10 +315,17 @@ VERDICT = python3 scripts/verdict.py
 FINAL_CHECKS = PLACED_ODB=$(RESULTS)/6_final.odb TREE_ODB=$(RESULTS)/6_final.odb \
 	CHECK_SPEF=$(BUILD)/signoff/ouray_mer/parasitics/ss_100C_1v60.spef
 
+# The respin's variants are built while the base's sign-off runs, with their output in
+# build/signoff/respin_build.log.
 signoff: $(RESULTS)/6_final.gds.hash
+	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/verdicts.txt
-	-$(SIGNOFF) --out $(BUILD)/signoff/ouray_mer
-	@echo "signoff: $$($(VERDICT) $(BUILD)/signoff/ouray_mer/report.json)" >> $(BUILD)/signoff/verdicts.txt
+	@$(MAKE) --no-print-directory $(addprefix respin-,$(RESPIN_VARIANTS)) > $(BUILD)/signoff/respin_build.log 2>&1 & \
+		builds=$$!; \
+		$(SIGNOFF) --out $(BUILD)/signoff/ouray_mer; \
+		echo "signoff: $$($(VERDICT) $(BUILD)/signoff/ouray_mer/report.json)" >> $(BUILD)/signoff/verdicts.txt; \
+		if wait $$builds; then verdict=PASS; else verdict=FAIL; tail -20 $(BUILD)/signoff/respin_build.log; fi; \
+		echo "respin build (one, two, both): $$verdict" >> $(BUILD)/signoff/verdicts.txt
 	@if $(MAKE) --no-print-directory own-checks $(FINAL_CHECKS); then verdict=PASS; else verdict=FAIL; fi; \
 		echo "own-checks: $$verdict" >> $(BUILD)/signoff/verdicts.txt
 	@if $(MAKE) --no-print-directory check-floorplan-final; then verdict=PASS; else verdict=FAIL; fi; \
@@ -477,17 +484,22 @@ respin-$(1): $$(RESPIN_RESULTS_$(1))/6_final.gds.hash $$(RESPIN_RESULTS_$(1))/1_
 endef
 $(foreach variant,$(RESPIN_VARIANTS),$(eval $(call respin_variant,$(variant))))
 
-RESPIN_VARIANT_SIGNOFF = signoff run signoff/ouray_mer_respin.toml -j $(NUM_CORES)
-
 .PHONY: respin respin-signoff
 respin: respin-$(RESPIN)
 
-# Every variant in turn, each verdict in build/signoff/respin_verdicts.txt
+# Every variant side by side, a third of the cores each, with its output in
+# build/signoff/respin_VARIANT.log and each verdict in build/signoff/respin_verdicts.txt
+RESPIN_JOBS = $(shell n=$$(( $(NUM_CORES) / 3 )); echo $$(( n > 0 ? n : 1 )))
+
 respin-signoff: $(addprefix respin-,$(RESPIN_VARIANTS))
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/respin_verdicts.txt
 	@for variant in $(RESPIN_VARIANTS); do \
-		$(RESPIN_VARIANT_SIGNOFF) -D variant=$$variant --out $(BUILD)/signoff/respin_$$variant; \
+		signoff run signoff/ouray_mer_respin.toml -j $(RESPIN_JOBS) -D variant=$$variant \
+			--out $(BUILD)/signoff/respin_$$variant > $(BUILD)/signoff/respin_$$variant.log 2>&1 & \
+	done; wait
+	@for variant in $(RESPIN_VARIANTS); do \
+		tail -1 $(BUILD)/signoff/respin_$$variant.log; \
 		echo "respin $$variant: $$($(VERDICT) $(BUILD)/signoff/respin_$$variant/report.json)" \
 			>> $(BUILD)/signoff/respin_verdicts.txt; \
 	done
