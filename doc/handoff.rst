@@ -181,8 +181,10 @@ at whatever corner it loads.
      - 1.5 ns
      - as func
    * - clock crossings
-     - 13.333 ns maximum delay on the sample FIFO's pointers and words, 10 ns from
-       each reset to the other domain's clear synchronizer, no hold check on these
+     - maximum delay on the sample FIFO's crossings: 7.0 ns on the write pointer into
+       ``clk_core`` with both clock latencies counted, 13.333 ns on the read pointer and
+       the words with the latencies ignored; 10 ns from each reset to the other
+       domain's clear synchronizer; no hold check on these
      - the FIFO bounds as func
 
 The derates on the SRAM macros name their Liberty libraries

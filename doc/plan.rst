@@ -629,7 +629,11 @@ RTL freeze
 ----------
 
 The RTL is frozen at the commit that the README names, whose one change over f3156f3
-(the RTL of run R39, the first run routed to GDS) keeps nets for the respin. R39's worst
+(the RTL of run R39, the first run routed to GDS) keeps nets for the respin. Since
+then it has changed once more, for four faults that each came with a failing test
+or a constraint that missed the reset argument above: the conjugate of a -1.0
+twiddle, the count of packets that ``rst_demod_n`` removes from the FIFO, the
+rounding of the input reduction and the write pointer's bound (7d05fda). R39's worst
 setup path looked like logic in the slicer's second stage, but it was electrical: the
 scan flop ``u_eq_slicer/im_re_low[15]`` (sdfxtp_1) drove 436 fF to loads about
 400 um away, so its output slew was 6.4 ns and its delay 5.1 ns, while the gates behind
