@@ -350,7 +350,11 @@ proc violating_nets {drc_report} {
     set channel [open $drc_report r]
     while {[gets $channel line] >= 0} {
         foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            set net [$block findNet [string map {\\ ""} $name]]
+            # The report escapes brackets, as the database does in some names.
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ ""} $name]]
+            }
             if {$net eq "NULL"} {
                 utl::error FLW 12 "net $name of $drc_report is not in the block"
             }
