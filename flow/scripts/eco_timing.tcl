@@ -339,70 +339,14 @@ proc route_details {drc_report} {
     }
 }
 
-# Nets that the router left in violation
-# On run R48 the router kept 232 violations through every iteration, between changed
-# nets and base nets that it did not move (u_eq_slicer/net13095, unchanged, in 67 of
-# them). Routed again from their guides, the 115 nets that the report names came back
-# with the same 232. Each such signal net therefore loses its wire and gets a new
-# global route, as a changed net does, before it is routed again, up to three times.
-proc violating_nets {drc_report} {
-    set block [ord::get_db_block]
-    set nets [dict create]
-    set channel [open $drc_report r]
-    while {[gets $channel line] >= 0} {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            # The report escapes brackets, as the database does in some names.
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ ""} $name]]
-            }
-            if {$net eq "NULL"} {
-                utl::error FLW 12 "net $name of $drc_report is not in the block"
-            }
-            if {[$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    close $channel
-    return [dict values $nets]
-}
-
-proc route_clean {drc_report} {
-    route_details $drc_report
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set nets [violating_nets $drc_report]
-        if {![llength $nets]} {
-            return
-        }
-        global_route -start_incremental
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            set iterm [lindex [$net getITerms] 0]
-            if {$iterm ne ""} {
-                set held [$net isDoNotTouch]
-                $net setDoNotTouch 0
-                $iterm disconnect
-                $iterm connect $net
-                $net setDoNotTouch $held
-            }
-        }
-        global_route -end_incremental
-        utl::report "Violations left: [llength $nets] nets routed again (attempt $attempt)"
-        route_details $drc_report
-    }
-}
-
 set drc_report $::env(DRC_REPORT)
-route_clean $drc_report
+route_details $drc_report
 # No ratio margin here: it applies to every net of the routed block, and on run R42 a
 # margin of 30% added 704 diodes and a reroute with 22,663 violations.
 set round 0
 while {[check_antennas] && $round < 3} {
     repair_antennas
-    route_clean $drc_report
+    route_details $drc_report
     incr round
 }
 
