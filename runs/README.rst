@@ -379,6 +379,15 @@ routing, which run R39 is the first to finish.
      - 0 (36.79%)
      - 0 (sign-off DRC), 0 antenna nets; GDS equal to R47E's and its variants' on all 53 layers
      - 606,643 (taps and buffers in)
+   * - R48
+     - 7d05fda (from an empty folder): the four mends; the timing ECO of 8223560, eaea57d, c408230 and 4f6f096
+     - detailed routing; the timing ECO's first round fails its check
+     - +0.019 routed, before the ECO (flow's extraction); -0.209 after repair at global route
+     - 0
+     - +0.122 at ss, +0.001 at ff, before the ECO
+     - 0 (37.46%)
+     - 0 after detailed routing; the ECO round leaves 232 (161 shorts)
+     - 46,058 cells at synthesis
    * - V1a
      - respin variant one on R46's final database, 57ff4b5
      - metal-only ECO, whole sign-off run
@@ -564,7 +573,8 @@ I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` an
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
 ``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. C1, R40 to R42
 and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R47E and SF are recorded in closure.rst, with ``routed_r44.png``,
-``routed_r45b.png``, ``routed_r46.png`` and ``routed_r47e.png``. The respin's runs V1a to V2p, V1e, V1f, VB1 and VB2 are recorded in
+``routed_r45b.png``, ``routed_r46.png`` and ``routed_r47e.png``. R48 is recorded in
+closure.rst, with ``routed_r48.png``. The respin's runs V1a to V2p, V1e, V1f, VB1 and VB2 are recorded in
 respin.rst. O46, the third attempt at 46%, is recorded in outline46.rst, with
 ``congestion_o46.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
