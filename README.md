@@ -92,9 +92,11 @@ routed database with no overflow and no routing violation, at setup +0.019 ns (s
 and hold +0.001 ns (ff) on the flow's extraction, with 59 slew pins and one
 capacitance pin over at ss. The timing ECO's first round then fails its check: the
 detailed router leaves 232 violations between the nets that the repair changed and
-base nets that it does not move, in every iteration, and taking those nets up again,
-from their old guides or with a new global route, brings back the same 232
-(runs/closure.rst, R48). So the mended RTL has no GDS yet, no sign-off run, no
+base nets that it does not move, in every iteration. Taking those nets up again,
+from their old guides or with a new global route, brings back the same 232, and with
+the tree's root nets off their double-spacing rule the round stops at 219. Given
+R48's routed database and no repair, the ECO session's router already counts 17
+violations (runs/closure.rst, R48). So the mended RTL has no GDS yet, no sign-off run, no
 project checks on a final database and no respin variant built on it. This is the
 next work. The two changes to the ECO script tried on R48 are withdrawn, since
 neither helped.
