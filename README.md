@@ -85,7 +85,7 @@ The RTL and constraints of 7d05fda mend four faults of release 1.0:
 Each of the first three has a test in the bench that fails on the release RTL and
 passes on 7d05fda, in the base and in each respin variant (tb/README.rst), and the
 model and every vector folder round the input. The respin's patches are rebased on
-7d05fda and pass their bench. CI passed 6 of 6 steps on a0f81f3.
+7d05fda and pass their bench. CI passed 6 of 6 steps on a0f81f3 and on 25f2ad7.
 
 Run R48 lays out 7d05fda with `make gds` from an empty build folder. It reached a
 routed database with no overflow and no routing violation, at setup +0.019 ns (ss)
@@ -98,8 +98,8 @@ the tree's root nets off their double-spacing rule the round stops at 219. Given
 R48's routed database and no repair, the ECO session's router already counts 17
 violations (runs/closure.rst, R48). So the mended RTL has no GDS yet, no sign-off run, no
 project checks on a final database and no respin variant built on it. This is the
-next work. The two changes to the ECO script tried on R48 are withdrawn, since
-neither helped.
+next work. None of the changes to the ECO script tried on R48 helped, so none is
+kept.
 
 Release 1.0 (tag `v1.0`) stays the last closed layout, of the RTL with the four
 faults. Neither of its revisions is signed off. The base ends `SIGNOFF OPEN` with 27
@@ -233,7 +233,7 @@ generator's output, `signoff run signoff/ouray_mer.toml --only
 lock,design,bench,coverage,mutants`, the respin's bench on the patched copy, the flow
 through global placement with its constraint checks and `scripts/check_floorplan.tcl`,
 and `signoff run --early` on the placed database. It passed 6 of 6 steps on
-a0f81f3, in 18 minutes beside a layout run.
+a0f81f3 (18 minutes, beside a layout run) and on 25f2ad7 (12 minutes).
 
 `make signoff` rebuilds the layout to GDS from a clean checkout (the timing ECO
 included), runs `signoff run signoff/ouray_mer.toml` whole, then the project's own
