@@ -28,8 +28,8 @@ GLOBAL_PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl spares.tc
 	clock_tree.tcl scan_stitch.tcl)
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_finish.tcl clock_tree.tcl)
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/scripts/,global_route_prepare.tcl global_route_finish.tcl)
-ECO_SCRIPTS = $(addprefix flow/scripts/,eco_extract.tcl eco_report.tcl eco_timing.tcl eco_check.tcl eco_compare.tcl \
-	global_route_prepare.tcl routed_settings.tcl)
+ECO_SCRIPTS = $(addprefix flow/scripts/,eco_extract.tcl eco_report.tcl eco_timing.tcl eco_route.tcl \
+	eco_route_driver.tcl eco_check.tcl eco_compare.tcl global_route_prepare.tcl routed_settings.tcl)
 HANDOFF_SCRIPTS = $(addprefix flow/scripts/,handoff_block.tcl handoff_mode.tcl handoff_corner.tcl handoff_manifest.sh)
 
 # Stage hashes
@@ -109,8 +109,8 @@ $(RESULTS)/5_route.odb.hash: $(RESULTS)/5_3_fillcell.odb.hash $(call stale,$(RES
 
 # Timing ECO on the routed database
 # Repair on parasitics extracted from the routed wires at both corners, and route again
-# what the repair changed. Extraction, timing at each corner and the checks of the
-# result run in sessions of their own. A round fails if its result has routing or
+# what the repair changed. The detailed route, extraction, timing at each corner and the
+# checks of the result run in sessions of their own. A round fails if its result has routing or
 # antenna violations, if a cell that the repair left alone has moved, or if any timing
 # figure in its 5_4_eco_N_timing.rpt got worse. The antenna rounds at the end of a round
 # reroute nets and add diodes after its repair (45 slew violations at diodes in run
@@ -142,12 +142,14 @@ eco_report = $(ECO_ENV) ODB=$(1) SPEF=$(2)_$(4).spef CORNER=$(4) LIBERTY="$(5)" 
 # $(1) round, $(2) database in, whose extraction $(2:.odb=)_slow.spef and _fast.spef and
 # timing summaries 5_4_eco_$(3)_slow.txt and _fast.txt exist, $(3) their report name
 define eco_round
-	$(ECO_ENV) ODB=$(2) OUT=$(RESULTS)/5_4_eco_$(1).odb REPORTS=$(REPORTS) \
-	DRC_REPORT=$(REPORTS)/5_4_eco_$(1)_drc.rpt \
+	$(ECO_ENV) ODB=$(2) OUT=$(RESULTS)/5_4_eco_$(1)_repaired.odb REPORTS=$(REPORTS) \
 	SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(FAST_LIBERTY)" \
 	SLOW_SPEF=$(2:.odb=)_slow.spef FAST_SPEF=$(2:.odb=)_fast.spef \
 	$(OPENROAD) flow/scripts/eco_timing.tcl > $(LOGS)/5_4_eco_$(1).log 2>&1 \
 		|| { tail -20 $(LOGS)/5_4_eco_$(1).log; exit 1; }
+	$(ECO_ENV) ODB=$(RESULTS)/5_4_eco_$(1)_repaired.odb OUT=$(RESULTS)/5_4_eco_$(1).odb \
+	DRC_REPORT=$(REPORTS)/5_4_eco_$(1)_drc.rpt SLOW_LIBERTY="$(SLOW_LIBERTY)" \
+	tclsh flow/scripts/eco_route_driver.tcl $(LOGS)/5_4_eco_$(1)_route $(OPENROAD) flow/scripts/eco_route.tcl
 	ODB=$(RESULTS)/5_4_eco_$(1).odb REFERENCE_ODB=$(2) \
 	DRC_REPORT=$(REPORTS)/5_4_eco_$(1)_drc.rpt ANTENNA_REPORT=$(REPORTS)/5_4_eco_$(1)_antennas.log \
 	$(OPENROAD) flow/scripts/eco_check.tcl > $(LOGS)/5_4_eco_$(1)_check.log 2>&1 \

@@ -1,6 +1,8 @@
 # Timing ECO on the routed database
 # Environment: ODB, OUT, SDC, SLOW_LIBERTY, FAST_LIBERTY, SLOW_SPEF, FAST_SPEF, PLATFORM_DIR,
-# FLOW_SCRIPTS, REPORTS, DRC_REPORT
+# FLOW_SCRIPTS, REPORTS
+# OUT is the repaired and globally routed database; eco_route_driver.tcl routes it in
+# detail in sessions of its own.
 
 define_corners slow fast
 foreach liberty $::env(SLOW_LIBERTY) {
@@ -316,43 +318,6 @@ if {$unguided} {
     utl::error FLW 10 "$unguided changed nets have no global route"
 }
 
-# Detailed routing and antennas
-# The router can stop with DRT-1231 on a pin without an access point, on a net that the
-# ECO did not touch (u_res_out/drop_count[5]'s RESET_B in run R41). The wire of that
-# pin's net is destroyed and the route run again, up to ten times.
-proc route_details {drc_report} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1 \
-            -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)]} message]} {
-            return
-        }
-        if {$attempt > 10 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
-            error $message
-        }
-        set iterm [$block findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-            error $message
-        }
-        utl::warn FLW 11 "no access point on $pin_name, net [[$iterm getNet] getName] routed again"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-    }
-}
-
-set drc_report $::env(DRC_REPORT)
-route_details $drc_report
-# No ratio margin here: it applies to every net of the routed block, and on run R42 a
-# margin of 30% added 704 diodes and a reroute with 22,663 violations.
-set round 0
-while {[check_antennas] && $round < 3} {
-    repair_antennas
-    route_details $drc_report
-    incr round
-}
-
-filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement
-global_connect
-
+# Detailed routing follows in a session of its own (eco_route_driver.tcl), which reads
+# the guides written here.
 write_db $::env(OUT)
