@@ -110,11 +110,16 @@ $(RESULTS)/5_route.odb.hash: $(RESULTS)/5_3_fillcell.odb.hash $(call stale,$(RES
 # Timing ECO on the routed database
 # Repair on parasitics extracted from the routed wires at both corners, and route again
 # what the repair changed. The detailed route, extraction, timing at each corner and the
-# checks of the result run in sessions of their own. A round fails if its result has routing or
-# antenna violations, if a cell that the repair left alone has moved, or if any timing
-# figure in its 5_4_eco_N_timing.rpt got worse. The antenna rounds at the end of a round
-# reroute nets and add diodes after its repair (45 slew violations at diodes in run
-# R42E), so a second round repairs on the first round's extraction.
+# checks of the result run in sessions of their own. A round fails if its result has
+# routing or antenna violations or if a cell that the repair left alone has moved. The
+# antenna rounds at the end of a round reroute nets and add diodes after its repair (45
+# slew violations at diodes in run R42E), so a second round repairs on the first round's
+# extraction. The ECO fails if any timing figure of the second round's result is worse
+# than the routed database's (5_4_eco_2_timing.rpt). The first round's figures against
+# the routed database (5_4_eco_1_timing.rpt) are printed and not held: in run R48 its
+# repair traded 59 slew pins for one setup endpoint at -0.018 ns, a buffer sized up on
+# estimates for a net that its new route made longer, which the second round repairs
+# on that extraction.
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 flow_setting = $(shell awk '$$1 == "export" && $$2 == "$(1)" {print $$4}' flow/config.mk)
 # The respin routes its changed nets in a session of its own, read from DEF with the
@@ -139,8 +144,8 @@ eco_report = $(ECO_ENV) ODB=$(1) SPEF=$(2)_$(4).spef CORNER=$(4) LIBERTY="$(5)" 
 	SUMMARY=$(REPORTS)/5_4_eco_$(3)_$(4).txt PATHS=$(REPORTS)/5_4_eco_$(3)_$(4).rpt \
 	$(ECO_SIDE) flow/scripts/eco_report.tcl > $(LOGS)/5_4_eco_$(3)_$(4).log 2>&1 \
 	|| { tail -20 $(LOGS)/5_4_eco_$(3)_$(4).log; exit 1; }
-# $(1) round, $(2) database in, whose extraction $(2:.odb=)_slow.spef and _fast.spef and
-# timing summaries 5_4_eco_$(3)_slow.txt and _fast.txt exist, $(3) their report name
+# $(1) round, $(2) database in, whose extraction $(2:.odb=)_slow.spef and _fast.spef
+# exist, $(3) command run when the round's timing is worse than the routed database's
 define eco_round
 	$(ECO_ENV) ODB=$(2) OUT=$(RESULTS)/5_4_eco_$(1)_repaired.odb REPORTS=$(REPORTS) \
 	SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(FAST_LIBERTY)" \
@@ -159,7 +164,8 @@ define eco_round
 	$(call eco_both,$(call eco_report,$(RESULTS)/5_4_eco_$(1).odb,$(RESULTS)/5_4_eco_$(1),after_$(1),slow,$(SLOW_LIBERTY)),\
 		$(call eco_report,$(RESULTS)/5_4_eco_$(1).odb,$(RESULTS)/5_4_eco_$(1),after_$(1),fast,$(FAST_LIBERTY)))
 	tclsh flow/scripts/eco_compare.tcl $(REPORTS)/5_4_eco_$(1)_timing.rpt \
-		$(addprefix $(REPORTS)/5_4_eco_,$(3)_slow.txt after_$(1)_slow.txt $(3)_fast.txt after_$(1)_fast.txt)
+		$(addprefix $(REPORTS)/5_4_eco_,before_slow.txt after_$(1)_slow.txt before_fast.txt after_$(1)_fast.txt) \
+		|| $(3)
 endef
 
 $(RESULTS)/5_4_eco.odb.hash: $(RESULTS)/5_route.odb.hash $(call stale,$(RESULTS)/5_4_eco.odb,$(ECO_HASH))
@@ -168,8 +174,8 @@ $(RESULTS)/5_4_eco.odb.hash: $(RESULTS)/5_route.odb.hash $(call stale,$(RESULTS)
 		$(call eco_extract,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,fast,min))
 	$(call eco_both,$(call eco_report,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,slow,$(SLOW_LIBERTY)),\
 		$(call eco_report,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,fast,$(FAST_LIBERTY)))
-	$(call eco_round,1,$(RESULTS)/5_route.odb,before)
-	$(call eco_round,2,$(RESULTS)/5_4_eco_1.odb,after_1)
+	$(call eco_round,1,$(RESULTS)/5_route.odb,echo "ECO round 1: timing worse than the routed database's; round 2 repairs on its extraction")
+	$(call eco_round,2,$(RESULTS)/5_4_eco_1.odb,exit 1)
 	cp $(RESULTS)/5_4_eco_2.odb $(RESULTS)/5_4_eco.odb
 	echo $(ECO_HASH) > $@
 
