@@ -29,7 +29,7 @@ GLOBAL_PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl spares.tc
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_prepare.tcl cts_finish.tcl clock_tree.tcl)
 GLOBAL_ROUTE_SCRIPTS = $(addprefix flow/scripts/,global_route_prepare.tcl global_route_finish.tcl)
 ECO_SCRIPTS = $(addprefix flow/scripts/,eco_extract.tcl eco_report.tcl eco_timing.tcl eco_route.tcl \
-	eco_route_driver.tcl eco_check.tcl eco_compare.tcl global_route_prepare.tcl routed_settings.tcl)
+	eco_route_driver.tcl eco_check.tcl eco_compare.tcl eco_clean.tcl global_route_prepare.tcl routed_settings.tcl)
 HANDOFF_SCRIPTS = $(addprefix flow/scripts/,handoff_block.tcl handoff_mode.tcl handoff_corner.tcl handoff_manifest.sh)
 
 # Stage hashes
@@ -114,12 +114,12 @@ $(RESULTS)/5_route.odb.hash: $(RESULTS)/5_3_fillcell.odb.hash $(call stale,$(RES
 # routing or antenna violations or if a cell that the repair left alone has moved. The
 # antenna rounds at the end of a round reroute nets and add diodes after its repair (45
 # slew violations at diodes in run R42E), so a second round repairs on the first round's
-# extraction. The ECO fails if any timing figure of the second round's result is worse
-# than the routed database's (5_4_eco_2_timing.rpt). The first round's figures against
-# the routed database (5_4_eco_1_timing.rpt) are printed and not held: in run R48 its
-# repair traded 59 slew pins for one setup endpoint at -0.018 ns, a buffer sized up on
-# estimates for a net that its new route made longer, which the second round repairs
-# on that extraction.
+# extraction, unless the first round's extraction leaves no endpoint failing and no pin
+# over a limit at either corner and no figure worse than the routed database's
+# (eco_clean.tcl, eco_compare.tcl). The ECO's result is then the first round's. When the
+# second round runs, the ECO fails if any timing figure of its result is worse than the
+# routed database's (5_4_eco_2_timing.rpt), and the first round's figures
+# (5_4_eco_1_timing.rpt) are printed and not held.
 RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 flow_setting = $(shell awk '$$1 == "export" && $$2 == "$(1)" {print $$4}' flow/config.mk)
 # The respin routes its changed nets in a session of its own, read from DEF with the
@@ -174,10 +174,22 @@ $(RESULTS)/5_4_eco.odb.hash: $(RESULTS)/5_route.odb.hash $(call stale,$(RESULTS)
 		$(call eco_extract,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,fast,min))
 	$(call eco_both,$(call eco_report,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,slow,$(SLOW_LIBERTY)),\
 		$(call eco_report,$(RESULTS)/5_route.odb,$(RESULTS)/5_route,before,fast,$(FAST_LIBERTY)))
-	$(call eco_round,1,$(RESULTS)/5_route.odb,echo "ECO round 1: timing worse than the routed database's; round 2 repairs on its extraction")
+	$(call eco_round,1,$(RESULTS)/5_route.odb,echo "ECO round 1: timing worse than the routed database's")
+	if tclsh flow/scripts/eco_compare.tcl $(REPORTS)/5_4_eco_1_timing.rpt \
+		$(addprefix $(REPORTS)/5_4_eco_,before_slow.txt after_1_slow.txt before_fast.txt after_1_fast.txt) > /dev/null 2>&1 \
+		&& tclsh flow/scripts/eco_clean.tcl $(REPORTS)/5_4_eco_after_1_slow.txt $(REPORTS)/5_4_eco_after_1_fast.txt; then \
+		echo "ECO: round 1 is the result, with no round 2"; \
+		cp $(RESULTS)/5_4_eco_1.odb $(RESULTS)/5_4_eco.odb; \
+	else \
+		$(MAKE) --no-print-directory eco-round-2; \
+	fi
+	echo $(ECO_HASH) > $@
+
+# The second round, run by the ECO's recipe when the first leaves something to repair
+.PHONY: eco-round-2
+eco-round-2:
 	$(call eco_round,2,$(RESULTS)/5_4_eco_1.odb,exit 1)
 	cp $(RESULTS)/5_4_eco_2.odb $(RESULTS)/5_4_eco.odb
-	echo $(ECO_HASH) > $@
 
 # The finishing steps read the ECO's database in place of 5_route.odb. The platform
 # has no metal fill (USE_FILL is 0), so the flow's 6_1_fill step would only copy its

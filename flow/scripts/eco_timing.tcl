@@ -211,7 +211,13 @@ read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
 
 repair_design -verbose
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -verbose
+# Setup repair of endpoints that fail on the extraction alone, with no margin
+# The repair times what it changes on placement estimates. With a margin of 0.02 ns, R48's
+# first round sized u_eq_slicer/rebuffer13095 up (buf_2 to clkbuf_4) for an endpoint at
+# +0.019 ns on the extraction, estimated at +0.084 ns after it; routed and extracted, the
+# endpoint fell to -0.018 ns, since the net into that buffer is 0.5 pF of wire. The
+# second round's repair of it then stopped with RSZ-0074 on the buffer's output net.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -verbose
 
 # Hold repair gets a budget of 1% of the cells in buffers. A miss that comes from the
 # tree (2.7 ns into the SRAM data inputs in run R39) is for the tree to fix, so it is
