@@ -139,7 +139,7 @@ block).
      - Latency budget per branch; fine gates drive their flops directly; one gate
        level on branches over about 1,500 um; trunk repeated on met3 and met4.
      - Clock tree run with insertion delay and skew (``make clock-tree``). The
-       routed tree of run R47E misses both on clk_core: 4.79 ns and 0.94 ns (R42:
+       routed tree of run R48C misses both on clk_core: 4.77 ns and 0.90 ns (R42:
        4.53 and 0.65 ns; the tree reworked in probes CT1 to CT13, runs/closure.rst).
 
 Second review
@@ -252,7 +252,7 @@ edge), and the SRAM obstructions on met1 to met4 over at least 97% of each macro
        arrival at the registers (``at_mean_arrival``). A root nearer the die's
        centre was weighed on probe CT9's stage delays and not taken. The clock pin
        stays on the west edge with the other inputs, so the far east regions would
-       keep as many trunk stages. Still open with run R47E's 4.79 and 0.94 ns.
+       keep as many trunk stages. Still open with run R48C's 4.77 and 0.90 ns.
      - Clock tree runs with the project's clock script (``clock_tree`` in
        ``signoff/pending``).
    * - 2
@@ -334,7 +334,7 @@ larger grid alone raising no static drop.
        missed insertion delay and skew of the earlier runs grow by another 0.11
        to 0.14 ns of wire.
      - serious
-     - Open, as finding 1 of the 40% review, with run R47E's 4.79 and 0.94 ns at
+     - Open, as finding 1 of the 40% review, with run R48C's 4.77 and 0.90 ns at
        this outline.
      - Clock tree of run R39 (``clock_tree`` in ``signoff/pending``).
    * - 3

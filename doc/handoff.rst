@@ -14,9 +14,9 @@ views of each revision against each other. The views are written again only when
 their database or the hand-off scripts change, like every other stage of the flow.
 
 The figures on this page were read from the base views that ``make handoff`` wrote
-from run R47E's database (commit d2b475c) and from the respin views that it wrote from
-variant both on R47E (run VB2, scripts of 0af6cbd). Neither database is signed off
-(README).
+from run R48C's final database and from the respin views that it wrote from variant
+both on R48C, both in the ``make signoff`` run at commit 89da833. Neither database is
+signed off (README).
 
 Views
 -----
@@ -113,7 +113,7 @@ The model contains:
 - setup arcs only on ``rst_core_n`` and ``rst_demod_n`` (their hold is a false path),
 - no arcs on ``scan_en`` and ``scan_mode``, which the functional mode holds at 0.
 
-The base models of run R47E give these insertion delays from the clock port to the
+The base models of run R48C give these insertion delays from the clock port to the
 registers and macros (rising edge, earliest to latest). The respin's models give the
 same figures to 1 ps. The tree's targets are in the
 Integration notes, section Clocks.
@@ -126,13 +126,13 @@ Integration notes, section Clocks.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_core``
-     - 3.11 to 4.01 ns
-     - 1.73 to 2.19 ns
-     - 1.13 to 1.42 ns
+     - 3.11 to 3.96 ns
+     - 1.70 to 2.20 ns
+     - 1.12 to 1.44 ns
    * - ``clk_demod``
-     - 1.67 to 1.93 ns
-     - 0.90 to 1.10 ns
-     - 0.59 to 0.74 ns
+     - 1.71 to 1.88 ns
+     - 0.93 to 1.03 ns
+     - 0.61 to 0.68 ns
 
 There is no Liberty model of the shift mode. Scan is timed at the chip level with the
 shift SDC on the netlist and SPEF.
@@ -222,13 +222,15 @@ missing. ``make signoff`` checks the base's views only.
    * - the GDS top cell
      - exactly one top cell, ``ouray_mer``, with the LEF's outline
 
-On the base views of run R47E all 21 checks pass. The worst clock-to-output delays
-into the smallest load are 5.667 ns (ss), 3.085 ns (tt) and 2.001 ns (ff). In every
-session 3,380 drivers have no parasitics. These are outputs that reach no other pin
-(spare cells, unused SRAM read bits and ``Q_N`` pins, clock tree dummy loads), which
-the check allows. On the respin views of variant both on R47E all 21 checks pass
-too, with 5.667 ns, 3.088 ns and 2.003 ns, and 3,355 drivers without parasitics, since
-the ECO connects some spare outputs.
+On the base views of run R48C all 21 checks pass. The worst clock-to-output delays
+into the smallest load are 7.559 ns (ss), 4.111 ns (tt) and 2.668 ns (ff), all on
+``scan_out[6]``; of the functional outputs the worst are ``m_res_tdata[14]`` at ss
+(5.202 ns) and ``s_chn_tready`` at tt and ff (2.855 and 1.866 ns). In every session
+3,395 drivers have no parasitics. These are outputs that reach no other pin (spare
+cells, unused SRAM read bits and ``Q_N`` pins, clock tree dummy loads), which the
+check allows. On the respin views of variant both on R48C all 21 checks pass too,
+with the same worst delays on ``scan_out[6]`` (``m_res_tdata[14]`` 5.238 ns at ss),
+and 3,350 drivers without parasitics, since the ECO connects some spare outputs.
 
 Base and respin
 ---------------
@@ -266,38 +268,41 @@ Both revisions hold the same Liberty cell name, ``ouray_mer``, and the same libr
 names, so only one revision's views can be loaded in a session.
 
 The timing figures that the chip level reads from the views move with the ECO's
-wiring. The respin's column comes from variant both on R47E, its hand-off views and
+wiring. The respin's column comes from variant both on R48C, its hand-off views and
 its whole sign-off run.
 
 .. list-table:: Timing of the two revisions
    :header-rows: 1
 
    * - figure
-     - base, run R47E
-     - respin, variant both on R47E
+     - base, run R48C
+     - respin, variant both on R48C
    * - insertion delays of both clocks at each corner, from the Liberty models
      - section Timing models
      - the base's figures to 1 ps
    * - worst clock-to-output delay into the smallest load at each corner
-     - 5.667, 3.085 and 2.001 ns
-     - 5.667, 3.088 and 2.003 ns
+     - 7.559, 4.111 and 2.668 ns (``scan_out[6]``)
+     - 7.559, 4.111 and 2.668 ns (``scan_out[6]``)
    * - setup at ss, functional mode, sign-off
-     - +0.300 ns
-     - +0.221 ns (``m_res_tready`` to the trailer bit, now behind a MUX2)
+     - +0.016 ns (``eqs_y_word[7]`` to ``u_eq_slicer/re_re_high[20]``)
+     - **-0.261 ns** (``m_res_tready`` to ``u_res_out/m_res_tdata[0]`` through the spare MUX2 before the trailer bit)
    * - hold in the functional mode, sign-off
-     - met at ss, tt and ff (+0.050 ns at ff)
-     - met at ss, tt and ff (+0.050 ns at ff)
+     - met at ss, tt and ff (+0.052 ns at ff)
+     - met at ss, tt and ff (+0.052 ns at ff)
    * - port-register skew, sign-off
-     - met, 0.191 ns at ss
-     - met, 0.191 ns at ss
+     - met, 0.272 ns at ss
+     - met, 0.277 ns at ss
 
 Known limits
 ------------
 
-- Neither revision is signed off. Both meet every timing and electrical target of
-  sign-off inside the block, and stay open on the mutant check, the die-area goal and,
-  for the respin, a fault of the frozen-layer check (README). The clock tree's
-  insertion delay (4.79 ns at ss on the routed tree) is over the plan's 3.5 ns, which
+- Neither revision is signed off. The base meets every timing and electrical target
+  of sign-off inside the block and stays open on the mutant check and the die-area
+  goal. The respin on R48C fails sign-off: setup at ss on the trailer bit's path
+  (-0.261 ns) and the slew and capacitance limits on two nets of its changes, besides
+  a fault of the frozen-layer check (README, doc/respin.rst). Its views are written
+  and checked, but they describe a layout that misses those limits. The clock tree's
+  insertion delay (4.77 ns at ss on R48C's routed tree) is over the plan's 3.5 ns, which
   the models above carry.
 - The SRAM macros have a typical view only (1.8 V, 25 C). Their delays are the same
   in all three models and carry a 10% derate instead of a characterized corner, so the

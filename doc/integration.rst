@@ -31,7 +31,7 @@ The clocks are asynchronous to each other, and the block crosses between them on
 through its sample FIFO. Both clock pins are on the west edge at mid-height. The
 block's own tree is built from those pins; its insertion delay target is 3.5 ns and
 its skew target 0.7 ns at the slow corner, so that the host interface can be balanced
-against it. The routed tree of run R47E misses both, with 4.79 ns and 0.94 ns at ss
+against it. The routed tree of run R48C misses both, with 4.77 ns and 0.90 ns at ss
 for ``clk_core`` (README), and the Liberty models give the delays that the host must
 balance against (Hand-off views, section Timing models).
 
@@ -103,8 +103,8 @@ at the slow, typical and fast corners, and the SDC of each mode) of each revisio
 its own folder, ``build/handoff/base`` and ``build/handoff/respin``, each timing view in
 an OpenROAD session with one corner loaded, and ``make handoff-check`` checks each
 folder's views against each other. The Hand-off views page lists the files, what each
-SDC assumes and the known limits. The base views of run R47E and the respin views of
-variant both on R47E pass those checks, but neither database is signed off. The SRAM macros' Liberty is a typical view only, so timing
+SDC assumes and the known limits. The base views of run R48C and the respin views of
+variant both on R48C pass those checks, but neither database is signed off. The SRAM macros' Liberty is a typical view only, so timing
 figures that rest on it are estimates, and the SDC holds them with a 10% derate.
 
 Revisions
@@ -143,13 +143,15 @@ never rises.
 Round-half-even takes away the half-LSB bias that round-half-up adds at every tie,
 which the inverse FFT's all-sum path grows stage by stage. For the same input the
 spectra, and near a decision boundary the decisions, can therefore differ from the
-base's. With both changes, 1,430 report words of the clean case, 2,045 of the workload
-case and 988 of the fullscale case differ from the base's. The measurement floor
-moves from 61.5 to 61.3 dB at 14 bits. A chip-level test that compares reports with
+base's. With both changes, 1,420 report words of the clean case, 2,040 of the workload
+case and 984 of the fullscale case differ from the base's. The measurement floor
+moves from 61.5 to 61.4 dB at 14 bits. A chip-level test that compares reports with
 stored values needs the respin's vectors (``tests/cases/respin``).
 
 The timing of the two revisions is compared on the Hand-off views page, section Base
 and respin. At the ports the respin's views give the base's figures, with insertion
-delays within 1 ps and worst clock-to-output delays within 3 ps. Inside the block both
-revisions meet setup and hold at every corner on sign-off's extraction; neither is
-signed off, for the open items that the README lists.
+delays within 1 ps and the same worst clock-to-output delays. Inside the block the
+base meets setup and hold at every corner on sign-off's extraction, and the respin on
+R48C misses setup at ss by 0.261 ns on the trailer bit's path and the slew and
+capacitance limits on two nets of its changes; neither is signed off, for the open
+items that the README lists.

@@ -38,7 +38,7 @@ Round-half-up adds half an LSB at every tie, and the all-sum path of the inverse
 grows that bias stage by stage. On a random symbol of 2,000 LSB RMS at 16
 bits with ``SCHED_INV`` at 0x055, the model's error on the first eight outputs falls
 from 22.3 to 2.4 LSB and its largest error anywhere from 22.3 to 5.1 LSB. The mean
-floor over the data subcarriers hardly moves, with 61.5 dB in the base and 61.3 dB in
+floor over the data subcarriers hardly moves, with 61.5 dB in the base and 61.4 dB in
 the respin at 14 bits and 72.5 and 72.8 dB at 16 bits (``model/gen_cases.py --floor``).
 
 Slicer overload
@@ -115,7 +115,9 @@ bit 0 of trailer word 2. Fullscale and the four overdriven symbols of counters s
 bit. Clean sets none but is stored in every folder, because ``stall`` reads clean and
 counters from one folder. Both checks were seen to fail, once with fullscale lent to
 variant two from the base and once with the flag check given a block with the rounding
-on. The rounding shows in every case.
+on. The rounding shows in every case. The table compares the committed ``report.hex``
+files word by word, as generated at 7d05fda; a variant that borrows a case's vectors
+from another folder counts that folder's.
 
 .. list-table:: Report words that differ from the base's
    :header-rows: 1
@@ -125,29 +127,29 @@ on. The rounding shows in every case.
      - variant two
      - variant both
    * - clean
-     - 1,430
+     - 1,420
      - 0
-     - 1,430
+     - 1,420
    * - workload
-     - 2,045
+     - 2,040
      - 0
-     - 2,045
+     - 2,040
    * - fullscale
-     - 987
+     - 983
      - 1
-     - 988
+     - 984
    * - regs
-     - 3,973
+     - 3,938
      - 0
-     - 3,973
+     - 3,938
    * - numbers
-     - 3,058
+     - 3,056
      - 0
-     - 3,058
+     - 3,056
    * - counters
-     - 4,966
+     - 5,004
      - 4
-     - 4,970
+     - 5,008
 
 Each variant's design file runs the base's bench runs on that variant's vectors, and
 variants two and both add the flag's three runs. Sign-off's design check takes at most
@@ -951,11 +953,77 @@ passes on all three pairs, with mcon different by 2.295, 3.109 and 5.404 um2
 (runs/layer_compare.rst), and ``make handoff-check-respin`` passes 21 of 21 on
 variant both's views.
 
+Variants on R48C (the mended RTL)
+---------------------------------
+
+The RTL of 7d05fda mends four faults of release 1.0 (README, section Status), and the
+patches are rebased on it (offsets only). Its base is run R48C (runs/closure.rst,
+section R48). ``make signoff`` at 89da833 built the three variants on it with the
+same scripts as on R47E and signed each off, and a whole ``signoff run --record`` of
+variant both followed in a folder of its own.
+
+Each variant passed its ECO check (0 routing violations, 0 antenna nets, no cell
+added, moved, resized or removed); variant two left violations after three routing
+sessions, which its repair session cleared on 18 nets. Each then failed sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks on R48C
+     - variant one
+     - variant two
+     - variant both
+   * - slack
+     - 42 of 42, setup +0.016 ns (the base's worst path)
+     - 41 of 42: setup -0.263 ns at ss, ``m_res_tready`` to
+       ``u_res_out/m_res_tdata[0]`` through ``spare_trailer_4_mux2_1``
+     - 41 of 42: setup -0.261 ns on the same path; hold +0.052 ns at ff
+   * - electrical
+     - 15 of 19: at ss, ``spare_10_11_17_xor2_1/X`` drives 48.45 fF against
+       45.79 fF, and 1.547 ns of slew reach ``spare_9_11_4_mux2_1/S``
+     - 15 of 19: at ss, ``u_res_out/_1966_/Y`` (``m_res_tlast``'s next state)
+       drives 45.55 fF against 27.48 fF, 2.315 ns of slew at
+       ``spare_14_6_1_nand2_1/B``
+     - 15 of 19: both faults; ``spare_10_11_3_xor2_1/X`` at 48.39 fF as well
+   * - frozen
+     - 7 of 8, li1 counts 52 (``tool:`` row)
+     - 7 of 8, li1 counts 30 (``tool:`` row)
+     - 7 of 8, li1 counts 80 (``tool:`` row)
+   * - every other check
+     - pass, but the mutants (25 of 30), the die-area goal and ``record``, which compared it with the figures of variant both's failing ``--record`` run, written just before
+     - pass, but the mutants (25 of 30) and the die-area goal
+     - pass, but the mutants (25 of 30, control 17 of 20) and the die-area goal
+
+What the variants' logs and databases show (read, not yet mended):
+
+- Variant one: ``repeat_to`` took ``spare_10_11_17_xor2_1`` as a repeater and carried
+  its net ``respin_remainder_zero_3_1`` 146 um west to ``spare_9_11_4_mux2_1``, a
+  MUX2 used as a repeater with A0, A1 and S on the net. The plan allows each segment
+  80% of its driver's limit on its wire estimate, and the routed net takes 48.45 fF,
+  106% of the XOR2_1's 45.79 fF.
+- Variant two: the trailer's NAND2, NOR2 and MUX2 are spares taken nearest
+  ``m_res_tdata[0]``'s register, and none was free nearer than 76 to 88 um. The NAND2
+  so taken, ``spare_14_6_1_nand2_1`` at (2191.9, 998.2), reads ``m_res_tlast``'s next
+  state from ``u_res_out/_1966_``, a NOR3B_1 at (2141.3, 1169.6), about 220 um away
+  with no repeater, and that net takes 45.55 fF against the NOR3B_1's 27.48 fF.
+- The trailer bit's path from ``m_res_tready``, +0.221 ns through the spare MUX2 on
+  R47E, misses by 0.26 ns on R48C: its arrival at ``u_res_out/place8925`` (a buf_2,
+  126 um west of the MUX2) is 15.78 ns at ss, and the wire and ``spare_trailer_4_mux2_1``
+  (a MUX2_1) add 0.87 ns before the register.
+
+Mending the planning and that path on R48C is the next work. The ``--record`` run of
+variant both wrote the respin's figures of a failing run, so they were not kept in ``runs/signoff.csv``, whose
+respin rows stay VB2's (R47E's), and the respin's ``record`` check fails until a
+variant on the mended base passes and is recorded. The layer comparison passes on all
+three pairs of R48C, with mcon different by 4.786, 3.137 and 7.464 um2, and ``make
+handoff-check-respin`` passes 21 of 21 on variant both's views.
+
 Open items
 ----------
 
-- No variant is signed off. On R47E each variant passes every check of a whole
-  sign-off run but three: the mutant check (25 of 30 against 26, as on the base),
+- No variant is signed off. On R48C, the mended base, each variant fails sign-off on
+  ``electrical``, and variants two and both on ``slack`` as well (section Variants on
+  R48C). On R47E each variant passes every check of a whole sign-off run but three: the mutant check (25 of 30 against 26, as on the base),
   ``frozen`` li1 (a ``tool:`` row) and the die-area goal (section Strong repeaters
   in the base).
 - The figures on R47E come from builds on a folder whose base stages were copied from

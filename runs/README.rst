@@ -386,8 +386,26 @@ routing, which run R39 is the first to finish.
      - 0
      - +0.122 at ss, +0.001 at ff, before the ECO
      - 0 (37.46%)
-     - 0 after detailed routing; the ECO round leaves 232 (161 shorts)
+     - 0 after detailed routing; the ECO round leaves 232 (161 shorts), after a route retried in the session that stopped
      - 46,058 cells at synthesis
+   * - R48B
+     - 78cbd7d and f00f464: R48's routed database, the ECO's detailed route in sessions of its own
+     - timing ECO: first round routed clean, second round stopped (RSZ-0074)
+     - -0.018 after the first round (flow's extraction)
+     - -0.018
+     - +0.207 at ss, +0.052 at ff
+     - 0 (37.46%, R48's)
+     - 0, 0 antenna nets, no slew or capacitance pin over
+     - 
+   * - R48C
+     - 89da833: R48's routed database, setup repair without margin, one ECO round
+     - GDS, whole sign-off run, the project's checks, hand-off views, respin variants V1g, V2q and VB3 on it
+     - +0.016 (sign-off)
+     - 0
+     - met in both modes at ss, tt and ff (+0.052 at ff)
+     - 0 (37.46%, R48's)
+     - 0 (sign-off DRC), 0 antenna nets, no slew or capacitance pin over
+     - 607,100 (taps and buffers in)
    * - V1a
      - respin variant one on R46's final database, 57ff4b5
      - metal-only ECO, whole sign-off run
@@ -568,14 +586,43 @@ routing, which run R39 is the first to finish.
      - 
      - 0, 0 antenna nets, no slew or capacitance pin over
      - R47E's cells
+   * - V1g
+     - variant one on R48C (89da833, ``make signoff``)
+     - metal-only ECO, whole sign-off run (SIGNOFF FAIL)
+     - +0.016 (sign-off, the base's path)
+     - 0
+     - +0.052 (ff)
+     - 
+     - 0, 0 antenna nets; 4 slew pins and 1 capacitance pin over (spare_10_11_17_xor2_1)
+     - R48C's cells
+   * - V2q
+     - variant two on R48C (89da833, ``make signoff``)
+     - metal-only ECO, whole sign-off run (SIGNOFF FAIL)
+     - -0.263 (sign-off, ``m_res_tready`` to the trailer bit)
+     - -0.263
+     - +0.052 (ff)
+     - 
+     - 0, 0 antenna nets; 3 slew pins and 1 capacitance pin over (u_res_out/_1966_)
+     - R48C's cells
+   * - VB3
+     - variant both on R48C (89da833, ``make signoff`` and a whole run with ``--record``)
+     - metal-only ECO, whole sign-off runs (SIGNOFF FAIL)
+     - -0.261 (sign-off, the same path)
+     - -0.261
+     - +0.052 (ff)
+     - 
+     - 0 (sign-off DRC), 0 antenna nets; 9 slew pins and 3 capacitance pins over
+     - R48C's cells
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
 ``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. C1, R40 to R42
 and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R47E and SF are recorded in closure.rst, with ``routed_r44.png``,
-``routed_r45b.png``, ``routed_r46.png`` and ``routed_r47e.png``. R48 is recorded in
-closure.rst, with ``routed_r48.png``. The respin's runs V1a to V2p, V1e, V1f, VB1 and VB2 are recorded in
-respin.rst. O46, the third attempt at 46%, is recorded in outline46.rst, with
+``routed_r45b.png``, ``routed_r46.png`` and ``routed_r47e.png``. R48, R48B and R48C are
+recorded in closure.rst, with ``routed_r48.png`` (R48 routed, before the ECO) and
+``routed_r48c.png`` (R48C's final database). The respin's runs V1a to V2p, V1e, V1f, VB1 and VB2 are recorded in
+respin.rst, and V1g, V2q and VB3 in respin.rst (section Variants on R48C) and
+closure.rst (R48). O46, the third attempt at 46%, is recorded in outline46.rst, with
 ``congestion_o46.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack

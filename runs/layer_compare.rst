@@ -421,3 +421,13 @@ step, and ``make signoff`` runs it since dc5d655. On the build folders of M47 an
 both ``make signoff`` from an empty folder, it passes for all three variants, with
 mcon different by 2.295, 3.109 and 5.404 um2 as on R47E. The same script finds M48's
 base and variants equal to R47E's on all 53 layers, with no cell changed.
+
+Run R48C
+--------
+
+In the ``make signoff`` run at 89da833, ``make layer-compare-variants`` compares the
+three variants built on R48C, the base of the mended RTL, with R48C's GDS. It passes
+for all three: no cell changed below the top, li1.drawing, li1.pin and li1.label the
+same, and mcon different by 4.786, 3.137 and 7.464 um2 for variants one, two and both.
+Those variants fail sign-off on other checks (doc/respin.rst, section Variants on
+R48C).

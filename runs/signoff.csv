@@ -4,19 +4,19 @@ ouray_mer,bench_busy_start_ns,50463
 ouray_mer,bench_idle_end_ns,1.31043e+06
 ouray_mer,bench_idle_start_ns,1.21043e+06
 ouray_mer,bench_symbol_cycles,10673
-ouray_mer,cell_area_um2,606643
-ouray_mer,core_area_um2,3.77384e+06
-ouray_mer,die_area_um2,3.94077e+06
-ouray_mer,excepted_endpoints,502
-ouray_mer,exceptions,12
-ouray_mer,hold_slack_ns,0.050212
-ouray_mer,max_delays_ns,23.333
+ouray_mer,cell_area_um2,607096
+ouray_mer,core_area_um2,3.77621e+06
+ouray_mer,die_area_um2,3.9432e+06
+ouray_mer,excepted_endpoints,520
+ouray_mer,exceptions,14
+ouray_mer,hold_slack_ns,0.052496
+ouray_mer,max_delays_ns,30.333
 ouray_mer,period_ns,13.333
-ouray_mer,power_mw,69.6502
-ouray_mer,setup_slack_ns,0.300263
-ouray_mer,synth_cells,45805
-ouray_mer,timed_endpoints,33815
-ouray_mer,wire_length_um,3.30605e+06
+ouray_mer,power_mw,69.909
+ouray_mer,setup_slack_ns,0.016094
+ouray_mer,synth_cells,46058
+ouray_mer,timed_endpoints,33857
+ouray_mer,wire_length_um,3.35261e+06
 ouray_mer_respin,bench_busy_end_ns,1.20943e+06
 ouray_mer_respin,bench_busy_start_ns,50463
 ouray_mer_respin,bench_idle_end_ns,1.31043e+06

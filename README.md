@@ -10,64 +10,55 @@ a trailer of counters. It is one flat level, `ouray_mer`, in sky130hd at 75 MHz 
 nine OpenRAM macros, at `DATA_WIDTH` = 14 (46,058 standard cells at synthesis, run
 R48).
 
-![Run R48 routed: nine SRAMs in three columns, logic and wiring in the channels](runs/routed_r48.png)
+![Run R48C: nine SRAMs in three columns, logic and wiring in the channels](runs/routed_r48c.png)
 
-The picture is run R48's routed database, before its timing ECO (runs/closure.rst,
-section R48).
+The picture is run R48C's final database (runs/closure.rst, section R48).
 
 ## Targets and results
 
 Both revisions ship: the base, and the respin with round-half-even rounding and the
 slicer-overload flag (doc/respin.rst). The RTL and constraints of 7d05fda mend four
-faults of release 1.0 (section Status), and run R48 lays them out: `make gds` from an
-empty build folder, which reached a routed database with no overflow and no
-violation and then stopped in the timing ECO. Its column gives what R48 measured
-before the ECO and what the bench, the model and CI give on 7d05fda; nothing in it
-is signed off.
+faults of release 1.0 (section Status). Run R48 laid them out with `make gds` from an
+empty build folder to a routed database, and run R48C took that database through the
+timing ECO of 89da833 to GDS (runs/closure.rst, section R48). The base's column is the
+whole `signoff run --record` on R48C's final database and the project's checks on it,
+all at 89da833; the respin's column is the `make signoff` run on the same commit, which
+built the three variants on R48C and signed each off. Release 1.0's figures (run R47E
+and its variants) are in runs/README.rst and runs/closure.rst.
 
-The other two columns are release 1.0 (tag `v1.0`), whose layout holds the four
-faults. Its base is run R47E (R46's flow with a buf_8 in every spare cluster, its
-routed database taken through the timing ECO with loads split off long nets), with
-the whole `signoff run --record` on R47E's final database and the project's checks on
-it (runs/closure.rst, section R47 and R47E). Its respin column gives a whole `signoff
-run` on each variant built on R47E with the scripts of 0af6cbd: variant one
-(round-half-even, run V1f), variant two (the overload flag, run V2p) and variant
-both, the revision that ships (run VB2, runs/respin.rst). `make signoff` from an empty
-build folder rebuilt that base and its three variants twice, in runs M47 and M48,
-with every GDS layer equal and the same verdicts and figures (runs/closure.rst, M47
-and M48).
-
-| target (specification) | limit | mended RTL, run R48 (not closed) | release 1.0 base, run R47E | release 1.0 respin on R47E |
-|---|---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | +0.019 ns on the routed database before the ECO (flow's extraction); not signed off (estimate: typical-only SRAM views) | **met**, +0.300 ns (runs/worst_paths_r47e.txt) (estimate: typical-only SRAM views) | met: one +0.300 ns (the base's path), two +0.219 ns, both +0.221 ns (`m_res_tready` to the trailer bit); the overload flag's set path +6.628 ns (-5.631 ns on R46) (estimate: typical-only SRAM views) |
-| hold, ss, tt and ff | 0 at sign-off | +0.122 ns (ss), +0.001 ns (ff) before the ECO; not signed off (estimate: typical-only SRAM views) | **met** in both modes, worst +0.050 ns (ff) (estimate: typical-only SRAM views) | met: one +0.050 ns, two and both +0.050 ns (ff) (estimate: typical-only SRAM views) |
-| port-register skew (sign-off) | 0.5 ns | not measured | met, 0.191 ns at ss | met, 0.191 ns on each variant |
-| clock-pin slew at tt (sign-off) | 150 ps | not measured | met, 107 ps | met, 107 ps on each variant |
-| slew, capacitance (sign-off) | Liberty's and the SDC's | **59 slew pins and 1 capacitance pin over at ss** before the ECO | met at ss, tt and ff | met on each variant |
-| insertion delay, skew at ss | 3.5 ns, 0.7 ns | clk_core 3.95 to 4.60 ns, skew 0.65 ns at the tree stage (R47: 3.86 to 4.46, 0.60); not measured routed | **clk_core 4.79 ns, skew 0.94 ns** on the routed tree (R46: 4.62, 0.74); clk_demod 2.28 ns, 0.27 ns | the base's tree |
-| cycles per symbol | at most 12,000 | 10,673 (bench on 7d05fda) | 10,673 | not measured |
-| datapath width | 14 to 16 | 14 | 14, the width nearest 38,000 cells | 14 (same RTL with two patches) |
-| size | about 38,000 cells | 46,058 standard cells at synthesis at 14 bits | 45,805 standard cells at synthesis at 14 bits; 606,643 um2 of cells in the final database | the base's cells |
-| measurement floor (plan) | at least 50 dB | base 61.5 dB, 54.3 dB at subcarrier 0; respin 61.4 dB, 61.4 dB at subcarrier 0 (model, tb/README.rst) | 61.5 dB at 14 bits; 44.3 dB at subcarrier 0 (model with the truncating reduction) | 47.6 dB at subcarrier 0 (model with the truncating reduction) |
-| die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,940,775 um2**, the same outline | **3,940,775 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | same die |
-| aspect ratio | at most 1.4 | 1.28, the same outline | 1.28 (core 2,199 x 1,716 um, die 2,239 x 1,760 um) | same die |
-| signal layers | met1 to met4 | met1 to met4 (flow setting) | met1 to met4 (sign-off `routing`) | met1 to met4 on each variant |
-| routing | no overflow, no DRC | global routing 0 overflow (37.46%), detailed routing 0 violations; **the timing ECO fails with 232 routing violations** | global routing 0 overflow (36.79%), detailed routing 0 violations; sign-off DRC, LVS, antennas pass | each variant: 0 routing violations, 0 antenna nets, sign-off DRC, LVS and antennas pass |
-| region density (plan) | at most 51% | not measured | met, 47.2% at most (`make density`) | not measured |
-| static IR drop | 2% per rail | not measured | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | 0.81% on each variant |
-| idle standard-cell power | at most 15% of full load | not measured | 6.2% with sign-off's slow extraction | not measured |
-| flops behind clock gates | at least 90% | not measured | 99.9% of 7,261 flops | not measured |
-| spares | 3% of cell area, every type per 150 um square | not measured | 4.39%; 128 of 128 squares have every type | not measured |
-| scan chains | nine, each shifting | not measured | all nine shift in simulation of the final netlist | not measured |
-| no unknown control output after reset | none | not run | 0 X samples, RTL and synthesized netlist | not run |
-| bench, coverage, mutants | sign-off bars | bench 16 of 16 items (base and each respin variant), coverage passes, **mutants 25 of 30** (CI on a0f81f3) | lines 99.5%, branches 98.7%, **mutants 83%** (25 of 30, bar 85%) | each variant: bench and gate-level simulation pass, coverage passes, **mutants 25 of 30** |
-| layers below mcon unchanged (respin) | identical | no respin built on R48 | | each variant: every layer below mcon identical, mcon differs by 2.295, 3.109 and 5.404 um2 (runs/layer_compare.rst) |
+| target (specification) | limit | base, run R48C | respin, variants on R48C |
+|---|---|---|---|
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.016 ns (`eqs_y_word[7]` to `u_eq_slicer/re_re_high[20]`) (estimate: typical-only SRAM views) | **missed** on two and both: -0.263 and -0.261 ns, `m_res_tready` to `u_res_out/m_res_tdata[0]` through the spare MUX2 before the trailer bit; one meets (the base's path) |
+| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.052 ns (ff) (estimate: typical-only SRAM views) | met on each variant, worst +0.052 ns (ff) on both |
+| port-register skew (sign-off) | 0.5 ns | met, 0.272 ns at ss | met, 0.277 ns at ss on both |
+| clock-pin slew at tt (sign-off) | 150 ps | met, 112 ps | met, 112 ps on both |
+| slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | **missed at ss on each variant**: one, 4 pins (`spare_10_11_17_xor2_1/X`, 48.45 fF); two and both, `u_res_out/_1966_/Y` 45.55 fF and 2.315 ns |
+| insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.77 ns, skew 0.90 ns** on the routed tree (release 1.0: 4.79, 0.94); clk_demod 2.22 ns, 0.19 ns | the base's tree |
+| cycles per symbol | at most 12,000 | 10,673 | not measured |
+| datapath width | 14 to 16 | 14, the width nearest 38,000 cells | 14 (same RTL with two patches) |
+| size | about 38,000 cells | 46,058 standard cells at synthesis at 14 bits; 607,100 um2 of cells in the final database | the base's cells |
+| measurement floor (plan) | at least 50 dB | 61.5 dB, 54.3 dB at subcarrier 0 (model, tb/README.rst) | 61.4 dB, 61.4 dB at subcarrier 0 (model) |
+| die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,943,200 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | same die |
+| aspect ratio | at most 1.4 | 1.27 (die 2,240.66 x 1,759.84 um) | same die |
+| signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | met1 to met4 on both |
+| routing | no overflow, no DRC | global routing 0 overflow (37.46%), detailed routing and the timing ECO 0 violations; sign-off DRC, LVS, antennas pass | each variant: ECO check 0 routing violations, 0 antenna nets; on both, sign-off DRC, LVS and antennas pass |
+| region density (plan) | at most 51% | met, 47.2% at most (`make density`) | not measured |
+| static IR drop | 2% per rail | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | 0.81% on both |
+| idle standard-cell power | at most 15% of full load | 6.5% with sign-off's slow extraction | not measured |
+| flops behind clock gates | at least 90% | 99.9% of 7,276 flops | not measured |
+| spares | 3% of cell area, every type per 150 um square | 4.39%; 128 of 128 squares have every type | not measured |
+| scan chains | nine, each shifting | all nine shift in simulation of the final netlist | not measured |
+| no unknown control output after reset | none | 0 X samples, RTL and synthesized netlist | not run |
+| bench, coverage, mutants | sign-off bars | bench 16 of 16, coverage passes, **mutants 25 of 30** (83%, bar 85%; control 18 of 20) | both: bench 12 of 12 runs, coverage passes, **mutants 25 of 30** (control 17 of 20) |
+| layers below mcon unchanged (respin) | identical | | each variant: every layer below mcon identical, mcon differs by 4.786, 3.137 and 7.464 um2 (`make layer-compare-variants`) |
 
 ## Status
 
-**Nothing on main is signed off, and the layout of the mended RTL is not closed.**
+**Neither revision is signed off.** The base, run R48C, meets every timing,
+electrical and layout target of sign-off and stays open on the items listed below.
+The respin's three variants on R48C fail sign-off (section Respin).
 
-The RTL and constraints of 7d05fda mend four faults of release 1.0:
+The RTL and constraints of 7d05fda mend four faults of release 1.0 (811c2b0):
 
 - A twiddle table that holds -1.0 (-32768, legal in Q1.15 at k = 128) made every
   inverse FFT wrong, since the conjugate negated w_im in 16 bits. The inverse pass now
@@ -80,57 +71,57 @@ The RTL and constraints of 7d05fda mend four faults of release 1.0:
   half to even.
 - The write pointer's crossing bound, 13.333 ns with the clock latencies ignored,
   was looser than the 7.1 ns that the reset argument leaves (doc/plan.rst, Clocks and
-  resets). It is now 7.0 ns with the latencies counted.
+  resets). It is now 7.0 ns with the latencies counted, and sign-off's `constrained`,
+  `exceptions` and `crossings` checks pass with it.
 
 Each of the first three has a test in the bench that fails on the release RTL and
 passes on 7d05fda, in the base and in each respin variant (tb/README.rst), and the
-model and every vector folder round the input. The respin's patches are rebased on
-7d05fda and pass their bench. CI passed 6 of 6 steps on a0f81f3 and on 25f2ad7.
+model and every vector folder round the input. CI passed 6 of 6 steps on 89da833.
 
-Run R48 lays out 7d05fda with `make gds` from an empty build folder. It reached a
-routed database with no overflow and no routing violation, at setup +0.019 ns (ss)
-and hold +0.001 ns (ff) on the flow's extraction, with 59 slew pins and one
-capacitance pin over at ss. The timing ECO's first round then fails its check: the
-detailed router leaves 232 violations between the nets that the repair changed and
-base nets that it does not move, in every iteration. Taking those nets up again,
-from their old guides or with a new global route, brings back the same 232, and with
-the tree's root nets off their double-spacing rule the round stops at 219. Given
-R48's routed database and no repair, the ECO session's router already counts 17
-violations (runs/closure.rst, R48). So the mended RTL has no GDS yet, no sign-off run, no
-project checks on a final database and no respin variant built on it. This is the
-next work. None of the changes to the ECO script tried on R48 helped, so none is
-kept.
+The layout (runs/closure.rst, section R48): run R48 is `make gds` from an empty build
+folder on 7d05fda, which routed clean (setup +0.019 ns at ss and hold +0.001 ns at ff
+on the flow's extraction, 59 slew pins and one capacitance pin over) and then stopped
+in the timing ECO. Its detailed route had stopped at a pin without an access point
+(DRT-1231) and was started again in the same session, where the router kept 232
+violations in every iteration. Since 78cbd7d the ECO routes in sessions of its own,
+each try from the repaired database. Its first round then routed clean but sized up
+a buffer for an endpoint that already passed, which its extraction then failed by
+0.018 ns (run R48B); since 89da833 the setup repair takes only endpoints that fail on
+the extraction, and a second round runs only when the first leaves something to
+repair. Run R48C is `make gds` on 89da833 from R48's routed database: one ECO round,
+0 routing violations, setup +0.019 ns, hold +0.052 ns at ff, no pin over a limit,
+then GDS.
 
-Release 1.0 (tag `v1.0`) stays the last closed layout, of the RTL with the four
-faults. Neither of its revisions is signed off. The base ends `SIGNOFF OPEN` with 27
-checks passed, open on the mutants and the die-area goal, and the respin's three
-variants end `SIGNOFF OPEN` with 27 passed, open on the same two and on the `tool:`
-row of `frozen` li1. Both revisions meet every timing, electrical and layout target of
-sign-off there. Of the project's checks on its base seven of eight pass (the clock
-tree's insertion delay and skew fail), and the final floorplan check, both hand-off
-checks (21 of 21 each) and the layer comparison of each variant pass (runs/closure.rst,
-M47 and M48).
+The base on R48C: the whole `signoff run --record` ends `SIGNOFF OPEN` with 26 checks
+passed, open on the mutants and the die-area goal. It ran in a worktree beside the
+checkout, where `lock` has nothing to compare (not applicable); `signoff run --only
+lock` in the checkout passes. The `make signoff` run before it failed only `record`,
+since `runs/signoff.csv` still held R47E's figures (setup +0.300 ns, 12 exceptions);
+the `--record` run renewed the file. Of the project's checks seven of eight pass: the
+clock tree's insertion delay and skew fail, as in release 1.0. The final floorplan
+check passes. The hand-off views of the base and of variant both on R48C pass their checks, 21 of 21 each. The respin's three variants on R48C fail sign-off on `electrical`, and two and both on `slack` too (section Respin).
 
-Open (each stands in `signoff/pending` with its figure, from release 1.0's layout):
+Open (each stands in `signoff/pending` with its figure):
 
-- Insertion delay and skew: 4.79 ns and 0.94 ns at ss against 3.5 and 0.7 ns (R46:
-  4.62 and 0.74 ns). Three kinds of tree change missed 3.5 ns (spare flops on local
-  leaves, longer trunk hops, far regions split into trunks of their own), since a far
-  region needs a root gate, three trunk buffers over about 2,400 um from the clock pin
-  on the west edge and one or two tree levels (runs/closure.rst, Insertion delay). Root
-  gates at the die's centre were weighed and not run: with the clock pin on the west
-  edge they would move a trunk hop ahead of the gates. On R47E the region that holds
-  the latest sink was padded by 0.75 ns at the tree stage, but a probe with the pad
-  taken out gains only 0.1 ns, since its sinks spread over more than 1 ns inside its
-  two-level tree (runs/closure.rst, M47). R48's tree stage gives 3.95 to 4.60 ns and
-  0.65 ns.
-- The mutant check: 25 of 30 against 26, on the base and on each variant, and the same
-  on 7d05fda. No specified behaviour, test mode included, tells the five survivors
-  from the design (tb/README.rst).
-- The die-area goal: 3,940,775 against 3,410,000 um2, after three attempts at the 46%
+- Insertion delay and skew: 4.77 ns and 0.90 ns at ss on R48C's routed tree against
+  3.5 and 0.7 ns (release 1.0: 4.79 and 0.94 ns). Three kinds of tree change missed
+  3.5 ns (spare flops on local leaves, longer trunk hops, far regions split into
+  trunks of their own), since a far region needs a root gate, three trunk buffers over
+  about 2,400 um from the clock pin on the west edge and one or two tree levels
+  (runs/closure.rst, Insertion delay). Root gates at the die's centre were weighed and
+  not run: with the clock pin on the west edge they would move a trunk hop ahead of the
+  gates.
+- The mutant check: 25 of 30 against 26, on the base and on each variant. No specified
+  behaviour, test mode included, tells the five survivors from the design
+  (tb/README.rst).
+- The die-area goal: 3,943,200 against 3,410,000 um2, after three attempts at the 46%
   outline.
 - `frozen` li1 on the respin: a fault of the check for a metal-only change, with the
   layer comparison standing in for it.
+
+Known weakness: the respin's routing of its changed nets (`eco/respin.tcl`,
+`route_held`) still retries DRT-1231 in the session that stopped, the form that kept
+R48's 232 violations; no variant on R48C stopped there, and that retry is unchanged.
 
 The RTL was frozen at 7d4c4aa and changed once since, at 7d05fda, for the four faults
 above (doc/plan.rst, section RTL freeze). Later RTL changes need a reason from a
@@ -142,11 +133,10 @@ report, a review finding or a failing test.
 GDS of each revision's final database, the base's into `build/handoff/base` and the
 respin's into `build/handoff/respin`, and `make handoff-check` checks each folder's
 views against each other and the revision's RTL (doc/handoff.rst). Each corner's
-Liberty and SPEF are written in a session of their own. On release 1.0's views (R47E
-and variant both on it) `make handoff-check-base` and `make handoff-check-respin` pass
-21 of 21 checks each. R48 has no final database, so the mended RTL has no views yet.
-The views come from databases that are not signed off, and the SRAMs have a typical
-view only.
+Liberty and SPEF are written in a session of their own. On R48C's views (the base and
+variant both on it, in the `make signoff` run at 89da833) `make handoff-check-base`
+and `make handoff-check-respin` pass 21 of 21 checks each. The views come from
+databases that are not signed off, and the SRAMs have a typical view only.
 
 ## Respin
 
@@ -167,24 +157,29 @@ that no via can change the li1 mask. The changed nets are routed in a session of
 own in which every other net is held, so that the router cannot move the base's wires,
 then checked and repaired with every net in place, and long nets go through spare
 repeaters planned from the drivers' Liberty limits and the antenna rule, strong
-buffers first (doc/respin.rst). The patches are rebased on 7d05fda, and variant both's
-bench passes on it, but no variant is built on R48 yet. On R47E, release 1.0's base:
+buffers first (doc/respin.rst). The patches are rebased on 7d05fda.
 
-- Every variant passes its ECO check: no routing violation, no net over the antenna
-  ratio, no cell added, moved, resized or removed. Variant two routed in four
-  sessions and variant both, change one's script on variant two's database, in two.
-- Variant one (round-half-even, V1f): `SIGNOFF OPEN`, 27 passed, open on the
-  mutants, the die-area goal and `frozen` li1 (23 new li1-to-met1 vias).
-- Variant two (the overload flag, V2p): `SIGNOFF OPEN`, 27 passed. overload_3 reaches
-  the flag beside the trailer through nine spare buf_8 in 4.1 ns, with 6.63 ns of
-  slack at ss. `frozen` li1 counts 34 vias.
-- Variant both, the revision that ships (VB2): `SIGNOFF OPEN`, 26 passed, with
-  `--record`, which renewed the respin's rows of `runs/signoff.csv`. `frozen` li1
-  counts 57 vias. Stage 7 keeps 3.954 ns of setup slack at ss against 3.982 ns in the
-  base (the plan reserves 1.5 ns), and its hand-off views pass their check.
-- The `frozen` li1 count is a fault of the check for a metal-only change, listed with
-  a `tool:` reason; the layer comparison stands in for it. On each pair every layer
-  below mcon is identical (runs/layer_compare.rst).
+On R48C (`make signoff` at 89da833) each variant builds and passes its ECO check (no
+routing violation, no net over the antenna ratio, no cell added, moved, resized or
+removed), but **each fails sign-off**:
+
+- Variant one (round-half-even): `electrical` fails at ss on four pins:
+  `spare_10_11_17_xor2_1/X` drives 48.45 fF against 45.79 fF, and its net's slew is
+  1.547 ns against 1.486 and 1.5 ns.
+- Variant two (the overload flag): `electrical` fails at ss on three slew pins and one
+  capacitance pin: the base gate `u_res_out/_1966_` (`m_res_tlast`'s next state)
+  drives 45.55 fF against 27.48 fF, with 2.315 ns of slew at the spare NAND2 that the
+  change joins to it; and `slack` fails at ss by 0.263 ns, `m_res_tready` to
+  `u_res_out/m_res_tdata[0]` through the spare MUX2 before the trailer bit (+0.221 ns
+  on release 1.0's base).
+- Variant both, the revision that ships: both faults, setup -0.261 ns.
+- `frozen` li1 counts 52, 30 and 80 new li1-to-met1 vias (the `tool:` row).
+
+So the respin is not built clean on the mended base yet. Its repeater planning does
+not hold those two nets within the drivers' limits on sign-off's extraction, and the
+trailer path has less room on R48C than on R47E; that is the next work. On R47E,
+release 1.0's base, all three variants met every timing and electrical target and
+ended `SIGNOFF OPEN` (runs V1f, V2p and VB2, doc/respin.rst).
 
 `make layer-compare` compares the respin's GDS with the base's layer by layer and
 fails unless every layer below mcon is the same and every difference lies on mcon,
@@ -220,7 +215,8 @@ items cannot serve the respin: `frozen` counts every new li1-to-met1 via as a li
 change, though such a via is an mcon with its pads and the specification lets mcon
 change. That item stands in `signoff/pending` with a `tool:` reason, and the
 project's layer comparison (`make layer-compare`) stands in for it. It was tried again
-with signoff 1.6d, last on the three variants of run M47, and counts the same.
+with signoff 1.6d, last on the three variants on R48C (89da833), where it counts 52,
+30 and 80 such vias.
 
 ## Test
 
@@ -233,7 +229,7 @@ generator's output, `signoff run signoff/ouray_mer.toml --only
 lock,design,bench,coverage,mutants`, the respin's bench on the patched copy, the flow
 through global placement with its constraint checks and `scripts/check_floorplan.tcl`,
 and `signoff run --early` on the placed database. It passed 6 of 6 steps on
-a0f81f3 (18 minutes, beside a layout run) and on 25f2ad7 (12 minutes).
+89da833 (13 minutes, at low priority beside a sign-off run).
 
 `make signoff` rebuilds the layout to GDS from a clean checkout (the timing ECO
 included), runs `signoff run signoff/ouray_mer.toml` whole, then the project's own
@@ -243,8 +239,9 @@ checks on the final database with sign-off's slow extraction (`make own-checks`:
 revisions, then signs off the respin's variants (`respin-signoff`) and compares each
 variant's GDS with the base's (`layer-compare-variants`), and prints each verdict.
 The variants are built while the base's sign-off runs, and their three sign-off runs
-go side by side (since a0f81f3; that form has not yet run whole). It ends with a
-non-zero status unless every verdict is a pass. It runs outside CI. Run M48 with
-`NUM_CORES=7` (the flow at 8 threads) took 4 hours 31 minutes on release 1.0's RTL,
-1 hour 59 minutes of it to the base's GDS (runs/closure.rst, M48). On 7d05fda the
-flow stops in the timing ECO (run R48).
+go side by side. It ends with a non-zero status unless every verdict is a pass. It
+runs outside CI. Run M48 with `NUM_CORES=7` (the flow at 8 threads) took 4 hours 31
+minutes on release 1.0's RTL, 1 hour 59 minutes of it to the base's GDS
+(runs/closure.rst, M48). On 89da833 it ran from R48C's GDS with `NUM_CORES=12`
+(runs/closure.rst, R48), and no `make signoff` from an empty build folder has run on
+the mended RTL.
