@@ -519,7 +519,7 @@ inverter, buffer and scan flop. The clusters are sized so that the spares stay a
 Since run R47 each cluster also holds one buf_8 on top of its sets, a repeater for a
 change's long net: the weak gates of the sets carried the respin's overload net across
 the die in 16.4 ns at ss (run V2m on R46), and a buf_8 passes it on in about 0.4 ns a
-hop of up to 300 um (doc/respin.rst, Strong repeaters in the base).
+hop of up to 300 um (doc/respin.rst, Repeaters).
 Two dedicated groups stand beside the butterfly's stage 7 and beside the slicer and
 trailer mux. Spare gates have their inputs tied and are ``dont_touch``. Spare flops
 are added on the ``busy`` branch and stitched into the scan chains with the other flops.

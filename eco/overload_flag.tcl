@@ -83,21 +83,32 @@ set reset [reset_leaf [find_net core_rst_n] $flag]
 
 # Trailer bit
 # Word 2 is loaded when m_res_tlast's D is high, and m_res_tdata[0]'s D is 0 then, so
-# the flag is ORed in, except when a report starts, which takes priority.
-set nand [take_spare {nand2_*} $x $y]
-set nor [take_spare {nor2_*} $x $y]
-set mux [take_spare {mux2_*} $x $y]
+# the flag is ORed in, except when a report starts, which takes priority. The OR is on
+# the path from m_res_tready, which a MUX2_1 there missed by 0.26 ns at ss (variant two
+# on R48C), so it is a NOR2, with the D on its faster input B, and an inverter on the
+# way from the D's driver to the register, taken ahead of the other gates.
+set data_driver [[net_driver $data_next] getInst]
+set or_nor [take_spare {nor2_*} {*}[location $data_driver] "" [location $data_register]]
+set or_inv [take_spare {inv_*} {*}[location $or_nor] "" [location $data_register]]
+set data_edited_n [drive $or_nor respin_trailer_bit0_n]
+set data_edited [drive $or_inv respin_trailer_bit0]
+connect $or_nor B $data_next
+connect $or_inv A $data_edited_n
+connect $data_register D $data_edited
+
+# m_res_tlast's next state comes from a small gate beside its register, so the NAND2
+# is taken there and the flag's Q runs to it.
+set nand [take_spare {nand2_*} {*}[location [[net_driver $trailer_loaded] getInst]]]
+set nor [take_spare {nor2_*} {*}[location $or_nor]]
 set flag_read_n [drive $nand respin_overload_read_n]
 set flag_read [drive $nor respin_overload_read]
-set data_edited [drive $mux respin_trailer_bit0]
+lassign [location $nand] nand_x nand_y
+lassign [location $nor] nor_x nor_y
 connect $nand A $flag_q
-connect $nand B $trailer_loaded
+connect $nand B [repeat_to $trailer_loaded $nand_x $nand_y [pin_load [$nand findITerm B]] respin_trailer_loaded]
 connect $nor A $flag_read_n
-connect $nor B $start
-connect $mux S $flag_read
-connect $mux A0 $data_next
-connect $mux A1 [tie_high $mux]
-connect $data_register D $data_edited
+connect $nor B [repeat_to $start $nor_x $nor_y [pin_load [$nor findITerm B]] respin_report_start]
+connect $or_nor A $flag_read
 
 # Sticky flag: set by overload_3, cleared when trailer word 2 moves
 # overload_3 stands in the slicer, about 2 mm from the trailer, so it reaches the flag

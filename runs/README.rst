@@ -620,9 +620,9 @@ I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` an
 and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R47E and SF are recorded in closure.rst, with ``routed_r44.png``,
 ``routed_r45b.png``, ``routed_r46.png`` and ``routed_r47e.png``. R48, R48B and R48C are
 recorded in closure.rst, with ``routed_r48.png`` (R48 routed, before the ECO) and
-``routed_r48c.png`` (R48C's final database). The respin's runs V1a to V2p, V1e, V1f, VB1 and VB2 are recorded in
-respin.rst, and V1g, V2q and VB3 in respin.rst (section Variants on R48C) and
-closure.rst (R48). O46, the third attempt at 46%, is recorded in outline46.rst, with
+``routed_r48c.png`` (R48C's final database). The respin's runs, from the first build of variant one on R42E and the builds on
+R45B and R46 to V1g, V2q and VB3 on R48C, are recorded in respin.rst, and V1g, V2q
+and VB3 also in closure.rst (R48). O46, the third attempt at 46%, is recorded in outline46.rst, with
 ``congestion_o46.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
 ``placed.png`` is P3 after detailed placement. Hold from P4 on is the worst hold slack

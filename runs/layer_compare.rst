@@ -245,8 +245,8 @@ R46 and its variant one
 -----------------------
 
 Variant one of R46 was built by ``make respin-one`` at 57ff4b5, the changed nets
-routed in a session of their own with every other net held (doc/respin.rst, Routing
-on R46), and ``make layer-compare`` compared its GDS with R46's. All 45 layers that
+routed in a session of their own with every other net held (runs/respin.rst, R46: the
+first routing sessions), and ``make layer-compare`` compared its GDS with R46's. All 45 layers that
 are the same include every frozen one, and the differences lie on mcon, met1 to met4
 and their vias (excerpt of ``build/respin/layer_compare.txt``)::
 
@@ -429,5 +429,4 @@ In the ``make signoff`` run at 89da833, ``make layer-compare-variants`` compares
 three variants built on R48C, the base of the mended RTL, with R48C's GDS. It passes
 for all three: no cell changed below the top, li1.drawing, li1.pin and li1.label the
 same, and mcon different by 4.786, 3.137 and 7.464 um2 for variants one, two and both.
-Those variants fail sign-off on other checks (doc/respin.rst, section Variants on
-R48C).
+Those variants fail sign-off on other checks (runs/respin.rst, V1g, V2q and VB3).

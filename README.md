@@ -119,10 +119,6 @@ Open (each stands in `signoff/pending` with its figure):
 - `frozen` li1 on the respin: a fault of the check for a metal-only change, with the
   layer comparison standing in for it.
 
-Known weakness: the respin's routing of its changed nets (`eco/respin.tcl`,
-`route_held`) still retries DRT-1231 in the session that stopped, the form that kept
-R48's 232 violations; no variant on R48C stopped there, and that retry is unchanged.
-
 The RTL was frozen at 7d4c4aa and changed once since, at 7d05fda, for the four faults
 above (doc/plan.rst, section RTL freeze). Later RTL changes need a reason from a
 report, a review finding or a failing test.
@@ -155,9 +151,9 @@ variant (`-D variant=...`). No variant is signed off.
 Since R45 the base and the respin land every li1-to-met1 via inside its pin's li1, so
 that no via can change the li1 mask. The changed nets are routed in a session of their
 own in which every other net is held, so that the router cannot move the base's wires,
-then checked and repaired with every net in place, and long nets go through spare
-repeaters planned from the drivers' Liberty limits and the antenna rule, strong
-buffers first (doc/respin.rst). The patches are rebased on 7d05fda.
+then checked and repaired with every net in place, and long nets go through the
+quickest chain of spare repeaters that keeps every segment within its driver's Liberty
+limit and the antenna rule (doc/respin.rst, Repeaters). The patches are rebased on 7d05fda.
 
 On R48C (`make signoff` at 89da833) each variant builds and passes its ECO check (no
 routing violation, no net over the antenna ratio, no cell added, moved, resized or
@@ -179,7 +175,7 @@ So the respin is not built clean on the mended base yet. Its repeater planning d
 not hold those two nets within the drivers' limits on sign-off's extraction, and the
 trailer path has less room on R48C than on R47E; that is the next work. On R47E,
 release 1.0's base, all three variants met every timing and electrical target and
-ended `SIGNOFF OPEN` (runs V1f, V2p and VB2, doc/respin.rst).
+ended `SIGNOFF OPEN` (runs V1f, V2p and VB2, runs/respin.rst).
 
 `make layer-compare` compares the respin's GDS with the base's layer by layer and
 fails unless every layer below mcon is the same and every difference lies on mcon,
