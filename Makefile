@@ -294,6 +294,9 @@ layer-compare:
 	status=$$?; cat $(BUILD)/respin/layer_compare.txt; exit $$status
 
 # Each variant against the base, one report each
+# The variants are named here, ahead of their rules, since a rule's prerequisites are
+# expanded where the rule is read.
+RESPIN_VARIANTS = one two both
 .PHONY: layer-compare-variants
 layer-compare-variants: $(RESULTS)/6_final.gds.hash $(addprefix respin-,$(RESPIN_VARIANTS))
 	@mkdir -p $(BUILD)/respin
@@ -434,7 +437,6 @@ respin-function: eco-rtl
 # database, whose antenna repair is then already done. Each variant's hash follows the
 # base's final hash, so a new base rebuilds it.
 RESPIN ?= both
-RESPIN_VARIANTS = one two both
 RESPIN_PATCHES_one = eco/round_half_even.patch
 RESPIN_PATCHES_two = eco/overload_flag.patch
 RESPIN_PATCHES_both = $(ECO_PATCHES)

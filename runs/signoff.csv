@@ -22,16 +22,16 @@ ouray_mer_respin,bench_busy_start_ns,50463
 ouray_mer_respin,bench_idle_end_ns,1.31043e+06
 ouray_mer_respin,bench_idle_start_ns,1.21043e+06
 ouray_mer_respin,bench_symbol_cycles,10673
-ouray_mer_respin,cell_area_um2,606643
-ouray_mer_respin,core_area_um2,3.77384e+06
-ouray_mer_respin,die_area_um2,3.94077e+06
-ouray_mer_respin,excepted_endpoints,502
-ouray_mer_respin,exceptions,12
-ouray_mer_respin,hold_slack_ns,0.05054
-ouray_mer_respin,max_delays_ns,23.333
+ouray_mer_respin,cell_area_um2,607096
+ouray_mer_respin,core_area_um2,3.77621e+06
+ouray_mer_respin,die_area_um2,3.9432e+06
+ouray_mer_respin,excepted_endpoints,520
+ouray_mer_respin,exceptions,14
+ouray_mer_respin,hold_slack_ns,0.052395
+ouray_mer_respin,max_delays_ns,30.333
 ouray_mer_respin,period_ns,13.333
-ouray_mer_respin,power_mw,69.6693
-ouray_mer_respin,setup_slack_ns,0.221027
-ouray_mer_respin,synth_cells,45992
-ouray_mer_respin,timed_endpoints,33818
-ouray_mer_respin,wire_length_um,3.31267e+06
+ouray_mer_respin,power_mw,69.9489
+ouray_mer_respin,setup_slack_ns,0.01611
+ouray_mer_respin,synth_cells,46118
+ouray_mer_respin,timed_endpoints,33860
+ouray_mer_respin,wire_length_um,3.36443e+06
