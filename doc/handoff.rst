@@ -14,9 +14,9 @@ views of each revision against each other. The views are written again only when
 their database or the hand-off scripts change, like every other stage of the flow.
 
 The figures on this page were read from the base views that ``make handoff`` wrote
-from run R48C's final database and from the respin views that it wrote from variant
-both on R48C, both in the ``make signoff`` run at commit 89da833. Neither database is
-signed off (README).
+from run R48C's final database in the ``make signoff`` run at commit 89da833, and from
+the respin views that it wrote from variant both on R48C (run VB4, at 30e1464).
+Neither database is signed off (README).
 
 Views
 -----
@@ -115,7 +115,9 @@ The model contains:
 
 The base models of run R48C give these insertion delays from the clock port to the
 registers and macros (rising edge, earliest to latest). The respin's models give the
-same figures to 1 ps. The tree's targets are in the
+same earliest figures to 1 ps and latest figures up to 6 ps later (3.963 ns against
+3.958 ns for ``clk_core`` at ss), since the changed nets run beside some clock wires.
+The tree's targets are in the
 Integration notes, section Clocks.
 
 .. list-table::
@@ -229,8 +231,8 @@ into the smallest load are 7.559 ns (ss), 4.111 ns (tt) and 2.668 ns (ff), all o
 3,395 drivers have no parasitics. These are outputs that reach no other pin (spare
 cells, unused SRAM read bits and ``Q_N`` pins, clock tree dummy loads), which the
 check allows. On the respin views of variant both on R48C all 21 checks pass too,
-with the same worst delays on ``scan_out[6]`` (``m_res_tdata[14]`` 5.238 ns at ss),
-and 3,350 drivers without parasitics, since the ECO connects some spare outputs.
+with the same worst delays on ``scan_out[6]`` (``m_res_tdata[14]`` 5.211 ns at ss),
+and 3,347 drivers without parasitics, since the ECO connects some spare outputs.
 
 Base and respin
 ---------------
@@ -279,13 +281,13 @@ its whole sign-off run.
      - respin, variant both on R48C
    * - insertion delays of both clocks at each corner, from the Liberty models
      - section Timing models
-     - the base's figures to 1 ps
+     - the base's earliest figures to 1 ps, the latest up to 6 ps later
    * - worst clock-to-output delay into the smallest load at each corner
      - 7.559, 4.111 and 2.668 ns (``scan_out[6]``)
      - 7.559, 4.111 and 2.668 ns (``scan_out[6]``)
    * - setup at ss, functional mode, sign-off
      - +0.016 ns (``eqs_y_word[7]`` to ``u_eq_slicer/re_re_high[20]``)
-     - **-0.261 ns** (``m_res_tready`` to ``u_res_out/m_res_tdata[0]`` through the spare MUX2 before the trailer bit)
+     - +0.016 ns (the base's path); the trailer bit +0.155 ns
    * - hold in the functional mode, sign-off
      - met at ss, tt and ff (+0.052 ns at ff)
      - met at ss, tt and ff (+0.052 ns at ff)
@@ -298,10 +300,8 @@ Known limits
 
 - Neither revision is signed off. The base meets every timing and electrical target
   of sign-off inside the block and stays open on the mutant check and the die-area
-  goal. The respin on R48C fails sign-off: setup at ss on the trailer bit's path
-  (-0.261 ns) and the slew and capacitance limits on two nets of its changes, besides
-  a fault of the frozen-layer check (README, doc/respin.rst). Its views are written
-  and checked, but they describe a layout that misses those limits. The clock tree's
+  goal. The respin on R48C (variant both, run VB4) does the same and is also open on a
+  fault of the frozen-layer check (README, doc/respin.rst). The clock tree's
   insertion delay (4.77 ns at ss on R48C's routed tree) is over the plan's 3.5 ns, which
   the models above carry.
 - The SRAM macros have a typical view only (1.8 V, 25 C). Their delays are the same

@@ -150,8 +150,7 @@ stored values needs the respin's vectors (``tests/cases/respin``).
 
 The timing of the two revisions is compared on the Hand-off views page, section Base
 and respin. At the ports the respin's views give the base's figures, with insertion
-delays within 1 ps and the same worst clock-to-output delays. Inside the block the
-base meets setup and hold at every corner on sign-off's extraction, and the respin on
-R48C misses setup at ss by 0.261 ns on the trailer bit's path and the slew and
-capacitance limits on two nets of its changes; neither is signed off, for the open
-items that the README lists.
+delays within 6 ps and the same worst clock-to-output delays. Inside the block the
+base and the respin on R48C (variant both, run VB4) meet setup and hold at every
+corner on sign-off's extraction and every slew and capacitance limit. Neither is
+signed off, for the open items that the README lists.

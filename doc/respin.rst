@@ -599,16 +599,18 @@ with the respin's rows of ``runs/signoff.csv``, which a run with ``--record`` wr
 Open items
 ----------
 
-- No variant is signed off. On R48C, the base of the mended RTL, each variant failed
-  ``electrical``, and variants two and both ``slack`` as well (runs V1g, V2q and VB3).
-  The repeater plan and the trailer bit described above answer those misses, and
-  variants built with them have no recorded result yet.
+- No variant is signed off. On R48C, the base of the mended RTL, the three variants
+  built with the scripts described here end ``SIGNOFF OPEN`` (runs V1h, V2r and VB4),
+  open on the items below and the die-area goal, with every timing and electrical
+  target met.
 - ``frozen`` li1 stays open as a fault of the check, with the layer comparison
   standing in for it (section Sign-off).
 - The mutant check gives 25 of 30 against 26 on each variant, with the base's five
   survivors, and the die-area goal is the base's.
-- The respin's rows of ``runs/signoff.csv`` are still those of run VB2 (R47E), so
-  ``record`` fails until a variant on R48C passes and is recorded.
+- The first segment from two base gates of change one's part 3 (o21ai_0 cells that
+  drive its guard and lowest bit) stays over its plan, since no spare lies near
+  enough (``FLW-0987``). On the variants of R47E and R48C sign-off's ``electrical``
+  check found both within their Liberty limits, and it measures them on each build.
 - The bench checks Z = 65 d in ``no_overload`` and 65 d plus one LSB in ``boundary``
   at 14 bits only. The model's tests check both at 14 and 16 bits.
 - Variants two and both leave out the base's ``clean``, ``fullscale`` and

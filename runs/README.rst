@@ -613,6 +613,33 @@ routing, which run R39 is the first to finish.
      - 
      - 0 (sign-off DRC), 0 antenna nets; 9 slew pins and 3 capacitance pins over
      - R48C's cells
+   * - V1h
+     - variant one on R48C (30e1464, repeater chains by Dijkstra)
+     - metal-only ECO, whole sign-off run with ``--record`` (SIGNOFF OPEN, 27 passed)
+     - +0.016 (sign-off, the base's path)
+     - 0
+     - +0.052 (ff)
+     - 
+     - 0 (sign-off DRC), 0 antenna nets, no slew or capacitance pin over
+     - R48C's cells
+   * - V2r
+     - variant two on R48C (30e1464, NOR2 and inverter on the trailer bit)
+     - metal-only ECO, whole sign-off run (SIGNOFF OPEN, 28 passed)
+     - +0.016 (sign-off, the base's path); trailer bit +0.154
+     - 0
+     - +0.052 (ff)
+     - 
+     - 0 (sign-off DRC), 0 antenna nets, no slew or capacitance pin over
+     - R48C's cells
+   * - VB4
+     - variant both on R48C (30e1464)
+     - metal-only ECO, whole sign-off run with ``--record`` (SIGNOFF OPEN, 27 passed)
+     - +0.016 (sign-off, the base's path)
+     - 0
+     - +0.052 (ff)
+     - 
+     - 0 (sign-off DRC), 0 antenna nets, no slew or capacitance pin over
+     - R48C's cells
 
 I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` and
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
@@ -621,7 +648,7 @@ and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.pn
 ``routed_r45b.png``, ``routed_r46.png`` and ``routed_r47e.png``. R48, R48B and R48C are
 recorded in closure.rst, with ``routed_r48.png`` (R48 routed, before the ECO) and
 ``routed_r48c.png`` (R48C's final database). The respin's runs, from the first build of variant one on R42E and the builds on
-R45B and R46 to V1g, V2q and VB3 on R48C, are recorded in respin.rst, and V1g, V2q
+R45B and R46 to V1h, V2r and VB4 on R48C, are recorded in respin.rst, and V1g, V2q
 and VB3 also in closure.rst (R48). O46, the third attempt at 46%, is recorded in outline46.rst, with
 ``congestion_o46.png``. P1 to P3 are recorded under "First placements", P4 to P6 under "RTL timing fixes" and
 the width choice under "First synthesis and the choice of DATA_WIDTH". The picture
@@ -632,6 +659,6 @@ ideal clocks.
 The layer comparison of the two revisions and the hand-off of both are recorded in
 layer_compare.rst, on altered copies of R42E's GDS and on R42E's database.
 
-``signoff.csv`` is written by ``signoff run signoff/ouray_mer.toml --record`` (generated,
-do not edit); its base figures are from the whole run on R47E's final database and
-its respin figures from the whole run on variant both of R47E (run VB2).
+``signoff.csv`` is written by ``signoff run ... --record`` (generated, do not edit); its
+base figures are from the whole run on R48C's final database and its respin figures
+from the whole run on variant both of R48C (run VB4).

@@ -430,3 +430,12 @@ three variants built on R48C, the base of the mended RTL, with R48C's GDS. It pa
 for all three: no cell changed below the top, li1.drawing, li1.pin and li1.label the
 same, and mcon different by 4.786, 3.137 and 7.464 um2 for variants one, two and both.
 Those variants fail sign-off on other checks (runs/respin.rst, V1g, V2q and VB3).
+
+The variants built on R48C with the scripts of 30e1464 (runs V1h, V2r and VB4) pass
+too, with li1.drawing, li1.pin and li1.label the same and mcon different by 4.714,
+6.326 and 11.199 um2. That ``make layer-compare-variants`` ran in the checkout after
+``make respin-one`` and ``make respin-both``. It first failed on variant two with
+``cannot run`` (no ``6_final.gds``, since ``make respin-both`` builds only variant two's
+database), because its prerequisites were read before ``RESPIN_VARIANTS`` was set and
+so built nothing. The variable now stands ahead of the rule (df3b0f6). Variant two's
+GDS was then written with ``make respin-two``, and the comparison passed.

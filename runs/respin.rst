@@ -813,7 +813,75 @@ the NAND2 stands beside ``m_res_tlast``'s next-state driver, with that net and
 again after ``DRT-1231`` in the session that stopped, a retry that the timing ECO on
 R48 showed cannot clear its violations, and none of these variants had stopped there.
 
-Variants on R48C with Dijkstra repeaters
-----------------------------------------
+V1h, V2r and VB4: the three variants on R48C with chains by Dijkstra (30e1464)
+------------------------------------------------------------------------------
 
-Results follow.
+With the scripts of 30e1464 (the fix above), ``make respin-one`` and ``make
+respin-both`` built the variants on R48C's final database side by side, 25, 41 and
+32 minutes at 8 threads beside other runs. Variant one routed in three sessions,
+variant two in five and variant both (change one on variant two's database) in three,
+none needed a repair session, and each passed its ECO check::
+
+    ECO check: 0 routing violations, 0 antenna nets, 0 unrouted nets, 131222 fillers, 0 cells without supply
+    ECO cells: 0 added, 0 resized, 0 removed, 0 unchanged cells moved, 79477 in place
+
+Change one now takes the same chains in variants one and both. Parts 0 and 1 run
+through four and five buf_8 hops behind one MUX2, and parts 2 and 3 through five
+repeaters each, among them two and three MUX2_1 on segments of 160 to 290 um, which
+keep within 98% of their plan. Only the first segment from two base gates of part 3
+stays over its plan (``FLW-0987``), as on every base so far::
+
+    Repeater spare_9_9_6_buf_1 (sky130_fd_sc_hd__buf_1, A) on hop 1, 97.3 um from u_fft_butterfly/_06140_ (1.47 of its limits), 1 loads moved
+    Repeater spare_9_8_20_buf_1 (sky130_fd_sc_hd__buf_1, A) on hop 1, 106.5 um from u_fft_butterfly/_07522_ (1.60 of its limits), 0 loads moved
+
+Change two takes the NOR2 and inverter of the trailer bit from the trailer group,
+``spare_trailer_7_nor2_1`` and ``spare_trailer_9_inv_1``, and the NAND2 of the flag and
+``m_res_tlast``'s next state from the cluster beside that gate
+(``spare_14_7_1_nand2_1``, 22 um away). ``report_start`` reaches its NOR2 through one
+buf_8, and overload_3 reaches the flag through nine.
+
+The whole sign-off runs, variant one and variant both with ``--record`` (so their
+``record`` check is not applicable), variant two after them::
+
+    V1h  SIGNOFF OPEN ouray_mer_respin (not signed off): 27 passed; open: mutants, frozen, goals; not applicable: rebuilt, levels, faults, record
+    VB4  SIGNOFF OPEN ouray_mer_respin (not signed off): 27 passed; open: mutants, frozen, goals; not applicable: rebuilt, levels, faults, record
+    V2r  SIGNOFF OPEN ouray_mer_respin (not signed off): 28 passed; open: mutants, frozen, goals; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - on R48C
+     - V1g, V2q, VB3 (89da833)
+     - V1h, V2r, VB4 (30e1464)
+   * - verdict
+     - SIGNOFF FAIL on all three
+     - SIGNOFF OPEN on all three
+   * - worst setup at ss
+     - +0.016, -0.263, -0.261 ns
+     - +0.016 ns on each (the base's path); trailer bit +0.154 ns on V2r
+   * - electrical at ss
+     - 4, 4 and 12 pins over
+     - 0 pins over on each; worst capacitance the base's
+       ``u_fft_butterfly/_07664_/Y``, 45.3 fF against 47.62 fF
+   * - hold at ff
+     - +0.052 ns
+     - +0.052 ns
+   * - ``frozen`` li1 (``tool:`` row)
+     - 52, 30 and 80 vias
+     - 54, 46 and 101 vias
+   * - layer comparison, mcon
+     - 4.786, 3.137 and 7.464 um2
+     - 4.714, 6.326 and 11.199 um2, every layer below mcon the same
+
+On sign-off's slow extraction, the setup slack of change one's carry-in paths on
+V1h is 7.355, 5.871, 4.066 and 1.898 ns for parts 0 to 3 (2.29 ns at worst on V1g), so
+stage 7 keeps more than the 1.5 ns that the plan reserves. On V2r the trailer bit
+has +0.154 ns from ``m_res_tready`` and the flag's set path +2.553 ns (OpenSTA on each
+run's database and SPEF, timing through ``respin_carry_in_*``, ``respin_trailer_bit0``
+and ``respin_overload_next``). The mutant check gives 25 of 30 with the
+base's five survivors on each variant, and the control draw 17 of 20. ``make
+handoff-check-respin`` passes 21 of 21 on VB4's views. The respin's rows of
+``runs/signoff.csv`` are VB4's, and V2r's ``record`` check passed against them.
+
+Not run on these variants: the project's own checks (scan shift, four-state start,
+density, idle power and the others), which run on the base alone.

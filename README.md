@@ -22,17 +22,17 @@ faults of release 1.0 (section Status). Run R48 laid them out with `make gds` fr
 empty build folder to a routed database, and run R48C took that database through the
 timing ECO of 89da833 to GDS (runs/closure.rst, section R48). The base's column is the
 whole `signoff run --record` on R48C's final database and the project's checks on it,
-all at 89da833; the respin's column is the `make signoff` run on the same commit, which
-built the three variants on R48C and signed each off. Release 1.0's figures (run R47E
+all at 89da833. The respin's column is the whole sign-off runs of the three variants
+built on R48C with the scripts of 30e1464 (runs V1h, V2r and VB4, runs/respin.rst). Release 1.0's figures (run R47E
 and its variants) are in runs/README.rst and runs/closure.rst.
 
 | target (specification) | limit | base, run R48C | respin, variants on R48C |
 |---|---|---|---|
-| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.016 ns (`eqs_y_word[7]` to `u_eq_slicer/re_re_high[20]`) (estimate: typical-only SRAM views) | **missed** on two and both: -0.263 and -0.261 ns, `m_res_tready` to `u_res_out/m_res_tdata[0]` through the spare MUX2 before the trailer bit; one meets (the base's path) |
-| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.052 ns (ff) (estimate: typical-only SRAM views) | met on each variant, worst +0.052 ns (ff) on both |
+| core clock at ss, setup | 75 MHz, WNS >= 0 | **met**, +0.016 ns (`eqs_y_word[7]` to `u_eq_slicer/re_re_high[20]`) (estimate: typical-only SRAM views) | met on each variant, +0.016 ns (the base's path); the trailer bit +0.154 ns on two, change one's carry-in +1.898 ns at worst on one (estimate: typical-only SRAM views) |
+| hold, ss, tt and ff | 0 at sign-off | **met** in both modes, worst +0.052 ns (ff) (estimate: typical-only SRAM views) | met on each variant, worst +0.052 ns (ff) |
 | port-register skew (sign-off) | 0.5 ns | met, 0.272 ns at ss | met, 0.277 ns at ss on both |
 | clock-pin slew at tt (sign-off) | 150 ps | met, 112 ps | met, 112 ps on both |
-| slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | **missed at ss on each variant**: one, 4 pins (`spare_10_11_17_xor2_1/X`, 48.45 fF); two and both, `u_res_out/_1966_/Y` 45.55 fF and 2.315 ns |
+| slew, capacitance (sign-off) | Liberty's and the SDC's | met at ss, tt and ff | met at ss, tt and ff on each variant |
 | insertion delay, skew at ss | 3.5 ns, 0.7 ns | **clk_core 4.77 ns, skew 0.90 ns** on the routed tree (release 1.0: 4.79, 0.94); clk_demod 2.22 ns, 0.19 ns | the base's tree |
 | cycles per symbol | at most 12,000 | 10,673 | not measured |
 | datapath width | 14 to 16 | 14, the width nearest 38,000 cells | 14 (same RTL with two patches) |
@@ -41,7 +41,7 @@ and its variants) are in runs/README.rst and runs/closure.rst.
 | die area (goal) | at most 3,410,000 um2 (the core at 46%) | **3,943,200 um2**, the core at 30%; three attempts at 46% ran out of routing tracks | same die |
 | aspect ratio | at most 1.4 | 1.27 (die 2,240.66 x 1,759.84 um) | same die |
 | signal layers | met1 to met4 | met1 to met4 (sign-off `routing`) | met1 to met4 on both |
-| routing | no overflow, no DRC | global routing 0 overflow (37.46%), detailed routing and the timing ECO 0 violations; sign-off DRC, LVS, antennas pass | each variant: ECO check 0 routing violations, 0 antenna nets; on both, sign-off DRC, LVS and antennas pass |
+| routing | no overflow, no DRC | global routing 0 overflow (37.46%), detailed routing and the timing ECO 0 violations; sign-off DRC, LVS, antennas pass | each variant: ECO check 0 routing violations, 0 antenna nets; sign-off DRC, LVS and antennas pass |
 | region density (plan) | at most 51% | met, 47.2% at most (`make density`) | not measured |
 | static IR drop | 2% per rail | 0.81% (estimate: typical-only SRAM views, 4 mW per SRAM) | 0.81% on both |
 | idle standard-cell power | at most 15% of full load | 6.5% with sign-off's slow extraction | not measured |
@@ -49,14 +49,14 @@ and its variants) are in runs/README.rst and runs/closure.rst.
 | spares | 3% of cell area, every type per 150 um square | 4.39%; 128 of 128 squares have every type | not measured |
 | scan chains | nine, each shifting | all nine shift in simulation of the final netlist | not measured |
 | no unknown control output after reset | none | 0 X samples, RTL and synthesized netlist | not run |
-| bench, coverage, mutants | sign-off bars | bench 16 of 16, coverage passes, **mutants 25 of 30** (83%, bar 85%; control 18 of 20) | both: bench 12 of 12 runs, coverage passes, **mutants 25 of 30** (control 17 of 20) |
-| layers below mcon unchanged (respin) | identical | | each variant: every layer below mcon identical, mcon differs by 4.786, 3.137 and 7.464 um2 (`make layer-compare-variants`) |
+| bench, coverage, mutants | sign-off bars | bench 16 of 16, coverage passes, **mutants 25 of 30** (83%, bar 85%; control 18 of 20) | each variant: bench 16 of 16 items, coverage passes, **mutants 25 of 30** (control 17 of 20) |
+| layers below mcon unchanged (respin) | identical | | each variant: every layer below mcon identical, mcon differs by 4.714, 6.326 and 11.199 um2 (`make layer-compare-variants`) |
 
 ## Status
 
-**Neither revision is signed off.** The base, run R48C, meets every timing,
-electrical and layout target of sign-off and stays open on the items listed below.
-The respin's three variants on R48C fail sign-off (section Respin).
+**Neither revision is signed off.** The base, run R48C, and each of the respin's three
+variants on it meet every timing, electrical and layout target of sign-off and stay
+open on the items listed below (`SIGNOFF OPEN`).
 
 The RTL and constraints of 7d05fda mend four faults of release 1.0 (811c2b0):
 
@@ -76,7 +76,7 @@ The RTL and constraints of 7d05fda mend four faults of release 1.0 (811c2b0):
 
 Each of the first three has a test in the bench that fails on the release RTL and
 passes on 7d05fda, in the base and in each respin variant (tb/README.rst), and the
-model and every vector folder round the input. CI passed 6 of 6 steps on 89da833.
+model and every vector folder round the input. CI passed 6 of 6 steps on df3b0f6.
 
 The layout (runs/closure.rst, section R48): run R48 is `make gds` from an empty build
 folder on 7d05fda, which routed clean (setup +0.019 ns at ss and hold +0.001 ns at ff
@@ -99,7 +99,9 @@ lock` in the checkout passes. The `make signoff` run before it failed only `reco
 since `runs/signoff.csv` still held R47E's figures (setup +0.300 ns, 12 exceptions);
 the `--record` run renewed the file. Of the project's checks seven of eight pass: the
 clock tree's insertion delay and skew fail, as in release 1.0. The final floorplan
-check passes. The hand-off views of the base and of variant both on R48C pass their checks, 21 of 21 each. The respin's three variants on R48C fail sign-off on `electrical`, and two and both on `slack` too (section Respin).
+check passes. The hand-off views of the base and of variant both on R48C pass their
+checks, 21 of 21 each. The respin's variants on R48C, built with the scripts of
+30e1464, end `SIGNOFF OPEN` with 27, 28 and 27 checks passed (section Respin).
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -129,9 +131,9 @@ report, a review finding or a failing test.
 GDS of each revision's final database, the base's into `build/handoff/base` and the
 respin's into `build/handoff/respin`, and `make handoff-check` checks each folder's
 views against each other and the revision's RTL (doc/handoff.rst). Each corner's
-Liberty and SPEF are written in a session of their own. On R48C's views (the base and
-variant both on it, in the `make signoff` run at 89da833) `make handoff-check-base`
-and `make handoff-check-respin` pass 21 of 21 checks each. The views come from
+Liberty and SPEF are written in a session of their own. `make handoff-check-base`
+passes 21 of 21 checks on R48C's views (the `make signoff` run at 89da833), and `make
+handoff-check-respin` 21 of 21 on those of variant both on R48C (run VB4, 30e1464). The views come from
 databases that are not signed off, and the SRAMs have a typical view only.
 
 ## Respin
@@ -155,27 +157,28 @@ then checked and repaired with every net in place, and long nets go through the
 quickest chain of spare repeaters that keeps every segment within its driver's Liberty
 limit and the antenna rule (doc/respin.rst, Repeaters). The patches are rebased on 7d05fda.
 
-On R48C (`make signoff` at 89da833) each variant builds and passes its ECO check (no
+On R48C, with the scripts of 30e1464, each variant builds and passes its ECO check (no
 routing violation, no net over the antenna ratio, no cell added, moved, resized or
-removed), but **each fails sign-off**:
+removed), and its whole sign-off run ends `SIGNOFF OPEN` (runs V1h, V2r and VB4,
+runs/respin.rst):
 
-- Variant one (round-half-even): `electrical` fails at ss on four pins:
-  `spare_10_11_17_xor2_1/X` drives 48.45 fF against 45.79 fF, and its net's slew is
-  1.547 ns against 1.486 and 1.5 ns.
-- Variant two (the overload flag): `electrical` fails at ss on three slew pins and one
-  capacitance pin: the base gate `u_res_out/_1966_` (`m_res_tlast`'s next state)
-  drives 45.55 fF against 27.48 fF, with 2.315 ns of slew at the spare NAND2 that the
-  change joins to it; and `slack` fails at ss by 0.263 ns, `m_res_tready` to
-  `u_res_out/m_res_tdata[0]` through the spare MUX2 before the trailer bit (+0.221 ns
-  on release 1.0's base).
-- Variant both, the revision that ships: both faults, setup -0.261 ns.
-- `frozen` li1 counts 52, 30 and 80 new li1-to-met1 vias (the `tool:` row).
+- Variant one (round-half-even) passes 27 checks, variant two (the overload flag) 28
+  and variant both, the revision that ships, 27. Each is open on the mutants (25 of
+  30, the base's five survivors), `frozen` li1 (54, 46 and 101 new li1-to-met1 vias,
+  the `tool:` row) and the die-area goal. The `--record` runs of one and both have no
+  `record` check to pass.
+- Setup is +0.016 ns at ss on each, the base's worst path, and hold +0.052 ns at ff.
+  No pin is over its slew or capacitance limit.
+- Stage 7 keeps 1.898 ns of setup slack at worst on change one's carry-in (against
+  the 1.5 ns that the plan reserves), the trailer bit +0.154 ns and the flag's set
+  path +2.553 ns (OpenSTA on each run's database and slow SPEF).
 
-So the respin is not built clean on the mended base yet. Its repeater planning does
-not hold those two nets within the drivers' limits on sign-off's extraction, and the
-trailer path has less room on R48C than on R47E; that is the next work. On R47E,
-release 1.0's base, all three variants met every timing and electrical target and
-ended `SIGNOFF OPEN` (runs V1f, V2p and VB2, runs/respin.rst).
+The variants built with the scripts of 89da833 on the same base (V1g, V2q and VB3)
+failed `electrical` and, on two and both, `slack`: an XOR2_1 repeater drove 48.45 fF
+against 45.79 fF, and the trailer bit's MUX2_1 missed setup by 0.26 ns. Since
+30e1464 the repeater chains are planned whole (Dijkstra, 0.30 fF/um of wire) and the
+trailer bit's OR is a NOR2 and an inverter on the way to its register (doc/respin.rst,
+Layout ECO).
 
 `make layer-compare` compares the respin's GDS with the base's layer by layer and
 fails unless every layer below mcon is the same and every difference lies on mcon,
@@ -211,8 +214,8 @@ items cannot serve the respin: `frozen` counts every new li1-to-met1 via as a li
 change, though such a via is an mcon with its pads and the specification lets mcon
 change. That item stands in `signoff/pending` with a `tool:` reason, and the
 project's layer comparison (`make layer-compare`) stands in for it. It was tried again
-with signoff 1.6d, last on the three variants on R48C (89da833), where it counts 52,
-30 and 80 such vias.
+with signoff 1.6d, last on the three variants on R48C built at 30e1464, where it counts
+54, 46 and 101 such vias.
 
 ## Test
 
@@ -225,7 +228,7 @@ generator's output, `signoff run signoff/ouray_mer.toml --only
 lock,design,bench,coverage,mutants`, the respin's bench on the patched copy, the flow
 through global placement with its constraint checks and `scripts/check_floorplan.tcl`,
 and `signoff run --early` on the placed database. It passed 6 of 6 steps on
-89da833 (13 minutes, at low priority beside a sign-off run).
+df3b0f6 (17 minutes, at low priority beside sign-off runs).
 
 `make signoff` rebuilds the layout to GDS from a clean checkout (the timing ECO
 included), runs `signoff run signoff/ouray_mer.toml` whole, then the project's own
