@@ -406,6 +406,15 @@ routing, which run R39 is the first to finish.
      - 0 (37.46%, R48's)
      - 0 (sign-off DRC), 0 antenna nets, no slew or capacitance pin over
      - 607,100 (taps and buffers in)
+   * - M49
+     - ``make signoff`` from an empty folder, base stages at de3cbb6, the rest at 0166627
+     - GDS of the base, base sign-off run (the rest running, closure.rst)
+     - +0.016 (sign-off)
+     - 0
+     - met in both modes at ss, tt and ff (+0.052 at ff)
+     - 0 (37.46%)
+     - 0 (sign-off DRC), 0 antenna nets; GDS equal to R48C's on all 53 layers
+     - 607,100 (taps and buffers in)
    * - V1a
      - respin variant one on R46's final database, 57ff4b5
      - metal-only ECO, whole sign-off run
@@ -645,7 +654,7 @@ I1 to I4 are recorded in routing.rst, with the pictures ``clock_tree_i2.png`` an
 ``clock_tree_i4.png``. R1 to R39 are recorded in congestion.rst, with the pictures
 ``clock_tree_r21.png``, ``clock_tree_r28.png`` and ``routed_r39.png``. C1, R40 to R42
 and the tree probes CT1 to CT3 are recorded in closure.rst, with ``routed_r42.png``. R43 to R47E and SF are recorded in closure.rst, with ``routed_r44.png``,
-``routed_r45b.png``, ``routed_r46.png`` and ``routed_r47e.png``. R48, R48B and R48C are
+``routed_r45b.png``, ``routed_r46.png`` and ``routed_r47e.png``. R48, R48B, R48C and M49 are
 recorded in closure.rst, with ``routed_r48.png`` (R48 routed, before the ECO) and
 ``routed_r48c.png`` (R48C's final database). The respin's runs, from the first build of variant one on R42E and the builds on
 R45B and R46 to V1h, V2r and VB4 on R48C, are recorded in respin.rst, and V1g, V2q

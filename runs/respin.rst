@@ -884,4 +884,6 @@ handoff-check-respin`` passes 21 of 21 on VB4's views. The respin's rows of
 ``runs/signoff.csv`` are VB4's, and V2r's ``record`` check passed against them.
 
 Not run on these variants: the project's own checks (scan shift, four-state start,
-density, idle power and the others), which run on the base alone.
+density, idle power and the others), which run on the base alone. No routing session
+of these builds stopped at ``DRT-1231``, so the path that ends a session with
+``FLW-0967`` and routes the net in the next one has not run yet.

@@ -241,6 +241,10 @@ The variants are built while the base's sign-off runs, and their three sign-off 
 go side by side. It ends with a non-zero status unless every verdict is a pass. It
 runs outside CI. Run M48 with `NUM_CORES=7` (the flow at 8 threads) took 4 hours 31
 minutes on release 1.0's RTL, 1 hour 59 minutes of it to the base's GDS
-(runs/closure.rst, M48). On 89da833 it ran from R48C's GDS with `NUM_CORES=12`
-(runs/closure.rst, R48), and no `make signoff` from an empty build folder has run on
-the mended RTL.
+(runs/closure.rst, M48). On the mended RTL, run M49 started from an empty build
+folder at de3cbb6 and reproduced R48C exactly: the same logs through the timing ECO
+and a GDS equal to R48C's on all 53 layers, in 4 hours 3 minutes to GDS beside other
+runs. It then went on at 0166627 in the same folder (the base's inputs unchanged),
+where the base's sign-off ended `SIGNOFF OPEN` with 27 passed; its project checks,
+respin builds and respin sign-off runs had not finished at this commit
+(runs/closure.rst, M49).
