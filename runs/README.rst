@@ -408,7 +408,7 @@ routing, which run R39 is the first to finish.
      - 607,100 (taps and buffers in)
    * - M49
      - ``make signoff`` from an empty folder, base stages at de3cbb6, the rest at 0166627
-     - GDS of the base, base sign-off run (the rest running, closure.rst)
+     - GDS of the base and three variants (equal to R48C's and VB4's), base sign-off run; the rest did not finish
      - +0.016 (sign-off)
      - 0
      - met in both modes at ss, tt and ff (+0.052 at ff)

@@ -245,7 +245,6 @@ minutes on release 1.0's RTL, 1 hour 59 minutes of it to the base's GDS
 folder at de3cbb6 and reproduced R48C exactly: the same logs through the timing ECO
 and a GDS equal to R48C's on all 53 layers, in 4 hours 3 minutes to GDS beside other
 runs. It then went on at 0166627 in the same folder (the base's inputs unchanged),
-where the base's sign-off ended `SIGNOFF OPEN` with 27 passed, and its variants one
-and two equal V1h's and V2r's GDS on all 53 layers; variant both's build, its project
-checks and the respin sign-off runs had not finished at this commit (runs/closure.rst,
-M49).
+where the base's sign-off ended `SIGNOFF OPEN` with 27 passed, and its three variants
+equal V1h's, V2r's and VB4's GDS on all 53 layers. Its project checks, hand-off checks
+and respin sign-off runs did not finish (runs/closure.rst, M49).
